@@ -1,0 +1,643 @@
+Interface
+=========
+
+Oystercatcher-IPG receives one ST 2110-20 video stream twice, on two receive
+ports fed by external MACs, merges the two copies by sequence number as
+ST 2022-7 describes and drives 20-bit parallel video for an SDI serializer.
+This chapter gives everything that is seen at the pins and in the registers.
+The parameter ``SLOTS`` (packets held per path, 16 in this chip) appears in
+several rules.
+
+Ports
+-----
+
+Every signal passes through an IHP SG13G2 I/O cell. Inputs use
+``sg13g2_IOPadIn``, the video outputs and ``vid_clk`` use
+``sg13g2_IOPadOut30mA`` and the other outputs use ``sg13g2_IOPadOut16mA``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - own
+     - core clock, 103 MHz
+   * - ``rst_n``
+     - in
+     - async
+     - chip reset, active low
+   * - ``scan_en``
+     - in
+     - ``core_clk``
+     - scan shift enable, held low in functional use
+   * - ``test_mode``
+     - in
+     - static
+     - test mode, held low in functional use
+   * - ``rxa_clk``, ``rxb_clk``
+     - in
+     - own
+     - forwarded receive clocks, 100 MHz
+   * - ``rxa_data[15:0]``, ``rxb_data[15:0]``
+     - in
+     - ``rx?_clk``
+     - receive data, first byte of a beat in bits 15:8
+   * - ``rxa_valid``, ``rxb_valid``
+     - in
+     - ``rx?_clk``
+     - the beat is part of a packet
+   * - ``rxa_start``, ``rxb_start``
+     - in
+     - ``rx?_clk``
+     - first beat of a packet, with valid
+   * - ``rxa_end``, ``rxb_end``
+     - in
+     - ``rx?_clk``
+     - last beat of a packet, with valid
+   * - ``pix_clk``
+     - in
+     - own
+     - pixel clock, 74.25 MHz or 74.25/1.001 MHz, genlocked off chip
+   * - ``frame_pulse``
+     - in
+     - async
+     - frame start from the PTP servo, active high
+   * - ``vid_data[19:0]``
+     - out
+     - ``vid_clk``
+     - video, Y in bits 19:10, C in bits 9:0
+   * - ``vid_clk``
+     - out
+     - own
+     - ``pix_clk`` forwarded, same polarity
+   * - ``spi_sclk``
+     - in
+     - own
+     - SPI clock, up to 10 MHz, low when idle
+   * - ``spi_cs_n``
+     - in
+     - ``spi_sclk``
+     - SPI chip select, active low
+   * - ``spi_mosi``
+     - in
+     - ``spi_sclk``
+     - SPI data in
+   * - ``spi_miso``
+     - out
+     - ``spi_sclk``
+     - SPI data out, low outside a read's data bytes
+   * - ``irq``
+     - out
+     - ``core_clk``
+     - interrupt, active high level
+
+In test mode (``test_mode`` = 1) the scan chains use shared pins. Chain *n*
+(0 to 3) enters on ``rxa_data[n]`` and chain 4 + *n* on ``rxb_data[n]``.
+Chain *k* leaves on ``vid_data[k]``, which shows the chain in place of video
+while ``test_mode`` is 1.
+
+Pads in ball-side order
+-----------------------
+
+West and east rows are listed from south to north, north and south rows from
+west to east. The pad instance of a signal is ``u_pad_<port>``, with a bus
+bit written as ``<port>_<bit>`` (``u_pad_rxa_data_3``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pads in order
+   * - West (46)
+     - ``vss_w0``, ``vdd_w0``, ``rxb_end``, ``rxb_start``, ``rxb_valid``,
+       ``rxb_data[0]`` to ``rxb_data[5]``, ``rxb_clk``, ``rxb_data[6]`` to
+       ``rxb_data[15]``, ``iovdd_w0``, ``iovss_w0``, ``rxa_data[0]`` to
+       ``rxa_data[9]``, ``rxa_clk``, ``rxa_data[10]`` to ``rxa_data[15]``,
+       ``rxa_valid``, ``rxa_start``, ``rxa_end``, ``vdd_w1``, ``vss_w1``
+   * - East (28)
+     - ``iovss_e0``, ``iovdd_e0``, ``vid_data[0]`` to ``vid_data[9]``,
+       ``vss_e0``, ``pix_clk``, ``vid_clk``, ``vdd_e0``, ``vid_data[10]`` to
+       ``vid_data[19]``, ``iovdd_e1``, ``iovss_e1``
+   * - North (10)
+     - ``vss_n0``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``vdd_n0``,
+       ``iovdd_n0``, ``spi_miso``, ``irq``, ``frame_pulse``, ``iovss_n0``
+   * - South (8)
+     - ``iovss_s0``, ``rst_n``, ``vss_s0``, ``core_clk``, ``vdd_s0``,
+       ``scan_en``, ``test_mode``, ``iovdd_s0``
+
+The supply pads are ``sg13g2_IOPadVdd`` (``vdd_*``), ``sg13g2_IOPadVss``
+(``vss_*``), ``sg13g2_IOPadIOVdd`` (``iovdd_*``) and ``sg13g2_IOPadIOVss``
+(``iovss_*``), five of each.
+
+Receive ports
+-------------
+
+Each receive port carries RTP packets, starting at the first byte of the RTP
+header, as 16-bit beats on the rising edge of its forwarded clock. A beat is
+taken when ``valid`` is 1. ``start`` marks the first beat of a packet and
+``end`` the last; both are 1 on a one-beat packet. The MAC may leave gaps
+(``valid`` = 0) anywhere, between and inside packets. A packet always has an
+even number of bytes, so the last beat is full. A beat with ``valid`` = 1
+that is not inside a packet (no ``start`` since the last ``end``) is
+ignored. A ``start`` inside a packet ends the old packet, which is then
+treated as truncated at its last beat and dropped as a header error if it is
+too short, and begins a new one.
+
+Data is valid 1.0 ns to 4.0 ns after the rising edge of the forwarded clock at
+the pin.
+
+Packet format
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Rule
+   * - 0
+     - V (2 bits), P, X, CC (4 bits)
+     - V = 2, P = 0, X = 0, CC = 0
+   * - 1
+     - M, PT (7 bits)
+     - PT equal to ``PAYLOAD_TYPE``; M marks the last packet of a field or frame
+   * - 2 to 3
+     - sequence number, low 16 bits
+     -
+   * - 4 to 7
+     - RTP timestamp
+     -
+   * - 8 to 11
+     - SSRC
+     - equal to ``SSRC_A`` or ``SSRC_B`` where the check is enabled
+   * - 12 to 13
+     - extended sequence number, high 16 bits
+     -
+   * - 14 to 19
+     - first sample row data header: length (16 bits), F and row (1 + 15 bits),
+       C and offset (1 + 15 bits)
+     - length a nonzero multiple of 5 bytes, offset even
+   * - 20 to 25
+     - second sample row data header, present when the first has C = 1
+     - C = 0
+   * - 20 or 26 on
+     - pixel groups of the first header, then of the second
+     -
+
+The extended sequence number is the 32-bit value {bytes 12 to 13, bytes 2 to
+3}. Sequence arithmetic is modulo 2^32, and "a is ahead of b by d" means
+(a - b) mod 2^32 = d with d read as a signed number.
+
+A pixel group is 5 bytes and holds two pixels as C'B, Y'0, C'R, Y'1, each
+10 bits, most significant bit first. Pixel 2k of the group's pair has Y'0 and
+C'B, pixel 2k + 1 has Y'1 and C'R.
+
+A header is well formed when the rules in the table hold and also:
+
+- F = 0 in the progressive formats, and the row is below the format's active
+  rows per field or frame (540 in 1080i, 1080 in 1080p, 720 in 720p)
+- offset + length x 2 / 5 is at most the active width (1920 or 1280 pixels)
+- with two headers, the first one ends exactly at the end of its row, and
+  the second has the same F, the next row number and offset 0
+- the packet holds at least 20 (or 26) bytes plus the header lengths; bytes
+  after the last pixel group are ignored
+
+A packet is longer than a slot when it has more than 4096 / ``SLOTS`` 64-bit
+words (2,048 bytes at 16 slots).
+
+Receive-path rules
+~~~~~~~~~~~~~~~~~~
+
+Each path judges a packet in this order, counts it once in the first counter
+that applies, and writes only an accepted packet into its window.
+
+#. The packet is counted in ``PACKETS``.
+#. A wrong V, P, X, CC or PT is counted in ``PT_ERRORS`` and dropped.
+#. With the path's SSRC check enabled, a wrong SSRC is counted in
+   ``SSRC_ERRORS`` and dropped.
+#. A malformed header or a packet of fewer than 20 bytes is counted in
+   ``HEADER_ERRORS`` and dropped.
+#. A packet longer than a slot is counted in ``OVERSIZE`` and dropped.
+#. While the merge is not synchronized, the packet is accepted.
+#. Let d be how far the packet's sequence number s is ahead of ``NEXT_SEQ``.
+   With 0 <= d < 2 x ``SLOTS`` the packet is in range. It is accepted when the
+   path's slot s mod ``SLOTS`` is free. Otherwise, if that slot holds s, it is
+   counted in ``DUPLICATE``, and if it holds another number, in ``OVERWRITE``,
+   and it is dropped.
+#. With -``SLOTS`` <= d < 0 the packet is behind and is dropped. It is counted
+   in ``DUPLICATE`` when s was played and in ``LATE`` when s was declared lost.
+#. Any other packet is out of range and is dropped and counted in ``LATE``,
+   unless it restarts the merge (see below).
+
+A slot is free when it holds no packet, or when the merge has issued the read
+of the last word of the packet in it. A packet that is accepted but is behind
+``NEXT_SEQ`` by the time its last word is written (because its number was
+declared lost meanwhile) is counted in ``LATE`` and not kept.
+
+The merge
+~~~~~~~~~
+
+The merge keeps ``NEXT_SEQ``, the next sequence number to play. After reset,
+and after a restart, it is not synchronized, and the first packet that either
+path accepts sets ``NEXT_SEQ`` to its sequence number.
+
+- When a window holds ``NEXT_SEQ``, the merge plays it. When both do, it plays
+  the copy with the earlier arrival stamp (path A on a tie), counts the other
+  copy in its path's ``DUPLICATE``, frees its slot and records the skew.
+  ``PLAYED`` of the path whose copy is played counts one.
+- When neither window holds ``NEXT_SEQ``, it is declared lost, counted in
+  ``LOST`` and passed, as soon as either a packet ahead of it by ``SLOTS`` - 1
+  or more has been accepted by either path, or a packet ahead of it has waited
+  in a window for ``LOSS_TIMEOUT`` core cycles since its arrival stamp.
+- Each played or lost number frees the slots that hold it and advances
+  ``NEXT_SEQ`` by one.
+- The arrival stamp is the core cycle in which the packet's first word leaves
+  the receive FIFO. The skew is the stamp of path B's copy less that of path
+  A's, in core cycles, and ``SKEW`` holds the latest value.
+- A packet is played only when the line buffer has free slots for the rows it
+  writes (see the video path), so a played packet is never held up inside.
+
+Restart. A path's run of out-of-range packets counts packets of that path that
+are out of range and each one ahead of the previous by exactly one. Any packet
+of that path that is not out of range ends the run. A packet that makes a run
+of four restarts the merge when the other path has accepted no packet in range
+or behind for 2 ms (206,000 core cycles): every tag of both windows is freed,
+packets that are being written are dropped, ``DISCONTINUITY`` counts one, the
+merge becomes unsynchronized and this packet is accepted as the first of the
+new sequence. Otherwise the packet is counted in ``LATE``, and so is every
+further packet of the run while the other path keeps delivering. A single
+stray packet is therefore counted in ``LATE`` and the stream goes on.
+
+A path that has accepted no packet in range or behind for 2 ms is inactive
+(``STATUS``). Both paths are inactive after reset.
+
+Skew tolerance. A copy is played from the path that delivered it first, so the
+output has no gap while the late path trails by less than the window. With
+the sender's spacing of about 7.4 us a packet in 1080i, 16 slots tolerate about
+118 us of skew. Packets of a path that trails by more are behind or out of
+range and are counted in ``DUPLICATE`` or ``LATE``.
+
+Video path
+----------
+
+The depacketizer unpacks the played packets' pixel groups into a line buffer
+of three row slots. The raster generator produces the selected format at
+``pix_clk``, shows each row at its own line and inserts the timing reference
+codes.
+
+Formats
+~~~~~~~
+
+Lines are numbered from 1, and a line starts with its EAV. Sample h counts
+pixel clocks from the first word of the EAV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FORMAT``
+     - Format
+     - Samples a line
+     - Lines
+     - Active samples h
+     - Active lines
+   * - 0
+     - 1080i59.94
+     - 2200
+     - 1125
+     - 280 to 2199
+     - 21 to 560 (F = 0), 584 to 1123 (F = 1)
+   * - 1
+     - 1080p29.97
+     - 2200
+     - 1125
+     - 280 to 2199
+     - 42 to 1121
+   * - 2
+     - 720p59.94
+     - 1650
+     - 750
+     - 370 to 1649
+     - 26 to 745
+
+``FORMAT`` 3 acts as 0. In every format the EAV is at h = 0 to 3 and the SAV
+four samples before the first active sample. In 1080i, F is 1 on lines 563 to
+1125, and V is 1 on lines 1 to 20, 561 to 583 and 1124 to 1125. In 1080p V is
+1 on lines 1 to 41 and 1122 to 1125, in 720p on lines 1 to 25 and 746 to 750.
+
+The EAV and SAV are 3FF, 000, 000, XY on both Y and C, where XY has bits
+9 to 0 = 1, F, V, H, V^H, F^H, F^V, F^V^H, 0, 0 and H is 1 in the EAV.
+Blanking samples are Y = 040 and C = 200. An active sample carries the Y and
+C of its pixel, so C alternates C'B and C'R. The chip inserts no line numbers
+or CRC words.
+
+Row *r* of field F (1080i) is shown on active line 21 + *r* (F = 0) or
+584 + *r* (F = 1). Row *r* of 1080p is on line 42 + *r* and of 720p on line
+26 + *r*. The line index of a row is F x 540 + *r* in 1080i and *r* in the
+progressive formats.
+
+Line buffer and row release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slot holds one row with its line index. A row is opened in a free slot by
+the first packet that writes it, and is complete once the write of its last
+pixel (offset + pixels = width) has been made, or once a packet of another row
+has been opened after it. A packet can open at most two rows, and is played
+only when enough free slots exist. A row's pixels that no packet wrote show
+whatever the slot held before.
+
+At h = 280 - ``LINE_OFFSET`` (1080) or 370 - ``LINE_OFFSET`` (720) of each
+active line, the raster takes its decision for that line:
+
+- while the oldest complete row is behind the line (its index is below the
+  line's, modulo the rows of a frame, by 1 to half a frame), it is released
+  and counted in ``LINES_DISCARDED``
+- when the oldest complete row has the line's index, it is shown on this line
+  and released after the line's last active sample
+- otherwise the line is shown at blanking level (Y = 040, C = 200) in its
+  active samples, and ``LINES_BLANK`` counts one
+
+A row written within 7 core cycles of the decision, plus the clock crossing,
+is not yet seen as complete, so ``LINE_OFFSET`` must leave at least 16 pixel
+clocks. The default of 128 leaves room for the tail of a row that arrives
+shortly before its line.
+
+Frame pulse
+~~~~~~~~~~~
+
+After reset the raster drives the blanking levels with no timing codes until
+the first rising edge of ``frame_pulse``. The EAV of line 1 then appears on
+``vid_data`` exactly 6 pixel clocks after the first rising edge of
+``pix_clk`` at which ``frame_pulse`` is high, and the raster runs freely from
+there. ``frame_pulse`` must stay high for at least 2 pixel clocks.
+
+Later rising edges are judged by the sample at which they would start line 1.
+One within two samples of the frame start that the raster produces itself is
+on time, and the raster is aligned to it. One that would start line 1 earlier
+in the frame's second half is counted in ``PULSE_EARLY``, and one in the
+frame's first half in ``PULSE_LATE``. Both realign the raster, so one frame is
+shortened or lengthened. When a frame starts with no pulse within two samples,
+``PULSE_MISSING`` counts one and the raster goes on by itself.
+
+Video timing
+~~~~~~~~~~~~
+
+``vid_data`` is launched on the rising edge of ``pix_clk`` and ``vid_clk`` is
+``pix_clk`` forwarded, not inverted. The board needs data from 1.5 ns after
+to 6.0 ns before the next rising edge of ``vid_clk`` at the pins, with 8 pF on
+each pin.
+
+SPI
+---
+
+The port is an SPI slave in mode 0: ``spi_sclk`` is low when idle, and both
+sides sample on the rising edge. Each transfer is one register access, most
+significant bit first. The first byte is the command: bit 7 is 1 for a read
+and 0 for a write, and bits 6 to 0 are the register address.
+
+- A write sends four data bytes. The register is written once the 40th bit has
+  been sampled, even if ``spi_cs_n`` rises at once after that edge. A transfer
+  that ends earlier writes nothing, and bits after the 40th are ignored.
+- A read sends one dummy byte and then reads four data bytes. The register is
+  sampled in the core after the 8th bit, and the data is driven on
+  ``spi_miso`` from the rising edge of bit 16, each bit changing on the rising
+  edge after the master has sampled the one before. The master samples bit 31
+  of the data at the 17th rising edge.
+
+``spi_cs_n`` must fall at least 50 ns before the first rising edge of
+``spi_sclk`` and may rise 0 ns or more after the last one. Between transfers it
+stays high for at least 200 ns. A transfer that began while ``rst_n`` was low
+is ignored. Input delay is 40 ns and output delay 45 ns.
+
+Interrupt
+---------
+
+``irq`` is 1 while any bit of ``IRQ_STATUS`` is 1 together with the same bit
+of ``IRQ_ENABLE``. It is driven from a core-clock flop.
+
+Registers
+---------
+
+Registers are 32 bits wide. Reserved bits read 0 and ignore writes. An unused
+address reads 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4F430001
+     - chip identifier
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0
+     - bit 0 ``rxa_reset``, bit 1 ``rxb_reset``, bit 2 ``video_reset``,
+       bits 5:4 ``FORMAT``, bit 8 SSRC check on path A, bit 9 on path B
+   * - 0x02
+     - ``PAYLOAD_TYPE``
+     - RW
+     - 96
+     - bits 6:0, the accepted payload type
+   * - 0x03
+     - ``SSRC_A``
+     - RW
+     - 0
+     - path A's source
+   * - 0x04
+     - ``SSRC_B``
+     - RW
+     - 0
+     - path B's source
+   * - 0x05
+     - ``LOSS_TIMEOUT``
+     - RW
+     - 12,288
+     - bits 23:0, core cycles (default ``SLOTS`` x 768, 119 us)
+   * - 0x06
+     - ``LINE_OFFSET``
+     - RW
+     - 128
+     - bits 8:0, pixel clocks, 16 to 270
+   * - 0x07
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - one bit for each bit of ``IRQ_STATUS``
+   * - 0x08
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - bit 0 a loss, 1 a discontinuity, 2 an overwrite on either path,
+       3 a pulse early, late or missing, 4 a blank line, 5 path A became
+       inactive, 6 path B became inactive
+   * - 0x09
+     - ``STATUS``
+     - RO
+     -
+     - bit 0 merge synchronized, bit 1 path A active, bit 2 path B active,
+       bit 3 raster running
+   * - 0x0A
+     - ``NEXT_SEQ``
+     - RO
+     - 0
+     - the merge's next sequence number
+   * - 0x0B
+     - ``SKEW``
+     - RO
+     - 0
+     - latest skew, core cycles, signed 24 bits, sign-extended
+   * - 0x0C
+     - ``DRAIN_WORDS``
+     - RC
+     - 0
+     - words read from the windows while draining
+   * - 0x0D
+     - ``DRAIN_CYCLES``
+     - RC
+     - 0
+     - core cycles spent draining
+   * - 0x10 to 0x17
+     - path A counters
+     - RC
+     - 0
+     - ``PACKETS``, ``PT_ERRORS``, ``SSRC_ERRORS``, ``HEADER_ERRORS``,
+       ``OVERSIZE``, ``OVERWRITE``, ``DUPLICATE``, ``LATE``
+   * - 0x18
+     - ``PLAYED_A``
+     - RC
+     - 0
+     - packets played from path A
+   * - 0x20 to 0x27
+     - path B counters
+     - RC
+     - 0
+     - as 0x10 to 0x17
+   * - 0x28
+     - ``PLAYED_B``
+     - RC
+     - 0
+     - packets played from path B
+   * - 0x30
+     - ``LOST``
+     - RC
+     - 0
+     - sequence numbers declared lost
+   * - 0x31
+     - ``DISCONTINUITY``
+     - RC
+     - 0
+     - restarts
+   * - 0x32
+     - ``PULSE_EARLY``
+     - RC
+     - 0
+     - early frame pulses
+   * - 0x33
+     - ``PULSE_LATE``
+     - RC
+     - 0
+     - late frame pulses
+   * - 0x34
+     - ``PULSE_MISSING``
+     - RC
+     - 0
+     - frames started without a pulse
+   * - 0x35
+     - ``LINES_BLANK``
+     - RC
+     - 0
+     - active lines shown blank
+   * - 0x36
+     - ``LINES_DISCARDED``
+     - RC
+     - 0
+     - rows released unshown
+
+Counters (access RC) are 32 bits and wrap. Writing any value to a counter
+clears it, and a write to ``DRAIN_WORDS`` or ``DRAIN_CYCLES`` clears both. An
+event in the cycle of the clearing write is lost. A read returns the value of
+one core cycle, taken in the cycle in which the read request reaches the core.
+
+``DRAIN_CYCLES`` counts core cycles in which ``video_reset`` is 0 and the
+merge is either reading a packet or holds ``NEXT_SEQ`` in a window with free
+line-buffer slots for its rows. ``DRAIN_WORDS`` counts the words read from the
+windows in those cycles. 1000 x ``DRAIN_WORDS`` / ``DRAIN_CYCLES`` is the
+drain rate in words per thousand core cycles.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum length
+   * - ``rst_n`` low
+     - the whole chip, registers included
+     - 4 cycles of ``pix_clk`` (54 ns), with every clock running
+   * - ``rxa_reset`` (``rxb_reset``)
+     - capture, FIFO, filter and window tags of path A (B), and the path's
+       run and activity state
+     - 8 cycles of ``rxa_clk`` (``rxb_clk``), which any SPI write exceeds
+   * - ``video_reset``
+     - depacketizer, line buffer state and raster
+     - 8 cycles of ``pix_clk``, which any SPI write exceeds
+   * - ``spi_cs_n`` high
+     - the SPI bit counter and framing, not a completed write
+     - 200 ns
+
+``rst_n`` is applied at once and released by a synchronizer in each clock
+domain, so the logic of each domain leaves reset within 3 cycles of its own
+clock after ``rst_n`` rises. Register-controlled resets act likewise on the
+domains they clear. No port accepts a transfer while the logic behind it is in
+reset:
+
+- A packet whose first beat arrives while its path is in reset, or within 3
+  receive clock cycles after ``rst_n`` rises or 40 core cycles after the write
+  that clears ``rxa_reset``, is dropped whole or received whole, never cut;
+  one that starts later is received. A packet in progress when its path's
+  reset is applied is dropped.
+- A path reset frees the path's tags. A packet that the merge is playing from
+  that path is played to its end, so a reset of one path while the other
+  carries the stream is hitless.
+- During ``video_reset`` the merge goes on playing and lost-declaring, and the
+  video side discards what it receives. Delivery into the line buffer resumes
+  with the first packet that starts after the reset ends. The raster drives
+  zero on ``vid_data`` while in reset and waits for the next frame pulse.
+- An SPI transfer that begins while ``rst_n`` is low is ignored as a whole.
+
+Order of simultaneous requests
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - window read and write to one macro in one cycle
+     - the read goes first and the write waits, at most two cycles
+   * - two packets for one slot of a path
+     - the one accepted first holds the slot; the other is dropped
+   * - tag write by the filter and tag read by the merge in one cycle
+     - the merge sees the new tag from the next cycle
+   * - slot freed by the merge and a new packet judged in one cycle
+     - the packet sees the slot as it was before the cycle
+   * - row release by the raster and a row write
+     - a slot is reused only after the core has seen its release
+   * - SPI counter clear and a counter event in one cycle
+     - the clear wins and the event is not counted
+   * - SPI write to ``CONTROL`` and traffic
+     - the new value acts from the core cycle after the write arrives
+   * - path reset and a packet in play from that path
+     - the packet is played to its end
