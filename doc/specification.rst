@@ -333,3 +333,133 @@ level ``running``.
 
 ``oc_regs`` (core) synchronizes the SPI toggles and the raster's events, holds
 the registers and counters and drives ``irq``.
+
+Timing budgets
+--------------
+
+Every budget below is at the slow corner (1.08 V, 125 C) with 5% derating on
+cells and nets, and with the setup uncertainty of 3% of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Derivation
+   * - window ``A_DOUT`` to its capture flop
+     - about 1.7 ns
+     - 9.708 ns less the 7.3 ns clock-to-output, 0.29 ns uncertainty and 5% of
+       the macro delay, plus the 0.8 ns by which the macro clock leads
+   * - receive data to capture flop, setup
+     - about 5.5 ns
+     - 10.0 ns less the 4.0 ns input delay and 0.3 ns uncertainty, with the
+       capture clock's insertion close to the data's pad and wire delay
+   * - receive data to capture flop, hold
+     - about 0.9 ns
+     - the 1.0 ns minimum input delay less the 50 ps hold uncertainty
+   * - video data at the pins after ``vid_clk``
+     - 1.55 ns to 7.06 ns
+     - 1.5 ns plus 50 ps hold uncertainty, and 13.468 ns less the 6.0 ns
+       output delay and 0.405 ns uncertainty
+   * - ``spi_sclk`` to ``spi_miso``
+     - 52 ns
+     - 100 ns less the 45 ns output delay and 3 ns uncertainty, since the
+       data is launched on the rising edge before the master's sample
+   * - ``spi_mosi`` to the shift register
+     - 57 ns
+     - 100 ns less the 40 ns input delay and 3 ns uncertainty
+
+Both SRAM types need about 1.0 ns of hold on ``DIN``, ``BM`` and ``ADDR`` at
+the slow corner and 0.4 ns at the fast one. The clock tree therefore makes
+every macro clock pin lead the registers at its pins by about 0.8 ns at the
+slow corner, and hold repair covers the rest.
+
+Floorplan
+---------
+
+The west pad row sets the die height. It holds 46 pads of 80 um, with two
+180 um corners and 140 um of bond pad and seal-ring offset at each end, so the
+die is 46 x 80 + 2 x 180 + 2 x 140 = 4,320 um tall, plus the I/O fillers that
+the supply pads need. With the pad depth of 180 um and the 17.5 um core
+margin, the core is about 3,645 um tall.
+
+Core utilization is the area of standard cells and macros over the core area
+as OpenROAD's floorplan counts it, after scan insertion. The eight window
+macros (784.48 x 336.46 um) take 2.11 mm2 and the four line-buffer macros
+(685.49 x 385.37 um) 1.06 mm2. With about 0.66 mm2 of standard cells, 52%
+gives a core of about 7.36 mm2, so about 2.02 mm wide, and a die near 2.7 by
+4.32 mm. The flow derives the outline from these figures.
+
+From west to east the core holds four columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Width
+     - Contents
+   * - receive strip
+     - 110 um
+     - both capture blocks, FIFOs and filters, each path beside its pads, kept
+       below 50% placement density for the ECO
+   * - window column
+     - 784 um
+     - path A's four macros in the north half and path B's in the south half,
+       in facing pairs around channels about 200 um tall
+   * - centre
+     - about 330 um
+     - tags, merge and depacketizer, the merge at mid-height
+   * - line buffer
+     - 685 um
+     - two facing pairs of two-port macros centred on the video pads
+   * - east strip
+     - 70 um
+     - raster and the video output registers
+
+The window macros' pins all lie on one long edge. In each pair the lower
+macro is mirrored about the x axis (MX), so both pin edges face the shared
+channel, and pairs stand back to back. Eight macros and four channels take
+8 x 336.46 + 4 x 200 = 3,492 um of the 3,645 um. Write data enters each
+channel from the west, ``A_DOUT`` is captured in the channel under its pins,
+and the selected words leave at the east mouth. The line buffer's port B
+clock, address and enables sit 310 to 340 um from the macro's west end,
+beside port A's, so port A data enters at the channel's west mouth and port B
+data leaves at its east mouth. The space above and below the line-buffer
+column holds the registers and the SPI slave.
+
+Signals use Metal2 to Metal5, and only Metal5 crosses the macros. The grid and
+the ring are on TopMetal1 and TopMetal2. Each macro's Metal4 supply pins are
+crossed by Metal5 stripes of a macro grid that is tied up to TopMetal1. The
+supply pads are the only sources of the grid.
+
+Clock trees
+-----------
+
+``core_clk`` enters at the south pad row under the centre column. Its tree
+runs a trunk up the centre, with branches west into the four window channels
+and east into the two line-buffer channels, and gives each macro clock pin a
+lead of about 0.8 ns over the registers at its pins. Each receive clock has a
+local tree in the receive strip, so that its insertion delay is close to the
+data's pad and wire delay. ``pix_clk`` serves the east strip and has a branch
+into each line-buffer channel to the port B clock pins, where the port B
+address and enable registers sit, balanced to the raster flops. ``vid_clk``
+leaves from the east strip through ``oc_clock_buf``.
+
+Test
+----
+
+There is full scan with eight chains. Chains enter on ``rxa_data[3:0]`` and
+``rxb_data[3:0]`` and leave on ``vid_data[7:0]`` through ``oc_scan_mux``,
+selected by ``test_mode``. With ``test_mode`` at 1 every domain runs on
+``core_clk`` through its ``oc_clock_mux``, so the chains need no lockup
+latches. Clock gates are ``sg13g2_slgcp_1`` with the test enable on
+``scan_en``. Chains are stitched by location after global placement,
+balanced within 1%, and none ends on a synchronizer's first stage.
+
+Three timing modes are signed off. ``func`` has the functional clocks with
+``test_mode`` and ``scan_en`` at 0. ``shift`` has ``test_mode`` and
+``scan_en`` at 1 and only ``core_clk`` at 40 ns. ``capture`` has
+``test_mode`` at 1, ``scan_en`` at 0 and ``core_clk`` at 40 ns in every
+domain, with no asynchronous exceptions, so that the paths between the
+functional domains, the Gray pointers among them, are timed for setup and hold
+as the capture edge sees them.

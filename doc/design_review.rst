@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it: a normal stream through every unit, the
+limits, errors and mode changes, and the budgets recomputed from the kit's
+views. A second pass over the plan worked five more cases (S1 to S5). Each row
+gives the failing case, its severity, the fix taken into the specification or
+the reason for none, and the test or run that covers it. Bench runs are named
+by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Three row slots counted in Gray code (0, 1, 2, 0) change two bits at
+       the wrap, so a synchronizer can see a slot that does not exist and the
+       raster can read a row that is still being written.
+     - high
+     - Completed and released row counts cross as three-bit Johnson counts
+       modulo 6, one bit changing a step.
+     - ``+test=crossing`` (pixel clock swept against the core clock), the
+       crossings check
+   * - R2
+     - An SPI reset released by a synchronizer on ``spi_sclk`` is still
+       asserted during the first two edges of the first transfer, so that
+       write arrives two bits short.
+     - high
+     - SPI framing is reset asynchronously by ``rst_n`` low or ``spi_cs_n``
+       high, and the release is timed as a recovery check.
+     - ``+test=spi`` (a write and a read in the first transfer after
+       ``rst_n``), recovery in the timing check
+   * - R3
+     - When both paths return with a new sequence base, the merge declares up
+       to 2^31 numbers lost one per cycle, or counts every packet late, and a
+       dead path's stale tag can match again after the 32-bit wrap.
+     - high
+     - A run of four consecutive out-of-range packets restarts the merge and
+       counts one discontinuity; tags are freed as ``NEXT_SEQ`` passes them.
+     - ``+test=sequence`` (jumps forward and backward on both paths, 16-bit
+       and 32-bit wrap)
+   * - R4
+     - A narrow linear sender spreads a field over 562.5 line times, which
+       needs about 22 rows of buffering at each field start and overwrites
+       about 63 unplayed slots a field.
+     - high
+     - The chip accepts narrow gapped senders, states the skew tolerance at
+       the gapped spacing, and drops and counts a packet that would overwrite
+       an unplayed slot.
+     - ``+test=errors`` (linear sender, overwrite count, no corrupted slot)
+   * - R5
+     - A packet's row is known only from its sample row data header, four
+       stations into the read, so with a backlog the merge meets a busy row
+       slot inside a packet and must lose words or stall about 1,000 flops.
+     - medium
+     - The filter puts the line index and the second-row flag into the tag,
+       and the merge starts a packet only when the line buffer has room for
+       its rows.
+     - ``+test=workload`` (drain with the line buffer full), the merge's
+       assertion that a packet read is never interrupted
+   * - R6
+     - ``video_reset`` held for a frame, or a missing frame pulse, stalls the
+       merge, and 16 packets later a packet overwrites the unread tail of an
+       earlier one in its slot.
+     - medium
+     - A packet for an unplayed slot is dropped and counted. During
+       ``video_reset`` the merge drains and discards, and delivery resumes at
+       a packet start.
+     - ``+test=video_reset`` (reset in mid-packet), ``+test=frame_pulse``
+       (pulse withheld)
+   * - R7
+     - A 2,100-byte packet has 263 words, so words 256 to 262 land on the
+       next slot's headers, and slot 15 wraps to slot 0.
+     - medium
+     - The filter cuts a packet at its slot's last word, writes no tag and
+       counts it as oversized.
+     - ``+test=errors`` (an oversized packet in slot 15)
+   * - R8
+     - Both macro types need about 1.0 ns of hold on DIN, BM and ADDR at the
+       slow corner and 0.4 ns at the fast one, so registers at the pins miss
+       hold on about 970 pins.
+     - medium
+     - Macro clock pins lead their pin registers by about 0.8 ns at the slow
+       corner, built by the clock tree script, and hold repair covers the
+       rest.
+     - timing check at both corners, with the lead for each macro in the run
+       record
+   * - R9
+     - No output pad meets 8 pF within its Liberty limits at the slow corner,
+       and the video window left out the uncertainty.
+     - medium
+     - ``sg13g2_IOPadOut30mA`` on the video pins, the pad pins under
+       ``[[timing.macro_pin]]``, and the window stated as 1.55 to 7.06 ns
+       after ``vid_clk``.
+     - electrical and timing checks in ``func`` at both corners
+   * - R10
+     - Port B's clock, address and enables of each two-port macro sit about
+       330 um inside the line-buffer channel, not at the east strip.
+     - medium
+     - A ``pix_clk`` branch into each line-buffer channel, with the port B
+       address and enable registers at those pins.
+     - clock tree run record and the clocks check
+   * - R11
+     - A packet of 4k + 1 words ends in macro 0 and the next starts there, so
+       macro 0 is read twice in a row and a write waits two cycles.
+     - low
+     - A write may wait two cycles, and the FIFO pops only on a granted write.
+     - ``+test=workload`` (packets of 4k + 1 words back to back while the
+       other path writes), the pipeline protocol model
+   * - R12
+     - The pad table listed 19 supplies and 45 west pads, and the die height
+       was given as 4.4 mm.
+     - low
+     - West has two VDD pads, and the die is 4,320 um tall plus the I/O
+       fillers that the supply pads need.
+     - the floorplan check in CI (pad counts per side)
+   * - R13
+     - A 70 um receive strip would be 55 to 60% full with capture, FIFOs and
+       filters, above the 50% kept for the ECO.
+     - low
+     - The strip is 110 um wide.
+     - the floorplan check's density figure for the strip
+   * - S1
+     - With one path 300 us late, its out-of-range packets restart the merge,
+       the healthy path is then out of range too and restarts it again, and
+       this repeats while the skew lasts.
+     - high
+     - A run of out-of-range packets restarts the merge only when the other
+       path has delivered nothing in range or behind for 2 ms; otherwise its
+       packets are dropped and counted as late.
+     - ``+test=skew`` (one path beyond the tolerance)
+   * - S2
+     - Rows reach the raster without their row number, so after
+       ``video_reset`` ends mid-frame, or after a row lost on both paths, the
+       picture stays shifted by some lines.
+     - high
+     - Each row slot keeps its line index. The raster shows a row only on its
+       own line, releases rows that are behind and shows blank lines for
+       missing rows.
+     - ``+test=video_reset`` (reset ending mid-frame), ``+test=loss``
+   * - S3
+     - A packet lost near the end of a field is declared lost only when a
+       packet 15 ahead arrives, in the next field, so the packets held behind
+       it miss their field.
+     - medium
+     - A missing number is also declared lost once a later packet has waited
+       ``LOSS_TIMEOUT`` core cycles since its arrival stamp.
+     - ``+test=loss`` (a loss near the end of a field)
+   * - S4
+     - ``spi_cs_n`` rising 15 ns after the last edge resets the received write
+       before the core has taken it.
+     - high
+     - The completed write's address, data and request toggle sit in flops
+       that only ``rst_n`` resets; ``spi_cs_n`` resets only the framing.
+     - ``+test=spi`` (``spi_cs_n`` rising 15 ns after the last edge)
+   * - S5
+     - In scan capture (``test_mode`` = 1, ``scan_en`` = 0) the paths between
+       the former clock domains are timed in neither mode, so a receive-side
+       Gray pointer can be caught a cycle early in the core and good chips
+       fail their patterns.
+     - medium
+     - A third timing mode, ``capture``, with every domain on ``core_clk`` at
+       40 ns and no asynchronous exceptions, repaired and signed off for setup
+       and hold at both corners.
+     - timing of the ``capture`` mode at both corners
