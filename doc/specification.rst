@@ -322,7 +322,41 @@ packet that starts while ``video_reset`` is 1 is played with
 
 ``oc_depacketizer`` and ``oc_line_buffer`` take ``play_head`` and
 ``play_word`` and the allocation signals, and ``oc_raster`` reads the line
-buffer in the pixel domain. The interfaces among these three are their own.
+buffer in the pixel domain.
+
+- Allocation. For each committed packet the line buffer queues a record
+  (``alloc_line``, ``alloc_two``, ``alloc_new``, ``alloc_slot``,
+  ``alloc_slot2``) in a two-entry FIFO, and the depacketizer pops it
+  (``alloc_pop``) with the packet's first word. A packet that arrives with no
+  matching record, such as one committed before ``video_reset`` and played
+  after it, is dropped whole. ``lb_room`` is 0 while the line buffer is in
+  reset and for one cycle after it, so no allocation is lost at the release.
+- A packet continues a row when its line matches the newest allocated row and
+  that row has not been released. Otherwise it opens a slot, and the second
+  row of a packet always opens one.
+- Writes leave the depacketizer at edge 4 for each pair: a pixel mask of three
+  bits, 60 data bits, and the slot and pair row of the low and high macro.
+  ``wr_done`` gives the number of rows completed by the write (0 to 2).
+- Pair row r of slot s is at macro address r + 320 s. In 1080 formats even
+  words are in pair 0 and odd words in pair 1. A 720p row has 427 words, so
+  its last word and the next row's first can both be even. In 720p odd line
+  indices therefore swap the pairs, and the low and high macros of a pair
+  take separate addresses.
+- ``completed`` (core) and ``released`` (pixel) are Johnson counts, each
+  synchronized in the receiving unit. ``slot_line`` holds the three line
+  indices in core flops and is read by the raster only for rows that the
+  completed count shows.
+- The raster drives ``rd_en``, ``rd_pair``, ``rd_slot`` and ``rd_row`` from
+  its registers into the port B pin registers and captures ``rd_data`` one
+  cycle after the macro samples.
+- At the decision point the raster discards rows that are behind, one every
+  two cycles. With no decision by three samples before the active start the
+  line is shown blank. A shown row is released at sample 4 of the following
+  line. A pulse that is on time still realigns the raster by up to two
+  samples. ``PULSE_MISSING`` is judged at sample 2 of the raster's own line 1,
+  so a late pulse counts in both ``PULSE_MISSING`` and ``PULSE_LATE``. The
+  first pulse after reset is not counted.
+
 The raster's event toggles are ``ev_pulse_early``, ``ev_pulse_late``,
 ``ev_pulse_missing``, ``ev_line_blank`` and ``ev_line_discarded``, and its
 level ``running``.
