@@ -222,7 +222,9 @@ that applies, and writes only an accepted packet into its window.
 #. A malformed header or a packet of fewer than 20 bytes is counted in
    ``HEADER_ERRORS`` and dropped.
 #. A packet longer than a slot is counted in ``OVERSIZE`` and dropped.
-#. While the merge is not synchronized, the packet is accepted.
+#. While the merge is not synchronized, the packet is accepted when the
+   path's slot s mod ``SLOTS`` is free, and otherwise dropped and counted in
+   ``OVERWRITE``.
 #. Let d be how far the packet's sequence number s is ahead of ``NEXT_SEQ``.
    With 0 <= d < 2 x ``SLOTS`` the packet is in range. It is accepted when the
    path's slot s mod ``SLOTS`` is free. Otherwise, if that slot holds s, it is
@@ -234,9 +236,9 @@ that applies, and writes only an accepted packet into its window.
    unless it restarts the merge (see below).
 
 A slot is free when it holds no packet, or when the merge has issued the read
-of the last word of the packet in it. A packet that is accepted but is behind
-``NEXT_SEQ`` by the time its last word is written (because its number was
-declared lost meanwhile) is counted in ``LATE`` and not kept.
+of the last word of the packet in it. A packet that is accepted but is no
+longer in range of ``NEXT_SEQ`` (0 <= d < 2 x ``SLOTS``) in the cycle in which
+its last word is written is counted in ``LATE`` and not kept.
 
 The merge
 ~~~~~~~~~
@@ -260,13 +262,20 @@ path accepts sets ``NEXT_SEQ`` to its sequence number.
   A's, in core cycles, and ``SKEW`` holds the latest value.
 - A packet is played only when the line buffer has free slots for the rows it
   writes (see the video path), so a played packet is never held up inside.
+- The merge commits to a packet, and ``NEXT_SEQ`` advances, in the cycle in
+  which it asks the line buffer for the packet's rows. From then on the
+  packet's tag no longer holds its number.
+- A number whose tag a filter writes in the current cycle is not declared
+  lost in that cycle. A packet counts as accepted for the loss rule once its
+  tag has been written.
 
 Restart. A path's run of out-of-range packets counts packets of that path that
 are out of range and each one ahead of the previous by exactly one. Any packet
 of that path that is not out of range ends the run. A packet that makes a run
 of four restarts the merge when the other path has accepted no packet in range
 or behind for 2 ms (206,000 core cycles): every tag of both windows is freed,
-packets that are being written are dropped, ``DISCONTINUITY`` counts one, the
+except that the slot of a packet in play stays busy until the merge has issued
+the read of its last word, packets that are being written are dropped, ``DISCONTINUITY`` counts one, the
 merge becomes unsynchronized and this packet is accepted as the first of the
 new sequence. Otherwise the packet is counted in ``LATE``, and so is every
 further packet of the run while the other path keeps delivering. A single
@@ -635,6 +644,11 @@ Order of simultaneous requests
      - the packet sees the slot as it was before the cycle
    * - row release by the raster and a row write
      - a slot is reused only after the core has seen its release
+   * - tag write of ``NEXT_SEQ`` and its loss in one cycle
+     - the tag wins and the number is played from the next cycle
+   * - first tag writes of both paths in one cycle while unsynchronized
+     - path A's number sets ``NEXT_SEQ``, and path B's tag is freed in the
+       next cycle unless it is in range
    * - SPI counter clear and a counter event in one cycle
      - the clear wins and the event is not counted
    * - SPI write to ``CONTROL`` and traffic

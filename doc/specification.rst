@@ -299,14 +299,16 @@ a ``start``.
 ``path_rst_n`` (tags and write side); the filter's write port and tag write;
 ``tags``, ``slot_free`` and ``aged[SLOTS-1:0]`` out; ``loss_timeout[23:0]``
 and ``now`` in; ``rd_req``, ``rd_slot``, ``rd_word`` in and ``rd_valid``,
-``rd_data[63:0]`` out; ``free``, ``free_slot`` and ``flush`` in from the
-merge. A tag is aged once it has been valid for ``loss_timeout`` cycles past
+``rd_data[63:0]`` out; the mask ``free[SLOTS-1:0]`` and ``flush`` in from
+the merge. The unplayed copy is freed in the cycle after the commit and the
+played slot in the cycle after its last read, and both can fall on one path in
+one cycle, hence the mask. A tag is aged once it has been valid for ``loss_timeout`` cycles past
 its stamp, and stays aged until freed. A path reset never disturbs a read in
 progress.
 
 ``oc_merge`` (core): ``clk``, ``rst_n``; for each path ``tags_?``,
 ``aged_?``, ``slot_free_?``, the filter's ``tag_wr_?`` and ``tag_?`` in,
-``rd_req_?``, ``rd_slot_?``, ``rd_word_?``, ``free_?``, ``free_slot_?`` out
+``rd_req_?``, ``rd_slot_?``, ``rd_word_?``, ``free_?`` (a mask) out
 and ``rd_valid_?``, ``rd_data_?`` in; ``restart_a``, ``restart_b`` in;
 ``flush``, ``next_seq``, ``synced``, ``history``, ``now`` out;
 ``video_reset`` in; ``lb_query_line``, ``lb_query_two``, ``lb_alloc`` out and
