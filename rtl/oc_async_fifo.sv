@@ -1,0 +1,92 @@
+module oc_async_fifo #(
+  parameter int WIDTH = $bits(oc_pkg::rx_word_t),
+  parameter int DEPTH = 8
+) (
+  input  logic             wr_clk,
+  input  logic             wr_rst_n,
+  input  logic             wr_valid,
+  input  logic [WIDTH-1:0] wr_data,
+  output logic             wr_full,
+  input  logic             rd_clk,
+  input  logic             rd_rst_n,
+  output logic             rd_valid,
+  output logic [WIDTH-1:0] rd_data,
+  input  logic             rd_pop
+);
+
+  localparam int ADDR_BITS = $clog2(DEPTH);
+
+  logic [WIDTH-1:0]   store [DEPTH];
+  logic [ADDR_BITS:0] wr_binary;
+  logic [ADDR_BITS:0] wr_gray;
+  logic [ADDR_BITS:0] wr_gray_synced;
+  logic [ADDR_BITS:0] rd_binary;
+  logic [ADDR_BITS:0] rd_gray;
+  logic [ADDR_BITS:0] rd_gray_synced;
+  logic [ADDR_BITS:0] wr_binary_next;
+  logic [ADDR_BITS:0] rd_binary_next;
+  logic               write;
+  logic               read;
+
+  // write side
+  assign wr_full = wr_gray == {~rd_gray_synced[ADDR_BITS:ADDR_BITS-1], rd_gray_synced[ADDR_BITS-2:0]};
+  assign write = wr_valid && !wr_full;
+  assign wr_binary_next = wr_binary + (ADDR_BITS + 1)'(write);
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_binary <= '0;
+      wr_gray <= '0;
+    end else begin
+      wr_binary <= wr_binary_next;
+      wr_gray <= wr_binary_next ^ (wr_binary_next >> 1);
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (write) begin
+      store[wr_binary[ADDR_BITS-1:0]] <= wr_data;
+    end
+  end
+
+  oc_sync #(
+    .WIDTH (ADDR_BITS + 1)
+  ) u_rd_gray_sync (
+    .clk   (wr_clk),
+    .rst_n (wr_rst_n),
+    .d     (rd_gray),
+    .q     (rd_gray_synced)
+  );
+
+  // read side
+  assign rd_valid = rd_gray != wr_gray_synced;
+  assign rd_data = store[rd_binary[ADDR_BITS-1:0]];
+  assign read = rd_pop && rd_valid;
+  assign rd_binary_next = rd_binary + (ADDR_BITS + 1)'(read);
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_binary <= '0;
+      rd_gray <= '0;
+    end else begin
+      rd_binary <= rd_binary_next;
+      rd_gray <= rd_binary_next ^ (rd_binary_next >> 1);
+    end
+  end
+
+  oc_sync #(
+    .WIDTH (ADDR_BITS + 1)
+  ) u_wr_gray_sync (
+    .clk   (rd_clk),
+    .rst_n (rd_rst_n),
+    .d     (wr_gray),
+    .q     (wr_gray_synced)
+  );
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_pop) begin
+      assert (rd_valid);
+    end
+  end
+
+endmodule

@@ -1,0 +1,16 @@
+module oc_clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic select,
+  output logic clk
+);
+
+  (* keep *)
+  sg13g2_mux2_2 u_mux (
+    .A0 (clk_func),
+    .A1 (clk_test),
+    .S  (select),
+    .X  (clk)
+  );
+
+endmodule

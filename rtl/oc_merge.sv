@@ -1,0 +1,667 @@
+module oc_merge
+  import oc_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // the valid bits come from slot_free, and the low sequence bits are the slot
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  tag_t                 tags_a [SLOTS],
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [SLOTS-1:0]     aged_a,
+  input  logic [SLOTS-1:0]     slot_free_a,
+  input  logic                 tag_wr_a,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  tag_t                 tag_a,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                 rd_req_a,
+  output logic [SLOT_BITS-1:0] rd_slot_a,
+  output logic [WORD_BITS-1:0] rd_word_a,
+  output logic [SLOTS-1:0]     free_a,
+  input  logic                 rd_valid_a,
+  input  logic [63:0]          rd_data_a,
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  tag_t                 tags_b [SLOTS],
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [SLOTS-1:0]     aged_b,
+  input  logic [SLOTS-1:0]     slot_free_b,
+  input  logic                 tag_wr_b,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  tag_t                 tag_b,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                 rd_req_b,
+  output logic [SLOT_BITS-1:0] rd_slot_b,
+  output logic [WORD_BITS-1:0] rd_word_b,
+  output logic [SLOTS-1:0]     free_b,
+  input  logic                 rd_valid_b,
+  input  logic [63:0]          rd_data_b,
+
+  input  logic                 restart_a,
+  input  logic                 restart_b,
+  output logic                 flush,
+  output seq_t                 next_seq,
+  output logic                 synced,
+  output logic [SLOTS-1:0]     history,
+  output stamp_t               now,
+
+  input  logic                 video_reset,
+  output line_t                lb_query_line,
+  output logic                 lb_query_two,
+  output logic                 lb_alloc,
+  input  logic                 lb_room,
+
+  output play_head_t           play_head,
+  output play_word_t           play_word,
+
+  output logic                 ev_lost,
+  output logic                 ev_discontinuity,
+  output logic                 ev_played_a,
+  output logic                 ev_played_b,
+  output logic                 ev_duplicate_a,
+  output logic                 ev_duplicate_b,
+  output logic                 ev_drain_cycle,
+  output logic                 ev_drain_word,
+  output logic [23:0]          skew,
+  output logic                 skew_valid
+);
+
+  localparam int LEAD_BITS = SLOT_BITS + 2;
+  localparam int COUNT_BITS = WORD_BITS + 1;
+
+  typedef logic signed [LEAD_BITS-1:0] lead_t;
+
+  // stamp counter
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      now <= '0;
+    end else begin
+      now <= now + 1'b1;
+    end
+  end
+
+  logic [SLOT_BITS-1:0] next_slot;
+  logic [SLOTS-1:0]     next_mask;
+
+  assign next_slot = next_seq[SLOT_BITS-1:0];
+  assign next_mask = SLOTS'(1) << next_slot;
+
+  // slot in play
+  logic                 play_valid;
+  logic                 play_on_b;
+  logic [SLOT_BITS-1:0] play_slot;
+  logic                 play_gone;
+  logic [SLOTS-1:0]     play_mask_a;
+  logic [SLOTS-1:0]     play_mask_b;
+  logic                 play_present;
+
+  assign play_mask_a = (play_valid && !play_on_b) ? SLOTS'(1) << play_slot : '0;
+  assign play_mask_b = (play_valid && play_on_b) ? SLOTS'(1) << play_slot : '0;
+  assign play_present = play_on_b ? !slot_free_b[play_slot] : !slot_free_a[play_slot];
+
+  // slots that hold a packet still to be played
+  logic [SLOTS-1:0] usable_a;
+  logic [SLOTS-1:0] usable_b;
+
+  assign usable_a = ~slot_free_a & ~play_mask_a & ~free_a;
+  assign usable_b = ~slot_free_b & ~play_mask_b & ~free_b;
+
+  // control state defined further down
+  logic commit;
+  logic commit_room;
+  logic lose_pending;
+  logic lose;
+  logic sync_now;
+  logic restart_in;
+  logic changing;
+  logic decide;
+  logic go;
+  logic give_up;
+  logic rd_busy;
+  logic [COUNT_BITS-1:0] rd_left;
+
+  assign restart_in = synced && (restart_a || restart_b);
+  assign sync_now = !synced && (tag_wr_a || tag_wr_b);
+  assign changing = commit || lose || sync_now || restart_in;
+
+  // lookup, first stage: tags of the next number
+  /* verilator lint_off UNUSEDSIGNAL */
+  tag_t pick_a;
+  tag_t pick_b;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign pick_a = tags_a[next_slot];
+  assign pick_b = tags_b[next_slot];
+
+  logic                look_live;
+  logic                look_valid_a;
+  logic                look_valid_b;
+  logic                look_wrap_a;
+  logic                look_wrap_b;
+  seq_t                look_seq_a;
+  seq_t                look_seq_b;
+  logic [WORD_BITS:0]  look_words_a;
+  logic [WORD_BITS:0]  look_words_b;
+  stamp_t              look_stamp_a;
+  stamp_t              look_stamp_b;
+  line_t               look_line_a;
+  line_t               look_line_b;
+  logic                look_two_a;
+  logic                look_two_b;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      look_live <= 1'b0;
+      look_valid_a <= 1'b0;
+      look_valid_b <= 1'b0;
+    end else begin
+      look_live <= synced && !changing;
+      look_valid_a <= usable_a[next_slot];
+      look_valid_b <= usable_b[next_slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    look_wrap_a <= pick_a.seq[SLOT_BITS];
+    look_wrap_b <= pick_b.seq[SLOT_BITS];
+    look_seq_a <= pick_a.seq;
+    look_seq_b <= pick_b.seq;
+    look_words_a <= pick_a.words;
+    look_words_b <= pick_b.words;
+    look_stamp_a <= pick_a.stamp;
+    look_stamp_b <= pick_b.stamp;
+    look_line_a <= pick_a.line;
+    look_line_b <= pick_b.line;
+    look_two_a <= pick_a.two_rows;
+    look_two_b <= pick_b.two_rows;
+  end
+
+  // lookup, second stage: compare and choose the earlier copy, path A on a tie
+  logic        hit_a;
+  logic        hit_b;
+  logic [23:0] stamp_diff;
+  logic        pick_on_b;
+
+  // a usable tag lies 0 to 2 x SLOTS - 1 ahead, so the slot of NEXT_SEQ holds it or
+  // NEXT_SEQ + SLOTS, and the first bit above the slot tells them apart
+  assign hit_a = look_valid_a && look_wrap_a == next_seq[SLOT_BITS];
+  assign hit_b = look_valid_b && look_wrap_b == next_seq[SLOT_BITS];
+  assign stamp_diff = look_stamp_b - look_stamp_a;
+  assign pick_on_b = hit_b && (!hit_a || stamp_diff[23]);
+
+  logic               found_live;
+  logic               found_a;
+  logic               found_b;
+  logic               found_on_b;
+  logic [WORD_BITS:0] found_words;
+
+  // held through the commit, so the line buffer sees the same query when it allocates
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      found_live <= 1'b0;
+      found_a <= 1'b0;
+      found_b <= 1'b0;
+      found_on_b <= 1'b0;
+    end else if (!go) begin
+      found_live <= look_live && !changing;
+      found_a <= hit_a;
+      found_b <= hit_b;
+      found_on_b <= pick_on_b;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!go) begin
+      found_words <= pick_on_b ? look_words_b : look_words_a;
+      lb_query_line <= pick_on_b ? look_line_b : look_line_a;
+      lb_query_two <= pick_on_b ? look_two_b : look_two_a;
+      skew <= stamp_diff;
+    end
+  end
+
+  // loss conditions
+  logic  found_any;
+  lead_t lead;
+  logic  far_ahead;
+  logic  aged_any;
+
+  assign found_any = found_a || found_b;
+  assign far_ahead = lead >= lead_t'(SLOTS - 1);
+  assign aged_any = |(aged_a & ~play_mask_a & ~free_a & ~next_mask) || |(aged_b & ~play_mask_b & ~free_b & ~next_mask);
+
+  // decision, acted on in the next cycle
+  logic chosen_usable;
+  logic read_free;
+
+  assign chosen_usable = found_on_b ? usable_b[next_slot] : usable_a[next_slot];
+  assign read_free = !rd_busy || rd_left <= COUNT_BITS'(1);
+  assign decide = synced && found_live && !commit && !lose_pending && !restart_in;
+  assign go = decide && found_any && chosen_usable && read_free && (video_reset || lb_room);
+  assign give_up = decide && !found_any && (far_ahead || aged_any);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit <= 1'b0;
+      commit_room <= 1'b0;
+      lose_pending <= 1'b0;
+    end else begin
+      commit <= go;
+      commit_room <= lb_room && !video_reset;
+      lose_pending <= give_up;
+    end
+  end
+
+  // tag writes of the next number that the lookup has not seen yet
+  logic match_a;
+  logic match_b;
+  logic match_a_late;
+  logic match_b_late;
+  logic match_a_later;
+  logic match_b_later;
+  logic match_a_last;
+  logic match_b_last;
+  logic unseen_a;
+  logic unseen_b;
+
+  assign match_a = tag_wr_a && tag_a.seq == next_seq;
+  assign match_b = tag_wr_b && tag_b.seq == next_seq;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match_a_late <= 1'b0;
+      match_b_late <= 1'b0;
+      match_a_later <= 1'b0;
+      match_b_later <= 1'b0;
+      match_a_last <= 1'b0;
+      match_b_last <= 1'b0;
+    end else begin
+      match_a_late <= match_a;
+      match_b_late <= match_b;
+      match_a_later <= match_a_late;
+      match_b_later <= match_b_late;
+      match_a_last <= match_a_later;
+      match_b_last <= match_b_later;
+    end
+  end
+
+  assign unseen_a = match_a || match_a_late || match_a_later || match_a_last;
+  assign unseen_b = match_b || match_b_late || match_b_later || match_b_last;
+
+  // a loss gives way to a copy that arrived meanwhile
+  assign lose = lose_pending && !unseen_a && !unseen_b;
+
+  logic duplicate_a;
+  logic duplicate_b;
+  logic discard;
+
+  assign duplicate_a = commit && found_on_b && (found_a || unseen_a);
+  assign duplicate_b = commit && !found_on_b && (found_b || unseen_b);
+  assign discard = !commit_room || video_reset;
+  assign lb_alloc = commit && !discard;
+
+  // sequence state
+  logic  first_b_near;
+  seq_t  first_gap;
+  lead_t lead_step;
+
+  assign first_gap = tag_b.seq - tag_a.seq;
+  assign first_b_near = first_gap < seq_t'(2 * SLOTS);
+
+  // accepted tags lie 0 to 2 x SLOTS - 1 ahead, so the low bits give the distance
+  logic [SLOT_BITS:0] ahead_a;
+  logic [SLOT_BITS:0] ahead_b;
+
+  assign ahead_a = tag_a.seq[SLOT_BITS:0] - next_seq[SLOT_BITS:0];
+  assign ahead_b = tag_b.seq[SLOT_BITS:0] - next_seq[SLOT_BITS:0];
+
+  always_comb begin
+    lead_step = lead;
+    if (tag_wr_a && lead_t'(ahead_a) > lead_step) begin
+      lead_step = lead_t'(ahead_a);
+    end
+    if (tag_wr_b && lead_t'(ahead_b) > lead_step) begin
+      lead_step = lead_t'(ahead_b);
+    end
+    if ((commit || lose) && lead_step != lead_t'(-1)) begin
+      lead_step = lead_step - lead_t'(1);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      synced <= 1'b0;
+      next_seq <= '0;
+      lead <= lead_t'(-1);
+      history <= '0;
+      flush <= 1'b0;
+    end else begin
+      flush <= restart_in;
+
+      if (restart_in) begin
+        synced <= 1'b0;
+        lead <= lead_t'(-1);
+      end else if (sync_now) begin
+        synced <= 1'b1;
+        next_seq <= tag_wr_a ? tag_a.seq : tag_b.seq;
+        lead <= (tag_wr_a && tag_wr_b && first_b_near) ? lead_t'(first_gap[SLOT_BITS:0]) : lead_t'(0);
+      end else if (synced) begin
+        lead <= lead_step;
+      end
+
+      if (commit || lose) begin
+        next_seq <= next_seq + 1'b1;
+      end
+
+      if (restart_in) begin
+        history <= '0;
+      end else if (commit) begin
+        history[next_slot] <= 1'b1;
+      end else if (lose) begin
+        history[next_slot] <= 1'b0;
+      end
+    end
+  end
+
+  // read stream
+  logic [SLOTS-1:0] keep_a;
+  logic [SLOTS-1:0] keep_b;
+  logic             play_ends;
+  logic             record_next;
+  logic             rd_first;
+  logic             rd_record;
+
+  assign rd_busy = rd_req_a || rd_req_b;
+  assign play_ends = rd_busy && rd_left == '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_req_a <= 1'b0;
+      rd_req_b <= 1'b0;
+      rd_left <= '0;
+      rd_first <= 1'b0;
+      rd_record <= 1'b0;
+      record_next <= 1'b0;
+    end else if (commit) begin
+      rd_req_a <= !found_on_b;
+      rd_req_b <= found_on_b;
+      rd_left <= found_words - 1'b1;
+      rd_first <= 1'b1;
+      rd_record <= record_next;
+      record_next <= !record_next;
+    end else if (rd_left != '0) begin
+      rd_left <= rd_left - 1'b1;
+      rd_first <= 1'b0;
+    end else begin
+      rd_req_a <= 1'b0;
+      rd_req_b <= 1'b0;
+      rd_first <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit && !found_on_b) begin
+      rd_slot_a <= next_slot;
+      rd_word_a <= '0;
+    end else if (rd_req_a) begin
+      rd_word_a <= rd_word_a + 1'b1;
+    end
+
+    if (commit && found_on_b) begin
+      rd_slot_b <= next_slot;
+      rd_word_b <= '0;
+    end else if (rd_req_b) begin
+      rd_word_b <= rd_word_b + 1'b1;
+    end
+  end
+
+  // the packet in play keeps its slot until the cycle after its last read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      play_valid <= 1'b0;
+      play_on_b <= 1'b0;
+      play_slot <= '0;
+      play_gone <= 1'b0;
+    end else if (commit) begin
+      play_valid <= 1'b1;
+      play_on_b <= found_on_b;
+      play_slot <= next_slot;
+      play_gone <= 1'b0;
+    end else if (play_ends) begin
+      play_valid <= 1'b0;
+    end else if (play_valid && !play_present) begin
+      play_gone <= 1'b1;
+    end
+  end
+
+  // a path reset can clear the tag under the packet in play, and then the slot may already hold a new one
+  logic slot_done;
+
+  assign slot_done = play_ends && play_valid && !play_gone && play_present;
+  assign keep_a = play_mask_a | ((commit && !found_on_b) ? next_mask : '0);
+  assign keep_b = play_mask_b | ((commit && found_on_b) ? next_mask : '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_a <= '0;
+      free_b <= '0;
+    end else begin
+      free_a <= restart_in ? ~keep_a : '0;
+      free_b <= restart_in ? ~keep_b : '0;
+
+      if (slot_done && !play_on_b) begin
+        free_a[play_slot] <= 1'b1;
+      end
+      if (slot_done && play_on_b) begin
+        free_b[play_slot] <= 1'b1;
+      end
+
+      if (duplicate_a) begin
+        free_a[next_slot] <= 1'b1;
+      end
+      if (duplicate_b) begin
+        free_b[next_slot] <= 1'b1;
+      end
+
+      if (sync_now && tag_wr_a && tag_wr_b && !first_b_near) begin
+        free_b[tag_b.seq[SLOT_BITS-1:0]] <= 1'b1;
+      end
+    end
+  end
+
+  // packet records, two so that a commit can overlap the return of the packet before
+  line_t record_line [2];
+  logic  record_two [2];
+  logic  record_discard [2];
+
+  always_ff @(posedge clk) begin
+    if (commit) begin
+      record_line[record_next] <= lb_query_line;
+      record_two[record_next] <= lb_query_two;
+      record_discard[record_next] <= discard;
+    end
+  end
+
+  // read marks, delayed to meet the data from the windows
+  localparam int RETURN_STAGES = 4;
+
+  logic [2:0] mark [RETURN_STAGES];
+
+  always_ff @(posedge clk) begin
+    mark[0] <= {rd_first, rd_left == '0, rd_record};
+    for (int i = 1; i < RETURN_STAGES; i++) begin
+      mark[i] <= mark[i-1];
+    end
+  end
+
+  // header strip and byte alignment, edge 3
+  logic        arrive;
+  logic [63:0] word;
+  logic        word_first;
+  logic        word_last;
+  logic        word_record;
+
+  assign arrive = rd_valid_a || rd_valid_b;
+  assign word = rd_valid_b ? rd_data_b : rd_data_a;
+  assign {word_first, word_last, word_record} = mark[RETURN_STAGES-1];
+
+  logic [2:0]  at_word;
+  logic [2:0]  index;
+  logic        cur_two;
+  line_t       cur_line;
+  logic        cur_discard;
+  logic [11:0] length1;
+  logic [11:0] length2;
+  pixel_t      offset;
+  logic [11:0] remaining;
+  logic        opened;
+  logic        tail_due;
+  logic [47:0] prev;
+
+  assign index = word_first ? 3'd0 : at_word;
+
+  logic        emit_body;
+  logic        emit;
+  logic [11:0] remaining_after;
+  logic [63:0] body;
+  logic [63:0] tail;
+
+  assign emit_body = arrive && index >= (cur_two ? 3'd4 : 3'd3) && remaining != '0;
+  assign emit = emit_body || tail_due;
+  assign remaining_after = remaining <= 12'd8 ? 12'd0 : remaining - 12'd8;
+  assign body = cur_two ? {prev[47:0], word[63:48]} : {prev[31:0], word[63:32]};
+  assign tail = cur_two ? {prev[47:0], 16'd0} : {prev[31:0], 32'd0};
+
+  always_ff @(posedge clk) begin
+    prev <= word[47:0];
+
+    if (arrive && word_first) begin
+      cur_two <= record_two[word_record];
+      cur_line <= record_line[word_record];
+      cur_discard <= record_discard[word_record];
+    end
+
+    if (arrive && index == 3'd1) begin
+      length1 <= word[11:0];
+    end
+
+    if (arrive && index == 3'd2) begin
+      offset <= word[42:32];
+      length2 <= cur_two ? word[27:16] : 12'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      at_word <= '0;
+      remaining <= '0;
+      opened <= 1'b0;
+      tail_due <= 1'b0;
+    end else begin
+      if (arrive) begin
+        at_word <= (index == 3'd4) ? 3'd4 : index + 3'd1;
+      end
+
+      if (arrive && word_first) begin
+        remaining <= '0;
+        opened <= 1'b0;
+      end else if (arrive && index == 3'd2) begin
+        remaining <= length1 + (cur_two ? word[27:16] : 12'd0);
+      end else if (emit) begin
+        remaining <= remaining_after;
+        opened <= 1'b1;
+      end
+
+      tail_due <= arrive && word_last && (emit_body ? remaining_after : remaining) != '0;
+    end
+  end
+
+  logic        out_valid;
+  logic        out_first;
+  logic        out_last;
+  logic [3:0]  out_bytes;
+  logic [63:0] out_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_first <= 1'b0;
+      out_last <= 1'b0;
+      out_bytes <= '0;
+    end else begin
+      out_valid <= emit;
+      out_first <= emit && !opened;
+      out_last <= emit && remaining <= 12'd8;
+      out_bytes <= remaining >= 12'd8 ? 4'd8 : remaining[3:0];
+    end
+  end
+
+  assign play_word.valid = out_valid;
+  assign play_word.first = out_first;
+  assign play_word.last = out_last;
+  assign play_word.bytes = out_bytes;
+  assign play_word.data = out_data;
+
+  always_ff @(posedge clk) begin
+    out_data <= tail_due ? tail : body;
+
+    if (emit && !opened) begin
+      play_head.line <= cur_line;
+      play_head.offset <= offset;
+      play_head.length <= length1;
+      play_head.two_rows <= cur_two;
+      play_head.length2 <= length2;
+      play_head.discard <= cur_discard;
+    end
+  end
+
+  // events
+  assign ev_played_a = commit && !found_on_b;
+  assign ev_played_b = commit && found_on_b;
+  assign ev_duplicate_a = duplicate_a;
+  assign ev_duplicate_b = duplicate_b;
+  assign ev_lost = lose;
+  assign ev_discontinuity = flush;
+  assign skew_valid = commit && found_a && found_b;
+  assign ev_drain_word = !video_reset && rd_busy;
+  assign ev_drain_cycle = !video_reset && (rd_busy || (found_live && found_any && lb_room));
+
+  // a packet is read without a gap once its first read is issued
+  logic read_owed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_owed <= 1'b0;
+    end else begin
+      read_owed <= rd_busy && rd_left != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_owed) begin
+      assert (rd_busy && !rd_first);
+    end
+
+    if (commit) begin
+      assert (!rd_busy || rd_left == '0);
+    end
+
+    if (synced && tag_wr_a) begin
+      assert (tag_a.seq - next_seq < seq_t'(2 * SLOTS));
+    end
+
+    if (synced && tag_wr_b) begin
+      assert (tag_b.seq - next_seq < seq_t'(2 * SLOTS));
+    end
+
+    assert (!(rd_valid_a && rd_valid_b));
+
+    if (look_live && hit_a) begin
+      assert (look_seq_a == next_seq);
+    end
+
+    if (look_live && hit_b) begin
+      assert (look_seq_b == next_seq);
+    end
+  end
+
+endmodule

@@ -1,0 +1,433 @@
+module oc_regs
+  import oc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        video_rst_n,
+  input  logic        scan_en,
+  input  logic        pin_rst_n,
+
+  input  logic        spi_cs_n,
+  input  logic        spi_wr_toggle,
+  input  logic [6:0]  spi_wr_addr,
+  input  logic [31:0] spi_wr_data,
+  input  logic        spi_rd_toggle,
+  input  logic [6:0]  spi_rd_addr,
+  output logic [31:0] spi_rd_data,
+  output logic        spi_rd_done_toggle,
+
+  output logic        rxa_reset,
+  output logic        rxb_reset,
+  output logic        video_reset,
+  output logic [1:0]  format,
+  output logic        ssrc_check_a,
+  output logic        ssrc_check_b,
+  output logic [6:0]  payload_type,
+  output logic [31:0] ssrc_a,
+  output logic [31:0] ssrc_b,
+  output logic [23:0] loss_timeout,
+  output logic [8:0]  line_offset,
+
+  input  logic        synced,
+  input  logic        active_a,
+  input  logic        active_b,
+  input  seq_t        next_seq,
+  input  logic [23:0] skew,
+  input  logic        skew_valid,
+
+  // bit n counts at 0x10 + n (path A) or 0x20 + n (path B)
+  input  logic [7:0]  filter_events_a,
+  input  logic [7:0]  filter_events_b,
+
+  input  logic        ev_played_a,
+  input  logic        ev_played_b,
+  input  logic        ev_duplicate_a,
+  input  logic        ev_duplicate_b,
+  input  logic        ev_lost,
+  input  logic        ev_discontinuity,
+  input  logic        ev_drain_word,
+  input  logic        ev_drain_cycle,
+
+  input  logic        ev_pulse_early,
+  input  logic        ev_pulse_late,
+  input  logic        ev_pulse_missing,
+  input  logic        ev_line_blank,
+  input  logic        ev_line_discarded,
+  input  logic        running,
+
+  output logic        irq
+);
+
+  localparam logic [31:0] CHIP_ID = 32'h4F43_0001;
+
+  localparam logic [6:0] ADDR_ID = 7'h00;
+  localparam logic [6:0] ADDR_CONTROL = 7'h01;
+  localparam logic [6:0] ADDR_PAYLOAD_TYPE = 7'h02;
+  localparam logic [6:0] ADDR_SSRC_A = 7'h03;
+  localparam logic [6:0] ADDR_SSRC_B = 7'h04;
+  localparam logic [6:0] ADDR_LOSS_TIMEOUT = 7'h05;
+  localparam logic [6:0] ADDR_LINE_OFFSET = 7'h06;
+  localparam logic [6:0] ADDR_IRQ_ENABLE = 7'h07;
+  localparam logic [6:0] ADDR_IRQ_STATUS = 7'h08;
+  localparam logic [6:0] ADDR_STATUS = 7'h09;
+  localparam logic [6:0] ADDR_NEXT_SEQ = 7'h0A;
+  localparam logic [6:0] ADDR_SKEW = 7'h0B;
+  localparam logic [6:0] ADDR_DRAIN_WORDS = 7'h0C;
+  localparam logic [6:0] ADDR_DRAIN_CYCLES = 7'h0D;
+
+  localparam int COUNTERS = 27;
+  localparam int DUPLICATE_A = 6;
+  localparam int DUPLICATE_B = 15;
+  localparam int DRAIN_WORDS = 25;
+  localparam int DRAIN_CYCLES = 26;
+
+  localparam logic [6:0] COUNTER_ADDRESS [COUNTERS] = '{
+    7'h10, 7'h11, 7'h12, 7'h13, 7'h14, 7'h15, 7'h16, 7'h17, 7'h18,
+    7'h20, 7'h21, 7'h22, 7'h23, 7'h24, 7'h25, 7'h26, 7'h27, 7'h28,
+    7'h30, 7'h31, 7'h32, 7'h33, 7'h34, 7'h35, 7'h36,
+    ADDR_DRAIN_WORDS, ADDR_DRAIN_CYCLES
+  };
+
+  logic                wr_sync;
+  logic                rd_sync;
+  logic                wr_seen;
+  logic                rd_seen;
+  logic                write;
+  logic                read;
+  logic                idle_sync;
+  logic                pin_rst_sync;
+  logic                overlap;
+  logic                accept;
+  logic [6:0]          read_address;
+
+  logic [4:0]          raster_sync;
+  logic [4:0]          raster_seen;
+  logic [4:0]          raster_event;
+  logic                running_sync;
+
+  logic [COUNTERS-1:0] count_first;
+  logic [COUNTERS-1:0] count_second;
+  logic [COUNTERS-1:0] clear;
+  logic [COUNTERS-1:0] read_hit;
+  logic [31:0]         counter [COUNTERS];
+  logic [31:0]         counter_value;
+
+  logic [6:0]          control;
+  logic [6:0]          irq_enable;
+  logic [6:0]          irq_status;
+  logic [6:0]          irq_event;
+  logic [6:0]          irq_clear;
+  logic                active_a_seen;
+  logic                active_b_seen;
+  logic [23:0]         skew_q;
+  logic [31:0]         register_value;
+  logic [31:0]         rd_data_q;
+  logic                irq_q;
+
+  logic                gate_test;
+  logic                ssrc_a_clk;
+  logic                ssrc_b_clk;
+  logic                loss_timeout_clk;
+  logic                skew_clk;
+  logic                rd_data_clk;
+
+  // gated clocks also run while rst_n is low, for a reset that arrives with no
+  // falling edge (time zero in simulation) must still load the reset values
+  assign gate_test = scan_en | ~rst_n;
+
+  // spi requests
+  oc_sync #(
+    .WIDTH (2)
+  ) u_spi_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     ({spi_wr_toggle, spi_rd_toggle}),
+    .q     ({wr_sync, rd_sync})
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_seen <= 1'b0;
+      rd_seen <= 1'b0;
+    end else begin
+      wr_seen <= wr_sync;
+      rd_seen <= rd_sync;
+    end
+  end
+
+  assign write = wr_sync ^ wr_seen;
+  assign read = rd_sync ^ rd_seen;
+
+  // a transfer that overlaps rst_n writes nothing and reads 0
+  // chip select and the pin share one synchronizer to keep their order, and the
+  // flag has no reset because it must work through reset
+  // a write request is seen no later than the chip select that ends its
+  // transfer, and the flag still holds in that cycle
+  oc_sync #(
+    .WIDTH (2)
+  ) u_select_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     ({spi_cs_n, pin_rst_n}),
+    .q     ({idle_sync, pin_rst_sync})
+  );
+
+  always_ff @(posedge clk) begin
+    if (idle_sync) begin
+      overlap <= 1'b0;
+    end else if (!pin_rst_sync) begin
+      overlap <= 1'b1;
+    end
+  end
+
+  assign accept = write && !overlap;
+  assign read_address = spi_rd_addr | {7{overlap}};
+
+  // raster events
+  // held in the video reset too, because the raster's toggles return to 0
+  // when video_reset is applied and that return is no event
+  oc_sync #(
+    .WIDTH (6)
+  ) u_raster_sync (
+    .clk   (clk),
+    .rst_n (video_rst_n),
+    .d     ({running, ev_line_discarded, ev_line_blank, ev_pulse_missing, ev_pulse_late, ev_pulse_early}),
+    .q     ({running_sync, raster_sync})
+  );
+
+  always_ff @(posedge clk or negedge video_rst_n) begin
+    if (!video_rst_n) begin
+      raster_seen <= '0;
+    end else begin
+      raster_seen <= raster_sync;
+    end
+  end
+
+  assign raster_event = raster_sync ^ raster_seen;
+
+  // counter events
+  always_comb begin
+    count_first = '0;
+    count_second = '0;
+    count_first[7:0] = filter_events_a;
+    count_first[8] = ev_played_a;
+    count_first[16:9] = filter_events_b;
+    count_first[17] = ev_played_b;
+    count_first[18] = ev_lost;
+    count_first[19] = ev_discontinuity;
+    count_first[24:20] = raster_event;
+    count_first[DRAIN_WORDS] = ev_drain_word;
+    count_first[DRAIN_CYCLES] = ev_drain_cycle;
+    count_second[DUPLICATE_A] = ev_duplicate_a;
+    count_second[DUPLICATE_B] = ev_duplicate_b;
+  end
+
+  always_comb begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      clear[i] = accept && (spi_wr_addr == COUNTER_ADDRESS[i]);
+      read_hit[i] = read_address == COUNTER_ADDRESS[i];
+    end
+    clear[DRAIN_WORDS] = accept && (spi_wr_addr == ADDR_DRAIN_WORDS || spi_wr_addr == ADDR_DRAIN_CYCLES);
+    clear[DRAIN_CYCLES] = clear[DRAIN_WORDS];
+  end
+
+  // counters
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic        gclk;
+    logic [31:0] value;
+
+    oc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (clear[i] | count_first[i] | count_second[i]),
+      .test_enable (gate_test),
+      .gclk        (gclk)
+    );
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else if (clear[i]) begin
+        value <= '0;
+      end else begin
+        value <= value + 32'(count_first[i]) + 32'(count_second[i]);
+      end
+    end
+
+    assign counter[i] = value;
+  end
+
+  // control registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control <= '0;
+    end else if (accept && spi_wr_addr == ADDR_CONTROL) begin
+      control <= {spi_wr_data[9:8], spi_wr_data[5:4], spi_wr_data[2:0]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      payload_type <= 7'd96;
+    end else if (accept && spi_wr_addr == ADDR_PAYLOAD_TYPE) begin
+      payload_type <= spi_wr_data[6:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_offset <= 9'd128;
+    end else if (accept && spi_wr_addr == ADDR_LINE_OFFSET) begin
+      line_offset <= spi_wr_data[8:0];
+    end
+  end
+
+  oc_clock_gate u_ssrc_a_gate (
+    .clk         (clk),
+    .enable      (accept && spi_wr_addr == ADDR_SSRC_A),
+    .test_enable (gate_test),
+    .gclk        (ssrc_a_clk)
+  );
+
+  always_ff @(posedge ssrc_a_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ssrc_a <= '0;
+    end else begin
+      ssrc_a <= spi_wr_data;
+    end
+  end
+
+  oc_clock_gate u_ssrc_b_gate (
+    .clk         (clk),
+    .enable      (accept && spi_wr_addr == ADDR_SSRC_B),
+    .test_enable (gate_test),
+    .gclk        (ssrc_b_clk)
+  );
+
+  always_ff @(posedge ssrc_b_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ssrc_b <= '0;
+    end else begin
+      ssrc_b <= spi_wr_data;
+    end
+  end
+
+  oc_clock_gate u_loss_timeout_gate (
+    .clk         (clk),
+    .enable      (accept && spi_wr_addr == ADDR_LOSS_TIMEOUT),
+    .test_enable (gate_test),
+    .gclk        (loss_timeout_clk)
+  );
+
+  always_ff @(posedge loss_timeout_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loss_timeout <= 24'(LOSS_TIMEOUT_RESET);
+    end else begin
+      loss_timeout <= spi_wr_data[23:0];
+    end
+  end
+
+  assign rxa_reset = control[0];
+  assign rxb_reset = control[1];
+  assign video_reset = control[2];
+  assign format = control[4:3];
+  assign ssrc_check_a = control[5];
+  assign ssrc_check_b = control[6];
+
+  // skew
+  oc_clock_gate u_skew_gate (
+    .clk         (clk),
+    .enable      (skew_valid),
+    .test_enable (gate_test),
+    .gclk        (skew_clk)
+  );
+
+  always_ff @(posedge skew_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skew_q <= '0;
+    end else begin
+      skew_q <= skew;
+    end
+  end
+
+  // interrupt
+  // an event wins over a clearing write in the same cycle
+  assign irq_event = {
+    active_b_seen & ~active_b,
+    active_a_seen & ~active_a,
+    raster_event[3],
+    |raster_event[2:0],
+    filter_events_a[5] | filter_events_b[5],
+    ev_discontinuity,
+    ev_lost
+  };
+  assign irq_clear = (accept && spi_wr_addr == ADDR_IRQ_STATUS) ? spi_wr_data[6:0] : '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_a_seen <= 1'b0;
+      active_b_seen <= 1'b0;
+      irq_status <= '0;
+      irq_q <= 1'b0;
+    end else begin
+      active_a_seen <= active_a;
+      active_b_seen <= active_b;
+      irq_status <= (irq_status & ~irq_clear) | irq_event;
+      irq_q <= |(irq_status & irq_enable);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_enable <= '0;
+    end else if (accept && spi_wr_addr == ADDR_IRQ_ENABLE) begin
+      irq_enable <= spi_wr_data[6:0];
+    end
+  end
+
+  assign irq = irq_q;
+
+  // read
+  always_comb begin
+    case (read_address)
+      ADDR_ID:           register_value = CHIP_ID;
+      ADDR_CONTROL:      register_value = {22'd0, control[6:5], 2'd0, control[4:3], 1'b0, control[2:0]};
+      ADDR_PAYLOAD_TYPE: register_value = {25'd0, payload_type};
+      ADDR_SSRC_A:       register_value = ssrc_a;
+      ADDR_SSRC_B:       register_value = ssrc_b;
+      ADDR_LOSS_TIMEOUT: register_value = {8'd0, loss_timeout};
+      ADDR_LINE_OFFSET:  register_value = {23'd0, line_offset};
+      ADDR_IRQ_ENABLE:   register_value = {25'd0, irq_enable};
+      ADDR_IRQ_STATUS:   register_value = {25'd0, irq_status};
+      ADDR_STATUS:       register_value = {28'd0, running_sync, active_b, active_a, synced};
+      ADDR_NEXT_SEQ:     register_value = next_seq;
+      ADDR_SKEW:         register_value = {{8{skew_q[23]}}, skew_q};
+      default:           register_value = '0;
+    endcase
+  end
+
+  always_comb begin
+    counter_value = '0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      counter_value = counter_value | (counter[i] & {32{read_hit[i]}});
+    end
+  end
+
+  oc_clock_gate u_rd_data_gate (
+    .clk         (clk),
+    .enable      (read),
+    .test_enable (gate_test),
+    .gclk        (rd_data_clk)
+  );
+
+  always_ff @(posedge rd_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_data_q <= '0;
+    end else begin
+      rd_data_q <= register_value | counter_value;
+    end
+  end
+
+  assign spi_rd_data = rd_data_q;
+  assign spi_rd_done_toggle = rd_seen;
+
+endmodule

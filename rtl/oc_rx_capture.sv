@@ -1,0 +1,95 @@
+module oc_rx_capture
+  import oc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [15:0] rx_data,
+  input  logic        rx_valid,
+  input  logic        rx_start,
+  input  logic        rx_end,
+  output logic        word_valid,
+  output rx_word_t    word
+);
+
+  // pad registers
+  logic [15:0] data_q;
+  logic        valid_q;
+  logic        start_q;
+  logic        end_q;
+
+  always_ff @(posedge clk) begin
+    data_q <= rx_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_q <= 1'b0;
+      start_q <= 1'b0;
+      end_q <= 1'b0;
+    end else begin
+      valid_q <= rx_valid;
+      start_q <= rx_start;
+      end_q <= rx_end;
+    end
+  end
+
+  // word packing
+  logic        open;
+  logic        beat;
+  logic        emit;
+  logic [2:0]  count;
+  logic        pack_first;
+  logic        pack_final;
+  logic [63:0] pack;
+  logic [1:0]  position;
+
+  assign beat = valid_q && (open || start_q);
+
+  // a full word waits for the next beat, which tells whether it was the last
+  always_comb begin
+    emit = 1'b0;
+    if (pack_final) begin
+      emit = 1'b1;
+    end else if (beat && count == 3'd4) begin
+      emit = 1'b1;
+    end else if (beat && start_q && count != 3'd0) begin
+      emit = 1'b1;
+    end
+  end
+
+  assign position = (emit || count == 3'd0) ? 2'd0 : count[1:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open <= 1'b0;
+      count <= 3'd0;
+      pack_first <= 1'b0;
+      pack_final <= 1'b0;
+    end else if (beat) begin
+      open <= !end_q;
+      pack_final <= end_q;
+      if (position == 2'd0) begin
+        count <= 3'd1;
+        pack_first <= start_q;
+      end else begin
+        count <= count + 3'd1;
+      end
+    end else if (emit) begin
+      count <= 3'd0;
+      pack_final <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat) begin
+      pack[63 - 16 * position -: 16] <= data_q;
+    end
+  end
+
+  assign word_valid = emit;
+  assign word.data = pack;
+  assign word.first = pack_first;
+  assign word.last = pack_final || start_q;
+  assign word.beats = count[1:0] - 2'd1;
+
+endmodule
