@@ -181,8 +181,13 @@ Clock-domain crossings
 Read and write pipeline
 -----------------------
 
-Window read to line-buffer write takes six core cycles, one less than the
-limit, so one stage is spare for a repeater if the floorplan needs it. Edge 0
+Window read to line-buffer write takes six core cycles for every payload
+byte except the tail of a packet, which takes seven, within the limit of
+seven. Header strip and byte alignment take each aligned word from two
+window words, so the bytes of a packet's last window word that lie past the
+alignment boundary leave the merge one cycle after that word. The plan's
+spare stage is therefore used by the tail, and the floorplan must close
+without a repeater stage. Edge 0
 is the core clock edge at which a window macro samples the read address, and
 edge 6 the one at which a line-buffer macro samples the write.
 
