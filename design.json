@@ -25,18 +25,46 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 9.708, "target_ns": 9.708},
-    {"port": "rxa_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "rxb_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "pix_clk", "period_ns": 13.468, "target_ns": 13.468},
-    {"port": "spi_sclk", "period_ns": 100.0, "target_ns": 100.0}
+    {
+      "port": "core_clk",
+      "period_ns": 9.708,
+      "target_ns": 9.708
+    },
+    {
+      "port": "rxa_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "rxb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "pix_clk",
+      "period_ns": 13.468,
+      "target_ns": 13.468
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "oystercatcher_tb",
-    "files": ["tb/oystercatcher_tb.sv"],
+    "files": [
+      "tb/oystercatcher_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": null,
     "plusargs": [
       "+test=workload",
@@ -54,9 +82,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/oc_model.py",
-  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_2P_1024x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/oystercatcher_func.sdc"]},
-  "goal": {"figure": "bench_drain_words_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/oystercatcher_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_drain_words_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,29 @@
+# the flow reads a copy of this file from its results folder, so the
+# functional constraints are looked for beside the original as well
+set constraints_dir [file dirname [info script]]
+if {![file exists $constraints_dir/oystercatcher_functional.sdc]} {
+  set constraints_dir [file dirname $::env(SDC_FILE)]
+}
+
+# scan_en and test_mode stay free, so that placement and repair see the shift
+# paths through the test clock muxes beside the functional ones
+source $constraints_dir/oystercatcher_functional.sdc
+
+# the shift mode's scan-in budget against core_clk, for hold repair at the
+# chain heads
+set_input_delay -clock core_clk -min 0.0 -add_delay [get_ports {rxa_data[0] rxa_data[1] rxa_data[2] rxa_data[3] rxb_data[0] rxb_data[1] rxb_data[2] rxb_data[3]}]
+
+# With test_mode free every domain also sees core_clk, and scan chains join
+# domains that never talk in functional use. Each such pair is bounded like a
+# crossing so that repair keeps to real paths.
+set test_pairs {
+  {rxa_clk rxb_clk} {rxb_clk rxa_clk} {rxa_clk pix_clk} {pix_clk rxa_clk}
+  {rxb_clk pix_clk} {pix_clk rxb_clk} {rxa_clk spi_sclk} {spi_sclk rxa_clk}
+  {rxb_clk spi_sclk} {spi_sclk rxb_clk} {pix_clk spi_sclk} {spi_sclk pix_clk}
+  {core_clk vid_clk} {rxa_clk vid_clk} {rxb_clk vid_clk} {spi_sclk vid_clk}
+}
+foreach pair $test_pairs {
+  lassign $pair launch capture
+  set_max_delay 9.708 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+  set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+}

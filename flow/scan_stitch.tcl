@@ -1,0 +1,176 @@
+set block [ord::get_db_block]
+
+proc scan_pad_net {block port pin} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "scan_stitch: no port $port"
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        return [list $inst $net]
+      }
+    }
+  }
+  error "scan_stitch: no connected pad cell on $port"
+}
+
+# chain heads, scan-in nets on the core side of the receive pads
+set heads {}
+foreach port {rxa_data[0] rxa_data[1] rxa_data[2] rxa_data[3] rxb_data[0] rxb_data[1] rxb_data[2] rxb_data[3]} {
+  lassign [scan_pad_net $block $port p2c] pad net
+  lassign [$pad getLocation] x y
+  lappend heads [list $port $net $y]
+}
+
+# chain tails, the scan input of the mux in front of each video pad
+set tails {}
+for {set k 0} {$k < 8} {incr k} {
+  lassign [scan_pad_net $block "vid_data\[$k\]" c2p] pad net
+  set mux ""
+  while {$mux eq "" && $net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_mux2_* $master]} {
+      set mux $driver
+    } elseif {[string match sg13g2_buf_* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  if {$mux eq ""} {
+    error "scan_stitch: vid_data\[$k\] is not driven by a scan mux"
+  }
+  lappend tails [$mux findITerm A1]
+}
+
+# scan flops
+set scan_flops {}
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    lappend scan_flops $inst
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+      incr unplaced
+    }
+  }
+}
+
+# chains of 100 flops or more keep a difference of one flop within 1%
+if {[llength $scan_flops] < 800} {
+  error "scan_stitch: only [llength $scan_flops] scan flops, run scan_replace first"
+}
+
+# With every pad placed the flow skips its placement ahead of this step, so the
+# chains get a global placement of their own.
+if {$unplaced > 0} {
+  global_placement -skip_io -density $::env(PLACE_DENSITY)
+}
+
+set flops {}
+foreach inst $scan_flops {
+  set box [$inst getBBox]
+  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Eight bands of equal count from north to south. The highest scan-in pad
+# takes the northernmost band.
+set heads [lsort -real -decreasing -index 2 $heads]
+set flops [lsort -integer -decreasing -index 2 $flops]
+set count [llength $flops]
+
+# Each band is walked from west to east in columns 40 um wide, up one column
+# and down the next.
+set column [expr {int(40.0 * [$block getDbUnitsPerMicron])}]
+set chains {}
+for {set band 0} {$band < 8} {incr band} {
+  set first [expr {$band * $count / 8}]
+  set last [expr {($band + 1) * $count / 8 - 1}]
+  set walk {}
+  foreach flop [lrange $flops $first $last] {
+    lassign $flop inst x y
+    set index [expr {$x / $column}]
+    set key [expr {$index % 2 ? -$y : $y}]
+    lappend walk [list $inst $index $key]
+  }
+  set walk [lsort -integer -index 2 $walk]
+  set walk [lsort -integer -index 1 $walk]
+  lappend chains [lmap step $walk {lindex $step 0}]
+}
+
+# The last flop of a chain must be fed by logic, so that no chain ends on a
+# synchronizer stage, whose output may reach nothing but the next stage.
+proc fed_by_logic {inst} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[[$iterm getInst] getMaster] getName]
+      return [expr {![regexp {^sg13g2_(s?df|dl|tie|buf|IOPad)} $driver]}]
+    }
+  }
+  return 0
+}
+
+set stitched {}
+foreach chain $chains head $heads {
+  set tail [llength $chain]
+  while {$tail > 0 && ![fed_by_logic [lindex $chain $tail-1]]} {
+    incr tail -1
+  }
+  if {$tail == 0} {
+    error "scan_stitch: no flop of a band is fed by logic"
+  }
+  set chain [concat [lreplace $chain $tail-1 $tail-1] [lrange $chain $tail-1 $tail-1]]
+  lappend stitched [list [lindex $head 0] [lindex $head 1] $chain]
+}
+
+# connect, from the scan-in net through each flop's Q to the next flop's SCD
+set lengths {}
+foreach entry $stitched {
+  lassign $entry port previous chain
+  set mux_input [lindex $tails [expr {([string match rxa* $port] ? 0 : 4) + [string index $port end-1]}]]
+  foreach inst $chain {
+    set scan_in [$inst findITerm SCD]
+    if {[$scan_in getNet] ne "NULL"} {
+      $scan_in disconnect
+    }
+    $scan_in connect $previous
+    set q [$inst findITerm Q]
+    set previous [$q getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_q_[$inst getName]"]
+      $q connect $previous
+    }
+  }
+
+  # the mux input was tied low in the netlist
+  set tie_net [$mux_input getNet]
+  $mux_input disconnect
+  $mux_input connect $previous
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  }
+
+  puts [format "scan chain %s: %d flops, out on %s" $port [llength $chain] [[$mux_input getInst] getName]]
+  lappend lengths [llength $chain]
+}
+
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+puts [format "scan chains: %d flops in 8 chains of %d to %d" $count $shortest $longest]
