@@ -27,3 +27,7 @@ foreach pair $test_pairs {
   set_max_delay 9.708 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
   set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }
+
+# spi_miso is launched by core_clk only in test mode, where the shift mode's
+# own output budget applies, so the functional 45 ns budget is not held to it
+set_false_path -from [get_clocks core_clk] -to [get_ports spi_miso]

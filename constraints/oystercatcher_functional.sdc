@@ -113,6 +113,11 @@ set_max_delay 9.708 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_c
 # synchronized crossing, no hold requirement between unrelated clocks
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks core_clk]
 
+# spi_cs_n also enters a core synchronizer beside rst_n, so that a transfer
+# that overlaps a reset is ignored. Its input delay counts from an spi_sclk
+# edge, so the bound holds those 50 ns plus one core period.
+set_max_delay 59.708 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks core_clk]
+
 # Core to SPI, the done toggle and the read data that it qualifies, bounded by
 # one core period.
 set_max_delay 9.708 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_sclk]

@@ -124,7 +124,9 @@ by their ``+test`` argument.
      - A 70 um receive strip would be 55 to 60% full with capture, FIFOs and
        filters, above the 50% kept for the ECO.
      - low
-     - The strip is 110 um wide.
+     - The strip was widened to 110 um. With the synthesized receive logic
+       (about 7,900 cells a path) that strip was 61% full, so it is now
+       170 um wide and placed at 43%.
      - the floorplan check's density figure for the strip
    * - S1
      - With one path 300 us late, its out-of-range packets restart the merge,

@@ -431,7 +431,10 @@ macros (784.48 x 336.46 um) take 2.11 mm2 and the four line-buffer macros
 gives a core of about 7.36 mm2, so about 2.02 mm wide, and a die near 2.7 by
 4.32 mm. The flow derives the outline from these figures.
 
-From west to east the core holds four columns.
+From west to east the core holds four columns. The receive strip was
+planned at 110 um. The synthesized capture, FIFO and filter of one path take
+about 7,900 cells, which filled a 110 um strip to 61%, above the 50% kept for
+the ECO. At 170 um the strip is placed at 43%.
 
 .. list-table::
    :header-rows: 1
@@ -440,7 +443,7 @@ From west to east the core holds four columns.
      - Width
      - Contents
    * - receive strip
-     - 110 um
+     - 170 um
      - both capture blocks, FIFOs and filters, each path beside its pads, kept
        below 50% placement density for the ECO
    * - window column
@@ -448,7 +451,7 @@ From west to east the core holds four columns.
      - path A's four macros in the north half and path B's in the south half,
        in facing pairs around channels about 200 um tall
    * - centre
-     - about 330 um
+     - about 400 um
      - tags, merge and depacketizer, the merge at mid-height
    * - line buffer
      - 685 um
