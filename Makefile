@@ -12,27 +12,42 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/pads.tcl flow/pad_ring.tcl flow/make_tracks.tcl \
 	flow/macro_place.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl \
 	flow/scan_replace.tcl
-PLACE_SCRIPTS = flow/region_members.tcl flow/place.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS = flow/region_members.tcl flow/place.tcl flow/scan_stitch.tcl flow/place_repair.tcl
 
-.PHONY: synth floorplan place cells images clean_flow
+.PHONY: synth floorplan place cells images clean_flow FORCE
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
-place: $(RESULTS)/3_place.odb
+place: $(RESULTS)/3_6_place_repair_timing.odb
+
+# A stage's stamp holds the checksums of its inputs and is rewritten only when
+# they change, so a fresh checkout with a kept build folder rebuilds only the
+# stages whose inputs differ in content, whatever the files' dates.
+STAMPS = $(WORK_HOME)/stamps
+define stamp
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call stamp,synth,$(VERILOG_FILES) $(wildcard constraints/*.sdc) flow/config.mk))
+$(eval $(call stamp,floorplan,$(FLOORPLAN_SCRIPTS)))
+$(eval $(call stamp,place,$(PLACE_SCRIPTS)))
 
 # Each stage is cleared before it runs again, so a changed script restarts the
 # flow at its own stage, and the later stages follow.
-$(RESULTS)/1_synth.odb: $(VERILOG_FILES) $(wildcard $(dir $(SDC_FILE))*.sdc) flow/config.mk
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
 	$(ORFS) clean_synth
 	$(ORFS) synth
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS)
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
 	$(ORFS) clean_floorplan
 	$(ORFS) floorplan
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+$(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
 	$(ORFS) clean_place
 	$(ORFS) place
+	$(ORFS) place_repair_timing
 
 cells: $(RESULTS)/1_synth.odb
 	tclsh flow/cells.tcl $(RESULTS)/1_2_yosys.v
@@ -46,3 +61,30 @@ images: $(RESULTS)/3_place.odb
 
 clean_flow:
 	rm -rf $(WORK_HOME)
+
+# protocol models of the merge, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model/protocol
+
+# checks of the placed chip
+PLACED = $(RESULTS)/3_6_place_repair_timing.odb
+CONFIG = signoff/oystercatcher.toml
+
+.PHONY: bench placed-timing early check-floorplan ci
+bench:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+
+placed-timing: $(PLACED)
+	mkdir -p build/reports
+	ODB_FILE=$(PLACED) bash scripts/placed_timing.sh func build/reports/placed_timing_func.log
+	ODB_FILE=$(PLACED) bash scripts/placed_timing.sh shift build/reports/placed_timing_shift.log
+
+early: $(PLACED)
+	signoff run $(CONFIG) --early $(PLACED)
+
+check-floorplan: $(PLACED)
+	ODB_FILE=$(PLACED) openroad -exit -no_init scripts/check_floorplan.tcl
+
+# the test command of the README
+ci: bench place placed-timing early check-floorplan
