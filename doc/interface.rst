@@ -237,8 +237,9 @@ that applies, and writes only an accepted packet into its window.
 
 A slot is free when it holds no packet, or when the merge has issued the read
 of the last word of the packet in it. A packet that is accepted but is no
-longer in range of ``NEXT_SEQ`` (0 <= d < 2 x ``SLOTS``) in the cycle in which
-its last word is written is counted in ``LATE`` and not kept.
+longer in range of ``NEXT_SEQ`` (0 <= d < 2 x ``SLOTS``) in the cycle of its
+tag write, a few cycles after its last word, is counted in ``LATE`` and not
+kept.
 
 The merge
 ~~~~~~~~~

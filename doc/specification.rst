@@ -238,8 +238,10 @@ edge-2 register. Word *w* of slot *s* lies in macro *w* mod 4 at row
 
 A window write request from the filter is granted in the cycle in which the
 merge does not read the same macro. The write then uses the same pin
-registers, so the read always goes first. The filter holds its request until
-it is granted, and pops its FIFO only for a granted word.
+registers, so the read always goes first. The filter pops its FIFO into a
+two-word write queue, whose head requests the window until it is granted, and
+pops only while the queue has room. Its write request, slot, word and data
+come from flops.
 
 Unit interfaces
 ---------------
@@ -258,7 +260,9 @@ a ``start``.
 
 ``oc_async_fifo`` (``WIDTH``, ``DEPTH`` = 8): ``wr_clk``, ``wr_rst_n``,
 ``wr_valid``, ``wr_data``, ``wr_full``; ``rd_clk``, ``rd_rst_n``,
-``rd_valid`` (not empty), ``rd_data`` (head word), ``rd_pop``.
+``rd_valid`` (not empty), ``rd_data`` (head word), ``rd_pop``. The head word
+sits in a register that ``rd_pop`` loads from the store, so ``rd_valid`` and
+``rd_data`` come from flops and the FIFO holds up to nine words.
 
 ``oc_rx_filter`` (core):
 
@@ -277,11 +281,14 @@ a ``start``.
    * - ``payload_type[6:0]``, ``ssrc[31:0]``, ``ssrc_check``, ``format[1:0]``
      - in
      - registers
-   * - ``next_seq``, ``synced``, ``history[SLOTS-1:0]``, ``flush``, ``now``
+   * - ``next_seq``, ``synced``, ``history[SLOTS-1:0]``, ``flush``, ``now``,
+       ``tag_hold``
      - in
      - merge state: ``history[s mod SLOTS]`` is 1 when the number s behind
        ``next_seq`` was played and 0 when it was declared lost; ``flush`` frees
-       every tag and drops packets being written
+       every tag and drops packets being written; ``tag_hold`` announces that
+       ``next_seq`` or ``synced`` may change at the end of the cycle, and no
+       tag is written while it is 1
    * - ``other_active``, ``active``, ``restart``
      - in, out, out
      - activity of the other path and of this one; ``restart`` pulses with the
@@ -291,31 +298,37 @@ a ``start``.
      - window write port
    * - ``tag_wr``, ``tag_slot``, ``tag``
      - out
-     - tag write at the end of an accepted packet
+     - tag write, at least three cycles after the grant of the packet's last
+       word, after the range check against ``next_seq`` of a cycle without
+       ``tag_hold``
    * - ``tags[SLOTS]``, ``slot_free[SLOTS-1:0]``
      - in
      - the window's tags, and which slots are free
    * - ``ev_packet``, ``ev_pt_error``, ``ev_ssrc_error``, ``ev_header_error``,
        ``ev_oversize``, ``ev_overwrite``, ``ev_duplicate``, ``ev_late``
      - out
-     - counter events
+     - counter events, from flops
 
 ``oc_window`` (core): ``clk``, ``rst_n`` (chip reset, read pipeline),
 ``path_rst_n`` (tags and write side); the filter's write port and tag write;
 ``tags``, ``slot_free`` and ``aged[SLOTS-1:0]`` out; ``loss_timeout[23:0]``
 and ``now`` in; ``rd_req``, ``rd_slot``, ``rd_word`` in and ``rd_valid``,
-``rd_data[63:0]`` out; the mask ``free[SLOTS-1:0]`` and ``flush`` in from
-the merge. The unplayed copy is freed in the cycle after the commit and the
-played slot in the cycle after its last read, and both can fall on one path in
-one cycle, hence the mask. A tag is aged once it has been valid for ``loss_timeout`` cycles past
-its stamp, and stays aged until freed. A path reset never disturbs a read in
+``rd_data[63:0]`` out; the mask ``free[SLOTS-1:0]`` in from the merge;
+``scan_en`` for its clock gates. The unplayed copy is freed in the cycle after
+the commit and the played slot in the cycle after its last read, and both can
+fall on one path in one cycle, hence the mask. A restart frees tags through
+the mask too, so that the slot in play is spared. A tag is aged once it has
+been valid for ``loss_timeout`` cycles past its stamp, and stays aged until
+freed. Each slot is checked once every ``SLOTS`` cycles, so aging lags the
+timeout by up to ``SLOTS`` + 3 cycles. A path reset never disturbs a read in
 progress.
 
 ``oc_merge`` (core): ``clk``, ``rst_n``; for each path ``tags_?``,
 ``aged_?``, ``slot_free_?``, the filter's ``tag_wr_?`` and ``tag_?`` in,
 ``rd_req_?``, ``rd_slot_?``, ``rd_word_?``, ``free_?`` (a mask) out
 and ``rd_valid_?``, ``rd_data_?`` in; ``restart_a``, ``restart_b`` in;
-``flush``, ``next_seq``, ``synced``, ``history``, ``now`` out;
+``flush``, ``next_seq``, ``synced``, ``history``, ``now``, ``tag_hold``
+out;
 ``video_reset`` in; ``lb_query_line``, ``lb_query_two``, ``lb_alloc`` out and
 ``lb_room`` in; ``play_head`` and ``play_word`` out (edge-3 registers);
 ``ev_lost``, ``ev_discontinuity``, ``ev_played_a``, ``ev_played_b``,
@@ -326,6 +339,16 @@ when the line buffer can take a packet whose first row has index
 merge pulses ``lb_alloc`` in the cycle in which it commits to that packet. A
 packet that starts while ``video_reset`` is 1 is played with
 ``play_head.discard`` set and allocates nothing.
+
+The merge looks up the tags of ``NEXT_SEQ`` in two stages, decides in the
+third and commits in the next cycle, from registered inputs only. A loss
+costs three cycles a number. A copy whose tag is written in the last four
+cycles before a commit or loss of its number is counted as a duplicate and
+freed, or cancels the loss, and takes no part in the choice by arrival stamp.
+``SKEW`` is therefore updated only when the lookup saw both copies. The merge
+compares bit ``SLOT_BITS`` of a tag's sequence number with ``NEXT_SEQ``,
+since every usable tag lies less than 2 x ``SLOTS`` ahead, and an assertion
+checks the full number in simulation.
 
 ``oc_depacketizer`` and ``oc_line_buffer`` take ``play_head`` and
 ``play_word`` and the allocation signals, and ``oc_raster`` reads the line

@@ -26,7 +26,6 @@ module oc_async_fifo #(
   logic [ADDR_BITS:0] wr_binary_next;
   logic [ADDR_BITS:0] rd_binary_next;
   logic               write;
-  logic               read;
 
   // write side
   assign wr_full = wr_gray == {~rd_gray_synced[ADDR_BITS:ADDR_BITS-1], rd_gray_synced[ADDR_BITS-2:0]};
@@ -59,20 +58,40 @@ module oc_async_fifo #(
   );
 
   // read side
-  assign rd_valid = rd_gray != wr_gray_synced;
-  assign rd_data = store[rd_binary[ADDR_BITS-1:0]];
-  assign read = rd_pop && rd_valid;
-  assign rd_binary_next = rd_binary + (ADDR_BITS + 1)'(read);
+  logic             stored;
+  logic             load;
+  logic             head_valid;
+  logic [WIDTH-1:0] head;
+
+  // the head word sits in its own register, so a pop reaches only flops
+  assign stored = rd_gray != wr_gray_synced;
+  assign load = stored && (!head_valid || rd_pop);
+  assign rd_binary_next = rd_binary + (ADDR_BITS + 1)'(load);
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       rd_binary <= '0;
       rd_gray <= '0;
+      head_valid <= 1'b0;
     end else begin
       rd_binary <= rd_binary_next;
       rd_gray <= rd_binary_next ^ (rd_binary_next >> 1);
+      if (load) begin
+        head_valid <= 1'b1;
+      end else if (rd_pop) begin
+        head_valid <= 1'b0;
+      end
     end
   end
+
+  always_ff @(posedge rd_clk) begin
+    if (load) begin
+      head <= store[rd_binary[ADDR_BITS-1:0]];
+    end
+  end
+
+  assign rd_valid = head_valid;
+  assign rd_data = head;
 
   oc_sync #(
     .WIDTH (ADDR_BITS + 1)
@@ -85,7 +104,7 @@ module oc_async_fifo #(
 
   always_ff @(posedge rd_clk) begin
     if (rd_pop) begin
-      assert (rd_valid);
+      assert (head_valid);
     end
   end
 

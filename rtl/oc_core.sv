@@ -282,8 +282,11 @@ module oc_core
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  logic tag_hold;
+
   oc_rx_filter u_filter_a (
     .clk             (core_clk),
+    .tag_hold        (tag_hold),
     .rst_n           (rxa_core_rst_n),
     .in_valid        (fifo_valid_a),
     .in_word         (fifo_word_a),
@@ -376,6 +379,7 @@ module oc_core
 
   oc_rx_filter u_filter_b (
     .clk             (core_clk),
+    .tag_hold        (tag_hold),
     .rst_n           (rxb_core_rst_n),
     .in_valid        (fifo_valid_b),
     .in_word         (fifo_word_b),
@@ -441,6 +445,7 @@ module oc_core
   // merge
   oc_merge u_merge (
     .clk              (core_clk),
+    .tag_hold         (tag_hold),
     .rst_n            (core_rst_n),
     .tags_a           (tags_a),
     .aged_a           (aged_a),

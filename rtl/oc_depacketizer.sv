@@ -26,39 +26,136 @@ module oc_depacketizer
   output logic [1:0]            wr_done
 );
 
-  // format
+  // residues modulo 3, one-hot {2, 1, 0}
+  function automatic logic [2:0] residue_add(logic [2:0] a, logic [2:0] b);
+    logic [2:0] sum;
+    sum[0] = (a[0] & b[0]) | (a[1] & b[2]) | (a[2] & b[1]);
+    sum[1] = (a[0] & b[1]) | (a[1] & b[0]) | (a[2] & b[2]);
+    sum[2] = (a[0] & b[2]) | (a[1] & b[1]) | (a[2] & b[0]);
+    return sum;
+  endfunction
+
+  function automatic logic [2:0] residue_double(logic [2:0] a);
+    return {a[1], a[2], a[0]};
+  endfunction
+
+  // 4 is 1 modulo 3, so the residues of the base-4 digits add up
+  function automatic logic [2:0] residue(logic [11:0] value);
+    logic [2:0] digit [6];
+    for (int i = 0; i < 6; i++) begin
+      digit[i] = residue_add(value[2*i + 1] ? 3'b100 : 3'b001, value[2*i] ? 3'b010 : 3'b001);
+    end
+    return residue_add(residue_add(residue_add(digit[0], digit[1]), residue_add(digit[2], digit[3])),
+                       residue_add(digit[4], digit[5]));
+  endfunction
+
+  // Division by 3 from the residues of every upper part of the value. The
+  // residues are formed as a parallel prefix, so the depth grows with the
+  // logarithm of the width.
+  function automatic logic [8:0] third(logic [10:0] value);
+    logic [2:0] part [11];
+    logic [2:0] wider [11];
+    logic [8:0] quotient;
+    for (int i = 0; i < 11; i++) begin
+      part[i] = value[i] ? 3'b010 : 3'b001;
+    end
+    for (int span = 1; span < 11; span = span * 2) begin
+      for (int i = 0; i < 11; i++) begin
+        if (i + span < 11) begin
+          wider[i] = residue_add((span == 1) ? residue_double(part[i + span]) : part[i + span], part[i]);
+        end else begin
+          wider[i] = part[i];
+        end
+      end
+      part = wider;
+    end
+    for (int i = 0; i < 9; i++) begin
+      quotient[i] = part[i + 1][2] | (part[i + 1][1] & value[i]);
+    end
+    return quotient;
+  endfunction
+
+  // Position in a pair row after count more pixels, and whether the odd and
+  // even words of the next write move to the next pair row. It only matters
+  // while the row goes on, so count is always a full word.
+  function automatic logic [4:0] advance(logic [2:0] pos, logic [2:0] count);
+    logic [3:0] odd_sum;
+    logic [3:0] even_sum;
+    odd_sum = 4'(pos) + 4'(count);
+    even_sum = ((pos >= 3'd3) ? 4'(pos) - 4'd3 : 4'(pos) + 4'd3) + 4'(count);
+    return {(odd_sum >= 4'd6) ? 3'(odd_sum - 4'd6) : 3'(odd_sum), odd_sum >= 4'd6, even_sum >= 4'd6};
+  endfunction
+
+  // Pixel k of a full word goes to field s of a pair when the word starts at
+  // position s - k of the pair row, counted from this pair's word, and the row
+  // has room for it. Past the row end the second row takes pixels from its
+  // position 0 in pair flip_b. The result is {open row, second row, pixel}.
+  function automatic logic [3:0] plan(logic [2:0] pos, logic parity, logic [4:0] at_most,
+                                      logic [1:0] left_low, logic second_ok, logic four, int s);
+    logic [3:0] hit;
+    logic [6:0] full_above;
+    logic [4:0] left_is;
+    logic       from_a;
+    logic       from_b;
+    logic [1:0] pixel;
+    for (int k = 0; k < 4; k++) begin
+      hit[k] = (pos == (parity ? 3'((9 + s - k) % 6) : 3'((6 + s - k) % 6)));
+    end
+    full_above = {3'b000, four, 3'b111};
+    left_is = at_most & ~{at_most[3:0], 1'b0};
+    from_a = (hit & full_above[3:0] & ~at_most[3:0]) != 4'd0;
+    from_b = second_ok && ((left_is & full_above[s +: 5]) != 5'd0);
+    pixel = from_a ? {hit[3] | hit[2], hit[3] | hit[1]} : left_low + 2'(s);
+    return {from_a, from_b, pixel};
+  endfunction
+
+  // The format changes only while the video side is in reset, so a local copy
+  // keeps the register file's long wire off the header logic.
   logic        narrow;
   logic [11:0] width;
 
-  assign narrow = (format == FORMAT_720P);
+  always_ff @(posedge clk) begin
+    narrow <= (format == FORMAT_720P);
+  end
+
   assign width = narrow ? 12'd1280 : 12'd1920;
 
-  // packet state
-  logic        active;
-  logic        open;
-  logic        second;
-  logic        two;
-  logic [1:0]  slot;
-  logic [1:0]  slot_next;
-  logic        flip;
-  logic [11:0] left;
-  logic [2:0]  used;
-  logic [2:0]  pos6;
-  logic [8:0]  even_base;
-  logic [8:0]  odd_base;
-  logic        even_step;
-  logic        odd_step;
-  logic [2:0]  phase;
-  logic [15:0] tail;
+  // The line buffer queues a record at the commit, several cycles before the
+  // packet's first word, and a pop moves on to the next record only three or
+  // more cycles before the next first word. A local copy of the record keeps
+  // the long wires from the line buffer off the header logic.
+  logic       record_valid;
+  line_t      record_line;
+  logic       record_two;
+  logic       record_new;
+  logic [1:0] record_slot;
+  logic [1:0] record_slot2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_valid <= 1'b0;
+    end else begin
+      record_valid <= alloc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    record_line <= alloc_line;
+    record_two <= alloc_two;
+    record_new <= alloc_new;
+    record_slot <= alloc_slot;
+    record_slot2 <= alloc_slot2;
+  end
 
   // packet start
   logic start;
   logic accept;
   logic live;
+  logic active;
 
   assign start = play_word.valid && play_word.first;
-  assign accept = start && !play_head.discard && alloc_valid
-                  && alloc_line == play_head.line && alloc_two == play_head.two_rows;
+  assign accept = start && !play_head.discard && record_valid
+                  && record_line == play_head.line && record_two == play_head.two_rows;
   assign live = play_word.valid && (start ? accept : active);
   assign alloc_pop = accept;
 
@@ -69,126 +166,209 @@ module oc_depacketizer
   assign unused_length = {play_head.length, play_head.length2};
   /* verilator lint_on UNUSEDSIGNAL */
 
-  function automatic logic [1:0] add_mod3(logic [1:0] a, logic [1:0] b);
-    logic [2:0] sum;
-    sum = 3'(a) + 3'(b);
-    return (sum >= 3'd3) ? 2'(sum - 3'd3) : 2'(sum);
-  endfunction
-
-  // 4 is 1 modulo 3, so the base-4 digits add up to the residue
-  function automatic logic [1:0] mod3(logic [9:0] value);
-    logic [1:0] digit [5];
-    for (int i = 0; i < 5; i++) begin
-      digit[i] = (value[2*i +: 2] == 2'd3) ? 2'd0 : value[2*i +: 2];
-    end
-    return add_mod3(add_mod3(add_mod3(digit[0], digit[1]), add_mod3(digit[2], digit[3])), digit[4]);
-  endfunction
-
-  // pixels completed by this word
+  // pixels that this word completes, as flags for more than k
+  logic [2:0] phase;
+  logic [2:0] phase_next;
   logic [4:0] stream_units;
-  logic [2:0] avail;
+  logic [2:0] avail_full;
+  logic [6:0] avail_above;
 
   assign stream_units = 5'(phase) + 5'({play_word.bytes, 1'b0});
-  assign avail = 3'(stream_units / 5'd5);
-
-  // first word, from the header
-  logic [11:0] offset;
-  logic [9:0]  offset_half;
-  logic [1:0]  offset_mod3;
-  logic        head_beyond;
-  logic        head_ends;
-  logic [11:0] head_left;
-  logic [2:0]  head_low;
-  logic [8:0]  head_odd;
-  logic        head_even_step;
-
-  assign offset = {1'b0, play_head.offset};
-  assign offset_half = offset[10:1];
-  assign offset_mod3 = mod3(offset_half);
-  assign head_beyond = (offset >= width);
-  assign head_left = head_beyond ? 12'd0 : width - offset;
-  assign head_low = head_beyond ? 3'd0 : 3'd0 - offset[2:0];
-  assign head_odd = 9'(offset_half / 10'd3);
-  assign head_even_step = (offset_mod3 == 2'd2) || (offset_mod3 == 2'd1 && offset[0]);
+  assign avail_full = (phase == 3'd4) ? 3'd4 : 3'd3;
+  assign phase_next = (phase == 3'd4) ? 3'd0 : phase + 3'd1;
 
   always_comb begin
-    head_ends = head_beyond;
-    for (int n = 1; n < 4; n++) begin
-      if (avail == 3'(n) && offset >= width - 12'(n)) begin
-        head_ends = 1'b1;
+    for (int k = 0; k < 7; k++) begin
+      avail_above[k] = (6'(stream_units) >= 6'(5 * (k + 1)));
+    end
+  end
+
+  // Only the last word of a packet can be short, and nothing follows it, so
+  // the data, rows and next context are planned for a full word. The pixel
+  // mask, row ends and open row follow the word as it is.
+
+  // A first word is planned from the header alone. A later word takes a plan
+  // registered with the word before, so its outputs come from registers. The
+  // two meet in a select on start at the registers.
+
+  // first word, phase 0, at most 3 pixels
+  logic [11:0] offset;
+  logic [2:0]  offset_residue;
+  logic [1:0]  offset_half_mod3;
+  logic [2:0]  head_pos;
+  logic [3:0]  head_at_most;
+  logic [4:0]  head_rest_at_most;
+  logic [2:0]  head_low;
+  logic        head_flip;
+  logic        head_flip_b;
+  logic [8:0]  head_odd;
+  logic [8:0]  head_even;
+  logic [11:0] head_rest;
+
+  assign offset = {1'b0, play_head.offset};
+  assign offset_residue = residue(offset);
+  assign offset_half_mod3 = offset[0] ? {offset_residue[2], offset_residue[0]} : {offset_residue[1], offset_residue[2]};
+  assign head_pos = {offset_half_mod3, offset[0]};
+  assign head_low = head_at_most[0] ? 3'd0 : 3'd0 - offset[2:0];
+  assign head_flip = narrow && play_head.line[0];
+  assign head_flip_b = head_flip ^ narrow;
+  assign head_odd = third(11'(offset[10:1]));
+  assign head_even = third(11'(offset[10:1]) + 11'd1 + 11'(offset[0]));
+  assign head_rest = narrow ? 12'd1277 - offset : 12'd1917 - offset;
+
+  // The row has at most n pixels left when the offset is at least the width
+  // less n. The width is a multiple of 8, so the test splits at bit 3.
+  logic       head_past;
+  logic       head_last_eight;
+  logic [7:0] head_near;
+
+  assign head_past = narrow ? (offset[10:3] >= 8'd160) : (offset[10:3] >= 8'd240);
+  assign head_last_eight = narrow ? (offset[10:3] == 8'd159) : (offset[10:3] == 8'd239);
+
+  always_comb begin
+    head_near[0] = head_past;
+    for (int n = 1; n < 8; n++) begin
+      head_near[n] = head_past || (head_last_eight && offset[2:0] >= 3'(8 - n));
+    end
+  end
+
+  assign head_at_most = head_near[3:0];
+  assign head_rest_at_most = head_near[7:3];
+
+  logic       head_ends;
+  logic       head_split;
+  logic [2:0] head_count_b;
+  logic [4:0] head_advance;
+  logic [3:0] head_left_is;
+  logic       head_ends_now;
+
+  assign head_ends = head_at_most[3];
+  assign head_split = head_ends && play_head.two_rows;
+  assign head_count_b = head_split ? 3'd3 - head_low : 3'd0;
+  assign head_advance = advance(head_pos, 3'd3);
+
+  // the row ends in this word when its pixels left are no more than the word's
+  assign head_left_is = head_at_most & ~{head_at_most[2:0], 1'b0};
+  assign head_ends_now = head_at_most[0] || ((head_at_most[3:1] & avail_above[2:0]) != 3'd0);
+
+  // later word, from the context
+  logic [11:0]      left;
+  logic [4:0]       at_most;
+  logic [2:0]       pos;
+  logic             flip;
+  logic             second;
+  logic             two;
+  logic [1:0]       slot;
+  logic [1:0]       slot_next;
+  logic [8:0]       even_base;
+  logic [8:0]       odd_base;
+  logic             even_step;
+  logic             odd_step;
+  logic             open;
+  logic [1:0][2:0]  plan_a;
+  logic [1:0][2:0]  plan_b;
+  logic [1:0][5:0]  plan_pixel;
+
+  logic       flip_b;
+  logic [8:0] even_row;
+  logic [8:0] odd_row;
+  logic       ends;
+  logic       split;
+  logic [2:0] count_b;
+  logic [4:0] later_advance;
+  logic       ends_now;
+  logic [4:0] rest_at_most;
+
+  // a 720p row ends in word 426, which is even like the next row's word 0, so odd
+  // 720p rows swap the pairs
+  assign flip_b = flip ^ narrow;
+  assign even_row = even_base + 9'(even_step);
+  assign odd_row = odd_base + 9'(odd_step);
+
+  assign ends = at_most[avail_full];
+  assign split = ends && two && !second;
+  assign count_b = split ? avail_full - left[2:0] : 3'd0;
+  assign later_advance = advance(pos, avail_full);
+  assign ends_now = at_most[0] || ((at_most[4:1] & avail_above[3:0]) != 4'd0);
+
+  always_comb begin
+    for (int n = 0; n < 5; n++) begin
+      rest_at_most[n] = (left <= 12'(n) + 12'(avail_full));
+    end
+  end
+
+  // context for the next word
+  logic [11:0] n_left;
+  logic [4:0]  n_at_most;
+  logic [2:0]  n_pos;
+  logic        n_flip;
+  logic        n_second;
+  logic        n_two;
+  logic [1:0]  n_slot;
+  logic [1:0]  n_slot_next;
+  logic [8:0]  n_even_base;
+  logic        n_even_step;
+  logic [8:0]  n_odd_base;
+  logic        n_odd_step;
+
+  // A row that ends without a second one leaves nothing to write. The
+  // context registers only load with a valid word, so first stands for start.
+  always_comb begin
+    if (play_word.first) begin
+      n_two = play_head.two_rows;
+      n_slot_next = record_slot2;
+      n_second = head_split;
+      n_slot = head_split ? record_slot2 : record_slot;
+      n_flip = head_split ? head_flip_b : head_flip;
+      if (head_split) begin
+        n_left = width - 12'(head_count_b);
+        n_at_most = '0;
+        n_pos = head_count_b;
+        n_even_base = 9'd0;
+        n_even_step = (head_count_b == 3'd3);
+        n_odd_base = 9'd0;
+        n_odd_step = 1'b0;
+      end else begin
+        n_left = head_ends ? 12'd0 : head_rest;
+        n_at_most = head_ends ? '1 : head_rest_at_most;
+        n_pos = head_advance[4:2];
+        n_even_base = head_even;
+        n_even_step = head_advance[0];
+        n_odd_base = head_odd;
+        n_odd_step = head_advance[1];
+      end
+    end else begin
+      n_two = two;
+      n_slot_next = slot_next;
+      n_second = second || split;
+      n_slot = split ? slot_next : slot;
+      n_flip = split ? flip_b : flip;
+      if (split) begin
+        n_left = width - 12'(count_b);
+        n_at_most = '0;
+        n_pos = count_b;
+        n_even_base = 9'd0;
+        n_even_step = (count_b == 3'd3);
+        n_odd_base = 9'd0;
+        n_odd_step = 1'b0;
+      end else begin
+        n_left = ends ? 12'd0 : left - 12'(avail_full);
+        n_at_most = ends ? '1 : rest_at_most;
+        n_pos = later_advance[4:2];
+        n_even_base = even_row;
+        n_even_step = later_advance[0];
+        n_odd_base = odd_row;
+        n_odd_step = later_advance[1];
       end
     end
   end
 
-  // context of this word; the pixels left in the row are left - used
-  logic        c_open;
-  logic        c_second;
-  logic        c_two;
-  logic [1:0]  c_slot;
-  logic [1:0]  c_slot_next;
-  logic        c_flip;
-  logic [11:0] c_left;
-  logic [2:0]  c_used;
-  logic        c_ends;
-  logic [2:0]  c_low;
-  logic        c_some;
-  logic [2:0]  c_pos6;
-  logic [8:0]  c_even;
-  logic [8:0]  c_odd;
-
-  always_comb begin
-    if (start) begin
-      c_open = alloc_new || open;
-      c_second = 1'b0;
-      c_two = alloc_two;
-      c_slot = alloc_slot;
-      c_slot_next = alloc_slot2;
-      c_flip = narrow && play_head.line[0];
-      c_left = head_left;
-      c_used = 3'd0;
-      c_ends = head_ends;
-      c_low = head_low;
-      c_some = !head_beyond;
-      c_pos6 = {offset_mod3, offset[0]};
-      c_even = head_odd + 9'(head_even_step);
-      c_odd = head_odd;
-    end else begin
-      c_open = open;
-      c_second = second;
-      c_two = two;
-      c_slot = slot;
-      c_slot_next = slot_next;
-      c_flip = flip;
-      c_left = left;
-      c_used = used;
-      c_ends = (left <= 12'(used) + 12'(avail));
-      c_low = left[2:0] - used;
-      c_some = (left != 12'(used));
-      c_pos6 = pos6;
-      c_even = even_base + 9'(even_step);
-      c_odd = odd_base + 9'(odd_step);
-    end
-  end
-
-  logic       split;
-  logic [2:0] count_a;
-  logic [2:0] count_b;
-  logic       row_end;
-  logic       flip_b;
-
-  assign split = c_ends && c_two && !c_second;
-  assign count_a = c_ends ? c_low : avail;
-  assign count_b = split ? avail - c_low : 3'd0;
-  assign row_end = live && c_ends && c_some;
-
-  // a 720p row ends in word 426, which is even like the next row's word 0, so odd
-  // 720p rows swap the pairs
-  assign flip_b = c_flip ^ narrow;
-
   // unpack: the stream carries C then Y, the word stores {Y, C}
-  logic [79:0] stream;
-  logic [79:0] aligned;
+  logic [15:0]      tail;
+  logic [79:0]      stream;
+  logic [79:0]      aligned;
   logic [3:0][19:0] pixel;
+  logic [2:0][19:0] head_pixel;
 
   assign stream = {tail, play_word.data};
   assign aligned = stream << (5'd16 - {phase, 2'b00});
@@ -197,6 +377,12 @@ module oc_depacketizer
     assign pixel[j] = {aligned[69 - 20*j -: 10], aligned[79 - 20*j -: 10]};
   end
 
+  // a first word starts at phase 0
+  for (genvar j = 0; j < 3; j++) begin : g_head_pixel
+    assign head_pixel[j] = {play_word.data[53 - 20*j -: 10], play_word.data[63 - 20*j -: 10]};
+  end
+
+
   // route pixels to the even and odd pairs
   logic [1:0][2:0]  d_pixels;
   logic [1:0][59:0] d_data;
@@ -204,58 +390,128 @@ module oc_depacketizer
   logic [1:0][8:0]  d_lo_row;
   logic [1:0][1:0]  d_hi_slot;
   logic [1:0][8:0]  d_hi_row;
+  logic [1:0][2:0]  n_plan_a;
+  logic [1:0][2:0]  n_plan_b;
+  logic [1:0][5:0]  n_plan_pixel;
   logic [1:0]       overlap;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    logic       parity;
-    logic [8:0] row_a;
-    logic [2:0] from_a;
-    logic [2:0] from_b;
+    logic       head_parity;
+    logic [8:0] head_row;
+    logic [2:0] head_b;
+    logic [2:0] head_now_a;
+    logic [2:0] head_now_b;
+    logic [8:0] row;
+    logic [2:0] now_a;
+    logic [2:0] now_b;
 
-    assign parity = 1'(lane) ^ c_flip;
-    assign row_a = parity ? c_odd : c_even;
+    // A first word holds pixels 0 to 2 of its row, so field s of the open row
+    // takes pixel (s - offset) mod 3. A pair that takes the second row holds
+    // no pixel of the open row, and there pixel s + left lands in field s, so
+    // one rotation per pair serves every field.
+    logic [2:0] head_turn;
+    logic       head_second;
+
+    assign head_second = play_head.two_rows && (1'(lane) == head_flip_b) && head_at_most[2];
+
+    always_comb begin
+      if (!head_second) begin
+        head_turn = offset_residue;
+      end else if (head_at_most[0]) begin
+        head_turn = 3'b001;
+      end else if (narrow) begin
+        head_turn = {offset_residue[1], offset_residue[0], offset_residue[2]};
+      end else begin
+        head_turn = offset_residue;
+      end
+    end
+
+    assign head_parity = 1'(lane) ^ head_flip;
+    assign head_row = head_parity ? head_odd : head_even;
+    assign row = (1'(lane) ^ flip) ? odd_row : even_row;
 
     for (genvar s = 0; s < 3; s++) begin : g_field
-      logic [3:0] sum;
-      logic [3:0] index_a;
-      logic [1:0] index_b;
+      logic [2:0]  head_hit;
+      logic [1:0]  pick;
+      logic [19:0] head_data;
+      logic [3:0]  next_plan;
 
-      assign sum = 4'(s) + (parity ? 4'd9 : 4'd6) - 4'(c_pos6);
-      assign index_a = (sum >= 4'd6) ? sum - 4'd6 : sum;
-      assign index_b = c_low[1:0] + 2'(s);
-      assign from_a[s] = live && index_a <= 4'd3 && index_a < 4'(count_a);
-      assign from_b[s] = live && split && (1'(lane) == flip_b) && 3'(s) < count_b;
-      assign d_pixels[lane][s] = from_a[s] || from_b[s];
-      assign d_data[lane][20*s +: 20] = pixel[from_a[s] ? index_a[1:0] : index_b];
+      for (genvar k = 0; k < 3; k++) begin : g_head_hit
+        assign head_hit[k] = (head_pos == (head_parity ? 3'((9 + s - k) % 6) : 3'((6 + s - k) % 6)));
+      end
+
+      assign head_now_a[s] = live && ((head_hit & avail_above[2:0] & ~head_at_most[2:0]) != 3'd0);
+      assign head_b[s] = play_head.two_rows && (1'(lane) == head_flip_b) && head_at_most[2 - s];
+      assign head_now_b[s] = live && play_head.two_rows && (1'(lane) == head_flip_b)
+                             && ((head_left_is & avail_above[s +: 4]) != 4'd0);
+      always_comb begin
+        head_data = '0;
+        for (int r = 0; r < 3; r++) begin
+          if (head_turn[r]) begin
+            head_data = head_pixel[(s + 3 - r) % 3];
+          end
+        end
+      end
+
+
+      assign pick = plan_pixel[lane][2*s +: 2];
+      assign now_a[s] = live && plan_a[lane][s] && avail_above[3'(pick)];
+      assign now_b[s] = live && plan_b[lane][s] && avail_above[3'(pick)];
+
+      assign d_pixels[lane][s] = start ? (head_now_a[s] || head_now_b[s]) : (now_a[s] || now_b[s]);
+      assign d_data[lane][20*s +: 20] = play_word.first ? head_data : pixel[pick];
+
+      // plan of the next word, only read when that word is a later one
+      assign next_plan = plan(n_pos, 1'(lane) ^ n_flip, n_at_most, n_left[1:0],
+                              n_two && !n_second && (1'(lane) == (n_flip ^ narrow)), phase_next == 3'd4, s);
+      assign n_plan_a[lane][s] = next_plan[3];
+      assign n_plan_b[lane][s] = next_plan[2];
+      assign n_plan_pixel[lane][2*s +: 2] = next_plan[1:0];
     end
 
     // at a 720p row change the lo and hi macros of one pair can take different rows
-    assign d_lo_slot[lane] = from_b[0] ? c_slot_next : c_slot;
-    assign d_lo_row[lane] = from_b[0] ? 9'd0 : row_a;
-    assign d_hi_slot[lane] = (from_b[1] || from_b[2]) ? c_slot_next : c_slot;
-    assign d_hi_row[lane] = (from_b[1] || from_b[2]) ? 9'd0 : row_a;
-    assign overlap[lane] = ((from_a & from_b) != 3'd0);
+    always_comb begin
+      if (play_word.first) begin
+        d_lo_slot[lane] = head_b[0] ? record_slot2 : record_slot;
+        d_lo_row[lane] = head_b[0] ? 9'd0 : head_row;
+        d_hi_slot[lane] = (head_b[1] || head_b[2]) ? record_slot2 : record_slot;
+        d_hi_row[lane] = (head_b[1] || head_b[2]) ? 9'd0 : head_row;
+      end else begin
+        d_lo_slot[lane] = plan_b[lane][0] ? slot_next : slot;
+        d_lo_row[lane] = plan_b[lane][0] ? 9'd0 : row;
+        d_hi_slot[lane] = (plan_b[lane][1] || plan_b[lane][2]) ? slot_next : slot;
+        d_hi_row[lane] = (plan_b[lane][1] || plan_b[lane][2]) ? 9'd0 : row;
+      end
+    end
+
+    assign overlap[lane] = start ? ((head_now_a & head_now_b) != 3'd0) : ((now_a & now_b) != 3'd0);
   end
 
   // completed rows
-  logic       done_prev;
-  logic       done_row;
-  logic       next_open;
+  logic row_open;
+  logic row_end;
+  logic row_split;
+  logic done_prev;
+  logic done_row;
+  logic next_open;
 
-  assign done_prev = accept && alloc_new && open;
-  assign done_row = row_end && c_open;
+  assign row_open = start ? record_new || open : open;
+  assign row_end = live && (start ? head_ends_now && !head_at_most[0] : ends_now && !at_most[0]);
+  assign row_split = live && (start ? head_ends_now && play_head.two_rows : ends_now && two && !second);
+  assign done_prev = accept && record_new && open;
+  assign done_row = row_end && row_open;
 
   always_comb begin
-    next_open = live ? c_open : open;
+    next_open = live ? row_open : open;
     if (row_end) begin
       next_open = 1'b0;
     end
-    if (live && split) begin
+    if (row_split) begin
       next_open = 1'b1;
     end
   end
 
-  // edge-4 registers
+  // edge-4 registers and the context share one clock gate
   logic gclk;
 
   oc_clock_gate u_gate (
@@ -285,60 +541,48 @@ module oc_depacketizer
     end
   end
 
-  // next word
-  logic [3:0] odd_sum;
-  logic [3:0] even_sum;
-  logic       odd_wrap;
-  logic       even_wrap;
-
-  assign odd_sum = 4'(c_pos6) + 4'(count_a);
-  assign even_sum = ((c_pos6 >= 3'd3) ? 4'(c_pos6) - 4'd3 : 4'(c_pos6) + 4'd3) + 4'(count_a);
-  assign odd_wrap = (odd_sum >= 4'd6);
-  assign even_wrap = (even_sum >= 4'd6);
-
   // the phase returns to 0 with every last word, so a packet always starts at 0
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       phase <= 3'd0;
-    end else if (play_word.valid) begin
+    end else begin
       active <= live && !play_word.last;
-      phase <= (play_word.last || phase == 3'd4) ? 3'd0 : phase + 3'd1;
-      assert (play_word.last || play_word.bytes == 4'd8);
-      assert (!play_word.first || phase == 3'd0);
-      assert (overlap == 2'd0);
+      phase <= play_word.last ? 3'd0 : phase_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (live) begin
-      tail <= play_word.data[15:0];
-      two <= c_two;
-      slot_next <= c_slot_next;
-      if (split) begin
-        second <= 1'b1;
-        slot <= c_slot_next;
-        flip <= flip_b;
-        left <= width;
-        used <= count_b;
-        pos6 <= count_b;
-        even_base <= 9'd0;
-        even_step <= (count_b == 3'd3);
-        odd_base <= 9'd0;
-        odd_step <= 1'b0;
-      end else begin
-        second <= c_second;
-        slot <= c_slot;
-        flip <= c_flip;
-        left <= c_left - 12'(c_used);
-        used <= count_a;
-        pos6 <= 3'(odd_wrap ? odd_sum - 4'd6 : odd_sum);
-        even_base <= c_even;
-        even_step <= even_wrap;
-        odd_base <= c_odd;
-        odd_step <= odd_wrap;
-      end
+    if (play_word.valid) begin
+      assert (play_word.last || play_word.bytes == 4'd8);
+      assert (!play_word.first || phase == 3'd0);
+      assert (overlap == 2'd0);
     end
+    if (start) begin
+      assert (record_valid == alloc_valid);
+      assert (!alloc_valid || {record_line, record_two, record_new, record_slot, record_slot2}
+                              == {alloc_line, alloc_two, alloc_new, alloc_slot, alloc_slot2});
+    end
+  end
+
+  // the context is kept for every word, because only a live packet reads it
+  always_ff @(posedge gclk) begin
+    tail <= play_word.data[15:0];
+    left <= n_left;
+    at_most <= n_at_most;
+    pos <= n_pos;
+    flip <= n_flip;
+    second <= n_second;
+    two <= n_two;
+    slot <= n_slot;
+    slot_next <= n_slot_next;
+    even_base <= n_even_base;
+    even_step <= n_even_step;
+    odd_base <= n_odd_base;
+    odd_step <= n_odd_step;
+    plan_a <= n_plan_a;
+    plan_b <= n_plan_b;
+    plan_pixel <= n_plan_pixel;
   end
 
 endmodule

@@ -86,10 +86,17 @@ module oc_line_buffer
   logic [1:0] need;
   logic [1:0] queued;
 
+  logic       room_cont;
+  logic       room_fresh;
+
   assign newest_slot = (next_slot == 2'd0) ? 2'd2 : next_slot - 2'd1;
   assign cont = (used != 2'd0) && (lb_query_line == newest_line);
   assign need = 2'(!cont) + 2'(lb_query_two);
-  assign lb_room = ready && (need <= 2'd3 - used) && (queued != 2'd2);
+
+  // the room for both outcomes is ready before the line compare ends
+  assign room_cont = ready && (queued != 2'd2) && (2'(lb_query_two) <= 2'd3 - used);
+  assign room_fresh = ready && (queued != 2'd2) && (2'd1 + 2'(lb_query_two) <= 2'd3 - used);
+  assign lb_room = cont ? room_cont : room_fresh;
 
   logic [1:0] slot_a;
   logic [1:0] slot_b;
@@ -99,6 +106,15 @@ module oc_line_buffer
   assign slot_b = cont ? next_slot : slot_step(next_slot);
   assign line_b = lb_query_line + 11'd1;
 
+  // lb_alloc arrives late, so it only selects between finished values
+  logic [1:0] used_kept;
+  logic [1:0] used_taken;
+  logic [1:0] slot_taken;
+
+  assign used_kept = used - 2'(release_step);
+  assign used_taken = used_kept + need;
+  assign slot_taken = lb_query_two ? slot_step(slot_b) : slot_b;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready <= 1'b0;
@@ -106,9 +122,9 @@ module oc_line_buffer
       next_slot <= 2'd0;
     end else begin
       ready <= 1'b1;
-      used <= used + (lb_alloc ? need : 2'd0) - 2'(release_step);
+      used <= lb_alloc ? used_taken : used_kept;
       if (lb_alloc) begin
-        next_slot <= lb_query_two ? slot_step(slot_b) : slot_b;
+        next_slot <= slot_taken;
       end
       assert (!lb_alloc || lb_room);
     end
@@ -117,12 +133,6 @@ module oc_line_buffer
   always_ff @(posedge clk) begin
     if (lb_alloc) begin
       newest_line <= lb_query_two ? line_b : lb_query_line;
-      if (!cont) begin
-        slot_line[slot_a] <= lb_query_line;
-      end
-      if (lb_query_two) begin
-        slot_line[slot_b] <= line_b;
-      end
     end
   end
 
@@ -138,27 +148,54 @@ module oc_line_buffer
   grant_t     grant [2];
   logic       grant_head;
   logic       grant_tail;
+  logic       granted;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queued <= 2'd0;
       grant_head <= 1'b0;
       grant_tail <= 1'b0;
+      granted <= 1'b0;
     end else begin
-      queued <= queued + 2'(lb_alloc) - 2'(alloc_pop);
+      case ({lb_alloc, alloc_pop})
+        2'b10:   queued <= queued + 2'd1;
+        2'b01:   queued <= queued - 2'd1;
+        default: queued <= queued;
+      endcase
       if (lb_alloc) begin
         grant_tail <= !grant_tail;
       end
       if (alloc_pop) begin
         grant_head <= !grant_head;
       end
+      granted <= lb_alloc;
       assert (!alloc_pop || queued != 2'd0);
     end
   end
 
+  // The free entry at the tail takes the query in every cycle, and lb_alloc
+  // only moves the tail, so the late lb_alloc drives few loads.
   always_ff @(posedge clk) begin
-    if (lb_alloc) begin
+    if (queued != 2'd2) begin
       grant[grant_tail] <= {lb_query_line, lb_query_two, !cont, slot_a, slot_b};
+    end
+  end
+
+  // The line indices are taken from the newest record a cycle after the
+  // allocation. The raster reads a slot only once its row is complete, many
+  // cycles later.
+  grant_t newest;
+
+  assign newest = grant[!grant_tail];
+
+  always_ff @(posedge clk) begin
+    if (granted) begin
+      if (newest.fresh) begin
+        slot_line[newest.slot] <= newest.line;
+      end
+      if (newest.two) begin
+        slot_line[newest.slot2] <= newest.line + 11'd1;
+      end
     end
   end
 

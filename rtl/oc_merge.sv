@@ -44,6 +44,7 @@ module oc_merge
   output logic                 synced,
   output logic [SLOTS-1:0]     history,
   output stamp_t               now,
+  output logic                 tag_hold,
 
   input  logic                 video_reset,
   output line_t                lb_query_line,
@@ -67,6 +68,7 @@ module oc_merge
 );
 
   localparam int LEAD_BITS = SLOT_BITS + 2;
+  localparam int NEAR_BITS = SLOT_BITS + 1;
   localparam int COUNT_BITS = WORD_BITS + 1;
 
   typedef logic signed [LEAD_BITS-1:0] lead_t;
@@ -80,24 +82,62 @@ module oc_merge
     end
   end
 
+  // filter outputs, registered before any logic because the filters sit across the window column
+  logic written_a;
+  logic written_b;
+  seq_t written_seq_a;
+  seq_t written_seq_b;
+  logic restart_seen_a;
+  logic restart_seen_b;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written_a <= 1'b0;
+      written_b <= 1'b0;
+      restart_seen_a <= 1'b0;
+      restart_seen_b <= 1'b0;
+    end else begin
+      written_a <= tag_wr_a;
+      written_b <= tag_wr_b;
+      restart_seen_a <= restart_a;
+      restart_seen_b <= restart_b;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    written_seq_a <= tag_a.seq;
+    written_seq_b <= tag_b.seq;
+  end
+
+  // line buffer answer
+  logic room_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      room_seen <= 1'b0;
+    end else begin
+      room_seen <= lb_room;
+    end
+  end
+
+  // one-hot slot of the next number, kept beside next_seq to spare the tag muxes a decoder
   logic [SLOT_BITS-1:0] next_slot;
-  logic [SLOTS-1:0]     next_mask;
+  logic [SLOTS-1:0]     next_hot;
 
   assign next_slot = next_seq[SLOT_BITS-1:0];
-  assign next_mask = SLOTS'(1) << next_slot;
 
   // slot in play
-  logic                 play_valid;
-  logic                 play_on_b;
-  logic [SLOT_BITS-1:0] play_slot;
-  logic                 play_gone;
-  logic [SLOTS-1:0]     play_mask_a;
-  logic [SLOTS-1:0]     play_mask_b;
-  logic                 play_present;
+  logic             play_valid;
+  logic             play_on_b;
+  logic [SLOTS-1:0] play_hot;
+  logic             play_gone;
+  logic [SLOTS-1:0] play_mask_a;
+  logic [SLOTS-1:0] play_mask_b;
+  logic             play_present;
 
-  assign play_mask_a = (play_valid && !play_on_b) ? SLOTS'(1) << play_slot : '0;
-  assign play_mask_b = (play_valid && play_on_b) ? SLOTS'(1) << play_slot : '0;
-  assign play_present = play_on_b ? !slot_free_b[play_slot] : !slot_free_a[play_slot];
+  assign play_mask_a = (play_valid && !play_on_b) ? play_hot : '0;
+  assign play_mask_b = (play_valid && play_on_b) ? play_hot : '0;
+  assign play_present = |(play_hot & ~(play_on_b ? slot_free_b : slot_free_a));
 
   // slots that hold a packet still to be played
   logic [SLOTS-1:0] usable_a;
@@ -106,13 +146,14 @@ module oc_merge
   assign usable_a = ~slot_free_a & ~play_mask_a & ~free_a;
   assign usable_b = ~slot_free_b & ~play_mask_b & ~free_b;
 
-  // control state defined further down
+  // decision and action state
   logic commit;
   logic commit_room;
   logic lose_pending;
   logic lose;
   logic sync_now;
   logic restart_in;
+  logic sync_late;
   logic changing;
   logic decide;
   logic go;
@@ -120,9 +161,14 @@ module oc_merge
   logic rd_busy;
   logic [COUNT_BITS-1:0] rd_left;
 
-  assign restart_in = synced && (restart_a || restart_b);
-  assign sync_now = !synced && (tag_wr_a || tag_wr_b);
-  assign changing = commit || lose || sync_now || restart_in;
+  assign restart_in = synced && (restart_seen_a || restart_seen_b);
+
+  // a tag written in the restart cycle arrives with the flush and belongs to the old sequence
+  assign sync_now = !synced && !flush && (written_a || written_b);
+  assign changing = commit || lose || sync_now || sync_late || restart_in;
+
+  // the filters write no tag while next_seq or synced may change at the end of the cycle
+  assign tag_hold = commit || lose_pending || sync_now;
 
   // lookup, first stage: tags of the next number
   /* verilator lint_off UNUSEDSIGNAL */
@@ -130,16 +176,22 @@ module oc_merge
   tag_t pick_b;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign pick_a = tags_a[next_slot];
-  assign pick_b = tags_b[next_slot];
+  always_comb begin
+    pick_a = '0;
+    pick_b = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (next_hot[s]) begin
+        pick_a = pick_a | tags_a[s];
+        pick_b = pick_b | tags_b[s];
+      end
+    end
+  end
 
   logic                look_live;
   logic                look_valid_a;
   logic                look_valid_b;
   logic                look_wrap_a;
   logic                look_wrap_b;
-  seq_t                look_seq_a;
-  seq_t                look_seq_b;
   logic [WORD_BITS:0]  look_words_a;
   logic [WORD_BITS:0]  look_words_b;
   stamp_t              look_stamp_a;
@@ -156,16 +208,14 @@ module oc_merge
       look_valid_b <= 1'b0;
     end else begin
       look_live <= synced && !changing;
-      look_valid_a <= usable_a[next_slot];
-      look_valid_b <= usable_b[next_slot];
+      look_valid_a <= |(usable_a & next_hot);
+      look_valid_b <= |(usable_b & next_hot);
     end
   end
 
   always_ff @(posedge clk) begin
     look_wrap_a <= pick_a.seq[SLOT_BITS];
     look_wrap_b <= pick_b.seq[SLOT_BITS];
-    look_seq_a <= pick_a.seq;
-    look_seq_b <= pick_b.seq;
     look_words_a <= pick_a.words;
     look_words_b <= pick_b.words;
     look_stamp_a <= pick_a.stamp;
@@ -180,42 +230,68 @@ module oc_merge
   logic        hit_a;
   logic        hit_b;
   logic [23:0] stamp_diff;
-  logic        pick_on_b;
 
   // a usable tag lies 0 to 2 x SLOTS - 1 ahead, so the slot of NEXT_SEQ holds it or
   // NEXT_SEQ + SLOTS, and the first bit above the slot tells them apart
   assign hit_a = look_valid_a && look_wrap_a == next_seq[SLOT_BITS];
   assign hit_b = look_valid_b && look_wrap_b == next_seq[SLOT_BITS];
   assign stamp_diff = look_stamp_b - look_stamp_a;
-  assign pick_on_b = hit_b && (!hit_a || stamp_diff[23]);
 
   logic               found_live;
   logic               found_a;
   logic               found_b;
+  logic               found_earlier_b;
   logic               found_on_b;
+  logic [WORD_BITS:0] found_words_a;
+  logic [WORD_BITS:0] found_words_b;
   logic [WORD_BITS:0] found_words;
+  line_t              found_line_a;
+  line_t              found_line_b;
+  logic               found_two_a;
+  logic               found_two_b;
+  logic               settled;
 
-  // held through the commit, so the line buffer sees the same query when it allocates
+  // both copies are held and the choice is made after the register, so the stamp subtractor ends
+  // in a flop. the registers hold through the commit, and the line buffer allocates on the query it saw
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       found_live <= 1'b0;
       found_a <= 1'b0;
       found_b <= 1'b0;
-      found_on_b <= 1'b0;
+      found_earlier_b <= 1'b0;
     end else if (!go) begin
       found_live <= look_live && !changing;
       found_a <= hit_a;
       found_b <= hit_b;
-      found_on_b <= pick_on_b;
+      found_earlier_b <= stamp_diff[23];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!go) begin
-      found_words <= pick_on_b ? look_words_b : look_words_a;
-      lb_query_line <= pick_on_b ? look_line_b : look_line_a;
-      lb_query_two <= pick_on_b ? look_two_b : look_two_a;
+      found_words_a <= look_words_a;
+      found_words_b <= look_words_b;
+      found_line_a <= look_line_a;
+      found_line_b <= look_line_b;
+      found_two_a <= look_two_a;
+      found_two_b <= look_two_b;
       skew <= stamp_diff;
+    end
+  end
+
+  // the earlier copy, path A on a tie
+  assign found_on_b = found_b && (!found_a || found_earlier_b);
+  assign found_words = found_on_b ? found_words_b : found_words_a;
+  assign lb_query_line = found_on_b ? found_line_b : found_line_a;
+  assign lb_query_two = found_on_b ? found_two_b : found_two_a;
+
+  // lb_room arrives a cycle late, so it counts only for a query that stood for two cycles.
+  // the same copies found twice are the same tags, because a held tag never changes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settled <= 1'b0;
+    end else begin
+      settled <= found_live && look_live && !changing && hit_a == found_a && hit_b == found_b;
     end
   end
 
@@ -227,16 +303,18 @@ module oc_merge
 
   assign found_any = found_a || found_b;
   assign far_ahead = lead >= lead_t'(SLOTS - 1);
-  assign aged_any = |(aged_a & ~play_mask_a & ~free_a & ~next_mask) || |(aged_b & ~play_mask_b & ~free_b & ~next_mask);
+  assign aged_any = |(aged_a & ~play_mask_a & ~free_a & ~next_hot) || |(aged_b & ~play_mask_b & ~free_b & ~next_hot);
 
   // decision, acted on in the next cycle
   logic chosen_usable;
   logic read_free;
+  logic room_ok;
 
-  assign chosen_usable = found_on_b ? usable_b[next_slot] : usable_a[next_slot];
+  assign chosen_usable = found_on_b ? |(usable_b & next_hot) : |(usable_a & next_hot);
   assign read_free = !rd_busy || rd_left <= COUNT_BITS'(1);
-  assign decide = synced && found_live && !commit && !lose_pending && !restart_in;
-  assign go = decide && found_any && chosen_usable && read_free && (video_reset || lb_room);
+  assign room_ok = room_seen && settled;
+  assign decide = found_live && !commit && !lose_pending && !restart_in;
+  assign go = decide && found_any && chosen_usable && read_free && (video_reset || room_ok);
   assign give_up = decide && !found_any && (far_ahead || aged_any);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -246,46 +324,41 @@ module oc_merge
       lose_pending <= 1'b0;
     end else begin
       commit <= go;
-      commit_room <= lb_room && !video_reset;
+      commit_room <= room_ok && !video_reset;
       lose_pending <= give_up;
     end
   end
 
-  // tag writes of the next number that the lookup has not seen yet
+  // tag writes of the next number that the lookup has not seen yet. next_seq stands still from
+  // the lookup to the action and a kept tag lies less than 2 x SLOTS ahead, so the low bits decide
   logic match_a;
   logic match_b;
-  logic match_a_late;
-  logic match_b_late;
-  logic match_a_later;
-  logic match_b_later;
-  logic match_a_last;
-  logic match_b_last;
+  logic match_late_a;
+  logic match_late_b;
+  logic match_later_a;
+  logic match_later_b;
   logic unseen_a;
   logic unseen_b;
 
-  assign match_a = tag_wr_a && tag_a.seq == next_seq;
-  assign match_b = tag_wr_b && tag_b.seq == next_seq;
+  assign match_a = written_a && written_seq_a[NEAR_BITS-1:0] == next_seq[NEAR_BITS-1:0];
+  assign match_b = written_b && written_seq_b[NEAR_BITS-1:0] == next_seq[NEAR_BITS-1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      match_a_late <= 1'b0;
-      match_b_late <= 1'b0;
-      match_a_later <= 1'b0;
-      match_b_later <= 1'b0;
-      match_a_last <= 1'b0;
-      match_b_last <= 1'b0;
+      match_late_a <= 1'b0;
+      match_late_b <= 1'b0;
+      match_later_a <= 1'b0;
+      match_later_b <= 1'b0;
     end else begin
-      match_a_late <= match_a;
-      match_b_late <= match_b;
-      match_a_later <= match_a_late;
-      match_b_later <= match_b_late;
-      match_a_last <= match_a_later;
-      match_b_last <= match_b_later;
+      match_late_a <= match_a;
+      match_late_b <= match_b;
+      match_later_a <= match_late_a;
+      match_later_b <= match_late_b;
     end
   end
 
-  assign unseen_a = match_a || match_a_late || match_a_later || match_a_last;
-  assign unseen_b = match_b || match_b_late || match_b_later || match_b_last;
+  assign unseen_a = match_a || match_late_a || match_later_a;
+  assign unseen_b = match_b || match_late_b || match_later_b;
 
   // a loss gives way to a copy that arrived meanwhile
   assign lose = lose_pending && !unseen_a && !unseen_b;
@@ -300,26 +373,52 @@ module oc_merge
   assign lb_alloc = commit && !discard;
 
   // sequence state
-  logic  first_b_near;
-  seq_t  first_gap;
-  lead_t lead_step;
+  seq_t                 first_seq;
+  logic [SLOTS-1:0]     first_hot;
+  lead_t                lead_step;
+  logic [NEAR_BITS-1:0] ahead_a;
+  logic [NEAR_BITS-1:0] ahead_b;
 
-  assign first_gap = tag_b.seq - tag_a.seq;
-  assign first_b_near = first_gap < seq_t'(2 * SLOTS);
+  assign first_seq = written_a ? written_seq_a : written_seq_b;
+  assign first_hot = SLOTS'(1) << first_seq[SLOT_BITS-1:0];
 
-  // accepted tags lie 0 to 2 x SLOTS - 1 ahead, so the low bits give the distance
-  logic [SLOT_BITS:0] ahead_a;
-  logic [SLOT_BITS:0] ahead_b;
+  // first tags of both paths in one cycle. path B's tag is judged in the cycle after the sync,
+  // with the 32-bit gap split in halves across the two cycles, and the lookup waits for it
+  logic                 pair;
+  logic [16:0]          pair_low;
+  logic [15:0]          pair_high;
+  logic [SLOT_BITS-1:0] pair_slot;
+  logic                 pair_near;
+  logic                 pair_far;
 
-  assign ahead_a = tag_a.seq[SLOT_BITS:0] - next_seq[SLOT_BITS:0];
-  assign ahead_b = tag_b.seq[SLOT_BITS:0] - next_seq[SLOT_BITS:0];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sync_late <= 1'b0;
+      pair <= 1'b0;
+    end else begin
+      sync_late <= sync_now;
+      pair <= sync_now && written_a && written_b;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pair_low <= {1'b0, written_seq_b[15:0]} - {1'b0, written_seq_a[15:0]};
+    pair_high <= written_seq_b[31:16] - written_seq_a[31:16];
+    pair_slot <= written_seq_b[SLOT_BITS-1:0];
+  end
+
+  assign pair_near = pair && pair_low[15:NEAR_BITS] == '0 && pair_high == (pair_low[16] ? 16'd1 : 16'd0);
+  assign pair_far = pair && !pair_near;
+
+  assign ahead_a = written_seq_a[NEAR_BITS-1:0] - next_seq[NEAR_BITS-1:0];
+  assign ahead_b = written_seq_b[NEAR_BITS-1:0] - next_seq[NEAR_BITS-1:0];
 
   always_comb begin
     lead_step = lead;
-    if (tag_wr_a && lead_t'(ahead_a) > lead_step) begin
+    if (written_a && lead_t'(ahead_a) > lead_step) begin
       lead_step = lead_t'(ahead_a);
     end
-    if (tag_wr_b && lead_t'(ahead_b) > lead_step) begin
+    if (written_b && lead_t'(ahead_b) > lead_step) begin
       lead_step = lead_t'(ahead_b);
     end
     if ((commit || lose) && lead_step != lead_t'(-1)) begin
@@ -331,6 +430,7 @@ module oc_merge
     if (!rst_n) begin
       synced <= 1'b0;
       next_seq <= '0;
+      next_hot <= SLOTS'(1);
       lead <= lead_t'(-1);
       history <= '0;
       flush <= 1'b0;
@@ -342,22 +442,26 @@ module oc_merge
         lead <= lead_t'(-1);
       end else if (sync_now) begin
         synced <= 1'b1;
-        next_seq <= tag_wr_a ? tag_a.seq : tag_b.seq;
-        lead <= (tag_wr_a && tag_wr_b && first_b_near) ? lead_t'(first_gap[SLOT_BITS:0]) : lead_t'(0);
+        next_seq <= first_seq;
+        next_hot <= first_hot;
+        lead <= lead_t'(0);
+      end else if (pair_near) begin
+        lead <= lead_t'(pair_low[NEAR_BITS-1:0]);
       end else if (synced) begin
         lead <= lead_step;
       end
 
       if (commit || lose) begin
         next_seq <= next_seq + 1'b1;
+        next_hot <= {next_hot[SLOTS-2:0], next_hot[SLOTS-1]};
       end
 
       if (restart_in) begin
         history <= '0;
       end else if (commit) begin
-        history[next_slot] <= 1'b1;
+        history <= history | next_hot;
       end else if (lose) begin
-        history[next_slot] <= 1'b0;
+        history <= history & ~next_hot;
       end
     end
   end
@@ -419,12 +523,12 @@ module oc_merge
     if (!rst_n) begin
       play_valid <= 1'b0;
       play_on_b <= 1'b0;
-      play_slot <= '0;
+      play_hot <= '0;
       play_gone <= 1'b0;
     end else if (commit) begin
       play_valid <= 1'b1;
       play_on_b <= found_on_b;
-      play_slot <= next_slot;
+      play_hot <= next_hot;
       play_gone <= 1'b0;
     end else if (play_ends) begin
       play_valid <= 1'b0;
@@ -433,38 +537,28 @@ module oc_merge
     end
   end
 
-  // a path reset can clear the tag under the packet in play, and then the slot may already hold a new one
+  // A path reset can clear the tag under the packet in play, and the slot may then
+  // take a new packet, so neither the last read nor a restart keeps it afterwards.
+  logic play_owned;
   logic slot_done;
 
-  assign slot_done = play_ends && play_valid && !play_gone && play_present;
-  assign keep_a = play_mask_a | ((commit && !found_on_b) ? next_mask : '0);
-  assign keep_b = play_mask_b | ((commit && found_on_b) ? next_mask : '0);
+  assign play_owned = play_valid && !play_gone && play_present;
+  assign slot_done = play_ends && play_owned;
+  assign keep_a = (play_owned ? play_mask_a : '0) | ((commit && !found_on_b) ? next_hot : '0);
+  assign keep_b = (play_owned ? play_mask_b : '0) | ((commit && found_on_b) ? next_hot : '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_a <= '0;
       free_b <= '0;
     end else begin
-      free_a <= restart_in ? ~keep_a : '0;
-      free_b <= restart_in ? ~keep_b : '0;
-
-      if (slot_done && !play_on_b) begin
-        free_a[play_slot] <= 1'b1;
-      end
-      if (slot_done && play_on_b) begin
-        free_b[play_slot] <= 1'b1;
-      end
-
-      if (duplicate_a) begin
-        free_a[next_slot] <= 1'b1;
-      end
-      if (duplicate_b) begin
-        free_b[next_slot] <= 1'b1;
-      end
-
-      if (sync_now && tag_wr_a && tag_wr_b && !first_b_near) begin
-        free_b[tag_b.seq[SLOT_BITS-1:0]] <= 1'b1;
-      end
+      free_a <= (restart_in ? ~keep_a : '0)
+              | ((slot_done && !play_on_b) ? play_hot : '0)
+              | (duplicate_a ? next_hot : '0);
+      free_b <= (restart_in ? ~keep_b : '0)
+              | ((slot_done && play_on_b) ? play_hot : '0)
+              | (duplicate_b ? next_hot : '0)
+              | (pair_far ? SLOTS'(1) << pair_slot : '0);
     end
   end
 
@@ -481,28 +575,35 @@ module oc_merge
     end
   end
 
-  // read marks, delayed to meet the data from the windows
+  // read marks, delayed to meet the data from the windows; the path bit selects the data,
+  // so the window's rd_valid stays off the alignment logic
   localparam int RETURN_STAGES = 4;
 
-  logic [2:0] mark [RETURN_STAGES];
+  logic [4:0] mark [RETURN_STAGES];
 
-  always_ff @(posedge clk) begin
-    mark[0] <= {rd_first, rd_left == '0, rd_record};
-    for (int i = 1; i < RETURN_STAGES; i++) begin
-      mark[i] <= mark[i-1];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < RETURN_STAGES; i++) begin
+        mark[i] <= '0;
+      end
+    end else begin
+      mark[0] <= {rd_busy, rd_req_b, rd_first, rd_left == '0, rd_record};
+      for (int i = 1; i < RETURN_STAGES; i++) begin
+        mark[i] <= mark[i-1];
+      end
     end
   end
 
   // header strip and byte alignment, edge 3
   logic        arrive;
+  logic        arrive_on_b;
   logic [63:0] word;
   logic        word_first;
   logic        word_last;
   logic        word_record;
 
-  assign arrive = rd_valid_a || rd_valid_b;
-  assign word = rd_valid_b ? rd_data_b : rd_data_a;
-  assign {word_first, word_last, word_record} = mark[RETURN_STAGES-1];
+  assign {arrive, arrive_on_b, word_first, word_last, word_record} = mark[RETURN_STAGES-1];
+  assign word = arrive_on_b ? rd_data_b : rd_data_a;
 
   logic [2:0]  at_word;
   logic [2:0]  index;
@@ -571,7 +672,7 @@ module oc_merge
         opened <= 1'b1;
       end
 
-      tail_due <= arrive && word_last && (emit_body ? remaining_after : remaining) != '0;
+      tail_due <= arrive && word_last && emit_body && remaining_after != '0;
     end
   end
 
@@ -614,16 +715,27 @@ module oc_merge
     end
   end
 
-  // events
+  // events, registered where they depend on other units in the same cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_duplicate_a <= 1'b0;
+      ev_duplicate_b <= 1'b0;
+      ev_lost <= 1'b0;
+      ev_drain_word <= 1'b0;
+      ev_drain_cycle <= 1'b0;
+    end else begin
+      ev_duplicate_a <= duplicate_a;
+      ev_duplicate_b <= duplicate_b;
+      ev_lost <= lose;
+      ev_drain_word <= !video_reset && rd_busy;
+      ev_drain_cycle <= !video_reset && (rd_busy || (found_live && found_any && room_ok));
+    end
+  end
+
   assign ev_played_a = commit && !found_on_b;
   assign ev_played_b = commit && found_on_b;
-  assign ev_duplicate_a = duplicate_a;
-  assign ev_duplicate_b = duplicate_b;
-  assign ev_lost = lose;
   assign ev_discontinuity = flush;
   assign skew_valid = commit && found_a && found_b;
-  assign ev_drain_word = !video_reset && rd_busy;
-  assign ev_drain_cycle = !video_reset && (rd_busy || (found_live && found_any && lb_room));
 
   // a packet is read without a gap once its first read is issued
   logic read_owed;
@@ -645,22 +757,37 @@ module oc_merge
       assert (!rd_busy || rd_left == '0);
     end
 
-    if (synced && tag_wr_a) begin
-      assert (tag_a.seq - next_seq < seq_t'(2 * SLOTS));
+    if (synced && !sync_now && written_a) begin
+      assert (written_seq_a - next_seq < seq_t'(2 * SLOTS));
     end
 
-    if (synced && tag_wr_b) begin
-      assert (tag_b.seq - next_seq < seq_t'(2 * SLOTS));
+    if (synced && !sync_now && written_b) begin
+      assert (written_seq_b - next_seq < seq_t'(2 * SLOTS));
+    end
+
+    if (tag_hold) begin
+      assert (!tag_wr_a && !tag_wr_b);
     end
 
     assert (!(rd_valid_a && rd_valid_b));
+    assert (rd_valid_a == (arrive && !arrive_on_b));
+    assert (rd_valid_b == (arrive && arrive_on_b));
+  end
+
+  // one-bit lookup compare against the whole number
+  seq_t full_seq_a;
+  seq_t full_seq_b;
+
+  always_ff @(posedge clk) begin
+    full_seq_a <= pick_a.seq;
+    full_seq_b <= pick_b.seq;
 
     if (look_live && hit_a) begin
-      assert (look_seq_a == next_seq);
+      assert (full_seq_a == next_seq);
     end
 
     if (look_live && hit_b) begin
-      assert (look_seq_b == next_seq);
+      assert (full_seq_b == next_seq);
     end
   end
 

@@ -41,6 +41,17 @@ module oc_raster
     endcase
   endfunction
 
+  // FORMAT and LINE_OFFSET change only while the video side is in reset, so
+  // local copies end the crossing at a register and the decode below starts
+  // from the pixel clock.
+  logic [1:0] format_q;
+  logic [8:0] line_offset_q;
+
+  always_ff @(posedge clk) begin
+    format_q <= format;
+    line_offset_q <= line_offset;
+  end
+
   // format constants
   logic        narrow;
   logic        interlaced;
@@ -53,8 +64,8 @@ module oc_raster
   logic [10:0] half_line;
   logic [11:0] half_sample;
 
-  assign narrow = (format == FORMAT_720P);
-  assign interlaced = (format == FORMAT_1080I) || (format == 2'd3);
+  assign narrow = (format_q == FORMAT_720P);
+  assign interlaced = (format_q == FORMAT_1080I) || (format_q == 2'd3);
   assign last_sample = narrow ? 12'd1649 : 12'd2199;
   assign last_line = narrow ? 11'd750 : 11'd1125;
   assign active_start = narrow ? 12'd370 : 12'd280;
@@ -69,7 +80,7 @@ module oc_raster
   logic [8:0]  offset_used;
   logic [11:0] decide_sample;
 
-  assign offset_used = (line_offset < 9'd16) ? 9'd16 : (line_offset > 9'd270) ? 9'd270 : line_offset;
+  assign offset_used = (line_offset_q < 9'd16) ? 9'd16 : (line_offset_q > 9'd270) ? 9'd270 : line_offset_q;
   assign decide_sample = active_start - 12'(offset_used);
 
   // frame pulse

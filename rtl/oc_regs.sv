@@ -76,8 +76,16 @@ module oc_regs
   localparam logic [6:0] ADDR_DRAIN_CYCLES = 7'h0D;
 
   localparam int COUNTERS = 27;
+  localparam int OVERWRITE_A = 5;
   localparam int DUPLICATE_A = 6;
+  localparam int OVERWRITE_B = 14;
   localparam int DUPLICATE_B = 15;
+  localparam int LOST = 18;
+  localparam int DISCONTINUITY = 19;
+  localparam int PULSE_EARLY = 20;
+  localparam int PULSE_MISSING = 22;
+  localparam int LINES_BLANK = 23;
+  localparam int LINES_DISCARDED = 24;
   localparam int DRAIN_WORDS = 25;
   localparam int DRAIN_CYCLES = 26;
 
@@ -108,6 +116,10 @@ module oc_regs
   logic [COUNTERS-1:0] count_first;
   logic [COUNTERS-1:0] count_second;
   logic [COUNTERS-1:0] clear;
+  logic [COUNTERS-1:0] event_first;
+  logic [COUNTERS-1:0] event_second;
+  logic [COUNTERS-1:0] clear_due;
+  logic [6:0]          read_address_q;
   logic [COUNTERS-1:0] read_hit;
   logic [31:0]         counter [COUNTERS];
   logic [31:0]         counter_value;
@@ -117,6 +129,9 @@ module oc_regs
   logic [6:0]          irq_status;
   logic [6:0]          irq_event;
   logic [6:0]          irq_clear;
+  logic [6:0]          irq_clear_due;
+  logic                inactive_a;
+  logic                inactive_b;
   logic                active_a_seen;
   logic                active_b_seen;
   logic [23:0]         skew_q;
@@ -213,9 +228,9 @@ module oc_regs
     count_first[8] = ev_played_a;
     count_first[16:9] = filter_events_b;
     count_first[17] = ev_played_b;
-    count_first[18] = ev_lost;
-    count_first[19] = ev_discontinuity;
-    count_first[24:20] = raster_event;
+    count_first[LOST] = ev_lost;
+    count_first[DISCONTINUITY] = ev_discontinuity;
+    count_first[LINES_DISCARDED:PULSE_EARLY] = raster_event;
     count_first[DRAIN_WORDS] = ev_drain_word;
     count_first[DRAIN_CYCLES] = ev_drain_cycle;
     count_second[DUPLICATE_A] = ev_duplicate_a;
@@ -225,31 +240,60 @@ module oc_regs
   always_comb begin
     for (int i = 0; i < COUNTERS; i++) begin
       clear[i] = accept && (spi_wr_addr == COUNTER_ADDRESS[i]);
-      read_hit[i] = read_address == COUNTER_ADDRESS[i];
     end
     clear[DRAIN_WORDS] = accept && (spi_wr_addr == ADDR_DRAIN_WORDS || spi_wr_addr == ADDR_DRAIN_CYCLES);
     clear[DRAIN_CYCLES] = clear[DRAIN_WORDS];
+  end
+
+  // Events and clears are registered together, so a clear still drops the
+  // event of its own cycle and wins over every event registered before it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_first <= '0;
+      event_second <= '0;
+      clear_due <= '0;
+    end else begin
+      event_first <= count_first;
+      event_second <= count_second;
+      clear_due <= clear;
+    end
   end
 
   // counters
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic        gclk;
     logic [31:0] value;
+    logic [31:0] plus_one;
+    logic [31:0] plus_two;
+    logic [31:0] next;
 
     oc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (clear[i] | count_first[i] | count_second[i]),
+      .enable      (clear_due[i] | event_first[i] | event_second[i]),
       .test_enable (gate_test),
       .gclk        (gclk)
     );
 
+    // both sums come from the counter alone, the events only select
+    assign plus_one = value + 32'd1;
+    assign plus_two = {value[31:1] + 31'd1, value[0]};
+
+    always_comb begin
+      case ({event_first[i], event_second[i]})
+        2'b11:   next = plus_two;
+        2'b10:   next = plus_one;
+        2'b01:   next = plus_one;
+        default: next = value;
+      endcase
+    end
+
     always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
         value <= '0;
-      end else if (clear[i]) begin
+      end else if (clear_due[i]) begin
         value <= '0;
       end else begin
-        value <= value + 32'(count_first[i]) + 32'(count_second[i]);
+        value <= next;
       end
     end
 
@@ -350,15 +394,17 @@ module oc_regs
   end
 
   // interrupt
-  // an event wins over a clearing write in the same cycle
+  // The status takes the registered events, so the clear and the path
+  // activity are registered as well to keep their order. An event wins over a
+  // clearing write in the same cycle.
   assign irq_event = {
-    active_b_seen & ~active_b,
-    active_a_seen & ~active_a,
-    raster_event[3],
-    |raster_event[2:0],
-    filter_events_a[5] | filter_events_b[5],
-    ev_discontinuity,
-    ev_lost
+    inactive_b,
+    inactive_a,
+    event_first[LINES_BLANK],
+    |event_first[PULSE_MISSING:PULSE_EARLY],
+    event_first[OVERWRITE_A] | event_first[OVERWRITE_B],
+    event_first[DISCONTINUITY],
+    event_first[LOST]
   };
   assign irq_clear = (accept && spi_wr_addr == ADDR_IRQ_STATUS) ? spi_wr_data[6:0] : '0;
 
@@ -366,12 +412,18 @@ module oc_regs
     if (!rst_n) begin
       active_a_seen <= 1'b0;
       active_b_seen <= 1'b0;
+      inactive_a <= 1'b0;
+      inactive_b <= 1'b0;
+      irq_clear_due <= '0;
       irq_status <= '0;
       irq_q <= 1'b0;
     end else begin
       active_a_seen <= active_a;
       active_b_seen <= active_b;
-      irq_status <= (irq_status & ~irq_clear) | irq_event;
+      inactive_a <= active_a_seen & ~active_a;
+      inactive_b <= active_b_seen & ~active_b;
+      irq_clear_due <= irq_clear;
+      irq_status <= (irq_status & ~irq_clear_due) | irq_event;
       irq_q <= |(irq_status & irq_enable);
     end
   end
@@ -387,8 +439,22 @@ module oc_regs
   assign irq = irq_q;
 
   // read
+  // The address settles at least a cycle before its request is seen, so it is
+  // decoded into registers and the request reads through them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_address_q <= '0;
+      read_hit <= '0;
+    end else begin
+      read_address_q <= read_address;
+      for (int i = 0; i < COUNTERS; i++) begin
+        read_hit[i] <= read_address == COUNTER_ADDRESS[i];
+      end
+    end
+  end
+
   always_comb begin
-    case (read_address)
+    case (read_address_q)
       ADDR_ID:           register_value = CHIP_ID;
       ADDR_CONTROL:      register_value = {22'd0, control[6:5], 2'd0, control[4:3], 1'b0, control[2:0]};
       ADDR_PAYLOAD_TYPE: register_value = {25'd0, payload_type};

@@ -18,6 +18,7 @@ module oc_rx_filter
   input  logic [SLOTS-1:0]     history,
   input  logic                 flush,
   input  stamp_t               now,
+  input  logic                 tag_hold,
 
   input  logic                 other_active,
   output logic                 active,
@@ -33,7 +34,7 @@ module oc_rx_filter
   output logic [SLOT_BITS-1:0] tag_slot,
   output tag_t                 tag,
 
-  // only valid and the sequence above the slot bits are read
+  // only the sequence above the slot bits is read, slot_free stands for valid
   /* verilator lint_off UNUSEDSIGNAL */
   input  tag_t                 tags [SLOTS],
   /* verilator lint_on UNUSEDSIGNAL */
@@ -62,7 +63,8 @@ module oc_rx_filter
     WRITE_WORD1,
     BODY,
     CLOSE,
-    FINISH
+    FINISH,
+    TAG
   } state_t;
 
   state_t state;
@@ -79,20 +81,14 @@ module oc_rx_filter
     row_limit = 15'd1080;
     scaled_width = 18'd9600;
     length_limit = 16'd4800;
-    case (format)
-      FORMAT_1080P: begin
-        row_limit = 15'd1080;
-      end
-      FORMAT_720P: begin
-        row_limit = 15'd720;
-        scaled_width = 18'd6400;
-        length_limit = 16'd3200;
-      end
-      default: begin
-        interlaced = 1'b1;
-        row_limit = 15'd540;
-      end
-    endcase
+    if (format == FORMAT_720P) begin
+      row_limit = 15'd720;
+      scaled_width = 18'd6400;
+      length_limit = 16'd3200;
+    end else if (format != FORMAT_1080P) begin
+      interlaced = 1'b1;
+      row_limit = 15'd540;
+    end
   end
 
   // merge state, registered once at the filter
@@ -102,7 +98,6 @@ module oc_rx_filter
   logic                     other_active_q;
   logic                     free_q;
   logic                     history_q;
-  logic                     tag_valid_q;
   logic [SEQ_HIGH_BITS-1:0] tag_seq_q;
   seq_t                     seq;
 
@@ -118,12 +113,17 @@ module oc_rx_filter
     end
   end
 
+  logic [SEQ_HIGH_BITS-1:0] tag_high [SLOTS];
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_tag_high
+    assign tag_high[i] = tags[i].seq[31:SLOT_BITS];
+  end
+
   always_ff @(posedge clk) begin
     next_seq_q <= next_seq;
     free_q <= slot_free[seq[SLOT_BITS-1:0]];
     history_q <= history[seq[SLOT_BITS-1:0]];
-    tag_valid_q <= tags[seq[SLOT_BITS-1:0]].valid;
-    tag_seq_q <= tags[seq[SLOT_BITS-1:0]].seq[31:SLOT_BITS];
+    tag_seq_q <= tag_high[seq[SLOT_BITS-1:0]];
   end
 
   // input word fields
@@ -143,64 +143,94 @@ module oc_rx_filter
   logic                  flush_drop;
   logic                  write_enable;
   logic                  body_write;
+  logic                  slot_full;
   logic                  truncated;
   logic                  take;
+  logic                  spare_valid;
 
   assign write_enable = writing && !flush_drop;
-  assign body_write = write_enable && word_count < COUNT_BITS'(SLOT_WORDS);
+  assign body_write = write_enable && !slot_full;
 
   // a first word inside a packet means the packet lost its end in the fifo
   assign truncated = in_valid && word_first && (state == HEADER || state == BODY);
 
-  always_comb begin
-    take = 1'b0;
-    case (state)
-      IDLE: begin
-        take = in_valid;
-      end
-      HEADER: begin
-        take = in_valid && !word_first;
-      end
-      BODY: begin
-        take = in_valid && !word_first && (!body_write || wr_grant);
-      end
-      default: begin
-        take = 1'b0;
-      end
-    endcase
-  end
+  // the states that pop have flags of their own, so the pop fans out from three flops
+  logic at_idle;
+  logic at_header;
+  logic at_body;
+
+  assign take = in_valid && (at_idle || (!word_first && (at_header || (at_body && (!body_write || !spare_valid)))));
 
   assign in_pop = take;
 
-  // window writes
-  logic [63:0] held_word0;
-  logic [63:0] held_word1;
+  // window write queue
+  logic [63:0]          held_word0;
+  logic [63:0]          held_word1;
+  logic                 push;
+  logic [WORD_BITS-1:0] push_word;
+  logic [63:0]          push_data;
+  logic                 out_free;
+  logic [SLOT_BITS-1:0] spare_slot;
+  logic [WORD_BITS-1:0] spare_word;
+  logic [63:0]          spare_data;
 
   always_comb begin
-    wr_req = 1'b0;
-    wr_data = data;
-    wr_word = word_count[WORD_BITS-1:0];
+    push = 1'b0;
+    push_data = data;
+    push_word = word_count[WORD_BITS-1:0];
     case (state)
       WRITE_WORD0: begin
-        wr_req = write_enable;
-        wr_data = held_word0;
-        wr_word = '0;
+        push = write_enable && !spare_valid;
+        push_data = held_word0;
+        push_word = '0;
       end
       WRITE_WORD1: begin
-        wr_req = write_enable;
-        wr_data = held_word1;
-        wr_word = WORD_BITS'(1);
+        push = write_enable && !spare_valid;
+        push_data = held_word1;
+        push_word = WORD_BITS'(1);
       end
       BODY: begin
-        wr_req = body_write && in_valid && !word_first;
+        push = take && body_write;
       end
       default: begin
-        wr_req = 1'b0;
+        push = 1'b0;
       end
     endcase
   end
 
-  assign wr_slot = seq[SLOT_BITS-1:0];
+  // the grant only moves words between registers, so it never reaches the fifo pop
+  assign out_free = !wr_req || wr_grant;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_req <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (out_free) begin
+        wr_req <= spare_valid || push;
+      end
+
+      if (out_free) begin
+        spare_valid <= 1'b0;
+      end else if (push) begin
+        spare_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_free) begin
+      wr_slot <= spare_valid ? spare_slot : seq[SLOT_BITS-1:0];
+      wr_word <= spare_valid ? spare_word : push_word;
+      wr_data <= spare_valid ? spare_data : push_data;
+    end
+
+    if (!spare_valid) begin
+      spare_slot <= seq[SLOT_BITS-1:0];
+      spare_word <= push_word;
+      spare_data <= push_data;
+    end
+  end
 
   // header checks
   logic [14:0] bytes_needed;
@@ -332,14 +362,22 @@ module oc_rx_filter
     end
   end
 
-  // word count
+  // word count, with the slot limit kept as a flag to keep the compare off the pop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_count <= '0;
-    end else if (pop_word0) begin
-      word_count <= COUNT_BITS'(1);
-    end else if (take && state != IDLE && word_count != '1) begin
-      word_count <= word_count + 1'b1;
+      slot_full <= 1'b0;
+    end else begin
+      assert (slot_full == (word_count >= COUNT_BITS'(SLOT_WORDS)));
+      if (pop_word0) begin
+        word_count <= COUNT_BITS'(1);
+        slot_full <= 1'b0;
+      end else if (take && state != IDLE && word_count != '1) begin
+        word_count <= word_count + 1'b1;
+        if (word_count == COUNT_BITS'(SLOT_WORDS - 1)) begin
+          slot_full <= 1'b1;
+        end
+      end
     end
   end
 
@@ -347,8 +385,6 @@ module oc_rx_filter
   seq_t                     distance;
   logic                     in_range;
   logic                     behind;
-  logic                     snap_in_range;
-  logic                     snap_behind;
   logic                     snap_synced;
   logic                     snap_free;
   logic                     snap_history;
@@ -364,18 +400,20 @@ module oc_rx_filter
   logic [2:0]               run_next;
   seq_t                     run_last;
 
-  assign distance = seq - next_seq_q;
+  // the subtract gets a cycle of its own, and the decide and finish states compare its result
+  always_ff @(posedge clk) begin
+    distance <= seq - next_seq_q;
+  end
+
   assign in_range = distance < seq_t'(2 * SLOTS);
   assign behind = distance >= seq_t'(-SLOTS);
 
   always_ff @(posedge clk) begin
     if (state == SNAPSHOT) begin
-      snap_in_range <= in_range;
-      snap_behind <= behind;
       snap_synced <= synced_q;
       snap_free <= free_q;
       snap_history <= history_q;
-      snap_holds <= tag_valid_q && tag_seq_q == seq[31:SLOT_BITS];
+      snap_holds <= tag_seq_q == seq[31:SLOT_BITS];
       snap_run <= seq == run_last + 32'd1;
     end
   end
@@ -384,10 +422,10 @@ module oc_rx_filter
   logic decide_restart;
   logic decide_write;
 
-  assign decide_out = snap_synced && !snap_in_range && !snap_behind;
+  assign decide_out = snap_synced && !in_range && !behind;
   assign run_next = (run_count != 3'd0 && snap_run) ? (run_count == 3'(RESTART_RUN) ? run_count : run_count + 3'd1) : 3'd1;
   assign decide_restart = decide_out && run_next == 3'(RESTART_RUN) && !other_active_q;
-  assign decide_write = !pt_bad && !ssrc_bad && snap_free && (!snap_synced || snap_in_range || decide_restart);
+  assign decide_write = !pt_bad && !ssrc_bad && snap_free && (!snap_synced || in_range || decide_restart);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -399,11 +437,11 @@ module oc_rx_filter
       restart_armed <= 1'b0;
       writing <= 1'b0;
     end else if (state == DECIDE) begin
-      class_accept <= snap_free && (!snap_synced || snap_in_range || decide_restart);
-      class_duplicate <= !snap_free && snap_holds && (!snap_synced || snap_in_range) || snap_synced && snap_behind && snap_history;
-      class_overwrite <= !snap_free && !snap_holds && (!snap_synced || snap_in_range);
+      class_accept <= snap_free && (!snap_synced || in_range || decide_restart);
+      class_duplicate <= !snap_free && snap_holds && (!snap_synced || in_range) || snap_synced && behind && snap_history;
+      class_overwrite <= !snap_free && !snap_holds && (!snap_synced || in_range);
       class_out <= decide_out;
-      class_range <= !snap_synced || snap_in_range || snap_behind;
+      class_range <= !snap_synced || in_range || behind;
       restart_armed <= decide_restart;
       writing <= decide_write;
     end else if (state == IDLE) begin
@@ -487,9 +525,6 @@ module oc_rx_filter
   // close: final counter and the range at the tag write
   logic       close_ready;
   logic       end_synced;
-  logic       end_in_range;
-  logic       end_at_next;
-  logic       end_next_after;
   logic [1:0] end_base;
   logic       final_pt;
   logic       final_ssrc;
@@ -506,14 +541,11 @@ module oc_rx_filter
   assign bytes_held = {word_count - 1'b1, 3'b000} + {12'd0, last_beats, 1'b0} + 15'd2;
   assign size_bad = bytes_held < bytes_needed;
   assign oversize = word_count > COUNT_BITS'(SLOT_WORDS);
-  assign close_ready = !commit && !restart_pending;
+  assign close_ready = !commit && !restart_pending && !wr_req && !spare_valid;
 
   always_ff @(posedge clk) begin
     if (state == CLOSE && close_ready) begin
       end_synced <= synced_q;
-      end_in_range <= in_range;
-      end_at_next <= distance == 32'd0;
-      end_next_after <= distance == 32'd1;
       end_base <= next_seq_q[1:0];
     end
   end
@@ -545,13 +577,52 @@ module oc_rx_filter
   logic       drop_now;
   logic       keep;
   logic       recheck;
+  logic       finish;
 
   assign advance = next_seq[1:0] - end_base;
   assign drop_now = flush_drop || flush_q || flush;
-  assign keep = !end_synced || (end_in_range && !(end_at_next && advance != 2'd0) && !(end_next_after && advance == 2'd2));
-  assign recheck = final_accept && !drop_now && synced != end_synced;
+  assign keep = !end_synced || (in_range && !(distance == 32'd0 && advance != 2'd0) && !(distance == 32'd1 && advance == 2'd2));
 
-  assign tag_wr = state == FINISH && !recheck && final_accept && !drop_now && keep;
+  // the tag leaves in the cycle after this check, so the check waits for a cycle in
+  // which tag_hold promises that next_seq and synced stay as they are
+  assign recheck = final_accept && !drop_now && (tag_hold || synced != end_synced);
+  assign finish = state == FINISH && !recheck;
+
+  logic tag_ready;
+  logic packet_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_ready <= 1'b0;
+      packet_done <= 1'b0;
+      ev_pt_error <= 1'b0;
+      ev_ssrc_error <= 1'b0;
+      ev_header_error <= 1'b0;
+      ev_oversize <= 1'b0;
+      ev_overwrite <= 1'b0;
+      ev_duplicate <= 1'b0;
+      ev_late <= 1'b0;
+    end else begin
+      tag_ready <= finish && final_accept && !drop_now && keep;
+      packet_done <= finish;
+      ev_pt_error <= finish && final_pt;
+      ev_ssrc_error <= finish && final_ssrc;
+      ev_header_error <= finish && final_header;
+      ev_oversize <= finish && final_oversize;
+      ev_overwrite <= finish && final_overwrite;
+      ev_duplicate <= finish && final_duplicate;
+      ev_late <= finish && (final_late || (final_accept && !drop_now && !keep));
+    end
+  end
+
+  // a ready tag that meets tag_hold or a flush is withheld and the packet is judged again,
+  // because the merge registers the write and acts on it only in the next cycle
+  logic withheld;
+
+  assign withheld = tag_ready && (tag_hold || flush);
+  assign tag_wr = tag_ready && !tag_hold && !flush;
+  assign ev_packet = packet_done && !withheld;
+
   assign tag_slot = seq[SLOT_BITS-1:0];
   assign tag.valid = 1'b1;
   assign tag.seq = seq;
@@ -560,70 +631,92 @@ module oc_rx_filter
   assign tag.line = line;
   assign tag.two_rows = two_rows;
 
-  // events
-  logic finish;
-
-  assign finish = state == FINISH && !recheck;
-  assign ev_packet = finish;
-  assign ev_pt_error = finish && final_pt;
-  assign ev_ssrc_error = finish && final_ssrc;
-  assign ev_header_error = finish && final_header;
-  assign ev_oversize = finish && final_oversize;
-  assign ev_overwrite = finish && final_overwrite;
-  assign ev_duplicate = finish && final_duplicate;
-  assign ev_late = finish && (final_late || (final_accept && !drop_now && !keep));
-
   // sequencing
+  state_t state_next;
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (pop_word0 && word_last) begin
+          state_next = CLOSE;
+        end else if (pop_word0) begin
+          state_next = HEADER;
+        end
+      end
+      HEADER: begin
+        if (truncated) begin
+          state_next = CLOSE;
+        end else if (take && word_last) begin
+          state_next = CLOSE;
+        end else if (take) begin
+          state_next = SNAPSHOT;
+        end
+      end
+      SNAPSHOT: begin
+        state_next = DECIDE;
+      end
+      DECIDE: begin
+        if (decide_write) begin
+          state_next = WRITE_WORD0;
+        end else begin
+          state_next = BODY;
+        end
+      end
+      WRITE_WORD0: begin
+        if (!write_enable || !spare_valid) begin
+          state_next = WRITE_WORD1;
+        end
+      end
+      WRITE_WORD1: begin
+        if (!write_enable || !spare_valid) begin
+          state_next = BODY;
+        end
+      end
+      BODY: begin
+        if (truncated || (take && word_last)) begin
+          state_next = CLOSE;
+        end
+      end
+      CLOSE: begin
+        if (close_ready) begin
+          state_next = FINISH;
+        end
+      end
+      FINISH: begin
+        if (recheck) begin
+          state_next = CLOSE;
+        end else if (final_accept && !drop_now && keep) begin
+          state_next = TAG;
+        end else begin
+          state_next = IDLE;
+        end
+      end
+      TAG: begin
+        if (withheld) begin
+          state_next = CLOSE;
+        end else begin
+          state_next = IDLE;
+        end
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
+      at_idle <= 1'b1;
+      at_header <= 1'b0;
+      at_body <= 1'b0;
     end else begin
-      case (state)
-        IDLE: begin
-          if (pop_word0) begin
-            state <= word_last ? CLOSE : HEADER;
-          end
-        end
-        HEADER: begin
-          if (truncated) begin
-            state <= CLOSE;
-          end else if (take) begin
-            state <= word_last ? CLOSE : SNAPSHOT;
-          end
-        end
-        SNAPSHOT: begin
-          state <= DECIDE;
-        end
-        DECIDE: begin
-          state <= decide_write ? WRITE_WORD0 : BODY;
-        end
-        WRITE_WORD0: begin
-          if (!write_enable || wr_grant) begin
-            state <= WRITE_WORD1;
-          end
-        end
-        WRITE_WORD1: begin
-          if (!write_enable || wr_grant) begin
-            state <= BODY;
-          end
-        end
-        BODY: begin
-          if (truncated || (take && word_last)) begin
-            state <= CLOSE;
-          end
-        end
-        CLOSE: begin
-          if (close_ready) begin
-            state <= FINISH;
-          end
-        end
-        FINISH: begin
-          state <= recheck ? CLOSE : IDLE;
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      assert (at_idle == (state == IDLE) && at_header == (state == HEADER) && at_body == (state == BODY));
+      state <= state_next;
+      at_idle <= state_next == IDLE;
+      at_header <= state_next == HEADER;
+      at_body <= state_next == BODY;
     end
   end
 
@@ -640,6 +733,7 @@ module oc_rx_filter
     if (wr_req) begin
       assert (writing);
     end
+
   end
 
 endmodule

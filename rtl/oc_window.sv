@@ -54,7 +54,8 @@ module oc_window
     end
   end
 
-  assign wr_grant = |wr_hit;
+  // the grant leaves out wr_req, so the filter's fifo pop does not loop through the window
+  assign wr_grant = !rd_hit[wr_macro];
 
   // macro pin registers and dout capture
   logic [MACROS-1:0] pin_men;
@@ -81,12 +82,9 @@ module oc_window
       end
     end
 
+    // the address is a don't-care while the macro is idle, so wr_req stays off its select
     always_ff @(posedge clk) begin
-      if (rd_hit[m]) begin
-        pin_addr[m] <= rd_addr;
-      end else if (wr_hit[m]) begin
-        pin_addr[m] <= wr_addr;
-      end
+      pin_addr[m] <= rd_hit[m] ? rd_addr : wr_addr;
     end
 
     oc_clock_gate u_din_gate (
@@ -231,7 +229,8 @@ module oc_window
 
   assign slot_free = ~tag_valid;
 
-  // age scan, one slot a cycle
+  // age scan, one slot a cycle; now is taken a cycle late, which delays an age by one cycle
+  stamp_t               now_seen;
   logic [SLOT_BITS-1:0] scan_slot;
   logic [SLOT_BITS-1:0] sample_slot;
   logic                 sample_live;
@@ -255,10 +254,11 @@ module oc_window
   end
 
   always_ff @(posedge clk) begin
+    now_seen <= now;
     sample_slot <= scan_slot;
     sample_stamp <= tag_stamp[scan_slot];
     age_slot <= sample_slot;
-    age <= now - sample_stamp;
+    age <= now_seen - sample_stamp;
   end
 
   assign age_hit = age_live && age >= loss_timeout;

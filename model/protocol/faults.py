@@ -34,9 +34,8 @@ FAULTS = [
     ], 'liveness property "merge advances" violated'),
 
     ("loss_beside_tag_write", "merge_pipeline.m", [
-        ("""    declare_lost := (!reading | last_read) & !holds(next_seq) & lose
-                    & !(tag_write & write_seq = next_seq);""",
-         """    declare_lost := (!reading | last_read) & !holds(next_seq) & lose;"""),
+        ("""    hold := (!reading | last_read) & (holds(next_seq) & room | lose);""",
+         """    hold := (!reading | last_read) & holds(next_seq) & room;"""),
     ], 'invariant "held tag outside the window" failed'),
 
     ("play_tag_matchable", "merge_pipeline.m", [

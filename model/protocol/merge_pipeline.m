@@ -38,6 +38,7 @@ var
   write_words: length_t;
   write_word: word_t;
   write_wait: wait_t;
+  tag_due: boolean;
 
   -- window
   tags: array [slot_t] of tag_t;
@@ -94,6 +95,8 @@ ruleset word_ready: boolean; offset: offset_t; words: length_t;
       write_request: boolean;
       grant: boolean;
       tag_write: boolean;
+      last_grant: boolean;
+      hold: boolean;
       commit: boolean;
       declare_lost: boolean;
       last_read: boolean;
@@ -118,9 +121,13 @@ ruleset word_ready: boolean; offset: offset_t; words: length_t;
 
     -- window arbitration, the read goes first
     read_now := reading;
-    write_request := writing & word_ready;
+    last_read := reading & read_word = read_words - 1;
+    write_request := writing & !tag_due & word_ready;
     grant := write_request & !(read_now & read_word % MACROS = write_word % MACROS);
-    tag_write := grant & write_word = write_words - 1;
+    last_grant := grant & write_word = write_words - 1;
+    -- the merge holds tag writes in a cycle in which next_seq may move
+    hold := (!reading | last_read) & (holds(next_seq) & room | lose);
+    tag_write := (last_grant | tag_due) & !hold;
     if tag_write then
       tag_slot := write_slot;
     endif;
@@ -143,15 +150,18 @@ ruleset word_ready: boolean; offset: offset_t; words: length_t;
     endif;
 
     -- merge decision, on the tags as registered
-    last_read := reading & read_word = read_words - 1;
     commit := (!reading | last_read) & holds(next_seq) & room;
-    -- a tag written for next_seq in this cycle is counted as held, or it would be left behind
-    declare_lost := (!reading | last_read) & !holds(next_seq) & lose
-                    & !(tag_write & write_seq = next_seq);
+    declare_lost := (!reading | last_read) & !holds(next_seq) & lose;
 
     -- filter
-    if grant then
-      write_wait := 0;
+    if grant & last_grant & !tag_write then
+      tag_due := true;
+      undefine write_word;
+      undefine write_wait;
+    elsif grant | tag_write then
+      if grant then
+        write_wait := 0;
+      endif;
       if tag_write then
         -- kept only while still in the window
         if ahead(write_seq, next_seq) >= 0 & ahead(write_seq, next_seq) < 2 * SLOTS then
@@ -164,6 +174,7 @@ ruleset word_ready: boolean; offset: offset_t; words: length_t;
           tags[write_slot].read_done := false;
         endif;
         writing := false;
+        tag_due := false;
         undefine write_slot;
         undefine write_seq;
         undefine write_words;
@@ -243,6 +254,7 @@ ruleset word_ready: boolean; offset: offset_t; words: length_t;
       end;
       if writing then
         writing := false;
+        tag_due := false;
         undefine write_slot;
         undefine write_seq;
         undefine write_words;
@@ -257,6 +269,7 @@ end;
 startstate
 begin
   writing := false;
+  tag_due := false;
   for k: slot_t do
     tags[k].valid := false;
     tags[k].played := false;
