@@ -266,9 +266,9 @@ path accepts sets ``NEXT_SEQ`` to its sequence number.
 - The merge commits to a packet, and ``NEXT_SEQ`` advances, in the cycle in
   which it asks the line buffer for the packet's rows. From then on the
   packet's tag no longer holds its number.
-- A number whose tag a filter writes in the current cycle is not declared
-  lost in that cycle. A packet counts as accepted for the loss rule once its
-  tag has been written.
+- A filter writes no tag in a cycle in which the merge may commit or declare
+  a loss, so a tag write and a loss never meet in one cycle. A packet counts
+  as accepted for the loss rule once its tag has been written.
 
 Restart. A path's run of out-of-range packets counts packets of that path that
 are out of range and each one ahead of the previous by exactly one. Any packet
@@ -646,10 +646,12 @@ Order of simultaneous requests
    * - row release by the raster and a row write
      - a slot is reused only after the core has seen its release
    * - tag write of ``NEXT_SEQ`` and its loss in one cycle
-     - the tag wins and the number is played from the next cycle
+     - cannot meet: no tag is written while the merge may commit or declare a
+       loss, so the packet is judged again, and is counted in ``LATE`` if its
+       number was declared lost
    * - first tag writes of both paths in one cycle while unsynchronized
-     - path A's number sets ``NEXT_SEQ``, and path B's tag is freed in the
-       next cycle unless it is in range
+     - path A's number sets ``NEXT_SEQ``, and path B's tag is freed before
+       the merge's first lookup unless it is in range
    * - SPI counter clear and a counter event in one cycle
      - the clear wins and the event is not counted
    * - SPI write to ``CONTROL`` and traffic

@@ -137,9 +137,9 @@ Both models were run with rumur 2025.02.02 on two threads, compiled with
      - 142 s
      - no error found
    * - ``merge_pipeline.m``
-     - 118,832
-     - 5,160,288
-     - 11 s
+     - 122,384
+     - 5,136,096
+     - 13 s
      - no error found
 
 Decisions
@@ -160,9 +160,10 @@ design with every one of them in place.
 #. A tag is used up when the merge commits to its packet. From the next cycle
    it no longer matches ``NEXT_SEQ``, and its slot stays busy until the last
    read has been issued.
-#. The merge never declares ``NEXT_SEQ`` lost in a cycle in which a filter
-   writes the tag of ``NEXT_SEQ`` (``tag_wr_a`` or ``tag_wr_b`` with that
-   number). The packet is played from the next cycle.
+#. A filter writes no tag in a cycle in which the merge may commit or declare
+   a loss (``tag_hold``), so a tag write and a loss never meet in one cycle.
+   A withheld packet is judged again, and is counted in ``LATE`` if its number
+   was declared lost.
 #. ``NEXT_SEQ`` advances in the cycle in which the merge commits to a packet
    (the cycle of ``lb_alloc``), not at its last read. A copy of that number
    judged during the read is therefore behind and counted in ``DUPLICATE``.
@@ -171,8 +172,8 @@ design with every one of them in place.
    written does not yet cause a loss.
 #. While the merge is not synchronized, the first tag write sets
    ``NEXT_SEQ``. When both filters write a tag in the same cycle, path A's
-   sets it, and path B's tag is freed in the next cycle unless it is in range
-   of path A's number.
+   sets it, and path B's tag is freed before the merge's first lookup unless it
+   is in range of path A's number.
 #. The copy that is not played is freed in the cycle after the commit, and
    the played slot in the cycle after its last read. Both can fall on one path
    in one cycle, when a packet of path A ends in the cycle in which path B's
@@ -207,8 +208,9 @@ cycle. Numbers are given relative to a first number n, and k is a slot.
    again, and ``LOST`` stays 0 while the stream goes on.
 #. Tag write in the cycle of a loss. ``NEXT_SEQ`` is n, path B holds n + 1
    and its tag has aged. Path A writes the last word of n in the cycle in which
-   the loss of n would be declared. Expected: n is played from the next
-   cycle, ``LOST`` stays 0 and path A's slot of n is free after the read.
+   the loss of n would be declared. Expected: the tag write waits a cycle
+   for ``tag_hold``, n is declared lost, ``LOST`` counts one and path A counts
+   one ``LATE``.
 #. Restart back onto the number in play. Path A plays n from slot k, a
    packet of 256 words, and path B has delivered nothing for 2 ms. During the
    read, path A delivers four out-of-range numbers that restart the merge, and
@@ -250,7 +252,7 @@ reported by the model, in 131 s for all eight.
      - messages
      - merge advances
      -
-   * - a loss is declared beside the tag write of ``NEXT_SEQ``
+   * - the hold leaves out the loss, so a tag is written beside a loss of ``NEXT_SEQ``
      - pipeline
      - held tag outside the window
      - 4

@@ -342,7 +342,7 @@ packet that starts while ``video_reset`` is 1 is played with
 
 The merge looks up the tags of ``NEXT_SEQ`` in two stages, decides in the
 third and commits in the next cycle, from registered inputs only. A loss
-costs three cycles a number. A copy whose tag is written in the last four
+costs four cycles a number. A copy whose tag is written in the last four
 cycles before a commit or loss of its number is counted as a duplicate and
 freed, or cancels the loss, and takes no part in the choice by arrival stamp.
 ``SKEW`` is therefore updated only when the lookup saw both copies. The merge
