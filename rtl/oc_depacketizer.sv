@@ -39,14 +39,19 @@ module oc_depacketizer
     return {a[1], a[2], a[0]};
   endfunction
 
-  // 4 is 1 modulo 3, so the residues of the base-4 digits add up
-  function automatic logic [2:0] residue(logic [11:0] value);
-    logic [2:0] digit [6];
-    for (int i = 0; i < 6; i++) begin
-      digit[i] = residue_add(value[2*i + 1] ? 3'b100 : 3'b001, value[2*i] ? 3'b010 : 3'b001);
+  // residue of a 6-bit value as a table
+  function automatic logic [2:0] residue_of_six(logic [5:0] value);
+    logic [2:0] hot;
+    hot = '0;
+    for (int v = 0; v < 64; v++) begin
+      hot[v % 3] = hot[v % 3] | (value == 6'(v));
     end
-    return residue_add(residue_add(residue_add(digit[0], digit[1]), residue_add(digit[2], digit[3])),
-                       residue_add(digit[4], digit[5]));
+    return hot;
+  endfunction
+
+  // 64 is 1 modulo 3, so the residues of the two halves add up
+  function automatic logic [2:0] residue(logic [11:0] value);
+    return residue_add(residue_of_six(value[11:6]), residue_of_six(value[5:0]));
   endfunction
 
   // Division by 3 from the residues of every upper part of the value. The
@@ -112,10 +117,13 @@ module oc_depacketizer
   // The format changes only while the video side is in reset, so a local copy
   // keeps the register file's long wire off the header logic.
   logic        narrow;
+  logic        wide;
   logic [11:0] width;
 
+  // wide is the complement, kept apart for the header tests to halve the fanout
   always_ff @(posedge clk) begin
     narrow <= (format == FORMAT_720P);
+    wide <= (format != FORMAT_720P);
   end
 
   assign width = narrow ? 12'd1280 : 12'd1920;
@@ -147,6 +155,12 @@ module oc_depacketizer
     record_slot2 <= alloc_slot2;
   end
 
+  // Every packet ends with a last word, so a first word is known a cycle ahead.
+  // The wide selects below take that registered flag, and only the accept
+  // logic waits for the first bit itself. After a video reset the rest of a
+  // packet can arrive while due is set, but nothing is live then.
+  logic due;
+
   // packet start
   logic start;
   logic accept;
@@ -168,17 +182,18 @@ module oc_depacketizer
 
   // pixels that this word completes, as flags for more than k
   logic [2:0] phase;
+  logic [4:0] phase_hot;
   logic [2:0] phase_next;
   logic [4:0] stream_units;
   logic [2:0] avail_full;
-  logic [6:0] avail_above;
+  logic [5:0] avail_above;
 
   assign stream_units = 5'(phase) + 5'({play_word.bytes, 1'b0});
   assign avail_full = (phase == 3'd4) ? 3'd4 : 3'd3;
   assign phase_next = (phase == 3'd4) ? 3'd0 : phase + 3'd1;
 
   always_comb begin
-    for (int k = 0; k < 7; k++) begin
+    for (int k = 0; k < 6; k++) begin
       avail_above[k] = (6'(stream_units) >= 6'(5 * (k + 1)));
     end
   end
@@ -210,11 +225,11 @@ module oc_depacketizer
   assign offset_half_mod3 = offset[0] ? {offset_residue[2], offset_residue[0]} : {offset_residue[1], offset_residue[2]};
   assign head_pos = {offset_half_mod3, offset[0]};
   assign head_low = head_at_most[0] ? 3'd0 : 3'd0 - offset[2:0];
-  assign head_flip = narrow && play_head.line[0];
-  assign head_flip_b = head_flip ^ narrow;
+  assign head_flip = !wide && play_head.line[0];
+  assign head_flip_b = head_flip ^ !wide;
   assign head_odd = third(11'(offset[10:1]));
   assign head_even = third(11'(offset[10:1]) + 11'd1 + 11'(offset[0]));
-  assign head_rest = narrow ? 12'd1277 - offset : 12'd1917 - offset;
+  assign head_rest = wide ? 12'd1917 - offset : 12'd1277 - offset;
 
   // The row has at most n pixels left when the offset is at least the width
   // less n. The width is a multiple of 8, so the test splits at bit 3.
@@ -222,8 +237,8 @@ module oc_depacketizer
   logic       head_last_eight;
   logic [7:0] head_near;
 
-  assign head_past = narrow ? (offset[10:3] >= 8'd160) : (offset[10:3] >= 8'd240);
-  assign head_last_eight = narrow ? (offset[10:3] == 8'd159) : (offset[10:3] == 8'd239);
+  assign head_past = wide ? (offset[10:3] >= 8'd240) : (offset[10:3] >= 8'd160);
+  assign head_last_eight = wide ? (offset[10:3] == 8'd239) : (offset[10:3] == 8'd159);
 
   always_comb begin
     head_near[0] = head_past;
@@ -261,13 +276,15 @@ module oc_depacketizer
   logic [1:0]       slot;
   logic [1:0]       slot_next;
   logic [8:0]       even_base;
+  logic             fresh;
   logic [8:0]       odd_base;
   logic             even_step;
   logic             odd_step;
   logic             open;
   logic [1:0][2:0]  plan_a;
   logic [1:0][2:0]  plan_b;
-  logic [1:0][5:0]  plan_pixel;
+  logic [1:0][2:0][3:0] plan_pixel;
+  logic             after_first;
 
   logic       flip_b;
   logic [8:0] even_row;
@@ -282,8 +299,10 @@ module oc_depacketizer
   // a 720p row ends in word 426, which is even like the next row's word 0, so odd
   // 720p rows swap the pairs
   assign flip_b = flip ^ narrow;
-  assign even_row = even_base + 9'(even_step);
-  assign odd_row = odd_base + 9'(odd_step);
+  // a second row starts at pair row 0, marked by fresh rather than by clearing
+  // the bases, to keep split off eighteen more loads
+  assign even_row = (fresh ? 9'd0 : even_base) + 9'(even_step);
+  assign odd_row = (fresh ? 9'd0 : odd_base) + 9'(odd_step);
 
   assign ends = at_most[avail_full];
   assign split = ends && two && !second;
@@ -294,6 +313,27 @@ module oc_depacketizer
   always_comb begin
     for (int n = 0; n < 5; n++) begin
       rest_at_most[n] = (left <= 12'(n) + 12'(avail_full));
+    end
+  end
+
+  // context after a later word
+  logic [11:0] later_left;
+  logic [4:0]  later_at_most;
+  logic [2:0]  later_pos;
+  logic        later_flip;
+  logic        later_second;
+
+  always_comb begin
+    later_second = second || split;
+    later_flip = split ? flip_b : flip;
+    if (split) begin
+      later_left = width - 12'(count_b);
+      later_at_most = '0;
+      later_pos = count_b;
+    end else begin
+      later_left = ends ? 12'd0 : left - 12'(avail_full);
+      later_at_most = ends ? '1 : rest_at_most;
+      later_pos = later_advance[4:2];
     end
   end
 
@@ -311,10 +351,9 @@ module oc_depacketizer
   logic [8:0]  n_odd_base;
   logic        n_odd_step;
 
-  // A row that ends without a second one leaves nothing to write. The
-  // context registers only load with a valid word, so first stands for start.
+  // A row that ends without a second one leaves nothing to write.
   always_comb begin
-    if (play_word.first) begin
+    if (due) begin
       n_two = play_head.two_rows;
       n_slot_next = record_slot2;
       n_second = head_split;
@@ -324,9 +363,9 @@ module oc_depacketizer
         n_left = width - 12'(head_count_b);
         n_at_most = '0;
         n_pos = head_count_b;
-        n_even_base = 9'd0;
+        n_even_base = head_even;
         n_even_step = (head_count_b == 3'd3);
-        n_odd_base = 9'd0;
+        n_odd_base = head_odd;
         n_odd_step = 1'b0;
       end else begin
         n_left = head_ends ? 12'd0 : head_rest;
@@ -340,26 +379,16 @@ module oc_depacketizer
     end else begin
       n_two = two;
       n_slot_next = slot_next;
-      n_second = second || split;
+      n_second = later_second;
       n_slot = split ? slot_next : slot;
-      n_flip = split ? flip_b : flip;
-      if (split) begin
-        n_left = width - 12'(count_b);
-        n_at_most = '0;
-        n_pos = count_b;
-        n_even_base = 9'd0;
-        n_even_step = (count_b == 3'd3);
-        n_odd_base = 9'd0;
-        n_odd_step = 1'b0;
-      end else begin
-        n_left = ends ? 12'd0 : left - 12'(avail_full);
-        n_at_most = ends ? '1 : rest_at_most;
-        n_pos = later_advance[4:2];
-        n_even_base = even_row;
-        n_even_step = later_advance[0];
-        n_odd_base = odd_row;
-        n_odd_step = later_advance[1];
-      end
+      n_flip = later_flip;
+      n_left = later_left;
+      n_at_most = later_at_most;
+      n_pos = later_pos;
+      n_even_base = even_row;
+      n_even_step = split ? (count_b == 3'd3) : later_advance[0];
+      n_odd_base = odd_row;
+      n_odd_step = split ? 1'b0 : later_advance[1];
     end
   end
 
@@ -371,7 +400,12 @@ module oc_depacketizer
   logic [2:0][19:0] head_pixel;
 
   assign stream = {tail, play_word.data};
-  assign aligned = stream << (5'd16 - {phase, 2'b00});
+  always_comb begin
+    aligned = '0;
+    for (int p = 0; p < 5; p++) begin
+      aligned = aligned | ({80{phase_hot[p]}} & (stream << (16 - 4 * p)));
+    end
+  end
 
   for (genvar j = 0; j < 4; j++) begin : g_pixel
     assign pixel[j] = {aligned[69 - 20*j -: 10], aligned[79 - 20*j -: 10]};
@@ -383,6 +417,19 @@ module oc_depacketizer
   end
 
 
+  // A first word holds pixels 0 to 2 of its row, so field s of the open row
+  // takes pixel (s - offset) mod 3 in either pair.
+  logic [2:0][19:0] head_turned;
+
+  for (genvar s = 0; s < 3; s++) begin : g_head_turned
+    always_comb begin
+      head_turned[s] = '0;
+      for (int r = 0; r < 3; r++) begin
+        head_turned[s] = head_turned[s] | ({20{offset_residue[r]}} & head_pixel[(s + 3 - r) % 3]);
+      end
+    end
+  end
+
   // route pixels to the even and odd pairs
   logic [1:0][2:0]  d_pixels;
   logic [1:0][59:0] d_data;
@@ -392,7 +439,7 @@ module oc_depacketizer
   logic [1:0][8:0]  d_hi_row;
   logic [1:0][2:0]  n_plan_a;
   logic [1:0][2:0]  n_plan_b;
-  logic [1:0][5:0]  n_plan_pixel;
+  logic [1:0][2:0][3:0] n_plan_pixel;
   logic [1:0]       overlap;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
@@ -402,29 +449,19 @@ module oc_depacketizer
     logic [2:0] head_now_a;
     logic [2:0] head_now_b;
     logic [8:0] row;
+    logic [2:0] from_b;
     logic [2:0] now_a;
     logic [2:0] now_b;
 
-    // A first word holds pixels 0 to 2 of its row, so field s of the open row
-    // takes pixel (s - offset) mod 3. A pair that takes the second row holds
-    // no pixel of the open row, and there pixel s + left lands in field s, so
-    // one rotation per pair serves every field.
-    logic [2:0] head_turn;
-    logic       head_second;
+    // A pair that takes the second row in a first word holds no pixel of the
+    // open row, and there pixel s + left lands in field s. In 1080 formats the
+    // width is a multiple of 3, so that is the open row's pixel. In 720p it is
+    // the one of the next field, and past the width it is pixel s.
+    logic head_shift;
+    logic head_straight;
 
-    assign head_second = play_head.two_rows && (1'(lane) == head_flip_b) && head_at_most[2];
-
-    always_comb begin
-      if (!head_second) begin
-        head_turn = offset_residue;
-      end else if (head_at_most[0]) begin
-        head_turn = 3'b001;
-      end else if (narrow) begin
-        head_turn = {offset_residue[1], offset_residue[0], offset_residue[2]};
-      end else begin
-        head_turn = offset_residue;
-      end
-    end
+    assign head_shift = !wide && play_head.two_rows && (1'(lane) == head_flip_b) && head_at_most[2];
+    assign head_straight = play_head.two_rows && (1'(lane) == head_flip_b) && head_at_most[0];
 
     assign head_parity = 1'(lane) ^ head_flip;
     assign head_row = head_parity ? head_odd : head_even;
@@ -432,12 +469,21 @@ module oc_depacketizer
 
     for (genvar s = 0; s < 3; s++) begin : g_field
       logic [2:0]  head_hit;
-      logic [1:0]  pick;
+      logic [3:0]  pick;
+      logic [19:0] later_data;
       logic [19:0] head_data;
       logic [3:0]  next_plan;
+      logic [3:0]  plan_on;
+      logic [3:0]  plan_split;
+      logic [3:0]  this_plan;
+      logic        from_a;
 
+      // a position modulo 6 is its residue modulo 3 together with its bit 0
       for (genvar k = 0; k < 3; k++) begin : g_head_hit
-        assign head_hit[k] = (head_pos == (head_parity ? 3'((9 + s - k) % 6) : 3'((6 + s - k) % 6)));
+        localparam int AT_EVEN = (6 + s - k) % 6;
+        localparam int AT_ODD = (9 + s - k) % 6;
+        assign head_hit[k] = head_parity ? offset_residue[AT_ODD % 3] && offset[0] == 1'(AT_ODD % 2)
+                                         : offset_residue[AT_EVEN % 3] && offset[0] == 1'(AT_EVEN % 2);
       end
 
       assign head_now_a[s] = live && ((head_hit & avail_above[2:0] & ~head_at_most[2:0]) != 3'd0);
@@ -445,42 +491,60 @@ module oc_depacketizer
       assign head_now_b[s] = live && play_head.two_rows && (1'(lane) == head_flip_b)
                              && ((head_left_is & avail_above[s +: 4]) != 4'd0);
       always_comb begin
-        head_data = '0;
-        for (int r = 0; r < 3; r++) begin
-          if (head_turn[r]) begin
-            head_data = head_pixel[(s + 3 - r) % 3];
-          end
+        if (head_straight) begin
+          head_data = head_pixel[s];
+        end else if (head_shift) begin
+          head_data = head_turned[(s + 2) % 3];
+        end else begin
+          head_data = head_turned[s];
         end
       end
 
 
-      assign pick = plan_pixel[lane][2*s +: 2];
-      assign now_a[s] = live && plan_a[lane][s] && avail_above[3'(pick)];
-      assign now_b[s] = live && plan_b[lane][s] && avail_above[3'(pick)];
+      // the word after a first word plans from the context the first word left
+      // it is the packet's second word, so its phase is 1
+      assign this_plan = plan(pos, 1'(lane) ^ flip, at_most, left[1:0],
+                              two && !second && (1'(lane) == flip_b), 1'b0, s);
+      assign from_a = after_first ? this_plan[3] : plan_a[lane][s];
+      assign from_b[s] = after_first ? this_plan[2] : plan_b[lane][s];
+      assign pick = after_first ? 4'b0001 << this_plan[1:0] : plan_pixel[lane][s];
+      assign now_a[s] = live && from_a && ((pick & avail_above[3:0]) != 4'd0);
+      assign now_b[s] = live && from_b[s] && ((pick & avail_above[3:0]) != 4'd0);
+
+      always_comb begin
+        later_data = '0;
+        for (int j = 0; j < 4; j++) begin
+          later_data = later_data | ({20{pick[j]}} & pixel[j]);
+        end
+      end
 
       assign d_pixels[lane][s] = start ? (head_now_a[s] || head_now_b[s]) : (now_a[s] || now_b[s]);
-      assign d_data[lane][20*s +: 20] = play_word.first ? head_data : pixel[pick];
+      assign d_data[lane][20*s +: 20] = due ? head_data : later_data;
 
-      // plan of the next word, only read when that word is a later one
-      assign next_plan = plan(n_pos, 1'(lane) ^ n_flip, n_at_most, n_left[1:0],
-                              n_two && !n_second && (1'(lane) == (n_flip ^ narrow)), phase_next == 3'd4, s);
+      // plan of the word after a later word
+      // both outcomes of the row end are planned before split chooses one
+      assign plan_on = plan(later_advance[4:2], 1'(lane) ^ flip, ends ? '1 : rest_at_most,
+                            left[1:0] - avail_full[1:0], two && !second && (1'(lane) == flip_b),
+                            phase_next == 3'd4, s);
+      assign plan_split = plan(count_b, 1'(lane) ^ flip_b, '0, 2'(0 - count_b), 1'b0, phase_next == 3'd4, s);
+      assign next_plan = split ? plan_split : plan_on;
       assign n_plan_a[lane][s] = next_plan[3];
       assign n_plan_b[lane][s] = next_plan[2];
-      assign n_plan_pixel[lane][2*s +: 2] = next_plan[1:0];
+      assign n_plan_pixel[lane][s] = 4'b0001 << next_plan[1:0];
     end
 
     // at a 720p row change the lo and hi macros of one pair can take different rows
     always_comb begin
-      if (play_word.first) begin
+      if (due) begin
         d_lo_slot[lane] = head_b[0] ? record_slot2 : record_slot;
         d_lo_row[lane] = head_b[0] ? 9'd0 : head_row;
         d_hi_slot[lane] = (head_b[1] || head_b[2]) ? record_slot2 : record_slot;
         d_hi_row[lane] = (head_b[1] || head_b[2]) ? 9'd0 : head_row;
       end else begin
-        d_lo_slot[lane] = plan_b[lane][0] ? slot_next : slot;
-        d_lo_row[lane] = plan_b[lane][0] ? 9'd0 : row;
-        d_hi_slot[lane] = (plan_b[lane][1] || plan_b[lane][2]) ? slot_next : slot;
-        d_hi_row[lane] = (plan_b[lane][1] || plan_b[lane][2]) ? 9'd0 : row;
+        d_lo_slot[lane] = from_b[0] ? slot_next : slot;
+        d_lo_row[lane] = from_b[0] ? 9'd0 : row;
+        d_hi_slot[lane] = (from_b[1] || from_b[2]) ? slot_next : slot;
+        d_hi_row[lane] = (from_b[1] || from_b[2]) ? 9'd0 : row;
       end
     end
 
@@ -511,13 +575,15 @@ module oc_depacketizer
     end
   end
 
-  // edge-4 registers and the context share one clock gate
+  // Edge-4 registers and the context share one clock gate. It also runs while
+  // rst_n is low, so that a reset with no falling edge (time zero in
+  // simulation) still loads the reset values of the gated flops.
   logic gclk;
 
   oc_clock_gate u_gate (
     .clk         (clk),
     .enable      (play_word.valid),
-    .test_enable (scan_en),
+    .test_enable (scan_en | ~rst_n),
     .gclk        (gclk)
   );
 
@@ -542,20 +608,30 @@ module oc_depacketizer
   end
 
   // the phase returns to 0 with every last word, so a packet always starts at 0
+  // The shifter takes its own one-hot copy of the phase, so its wide fanout
+  // stays off the control logic.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       phase <= 3'd0;
+      phase_hot <= 5'b00001;
+      due <= 1'b1;
     end else begin
+      phase_hot <= play_word.last ? 5'b00001 : {phase_hot[3:0], phase_hot[4]};
+      due <= play_word.last;
       active <= live && !play_word.last;
       phase <= play_word.last ? 3'd0 : phase_next;
     end
   end
 
+  always_ff @(posedge gclk) begin
+    after_first <= due;
+  end
+
   always_ff @(posedge clk) begin
     if (play_word.valid) begin
       assert (play_word.last || play_word.bytes == 4'd8);
-      assert (!play_word.first || phase == 3'd0);
+      assert (!play_word.first || due);
       assert (overlap == 2'd0);
     end
     if (start) begin
@@ -576,6 +652,7 @@ module oc_depacketizer
     two <= n_two;
     slot <= n_slot;
     slot_next <= n_slot_next;
+    fresh <= due ? head_split : split;
     even_base <= n_even_base;
     even_step <= n_even_step;
     odd_base <= n_odd_base;

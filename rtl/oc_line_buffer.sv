@@ -130,12 +130,6 @@ module oc_line_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lb_alloc) begin
-      newest_line <= lb_query_two ? line_b : lb_query_line;
-    end
-  end
-
   // allocations waiting for their packet
   typedef struct packed {
     line_t      line;
@@ -146,6 +140,7 @@ module oc_line_buffer
   } grant_t;
 
   grant_t     grant [2];
+  line_t      grant_last [2];
   logic       grant_head;
   logic       grant_tail;
   logic       granted;
@@ -178,15 +173,18 @@ module oc_line_buffer
   always_ff @(posedge clk) begin
     if (queued != 2'd2) begin
       grant[grant_tail] <= {lb_query_line, lb_query_two, !cont, slot_a, slot_b};
+      grant_last[grant_tail] <= lb_query_two ? line_b : lb_query_line;
     end
   end
 
-  // The line indices are taken from the newest record a cycle after the
-  // allocation. The raster reads a slot only once its row is complete, many
-  // cycles later.
+  // The newest record stands behind the tail until the next allocation, so it
+  // also gives the newest row for the continuation test. The line indices are
+  // taken from it a cycle after the allocation, because the raster reads a
+  // slot only once its row is complete, many cycles later.
   grant_t newest;
 
   assign newest = grant[!grant_tail];
+  assign newest_line = grant_last[!grant_tail];
 
   always_ff @(posedge clk) begin
     if (granted) begin
@@ -194,7 +192,7 @@ module oc_line_buffer
         slot_line[newest.slot] <= newest.line;
       end
       if (newest.two) begin
-        slot_line[newest.slot2] <= newest.line + 11'd1;
+        slot_line[newest.slot2] <= newest_line;
       end
     end
   end

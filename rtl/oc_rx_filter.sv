@@ -115,8 +115,15 @@ module oc_rx_filter
 
   logic [SEQ_HIGH_BITS-1:0] tag_high [SLOTS];
 
-  for (genvar i = 0; i < SLOTS; i++) begin : g_tag_high
-    assign tag_high[i] = tags[i].seq[31:SLOT_BITS];
+  // icarus 13 crashes on a field select of tags[i], so each entry is copied first
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      /* verilator lint_off UNUSEDSIGNAL */
+      tag_t entry;
+      /* verilator lint_on UNUSEDSIGNAL */
+      entry = tags[i];
+      tag_high[i] = entry.seq[31:SLOT_BITS];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -266,7 +273,7 @@ module oc_rx_filter
   assign ssrc_mismatch = ssrc_check && word_beats != 2'd0 && data[63:32] != ssrc;
 
   // one divider serves the first length in word 1 and the second in word 2
-  assign check_length = state == HEADER ? data[15:0] : data[31:16];
+  assign check_length = at_header ? data[15:0] : data[31:16];
   assign check_divisible = check_length != 16'd0 && divisible_by_five(check_length);
 
   assign length1_bad = !check_divisible;
@@ -439,7 +446,7 @@ module oc_rx_filter
     end else if (state == DECIDE) begin
       class_accept <= snap_free && (!snap_synced || in_range || decide_restart);
       class_duplicate <= !snap_free && snap_holds && (!snap_synced || in_range) || snap_synced && behind && snap_history;
-      class_overwrite <= !snap_free && !snap_holds && (!snap_synced || in_range);
+      class_overwrite <= !snap_free && (decide_restart || !snap_holds && (!snap_synced || in_range));
       class_out <= decide_out;
       class_range <= !snap_synced || in_range || behind;
       restart_armed <= decide_restart;
@@ -449,12 +456,11 @@ module oc_rx_filter
     end
   end
 
-  // run, restart and activity, once the header is known good
+  // run and restart, once the header is known good
   logic                         commit;
   logic                         header_good;
   logic                         restart_now;
   logic                         restart_pending;
-  logic [TIMER_BITS-1:0]         active_timer;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -485,18 +491,6 @@ module oc_rx_filter
       run_last <= seq;
     end
   end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      active_timer <= '0;
-    end else if (commit && header_good && (class_range || restart_now)) begin
-      active_timer <= TIMER_BITS'(ACTIVE_CYCLES);
-    end else if (active_timer != '0) begin
-      active_timer <= active_timer - 1'b1;
-    end
-  end
-
-  assign active = active_timer != '0;
 
   // the first flush after a restart is the one this packet asked for
   always_ff @(posedge clk or negedge rst_n) begin
@@ -534,6 +528,7 @@ module oc_rx_filter
   logic       final_duplicate;
   logic       final_late;
   logic       final_accept;
+  logic       final_range;
   logic [14:0] bytes_held;
   logic       size_bad;
   logic       oversize;
@@ -560,6 +555,7 @@ module oc_rx_filter
       final_duplicate <= 1'b0;
       final_late <= 1'b0;
       final_accept <= 1'b0;
+      final_range <= 1'b0;
     end else if (state == CLOSE && close_ready) begin
       final_pt <= pt_bad;
       final_ssrc <= !pt_bad && ssrc_bad;
@@ -569,6 +565,7 @@ module oc_rx_filter
       final_duplicate <= header_good && !size_bad && !oversize && class_duplicate;
       final_late <= header_good && !size_bad && !oversize && !class_accept && !class_overwrite && !class_duplicate;
       final_accept <= header_good && !size_bad && !oversize && class_accept;
+      final_range <= header_good && !size_bad && !oversize && class_range;
     end
   end
 
@@ -590,11 +587,13 @@ module oc_rx_filter
 
   logic tag_ready;
   logic packet_done;
+  logic range_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_ready <= 1'b0;
       packet_done <= 1'b0;
+      range_done <= 1'b0;
       ev_pt_error <= 1'b0;
       ev_ssrc_error <= 1'b0;
       ev_header_error <= 1'b0;
@@ -605,6 +604,7 @@ module oc_rx_filter
     end else begin
       tag_ready <= finish && final_accept && !drop_now && keep;
       packet_done <= finish;
+      range_done <= finish && final_range;
       ev_pt_error <= finish && final_pt;
       ev_ssrc_error <= finish && final_ssrc;
       ev_header_error <= finish && final_header;
@@ -622,6 +622,21 @@ module oc_rx_filter
   assign withheld = tag_ready && (tag_hold || flush);
   assign tag_wr = tag_ready && !tag_hold && !flush;
   assign ev_packet = packet_done && !withheld;
+
+  // activity follows the final verdict, because size and truncation are known only at the end
+  logic [TIMER_BITS-1:0] active_timer;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_timer <= '0;
+    end else if (range_done || restart_now) begin
+      active_timer <= TIMER_BITS'(ACTIVE_CYCLES);
+    end else if (active_timer != '0) begin
+      active_timer <= active_timer - 1'b1;
+    end
+  end
+
+  assign active = active_timer != '0;
 
   assign tag_slot = seq[SLOT_BITS-1:0];
   assign tag.valid = 1'b1;
