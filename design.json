@@ -65,19 +65,16 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": null,
+    "seconds": 26,
     "plusargs": [
       "+test=workload",
-      "+test=skew",
       "+test=sequence",
       "+test=errors",
       "+test=video_reset",
       "+test=frame_pulse",
-      "+test=loss",
-      "+test=crossing",
       "+test=spi",
       "+test=resets",
-      "+test=reset_sweep"
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+2"
     ]
   },
   "spec": "doc/specification.rst",

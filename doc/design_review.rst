@@ -25,8 +25,8 @@ by their ``+test`` argument.
      - high
      - Completed and released row counts cross as three-bit Johnson counts
        modulo 6, one bit changing a step.
-     - ``+test=crossing`` (pixel clock swept against the core clock), the
-       crossings check
+     - ``+test=frame_pulse`` (its segment with the pixel clock swept against
+       the core clock), the crossings check
    * - R2
      - An SPI reset released by a synchronizer on ``spi_sclk`` is still
        asserted during the first two edges of the first transfer, so that
@@ -34,8 +34,8 @@ by their ``+test`` argument.
      - high
      - SPI framing is reset asynchronously by ``rst_n`` low or ``spi_cs_n``
        high, and the release is timed as a recovery check.
-     - ``+test=spi`` (a write and a read in the first transfer after
-       ``rst_n``), recovery in the timing check
+     - ``+test=spi`` and ``+test=resets`` (a write and a read in the first
+       transfer after ``rst_n``), recovery in the timing check
    * - R3
      - When both paths return with a new sequence base, the merge declares up
        to 2^31 numbers lost one per cycle, or counts every packet late, and a
@@ -53,7 +53,8 @@ by their ``+test`` argument.
      - The chip accepts narrow gapped senders, states the skew tolerance at
        the gapped spacing, and drops and counts a packet that would overwrite
        an unplayed slot.
-     - ``+test=errors`` (linear sender, overwrite count, no corrupted slot)
+     - ``+test=frame_pulse`` (its linear-sender segment: overwrite count, no
+       corrupted slot)
    * - R5
      - A packet's row is known only from its sample row data header, four
        stations into the read, so with a backlog the merge meets a busy row
@@ -73,14 +74,15 @@ by their ``+test`` argument.
        ``video_reset`` the merge drains and discards, and delivery resumes at
        a packet start.
      - ``+test=video_reset`` (reset in mid-packet), ``+test=frame_pulse``
-       (pulse withheld)
+       (pulse withheld while the linear sender runs)
    * - R7
      - A 2,100-byte packet has 263 words, so words 256 to 262 land on the
        next slot's headers, and slot 15 wraps to slot 0.
      - medium
      - The filter cuts a packet at its slot's last word, writes no tag and
        counts it as oversized.
-     - ``+test=errors`` (an oversized packet in slot 15)
+     - ``+test=errors`` (oversized packets, cut and counted); a packet in
+       slot 15 itself is not singled out
    * - R8
      - Both macro types need about 1.0 ns of hold on DIN, BM and ADDR at the
        slow corner and 0.4 ns at the fast one, so registers at the pins miss
@@ -111,8 +113,8 @@ by their ``+test`` argument.
        macro 0 is read twice in a row and a write waits two cycles.
      - low
      - A write may wait two cycles, and the FIFO pops only on a granted write.
-     - ``+test=workload`` (packets of 4k + 1 words back to back while the
-       other path writes), the pipeline protocol model
+     - ``+test=frame_pulse`` (protocol case 6, packets of 4k + 1 words back
+       to back while the other path writes), the pipeline protocol model
    * - R12
      - The pad table listed 19 supplies and 45 west pads, and the die height
        was given as 4.4 mm.
@@ -124,7 +126,7 @@ by their ``+test`` argument.
      - A 70 um receive strip would be 55 to 60% full with capture, FIFOs and
        filters, above the 50% kept for the ECO.
      - low
-     - The strip was widened to 110 um. With the synthesized receive logic
+     - The strip was widened to 110 um in the plan. With the synthesized receive logic
        (about 7,900 cells a path) that strip was 61% full, so it is now
        170 um wide and placed at 43%.
      - the floorplan check's density figure for the strip
@@ -136,7 +138,8 @@ by their ``+test`` argument.
      - A run of out-of-range packets restarts the merge only when the other
        path has delivered nothing in range or behind for 2 ms; otherwise its
        packets are dropped and counted as late.
-     - ``+test=skew`` (one path beyond the tolerance)
+     - ``+test=frame_pulse`` (its skew segment, one path beyond the
+       tolerance)
    * - S2
      - Rows reach the raster without their row number, so after
        ``video_reset`` ends mid-frame, or after a row lost on both paths, the
@@ -145,7 +148,8 @@ by their ``+test`` argument.
      - Each row slot keeps its line index. The raster shows a row only on its
        own line, releases rows that are behind and shows blank lines for
        missing rows.
-     - ``+test=video_reset`` (reset ending mid-frame), ``+test=loss``
+     - ``+test=video_reset`` (reset ending mid-frame), ``+test=frame_pulse``
+       (losses on both paths)
    * - S3
      - A packet lost near the end of a field is declared lost only when a
        packet 15 ahead arrives, in the next field, so the packets held behind
@@ -153,7 +157,8 @@ by their ``+test`` argument.
      - medium
      - A missing number is also declared lost once a later packet has waited
        ``LOSS_TIMEOUT`` core cycles since its arrival stamp.
-     - ``+test=loss`` (a loss near the end of a field)
+     - ``+test=frame_pulse`` (a loss at the end of the frame),
+       ``+test=sequence`` (a loss by timeout beside a tag write)
    * - S4
      - ``spi_cs_n`` rising 15 ns after the last edge resets the received write
        before the core has taken it.
@@ -170,4 +175,6 @@ by their ``+test`` argument.
      - A third timing mode, ``capture``, with every domain on ``core_clk`` at
        40 ns and no asynchronous exceptions, repaired and signed off for setup
        and hold at both corners.
-     - timing of the ``capture`` mode at both corners
+     - not yet covered: the locked limits give no clock or port budget for
+       a ``capture`` mode, so sign-off cannot time it, and the project's own
+       check of it is open
