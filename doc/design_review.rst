@@ -127,8 +127,8 @@ by their ``+test`` argument.
        filters, above the 50% kept for the ECO.
      - low
      - The strip was widened to 110 um in the plan. With the synthesized receive logic
-       (about 7,900 cells a path) that strip was 61% full, so it is now
-       170 um wide and placed at 43%.
+       (about 7,900 cells a path) that strip was 61% full, and at 170 um the
+       pipelined filter reached 50.2%, so it is now 200 um wide.
      - the floorplan check's density figure for the strip
    * - S1
      - With one path 300 us late, its out-of-range packets restart the merge,

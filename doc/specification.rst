@@ -455,9 +455,10 @@ gives a core of about 7.36 mm2, so about 2.02 mm wide, and a die near 2.7 by
 4.32 mm. The flow derives the outline from these figures.
 
 From west to east the core holds four columns. The receive strip was
-planned at 110 um. The synthesized capture, FIFO and filter of one path take
+planned at 110 um. The synthesized capture, FIFO and filter of one path took
 about 7,900 cells, which filled a 110 um strip to 61%, above the 50% kept for
-the ECO. At 170 um the strip is placed at 43%.
+the ECO. At 170 um the pipelined filter brought it to 50.2%, so the strip is
+200 um wide.
 
 .. list-table::
    :header-rows: 1
@@ -466,7 +467,7 @@ the ECO. At 170 um the strip is placed at 43%.
      - Width
      - Contents
    * - receive strip
-     - 170 um
+     - 200 um
      - both capture blocks, FIFOs and filters, each path beside its pads, kept
        below 50% placement density for the ECO
    * - window column
@@ -474,7 +475,7 @@ the ECO. At 170 um the strip is placed at 43%.
      - path A's four macros in the north half and path B's in the south half,
        in facing pairs around channels about 200 um tall
    * - centre
-     - about 400 um
+     - about 370 um
      - tags, merge and depacketizer, the merge at mid-height
    * - line buffer
      - 685 um

@@ -59,9 +59,9 @@ set facing_down {}
 set window_master RM_IHPSG13_1P_1024x64_c2_bm_bist
 set window_height [[$db findMaster $window_master] getHeight]
 set window_channel [um 200]
-# The receive logic fills about 40% of a 170 um strip, which leaves room for
-# ECO cells beside the filters.
-set strip_width [um 170]
+# The receive logic, about 8,600 cells a path, fills about 43% of a 200 um
+# strip, which leaves room for ECO cells beside the filters.
+set strip_width [um 200]
 set window_x [snap [expr { $core_x0 + $strip_width }] $core_x0 $site_width up]
 set column_height [expr { 4 * (2 * $window_height + $window_channel) }]
 set y [snap [expr { ($core_y0 + $core_y1 - $column_height) / 2 }] $core_y0 $row_height down]

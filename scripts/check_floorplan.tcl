@@ -391,8 +391,8 @@ foreach cell $cells {
   }
 }
 set density [expr {$strip_width > 0 ? 100.0 * $placed / ($strip_width * [microns [$core dy]]) : 100.0}]
-verdict [expr {abs($strip_width - 170.0) <= 1.0 && $density < 50.0}] "receive strip" \
-  [format "%.1f um wide (170), %.1f%% placed (below 50%%)" $strip_width $density]
+verdict [expr {abs($strip_width - 200.0) <= 1.0 && $density < 50.0}] "receive strip" \
+  [format "%.1f um wide (200), %.1f%% placed (below 50%%)" $strip_width $density]
 
 puts [format "%s: %d failed" [expr {$failures ? "FLOORPLAN FAIL" : "FLOORPLAN PASS"}] $failures]
 exit [expr {$failures ? 1 : 0}]
