@@ -102,8 +102,10 @@ module oc_async_fifo #(
     .q     (wr_gray_synced)
   );
 
-  always_ff @(posedge rd_clk) begin
-    if (rd_pop) begin
+  // checked at the falling edge, after the first rising edge has applied a
+  // reset that is low from time zero in simulation
+  always_ff @(negedge rd_clk) begin
+    if (rd_rst_n && rd_pop) begin
       assert (head_valid);
     end
   end

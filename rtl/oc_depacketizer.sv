@@ -120,7 +120,7 @@ module oc_depacketizer
   logic        wide;
   logic [11:0] width;
 
-  // wide is the complement, kept apart for the header tests to halve the fanout
+  // wide is the complement, kept apart for the header tests to halve the load
   always_ff @(posedge clk) begin
     narrow <= (format == FORMAT_720P);
     wide <= (format != FORMAT_720P);
@@ -202,9 +202,10 @@ module oc_depacketizer
   // the data, rows and next context are planned for a full word. The pixel
   // mask, row ends and open row follow the word as it is.
 
-  // A first word is planned from the header alone. A later word takes a plan
-  // registered with the word before, so its outputs come from registers. The
-  // two meet in a select on start at the registers.
+  // A first word is planned from the header alone, and the word after it from
+  // the context that the first word left. Every later word takes a plan
+  // registered with the word before. The plans meet in a select at the
+  // registers, so the header logic stays off the plan registers.
 
   // first word, phase 0, at most 3 pixels
   logic [11:0] offset;
@@ -416,7 +417,6 @@ module oc_depacketizer
     assign head_pixel[j] = {play_word.data[53 - 20*j -: 10], play_word.data[63 - 20*j -: 10]};
   end
 
-
   // A first word holds pixels 0 to 2 of its row, so field s of the open row
   // takes pixel (s - offset) mod 3 in either pair.
   logic [2:0][19:0] head_turned;
@@ -500,9 +500,7 @@ module oc_depacketizer
         end
       end
 
-
-      // the word after a first word plans from the context the first word left
-      // it is the packet's second word, so its phase is 1
+      // the packet's second word plans from the context, and its phase is 1
       assign this_plan = plan(pos, 1'(lane) ^ flip, at_most, left[1:0],
                               two && !second && (1'(lane) == flip_b), 1'b0, s);
       assign from_a = after_first ? this_plan[3] : plan_a[lane][s];
@@ -521,8 +519,7 @@ module oc_depacketizer
       assign d_pixels[lane][s] = start ? (head_now_a[s] || head_now_b[s]) : (now_a[s] || now_b[s]);
       assign d_data[lane][20*s +: 20] = due ? head_data : later_data;
 
-      // plan of the word after a later word
-      // both outcomes of the row end are planned before split chooses one
+      // plan of the next word, both outcomes of a row end ready before split
       assign plan_on = plan(later_advance[4:2], 1'(lane) ^ flip, ends ? '1 : rest_at_most,
                             left[1:0] - avail_full[1:0], two && !second && (1'(lane) == flip_b),
                             phase_next == 3'd4, s);
@@ -575,15 +572,13 @@ module oc_depacketizer
     end
   end
 
-  // Edge-4 registers and the context share one clock gate. It also runs while
-  // rst_n is low, so that a reset with no falling edge (time zero in
-  // simulation) still loads the reset values of the gated flops.
+  // edge-4 registers and the context share one clock gate
   logic gclk;
 
   oc_clock_gate u_gate (
     .clk         (clk),
     .enable      (play_word.valid),
-    .test_enable (scan_en | ~rst_n),
+    .test_enable (scan_en),
     .gclk        (gclk)
   );
 
@@ -607,16 +602,16 @@ module oc_depacketizer
     end
   end
 
-  // the phase returns to 0 with every last word, so a packet always starts at 0
-  // The shifter takes its own one-hot copy of the phase, so its wide fanout
+  // The phase returns to 0 with every last word, so a packet always starts at
+  // 0. The shifter takes its own one-hot copy of the phase, so its wide fanout
   // stays off the control logic.
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       phase <= 3'd0;
       phase_hot <= 5'b00001;
       due <= 1'b1;
-    end else begin
+    end else if (play_word.valid) begin
       phase_hot <= play_word.last ? 5'b00001 : {phase_hot[3:0], phase_hot[4]};
       due <= play_word.last;
       active <= live && !play_word.last;
@@ -628,13 +623,15 @@ module oc_depacketizer
     after_first <= due;
   end
 
-  always_ff @(posedge clk) begin
-    if (play_word.valid) begin
+  // checked at the falling edge, after the first rising edge has applied a
+  // reset that is low from time zero in simulation
+  always_ff @(negedge clk) begin
+    if (rst_n && play_word.valid) begin
       assert (play_word.last || play_word.bytes == 4'd8);
       assert (!play_word.first || due);
       assert (overlap == 2'd0);
     end
-    if (start) begin
+    if (rst_n && start) begin
       assert (record_valid == alloc_valid);
       assert (!alloc_valid || {record_line, record_two, record_new, record_slot, record_slot2}
                               == {alloc_line, alloc_two, alloc_new, alloc_slot, alloc_slot2});

@@ -126,7 +126,6 @@ module oc_line_buffer
       if (lb_alloc) begin
         next_slot <= slot_taken;
       end
-      assert (!lb_alloc || lb_room);
     end
   end
 
@@ -164,7 +163,6 @@ module oc_line_buffer
         grant_head <= !grant_head;
       end
       granted <= lb_alloc;
-      assert (!alloc_pop || queued != 2'd0);
     end
   end
 
@@ -219,10 +217,20 @@ module oc_line_buffer
       completed <= 3'd0;
     end else begin
       pending <= pending + 2'(wr_done[0]) + 2'(wr_done[1]) - 2'(complete_step);
-      assert (3'(pending) + 3'(wr_done[0]) + 3'(wr_done[1]) <= 3'd3);
       if (complete_step) begin
         completed <= johnson_step(completed);
       end
+    end
+  end
+
+  // allocation and completion checks
+  // Checked at the falling edge, after the first rising edge has applied a
+  // reset that is low from time zero in simulation.
+  always_ff @(negedge clk) begin
+    if (rst_n) begin
+      assert (!lb_alloc || lb_room);
+      assert (!alloc_pop || queued != 2'd0);
+      assert (3'(pending) + 3'(wr_done[0]) + 3'(wr_done[1]) <= 3'd3);
     end
   end
 

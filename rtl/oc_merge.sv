@@ -749,29 +749,31 @@ module oc_merge
   end
 
   always_ff @(posedge clk) begin
-    if (read_owed) begin
-      assert (rd_busy && !rd_first);
-    end
+    if (rst_n) begin
+      if (read_owed) begin
+        assert (rd_busy && !rd_first);
+      end
 
-    if (commit) begin
-      assert (!rd_busy || rd_left == '0);
-    end
+      if (commit) begin
+        assert (!rd_busy || rd_left == '0);
+      end
 
-    if (synced && !sync_now && written_a) begin
-      assert (written_seq_a - next_seq < seq_t'(2 * SLOTS));
-    end
+      if (synced && !sync_now && written_a) begin
+        assert (written_seq_a - next_seq < seq_t'(2 * SLOTS));
+      end
 
-    if (synced && !sync_now && written_b) begin
-      assert (written_seq_b - next_seq < seq_t'(2 * SLOTS));
-    end
+      if (synced && !sync_now && written_b) begin
+        assert (written_seq_b - next_seq < seq_t'(2 * SLOTS));
+      end
 
-    if (tag_hold) begin
-      assert (!tag_wr_a && !tag_wr_b);
-    end
+      if (tag_hold) begin
+        assert (!tag_wr_a && !tag_wr_b);
+      end
 
-    assert (!(rd_valid_a && rd_valid_b));
-    assert (rd_valid_a == (arrive && !arrive_on_b));
-    assert (rd_valid_b == (arrive && arrive_on_b));
+      assert (!(rd_valid_a && rd_valid_b));
+      assert (rd_valid_a == (arrive && !arrive_on_b));
+      assert (rd_valid_b == (arrive && arrive_on_b));
+    end
   end
 
   // one-bit lookup compare against the whole number
@@ -782,11 +784,11 @@ module oc_merge
     full_seq_a <= pick_a.seq;
     full_seq_b <= pick_b.seq;
 
-    if (look_live && hit_a) begin
+    if (rst_n && look_live && hit_a) begin
       assert (full_seq_a == next_seq);
     end
 
-    if (look_live && hit_b) begin
+    if (rst_n && look_live && hit_b) begin
       assert (full_seq_b == next_seq);
     end
   end

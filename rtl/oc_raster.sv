@@ -267,7 +267,6 @@ module oc_raster
       ev_line_blank <= 1'b0;
       ev_line_discarded <= 1'b0;
     end else begin
-      assert (waiting <= 3'd3);
       if (release_shown) begin
         show <= 1'b0;
       end
@@ -305,6 +304,14 @@ module oc_raster
           judging <= 1'b1;
         end
       end
+    end
+  end
+
+  // checked at the falling edge, after the first rising edge has applied a
+  // reset that is low from time zero in simulation
+  always_ff @(negedge clk) begin
+    if (rst_n) begin
+      assert (waiting <= 3'd3);
     end
   end
 

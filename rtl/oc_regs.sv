@@ -247,16 +247,11 @@ module oc_regs
 
   // Events and clears are registered together, so a clear still drops the
   // event of its own cycle and wins over every event registered before it.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      event_first <= '0;
-      event_second <= '0;
-      clear_due <= '0;
-    end else begin
-      event_first <= count_first;
-      event_second <= count_second;
-      clear_due <= clear;
-    end
+  // They load in every cycle, reset included, so they need no reset.
+  always_ff @(posedge clk) begin
+    event_first <= count_first;
+    event_second <= count_second;
+    clear_due <= clear;
   end
 
   // counters
@@ -274,18 +269,11 @@ module oc_regs
       .gclk        (gclk)
     );
 
-    // both sums come from the counter alone, the events only select
+    // The sums come from the counter alone, and the gate opens only for an
+    // event or a clear, so the counter needs no path that holds its value.
     assign plus_one = value + 32'd1;
     assign plus_two = {value[31:1] + 31'd1, value[0]};
-
-    always_comb begin
-      case ({event_first[i], event_second[i]})
-        2'b11:   next = plus_two;
-        2'b10:   next = plus_one;
-        2'b01:   next = plus_one;
-        default: next = value;
-      endcase
-    end
+    assign next = (event_first[i] && event_second[i]) ? plus_two : plus_one;
 
     always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
@@ -441,15 +429,10 @@ module oc_regs
   // read
   // The address settles at least a cycle before its request is seen, so it is
   // decoded into registers and the request reads through them.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_address_q <= '0;
-      read_hit <= '0;
-    end else begin
-      read_address_q <= read_address;
-      for (int i = 0; i < COUNTERS; i++) begin
-        read_hit[i] <= read_address == COUNTER_ADDRESS[i];
-      end
+  always_ff @(posedge clk) begin
+    read_address_q <= read_address;
+    for (int i = 0; i < COUNTERS; i++) begin
+      read_hit[i] <= read_address == COUNTER_ADDRESS[i];
     end
   end
 

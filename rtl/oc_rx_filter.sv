@@ -375,7 +375,6 @@ module oc_rx_filter
       word_count <= '0;
       slot_full <= 1'b0;
     end else begin
-      assert (slot_full == (word_count >= COUNT_BITS'(SLOT_WORDS)));
       if (pop_word0) begin
         word_count <= COUNT_BITS'(1);
         slot_full <= 1'b0;
@@ -727,7 +726,6 @@ module oc_rx_filter
       at_header <= 1'b0;
       at_body <= 1'b0;
     end else begin
-      assert (at_idle == (state == IDLE) && at_header == (state == HEADER) && at_body == (state == BODY));
       state <= state_next;
       at_idle <= state_next == IDLE;
       at_header <= state_next == HEADER;
@@ -736,19 +734,26 @@ module oc_rx_filter
   end
 
   // invariants
-  always_ff @(posedge clk) begin
-    if (synced && synced_q) begin
-      assert (next_seq - next_seq_q <= 32'd1);
-    end
+  // Checked at the falling edge. A reset that is low from time zero takes
+  // effect in simulation only at the first rising edge, and the checks must
+  // not see the random state before it.
+  always_ff @(negedge clk) begin
+    if (rst_n) begin
+      assert (slot_full == (word_count >= COUNT_BITS'(SLOT_WORDS)));
+      assert (at_idle == (state == IDLE) && at_header == (state == HEADER) && at_body == (state == BODY));
 
-    if (tag_wr) begin
-      assert (word_count >= COUNT_BITS'(4) && word_count <= COUNT_BITS'(SLOT_WORDS));
-    end
+      if (synced && synced_q) begin
+        assert (next_seq - next_seq_q <= 32'd1);
+      end
 
-    if (wr_req) begin
-      assert (writing);
-    end
+      if (tag_wr) begin
+        assert (word_count >= COUNT_BITS'(4) && word_count <= COUNT_BITS'(SLOT_WORDS));
+      end
 
+      if (wr_req) begin
+        assert (writing);
+      end
+    end
   end
 
 endmodule

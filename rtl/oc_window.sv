@@ -284,7 +284,10 @@ module oc_window
   end
 
   // the filter writes a tag only into a free slot
-  always_ff @(posedge clk) begin
+  // Checked at the falling edge, after the first rising edge has applied a
+  // reset that is low from time zero in simulation. The filter shares the path
+  // reset and holds tag_wr low through it.
+  always_ff @(negedge clk) begin
     if (tag_wr) begin
       assert (!tag_valid[tag_slot]);
     end
