@@ -41,3 +41,23 @@ macros.
      - not run
      - 974,131 um2, 52.8%
      - `place-2 <place-2.rst>`_
+   * - place-3
+     - a8b2128
+     - setup repair after placement
+     - -0.254
+     - -1.9
+     - -0.051
+     - not run
+     - not run
+     - 999,156 um2, 53.2%
+     - `place-3 <place-3.rst>`_
+   * - place-4
+     - 3caa96d
+     - setup repair after placement
+     - -0.268
+     - -2.4
+     - -0.051
+     - not run
+     - not run
+     - 999,034 um2, 52.9%
+     - `place-4 <place-4.rst>`_
