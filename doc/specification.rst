@@ -96,8 +96,8 @@ Clocks and resets
      - ``rst_n`` or ``video_reset``
    * - SPI
      - ``spi_sclk``, 100 ns
-     - ``rst_n`` low or ``spi_cs_n`` high for framing, ``rst_n`` alone for a
-       completed write
+     - ``rst_n`` low or ``spi_cs_n`` high for the framing flag, ``rst_n``
+       alone for the rest
 
 Each domain's clock passes an ``oc_clock_mux`` that selects ``core_clk`` while
 ``test_mode`` is 1, so that scan needs no lockup latches. Every reset is
@@ -107,10 +107,16 @@ bit where one applies. The register bits are core flops, so the synchronizer
 also times their release. In test mode the synchronizers pass ``rst_n``
 straight through.
 
-The SPI framing reset has no synchronizer, because ``spi_sclk`` runs only
-during a transfer. A transfer that began while ``rst_n`` was low has at most
-39 bits left when the reset ends, so it cannot complete a write. A read in it
-has no side effect.
+The SPI slave has no reset synchronizer, because ``spi_sclk`` runs only
+during a transfer. A single framing flag is cleared asynchronously while
+``rst_n`` is low or ``spi_cs_n`` is high, and its release is timed as a
+recovery check. The bit count, shift register and MISO flop are reset by
+``rst_n`` and restart at the first ``spi_sclk`` edge of each transfer, and
+``spi_miso`` is the MISO flop gated by the framing flag, so it is low as soon
+as ``spi_cs_n`` rises. A transfer that overlaps a reset is ignored by the
+register block: ``spi_cs_n`` and the raw ``rst_n`` pass one two-flop
+synchronizer together into the core, so their order is kept, and such a
+transfer writes nothing and reads 0.
 
 ``FORMAT`` and ``LINE_OFFSET`` are read by the pixel domain without a
 synchronizer. They must be changed only while ``video_reset`` is 1.
@@ -173,6 +179,11 @@ Clock-domain crossings
      - every domain
      - ``rst_n``
      - ``oc_reset_sync``
+   * - pad
+     - core
+     - ``spi_cs_n`` with ``rst_n``
+     - one two-flop ``oc_sync``, so that a transfer overlapping a reset is
+       seen as such
    * - core
      - pixel
      - ``FORMAT``, ``LINE_OFFSET``
