@@ -43,3 +43,7 @@ pad as data through the clock net before the tree, as in place-2.
 The worst paths left in ``func`` are in the depacketizer's first-word
 logic and the register block's read gather, both within 0.3 ns. Not run:
 global routing, clock tree, DRC, LVS.
+
+CI ran the same flow in a fresh clone with an empty build folder
+(``make ci``, 8 threads, 13 minutes including the testbench and the early
+sign-off) and reproduced the setup and hold figures exactly.
