@@ -80,9 +80,14 @@ module oc_rx_capture
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat) begin
-      pack[63 - 16 * position -: 16] <= data_q;
+  // Each lane is written through a constant select. A variable-offset write
+  // reaches the netlist that Yosys writes as a partly out-of-range part-select,
+  // which Verilator reads as zero.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    always_ff @(posedge clk) begin
+      if (beat && position == 2'(lane)) begin
+        pack[63 - 16 * lane -: 16] <= data_q;
+      end
     end
   end
 
