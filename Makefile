@@ -3,6 +3,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FILE ?= constraints/oystercatcher_flow.sdc
+FLOW_SDC_FILES = $(SDC_FILE) constraints/oystercatcher_functional.sdc
 
 WORK_HOME ?= $(CURDIR)/build/flow
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/oystercatcher/base
@@ -13,12 +14,17 @@ FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/pads.tcl flow/pad_ring.tcl flow/make
 	flow/macro_place.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl \
 	flow/scan_replace.tcl
 PLACE_SCRIPTS = flow/region_members.tcl flow/place.tcl flow/scan_stitch.tcl flow/place_repair.tcl
+CTS_SCRIPTS = flow/config_route.mk flow/cts_pre.tcl flow/cts_post.tcl
+ROUTE_SCRIPTS = flow/global_route.tcl
 
-.PHONY: synth floorplan place cells images clean_flow FORCE
+.PHONY: synth floorplan place cts route final cells images clean_flow FORCE
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_6_place_repair_timing.odb
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.gds
 
 # A stage's stamp holds the checksums of its inputs and is rewritten only when
 # they change, so a fresh checkout with a kept build folder rebuilds only the
@@ -30,9 +36,11 @@ $(STAMPS)/$(1).sha: FORCE
 	@sha256sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
-$(eval $(call stamp,synth,$(VERILOG_FILES) $(wildcard constraints/*.sdc) flow/config.mk))
+$(eval $(call stamp,synth,$(VERILOG_FILES) $(FLOW_SDC_FILES) flow/config.mk))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_SCRIPTS)))
 $(eval $(call stamp,place,$(PLACE_SCRIPTS)))
+$(eval $(call stamp,cts,$(CTS_SCRIPTS)))
+$(eval $(call stamp,route,$(ROUTE_SCRIPTS)))
 
 # Each stage is cleared before it runs again, so a changed script restarts the
 # flow at its own stage, and the later stages follow.
@@ -48,6 +56,21 @@ $(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/pla
 	$(ORFS) clean_place
 	$(ORFS) place
 	$(ORFS) place_repair_timing
+
+# The tree starts from the placement after its setup repair, which the stock
+# flow keeps beside its own result.
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_6_place_repair_timing.odb $(STAMPS)/cts.sha
+	$(ORFS) clean_cts
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+	$(ORFS) cts
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
+	$(ORFS) clean_route
+	$(ORFS) route
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) clean_finish
+	$(ORFS) finish
 
 cells: $(RESULTS)/1_synth.odb
 	tclsh flow/cells.tcl $(RESULTS)/1_2_yosys.v

@@ -31,3 +31,19 @@ foreach pair $test_pairs {
 # spi_miso is launched by core_clk only in test mode, where the shift mode's
 # own output budget applies, so the functional 45 ns budget is not held to it
 set_false_path -from [get_clocks core_clk] -to [get_ports spi_miso]
+
+# spi_mosi reaches a core_clk register only in test mode, where the shift
+# mode's own 10 ns input budget applies, so its functional budget against
+# spi_sclk is not held to core_clk
+set_false_path -from [get_ports spi_mosi] -to [get_clocks core_clk]
+
+# scan out leaves on vid_data only in test mode, where the shift mode's own
+# output budget applies, so the functional budget against vid_clk is not held
+# to core_clk
+set_false_path -from [get_clocks core_clk] -to [get_ports {vid_data[*]}]
+
+# The flow times both corners in one session, where the forwarded clock's
+# latency at the fast corner takes the slow corner's value (about 6 ns for
+# 2 ns), and hold repair would then delay the video outputs far past their
+# setup window. Video output hold is judged one corner at a time in sign-off.
+set_false_path -hold -to [get_ports {vid_data[*]}]

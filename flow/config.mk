@@ -94,3 +94,6 @@ export MAX_ROUTING_LAYER = Metal5
 
 # setup repair after placement
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# clock tree, routing and finishing
+include $(FLOW_DIR)/config_route.mk

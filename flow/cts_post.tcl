@@ -1,0 +1,230 @@
+set flow_dir [file dirname [info script]]
+orfs_write_db $::env(RESULTS_DIR)/4_0_cts_tree.odb
+set pin_list [open $::env(RESULTS_DIR)/macro_clock_pins.txt w]
+puts $pin_list [join $::macro_clock_pins \n]
+close $pin_list
+
+# constraints with the clock tree
+set ::clock_tree_built 1
+source $::env(OC_FLOW_SDC)
+estimate_parasitics -placement
+
+proc clock_pin_of { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] eq "CLOCK" } {
+      return "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return ""
+}
+
+# registers reached from one pin through buffers and delay cells
+proc pin_registers { iterm } {
+  set found {}
+  set pending [list $iterm]
+  set depth 0
+  while { [llength $pending] > 0 && $depth < 6 } {
+    set next {}
+    foreach pin $pending {
+      set net [$pin getNet]
+      if { $net eq "NULL" } {
+        continue
+      }
+      set input [expr { [$pin getIoType] eq "INPUT" }]
+      foreach other [$net getITerms] {
+        if { $other eq $pin } {
+          continue
+        }
+        if { $input != [expr { [$other getIoType] eq "OUTPUT" }] } {
+          continue
+        }
+        set inst [$other getInst]
+        set master [$inst getMaster]
+        if { [$master isSequential] } {
+          dict set found [$inst getName] $inst
+        } elseif { [regexp {^sg13g2_(buf|dlygate|inv)} [$master getName]] } {
+          foreach side [$inst getITerms] {
+            set type [$side getIoType]
+            if { ($input && $type eq "INPUT") || (!$input && $type eq "OUTPUT") } {
+              if { [[$side getMTerm] getSigType] eq "SIGNAL" } {
+                lappend next $side
+              }
+            }
+          }
+        }
+      }
+    }
+    set pending $next
+    incr depth
+  }
+  return [dict values $found]
+}
+
+# mean clock arrival of the registers wired to one port of a macro
+proc port_register_arrival { inst port } {
+  set registers {}
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if { ![string match "${port}_*" $name] || [string match "*_CLK" $name] || [string match "*BIST*" $name] } {
+      continue
+    }
+    foreach register [pin_registers $iterm] {
+      dict set registers [$register getName] $register
+    }
+  }
+  set arrivals {}
+  foreach register [dict values $registers] {
+    set clock_pin [clock_pin_of $register]
+    if { $clock_pin ne "" } {
+      lappend arrivals [list [get_property [get_pins $clock_pin] arrival_max_rise] $register]
+    }
+  }
+  if { [llength $arrivals] == 0 } {
+    utl::error FLW 602 "no registers found at port $port of [$inst getName]"
+  }
+  set total 0.0
+  foreach entry $arrivals {
+    set total [expr { $total + [lindex $entry 0] }]
+  }
+  set mean [expr { $total / [llength $arrivals] }]
+
+  # the register nearest the mean stands for the port's branch
+  set sorted [lsort -real -index 0 [lmap entry $arrivals { list [expr { abs([lindex $entry 0] - $mean) }] [lindex $entry 1] }]]
+  return [list $mean [llength $arrivals] [lindex $sorted 0 1]]
+}
+
+# The nets from a register's leaf net up to the root of its tree, through
+# buffers and clock gates. A macro takes the free-running clock, so only the
+# nets above the last clock gate are returned.
+proc tree_path { net root_name } {
+  set path {}
+  while { $net ne "NULL" } {
+    lappend path $net
+    if { [$net getName] eq $root_name } {
+      break
+    }
+    set driver [driver_of $net]
+    if { $driver eq "NULL" } {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if { [string match sg13g2_buf_* $master] } {
+      set net [[[$driver getInst] findITerm A] getNet]
+    } elseif { [string match sg13g2_slgcp_* $master] } {
+      set path {}
+      set net [[[$driver getInst] findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return $path
+}
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] eq "OUTPUT" } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc driver_arrival { net } {
+  set driver [driver_of $net]
+  return [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+}
+
+# macro clock taps
+set block [ord::get_db_block]
+set tap_master [[ord::get_db] findMaster sg13g2_buf_4]
+set lead_target 0.8
+set report [open $::env(REPORTS_DIR)/macro_clock_lead.rpt w]
+puts $report [format "%-48s %-6s %-40s %8s %8s %8s %6s" macro pin tap register macro lead count]
+set index 0
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name root_name
+  set inst [$block findInst $inst_name]
+  set port [string index $pin_name 0]
+  lassign [port_register_arrival $inst $port] register_arrival register_count register
+
+  # tap buffer beside the clock pin, outside the macro
+  set iterm [$inst findITerm $pin_name]
+  set pin_box [$iterm getBBox]
+  set macro_box [$inst getBBox]
+  set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+  set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+  if { $pin_y - [$macro_box yMin] < [$macro_box yMax] - $pin_y } {
+    set y [expr { [$macro_box yMin] - 10000 }]
+  } else {
+    set y [expr { [$macro_box yMax] + 6000 }]
+  }
+  set buffer [odb::dbInst_create $block $tap_master "clktap_$index"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set tap_net [odb::dbNet_create $block "clktap_net_$index"]
+  $tap_net setSigType CLOCK
+  $iterm connect $tap_net
+  [$buffer findITerm X] connect $tap_net
+  incr index
+
+  # The tap joins the branch of the port's registers at the level whose
+  # arrival is nearest to the lead, less the tap's own delay, and moves one
+  # level at a time until the lead is within 0.15 ns of the target.
+  set path [tree_path [[$register findITerm CLK] getNet] $root_name]
+  if { [llength $path] == 0 } {
+    utl::error FLW 604 "no free-running clock net above [$register getName]"
+  }
+  set wanted [expr { $register_arrival - $lead_target - 0.25 }]
+  set level 0
+  set nearest 1e9
+  for { set k 0 } { $k < [llength $path] } { incr k } {
+    set error [expr { abs([driver_arrival [lindex $path $k]] - $wanted) }]
+    if { $error < $nearest } {
+      set nearest $error
+      set level $k
+    }
+  }
+  set best ""
+  set best_lead 0.0
+  set input [$buffer findITerm A]
+  for { set tried 0 } { $tried < 4 } { incr tried } {
+    set net [lindex $path $level]
+    $input connect $net
+    estimate_parasitics -placement
+    set lead [expr { $register_arrival - [get_property [get_pins $inst_name/$pin_name] arrival_max_rise] }]
+    if { $best eq "" || abs($lead - $lead_target) < abs($best_lead - $lead_target) } {
+      set best $net
+      set best_lead $lead
+    }
+    $input disconnect
+    if { abs($lead - $lead_target) < 0.15 } {
+      break
+    }
+    if { $lead < $lead_target && $level < [llength $path] - 1 } {
+      incr level
+    } elseif { $lead > $lead_target && $level > 0 } {
+      incr level -1
+    } else {
+      break
+    }
+  }
+  $input connect $best
+  puts $report [format "%-48s %-6s %-40s %8.3f %8.3f %8.3f %6d" $inst_name $pin_name [$best getName] $register_arrival [expr { $register_arrival - $best_lead }] $best_lead $register_count]
+  utl::info FLW 603 "$inst_name/$pin_name tapped from [$best getName], lead [format %.3f $best_lead] ns over $register_count registers"
+}
+close $report
+
+# Cells that the tree and the taps add inside a receive region join its group
+# before they are legalized.
+source $flow_dir/region_members.tcl
+detailed_placement
+estimate_parasitics -placement
+
+repair_design
+repair_timing_helper -max_passes 20
+source $flow_dir/region_members.tcl
+detailed_placement
+check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min
+report_tns
