@@ -542,3 +542,28 @@ Three timing modes are signed off. ``func`` has the functional clocks with
 domain, with no asynchronous exceptions, so that the paths between the
 functional domains, the Gray pointers among them, are timed for setup and hold
 as the capture edge sees them.
+
+The chains are checked by a shift simulation of the netlist
+(``scripts/scan_shift.sh NETLIST``). Each chain is traced in the netlist from
+its ``vid_data`` pad back through ``oc_scan_mux``, the flops and any buffers
+to its scan-in pad, and the trace gives the chain's length. Icarus then runs
+the netlist on the PDK's cell models with ``test_mode`` and ``scan_en`` at 1
+and ``core_clk`` at 40 ns, while the other clock pins stay low. After
+``rst_n`` is released, each chain receives its own pattern for the longest
+chain's length plus 256 cycles: a 0011 flush, single ones at growing spacing
+and a pseudo-random tail. Every chain must deliver exactly its pattern, with no
+unknown bit, after exactly its traced length in cycles, and every scan flop
+must lie in one chain.
+
+The outputs after reset are checked by a four-state simulation in Icarus
+(``scripts/four_state.sh [NETLIST]``, the synthesized netlist by default), in
+which every flop and SRAM word starts unknown. ``rst_n`` is held low for its
+minimum length, 4 cycles of ``pix_clk``, with ``core_clk``, both receive
+clocks and ``pix_clk`` running and the SPI port idle. Every output counts as a
+control output, because each has a defined value from reset on: ``vid_data``
+is zero in reset and blanking afterwards, ``spi_miso`` is low outside a read,
+``irq`` comes from cleared registers and ``vid_clk`` follows ``pix_clk``. The
+outputs are sampled every 0.5 ns for 40 us from the rise of ``rst_n``, when
+the minimum length has passed. This covers the release of every domain's
+synchronizer, a read of ``ID`` and a frame pulse. An X or Z on any output
+fails, as does a wrong ``ID`` or a raster that does not start.
