@@ -74,6 +74,7 @@
       "+test=frame_pulse",
       "+test=spi",
       "+test=resets",
+      "+test=row_split",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+2"
     ]
   },

@@ -672,7 +672,8 @@ def control_words(sc, ex):
         if op.kind == 'label':
             out.append(record(OP_LABEL, 0, tw + text_words(op.text)))
         elif op.kind == 'write':
-            out.append(record(OP_WRITE, op.addr, tw + [op.value, (op.nbits << 16) | (op.tail // 1000), op.extra]))
+            out.append(record(OP_WRITE, op.addr, tw + [op.value, (op.nbits << 16) | (op.tail // 1000),
+                                                       op.extra & MASK32, op.extra >> 32]))
         elif op.kind == 'read':
             expect = ex.reads.get(id(op))
             check = op.check and expect is not None

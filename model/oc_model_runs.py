@@ -47,6 +47,39 @@ def big_packet(seq, row, gen, width=1280):
     return pkt
 
 
+def split_rows(fmt, first_row, lefts, seq, gen, size=480):
+    # row first_row + i ends in a packet of two rows whose first header holds its last lefts[i] pixels
+    packets = []
+    start = 0
+    for i, left in enumerate(lefts + [None]):
+        row = first_row + i
+        end = fmt.width if left is None else fmt.width - left
+        while start < end:
+            take = min(size, end - start)
+            packets.append(Packet(seq, [Header(0, row, start, take * 5 // 2)], gen=gen))
+            seq += 1
+            start += take
+        if left is not None:
+            headers = [Header(0, row, end, left * 5 // 2), Header(0, row + 1, 0, (size - left) * 5 // 2)]
+            packets.append(Packet(seq, headers, gen=gen))
+            seq += 1
+            start = size - left
+    # an odd count of pixel groups leaves an odd byte count, which the sender pads by one
+    for pkt in packets:
+        pkt.total = pkt.natural_bytes() + pkt.natural_bytes() % 2
+    return packets
+
+
+def send_paced(sc, fmt, packets, start, skew):
+    # each packet leaves when the line rate reaches its first pixel
+    line_ps = fmt.samples * PIX_PS
+    position = 0
+    for pkt in packets:
+        for path, offset in skew.items():
+            sc.send_at(path, start + position * line_ps // fmt.width + offset, clone(pkt))
+        position += sum(h.pixels() for h in pkt.headers)
+
+
 def anchor_for(sc, pulse_edge):
     return pulse_edge + 6
 
@@ -148,6 +181,10 @@ def run_spi():
     sc.write(SSRC_B, 0x600DCAFE, nbits=48, extra=0xFF)
     sc.read(SSRC_B)
     sc.write(SSRC_A, 0x11111111, nbits=47, extra=0x7F)
+    sc.read(SSRC_A)
+    # bits 65 to 104 form a second write to SSRC_A, which a bit count that wrapped would take
+    sc.write(SSRC_B, 0x0A0B0C0D, nbits=104, extra=(0x5A5A5A << 40) | (SSRC_A << 32) | 0xBAD0BAD0)
+    sc.read(SSRC_B)
     sc.read(SSRC_A)
 
     sc.label('counters, drain pair and the interrupt')
@@ -379,12 +416,21 @@ def run_errors():
            Packet(0x505, [Header(0, 3, 0, 240)], gen=4, ssrc=source + 1)]
     bad += [setattr(p, 'ssrc', source) or p for p in header_cases(0x506, 4)]
     bad.append(oversized(0x520, 4, ssrc=source))
+    bad.append(Packet(0x521, [Header(0, 3, 0, 240)], gen=4, ssrc=source + 2, total=12))
     for i, pkt in enumerate(bad):
         sc.send_at('a', t + i * 8 * US, pkt)
     t += len(bad) * 8 * US
     for i, pkt in enumerate(header_cases(0x540, 4)[:4]):
         pkt.ssrc = 0x12345
         sc.send_at('b', t + i * 8 * US, pkt)
+
+    # packets of one word, and one without an end that a start cuts inside a word
+    t += 4 * 8 * US
+    for i, (pt, total) in enumerate([(97, 2), (96, 2), (96, 8)]):
+        sc.send_at('b', t + i * 2 * US, Packet(0x548 + i, [Header(0, 3, 0, 240)], gen=4, pt=pt, total=total))
+    cut = Packet(0x54B, [Header(0, 3, 0, 240)], gen=4, total=206, no_end=True)
+    sc.send_at('b', t + 8 * US, cut)
+    sc.send('b', beat_edges(cut)[-1] + 1, Packet(0x54C, [Header(0, 3, 0, 240)], gen=4, total=8))
 
     sc.at(last_packet_end(sc) + 10 * US)
     sc.label('counters after the dropped packets')
@@ -530,6 +576,42 @@ def packets_of_row(stream, row):
     return {i for i, p in enumerate(stream.packets) if p.headers[0].row == row}
 
 
+# rows split between two packets at every position in a word, then packets that
+# wait in the window across a change of format
+def run_row_split():
+    sc = Scenario('row_split')
+    fmt = FORMATS[0]
+    sc.at(1 * US)
+    anchor = start_raster(sc, sc.t)
+    sc.label('rows split at 2 to 18 pixels before their end')
+    packets = split_rows(fmt, 0, [2, 4, 6, 8, 10, 12, 14, 16, 18], 0x7000, gen=17)
+    send_paced(sc, fmt, packets, line_start(sc, fmt, anchor, fmt.line_of(0, 0) - 4), {'a': 0, 'b': 9 * US})
+    sc.at(line_start(sc, fmt, anchor, fmt.line_of(0, 10)) + 2 * US)
+    sc.read(NEXT_SEQ)
+    sc.read(counter('a', 'PLAYED'))
+    sc.read(counter('b', 'DUPLICATE'))
+    sc.read(reg('LINES_BLANK'))
+    sc.read(reg('LINES_DISCARDED'))
+
+    sc.label('1080 packets played after the change to 720p')
+    seq = packets[-1].seq + 2
+    waiting = [Packet(seq, [Header(0, 40, 1918, 5), Header(0, 41, 0, 1200)], gen=17, total=1232),
+               Packet(seq + 1, [Header(0, 41, 1278, 1605), Header(0, 42, 0, 5)], gen=17),
+               Packet(seq + 2, [Header(0, 42, 1600, 800)], gen=17)]
+    for pkt in waiting:
+        sc.send_at('a', sc.t, pkt)
+    sc.at(last_packet_end(sc) + 1 * US)
+    sc.write(CONTROL, VIDEO_RESET | fmt_bits(2))
+    sc.at(sc.rx['a'].edge(waiting[0].edge) + 130 * US)
+    sc.read(reg('LOST'))
+    sc.read(counter('a', 'PLAYED'))
+    sc.read(NEXT_SEQ)
+    sc.write(CONTROL, fmt_bits(2))
+    sc.read(STATUS)
+    sc.end(sc.t + 2 * US)
+    return sc
+
+
 # 720p: linear sender with the pulse withheld, an outage and restart, the pixel
 # clock swept, losses, skew, early, late and missing pulses, and a loss at the
 # end of a frame
@@ -632,9 +714,12 @@ def run_frame_pulse():
         sc.send_at('a', t, tiny_packet(m + i, 50 + i))
     sc.send_at('a', t, tiny_packet(m + 3, 131))
     sc.send_at('a', t, tiny_packet(m + 16, 52))
+    # path b is inside a packet out of range when the restart flushes the windows
+    sc.send_at('b', t + 8 * US, small_packet(n + 0x200000, row=132, pgroups=200, gen=24))
     sc.at(line_start(sc, fmt, anchor, 160))
     sc.read(reg('DISCONTINUITY'))
     sc.read(counter('a', 'OVERWRITE'))
+    sc.read(counter('b', 'LATE'))
     sc.read(NEXT_SEQ)
 
     sc.label('restart packet for the slot in play')
@@ -680,6 +765,13 @@ def run_frame_pulse():
     sc.read(NEXT_SEQ)
     sc.read(counter('a', 'PLAYED'))
     sc.read(reg('LOST'))
+
+    sc.label('rows split between packets, both row parities')
+    packets = split_rows(fmt, 400, [2, 20, 22, 24, 26, 28, 30, 32, 34], seq, gen=28)
+    send_paced(sc, fmt, packets, line_start(sc, fmt, anchor, fmt.line_of(0, 400) - 4), {'a': 0})
+    sc.at(line_start(sc, fmt, anchor, fmt.line_of(0, 410)) + 2 * US)
+    sc.read(NEXT_SEQ)
+    sc.read(counter('a', 'PLAYED'))
 
     sc.label('loss at the end of the frame')
     seq = restart_burst(sc, line_start(sc, fmt, anchor, 722), 0x00900000, [600, 601, 602, 603])
@@ -855,6 +947,25 @@ def run_reset_sweep():
         sc.read(PAYLOAD_TYPE)
         sc.read(SSRC_A)
         sc.read(CONTROL)
+
+    # The receive clocks drift apart by 7 ps a cycle, so the nearest edges of the
+    # two paths meet the core clock at a new phase in every step.
+    sc.label('first packets of both paths within a few cycles after rst_n')
+    for step in range(12):
+        reset = sc.rst(sc.t + 1 * US, 54_000)
+        sc.at(reset.t + 54_000 + 1 * US)
+        first = 0x6000 + 2 * step
+        pkt_a = sc.send_at('a', sc.t, tiny_packet(first, 10 + step))
+        end_a = sc.rx['a'].edge(beat_edges(pkt_a)[-1])
+        target = end_a + (step % 6 - 3) * 3000
+        last_b = round((target - sc.rx['b'].phase) / sc.rx['b'].period) + 1
+        pkt_b = tiny_packet(first + 1, 11 + step)
+        sc.send('b', last_b - pkt_b.beats() + 1, pkt_b)
+        sc.at(max(end_a, sc.rx['b'].edge(last_b)) + 3 * US)
+        sc.read(NEXT_SEQ)
+        sc.read(counter('a', 'PLAYED'))
+        sc.read(counter('a', 'LATE'))
+        sc.read(counter('b', 'PLAYED'))
     sc.end(sc.t + 1 * US)
     return sc
 
@@ -865,6 +976,7 @@ RUNS = {
     'errors': run_errors,
     'video_reset': run_video_reset,
     'frame_pulse': run_frame_pulse,
+    'row_split': run_row_split,
     'spi': run_spi,
     'resets': run_resets,
     'reset_sweep': run_reset_sweep,

@@ -123,3 +123,18 @@ reason = "Scan flops and their chains are added by the flow after synthesis. In 
 
 [power]
 mode = "func"
+
+[[coverage.exclude]]
+module = "oc_rx_filter"
+text = ["if (!write_enable || !spare_valid) begin"]
+reason = "spare_valid is always 0 in WRITE_WORD0 and WRITE_WORD1, so this test is always true there and the state never holds. CLOSE waits until the write queue is empty, no word is pushed between CLOSE and WRITE_WORD0, and WRITE_WORD0 then pushes into a free output register."
+
+[[coverage.exclude]]
+module = "oc_rx_filter"
+text = ["if (restart_now && flush_q) begin"]
+reason = "This test is never true. flush is 1 only in the cycle after restart_in, and restart_in clears synced at the same edge, so flush_q and synced_q are never 1 together, while restart_now needs synced_q."
+
+[[coverage.exclude]]
+module = "oc_rx_filter"
+text = ["default: begin"]
+reason = "The default arm of the state decoder is never taken. The state register resets to IDLE and loads only state_next, whose every arm names one of the ten states, so the six unused codes of the 4-bit state never occur."

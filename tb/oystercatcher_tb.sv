@@ -464,7 +464,7 @@ module oystercatcher_tb;
     end
   endtask
 
-  task automatic spi_transfer(input int nbits, input logic [63:0] out_bits, input longint tail,
+  task automatic spi_transfer(input int nbits, input logic [127:0] out_bits, input longint tail,
                               input bit is_read, output logic [31:0] data);
     longint last_rise;
     miso_low(0);
@@ -510,15 +510,15 @@ module oystercatcher_tb;
     logic [31:0] value;
     int nbits;
     longint tail;
-    logic [63:0] bits;
+    logic [127:0] bits;
     logic [31:0] unused;
     address = arg_of(at);
     value = program_words[at + 3];
     nbits = int'(program_words[at + 4][31:16]);
     tail = longint'(program_words[at + 4][15:0]) * 1000;
-    bits = {24'd0, 1'b0, 7'(address), value};
+    bits = {88'd0, 1'b0, 7'(address), value};
     if (nbits > 40) begin
-      bits = (bits << (nbits - 40)) | 64'(program_words[at + 5]);
+      bits = (bits << (nbits - 40)) | 128'({program_words[at + 6], program_words[at + 5]});
     end else if (nbits < 40) begin
       bits = bits >> (40 - nbits);
     end
@@ -534,13 +534,13 @@ module oystercatcher_tb;
     logic [31:0] mask;
     logic [31:0] value;
     int flags;
-    logic [63:0] bits;
+    logic [127:0] bits;
     address = arg_of(at);
     low_bound = program_words[at + 3];
     high_bound = program_words[at + 4];
     mask = program_words[at + 5];
     flags = int'(program_words[at + 6]);
-    bits = {16'd0, 1'b1, 7'(address), 40'd0};
+    bits = {80'd0, 1'b1, 7'(address), 40'd0};
     spi_transfer(48, bits, 60_000, 1'b1, value);
     if (flags[15:8] != 0) begin
       stored[flags[11:8] - 1] = value;
