@@ -75,6 +75,7 @@
       "+test=spi",
       "+test=resets",
       "+test=row_split",
+      "+test=burst",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+2"
     ]
   },

@@ -859,6 +859,34 @@ def run_resets():
     return sc
 
 
+# short packets back to back. The filter spends three core cycles on a packet of
+# one word, which three receive beats cover and one beat does not.
+def run_burst():
+    sc = Scenario('burst')
+    sc.at(1 * US)
+    sc.label('twenty packets of three beats on b')
+    t = sc.t + 2 * US
+    for i in range(20):
+        sc.send_at('b', t, Packet(0x100 + i, [Header(0, 3, 0, 240)], gen=4, total=6))
+    sc.send_at('b', t, small_packet(0x200, row=3, gen=4))
+
+    sc.label('fourteen packets of one beat and six of five on a')
+    t += 10 * US
+    for i in range(14):
+        sc.send_at('a', t, Packet(0x120 + i, [Header(0, 3, 0, 240)], gen=4, total=2))
+    for i in range(6):
+        sc.send_at('a', t, Packet(0x140 + i, [Header(0, 3, 0, 240)], gen=4, total=10))
+    sc.send_at('a', t, small_packet(0x201, row=4, gen=4))
+
+    sc.at(last_packet_end(sc) + 5 * US)
+    for path in 'ab':
+        for name in ['PACKETS', 'HEADER_ERRORS', 'PLAYED']:
+            sc.read(counter(path, name))
+    sc.read(NEXT_SEQ)
+    sc.end(sc.t + 1 * US)
+    return sc
+
+
 # resets at their minimum length from a random start, and swept over crossings
 def run_reset_sweep():
     sc = Scenario('reset_sweep', '+verilator+rand+reset+2 +verilator+seed+2')
@@ -979,5 +1007,6 @@ RUNS = {
     'row_split': run_row_split,
     'spi': run_spi,
     'resets': run_resets,
+    'burst': run_burst,
     'reset_sweep': run_reset_sweep,
 }
