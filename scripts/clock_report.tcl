@@ -142,20 +142,24 @@ foreach name $domains {
 }
 
 # slew on the tree
-set worst 0.0
-set worst_pin ""
+# Nets on a chip port face the board's 8 pF, so their pins are listed apart
+# from the tree inside the chip.
+set worst {chip 0.0 board 0.0}
+set worst_pin {chip "" board ""}
 set tree_pins 0
 foreach net [sta::find_all_clk_nets] {
+  set side [expr {[llength [$net getBTerms]] ? "board" : "chip"}]
   foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
     incr tree_pins
     set slew [get_property $pin slew_max]
-    if {$slew > $worst} {
-      set worst $slew
-      set worst_pin [get_full_name $pin]
+    if {$slew > [dict get $worst $side]} {
+      dict set worst $side $slew
+      dict set worst_pin $side [get_full_name $pin]
     }
   }
 }
-puts [format "clock tree: %d pins, worst slew %.3f ns at %s" $tree_pins $worst $worst_pin]
+puts [format "clock tree: %d pins, worst slew %.3f ns at %s, at the pads %.3f ns at %s" $tree_pins \
+  [dict get $worst chip] [dict get $worst_pin chip] [dict get $worst board] [dict get $worst_pin board]]
 
 # utilization
 # Fill and decap are left out (LEF class CORE SPACER), as in the floorplan's
@@ -276,7 +280,7 @@ foreach macro $macros {
     }
     set label "[$macro getName] ${port}_CLK"
     if {[llength $clocks] != 1 || [llength $values] == 0} {
-      verdict 0 "lead $label" "clock [expr {[llength $clocks] ? $clocks : {none}}], [llength $values] registers traced"
+      verdict 0 "lead $label" "[expr {[llength $clocks] ? "clocks $clocks" : "no clock at the pin"}], [llength $values] registers traced"
       continue
     }
     lassign [stats $values] low high mean
