@@ -212,8 +212,9 @@ words (2,048 bytes at 16 slots).
 Receive-path rules
 ~~~~~~~~~~~~~~~~~~
 
-Each path judges a packet in this order, counts it once in the first counter
-that applies, and writes only an accepted packet into its window.
+Each path judges every packet that its receive FIFO takes (see Overflow
+below) in this order, counts it once in the first counter that applies, and
+writes only an accepted packet into its window.
 
 #. The packet is counted in ``PACKETS``.
 #. A wrong V, P, X, CC or PT is counted in ``PT_ERRORS`` and dropped.
@@ -234,6 +235,24 @@ that applies, and writes only an accepted packet into its window.
    in ``DUPLICATE`` when s was played and in ``LATE`` when s was declared lost.
 #. Any other packet is out of range and is dropped and counted in ``LATE``,
    unless it restarts the merge (see below).
+
+Overflow. The receive bus has no back-pressure, and each path buffers its
+packets on their way to the filter in a FIFO of eight 64-bit words and a head
+register. A packet whose first beat finds seven or more of the eight words in
+use is dropped whole. The capture counts them with a read pointer that lags
+the filter by a few cycles. No word
+of it reaches the filter, and it is counted in ``OVERFLOW`` and in no other
+counter, so ``PACKETS`` + ``OVERFLOW`` is the number of packets that arrived.
+Should a packet that was let in still find the FIFO full before its last word,
+its remaining words are dropped, the filter discards the part that it has
+taken, and the packet is likewise counted only in ``OVERFLOW``. The filter
+spends three core cycles on a packet of one word, so packets of one or two
+beats that come back to back overflow the FIFO, while packets of three beats
+or more keep up.
+
+The drops reach ``OVERFLOW`` when the next packet that enters the FIFO leaves
+it, at most 255 at a time, and further drops before that packet saturate at
+255. Drops not yet reported are lost when the path is reset.
 
 A slot is free when it holds no packet, or when the merge has issued the read
 of the last word of the packet in it. A packet that is accepted but is no
@@ -527,6 +546,11 @@ address reads 0.
      - RC
      - 0
      - packets played from path A
+   * - 0x19
+     - ``OVERFLOW_A``
+     - RC
+     - 0
+     - packets of path A dropped at a full receive FIFO
    * - 0x20 to 0x27
      - path B counters
      - RC
@@ -537,6 +561,11 @@ address reads 0.
      - RC
      - 0
      - packets played from path B
+   * - 0x29
+     - ``OVERFLOW_B``
+     - RC
+     - 0
+     - packets of path B dropped at a full receive FIFO
    * - 0x30
      - ``LOST``
      - RC
@@ -575,7 +604,8 @@ address reads 0.
 
 Counters (access RC) are 32 bits and wrap. Writing any value to a counter
 clears it, and a write to ``DRAIN_WORDS`` or ``DRAIN_CYCLES`` clears both. An
-event in the cycle of the clearing write is lost. A read returns the value of
+event in the cycle of the clearing write is lost, and for ``OVERFLOW_A`` and
+``OVERFLOW_B`` that event can carry several packets. A read returns the value of
 one core cycle, taken in the cycle in which the read request reaches the core.
 
 ``DRAIN_CYCLES`` counts core cycles in which ``video_reset`` is 0 and the

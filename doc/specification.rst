@@ -262,18 +262,43 @@ Event outputs named ``ev_*`` are one-cycle pulses into ``oc_regs``, except
 those of the raster, which are toggles in the pixel domain.
 
 ``oc_rx_capture`` (receive clock): ``clk``, ``rst_n``, ``rx_data[15:0]``,
-``rx_valid``, ``rx_start``, ``rx_end`` in; ``word_valid`` and ``word``
-(``rx_word_t``) out. Every packet leaves as words with ``first`` on the first
-and ``last`` on the final word, and ``beats`` (valid beats less one) on each.
-The capture holds one word back where it needs to, so that a ``start`` inside
-a packet can still mark the old packet's last word. After reset it waits for
-a ``start``.
+``rx_valid``, ``rx_start``, ``rx_end``, ``fifo_full``, ``fifo_almost_full``
+in; ``word_valid`` and ``word`` (``rx_word_t``) out. Every packet leaves as
+words with ``first`` on the first and ``last`` on the final word, and
+``beats`` (valid beats less one) on each. The capture holds one word back
+where it needs to, so that a ``start`` inside a packet can still mark the old
+packet's last word. After reset it waits for a ``start``.
+
+The capture cannot hold the MAC back, so it drops a packet whole when
+``fifo_almost_full`` is 1 at the packet's first beat. Two free words are
+enough for a packet that is let in, because at most one word of the previous
+packet can still be written in that cycle and its own first word comes no
+earlier than the next cycle. The first word of the next packet that is written
+carries ``dropped``, the number of packets dropped since the last first word
+(saturating at 255), and the filter adds it to ``OVERFLOW``. Should a later
+word still meet ``wr_full``, the capture drops the rest of that packet,
+counts it in ``dropped`` and sets ``cut`` on the next first word. The filter
+then finds that first word inside the cut packet and closes it without an
+event, so the packet is counted once, in ``OVERFLOW``.
+
+A cut is not expected in practice. A word carries four beats (40 ns at the
+receive clock), and inside a packet the filter pops one word per core cycle
+once the header is decided, so a packet of three words or more gains on the
+FIFO. Short packets back to back are the exception. A packet of one word
+takes the filter three core cycles (29 ns) and one of two words four, so
+packets of one or two beats back to back overflow the FIFO, while packets
+of three beats or more keep up. A
+packet let in behind a FIFO of such short packets can still find it full if
+the filter also waits for window grants, and the cut covers that case.
 
 ``oc_async_fifo`` (``WIDTH``, ``DEPTH`` = 8): ``wr_clk``, ``wr_rst_n``,
-``wr_valid``, ``wr_data``, ``wr_full``; ``rd_clk``, ``rd_rst_n``,
-``rd_valid`` (not empty), ``rd_data`` (head word), ``rd_pop``. The head word
-sits in a register that ``rd_pop`` loads from the store, so ``rd_valid`` and
-``rd_data`` come from flops and the FIFO holds up to nine words.
+``wr_valid``, ``wr_data``, ``wr_full``, ``wr_almost_full``; ``rd_clk``,
+``rd_rst_n``, ``rd_valid`` (not empty), ``rd_data`` (head word), ``rd_pop``.
+The head word sits in a register that ``rd_pop`` loads from the store, so
+``rd_valid`` and ``rd_data`` come from flops and the FIFO holds up to nine
+words. ``wr_almost_full`` is 1 while the write side counts ``DEPTH`` - 1 or
+more words in the store. The count uses the synchronized read pointer, which
+lags, so it never shows fewer words than the store holds.
 
 ``oc_rx_filter`` (core):
 
@@ -319,6 +344,10 @@ sits in a register that ``rd_pop`` loads from the store, so ``rd_valid`` and
        ``ev_oversize``, ``ev_overwrite``, ``ev_duplicate``, ``ev_late``
      - out
      - counter events, from flops
+   * - ``ev_overflow[7:0]``
+     - out
+     - packets dropped by the capture, from flops, for one cycle with the pop
+       of the next first word
 
 ``oc_window`` (core): ``clk``, ``rst_n`` (chip reset, read pipeline),
 ``path_rst_n`` (tags and write side); the filter's write port and tag write;

@@ -37,7 +37,7 @@ DRAIN_WORDS = 0x0C
 DRAIN_CYCLES = 0x0D
 PATH_BASE = {'a': 0x10, 'b': 0x20}
 PATH_COUNTERS = ['PACKETS', 'PT_ERRORS', 'SSRC_ERRORS', 'HEADER_ERRORS',
-                 'OVERSIZE', 'OVERWRITE', 'DUPLICATE', 'LATE', 'PLAYED']
+                 'OVERSIZE', 'OVERWRITE', 'DUPLICATE', 'LATE', 'PLAYED', 'OVERFLOW']
 GLOBAL_COUNTERS = {0x30: 'LOST', 0x31: 'DISCONTINUITY', 0x32: 'PULSE_EARLY',
                    0x33: 'PULSE_LATE', 0x34: 'PULSE_MISSING',
                    0x35: 'LINES_BLANK', 0x36: 'LINES_DISCARDED'}
@@ -66,6 +66,7 @@ for _path, _base in PATH_BASE.items():
     for _i, _name in enumerate(PATH_COUNTERS[:8]):
         REG_NAMES[_base + _i] = f'{_name}_{_path.upper()}'
     REG_NAMES[_base + 8] = f'PLAYED_{_path.upper()}'
+    REG_NAMES[_base + 9] = f'OVERFLOW_{_path.upper()}'
 REG_NAMES.update(GLOBAL_COUNTERS)
 
 
@@ -466,6 +467,11 @@ class Scenario:
         self.t += 1000
         return op
 
+    # the stored reads must add up to the model's figure without fifo drops
+    def total(self, reads):
+        self.ops.append(Op('total', self.t, reads=reads))
+        self.t += 1000
+
     def figure(self, words, cycles):
         self.ops.append(Op('figure', self.t, words=words, cycles=cycles))
         self.t += 1000
@@ -512,6 +518,52 @@ def beat_edges(pkt):
     if not edges:
         edges.append(k)
     return edges
+
+
+# The capture lets a packet in while its view of the fifo shows at most
+# FIFO_DEPTH - 2 words. The view lags the filter by the pointer crossings, so
+# the fill is estimated with the shortest and the longest lags, and a packet
+# that comes within FIFO_MARGIN words of the limit in either may be dropped.
+FIFO_DEPTH = 8
+FIFO_MARGIN = 1
+FIFO_LAGS = [(2, 2), (5, 4)]
+
+
+def fifo_fill(sc, path, seen_cycles, back_cycles, risky):
+    clock = sc.rx[path]
+    rx = clock.period
+    writes = []
+    pops = []
+    done = 0
+    for pkt in sc.packets[path]:
+        edges = beat_edges(pkt)
+        start = clock.edge(edges[0] + 1)
+        held = sum(1 for w in writes if w <= start) - sum(1 for p in pops if p + back_cycles * rx <= start)
+        if held >= FIFO_DEPTH - 1 - FIFO_MARGIN:
+            risky.add(id(pkt))
+        if held >= FIFO_DEPTH - 1:
+            continue
+        words = pkt.words()
+        times = [clock.edge(edges[4 * (j + 1)] + 1) + rx for j in range(words - 1)]
+        times.append(clock.edge(edges[-1] + 1) + 2 * rx)
+        writes += times
+        # one word a cycle, four cycles of header decision after word 1, and
+        # close, finish and tag after the last
+        t = done
+        for j, written in enumerate(times):
+            if j == 2:
+                t += 4 * CORE_PS
+            t = max(t, written + seen_cycles * CORE_PS)
+            pops.append(t)
+            t += CORE_PS
+        done = t + (2 if words < 3 else 3) * CORE_PS
+
+
+def fifo_risk(sc, path):
+    risky = set()
+    for seen_cycles, back_cycles in FIFO_LAGS:
+        fifo_fill(sc, path, seen_cycles, back_cycles, risky)
+    return risky
 
 
 # expectations over all corners
@@ -589,8 +641,24 @@ class Expectations:
             elif op.kind == 'irq':
                 levels = {chip.irqs.get(id(op)) for chip in self.chips}
                 self.reads[id(op)] = (min(levels), max(levels))
+            elif op.kind == 'total':
+                self.reads[id(op)] = self.total(op)
         self.transitions = self.combine_transitions()
         self.lines = self.combine_lines()
+
+    # exact only when every packet that the fifo may drop leaves one of the
+    # summed counters for OVERFLOW
+    def total(self, op):
+        sums = set()
+        for chip in self.chips:
+            entries = [chip.nominal[id(read)] for read in op.reads]
+            if sum(e[1] for e in entries) != sum(e[2] for e in entries):
+                raise SystemExit(f'{self.sc.name}: the {chip.c.name} corner cannot add up '
+                                 + ' + '.join(REG_NAMES[r.addr] for r in op.reads))
+            sums.add(sum(e[0] for e in entries) & MASK32)
+        if len(sums) != 1:
+            raise SystemExit(f'{self.sc.name}: corners disagree on a total: {sorted(sums)}')
+        return sums.pop()
 
     def combine_transitions(self):
         lists = [chip.transitions for chip in self.chips]
@@ -636,7 +704,7 @@ class Expectations:
 
 
 # program for the testbench
-OP_END, OP_LABEL, OP_WRITE, OP_READ, OP_PULSE, OP_RST, OP_IRQ, OP_FIGURE = range(8)
+OP_END, OP_LABEL, OP_WRITE, OP_READ, OP_PULSE, OP_RST, OP_IRQ, OP_FIGURE, OP_TOTAL = range(9)
 VM_DC, VM_BLANK, VM_ZERO, VM_RASTER = range(4)
 MODE_CODES = {'dc': VM_DC, 'blank': VM_BLANK, 'zero': VM_ZERO, 'raster': VM_RASTER}
 
@@ -690,6 +758,9 @@ def control_words(sc, ex):
             out.append(record(OP_IRQ, 0, tw + [lo, hi]))
         elif op.kind == 'figure':
             out.append(record(OP_FIGURE, 0, tw + [op.words, op.cycles]))
+        elif op.kind == 'total':
+            pairs = [word for read in op.reads for word in (read.store, read.addr)]
+            out.append(record(OP_TOTAL, len(op.reads), tw + [ex.reads[id(op)]] + pairs))
         elif op.kind == 'end':
             out.append(record(OP_END, 0, tw))
     return out
@@ -870,6 +941,9 @@ def report(sc, ex):
             print(f'  {op.t / 1e6:9.3f} us  read {REG_NAMES.get(op.addr, hex(op.addr))} = {text}')
         elif op.kind == 'irq':
             print(f'  {op.t / 1e6:9.3f} us  irq {ex.reads[id(op)]}')
+        elif op.kind == 'total':
+            names = ' + '.join(REG_NAMES[read.addr] for read in op.reads)
+            print(f'  {op.t / 1e6:9.3f} us  total {names} = {ex.reads[id(op)]}')
     for key, value in sorted(ex.lines.items()):
         print(f'  line {key}: {value}')
     for edge, mode, fmt, anchor in ex.transitions:

@@ -7,7 +7,7 @@ from oc_model import (
     IRQ_DISCONTINUITY, IRQ_ENABLE, IRQ_INACTIVE, IRQ_LOSS, IRQ_OVERWRITE,
     IRQ_PULSE, IRQ_STATUS, LINE_OFFSET, LOSS_TIMEOUT, MASK32, NEXT_SEQ,
     PATH_BASE, PATH_COUNTERS, RESET_VALUES, RESTART_CYCLES, ROW_SLOTS, SKEW,
-    SLOTS, STATUS, WRITE_MASKS, ahead, beat_edges, format_of,
+    SLOTS, STATUS, WRITE_MASKS, ahead, beat_edges, fifo_risk, format_of,
     packet_error)
 
 
@@ -111,6 +111,8 @@ class Chip:
         self.merge_busy_until = 0
         self.merge_wake = None
         self.skew_value = None
+        self.risky = fifo_risk(sc, 'a') | fifo_risk(sc, 'b')
+        self.nominal = {}
 
     # state
     def reset_state(self, t):
@@ -122,6 +124,7 @@ class Chip:
         for name in GLOBAL_COUNTERS.values():
             self.counters[name] = 0
         self.counters['DRAIN_WORDS'] = 0
+        self.slack = {}
         self.drain_lo = 0
         self.drain_hi = 0
         self.drain_slack = 0
@@ -149,6 +152,17 @@ class Chip:
 
     def count(self, name, t, amount=1):
         self.at(t, self._count, name, amount)
+
+    # a packet that the fifo may drop counts either where the model puts it or in OVERFLOW
+    def count_risky(self, pkt, name):
+        if id(pkt) not in self.risky:
+            return
+        down, up = self.slack.get(name, (0, 0))
+        self.slack[name] = (down + 1, up)
+        overflow = f'OVERFLOW_{pkt.path}'
+        if name.startswith('PACKETS'):
+            down, up = self.slack.get(overflow, (0, 0))
+            self.slack[overflow] = (down, up + 1)
 
     def _count(self, t, name, amount):
         self.counters[name] = (self.counters[name] + amount) & MASK32
@@ -258,6 +272,7 @@ class Chip:
             name = self.counter_name(addr)
             if name:
                 self.counters[name] = 0
+                self.slack.pop(name, None)
 
     def control_change(self, t, old, new):
         for bit, path in ((0, 'a'), (1, 'b')):
@@ -312,7 +327,7 @@ class Chip:
 
     def counter_name(self, addr):
         for path, base in PATH_BASE.items():
-            if base <= addr < base + 9:
+            if base <= addr < base + len(PATH_COUNTERS):
                 return f'{PATH_COUNTERS[addr - base]}_{path}'
         return GLOBAL_COUNTERS.get(addr)
 
@@ -349,6 +364,10 @@ class Chip:
         else:
             name = self.counter_name(addr)
             value = self.counters[name] if name else 0
+            down, up = self.slack.get(name, (0, 0))
+            self.nominal[id(op)] = (value, down, up)
+            self.reads[id(op)] = ((value - down) & MASK32, (value + up) & MASK32)
+            return
         self.reads[id(op)] = (value & MASK32, value & MASK32)
 
     def ev_irq_check(self, t, op):
@@ -389,6 +408,7 @@ class Chip:
             return
         if not self.c.packets_at_end:
             self.counters[f'PACKETS_{pkt.path}'] += 1
+            self.count_risky(pkt, f'PACKETS_{pkt.path}')
         run['stamp_t'] = t
 
     def ev_judge(self, t, pkt, run):
@@ -486,6 +506,7 @@ class Chip:
         self.trace(t, f'end {pkt.label()} {result} next {self.next_seq:#x}')
         if self.c.packets_at_end and self.alive(pkt, run):
             self.counters[f'PACKETS_{pkt.path}'] += 1
+            self.count_risky(pkt, f'PACKETS_{pkt.path}')
         if not self.alive(pkt, run):
             entry = run.get('entry')
             if entry is not None:
@@ -496,7 +517,11 @@ class Chip:
         path = pkt.path
         if result != 'ACCEPTED':
             self.counters[f'{result}_{path}'] += 1
+            self.count_risky(pkt, f'{result}_{path}')
             return
+        if id(pkt) in self.risky:
+            raise SystemExit(f'{self.sc.name}: packet {pkt.label()} is accepted but may be dropped '
+                             'by a full receive fifo')
         entry = run['entry']
         if entry.freed:
             return

@@ -1,7 +1,8 @@
 from oc_model import (
     CONTROL, CORE_PS, DRAIN_CYCLES, DRAIN_WORDS, FORMATS, GLOBAL_COUNTERS, Header,
     ID, IRQ_ENABLE, IRQ_STATUS, LINE_OFFSET, LOSS_TIMEOUT, MASK32, NEXT_SEQ,
-    PATH_BASE, PAYLOAD_TYPE, PIX_PS, RX_PS, Packet, SKEW, SPI_BIT, SPI_LEAD, SSRC_A,
+    PATH_BASE, PATH_COUNTERS, PAYLOAD_TYPE, PIX_PS, RX_PS, Packet, SKEW, SPI_BIT,
+    SPI_LEAD, SSRC_A,
     SSRC_B, STATUS, Scenario, beat_edges, packetize)
 
 US = 1_000_000
@@ -18,9 +19,7 @@ def fmt_bits(code):
 
 
 def counter(path, name):
-    names = ['PACKETS', 'PT_ERRORS', 'SSRC_ERRORS', 'HEADER_ERRORS', 'OVERSIZE',
-             'OVERWRITE', 'DUPLICATE', 'LATE', 'PLAYED']
-    return PATH_BASE[path] + names.index(name)
+    return PATH_BASE[path] + PATH_COUNTERS.index(name)
 
 
 def reg(name):
@@ -878,11 +877,22 @@ def run_burst():
         sc.send_at('a', t, Packet(0x140 + i, [Header(0, 3, 0, 240)], gen=4, total=10))
     sc.send_at('a', t, small_packet(0x201, row=4, gen=4))
 
+    # read while path b is busy, so the packet times stay as they were
+    sc.label('overflow counters after reset')
+    sc.read(counter('a', 'OVERFLOW'))
+    sc.read(counter('b', 'OVERFLOW'))
+
+    # which of the packets on a find the fifo full depends on the clock phases,
+    # so each count is read and the sums are checked exactly
     sc.at(last_packet_end(sc) + 5 * US)
+    reads = {}
     for path in 'ab':
-        for name in ['PACKETS', 'HEADER_ERRORS', 'PLAYED']:
-            sc.read(counter(path, name))
+        for name in ['PACKETS', 'HEADER_ERRORS', 'PLAYED', 'OVERFLOW']:
+            reads[path, name] = sc.read(counter(path, name), store=len(reads))
     sc.read(NEXT_SEQ)
+    for path in 'ab':
+        sc.total([reads[path, 'PACKETS'], reads[path, 'OVERFLOW']])
+        sc.total([reads[path, 'HEADER_ERRORS'], reads[path, 'OVERFLOW']])
     sc.end(sc.t + 1 * US)
     return sc
 

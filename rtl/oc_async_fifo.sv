@@ -7,6 +7,7 @@ module oc_async_fifo #(
   input  logic             wr_valid,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
+  output logic             wr_almost_full,
   input  logic             rd_clk,
   input  logic             rd_rst_n,
   output logic             rd_valid,
@@ -26,9 +27,22 @@ module oc_async_fifo #(
   logic [ADDR_BITS:0] wr_binary_next;
   logic [ADDR_BITS:0] rd_binary_next;
   logic               write;
+  logic [ADDR_BITS:0] rd_binary_synced;
+  logic [ADDR_BITS:0] wr_used;
 
   // write side
   assign wr_full = wr_gray == {~rd_gray_synced[ADDR_BITS:ADDR_BITS-1], rd_gray_synced[ADDR_BITS-2:0]};
+
+  always_comb begin
+    rd_binary_synced[ADDR_BITS] = rd_gray_synced[ADDR_BITS];
+    for (int i = ADDR_BITS - 1; i >= 0; i--) begin
+      rd_binary_synced[i] = rd_binary_synced[i + 1] ^ rd_gray_synced[i];
+    end
+  end
+
+  // the synchronized read pointer lags, so the count never falls short
+  assign wr_used = wr_binary - rd_binary_synced;
+  assign wr_almost_full = wr_used >= (ADDR_BITS + 1)'(DEPTH - 1);
   assign write = wr_valid && !wr_full;
   assign wr_binary_next = wr_binary + (ADDR_BITS + 1)'(write);
 

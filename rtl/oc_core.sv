@@ -180,6 +180,9 @@ module oc_core
   logic [63:0]          rd_data_a;
   logic [SLOTS-1:0]     free_a;
   logic [7:0]           filter_events_a;
+  logic                 fifo_full_a;
+  logic                 fifo_almost_full_a;
+  logic [DROP_BITS-1:0] overflow_a;
 
   // path B
   logic                 capture_valid_b;
@@ -207,6 +210,9 @@ module oc_core
   logic [63:0]          rd_data_b;
   logic [SLOTS-1:0]     free_b;
   logic [7:0]           filter_events_b;
+  logic                 fifo_full_b;
+  logic                 fifo_almost_full_b;
+  logic [DROP_BITS-1:0] overflow_b;
 
   // merge events
   logic             ev_played_a;
@@ -256,31 +262,32 @@ module oc_core
 
   // receive path A
   oc_rx_capture u_capture_a (
-    .clk        (rxa_clock),
-    .rst_n      (rxa_rx_rst_n),
-    .rx_data    (rxa_data),
-    .rx_valid   (rxa_valid),
-    .rx_start   (rxa_start),
-    .rx_end     (rxa_end),
-    .word_valid (capture_valid_a),
-    .word       (capture_word_a)
+    .clk              (rxa_clock),
+    .rst_n            (rxa_rx_rst_n),
+    .rx_data          (rxa_data),
+    .rx_valid         (rxa_valid),
+    .rx_start         (rxa_start),
+    .rx_end           (rxa_end),
+    .fifo_full        (fifo_full_a),
+    .fifo_almost_full (fifo_almost_full_a),
+    .word_valid       (capture_valid_a),
+    .word             (capture_word_a)
   );
 
-  // the capture cannot be held back, and the filter drains faster than a port fills
-  /* verilator lint_off PINCONNECTEMPTY */
+  // the capture cannot be held back, so it drops a packet that finds no room
   oc_async_fifo u_fifo_a (
-    .wr_clk   (rxa_clock),
-    .wr_rst_n (rxa_rx_rst_n),
-    .wr_valid (capture_valid_a),
-    .wr_data  (capture_word_a),
-    .wr_full  (),
-    .rd_clk   (core_clk),
-    .rd_rst_n (rxa_core_rst_n),
-    .rd_valid (fifo_valid_a),
-    .rd_data  (fifo_word_a),
-    .rd_pop   (fifo_pop_a)
+    .wr_clk         (rxa_clock),
+    .wr_rst_n       (rxa_rx_rst_n),
+    .wr_valid       (capture_valid_a),
+    .wr_data        (capture_word_a),
+    .wr_full        (fifo_full_a),
+    .wr_almost_full (fifo_almost_full_a),
+    .rd_clk         (core_clk),
+    .rd_rst_n       (rxa_core_rst_n),
+    .rd_valid       (fifo_valid_a),
+    .rd_data        (fifo_word_a),
+    .rd_pop         (fifo_pop_a)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   logic tag_hold;
 
@@ -320,7 +327,8 @@ module oc_core
     .ev_oversize     (filter_events_a[4]),
     .ev_overwrite    (filter_events_a[5]),
     .ev_duplicate    (filter_events_a[6]),
-    .ev_late         (filter_events_a[7])
+    .ev_late         (filter_events_a[7]),
+    .ev_overflow     (overflow_a)
   );
 
   oc_window u_window_a (
@@ -351,31 +359,32 @@ module oc_core
 
   // receive path B
   oc_rx_capture u_capture_b (
-    .clk        (rxb_clock),
-    .rst_n      (rxb_rx_rst_n),
-    .rx_data    (rxb_data),
-    .rx_valid   (rxb_valid),
-    .rx_start   (rxb_start),
-    .rx_end     (rxb_end),
-    .word_valid (capture_valid_b),
-    .word       (capture_word_b)
+    .clk              (rxb_clock),
+    .rst_n            (rxb_rx_rst_n),
+    .rx_data          (rxb_data),
+    .rx_valid         (rxb_valid),
+    .rx_start         (rxb_start),
+    .rx_end           (rxb_end),
+    .fifo_full        (fifo_full_b),
+    .fifo_almost_full (fifo_almost_full_b),
+    .word_valid       (capture_valid_b),
+    .word             (capture_word_b)
   );
 
-  // the capture cannot be held back, and the filter drains faster than a port fills
-  /* verilator lint_off PINCONNECTEMPTY */
+  // the capture cannot be held back, so it drops a packet that finds no room
   oc_async_fifo u_fifo_b (
-    .wr_clk   (rxb_clock),
-    .wr_rst_n (rxb_rx_rst_n),
-    .wr_valid (capture_valid_b),
-    .wr_data  (capture_word_b),
-    .wr_full  (),
-    .rd_clk   (core_clk),
-    .rd_rst_n (rxb_core_rst_n),
-    .rd_valid (fifo_valid_b),
-    .rd_data  (fifo_word_b),
-    .rd_pop   (fifo_pop_b)
+    .wr_clk         (rxb_clock),
+    .wr_rst_n       (rxb_rx_rst_n),
+    .wr_valid       (capture_valid_b),
+    .wr_data        (capture_word_b),
+    .wr_full        (fifo_full_b),
+    .wr_almost_full (fifo_almost_full_b),
+    .rd_clk         (core_clk),
+    .rd_rst_n       (rxb_core_rst_n),
+    .rd_valid       (fifo_valid_b),
+    .rd_data        (fifo_word_b),
+    .rd_pop         (fifo_pop_b)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   oc_rx_filter u_filter_b (
     .clk             (core_clk),
@@ -413,7 +422,8 @@ module oc_core
     .ev_oversize     (filter_events_b[4]),
     .ev_overwrite    (filter_events_b[5]),
     .ev_duplicate    (filter_events_b[6]),
-    .ev_late         (filter_events_b[7])
+    .ev_late         (filter_events_b[7]),
+    .ev_overflow     (overflow_b)
   );
 
   oc_window u_window_b (
@@ -673,6 +683,8 @@ module oc_core
     .skew_valid         (skew_valid),
     .filter_events_a    (filter_events_a),
     .filter_events_b    (filter_events_b),
+    .overflow_a         (overflow_a),
+    .overflow_b         (overflow_b),
     .ev_played_a        (ev_played_a),
     .ev_played_b        (ev_played_b),
     .ev_duplicate_a     (ev_duplicate_a),

@@ -18,11 +18,16 @@ package oc_pkg;
   typedef logic [10:0] pixel_t;
 
   // receive word, beat 0 in bits 63:48
+  // dropped and cut are read only with the first word of a packet
+  localparam int DROP_BITS = 8;
+
   typedef struct packed {
-    logic [63:0] data;
-    logic        first;
-    logic        last;
-    logic [1:0]  beats;
+    logic [63:0]          data;
+    logic                 first;
+    logic                 last;
+    logic [1:0]           beats;
+    logic [DROP_BITS-1:0] dropped;
+    logic                 cut;
   } rx_word_t;
 
   // slot tag

@@ -39,6 +39,10 @@ module oc_regs
   input  logic [7:0]  filter_events_a,
   input  logic [7:0]  filter_events_b,
 
+  // packets dropped at a full fifo, counted at 0x19 and 0x29
+  input  logic [DROP_BITS-1:0] overflow_a,
+  input  logic [DROP_BITS-1:0] overflow_b,
+
   input  logic        ev_played_a,
   input  logic        ev_played_b,
   input  logic        ev_duplicate_a,
@@ -75,7 +79,7 @@ module oc_regs
   localparam logic [6:0] ADDR_DRAIN_WORDS = 7'h0C;
   localparam logic [6:0] ADDR_DRAIN_CYCLES = 7'h0D;
 
-  localparam int COUNTERS = 27;
+  localparam int COUNTERS = 29;
   localparam int OVERWRITE_A = 5;
   localparam int DUPLICATE_A = 6;
   localparam int OVERWRITE_B = 14;
@@ -88,12 +92,15 @@ module oc_regs
   localparam int LINES_DISCARDED = 24;
   localparam int DRAIN_WORDS = 25;
   localparam int DRAIN_CYCLES = 26;
+  localparam int OVERFLOW_A = 27;
+  localparam int OVERFLOW_B = 28;
 
   localparam logic [6:0] COUNTER_ADDRESS [COUNTERS] = '{
     7'h10, 7'h11, 7'h12, 7'h13, 7'h14, 7'h15, 7'h16, 7'h17, 7'h18,
     7'h20, 7'h21, 7'h22, 7'h23, 7'h24, 7'h25, 7'h26, 7'h27, 7'h28,
     7'h30, 7'h31, 7'h32, 7'h33, 7'h34, 7'h35, 7'h36,
-    ADDR_DRAIN_WORDS, ADDR_DRAIN_CYCLES
+    ADDR_DRAIN_WORDS, ADDR_DRAIN_CYCLES,
+    7'h19, 7'h29
   };
 
   logic                wr_sync;
@@ -119,6 +126,7 @@ module oc_regs
   logic [COUNTERS-1:0] event_first;
   logic [COUNTERS-1:0] event_second;
   logic [COUNTERS-1:0] clear_due;
+  logic [DROP_BITS-1:0] overflow_due [2];
   logic [6:0]          read_address_q;
   logic [COUNTERS-1:0] read_hit;
   logic [31:0]         counter [COUNTERS];
@@ -233,6 +241,8 @@ module oc_regs
     count_first[LINES_DISCARDED:PULSE_EARLY] = raster_event;
     count_first[DRAIN_WORDS] = ev_drain_word;
     count_first[DRAIN_CYCLES] = ev_drain_cycle;
+    count_first[OVERFLOW_A] = overflow_a != '0;
+    count_first[OVERFLOW_B] = overflow_b != '0;
     count_second[DUPLICATE_A] = ev_duplicate_a;
     count_second[DUPLICATE_B] = ev_duplicate_b;
   end
@@ -252,14 +262,14 @@ module oc_regs
     event_first <= count_first;
     event_second <= count_second;
     clear_due <= clear;
+    overflow_due[0] <= overflow_a;
+    overflow_due[1] <= overflow_b;
   end
 
   // counters
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic        gclk;
     logic [31:0] value;
-    logic [31:0] plus_one;
-    logic [31:0] plus_two;
     logic [31:0] next;
 
     oc_clock_gate u_gate (
@@ -271,9 +281,16 @@ module oc_regs
 
     // The sums come from the counter alone, and the gate opens only for an
     // event or a clear, so the counter needs no path that holds its value.
-    assign plus_one = value + 32'd1;
-    assign plus_two = {value[31:1] + 31'd1, value[0]};
-    assign next = (event_first[i] && event_second[i]) ? plus_two : plus_one;
+    if (i >= OVERFLOW_A) begin : g_amount
+      assign next = value + 32'(overflow_due[i - OVERFLOW_A]);
+    end else begin : g_step
+      logic [31:0] plus_one;
+      logic [31:0] plus_two;
+
+      assign plus_one = value + 32'd1;
+      assign plus_two = {value[31:1] + 31'd1, value[0]};
+      assign next = (event_first[i] && event_second[i]) ? plus_two : plus_one;
+    end
 
     always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin

@@ -7,6 +7,8 @@ module oc_rx_capture
   input  logic        rx_valid,
   input  logic        rx_start,
   input  logic        rx_end,
+  input  logic        fifo_full,
+  input  logic        fifo_almost_full,
   output logic        word_valid,
   output rx_word_t    word
 );
@@ -91,10 +93,68 @@ module oc_rx_capture
     end
   end
 
-  assign word_valid = emit;
+  // drop decision
+  // A packet is let in only while two words are free, one for a word of the
+  // previous packet that may leave in the same cycle and one for its own first
+  // word. A later word that still finds the fifo full cuts the packet, and the
+  // cut flag tells the filter to discard what it holds of it.
+  logic                 start_beat;
+  logic                 refuse;
+  logic                 skip;
+  logic                 lost;
+  logic                 write_first;
+  logic                 cut_pending;
+  logic [1:0]           drop_step;
+  logic [DROP_BITS-1:0] dropped;
+  logic [DROP_BITS-1:0] dropped_base;
+  logic [DROP_BITS:0]   dropped_sum;
+
+  assign start_beat = beat && start_q;
+  assign refuse = start_beat && fifo_almost_full;
+  assign lost = emit && !skip && fifo_full;
+  assign write_first = emit && !skip && !fifo_full && pack_first;
+  assign drop_step = 2'(refuse) + 2'(lost);
+
+  // skip belongs to the packet whose word is in pack until the next start beat
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skip <= 1'b0;
+      cut_pending <= 1'b0;
+    end else begin
+      if (start_beat) begin
+        skip <= fifo_almost_full;
+      end else if (lost) begin
+        skip <= 1'b1;
+      end
+
+      if (lost) begin
+        cut_pending <= 1'b1;
+      end else if (write_first) begin
+        cut_pending <= 1'b0;
+      end
+    end
+  end
+
+  // dropped packets since the last first word, saturating
+  assign dropped_base = write_first ? '0 : dropped;
+  assign dropped_sum = (DROP_BITS + 1)'(dropped_base) + (DROP_BITS + 1)'(drop_step);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped <= '0;
+    end else if (dropped_sum[DROP_BITS]) begin
+      dropped <= '1;
+    end else begin
+      dropped <= dropped_sum[DROP_BITS-1:0];
+    end
+  end
+
+  assign word_valid = emit && !skip;
   assign word.data = pack;
   assign word.first = pack_first;
   assign word.last = pack_final || start_q;
   assign word.beats = count[1:0] - 2'd1;
+  assign word.dropped = dropped;
+  assign word.cut = cut_pending;
 
 endmodule

@@ -47,7 +47,8 @@ module oc_rx_filter
   output logic                 ev_oversize,
   output logic                 ev_overwrite,
   output logic                 ev_duplicate,
-  output logic                 ev_late
+  output logic                 ev_late,
+  output logic [DROP_BITS-1:0] ev_overflow
 );
 
   localparam int COUNT_BITS = 12;
@@ -296,6 +297,17 @@ module oc_rx_filter
   assign pop_word2 = take && state == BODY && word_count == COUNT_BITS'(2);
   assign pop_word3 = take && state == BODY && word_count == COUNT_BITS'(3);
 
+  // packets that the capture dropped ahead of this one
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_overflow <= '0;
+    end else if (pop_word0) begin
+      ev_overflow <= in_word.dropped;
+    end else begin
+      ev_overflow <= '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pop_word0) begin
       held_word0 <= data;
@@ -366,6 +378,19 @@ module oc_rx_filter
       if (truncated) begin
         header_bad <= 1'b1;
       end
+    end
+  end
+
+  // a packet cut by a full fifo is already in the capture's drop count
+  logic cut;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut <= 1'b0;
+    end else if (truncated) begin
+      cut <= in_word.cut;
+    end else if (pop_word0) begin
+      cut <= 1'b0;
     end
   end
 
@@ -587,6 +612,9 @@ module oc_rx_filter
   logic tag_ready;
   logic packet_done;
   logic range_done;
+  logic report;
+
+  assign report = finish && !cut;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -602,15 +630,15 @@ module oc_rx_filter
       ev_late <= 1'b0;
     end else begin
       tag_ready <= finish && final_accept && !drop_now && keep;
-      packet_done <= finish;
+      packet_done <= report;
       range_done <= finish && final_range;
-      ev_pt_error <= finish && final_pt;
-      ev_ssrc_error <= finish && final_ssrc;
-      ev_header_error <= finish && final_header;
-      ev_oversize <= finish && final_oversize;
-      ev_overwrite <= finish && final_overwrite;
-      ev_duplicate <= finish && final_duplicate;
-      ev_late <= finish && (final_late || (final_accept && !drop_now && !keep));
+      ev_pt_error <= report && final_pt;
+      ev_ssrc_error <= report && final_ssrc;
+      ev_header_error <= report && final_header;
+      ev_oversize <= report && final_oversize;
+      ev_overwrite <= report && final_overwrite;
+      ev_duplicate <= report && final_duplicate;
+      ev_late <= report && (final_late || (final_accept && !drop_now && !keep));
     end
   end
 

@@ -422,7 +422,7 @@ module oystercatcher_tb;
   // spi master
   function automatic string register_name(int address);
     string names [int];
-    string counters [9];
+    string counters [10];
     names[8'h00] = "ID";
     names[8'h01] = "CONTROL";
     names[8'h02] = "PAYLOAD_TYPE";
@@ -445,9 +445,9 @@ module oystercatcher_tb;
     names[8'h35] = "LINES_BLANK";
     names[8'h36] = "LINES_DISCARDED";
     counters = '{"PACKETS", "PT_ERRORS", "SSRC_ERRORS", "HEADER_ERRORS", "OVERSIZE",
-                 "OVERWRITE", "DUPLICATE", "LATE", "PLAYED"};
-    if (address >= 8'h10 && address <= 8'h18) return {counters[address - 8'h10], "_A"};
-    if (address >= 8'h20 && address <= 8'h28) return {counters[address - 8'h20], "_B"};
+                 "OVERWRITE", "DUPLICATE", "LATE", "PLAYED", "OVERFLOW"};
+    if (address >= 8'h10 && address <= 8'h19) return {counters[address - 8'h10], "_A"};
+    if (address >= 8'h20 && address <= 8'h29) return {counters[address - 8'h20], "_B"};
     if (names.exists(address)) return names[address];
     return $sformatf("unused 0x%02h", address);
   endfunction
@@ -580,6 +580,29 @@ module oystercatcher_tb;
     end
   endtask
 
+  // stored reads that must add up to a total
+  task automatic do_total(input int at);
+    logic [31:0] expected;
+    logic [31:0] sum;
+    logic [31:0] value;
+    string text;
+    expected = program_words[at + 3];
+    sum = 0;
+    text = "";
+    for (int i = 0; i < arg_of(at); i++) begin
+      value = stored[program_words[at + 4 + 2 * i]];
+      sum += value;
+      text = {text, i == 0 ? "" : " + ",
+              $sformatf("%s %0d", register_name(int'(program_words[at + 5 + 2 * i])), value)};
+    end
+    checks++;
+    if (sum == expected) begin
+      $display("CHECK %s = %0d, expected %0d", text, sum, expected);
+    end else begin
+      fail($sformatf("%s = %0d, expected %0d", text, sum, expected));
+    end
+  endtask
+
   function automatic string label_text(int at);
     string text;
     text = "";
@@ -628,6 +651,10 @@ module oystercatcher_tb;
         8'd7: begin
           wait_until(t, "figure");
           do_figure(at);
+        end
+        8'd8: begin
+          wait_until(t, "total");
+          do_total(at);
         end
         default: begin
           fail($sformatf("unknown control record 0x%08h", program_words[at]));

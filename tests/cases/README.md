@@ -12,7 +12,8 @@ the file name is the run's `+test` argument.
 A file is a list of 32-bit words that `$readmemh` reads. It holds a header
 (clock periods and phases, section pointers, the run's end time), the control
 stream (SPI accesses with their expected values, frame pulses, resets,
-interrupt checks), one packet stream for each receive port, the expected video
+interrupt checks, and totals that stored reads must add up to), one packet
+stream for each receive port, the expected video
 (raster modes by pixel clock edge and the content of every active line), the
 pixel clock schedule and the format tables. Expected values are the union of
 the model's timing corners, so a range in a check is the freedom that the
