@@ -58,19 +58,22 @@ $(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/pla
 	$(ORFS) place_repair_timing
 
 # The tree starts from the placement after its setup repair, which the stock
-# flow keeps beside its own result.
+# flow keeps beside its own result. From here the stages run by their do-
+# targets, which skip the stock flow's date checks, since the stamps above
+# decide what is out of date.
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_6_place_repair_timing.odb $(STAMPS)/cts.sha
 	$(ORFS) clean_cts
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
-	$(ORFS) cts
+	$(ORFS) do-cts
 
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	$(ORFS) clean_route
-	$(ORFS) route
+	$(ORFS) do-route
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) clean_finish
-	$(ORFS) finish
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 
 cells: $(RESULTS)/1_synth.odb
 	tclsh flow/cells.tcl $(RESULTS)/1_2_yosys.v
@@ -94,7 +97,7 @@ model:
 PLACED = $(RESULTS)/3_6_place_repair_timing.odb
 CONFIG = signoff/oystercatcher.toml
 
-.PHONY: bench placed-timing early check-floorplan ci
+.PHONY: bench placed-timing early check-floorplan pad-list ci
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
 
@@ -109,5 +112,39 @@ early: $(PLACED)
 check-floorplan: $(PLACED)
 	ODB_FILE=$(PLACED) openroad -exit -no_init scripts/check_floorplan.tcl
 
+pad-list: $(PLACED)
+	ODB_FILE=$(PLACED) openroad -exit -no_init scripts/pad_list.tcl
+
 # the test command of the README
-ci: bench place placed-timing early check-floorplan
+ci: bench place placed-timing early check-floorplan pad-list
+
+# sign-off of the finished chip
+FINAL = $(RESULTS)/6_final.odb
+SIGNOFF_GDS = $(RESULTS)/6_final_sealed.gds
+CHECKS = build/reports/checks
+
+.PHONY: gds own-checks signoff
+gds: $(SIGNOFF_GDS)
+
+$(SIGNOFF_GDS): $(RESULTS)/6_final.gds flow/gds_finish.sh
+	bash flow/gds_finish.sh $(RESULTS)/6_final.gds $@
+
+# Each check runs whatever the others give, and the target fails at the end
+# if any of them failed.
+own-checks: $(FINAL)
+	mkdir -p $(CHECKS)
+	status=0; \
+	bash scripts/scan_shift.sh $(RESULTS)/6_final.v > $(CHECKS)/scan_shift.log 2>&1 || status=1; \
+	bash scripts/four_state.sh $(RESULTS)/6_final.v > $(CHECKS)/four_state.log 2>&1 || status=1; \
+	ODB_FILE=$(FINAL) openroad -exit -no_init scripts/pad_list.tcl > $(CHECKS)/pad_list.log 2>&1 || status=1; \
+	ODB_FILE=$(FINAL) openroad -exit -no_init scripts/clock_report.tcl > $(CHECKS)/clock_report.log 2>&1 || status=1; \
+	ODB_FILE=$(FINAL) openroad -exit -no_init scripts/capture_timing.tcl > $(CHECKS)/capture_timing.log 2>&1 || status=1; \
+	openroad -python -exit scripts/ir_em.py --odb $(FINAL) --out build/signoff/oystercatcher > $(CHECKS)/ir_em.log 2>&1 || status=1; \
+	for log in $(CHECKS)/*.log; do tail -n 1 $$log; done; \
+	exit $$status
+
+signoff: gds
+	status=0; \
+	signoff run $(CONFIG) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

@@ -19,3 +19,9 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 601 "[llength $::macro_clock_pins] macro clock pins held out of the clock trees"
 
+# From the tree on, the receive regions also admit cells of no group, so that
+# clock and repair buffers can be legalized inside the strip. The regions' own
+# cells stay bound to them.
+foreach region [$block getRegions] {
+  $region setRegionType INCLUSIVE
+}
