@@ -222,8 +222,23 @@ estimate_parasitics -placement
 
 repair_design
 repair_timing_helper -max_passes 20
+
+# Hold buffers at the pads' core pins are put down outside the rows. They
+# are moved to the core's edge, so that legalization finds room nearby.
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isCore] || [$inst isFixed] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set inside_x [expr { min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth]) }]
+  set inside_y [expr { min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight]) }]
+  if { $inside_x != $x || $inside_y != $y } {
+    $inst setLocation $inside_x $inside_y
+  }
+}
 source $flow_dir/region_members.tcl
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 report_worst_slack -max
 report_worst_slack -min

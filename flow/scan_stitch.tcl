@@ -84,6 +84,37 @@ foreach inst $scan_flops {
   lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The clock domain of a flop, from the test clock mux that feeds its tree.
+# Every domain runs on core_clk in test mode, but each has its own tree, and
+# the receive and SPI trees are far shorter than the core tree, so a chain
+# that goes back and forth between them needs hold delay at every change.
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return core
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match sg13g2_buf_* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[regexp {u_clock_mux_([a-z]+)} [$driver getName] unused domain]} {
+      return $domain
+    } else {
+      return core
+    }
+  }
+  return core
+}
+set domain_rank {rxa 0 rxb 0 spi 1 core 2 pix 3}
+
 # Eight bands of equal count from north to south. The highest scan-in pad
 # takes the northernmost band.
 set heads [lsort -real -decreasing -index 2 $heads]
@@ -102,10 +133,16 @@ for {set band 0} {$band < 8} {incr band} {
     lassign $flop inst x y
     set index [expr {$x / $column}]
     set key [expr {$index % 2 ? -$y : $y}]
-    lappend walk [list $inst $index $key]
+    set rank [dict get $domain_rank [clock_domain $inst]]
+    lappend walk [list $inst $index $key $rank]
   }
+
+  # Within a band the receive flops come first, next to the scan-in pads, then
+  # SPI, core and pixel flops, so that a chain changes domain at most three
+  # times, each in the order of rising insertion delay but the last.
   set walk [lsort -integer -index 2 $walk]
   set walk [lsort -integer -index 1 $walk]
+  set walk [lsort -integer -index 3 $walk]
   lappend chains [lmap step $walk {lindex $step 0}]
 }
 
@@ -167,7 +204,16 @@ foreach entry $stitched {
     odb::dbNet_destroy $tie_net
   }
 
-  puts [format "scan chain %s: %d flops, out on %s" $port [llength $chain] [[$mux_input getInst] getName]]
+  set changes 0
+  set last_domain ""
+  foreach inst $chain {
+    set domain [clock_domain $inst]
+    if {$last_domain ne "" && $domain ne $last_domain} {
+      incr changes
+    }
+    set last_domain $domain
+  }
+  puts [format "scan chain %s: %d flops, %d domain changes, out on %s" $port [llength $chain] $changes [[$mux_input getInst] getName]]
   lappend lengths [llength $chain]
 }
 
