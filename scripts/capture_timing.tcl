@@ -78,7 +78,18 @@ foreach check $checks {
   if {!$ok} {
     incr failures
   }
-  puts [format "%s capture %s %s: WNS %.3f ns, TNS %.3f ns" [expr {$ok ? "PASS" : "FAIL"}] $corner \
-    $label $worst $total]
+
+  # register to register apart from the ports, since the crossings between
+  # the functional domains are what this mode adds
+  set inside [find_timing_paths -from [all_registers] -to [all_registers] -path_delay $check \
+    -group_path_count 1 -sort_by_slack]
+  set inside_text "none"
+  if {[llength $inside]} {
+    set path [lindex $inside 0]
+    set inside_text [format "%.3f ns, %s to %s" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  puts [format "%s capture %s %s: WNS %.3f ns, TNS %.3f ns, worst between registers %s" \
+    [expr {$ok ? "PASS" : "FAIL"}] $corner $label $worst $total $inside_text]
 }
 exit [expr {$failures ? 1 : 0}]
