@@ -159,7 +159,7 @@ module oystercatcher_tb;
   // watchdog
   initial begin
     wait (loaded);
-    #(end_time + 200_000_000);
+    #(end_time + 600_000_000);
     $display("ERROR %0t ps: watchdog, the run did not reach its end", $time);
     $display("BENCH FAIL watchdog");
     $finish;
@@ -504,6 +504,22 @@ module oystercatcher_tb;
     miso_low(0);
   endtask
 
+  // counts that reads have shown, dropped by a clear or rst_n
+  logic [31:0] counter_held [int];
+
+  function automatic bit is_counter(int address);
+    return (address >= 8'h0C && address <= 8'h0D) || (address >= 8'h10 && address <= 8'h19) ||
+           (address >= 8'h20 && address <= 8'h29) || (address >= 8'h30 && address <= 8'h36);
+  endfunction
+
+  task automatic forget_count(int address);
+    counter_held.delete(address);
+    if (address == 8'h0C || address == 8'h0D) begin
+      counter_held.delete(8'h0C);
+      counter_held.delete(8'h0D);
+    end
+  endtask
+
   // control stream
   task automatic do_write(input int at);
     int address;
@@ -523,6 +539,7 @@ module oystercatcher_tb;
       bits = bits >> (40 - nbits);
     end
     spi_transfer(nbits, bits, tail, 1'b0, unused);
+    if (nbits >= 40 && is_counter(address)) forget_count(address);
     $display("-- write %s (0x%02h) = 0x%08h%s", register_name(address), address, value,
              nbits == 40 ? "" : $sformatf(" in a %0d-bit transfer", nbits));
   endtask
@@ -542,6 +559,7 @@ module oystercatcher_tb;
     flags = int'(program_words[at + 6]);
     bits = {80'd0, 1'b1, 7'(address), 40'd0};
     spi_transfer(48, bits, 60_000, 1'b1, value);
+    if (is_counter(address) && value != 0) counter_held[address] = value;
     if (flags[15:8] != 0) begin
       stored[flags[11:8] - 1] = value;
     end
@@ -601,6 +619,31 @@ module oystercatcher_tb;
     end else begin
       fail($sformatf("%s = %0d, expected %0d", text, sum, expected));
     end
+  endtask
+
+  // Each counter that showed a count is read and then cleared, in rising
+  // address order, so a clear that also hits a higher address is seen as a
+  // lost count. Counters only grow between their own clears.
+  task automatic counter_sweep();
+    int addresses [$];
+    logic [31:0] value;
+    logic [31:0] unused;
+    int swept;
+    swept = 0;
+    foreach (counter_held[address]) addresses.push_back(address);
+    foreach (addresses[i]) begin
+      if (!counter_held.exists(addresses[i])) continue;
+      spi_transfer(48, {80'd0, 1'b1, 7'(addresses[i]), 40'd0}, 60_000, 1'b1, value);
+      if (value < counter_held[addresses[i]]) begin
+        fail($sformatf("read %s = %0d after clears of lower addresses, earlier %0d",
+                       register_name(addresses[i]), value, counter_held[addresses[i]]));
+      end
+      spi_transfer(40, {88'd0, 1'b0, 7'(addresses[i]), 32'd0}, 60_000, 1'b0, unused);
+      forget_count(addresses[i]);
+      swept++;
+    end
+    checks++;
+    $display("CHECK %0d counters kept their counts until their own clears", swept);
   endtask
 
   function automatic string label_text(int at);
@@ -663,6 +706,7 @@ module oystercatcher_tb;
       endcase
       at += length_of(at);
     end
+    counter_sweep();
     finish_run();
   end
 
@@ -684,6 +728,7 @@ module oystercatcher_tb;
         wait_until(t, "reset");
         $display("-- rst_n low for %0d ps", program_words[at + 3]);
         rst_n = 1'b0;
+        counter_held.delete();
         #(longint'(program_words[at + 3]));
         rst_n = 1'b1;
       end
