@@ -546,7 +546,23 @@ Clock trees
 ``core_clk`` enters at the south pad row under the centre column. Its tree
 runs a trunk up the centre, with branches west into the four window channels
 and east into the two line-buffer channels, and gives each macro clock pin a
-lead of about 0.8 ns over the registers at its pins. Each receive clock has a
+lead of about 0.8 ns over the registers at its pins.
+
+The register trees are built with the macro clock pins taken off their nets
+(``flow/cts_pre.tcl``). Each pin then gets a tap buffer beside it
+(``flow/cts_post.tcl``), driven from the branch that clocks the registers
+at that macro port, at the level whose arrival lies closest to 0.8 ns plus
+the tap's own delay ahead of those registers. The tap moves one level up or
+down until the lead at the slow corner, from placement parasitics, is within
+0.15 ns of 0.8 ns or no level is left. Only levels above the last clock gate
+are candidates, since a macro takes the free-running clock. The leads that
+were reached are written to ``macro_clock_lead.rpt`` in the flow's reports,
+and ``scripts/clock_report.tcl`` measures them again on the final layout.
+
+The tree's leaves drive at most eight sinks, within the cells' fanout limit,
+with buffers at most 100 um apart. After the taps the constraints are read
+again with propagated clocks, and setup and hold are repaired once before
+global routing. Each receive clock has a
 local tree in the receive strip, so that its insertion delay is close to the
 data's pad and wire delay. ``pix_clk`` serves the east strip and has a branch
 into each line-buffer channel to the port B clock pins, where the port B
@@ -563,6 +579,15 @@ selected by ``test_mode``. With ``test_mode`` at 1 every domain runs on
 latches. Clock gates are ``sg13g2_slgcp_1`` with the test enable on
 ``scan_en``. Chains are stitched by location after global placement,
 balanced within 1%, and none ends on a synchronizer's first stage.
+
+Each domain keeps its own tree in test mode, and the receive and SPI trees
+are far shorter than the core tree (about 1.5 ns against 4.5 ns of insertion
+at the slow corner on the first tree). A chain that changes from a short tree
+to a long one needs hold delay at that point, so the chains are stitched in
+eight bands of equal count from north to south, and within each band the
+receive flops come first, next to the scan-in pads, followed by the SPI, core
+and pixel flops, each walked in 40 um columns. A chain then changes domain at
+most three times.
 
 Three timing modes are signed off. ``func`` has the functional clocks with
 ``test_mode`` and ``scan_en`` at 0. ``shift`` has ``test_mode`` and

@@ -214,9 +214,6 @@ foreach entry $::macro_clock_pins {
 }
 close $report
 
-# Cells that the tree and the taps add inside a receive region join its group
-# before they are legalized.
-source $flow_dir/region_members.tcl
 detailed_placement
 estimate_parasitics -placement
 
@@ -237,7 +234,6 @@ foreach inst [$block getInsts] {
     $inst setLocation $inside_x $inside_y
   }
 }
-source $flow_dir/region_members.tcl
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 report_worst_slack -max

@@ -19,9 +19,19 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 601 "[llength $::macro_clock_pins] macro clock pins held out of the clock trees"
 
-# From the tree on, the receive regions also admit cells of no group, so that
-# clock and repair buffers can be legalized inside the strip. The regions' own
-# cells stay bound to them.
-foreach region [$block getRegions] {
-  $region setRegionType INCLUSIVE
+# The receive regions have kept the strip's logic in the strip through
+# placement. The legalizer keeps every cell of no group out of a region, so a
+# tree buffer that lands among the strip's flops next to a window macro finds
+# no row within reach (DPL-0036). The regions are removed before the tree is
+# built, and the strip's cells stay where placement put them.
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  if { $region eq "NULL" } {
+    continue
+  }
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
 }
