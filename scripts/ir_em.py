@@ -35,8 +35,8 @@ def finish():
 
 
 # drop figures of the sign-off run
-# The 3% limit is judged by the sign-off command's own ir check; the figures
-# are listed here so that the current densities below can be read against them.
+# The 3% limit is judged by the sign-off command's own ir check. Its figures
+# are only listed here, beside the current densities that it does not judge.
 report_file = os.path.join(arguments.out, "report.json")
 try:
     with open(report_file) as handle:
