@@ -99,7 +99,7 @@ CONFIG = signoff/oystercatcher.toml
 
 .PHONY: bench placed-timing early check-floorplan pad-list ci
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 placed-timing: $(PLACED)
 	mkdir -p build/reports
@@ -143,8 +143,28 @@ own-checks: $(FINAL)
 	for log in $(CHECKS)/*.log; do tail -n 1 $$log; done; \
 	exit $$status
 
+# hand-off views: GDS, netlist, parasitics and constraints of the final chip,
+# with an abstract and a timing view for each corner, each written in a
+# session of its own so that no corner's delays leak into another's view
+HANDOFF = build/handoff
+.PHONY: handoff
+handoff: $(SIGNOFF_GDS)
+	mkdir -p $(HANDOFF)
+	cp $(SIGNOFF_GDS) $(HANDOFF)/oystercatcher.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/oystercatcher.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/oystercatcher.spef
+	cp constraints/oystercatcher_func.sdc constraints/oystercatcher_functional.sdc constraints/oystercatcher_shift.sdc $(HANDOFF)/
+	for corner in slow fast; do \
+		$(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+		cp $(RESULTS)/oystercatcher.lib $(HANDOFF)/oystercatcher_$$corner.lib || exit 1; \
+	done
+	cp $(RESULTS)/oystercatcher.lef $(HANDOFF)/oystercatcher.lef
+
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the figures.
+SIGNOFF_ARGS ?=
 signoff: gds
 	status=0; \
-	signoff run $(CONFIG) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
