@@ -17,7 +17,7 @@ PLACE_SCRIPTS = flow/region_members.tcl flow/place.tcl flow/scan_stitch.tcl flow
 CTS_SCRIPTS = flow/config_route.mk flow/cts_pre.tcl flow/cts_post.tcl
 ROUTE_SCRIPTS = flow/global_route.tcl
 
-.PHONY: synth floorplan place cts route final cells images clean_flow FORCE
+.PHONY: synth floorplan place cts route final cells images final-image clean_flow FORCE
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -84,6 +84,11 @@ images: $(RESULTS)/3_place.odb
 		IMAGE_STAGE=$$stage RESULTS_DIR=$(RESULTS) IMAGE_DIR=$(WORK_HOME)/images \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/save_images.tcl || exit 1; \
 	done
+
+final-image: $(RESULTS)/6_final.gds
+	mkdir -p $(WORK_HOME)/images
+	IMAGE_STAGE=6_final RESULTS_DIR=$(RESULTS) IMAGE_DIR=$(WORK_HOME)/images \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/save_images.tcl
 
 clean_flow:
 	rm -rf $(WORK_HOME)
