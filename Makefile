@@ -131,7 +131,7 @@ CHECKS = build/reports/checks
 .PHONY: gds own-checks signoff
 gds: $(SIGNOFF_GDS)
 
-$(SIGNOFF_GDS): $(RESULTS)/6_final.gds flow/gds_finish.sh
+$(SIGNOFF_GDS): $(RESULTS)/6_final.gds flow/gds_finish.sh flow/seal_fill.py
 	bash flow/gds_finish.sh $(RESULTS)/6_final.gds $@
 
 # Each check runs whatever the others give, and the target fails at the end
