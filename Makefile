@@ -142,6 +142,7 @@ own-checks: $(FINAL)
 	bash scripts/scan_shift.sh $(RESULTS)/6_final.v > $(CHECKS)/scan_shift.log 2>&1 || status=1; \
 	bash scripts/four_state.sh $(RESULTS)/6_final.v > $(CHECKS)/four_state.log 2>&1 || status=1; \
 	ODB_FILE=$(FINAL) openroad -exit -no_init scripts/pad_list.tcl > $(CHECKS)/pad_list.log 2>&1 || status=1; \
+	ODB_FILE=$(FINAL) openroad -exit -no_init scripts/check_floorplan.tcl > $(CHECKS)/check_floorplan.log 2>&1 || status=1; \
 	ODB_FILE=$(FINAL) openroad -exit -no_init scripts/clock_report.tcl > $(CHECKS)/clock_report.log 2>&1 || status=1; \
 	ODB_FILE=$(FINAL) openroad -exit -no_init scripts/capture_timing.tcl > $(CHECKS)/capture_timing.log 2>&1 || status=1; \
 	openroad -python -exit scripts/ir_em.py --odb $(FINAL) --out build/signoff/oystercatcher > $(CHECKS)/ir_em.log 2>&1 || status=1; \

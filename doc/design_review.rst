@@ -91,8 +91,9 @@ by their ``+test`` argument.
      - Macro clock pins lead their pin registers by about 0.8 ns at the slow
        corner, built by the clock tree script, and hold repair covers the
        rest.
-     - timing check at both corners, with the lead for each macro in the run
-       record
+     - run cts-1 (leads of 0.27 to 0.93 ns per macro clock pin at the slow
+       corner), ``scripts/clock_report.tcl`` on the routed chip, and the
+       hold check at every corner in run route-1
    * - R9
      - No output pad meets 8 pF within its Liberty limits at the slow corner,
        and the video window left out the uncertainty.
@@ -100,14 +101,17 @@ by their ``+test`` argument.
      - ``sg13g2_IOPadOut30mA`` on the video pins, the pad pins under
        ``[[timing.macro_pin]]``, and the window stated as 1.55 to 7.06 ns
        after ``vid_clk``.
-     - electrical and timing checks in ``func`` at both corners
+     - electrical and timing checks in ``func`` at every corner in run
+       route-1, where the pad pins' slew and load are held to their tables;
+       video output hold is missed there and listed
    * - R10
      - Port B's clock, address and enables of each two-port macro sit about
        330 um inside the line-buffer channel, not at the east strip.
      - medium
      - A ``pix_clk`` branch into each line-buffer channel, with the port B
        address and enable registers at those pins.
-     - clock tree run record and the clocks check
+     - run cts-1 (port B taps on the pixel tree, leads 0.27 to 0.70 ns)
+       and the clocks check in run route-1
    * - R11
      - A packet of 4k + 1 words ends in macro 0 and the next starts there, so
        macro 0 is read twice in a row and a write waits two cycles.
@@ -121,7 +125,8 @@ by their ``+test`` argument.
      - low
      - West has two VDD pads, and the die is 4,320 um tall plus the I/O
        fillers that the supply pads need.
-     - the floorplan check in CI (pad counts per side)
+     - ``scripts/pad_list.tcl`` in CI (pads in ball-side order against the
+       interface table and the counts per side) and the floorplan check
    * - R13
      - A 70 um receive strip would be 55 to 60% full with capture, FIFOs and
        filters, above the 50% kept for the ECO.

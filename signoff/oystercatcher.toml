@@ -98,8 +98,13 @@ reason = "FIFO words are read only once the synchronized write pointer covers th
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_spi.wr_addr", "u_core.u_spi.wr_data", "u_core.u_spi.rd_addr"]
+from = ["u_core.u_spi.wr_addr", "u_core.u_spi.wr_data"]
 reason = "Held from the request toggle until the next transfer, and used only after the toggle has passed its oc_sync."
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi.rd_addr"]
+reason = "Held from the read toggle until the next transfer. The core decodes it into read_address_q and read_hit every cycle with no enable, and uses the decoded value only in the cycle in which the toggle leaves its oc_sync, at least one cycle after the address settled, so a sample taken while the address changes is never used."
 
 [[crossing]]
 scheme = "qualified"

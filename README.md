@@ -7,60 +7,87 @@ sequence number as ST 2022-7 describes, and drives 20-bit parallel video
 Registers are reached over SPI. The core runs at 103 MHz, with eight
 1024x64 window SRAMs, four 1024x32 two-port line-buffer SRAMs and 92 pads.
 
-![placed chip](doc/images/placed.png)
+![routed chip](doc/images/routed.png)
+
+The chip is not signed off. It has been through one complete pass to GDS
+with seal ring and fill, and through a full sign-off run in both modes, whose
+misses are listed below and in `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at commit 67ce353. After freeze an RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from run place-4 of `runs/runs.rst`, made at commit 3caa96d
-with `make place` and `make placed-timing`, and from the testbench at the
-same commit. Setup and hold are placement estimates with ideal clocks; the
-chip has not been through clock tree, routing or sign-off yet.
+Figures come from run route-1 of `runs/runs.rst`: a fresh clone at commit
+af17037 (RTL as at 67ce353), built with an empty build folder by
+`make signoff SIGNOFF_ARGS=--record`. Timing is sign-off's, one corner at a
+time, with parasitics extracted from the routed chip, 5% OCV and 3% setup
+uncertainty.
 
-| Target (specification) | Measured | Source | Status |
-|---|---|---|---|
-| core clock 103 MHz (9.708 ns) at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | placed worst slack -0.268 ns in `func` (TNS -2.4 ns) | place-4 | within 5% of the period (-0.49 ns) at placement; not signed off |
-| hold 50 ps, also at fast | placed worst hold -0.051 ns, before clock tree and hold repair | place-4 | not signed off |
-| about 31,000 cells (ceiling 62,000) | 39,536 logic cells at synthesis (buffers and ties aside), SLOTS = 16 | `make cells` | open: see below |
-| core utilization 52% | 52.86% after placement and setup repair | place-4 | met at placement |
-| window read to line-buffer write at most 7 core cycles | 6 cycles, 7 for the tail bytes of a packet's last window word | RTL assertion in `oc_core`, every bench run | met |
-| drain at least 950 words per 1000 core cycles with a backlog | 996 | bench `+test=workload` | met |
-| eight scan chains on the shared pins, balanced | 8 chains of 1,152 to 1,153 (0.09% apart) flops | place-4, `scripts/check_floorplan.tcl` | met at placement |
-| receive strip below 50% density for the ECO | 42.8% in the receive strip, 45.3% at most in the channel mouths | place-4 | met at placement |
-| static IR drop 3% per rail, grid within DC EM limits | not run | | open |
-| DRC and LVS clean, seal ring and fill | not run | | open |
+| Target (specification) | Measured | Status |
+|---|---|---|
+| core clock 103 MHz (9.708 ns) at slow, 1.08 V, 125 C | setup WNS -1.535 ns in `func` at slow, 256 of 20,080 endpoints (window B read data) | missed |
+| hold 50 ps, also at fast | `func`: -0.023 ns at fast (5 endpoints), -0.011 ns at typical (2); video outputs -1.576 ns at fast; `shift`: -4.198 ns at slow, -1.837 ns at fast (78 to 112 endpoints, inputs against the core tree) | missed |
+| receive input 4.0 / 1.0 ns, video output 6.0 / -1.5 ns with 8 pF | receive inputs met; video output hold missed by up to 1.576 ns (forwarded clock against data through equal pads) | missed |
+| SPI inputs 40 ns, output 45 ns | met | met |
+| scan shift at 25 MHz | setup met; hold missed (above) | missed |
+| slew, capacitance and fanout within Liberty | 731 pins over the slew limit and 435 over the capacitance limit at slow (worst 4.52 ns, 549.5 fF), mostly long nets from window and filter flops | missed |
+| clock slew 150 ps at typical | 569 ps at the window tag flops, 305 of 9,504 clock pins over | missed |
+| about 31,000 cells (ceiling 62,000) | 43,412 cells in the synthesized netlist at SLOTS = 16 (size check passed) | within the ceiling |
+| core utilization 52% | 52% at floorplan, 55.8% after tree, repair and diodes | met at floorplan |
+| static IR drop 3% per rail | 0.43% on VDD, 0.38% on VSS at 47.7 mW | met |
+| grid within DC EM limits | `scripts/ir_em.py` on the run's currents, see `runs/route-1.rst` | see record |
+| eight scan chains on the shared pins, balanced | 8 chains of 1,188 flops, at most three domain changes each | met |
+| window read to line-buffer write at most 7 core cycles | 6 cycles, 7 for the tail bytes of a packet's last window word (RTL assertion, every bench run) | met |
+| drain at least 950 words per 1000 core cycles | 996 (bench `+test=workload`) | met |
+| coverage 90% of lines and branches | 99.1% of lines and branches | met |
+| mutants | 27 of 30 over all modules, 15 of 20 in control logic | met |
+| equivalence, RTL against netlist, gate-level simulation | passed | met |
+| LVS | clean (25 of 25 items) | met |
+| DRC with seal ring and fill | not yet reported when this table was written | open |
+| routing on Metal2 to Metal5 | clean router check; the 72 signal pads' bond-pad pins lie on TopMetal2 (see below) | tool row |
 
+Flat timing across levels does not apply: the chip is one flat block.
 
 ## What is closed and what is open
 
-Closed at commit 3caa96d:
+Closed:
 
-- the specification (`doc/specification.rst`, `doc/interface.rst`) with the
-  floorplan, clocking and budgets derived, and the review table
-  (`doc/design_review.rst`)
-- the merge's protocol models (`make model`), clean, with their
-  counterexamples turned into bench cases
-- the whole RTL at full size, with the 12 SRAMs and 92 pads
-- the Python reference model and the testbench: all 8 runs pass through
-  `signoff run --only lock,design,bench` (under 30 s of simulation)
-- the flow through placement and setup repair, with the pad ring, macro
-  columns, power grid, strip regions and scan chains, and `signoff run
-  --early` passing on the placed database
-- CI (`.ci/run`, `make ci`)
+- the specification (`doc/specification.rst`, `doc/interface.rst`), the
+  review table (`doc/design_review.rst`) and the merge's protocol models
+- the RTL at full size, frozen at 67ce353, with the reference model and a
+  testbench of 10 runs that passes on the RTL, on the synthesized and on the
+  final netlist, with 99.1% coverage and the mutants' bars met
+- the flow from RTL to GDS with the project's own hooks for pad ring,
+  macros, power grid, scan, clock tree with macro clock taps, routing, and
+  the seal ring and fill (`flow/gds_finish.sh`)
+- sign-off checks that pass on the routed chip: design, bench, coverage,
+  mutants, gatesim, size, structure, equiv, rtl, placement, macros, grid,
+  antenna, parasitics, corners, power, ir, lvs, sdc, constrained,
+  exceptions
+- the project's own checks: scan shift through every chain, four-state
+  simulation after reset, pad list, clock report, capture-mode timing and
+  grid current density (results in `runs/route-1.rst`)
 
-Open, each with its row in `signoff/pending` where sign-off judges it:
+Open, each with its row and figure in `signoff/pending`:
 
-- mutants: the mutants' baseline run fails on the RTL as Yosys reads it,
-  so no mutant is judged yet
-- `SLOTS`: at 16 slots synthesis gives 39,536 logic cells; a trial at 8
-  slots gave 34,303, nearer the planned 31,000, but its `frame_pulse` run
-  showed 15 errors that are not yet explained, so the chip stays at 16
-- the `capture` timing mode of the specification: the locked limits give
-  it no clock or port budget, so sign-off cannot time it, and the project's
-  own check is not written yet
-- coverage, gate-level simulation, equivalence, crossings on the final
-  netlist, clock tree, routing, power, IR drop, DRC, LVS, seal ring and fill:
-  not run yet, so the chip is not signed off
-
+- setup in `func` (window B read data, -1.535 ns) and the slew and
+  capacitance limits on long nets, which the global-route repair did not
+  see with its estimated parasitics
+- hold of the video outputs against the forwarded clock, which needs a
+  delay of about 2 ns at the fast corner on each data path, and hold in
+  `shift` at inputs and chain heads against the 3 to 5 ns of core tree
+  insertion
+- clock slew at the window tag flops, whose gated trees span up to 800 um,
+  and 2.1 ns of skew inside `core_clk`
+- the 72 signal pads' pins on TopMetal2: sign-off's layer check counts the
+  bond pads as signal wiring (a `tool:` row), while
+  `scripts/check_floorplan.tcl` finds no signal shape above Metal5
+- the `capture` timing mode, for which the locked limits give no budget;
+  `scripts/capture_timing.tcl` times it
+- no ECO yet
 
 ## Building and testing
 
@@ -74,21 +101,31 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the testbench and the mutants through `signoff run --only
-lock,design,bench,mutants`, the flow through placement and setup repair,
-the placed timing figures in both modes, `signoff run --early` on the placed
-database, and the floorplan check (`scripts/check_floorplan.tcl`).
+It runs the testbench, coverage and mutants through `signoff run --only
+lock,design,bench,mutants,coverage`, the flow through placement and setup
+repair, the placed timing figures in both modes, `signoff run --early` on
+the placed database, the floorplan check (`scripts/check_floorplan.tcl`)
+and the pad list (`scripts/pad_list.tcl`). CI takes about 15 minutes.
+
+`make signoff` builds the chip to GDS with seal ring and fill, runs
+`signoff run signoff/oystercatcher.toml` in full and then the project's own
+checks (`make own-checks`). It takes about 75 minutes to GDS and about
+an hour more for sign-off at eight threads, so it runs outside CI.
 
 | Target | What it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place` | the flow's stages, each saving its database under `build/flow/` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow's stages, each saving its database under `build/flow/` |
+| `make gds` | the final GDS with seal ring and fill (`flow/gds_finish.sh`) |
+| `make signoff` | GDS, the full sign-off and the project's own checks |
+| `make own-checks` | scan shift, four-state simulation, pad list, clocks, capture timing, grid current density |
+| `make handoff` | GDS, netlist, SPEF, constraints, LEF and a Liberty view for each corner in `build/handoff/` |
 | `make cells` | cells per instance of the synthesized netlist |
 | `make model` | the merge's protocol models (rumur), outside CI |
 | `make bench` | testbench and mutants through `signoff` |
 | `make placed-timing` | setup at the slow corner and hold at the fast one, placement parasitics |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | utilization, keep-outs, pad sides, macro pairs, scan chains, layers |
-| `make images` | pictures of the floorplan and placement |
+| `make images`, `make final-image` | pictures of the floorplan, placement and routed chip |
 
 `build/` may be a link to a folder elsewhere. Stages rerun when the content
 of their inputs changes.
