@@ -44,7 +44,9 @@ proc place_pair { master window lower upper x y channel origin step } {
   $upper_inst setLocation $x $upper_y
   $upper_inst setPlacementStatus FIRM
 
-  set next_y [snap [expr { $upper_y + $height }] $origin $step up]
+  # The next pair starts at least 2 um above, since macros whose edges stood
+  # 0.19 um apart broke NW.b1 (1.8 um between their edge wells) and M4.b.
+  set next_y [snap [expr { $upper_y + $height + [um 2] }] $origin $step up]
   return [list $next_y $lower_inst $upper_inst]
 }
 
@@ -120,11 +122,12 @@ foreach inst $macros {
   if { [$box xMin] % $manufacturing_grid || [$box yMin] % $manufacturing_grid } {
     utl::error FLW 204 "macro [$inst getName] is off the manufacturing grid"
   }
+  set gap [um 1.8]
   foreach other $macros {
     set other_box [$other getBBox]
-    if { $other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
-         && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax] } {
-      utl::error FLW 205 "macros [$inst getName] and [$other getName] overlap"
+    if { $other ne $inst && [$box xMin] < [$other_box xMax] + $gap && [$other_box xMin] < [$box xMax] + $gap
+         && [$box yMin] < [$other_box yMax] + $gap && [$other_box yMin] < [$box yMax] + $gap } {
+      utl::error FLW 205 "macros [$inst getName] and [$other getName] are closer than 1.8 um"
     }
   }
 }
