@@ -64,3 +64,84 @@ and the clock nets' non-default rule removed ahead of the router
 Detailed routing converged in five iterations (31,036, 10,660, 9,515, 183
 and 0 violations). Antenna repair then took four rounds of diodes and
 rerouting before ``check_antennas`` found nothing.
+
+Sign-off
+--------
+
+``signoff run signoff/oystercatcher.toml --record`` took 71 minutes, most of
+it in DRC, and ended::
+
+  SIGNOFF FAIL oystercatcher (not signed off): 22 passed; failed: crossings, routing, drc, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup -1.535 ns in ``func`` at slow (256 endpoints, window B read
+       data); video output hold -0.940, -1.372 and -1.576 ns at slow,
+       typical and fast; ``func`` hold -0.011 ns (typical, 2 endpoints) and
+       -0.023 ns (fast, 5); ``shift`` hold -4.198, -2.697 and -1.837 ns
+       (78 to 112 endpoints, inputs against the core tree)
+   * - electrical
+     - 731 pins over the slew limit (worst 4.52 ns against 2.507) and 435
+       over the capacitance limit (worst 549.5 fF against 300) at slow
+   * - clocks
+     - clock slew 569 ps against 150 ps at typical, 305 of 9,504 clock pins,
+       all on window tag flops
+   * - routing
+     - router check clean; ``top_layer`` counts the 72 signal pads' bond-pad
+       pins on TopMetal2 (a ``tool:`` row)
+   * - drc
+     - 80 M4.b and 132 NW.b1 markers along y = 2162 um, between two
+       line-buffer macros 0.19 um apart; density clean
+   * - crossings
+     - the SPI read address, decoded every cycle with no enable, failed the
+       qualified scheme; listed as its own scheme, ``--only crossings`` on
+       the same build then passed 16 of 16
+   * - passed
+     - design, bench, coverage (99.1% lines, 99.1% branches), mutants (27 of
+       30, 15 of 20), gatesim, size (43,412 cells), structure, equiv, rtl,
+       placement, macros, grid, antenna, parasitics, corners, power
+       (70.9 mW), ir (0.43% on VDD, 0.38% on VSS), lvs, sdc, constrained,
+       exceptions, goals
+
+The project's own checks (``make own-checks``) on the same build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``scripts/scan_shift.sh``
+     - pass, 8 chains of 1,188 flops, 1,445 shift cycles
+   * - ``scripts/four_state.sh``
+     - pass, 80,000 samples with no unknown output
+   * - ``scripts/pad_list.tcl``
+     - pass
+   * - ``scripts/ir_em.py``
+     - pass, worst use 25.7% of the DC limit (Metal1, VDD)
+   * - ``scripts/clock_report.tcl``
+     - fail, the A_CLK lead of ``u_sram_even_hi`` is 1.129 ns (0.514 to
+       0.974 ns on the other 15 pins); ``core_clk`` insertion 2.72 to 5.35 ns
+       at slow (skew 2.63 ns)
+   * - ``scripts/capture_timing.tcl``
+     - fail, hold -4.038 ns at slow and -1.954 ns at fast (setup met)
+   * - ``scripts/check_floorplan.tcl`` on the routed chip
+     - fail, utilization 55.77% against 52%; its routing-layer item had
+       never met a routed database and failed to run, and was fixed and seen
+       to fail on a TopMetal1 segment planted in a copy
+
+What limits the figures
+-----------------------
+
+The global-route repair buffered the nets it saw over the limits (75 slew
+and 82 capacitance violations), but extraction at sign-off's maximum RC
+gives far more load on the long nets from window and filter flops, and
+those drive the setup miss. The gated clocks of the window tags reach flops
+up to 800 um from their leaf buffer. The video outputs need a delay that the
+flow cannot size while both corners share one session. The test-mode inputs
+have no hold constraint in the flow's constraints. Each is the next work.
+
+Not run: the hand-off views (``make handoff``) and any ECO.

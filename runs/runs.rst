@@ -1,10 +1,12 @@
 Runs
 ====
 
-Every run that decided something, newest last. Setup figures are in
-``func`` at the slow corner and hold at the fast corner, from
+Every run that decided something, newest last. Up to place-4, setup
+figures are in ``func`` at the slow corner and hold at the fast corner, from
 ``scripts/placed_timing.tcl`` with placement parasitics and ideal clocks, so
-they are estimates before the clock tree. Area is the standard-cell area
+they are estimates before the clock tree. cts-1 gives the flow's own figures
+after the tree (flow constraints, both corners in one session), and route-1
+gives sign-off's, one corner at a time with extracted parasitics. Area is the standard-cell area
 (pads and SRAMs aside) and the core utilization of standard cells and
 macros.
 
@@ -61,3 +63,23 @@ macros.
      - not run
      - 999,034 um2, 52.9%
      - `place-4 <place-4.rst>`_
+   * - cts-1
+     - 3caa96d to 67ce353
+     - clock tree with macro clock taps, setup and hold repair
+     - -0.14
+     - -0.17
+     - -2.15 (flow constraints, both modes)
+     - not run
+     - not run
+     - not measured
+     - `cts-1 <cts-1.rst>`_
+   * - route-1
+     - 67ce353 (flow at af17037)
+     - GDS with seal ring and fill, full sign-off
+     - -1.535
+     - -138.9
+     - -0.023 in ``func``, -4.198 in ``shift`` (slow)
+     - 0
+     - 212 (M4.b, NW.b1)
+     - 1,253,530 um2, 55.8%
+     - `route-1 <route-1.rst>`_

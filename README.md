@@ -36,20 +36,33 @@ uncertainty.
 | slew, capacitance and fanout within Liberty | 731 pins over the slew limit and 435 over the capacitance limit at slow (worst 4.52 ns, 549.5 fF), mostly long nets from window and filter flops | missed |
 | clock slew 150 ps at typical | 569 ps at the window tag flops, 305 of 9,504 clock pins over | missed |
 | about 31,000 cells (ceiling 62,000) | 43,412 cells in the synthesized netlist at SLOTS = 16 (size check passed) | within the ceiling |
-| core utilization 52% | 52% at floorplan, 55.8% after tree, repair and diodes | met at floorplan |
-| static IR drop 3% per rail | 0.43% on VDD, 0.38% on VSS at 47.7 mW | met |
-| grid within DC EM limits | `scripts/ir_em.py` on the run's currents, see `runs/route-1.rst` | see record |
-| eight scan chains on the shared pins, balanced | 8 chains of 1,188 flops, at most three domain changes each | met |
+| core utilization 52% | 52% at floorplan, 55.77% on the routed chip after tree, repair and diodes | met at floorplan, listed |
+| static IR drop 3% per rail | 0.43% on VDD (5.11 mV), 0.38% on VSS (4.58 mV), at 70.9 mW with the pads | met |
+| grid within DC EM limits | worst use 25.7% of the limit (Metal1), `scripts/ir_em.py` | met |
+| eight scan chains on the shared pins, balanced | 8 chains of 1,188 flops; shift simulation of the final netlist passes | met |
 | window read to line-buffer write at most 7 core cycles | 6 cycles, 7 for the tail bytes of a packet's last window word (RTL assertion, every bench run) | met |
 | drain at least 950 words per 1000 core cycles | 996 (bench `+test=workload`) | met |
 | coverage 90% of lines and branches | 99.1% of lines and branches | met |
 | mutants | 27 of 30 over all modules, 15 of 20 in control logic | met |
 | equivalence, RTL against netlist, gate-level simulation | passed | met |
+| no control output unknown after reset | four-state simulation of the final netlist passes | met |
+| pad list in ball-side order | `scripts/pad_list.tcl` passes | met |
 | LVS | clean (25 of 25 items) | met |
-| DRC with seal ring and fill | not yet reported when this table was written | open |
+| DRC with seal ring and fill | 212 markers (80 M4.b, 132 NW.b1), all where two line-buffer macros stood 0.19 um apart; density clean | missed, floorplan fixed after the run |
 | routing on Metal2 to Metal5 | clean router check; the 72 signal pads' bond-pad pins lie on TopMetal2 (see below) | tool row |
 
+The die is 2,849 x 4,326 um (12,324,774 um2) and the core 2,173.44 x
+3,647.7 um (7,928,057 um2). The west pad row of 46 pads sets the height, and
+52% utilization of standard cells and macros at the floorplan sets the width.
+The routed chip has 66,665 placed cells (no fill) with 1,253,533 um2 of cell
+area and 3,168,238 um2 of macros.
+
 Flat timing across levels does not apply: the chip is one flat block.
+
+The crossings check failed in run route-1 on the SPI read address, which the
+core decodes every cycle with no enable. Its `[[crossing]]` entry now names it
+as its own scheme with that reason, and `signoff run --only crossings` on the
+same build then passed 16 of 16 items.
 
 ## What is closed and what is open
 
@@ -85,6 +98,12 @@ Open, each with its row and figure in `signoff/pending`:
 - the 72 signal pads' pins on TopMetal2: sign-off's layer check counts the
   bond pads as signal wiring (a `tool:` row), while
   `scripts/check_floorplan.tcl` finds no signal shape above Metal5
+- DRC: 212 markers where the two line-buffer pairs stood 0.19 um apart;
+  the macro placement now keeps pairs 2 um apart and its own check stops on
+  macros closer than 1.8 um, but no routed run has confirmed the fix
+- the A_CLK lead of one line-buffer macro (1.129 ns, outside the 0.5 to
+  1.1 ns band of `scripts/clock_report.tcl`) and utilization of 55.77% on
+  the routed chip against the floorplan check's 52% band
 - the `capture` timing mode, for which the locked limits give no budget;
   `scripts/capture_timing.tcl` times it
 - no ECO yet
