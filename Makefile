@@ -162,7 +162,7 @@ handoff: $(SIGNOFF_GDS)
 	cp constraints/oystercatcher_func.sdc constraints/oystercatcher_functional.sdc constraints/oystercatcher_shift.sdc $(HANDOFF)/
 	for corner in slow fast; do \
 		$(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
-		cp $(RESULTS)/oystercatcher.lib $(HANDOFF)/oystercatcher_$$corner.lib || exit 1; \
+		cp $(RESULTS)/oystercatcher_$$corner.lib $(HANDOFF)/ || exit 1; \
 	done
 	cp $(RESULTS)/oystercatcher.lef $(HANDOFF)/oystercatcher.lef
 

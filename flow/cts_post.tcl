@@ -1,4 +1,3 @@
-set flow_dir [file dirname [info script]]
 orfs_write_db $::env(RESULTS_DIR)/4_0_cts_tree.odb
 set pin_list [open $::env(RESULTS_DIR)/macro_clock_pins.txt w]
 puts $pin_list [join $::macro_clock_pins \n]

@@ -144,4 +144,9 @@ up to 800 um from their leaf buffer. The video outputs need a delay that the
 flow cannot size while both corners share one session. The test-mode inputs
 have no hold constraint in the flow's constraints. Each is the next work.
 
-Not run: the hand-off views (``make handoff``) and any ECO.
+The hand-off views were built on the same build with the commands of
+``make handoff``, which first copied a Liberty name that the flow does not
+write and was corrected: GDS (291 MB), netlist, SPEF, constraints, LEF and a
+timing view for the slow and the fast corner, each written in a session of
+its own. Not run: any ECO, and a routed run of the floorplan with the line
+buffer pairs 2 um apart (CI places it and its floorplan check passes).
