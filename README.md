@@ -20,9 +20,14 @@ reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from run route-1 of `runs/runs.rst`: a fresh clone at commit
-af17037 (RTL as at 67ce353), built with an empty build folder by
-`make signoff SIGNOFF_ARGS=--record`. Timing is sign-off's, one corner at a
+Figures come from run route-1 of `runs/runs.rst`: a fresh clone with an
+empty build folder, built by `make cts`, `make route` and
+`make signoff SIGNOFF_ARGS=--record` at commit af17037 (RTL as at
+67ce353). Two fixes to the tree and global-route hooks were pulled into the
+clone between stages, and each rerun started from the stage whose inputs
+had changed (`runs/route-1.rst`). Later commits changed the macro placement
+and the crossing list, so HEAD is not the build that these figures come
+from. Timing is sign-off's, one corner at a
 time, with parasitics extracted from the routed chip, 5% OCV and 3% setup
 uncertainty.
 
