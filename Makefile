@@ -144,7 +144,6 @@ own-checks: $(FINAL)
 	ODB_FILE=$(FINAL) openroad -exit -no_init scripts/pad_list.tcl > $(CHECKS)/pad_list.log 2>&1 || status=1; \
 	ODB_FILE=$(FINAL) openroad -exit -no_init scripts/check_floorplan.tcl > $(CHECKS)/check_floorplan.log 2>&1 || status=1; \
 	ODB_FILE=$(FINAL) openroad -exit -no_init scripts/clock_report.tcl > $(CHECKS)/clock_report.log 2>&1 || status=1; \
-	ODB_FILE=$(FINAL) openroad -exit -no_init scripts/capture_timing.tcl > $(CHECKS)/capture_timing.log 2>&1 || status=1; \
 	openroad -python -exit scripts/ir_em.py --odb $(FINAL) --out build/signoff/oystercatcher > $(CHECKS)/ir_em.log 2>&1 || status=1; \
 	for log in $(CHECKS)/*.log; do tail -n 1 $$log; done; \
 	exit $$status

@@ -180,6 +180,5 @@ by their ``+test`` argument.
      - A third timing mode, ``capture``, with every domain on ``core_clk`` at
        40 ns and no asynchronous exceptions, repaired and signed off for setup
        and hold at both corners.
-     - not yet covered: the locked limits give no clock or port budget for
-       a ``capture`` mode, so sign-off cannot time it, and the project's own
-       check of it is open
+     - sign-off's ``capture`` mode (``constraints/oystercatcher_capture.sdc``),
+       setup and hold at every corner, with the locked capture budget

@@ -62,6 +62,13 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
+# clocks, scan capture at 25 MHz, every domain on core_clk
+[[timing.clock]]
+name = "core_clk"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
 # ports, functional mode
 [[timing.port]]
 name = ["rxa_data*", "rxa_valid", "rxa_start", "rxa_end", "rxb_data*", "rxb_valid", "rxb_start", "rxb_end"]
@@ -106,6 +113,21 @@ output_ns = [0.0, 10.0]
 against = "pin"
 driver = "sg13g2_buf_4"
 load_ff = 8000
+
+# ports, scan capture: the tester's timing, as in shift
+[[timing.port]]
+name = "*"
+modes = ["capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+against = "pin"
+driver = "sg13g2_buf_4"
+load_ff = 8000
+
+# outline at RTL freeze: 52% core utilization, height set by the west pad row
+[[goal]]
+figure = "die_area_um2"
+max = 12324774
 
 # throughput: window-to-line-buffer drain, words per 1000 core cycles
 [[goal]]

@@ -15,6 +15,10 @@ sdc = ["constraints/oystercatcher_func.sdc"]
 name = "shift"
 sdc = ["constraints/oystercatcher_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/oystercatcher_capture.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 

@@ -109,8 +109,9 @@ Open, each with its row and figure in `signoff/pending`:
 - the A_CLK lead of one line-buffer macro (1.129 ns, outside the 0.5 to
   1.1 ns band of `scripts/clock_report.tcl`) and utilization of 55.77% on
   the routed chip against the floorplan check's 52% band
-- the `capture` timing mode, for which the locked limits give no budget;
-  `scripts/capture_timing.tcl` times it
+- the `capture` timing mode, which the locked limits now budget and
+  sign-off times; run route-1 timed it with `scripts/capture_timing.tcl`,
+  since removed, which missed hold by 4.038 ns at slow
 - no ECO yet
 
 ## Building and testing
