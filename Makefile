@@ -13,8 +13,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/pads.tcl flow/pad_ring.tcl flow/make_tracks.tcl \
 	flow/macro_place.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl \
 	flow/scan_replace.tcl
-PLACE_SCRIPTS = flow/region_members.tcl flow/place.tcl flow/scan_stitch.tcl flow/place_repair.tcl
-CTS_SCRIPTS = flow/config_route.mk flow/cts_pre.tcl flow/cts_post.tcl
+PLACE_SCRIPTS = flow/region_members.tcl flow/place.tcl flow/scan_stitch.tcl flow/place_repair.tcl \
+	flow/place_setup_repair.tcl
+CTS_SCRIPTS = flow/config_route.mk flow/cts_pre.tcl flow/cts_post.tcl flow/hold_modes.tcl \
+	constraints/oystercatcher_shift.sdc constraints/oystercatcher_capture.sdc
 ROUTE_SCRIPTS = flow/global_route.tcl
 
 .PHONY: synth floorplan place cts route final cells images final-image clean_flow FORCE
@@ -55,7 +57,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
 $(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
 	$(ORFS) clean_place
 	$(ORFS) place
-	$(ORFS) place_repair_timing
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_setup_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair_timing
 
 # The tree starts from the placement after its setup repair, which the stock
 # flow keeps beside its own result. From here the stages run by their do-
@@ -65,6 +67,10 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_6_place_repair_timing.odb $(STAMPS)/cts.sha
 	$(ORFS) clean_cts
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	$(ORFS) do-cts
+	for mode in shift capture; do \
+		OC_MODE=$$mode OC_MODE_SDC=$(CURDIR)/constraints/oystercatcher_$$mode.sdc \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_modes.tcl RUN_LOG_NAME_STEM=4_2_hold_$$mode || exit 1; \
+	done
 
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	$(ORFS) clean_route
