@@ -8,6 +8,7 @@
     "rtl/oc_clock_mux.sv",
     "rtl/oc_clock_buf.sv",
     "rtl/oc_scan_mux.sv",
+    "rtl/oc_video_delay.sv",
     "rtl/oc_sram_sp.sv",
     "rtl/oc_sram_2p.sv",
     "rtl/oc_rx_capture.sv",

@@ -48,6 +48,7 @@ module oystercatcher (
   logic        spi_miso_out;
   logic        irq_out;
   logic [7:0]  vid_data_scan;
+  logic [19:0] vid_data_pad;
 
   // west pads
   (* keep *)
@@ -277,52 +278,52 @@ module oystercatcher (
 
   sg13g2_IOPadOut30mA u_pad_vid_data_0 (
     .pad (vid_data[0]),
-    .c2p (vid_data_scan[0])
+    .c2p (vid_data_pad[0])
   );
 
   sg13g2_IOPadOut30mA u_pad_vid_data_1 (
     .pad (vid_data[1]),
-    .c2p (vid_data_scan[1])
+    .c2p (vid_data_pad[1])
   );
 
   sg13g2_IOPadOut30mA u_pad_vid_data_2 (
     .pad (vid_data[2]),
-    .c2p (vid_data_scan[2])
+    .c2p (vid_data_pad[2])
   );
 
   sg13g2_IOPadOut30mA u_pad_vid_data_3 (
     .pad (vid_data[3]),
-    .c2p (vid_data_scan[3])
+    .c2p (vid_data_pad[3])
   );
 
   sg13g2_IOPadOut30mA u_pad_vid_data_4 (
     .pad (vid_data[4]),
-    .c2p (vid_data_scan[4])
+    .c2p (vid_data_pad[4])
   );
 
   sg13g2_IOPadOut30mA u_pad_vid_data_5 (
     .pad (vid_data[5]),
-    .c2p (vid_data_scan[5])
+    .c2p (vid_data_pad[5])
   );
 
   sg13g2_IOPadOut30mA u_pad_vid_data_6 (
     .pad (vid_data[6]),
-    .c2p (vid_data_scan[6])
+    .c2p (vid_data_pad[6])
   );
 
   sg13g2_IOPadOut30mA u_pad_vid_data_7 (
     .pad (vid_data[7]),
-    .c2p (vid_data_scan[7])
+    .c2p (vid_data_pad[7])
   );
 
   sg13g2_IOPadOut30mA u_pad_vid_data_8 (
     .pad (vid_data[8]),
-    .c2p (vid_data_out[8])
+    .c2p (vid_data_pad[8])
   );
 
   sg13g2_IOPadOut30mA u_pad_vid_data_9 (
     .pad (vid_data[9]),
-    .c2p (vid_data_out[9])
+    .c2p (vid_data_pad[9])
   );
 
   (* keep *)
@@ -343,52 +344,52 @@ module oystercatcher (
 
   sg13g2_IOPadOut30mA u_pad_vid_data_10 (
     .pad (vid_data[10]),
-    .c2p (vid_data_out[10])
+    .c2p (vid_data_pad[10])
   );
 
   sg13g2_IOPadOut30mA u_pad_vid_data_11 (
     .pad (vid_data[11]),
-    .c2p (vid_data_out[11])
+    .c2p (vid_data_pad[11])
   );
 
   sg13g2_IOPadOut30mA u_pad_vid_data_12 (
     .pad (vid_data[12]),
-    .c2p (vid_data_out[12])
+    .c2p (vid_data_pad[12])
   );
 
   sg13g2_IOPadOut30mA u_pad_vid_data_13 (
     .pad (vid_data[13]),
-    .c2p (vid_data_out[13])
+    .c2p (vid_data_pad[13])
   );
 
   sg13g2_IOPadOut30mA u_pad_vid_data_14 (
     .pad (vid_data[14]),
-    .c2p (vid_data_out[14])
+    .c2p (vid_data_pad[14])
   );
 
   sg13g2_IOPadOut30mA u_pad_vid_data_15 (
     .pad (vid_data[15]),
-    .c2p (vid_data_out[15])
+    .c2p (vid_data_pad[15])
   );
 
   sg13g2_IOPadOut30mA u_pad_vid_data_16 (
     .pad (vid_data[16]),
-    .c2p (vid_data_out[16])
+    .c2p (vid_data_pad[16])
   );
 
   sg13g2_IOPadOut30mA u_pad_vid_data_17 (
     .pad (vid_data[17]),
-    .c2p (vid_data_out[17])
+    .c2p (vid_data_pad[17])
   );
 
   sg13g2_IOPadOut30mA u_pad_vid_data_18 (
     .pad (vid_data[18]),
-    .c2p (vid_data_out[18])
+    .c2p (vid_data_pad[18])
   );
 
   sg13g2_IOPadOut30mA u_pad_vid_data_19 (
     .pad (vid_data[19]),
-    .c2p (vid_data_out[19])
+    .c2p (vid_data_pad[19])
   );
 
   (* keep *)
@@ -481,6 +482,13 @@ module oystercatcher (
       .out       (vid_data_scan[k])
     );
   end
+
+  // Each video bit is delayed on its way to the pad, so that it leaves well
+  // after vid_clk, which shares the pad type and the launching edge.
+  oc_video_delay u_video_delay (
+    .data_in  ({vid_data_out[19:8], vid_data_scan}),
+    .data_out (vid_data_pad)
+  );
 
   oc_core u_core (
     .core_clk    (core_clk_in),
