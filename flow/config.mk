@@ -57,6 +57,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 9708
 # gate wrapper instantiates that cell, so the list is fixed here as a whole.
 override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*
 
+# wire parasitics for every stage's estimates, fitted to sign-off's extraction
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # floorplan
 export TARGET_UTILIZATION = 52
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
@@ -91,6 +94,18 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# long nets and repair margins
+# A flop's Q pin (sg13g2_sdfrbpq_1) is held to 300 fF. At 0.227 fF/um of
+# Steiner length and 12 fF of pins, 1,000 um gives 239 fF, 80% of the limit,
+# and a far-end slew of 1.5 ns against 2.507 ns at slow. The margins of 20%
+# cover the capacitance of 95% of the nets over 500 um, whose global-route
+# estimate reads up to 29% low against extraction (runs/rc-1.rst). They
+# apply at the placement and the global-route repair alike.
+export OC_MAX_WIRE_LENGTH = 1000
+export POST_RESIZE_TCL = $(FLOW_DIR)/long_wires.tcl
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # setup repair after placement
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
