@@ -1,7 +1,7 @@
 package oc_pkg;
 
   // sizing
-  localparam int SLOTS = 16;
+  localparam int SLOTS = 8;
   localparam int SLOT_BITS = $clog2(SLOTS);
   localparam int SLOT_WORDS = 4096 / SLOTS;
   localparam int WORD_BITS = $clog2(SLOT_WORDS);
