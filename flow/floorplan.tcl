@@ -83,3 +83,16 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_x0 $core_y0 $core_x1 $c
 utl::info FLW 104 [format "die %.0f x %.0f um, core %.2f x %.2f um" \
   $die_width $die_height [expr { $core_x1 - $core_x0 }] [expr { $core_y1 - $core_y0 }]]
 
+# The video data delay cells set the output timing against vid_clk, so
+# neither the floorplan's buffer removal nor the resizer may touch them.
+set delay_cells 0
+foreach inst [$block getInsts] {
+  if { [string match u_video_delay/* [$inst getName]] } {
+    $inst setDoNotTouch 1
+    incr delay_cells
+  }
+}
+if { $delay_cells == 0 } {
+  utl::error FLW 212 "no video delay cells found"
+}
+utl::info FLW 213 "$delay_cells video delay cells kept from resizing"
