@@ -1,7 +1,7 @@
 module oc_video_delay #(
   parameter int WIDTH = 20,
   parameter int SCAN_BITS = 8,
-  parameter int STAGES = 9
+  parameter int STAGES = 8
 ) (
   input  logic [WIDTH-1:0] data_in,
   output logic [WIDTH-1:0] data_out
@@ -9,6 +9,7 @@ module oc_video_delay #(
 
   for (genvar k = 0; k < WIDTH; k++) begin : g_bit
     logic [STAGES:0] chain;
+    logic            tail;
     logic            trimmed;
 
     assign chain[0] = data_in[k];
@@ -22,14 +23,22 @@ module oc_video_delay #(
       );
     end
 
+    // the shorter last stage splits the margin evenly between hold at the
+    // fast corner and setup at the slow one
+    (* keep *)
+    sg13g2_dlygate4sd2_1 u_tail (
+      .A (chain[STAGES]),
+      .X (tail)
+    );
+
     // The bits below SCAN_BITS already pass the scan-out mux, whose delay
     // stands in for the trim cell, so every bit leaves with the same delay.
     if (k < SCAN_BITS) begin : g_untrimmed
-      assign trimmed = chain[STAGES];
+      assign trimmed = tail;
     end else begin : g_trim
       (* keep *)
       sg13g2_dlygate4sd1_1 u_trim (
-        .A (chain[STAGES]),
+        .A (tail),
         .X (trimmed)
       );
     end
