@@ -42,8 +42,12 @@ set_false_path -from [get_ports spi_mosi] -to [get_clocks core_clk]
 # to core_clk
 set_false_path -from [get_clocks core_clk] -to [get_ports {vid_data[*]}]
 
-# The flow times both corners in one session, where the forwarded clock's
-# latency at the fast corner takes the slow corner's value (about 6 ns for
-# 2 ns), and hold repair would then delay the video outputs far past their
-# setup window. Video output hold is judged one corner at a time in sign-off.
+# Video output hold is built into oc_video_delay, whose cells the flow keeps,
+# and sign-off judges it one corner at a time. The flow times both corners in
+# one session, where the forwarded clock's pad delay takes the slow corner's
+# value in hold checks and the fast corner's in setup checks. The designed
+# path then shows about -2 ns of hold at the fast corner, and hold repair
+# would add that much ahead of the delay cells and break setup at the slow
+# corner. For the same reason video setup at the slow corner reads about
+# 1.5 ns worse here than in sign-off.
 set_false_path -hold -to [get_ports {vid_data[*]}]
