@@ -83,3 +83,13 @@ macros.
      - 212 (M4.b, NW.b1)
      - 1,253,530 um2, 55.8%
      - `route-1 <route-1.rst>`_
+   * - rc-1
+     - 67ce353 (route-1's layout)
+     - estimates against sign-off's extraction; trial of the long-wire repair on route-1's placement
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - +0.6% at placement (1,137 buffers)
+     - `rc-1 <rc-1.rst>`_
