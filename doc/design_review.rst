@@ -7,7 +7,8 @@ limits, errors and mode changes, and the budgets recomputed from the kit's
 views. A second pass over the plan worked five more cases (S1 to S5). Each row
 gives the failing case, its severity, the fix taken into the specification or
 the reason for none, and the test or run that covers it. Bench runs are named
-by their ``+test`` argument.
+by their ``+test`` argument. Row A1 comes from sign-off in run route-1 and
+changed the design after RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +183,19 @@ by their ``+test`` argument.
        and hold at both corners.
      - sign-off's ``capture`` mode (``constraints/oystercatcher_capture.sdc``),
        setup and hold at every corner, with the locked capture budget
+   * - A1
+     - Data and the forwarded ``vid_clk`` leave on the same edge through the
+       same pad type, so data change at the pins about when ``vid_clk``
+       rises. Sign-off in run route-1 missed video output hold by 0.940,
+       1.372 and 1.576 ns at the slow, typical and fast corners. Hold repair
+       cannot fix it in the flow, whose two-corner session mixes the
+       forwarded clock's pad delay between corners.
+     - high
+     - ``oc_video_delay`` on every data bit (eight ``sg13g2_dlygate4sd3_1``,
+       one ``sg13g2_dlygate4sd2_1``, a trim cell on bits 19:8 and an
+       ``sg13g2_buf_4`` pad driver), kept unchanged by the flow, with the
+       output flops' clock within 0.10 ns of the ``vid_clk`` pad input.
+       Margins of 0.12 ns (hold, fast) and 0.15 ns (setup, slow).
+     - ``scripts/video_delay.py --sta`` (Liberty and OpenSTA per corner),
+       the bench (all 10 runs pass with the delay at ``SLOTS`` = 16); the
+       timing check on a routed chip with the delay is not yet run

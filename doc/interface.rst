@@ -417,7 +417,33 @@ Video timing
 ``vid_data`` is launched on the rising edge of ``pix_clk`` and ``vid_clk`` is
 ``pix_clk`` forwarded, not inverted. The board needs data from 1.5 ns after
 to 6.0 ns before the next rising edge of ``vid_clk`` at the pins, with 8 pF on
-each pin.
+each pin. With the setup and hold uncertainty this leaves a window of 1.55 to
+7.06 ns after the rising edge of ``vid_clk`` in which ``vid_data`` may change.
+A delay inside the chip on every data bit places the change in that window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest change after ``vid_clk`` (ns)
+     - Latest change after ``vid_clk`` (ns)
+   * - slow, 1.08 V, 125 C
+     - 4.63
+     - 6.92
+   * - typical, 1.20 V, 25 C
+     - 2.75
+     - 4.37
+   * - fast, 1.32 V, -40 C
+     - 1.67
+     - 3.00
+
+The figures are derived from the kit's Liberty views with 5% on-chip
+variation, as the chapter Specification describes under video output
+timing. They have not yet been measured on a routed chip. The data are
+stable from the latest change of one cycle to the earliest change of the
+next, so the board samples on the rising edge of ``vid_clk`` with at least
+1.5 ns of hold and 6.0 ns of setup. In test mode ``vid_data[7:0]`` carry the
+scan chains through the same delay.
 
 SPI
 ---

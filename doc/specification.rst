@@ -60,16 +60,17 @@ Units
      - registers, counters and the interrupt
 
 ``oc_core`` holds the units, the test clock muxes and the reset synchronizers.
-The chip top ``oystercatcher`` holds the pads, ``oc_core`` and the scan-out
-muxes. Special cells sit only in wrappers: ``oc_sram_sp`` and ``oc_sram_2p``
-(BIST pins tied off, ``A_DLY`` and ``B_DLY`` tied to 1), ``oc_clock_gate``
-(``sg13g2_slgcp_1`` with its test enable on ``scan_en``), ``oc_clock_mux`` and
-``oc_clock_buf`` (kit cells on clock paths), ``oc_scan_mux`` (a kit mux with a
-tie-low scan input that scan stitching reconnects), ``oc_sync`` and
-``oc_reset_sync``. The macro instance inside each SRAM wrapper is
-``u_macro``. The window wrappers are ``u_sram0`` to ``u_sram3`` and the line
-buffer's are ``u_sram_even_lo``, ``u_sram_even_hi``, ``u_sram_odd_lo`` and
-``u_sram_odd_hi``.
+The chip top ``oystercatcher`` holds the pads, ``oc_core``, the scan-out muxes
+and the video output delay ``u_video_delay``. Special cells sit only in
+wrappers: ``oc_sram_sp`` and ``oc_sram_2p`` (BIST pins tied off, ``A_DLY`` and
+``B_DLY`` tied to 1), ``oc_clock_gate`` (``sg13g2_slgcp_1`` with its test
+enable on ``scan_en``), ``oc_clock_mux`` and ``oc_clock_buf`` (kit cells on
+clock paths), ``oc_scan_mux`` (a kit mux with a tie-low scan input that scan
+stitching reconnects), ``oc_video_delay`` (kit delay cells on the video data),
+``oc_sync`` and ``oc_reset_sync``. The macro instance inside each SRAM wrapper
+is ``u_macro``. The window wrappers are ``u_sram0`` to ``u_sram3`` and the
+line buffer's are ``u_sram_even_lo``, ``u_sram_even_hi``, ``u_sram_odd_lo``
+and ``u_sram_odd_hi``.
 
 The package ``oc_pkg`` holds ``SLOTS``, the derived sizes and the types that
 cross unit boundaries (``rx_word_t``, ``tag_t``, ``play_head_t``,
@@ -478,6 +479,112 @@ the slow corner and 0.4 ns at the fast one. The clock tree therefore makes
 every macro clock pin lead the registers at its pins by about 0.8 ns at the
 slow corner, and hold repair covers the rest.
 
+Video output timing
+~~~~~~~~~~~~~~~~~~~
+
+``vid_clk`` is ``pix_clk`` forwarded through an ``sg13g2_IOPadOut30mA``, and
+the video data are launched by the same edge and leave through the same pad
+type. Without a delay the data would change at the pins about when
+``vid_clk`` rises, while the board needs them from 1.55 ns after that edge.
+Sign-off in run route-1 missed video output hold by 0.940, 1.372 and
+1.576 ns at the slow, typical and fast corners. Launching on the falling
+edge instead would place the data 6.73 ns after the clock and leave about
+0.33 ns for on-chip variation, which is too little.
+
+Every bit therefore passes ``oc_video_delay`` between its last register
+(the scan-out mux on ``vid_data[7:0]``) and the pad's ``c2p`` input. The
+element is a fixed part of the design, and the flow keeps its cells
+unchanged. Each bit holds the following cells, in order from the register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance in ``u_video_delay``
+     - Cell
+     - Purpose
+   * - ``g_bit[k].g_stage[0..7].u_delay``
+     - ``sg13g2_dlygate4sd3_1``
+     - main delay
+   * - ``g_bit[k].u_tail``
+     - ``sg13g2_dlygate4sd2_1``
+     - shorter last stage, which balances hold at the fast corner against
+       setup at the slow one
+   * - ``g_bit[k].g_trim.u_trim`` (bits 19:8 only)
+     - ``sg13g2_dlygate4sd1_1``
+     - stands in for the scan-out mux of bits 7:0
+   * - ``g_bit[k].u_driver``
+     - ``sg13g2_buf_4``
+     - drives the wire and the pad input (about 37 fF)
+
+Both paths start at the same ``pix_clk`` edge. The data path runs from the
+clock pin of an output flop (``sg13g2_sdfrbpq_1`` after scan insertion)
+through the element and its pad, and the clock path from the ``c2p`` pin of
+the ``vid_clk`` pad through that pad. The pad delays largely cancel, but the
+pad falls faster than it rises, and the 5% derate of the timing mode, early
+on one path and late on the other, acts on 4 ns of pad delay at the slow
+corner. The derivation assumes the following:
+
+- the clock reaches every video output flop and the ``c2p`` pin of the
+  ``vid_clk`` pad within 0.10 ns of each other, in sign-off's hold and setup
+  analysis with its derates, at every corner
+- 80 ps clock slew at both, measured between 20% and 80%
+- wire loads of 0 for hold, and for setup up to 10 fF on the flop output,
+  5 fF after each delay cell and 60 fF from the driver to the pad, so each
+  element must lie close to its pad as a compact chain
+- 8 pF on each pin, and a scan input of the next flop in the chain on each
+  output flop
+
+The table gives the earliest change of data after ``vid_clk`` at the pins
+(hold case, data path early and clock path late) and the latest (setup
+case) for the worse bit group at each corner. The element column gives the
+delay of the delay cells and the driver in the hold and the setup case.
+The figures come from ``scripts/video_delay.py`` at commit 65d90d0, which
+reads the kit's Liberty views and times the path stage by stage. With
+``--sta`` it times the same path in a small netlist with OpenSTA, one corner
+a session, and the two agree within 3 ps. No layout has been timed with the
+element yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Element (ns)
+     - Earliest (ns)
+     - Latest (ns)
+     - Hold margin (ns)
+     - Setup margin (ns)
+   * - slow, 1.08 V, 125 C
+     - 4.66 to 6.21
+     - 4.63
+     - 6.92
+     - 3.08
+     - 0.15
+   * - typical, 1.20 V, 25 C
+     - 3.08 to 3.75
+     - 2.75
+     - 4.37
+     - 1.20
+     - 2.69
+   * - fast, 1.32 V, -40 C
+     - 2.07 to 2.54
+     - 1.67
+     - 3.00
+     - 0.12
+     - 4.07
+
+The margins are against the window of 1.55 to 7.06 ns and include the
+0.10 ns allowed between the clock arrivals. With the arrivals aligned they
+grow to 0.22 ns of hold at the fast corner and 0.25 ns of setup at the slow
+one, while a ninth long stage in place of the shorter one would leave setup
+at the slow corner 0.06 ns short and eight long stages alone would leave
+only 0.10 ns of hold at the fast corner. The bits that pass the scan-out mux
+differ from the others by less than 30 ps.
+
+The flow times both corners in one session, in which the forwarded clock's
+pad delay is mixed between corners. Video output hold is therefore left out
+of the flow's repair, and both checks are judged by sign-off one corner at a
+time.
+
 Floorplan
 ---------
 
@@ -567,7 +674,9 @@ local tree in the receive strip, so that its insertion delay is close to the
 data's pad and wire delay. ``pix_clk`` serves the east strip and has a branch
 into each line-buffer channel to the port B clock pins, where the port B
 address and enable registers sit, balanced to the raster flops. ``vid_clk``
-leaves from the east strip through ``oc_clock_buf``.
+leaves from the east strip through ``oc_clock_buf``, whose pad input must
+meet the video output flops' clock within the alignment that the video
+output timing assumes.
 
 Test
 ----
