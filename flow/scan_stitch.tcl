@@ -43,7 +43,7 @@ for {set k 0} {$k < 8} {incr k} {
     set master [[$driver getMaster] getName]
     if {[string match sg13g2_mux2_* $master]} {
       set mux $driver
-    } elseif {[string match sg13g2_buf_* $master]} {
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
       set net [[$driver findITerm A] getNet]
     } else {
       break
