@@ -12,9 +12,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/pads.tcl flow/pad_ring.tcl flow/make_tracks.tcl \
 	flow/macro_place.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl \
-	flow/scan_replace.tcl
+	flow/scan_replace.tcl flow/layer_rc.tcl
 PLACE_SCRIPTS = flow/region_members.tcl flow/place.tcl flow/scan_stitch.tcl flow/place_repair.tcl \
-	flow/place_setup_repair.tcl
+	flow/place_setup_repair.tcl flow/long_wires.tcl
 CTS_SCRIPTS = flow/config_route.mk flow/cts_pre.tcl flow/cts_post.tcl flow/hold_modes.tcl \
 	constraints/oystercatcher_shift.sdc constraints/oystercatcher_capture.sdc
 ROUTE_SCRIPTS = flow/global_route.tcl
@@ -179,3 +179,31 @@ signoff: gds
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+# repair on the routed chip with extracted parasitics, as a flow variant of
+# its own beside base
+# Sign-off's extraction is read when it is newer than the chip. Otherwise the
+# flow's own, which comes from the same rules, is taken at sign-off's
+# capacitance factor for each corner.
+REPAIR_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/oystercatcher/route_repair
+SIGNOFF_PARASITICS = build/signoff/oystercatcher/parasitics
+$(eval $(call stamp,route_repair,flow/route_repair.tcl))
+
+.PHONY: route-repair
+route-repair: $(REPAIR_RESULTS)/6_final.gds
+
+$(REPAIR_RESULTS)/6_final.gds: $(FINAL) $(STAMPS)/route_repair.sha
+	rm -rf $(REPAIR_RESULTS)
+	mkdir -p $(REPAIR_RESULTS)/parasitics
+	for corner in slow:slow_1p08V_125C:1.12 fast:fast_1p32V_m40C:0.88; do \
+		set -- $$(echo $$corner | tr : ' '); name=$$1; full=$$2; scale=$$3; \
+		if [ $(SIGNOFF_PARASITICS)/$$full.spef -nt $(FINAL) ]; then \
+			ln -s $(abspath $(SIGNOFF_PARASITICS))/$$full.spef $(REPAIR_RESULTS)/parasitics/$$name.spef; \
+		else \
+			sed "0,/^\*C_UNIT/s/^\*C_UNIT .*/*C_UNIT $$scale PF/" $(RESULTS)/6_final.spef \
+				> $(REPAIR_RESULTS)/parasitics/$$name.spef; \
+		fi; \
+	done
+	$(ORFS) FLOW_VARIANT=route_repair run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl \
+		RUN_LOG_NAME_STEM=5_4_route_repair
+	$(ORFS) FLOW_VARIANT=route_repair do-6_report do-gds
