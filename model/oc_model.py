@@ -1,9 +1,21 @@
 #!/usr/bin/env python3
 import bisect
 import os
+import re
 import sys
 
-SLOTS = 16
+
+# slots per path, read from the RTL package so that the cases follow it
+def package_slots():
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'rtl', 'oc_pkg.sv')
+    with open(path) as handle:
+        match = re.search(r'localparam int SLOTS = (\d+);', handle.read())
+    if match is None:
+        raise SystemExit(f'{path}: no SLOTS parameter')
+    return int(match.group(1))
+
+
+SLOTS = package_slots()
 SLOT_WORDS = 4096 // SLOTS
 RESTART_CYCLES = 206_000
 ROW_SLOTS = 3

@@ -2,7 +2,7 @@ from oc_model import (
     CONTROL, CORE_PS, DRAIN_CYCLES, DRAIN_WORDS, FORMATS, GLOBAL_COUNTERS, Header,
     ID, IRQ_ENABLE, IRQ_STATUS, LINE_OFFSET, LOSS_TIMEOUT, MASK32, NEXT_SEQ,
     PATH_BASE, PATH_COUNTERS, PAYLOAD_TYPE, PIX_PS, RX_PS, Packet, SKEW, SPI_BIT,
-    SPI_LEAD, SSRC_A,
+    SLOT_WORDS, SLOTS, SPI_LEAD, SSRC_A,
     SSRC_B, STATUS, Scenario, beat_edges, packetize)
 
 US = 1_000_000
@@ -106,7 +106,7 @@ def last_packet_end(sc):
 
 
 class Stream:
-    def __init__(self, sc, fmt, anchor, first_row, rows, pgroups, seq0, lead=4,
+    def __init__(self, sc, fmt, anchor, first_row, rows, pgroups, seq0, lead=3,
                  field=0, gen=1, ssrc=0, frame=0):
         self.sc = sc
         self.fmt = fmt
@@ -231,7 +231,7 @@ def run_workload():
     sc.at(1 * US)
     sc.write(IRQ_ENABLE, 0x01)
     anchor = start_raster(sc, sc.t)
-    stream = Stream(sc, fmt, anchor, 0, 12, 240, 0x0001FFF8, lead=4, gen=7)
+    stream = Stream(sc, fmt, anchor, 0, 12, 240, 0x0001FFF8, lead=3, gen=7)
     lose = {'a': {9, 27, 36}, 'b': {17, 21, 35, 41}}
     stream.send('ab', skew={'a': 20 * US}, lose=lose)
 
@@ -365,7 +365,8 @@ def run_sequence():
     return sc
 
 
-def oversized(seq, gen, length=2100, **kw):
+# one slot and 52 bytes
+def oversized(seq, gen, length=8 * SLOT_WORDS + 52, **kw):
     pkt = Packet(seq, [Header(0, 0, 0, 5 * 48)], gen=gen, **kw)
     pkt.total = length
     return pkt
@@ -439,15 +440,15 @@ def run_errors():
     sc.read(STATUS)
     sc.read(NEXT_SEQ)
 
-    stream = Stream(sc, fmt, anchor, 0, 6, 240, 0x20E, lead=4, gen=9, ssrc=source)
+    stream = Stream(sc, fmt, anchor, 0, 6, 240, 0x20E, lead=3, gen=9, ssrc=source)
     big = []
     for pkt in stream.packets:
         if pkt.headers[0].row == 4:
             big.append(pkt)
-    row4 = Stream(sc, fmt, anchor, 4, 1, 405, big[0].seq, lead=4, gen=9, ssrc=source).packets
+    row4 = Stream(sc, fmt, anchor, 4, 1, 405, big[0].seq, lead=3, gen=9, ssrc=source).packets
     for pkt in row4:
         if pkt.headers[0].length == 405 * 5:
-            pkt.total = 2048
+            pkt.total = 8 * SLOT_WORDS
     stream.packets = [p for p in stream.packets if p.headers[0].row != 4]
     tail = [p for p in stream.packets if p.headers[0].row > 4]
     stream.packets = [p for p in stream.packets if p.headers[0].row < 4] + row4
@@ -510,7 +511,8 @@ def run_video_reset():
     sc.at(1 * US)
     anchor = start_raster(sc, sc.t)
     start = sc.pix.edge(anchor + 3 * fmt.samples)
-    stream = Stream(sc, fmt, anchor, 0, 7, 240, 0x9000, lead=4, gen=13)
+    # as many rows as the line buffer and the window hold together
+    stream = Stream(sc, fmt, anchor, 0, 3 + SLOTS // 4, 240, 0x9000, lead=3, gen=13)
     stream.start = start
     stream.send('ab', skew={'b': 9 * US})
     pkt = sc.packets['a'][2]
@@ -523,7 +525,7 @@ def run_video_reset():
     sc.read(NEXT_SEQ)
     sc.write(CONTROL, 0)
     sc.label('pulse withheld')
-    sc.at(sc.t + 60 * US)
+    sc.at(sc.t + 30 * US)
     sc.read(STATUS, mask=0x8)
     anchor2 = start_raster(sc, sc.t)
     sc.at(sc.pix.edge(anchor2 + 2 * fmt.samples))
@@ -584,7 +586,7 @@ def run_row_split():
     anchor = start_raster(sc, sc.t)
     sc.label('rows split at 2 to 18 pixels before their end')
     packets = split_rows(fmt, 0, [2, 4, 6, 8, 10, 12, 14, 16, 18], 0x7000, gen=17)
-    send_paced(sc, fmt, packets, line_start(sc, fmt, anchor, fmt.line_of(0, 0) - 4), {'a': 0, 'b': 9 * US})
+    send_paced(sc, fmt, packets, line_start(sc, fmt, anchor, fmt.line_of(0, 0) - 3), {'a': 0, 'b': 9 * US})
     sc.at(line_start(sc, fmt, anchor, fmt.line_of(0, 10)) + 2 * US)
     sc.read(NEXT_SEQ)
     sc.read(counter('a', 'PLAYED'))
@@ -655,15 +657,17 @@ def run_frame_pulse():
 
     sc.label('new sequence base, swept pixel clock')
     seq = restart_burst(sc, line_start(sc, fmt, anchor, 135), 0x00500000, [100, 101, 102, 103])
-    stream = Stream(sc, fmt, anchor, 120, 56, 240, seq, lead=4, gen=22)
+    stream = Stream(sc, fmt, anchor, 120, 56, 240, seq, lead=3, gen=22)
     row_index = {row: min(packets_of_row(stream, row)) for row in (146, 150, 160, 166)}
     lose_both = packets_of_row(stream, 136) | {min(packets_of_row(stream, 140)) + 1}
     lose = {'a': lose_both | {row_index[150], row_index[166]}, 'b': set(lose_both)}
 
+    # a row's packets wait in the window for one line, so the tolerance is
+    # about SLOTS - 4 packets here
     def skew_b(i):
         if i < row_index[146]:
             return 9 * US
-        return 100 * US if i < row_index[160] else 300 * US
+        return (SLOTS - 4) * stream.spacing if i < row_index[160] else 300 * US
 
     stream.send('ab', skew={'b': skew_b}, lose=lose)
     sc.at(line_start(sc, fmt, anchor, 140))
@@ -754,7 +758,7 @@ def run_frame_pulse():
     sc.label('five-word packets read back to back')
     seq = n + 1
     for row in range(280, 292):
-        base = line_start(sc, fmt, anchor, 26 + row - 4)
+        base = line_start(sc, fmt, anchor, 26 + row - 3)
         parts = [(0, 4), (8, 4), (16, 316), (648, 316)]
         for j, (offset, groups) in enumerate(parts):
             pkt = Packet(seq, [Header(0, row, offset, 5 * groups)], gen=27)
@@ -767,14 +771,14 @@ def run_frame_pulse():
 
     sc.label('rows split between packets, both row parities')
     packets = split_rows(fmt, 400, [2, 20, 22, 24, 26, 28, 30, 32, 34], seq, gen=28)
-    send_paced(sc, fmt, packets, line_start(sc, fmt, anchor, fmt.line_of(0, 400) - 4), {'a': 0})
+    send_paced(sc, fmt, packets, line_start(sc, fmt, anchor, fmt.line_of(0, 400) - 3), {'a': 0})
     sc.at(line_start(sc, fmt, anchor, fmt.line_of(0, 410)) + 2 * US)
     sc.read(NEXT_SEQ)
     sc.read(counter('a', 'PLAYED'))
 
     sc.label('loss at the end of the frame')
     seq = restart_burst(sc, line_start(sc, fmt, anchor, 722), 0x00900000, [600, 601, 602, 603])
-    tail = Stream(sc, fmt, anchor, 712, 8, 240, seq, lead=8, gen=23)
+    tail = Stream(sc, fmt, anchor, 712, 8, 240, seq, lead=3, gen=23)
     gone = min(packets_of_row(tail, 716))
     tail.send('ab', skew={'b': 9 * US}, lose={'a': {gone}, 'b': {gone}})
 
@@ -800,7 +804,7 @@ def run_resets():
     fmt = FORMATS[0]
     sc.at(1 * US)
     anchor = start_raster(sc, sc.t)
-    stream = Stream(sc, fmt, anchor, 0, 9, 240, 0x1234, lead=4, gen=3)
+    stream = Stream(sc, fmt, anchor, 0, 9, 240, 0x1234, lead=3, gen=3)
     skew = {'a': 0, 'b': 9 * US}
     duration = 610 * RX_PS
     plan = []
