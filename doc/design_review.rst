@@ -7,8 +7,8 @@ limits, errors and mode changes, and the budgets recomputed from the kit's
 views. A second pass over the plan worked five more cases (S1 to S5). Each row
 gives the failing case, its severity, the fix taken into the specification or
 the reason for none, and the test or run that covers it. Bench runs are named
-by their ``+test`` argument. Row A1 comes from sign-off in run route-1 and
-changed the design after RTL freeze.
+by their ``+test`` argument. Rows A1 and A2 come from sign-off (run route-1
+and its size report) and changed the design after RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -68,8 +68,8 @@ changed the design after RTL freeze.
        assertion that a packet read is never interrupted
    * - R6
      - ``video_reset`` held for a frame, or a missing frame pulse, stalls the
-       merge, and 16 packets later a packet overwrites the unread tail of an
-       earlier one in its slot.
+       merge, and ``SLOTS`` packets later a packet overwrites the unread tail
+       of an earlier one in its slot.
      - medium
      - A packet for an unplayed slot is dropped and counted. During
        ``video_reset`` the merge drains and discards, and delivery resumes at
@@ -77,13 +77,14 @@ changed the design after RTL freeze.
      - ``+test=video_reset`` (reset in mid-packet), ``+test=frame_pulse``
        (pulse withheld while the linear sender runs)
    * - R7
-     - A 2,100-byte packet has 263 words, so words 256 to 262 land on the
-       next slot's headers, and slot 15 wraps to slot 0.
+     - A packet 52 bytes longer than a slot (4,148 bytes at 8 slots) has 519
+       words, so words 512 to 518 land on the next slot's headers, and slot 7
+       wraps to slot 0.
      - medium
      - The filter cuts a packet at its slot's last word, writes no tag and
        counts it as oversized.
-     - ``+test=errors`` (oversized packets, cut and counted); a packet in
-       slot 15 itself is not singled out
+     - ``+test=errors`` (oversized packets, cut and counted, and a packet of
+       exactly one slot kept); a packet in slot 7 itself is not singled out
    * - R8
      - Both macro types need about 1.0 ns of hold on DIN, BM and ADDR at the
        slow corner and 0.4 ns at the fast one, so registers at the pins miss
@@ -158,7 +159,7 @@ changed the design after RTL freeze.
        (losses on both paths)
    * - S3
      - A packet lost near the end of a field is declared lost only when a
-       packet 15 ahead arrives, in the next field, so the packets held behind
+       packet ``SLOTS`` - 1 ahead arrives, in the next field, so the packets held behind
        it miss their field.
      - medium
      - A missing number is also declared lost once a later packet has waited
@@ -199,3 +200,18 @@ changed the design after RTL freeze.
      - ``scripts/video_delay.py --sta`` (Liberty and OpenSTA per corner),
        the bench (all 10 runs pass with the delay at ``SLOTS`` = 16); the
        timing check on a routed chip with the delay is not yet run
+   * - A2
+     - With ``SLOTS`` = 16 the synthesized netlist has 43,412 cells against
+       the estimate of about 31,000. At 8 slots a window holds two rows of
+       1080 (eight packets). Rows that arrive four lines before their line
+       wait for a row slot and fill it, so the next row's first packet can
+       find its slot still held while that slot's packet is read. It is then
+       dropped as an overwrite and its number declared lost
+       (``+test=frame_pulse`` at 8 slots: four numbers lost, 40 errors).
+     - medium
+     - ``SLOTS`` = 8 (38,791 cells). The interface states how the rows'
+       lead takes from the skew tolerance, and the bench's streams arrive
+       three lines before their line.
+     - every bench run at ``SLOTS`` = 8, ``+test=frame_pulse`` (five-word
+       packets read back to back behind one waiting row, path B trailing by
+       ``SLOTS`` - 4 packets), the size check

@@ -5,7 +5,7 @@ Oystercatcher-IPG receives one ST 2110-20 video stream twice, on two receive
 ports fed by external MACs, merges the two copies by sequence number as
 ST 2022-7 describes and drives 20-bit parallel video for an SDI serializer.
 This chapter gives everything that is seen at the pins and in the registers.
-The parameter ``SLOTS`` (packets held per path, 16 in this chip) appears in
+The parameter ``SLOTS`` (packets held per path, 8 in this chip) appears in
 several rules.
 
 Ports
@@ -207,7 +207,7 @@ A header is well formed when the rules in the table hold and also:
   after the last pixel group are ignored
 
 A packet is longer than a slot when it has more than 4096 / ``SLOTS`` 64-bit
-words (2,048 bytes at 16 slots).
+words (4,096 bytes at 8 slots).
 
 Receive-path rules
 ~~~~~~~~~~~~~~~~~~
@@ -306,9 +306,22 @@ A path that has accepted no packet in range or behind for 2 ms is inactive
 
 Skew tolerance. A copy is played from the path that delivered it first, so the
 output has no gap while the late path trails by less than the window. With
-the sender's spacing of about 7.4 us a packet in 1080i, 16 slots tolerate about
-118 us of skew. Packets of a path that trails by more are behind or out of
-range and are counted in ``DUPLICATE`` or ``LATE``.
+the sender's spacing of about 7.4 us a packet in 1080i (7.7 us for a linear
+sender), 8 slots tolerate about 59 us of skew. Packets of a path that trails
+by more are behind or out of range and are counted in ``DUPLICATE`` or
+``LATE``.
+
+The window also holds the packets that wait for a row slot. A row can be
+opened once the row three before it has been released, which happens at the
+end of the line two lines before its own (see Line buffer and row release).
+Rows that arrive two lines or less before their line therefore do not wait.
+Each further line of lead keeps one row's packets in the window (four in
+1080 with 1,200-byte payloads) and takes them from the skew tolerance. At 8
+slots a lead of three lines leaves about 22 us in 1080i. With a lead of four
+lines the waiting packets fill the window, so the first packet of the next
+row can find its slot still held, and it is then dropped and counted in
+``OVERWRITE``. The lead follows from the frame pulse against the sender, both
+of which are set outside the chip.
 
 Video path
 ----------
@@ -516,8 +529,8 @@ address reads 0.
    * - 0x05
      - ``LOSS_TIMEOUT``
      - RW
-     - 12,288
-     - bits 23:0, core cycles (default ``SLOTS`` x 768, 119 us)
+     - 6,144
+     - bits 23:0, core cycles (default ``SLOTS`` x 768, 60 us)
    * - 0x06
      - ``LINE_OFFSET``
      - RW

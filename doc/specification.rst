@@ -74,7 +74,11 @@ and ``u_sram_odd_hi``.
 
 The package ``oc_pkg`` holds ``SLOTS``, the derived sizes and the types that
 cross unit boundaries (``rx_word_t``, ``tag_t``, ``play_head_t``,
-``play_word_t``).
+``play_word_t``). ``SLOTS`` may be 8 to 16 and moves the size most, since
+the tags sit in flops. At 16 the synthesized netlist had 43,412 cells in run
+route-1, against the estimate of about 31,000, so the chip uses 8. At 8 it
+has 38,791 cells (``make synth`` on the RTL of commit 49b9f91, counted by
+sign-off's size check), which is the planned size.
 
 Clocks and resets
 -----------------

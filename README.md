@@ -40,13 +40,13 @@ uncertainty.
 | scan shift at 25 MHz | setup met; hold missed (above) | missed |
 | slew, capacitance and fanout within Liberty | 731 pins over the slew limit and 435 over the capacitance limit at slow (worst 4.52 ns, 549.5 fF), mostly long nets from window and filter flops | missed |
 | clock slew 150 ps at typical | 569 ps at the window tag flops, 305 of 9,504 clock pins over | missed |
-| about 31,000 cells (ceiling 62,000) | 43,412 cells in the synthesized netlist at SLOTS = 16 (size check passed) | within the ceiling |
+| about 31,000 cells estimated, 38,791 planned at SLOTS = 8 (ceiling 62,000) | 38,791 cells in the synthesized netlist at SLOTS = 8 (`make synth` and sign-off's size check on the RTL of 49b9f91); 43,412 at SLOTS = 16 in run route-1 | within the ceiling |
 | core utilization 52% | 52% at floorplan, 55.77% on the routed chip after tree, repair and diodes | met at floorplan, listed |
 | static IR drop 3% per rail | 0.43% on VDD (5.11 mV), 0.38% on VSS (4.58 mV), at 70.9 mW with the pads | met |
 | grid within DC EM limits | worst use 25.7% of the limit (Metal1), `scripts/ir_em.py` | met |
 | eight scan chains on the shared pins, balanced | 8 chains of 1,188 flops; shift simulation of the final netlist passes | met |
 | window read to line-buffer write at most 7 core cycles | 6 cycles, 7 for the tail bytes of a packet's last window word (RTL assertion, every bench run) | met |
-| drain at least 950 words per 1000 core cycles | 996 (bench `+test=workload`) | met |
+| drain at least 950 words per 1000 core cycles | 996 (bench `+test=workload`); 994 at SLOTS = 8 | met |
 | coverage 90% of lines and branches | 99.1% of lines and branches | met |
 | mutants | 27 of 30 over all modules, 15 of 20 in control logic | met |
 | equivalence, RTL against netlist, gate-level simulation | passed | met |
