@@ -207,3 +207,22 @@ $(REPAIR_RESULTS)/6_final.gds: $(FINAL) $(STAMPS)/route_repair.sha
 	$(ORFS) FLOW_VARIANT=route_repair run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl \
 		RUN_LOG_NAME_STEM=5_4_route_repair
 	$(ORFS) FLOW_VARIANT=route_repair do-6_report do-gds
+
+# stale-packet filter ECO: a copy of the frozen RTL, bench and cases with
+# eco/stale_filter.patch applied, its bench case from the model, and the
+# design.json that signoff/oystercatcher_eco.toml names
+ECO = build/eco
+ECO_CONFIG = signoff/oystercatcher_eco.toml
+
+.PHONY: eco-rtl eco-bench
+eco-rtl:
+	rm -rf $(ECO)/rtl $(ECO)/tb $(ECO)/tests $(ECO)/design.json
+	mkdir -p $(ECO)
+	cp -r rtl tb tests $(ECO)/
+	patch -p1 -d $(ECO) --batch --forward --fuzz=0 --no-backup-if-mismatch < eco/stale_filter.patch
+	python3 model/oc_model.py --out $(ECO)/tests/cases stale
+	python3 eco/design_json.py design.json $(ECO) > $(ECO)/design.json.new
+	mv $(ECO)/design.json.new $(ECO)/design.json
+
+eco-bench: eco-rtl
+	signoff run $(ECO_CONFIG) --only design,bench,mutants,coverage --out build/signoff/eco-bench

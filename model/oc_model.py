@@ -49,7 +49,8 @@ DRAIN_WORDS = 0x0C
 DRAIN_CYCLES = 0x0D
 PATH_BASE = {'a': 0x10, 'b': 0x20}
 PATH_COUNTERS = ['PACKETS', 'PT_ERRORS', 'SSRC_ERRORS', 'HEADER_ERRORS',
-                 'OVERSIZE', 'OVERWRITE', 'DUPLICATE', 'LATE', 'PLAYED', 'OVERFLOW']
+                 'OVERSIZE', 'OVERWRITE', 'DUPLICATE', 'LATE', 'PLAYED', 'OVERFLOW',
+                 'STALE']
 GLOBAL_COUNTERS = {0x30: 'LOST', 0x31: 'DISCONTINUITY', 0x32: 'PULSE_EARLY',
                    0x33: 'PULSE_LATE', 0x34: 'PULSE_MISSING',
                    0x35: 'LINES_BLANK', 0x36: 'LINES_DISCARDED'}
@@ -79,6 +80,7 @@ for _path, _base in PATH_BASE.items():
         REG_NAMES[_base + _i] = f'{_name}_{_path.upper()}'
     REG_NAMES[_base + 8] = f'PLAYED_{_path.upper()}'
     REG_NAMES[_base + 9] = f'OVERFLOW_{_path.upper()}'
+    REG_NAMES[_base + 10] = f'STALE_{_path.upper()}'
 REG_NAMES.update(GLOBAL_COUNTERS)
 
 
@@ -89,6 +91,11 @@ def signed32(value):
 
 def ahead(seq, base):
     return signed32(seq - base)
+
+
+# an RTP timestamp precedes the frame when it lies 1 to 2^31 behind it
+def precedes(ts, frame):
+    return signed32(ts - frame) < 0
 
 
 class Clock:
@@ -966,10 +973,15 @@ def main(argv):
     import oc_model_runs
     root = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..')
     out_dir = os.path.join(root, 'tests', 'cases')
-    names = argv[1:] or list(oc_model_runs.RUNS)
+    args = argv[1:]
+    if args[:1] == ['--out']:
+        out_dir = args[1]
+        args = args[2:]
+    runs = dict(oc_model_runs.RUNS, **oc_model_runs.ECO_RUNS)
+    names = args or list(oc_model_runs.RUNS)
     failed = False
     for name in names:
-        sc = oc_model_runs.RUNS[name]()
+        sc = runs[name]()
         text, ex = program(sc)
         path = os.path.join(out_dir, f'{name}.hex')
         with open(path, 'w') as handle:

@@ -8,7 +8,7 @@ from oc_model import (
     IRQ_PULSE, IRQ_STATUS, LINE_OFFSET, LOSS_TIMEOUT, MASK32, NEXT_SEQ,
     PATH_BASE, PATH_COUNTERS, RESET_VALUES, RESTART_CYCLES, ROW_SLOTS, SKEW,
     SLOTS, STATUS, WRITE_MASKS, ahead, beat_edges, fifo_risk, format_of,
-    packet_error)
+    packet_error, precedes)
 
 
 class Corner:
@@ -85,6 +85,7 @@ class PathState:
         self.run_len = 0
         self.run_prev = None
         self.generation = 0
+        self.frame = None
 
 
 class Chip:
@@ -142,6 +143,7 @@ class Chip:
         self.merge_busy_until = t
         self.current_play = None
         self.loss_seen = None
+        self.frame_epoch = next(self.generations)
 
     def trace(self, t, text):
         if self.tracing:
@@ -293,6 +295,7 @@ class Chip:
                 self.drain_lo -= min(cut, play[2])
                 self.drain_slack += 2
             self.video_reset = True
+            self.clear_frames()
             self.rows = []
             self.freeing = []
             self.pix_running = False
@@ -324,6 +327,7 @@ class Chip:
             state.slots[i] = None
         state.last_active = None
         state.run_len = 0
+        state.frame = None
 
     def counter_name(self, addr):
         for path, base in PATH_BASE.items():
@@ -381,9 +385,11 @@ class Chip:
         first = capture[0]
         rx = self.c.rx_cycles * clock.period + self.c.rx_core + self.c.path_extra[pkt.path]
         word0 = capture[min(3, len(capture) - 1)] + rx
+        word1 = capture[min(7, len(capture) - 1)] + rx
         word3 = capture[min(15, len(capture) - 1)] + rx
         end = capture[-1] + rx
-        pkt_run = {'stamp': self.core_after(word0), 'judge': self.core_after(word3 + self.c.judge),
+        pkt_run = {'stamp': self.core_after(word0), 'snap': self.core_after(word1 + self.c.judge),
+                   'judge': self.core_after(word3 + self.c.judge),
                    'end': self.core_after(end + self.c.tag), 'first': first}
         pkt_run['end'] = max(pkt_run['end'], pkt_run['judge'] + CORE_PS)
         self.at(first, self.ev_first, pkt, pkt_run)
@@ -397,6 +403,7 @@ class Chip:
                 return
         run['generation'] = state.generation
         self.at(run['stamp'], self.ev_stamp, pkt, run)
+        self.at(run['snap'], self.ev_snap, pkt, run)
         self.at(run['judge'], self.ev_judge, pkt, run)
         self.at(run['end'], self.ev_end, pkt, run)
 
@@ -410,6 +417,15 @@ class Chip:
             self.counters[f'PACKETS_{pkt.path}'] += 1
             self.count_risky(pkt, f'PACKETS_{pkt.path}')
         run['stamp_t'] = t
+
+    # the stale check takes the frame register once, one cycle after the second word
+    def ev_snap(self, t, pkt, run):
+        if self.alive(pkt, run):
+            run['frame'] = self.paths[pkt.path].frame
+
+    def stale(self, pkt, run):
+        frame = run.get('frame')
+        return self.synced and frame is not None and precedes(pkt.ts, frame)
 
     def ev_judge(self, t, pkt, run):
         if not self.alive(pkt, run):
@@ -432,11 +448,15 @@ class Chip:
                 run['result'] = 'OVERWRITE'
                 self.irq_set(t, IRQ_OVERWRITE)
             return
+        stale = self.stale(pkt, run)
         d = ahead(s, self.next_seq)
         if 0 <= d < 2 * SLOTS:
             state.run_len = 0
             state.last_active = t
             self.schedule_inactive(path, t)
+            if stale:
+                run['result'] = 'STALE'
+                return
             entry = state.slots[s % SLOTS]
             if entry is None or entry.free_at(t):
                 self.accept(t, pkt, run)
@@ -450,7 +470,10 @@ class Chip:
             state.run_len = 0
             state.last_active = t
             self.schedule_inactive(path, t)
-            run['result'] = 'DUPLICATE' if self.history.get(s) == 'played' else 'LATE'
+            if stale:
+                run['result'] = 'STALE'
+            else:
+                run['result'] = 'DUPLICATE' if self.history.get(s) == 'played' else 'LATE'
             return
         if state.run_len and state.run_prev == ((s - 1) & MASK32):
             state.run_len += 1
@@ -469,7 +492,7 @@ class Chip:
                 run['result'] = 'OVERWRITE'
                 self.irq_set(t, IRQ_OVERWRITE)
             return
-        run['result'] = 'LATE'
+        run['result'] = 'STALE' if stale else 'LATE'
 
     def schedule_inactive(self, path, t):
         self.at(t + RESTART_CYCLES * CORE_PS, self.ev_inactive, path, t)
@@ -492,6 +515,21 @@ class Chip:
         self.regs[IRQ_STATUS] |= IRQ_DISCONTINUITY
         self.synced = False
         self.history = {}
+        self.clear_frames()
+
+    # a restart, a reset or video_reset empties both frame registers, and a load
+    # from a packet committed before a restart or during video_reset is not taken
+    def clear_frames(self):
+        self.frame_epoch = next(self.generations)
+        for state in self.paths.values():
+            state.frame = None
+
+    def ev_frame_load(self, t, ts, epoch):
+        if epoch != self.frame_epoch or self.video_reset or self.chip_in_reset:
+            return
+        for state in self.paths.values():
+            if not state.in_reset:
+                state.frame = ts
 
     def accept(self, t, pkt, run):
         state = self.paths[pkt.path]
@@ -644,6 +682,8 @@ class Chip:
         self.current_play = (tc, last_read, words)
         self.history[n] = 'played'
         if not discard:
+            # the filters hold the new frame from the seventh cycle after the commit
+            self.at(tc + 7 * CORE_PS, self.ev_frame_load, pkt.ts, self.frame_epoch)
             self.counters['DRAIN_WORDS'] += words
             self.drain_lo += words
             self.drain_hi += words + (c.commit + c.gap) // CORE_PS + 12

@@ -1012,6 +1012,206 @@ def run_reset_sweep():
     return sc
 
 
+# stale-packet filter. No raster runs, so the line buffer keeps what is played,
+# and video_reset between the parts empties it and the frame registers. A frame
+# here is four packets long, so that many frame boundaries fit in a short run;
+# the chip knows frames only by their timestamps.
+def run_stale():
+    sc = Scenario('stale')
+    fmt = FORMATS[0]
+    tick = 1501
+    seq = [0x00A00000]
+    row = [0]
+
+    def take(count=1):
+        first = seq[0]
+        seq[0] = (seq[0] + count) & MASK32
+        return first
+
+    # 16 packets of 240 pixels fill two rows, 24 fill the three row slots
+    def stream(packets, gen, fmt=fmt):
+        rows = -(-packets * 240 // fmt.width)
+        st = Stream(sc, fmt, 0, row[0], rows, 120, seq[0], gen=gen)
+        row[0] += rows
+        take(len(st.packets))
+        st.start = sc.t + 5 * US
+        return st
+
+    def framed(stamps):
+        return lambda path, i, pkt: setattr(pkt, 'ts', stamps[i // 4])
+
+    def held(path, n, ts, row, offset, t=None):
+        pkt = small_packet(n, row=row, offset=offset, gen=49, ts=ts & MASK32)
+        return sc.send_at(path, sc.t if t is None else t, pkt)
+
+    def settle():
+        sc.at(last_packet_end(sc) + 20 * US)
+
+    def empty():
+        sc.write(CONTROL, VIDEO_RESET)
+        sc.write(CONTROL, 0)
+
+    def stale_counts():
+        sc.read(counter('a', 'STALE'))
+        sc.read(counter('b', 'STALE'))
+
+    sc.at(1 * US)
+    sc.label('rst_n empties the frame registers')
+    old = 0x00200000
+    held('a', take(), old, 37, 0)
+    held('a', take(), old, 37, 96)
+    settle()
+    sc.read(counter('a', 'PLAYED'))
+    reset = sc.rst(sc.t + 1 * US, 200_000)
+    sc.at(reset.t + 200_000 + 2 * US)
+    sc.write(LOSS_TIMEOUT, 3000)
+    base = old - 0x1000
+    for i in range(4):
+        held('a', take(), base, 37, 96 * i)
+
+    sc.label('a frame far ahead, until a restart')
+    far = held('a', take(), base + 0x40000000, 37, 384)
+    t = packet_end_time(sc, far) + 10 * US
+    for i in range(2 * SLOTS + 6):
+        held('a', take(), base, 38, 96 * (i % 19), t)
+    settle()
+    sc.read(counter('a', 'STALE'))
+    sc.read(counter('a', 'PLAYED'))
+    sc.read(counter('a', 'LATE'))
+    sc.read(reg('DISCONTINUITY'))
+    sc.read(reg('LOST'))
+    sc.read(NEXT_SEQ)
+
+    sc.label('half the timestamp range apart')
+    ahead = (base + 0x7FFFFFFF) & MASK32
+    n = take(3)
+    t = sc.t
+    held('a', n, base + 0x80000000, 38, 0, t)
+    held('b', n, ahead, 38, 0, t + 3 * US)
+    held('a', n + 1, ahead, 38, 96, t)
+    held('a', n + 2, ahead + 0x80000001, 38, 192, t + 10 * US)
+    settle()
+    stale_counts()
+    sc.read(counter('a', 'PLAYED'))
+    sc.read(counter('b', 'PLAYED'))
+    sc.read(reg('LOST'))
+    sc.read(NEXT_SEQ)
+
+    sc.label('timestamps that wrap, a copy from before the wrap')
+    empty()
+    row[0] = 100
+    stamps = [(0xFFFFFA00 + tick * k) & MASK32 for k in range(4)]
+
+    def wrap(path, i, pkt):
+        pkt.ts = stamps[i // 4]
+        if path == 'b' and i == 10:
+            pkt.ts = stamps[1]
+
+    stream(16, gen=40).send('ab', skew={'a': 9 * US}, mutate=wrap)
+    settle()
+    stale_counts()
+    sc.read(counter('a', 'PLAYED'))
+    sc.read(counter('b', 'PLAYED'))
+    sc.read(reg('LOST'))
+    sc.read(NEXT_SEQ)
+
+    sc.label('stale copy first on b, then the copy of a')
+    empty()
+    frame = (stamps[-1] + tick) & MASK32
+
+    def first(path, i, pkt):
+        pkt.ts = frame
+        if i == 5 or (path == 'b' and i == 9):
+            pkt.ts = stamps[-1]
+
+    stream(16, gen=41).send('ab', skew={'a': 9 * US}, mutate=first)
+    settle()
+    stale_counts()
+    sc.read(counter('a', 'PLAYED'))
+    sc.read(reg('LOST'))
+    sc.read(NEXT_SEQ)
+
+    sc.label('path a a frame late')
+    empty()
+    for name in ('DUPLICATE', 'LATE', 'STALE'):
+        sc.write(counter('a', name), 0)
+    stamps = [(frame + tick * (k + 1)) & MASK32 for k in range(4)]
+    st = stream(16, gen=42)
+    st.send('ab', skew={'a': 4 * st.spacing}, mutate=framed(stamps))
+    settle()
+    late = [sc.read(counter('a', name), store=i) for i, name in enumerate(('DUPLICATE', 'LATE', 'STALE'))]
+    sc.total(late)
+    sc.read(counter('b', 'STALE'))
+    sc.read(counter('a', 'PLAYED'))
+    sc.read(reg('LOST'))
+
+    sc.label('frame boundary during a copy on a')
+    empty()
+    sc.write(counter('a', 'DUPLICATE'), 0)
+    sc.write(counter('a', 'STALE'), 0)
+    stamps = [(stamps[-1] + tick * (k + 1)) & MASK32 for k in range(6)]
+    st = stream(24, gen=43)
+    sent = st.send('b', mutate=framed(stamps))
+    offsets = [-2500, -500, 0, 400, 2000]
+    for k, offset in enumerate(offsets):
+        copy = clone(st.packets[4 * k + 3])
+        copy.ts = stamps[k]
+        sc.send_at('a', packet_end_time(sc, sent[4 * k + 4]) + offset * 1000, copy)
+    settle()
+    duplicate = sc.read(counter('a', 'DUPLICATE'), store=0)
+    stale = sc.read(counter('a', 'STALE'), store=1)
+    sc.total([duplicate, stale])
+    sc.read(reg('LOST'))
+
+    sc.label('rxa_reset empties the register of a')
+    empty()
+    frame = (stamps[-1] + tick) & MASK32
+
+    def after_reset(path, i, pkt):
+        pkt.ts = frame if i != 4 else stamps[-2]
+
+    st = stream(8, gen=44)
+    st.send('ab', skew={'a': 9 * US}, only=range(4), mutate=after_reset)
+    settle()
+    sc.write(CONTROL, RXA_RESET)
+    sc.write(CONTROL, 0)
+    st.start = sc.t + 5 * US - 4 * st.spacing
+    st.send('ab', skew={'a': 9 * US}, only=range(4, 8), mutate=after_reset)
+    settle()
+    stale_counts()
+    sc.read(counter('a', 'PLAYED'))
+    sc.read(reg('LOST'))
+
+    sc.label('video_reset with a change to 720p')
+    fmt2 = FORMATS[2]
+    sc.write(CONTROL, VIDEO_RESET | fmt_bits(2))
+    row[0] = 10
+    stream(8, gen=45, fmt=fmt2).send('ab', skew={'a': 9 * US},
+                                     mutate=lambda path, i, pkt: setattr(pkt, 'ts', frame - 6000))
+    settle()
+    stale_counts()
+    sc.read(NEXT_SEQ)
+    sc.write(CONTROL, fmt_bits(2))
+    stamps = [(frame - 3000) & MASK32, (frame - 1500) & MASK32]
+
+    def rearm(path, i, pkt):
+        pkt.ts = stamps[i // 8]
+        if path == 'b' and i == 12:
+            pkt.ts = stamps[0]
+
+    stream(16, gen=46, fmt=fmt2).send('ab', skew={'a': 9 * US}, mutate=rearm)
+    settle()
+    stale_counts()
+    sc.read(reg('LOST'))
+    sc.read(NEXT_SEQ)
+    for path in 'ab':
+        for name in ('PACKETS', 'DUPLICATE', 'LATE', 'PLAYED', 'STALE'):
+            sc.read(counter(path, name))
+    sc.read(reg('DISCONTINUITY'))
+    sc.end(sc.t + 2 * US)
+    return sc
+
+
 RUNS = {
     'workload': run_workload,
     'sequence': run_sequence,
@@ -1023,4 +1223,10 @@ RUNS = {
     'resets': run_resets,
     'burst': run_burst,
     'reset_sweep': run_reset_sweep,
+}
+
+
+# runs of the stale-packet ECO, written only when named
+ECO_RUNS = {
+    'stale': run_stale,
 }
