@@ -302,7 +302,9 @@ further packet of the run while the other path keeps delivering. A single
 stray packet is therefore counted in ``LATE`` and the stream goes on.
 
 A path that has accepted no packet in range or behind for 2 ms is inactive
-(``STATUS``). Both paths are inactive after reset.
+(``STATUS``). Both paths are inactive after reset. A packet counts from its
+last word, when the filter gives its verdict, so a packet that is still
+arriving leaves its path inactive.
 
 Skew tolerance. A copy is played from the path that delivered it first, so the
 output has no gap while the late path trails by less than the window. With
@@ -313,7 +315,7 @@ by more are behind or out of range and are counted in ``DUPLICATE`` or
 
 The window also holds the packets that wait for a row slot. A row can be
 opened once the row three before it has been released, which happens at the
-end of the line two lines before its own (see Line buffer and row release).
+end of the line three lines before its own (see Line buffer and row release).
 Rows that arrive two lines or less before their line therefore do not wait.
 Each further line of lead keeps one row's packets in the window (four in
 1080 with 1,200-byte payloads) and takes them from the skew tolerance. At 8

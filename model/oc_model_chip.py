@@ -440,8 +440,7 @@ class Chip:
         if not self.synced:
             entry = state.slots[s % SLOTS]
             state.run_len = 0
-            state.last_active = t
-            self.schedule_inactive(path, t)
+            run['active'] = True
             if entry is None or entry.free_at(t):
                 self.accept(t, pkt, run)
             else:
@@ -452,8 +451,7 @@ class Chip:
         d = ahead(s, self.next_seq)
         if 0 <= d < 2 * SLOTS:
             state.run_len = 0
-            state.last_active = t
-            self.schedule_inactive(path, t)
+            run['active'] = True
             if stale:
                 run['result'] = 'STALE'
                 return
@@ -468,8 +466,7 @@ class Chip:
             return
         if -SLOTS <= d < 0:
             state.run_len = 0
-            state.last_active = t
-            self.schedule_inactive(path, t)
+            run['active'] = True
             if stale:
                 run['result'] = 'STALE'
             else:
@@ -550,6 +547,10 @@ class Chip:
             if entry is not None:
                 entry.freed = True
             return
+        # activity follows the verdict at the packet's end, as the filter gives it
+        if run.get('active'):
+            self.paths[pkt.path].last_active = t
+            self.schedule_inactive(pkt.path, t)
         if result is None:
             return
         path = pkt.path

@@ -324,15 +324,35 @@ def run_sequence():
     sc.read(NEXT_SEQ)
     sc.read(counter('b', 'LATE'))
     sc.read(reg('DISCONTINUITY'))
+
+    # the read of a packet of 4k + 2 words ends on macro 2, and b's next packet is
+    # written while b is not read
+    sc.label('b plays a packet of six words, then more')
+    n = 0x00000008
+    six = small_packet(n, row=20, pgroups=5, gen=2)
+    six.total = 46
+    sc.send_at('b', sc.t + 1 * US, six)
+    burst('b', [n + 1 + i for i in range(4)], t=sc.t + 4 * US)
+    settle()
+    sc.read(NEXT_SEQ)
+    sc.read(counter('b', 'PLAYED'))
+
     sc.label('b jumps forward and backward')
     burst('b', [0x00100000 + i for i in range(6)])
     settle()
     sc.read(NEXT_SEQ)
-    burst('b', [0x00080000 + i for i in range(6)])
+
+    # path a, reset and silent, is inside a packet in range when b's run restarts
+    # the merge, so the flush drops it
+    t = sc.t
+    burst('b', [0x00080000 + i for i in range(6)], t=t)
+    sc.send_at('a', t + 3 * spacing - 4 * US, small_packet(0x00100006, row=30, pgroups=400, gen=2))
     settle()
     sc.read(NEXT_SEQ)
     sc.read(counter('b', 'LATE'))
     sc.read(reg('DISCONTINUITY'))
+    sc.read(counter('a', 'LATE'))
+    sc.read(counter('a', 'PLAYED'))
     sc.write(IRQ_STATUS, 0x7F)
 
     sc.label('both paths jump forward while both deliver')
@@ -351,15 +371,16 @@ def run_sequence():
     sc.label('tag write beside the loss of its number')
     sc.write(LOSS_TIMEOUT, 20)
     n = 0x0008000D
-    for step in range(-6, 34, 3):
-        t = sc.t + 2 * US
-        sc.send_at('b', t, small_packet(n + 1, row=2, gen=2))
-        sc.send_at('a', t + step * RX_PS, small_packet(n, row=1, gen=2))
-        settle()
-        sc.read(NEXT_SEQ)
-        sc.read(reg('LOST'))
-        sc.write(reg('LOST'), 0)
-        n += 2
+    for late, early, steps in (('a', 'b', range(-6, 34)), ('b', 'a', range(-6, 34, 3))):
+        for step in steps:
+            t = sc.t + 2 * US
+            sc.send_at(early, t, small_packet(n + 1, row=2, gen=2))
+            sc.send_at(late, t + step * RX_PS, small_packet(n, row=1, gen=2))
+            settle()
+            sc.read(NEXT_SEQ)
+            sc.read(reg('LOST'))
+            sc.write(reg('LOST'), 0)
+            n += 2
     sc.read_all_counters()
     sc.end(sc.t + 1 * US)
     return sc
@@ -897,6 +918,21 @@ def run_burst():
     for path in 'ab':
         sc.total([reads[path, 'PACKETS'], reads[path, 'OVERFLOW']])
         sc.total([reads[path, 'HEADER_ERRORS'], reads[path, 'OVERFLOW']])
+
+    # the fifo holds a one-word packet at its head when the reset comes, and no
+    # part of it may count once the reset ends
+    sc.label('rxa_reset in a run of one-beat packets')
+    t = sc.t + SPI_LEAD + 39 * SPI_BIT - 2 * US
+    for i in range(400):
+        sc.send_at('a', t, Packet(0x300 + i, [Header(0, 3, 0, 240)], gen=4, total=2))
+    sc.write(CONTROL, RXA_RESET)
+    sc.at(t + 5 * US)
+    for name in ['PACKETS', 'HEADER_ERRORS', 'OVERFLOW']:
+        sc.write(counter('a', name), 0)
+    sc.write(CONTROL, 0)
+    sc.at(sc.t + 5 * US)
+    for name in ['PACKETS', 'HEADER_ERRORS', 'OVERFLOW']:
+        sc.read(counter('a', name))
     sc.end(sc.t + 1 * US)
     return sc
 
@@ -1008,6 +1044,27 @@ def run_reset_sweep():
         sc.read(counter('a', 'PLAYED'))
         sc.read(counter('a', 'LATE'))
         sc.read(counter('b', 'PLAYED'))
+
+    # path b's first number lies 0x20f ahead, far out of range but with the low
+    # bits of a near one, and path a then skips a number, which must wait for
+    # the loss timeout
+    sc.label('first packets of both paths far apart, then a gap')
+    for step in range(6):
+        reset = sc.rst(sc.t + 1 * US, 54_000)
+        sc.at(reset.t + 54_000 + 1 * US)
+        first = 0x6100 + 4 * step
+        pkt_a = sc.send_at('a', sc.t, tiny_packet(first, 30 + step))
+        end_a = sc.rx['a'].edge(beat_edges(pkt_a)[-1])
+        target = end_a + (step - 3) * 3000
+        last_b = round((target - sc.rx['b'].phase) / sc.rx['b'].period) + 1
+        pkt_b = tiny_packet(first + 0x20F, 31 + step)
+        sc.send('b', last_b - pkt_b.beats() + 1, pkt_b)
+        sc.at(max(end_a, sc.rx['b'].edge(last_b)) + 1 * US)
+        sc.send_at('a', sc.t, tiny_packet(first + 2, 32 + step))
+        sc.at(sc.t + 2 * US)
+        sc.read(NEXT_SEQ)
+        sc.read(reg('LOST'))
+        sc.read(counter('b', 'LATE'))
     sc.end(sc.t + 1 * US)
     return sc
 

@@ -47,8 +47,8 @@ uncertainty.
 | eight scan chains on the shared pins, balanced | 8 chains of 1,188 flops; shift simulation of the final netlist passes | met |
 | window read to line-buffer write at most 7 core cycles | 6 cycles, 7 for the tail bytes of a packet's last window word (RTL assertion, every bench run) | met |
 | drain at least 950 words per 1000 core cycles | 996 (bench `+test=workload`); 994 at SLOTS = 8 | met |
-| coverage 90% of lines and branches | 99.1% of lines and branches | met |
-| mutants | 27 of 30 over all modules, 15 of 20 in control logic | met |
+| coverage 90% of lines and branches | 99.1% of lines and branches; at SLOTS = 8 99.1% of lines (1,533 of 1,547) and of branches (692 of 698) | met |
+| mutants | 27 of 30 over all modules, 15 of 20 in control logic; at SLOTS = 8 28 of 30 and 19 of 20 with the cases of `runs/bench-1.rst` | met |
 | equivalence, RTL against netlist, gate-level simulation | passed | met |
 | no control output unknown after reset | four-state simulation of the final netlist passes | met |
 | pad list in ball-side order | `scripts/pad_list.tcl` passes | met |
@@ -131,6 +131,13 @@ lock,design,bench,mutants,coverage`, the flow through placement and setup
 repair, the placed timing figures in both modes, `signoff run --early` on
 the placed database, the floorplan check (`scripts/check_floorplan.tcl`)
 and the pad list (`scripts/pad_list.tcl`). CI takes about 15 minutes.
+
+The ten bench runs took 24.9 s together at commit 5c700ed, against the
+40 s that sign-off allows so that gate-level and mutant reruns stay short.
+The cases added after it double the simulated time of `+test=sequence`
+(0.93 to 1.88 ms). On a machine loaded by other jobs (load average 10 to
+15 on 15 cores) the ten runs took 37 to 47 s, so the 40 s target holds only
+when the machine is not shared (`runs/bench-1.rst`).
 
 `make signoff` builds the chip to GDS with seal ring and fill, runs
 `signoff run signoff/oystercatcher.toml` in full and then the project's own
