@@ -95,17 +95,13 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-# long nets and repair margins
-# A flop's Q pin (sg13g2_sdfrbpq_1) is held to 300 fF. At 0.227 fF/um of
-# Steiner length and 12 fF of pins, 1,000 um gives 239 fF, 80% of the limit,
-# and a far-end slew of 1.5 ns against 2.507 ns at slow. The margins of 20%
-# cover the capacitance of 95% of the nets over 500 um, whose global-route
-# estimate reads up to 29% low against extraction (runs/rc-1.rst). They
-# apply at the placement and the global-route repair alike.
-export OC_MAX_WIRE_LENGTH = 1000
-export POST_RESIZE_TCL = $(FLOW_DIR)/long_wires.tcl
-export CAP_MARGIN = 20
-export SLEW_MARGIN = 20
+# repair margins
+# The margins of 20% cover the capacitance of 95% of the nets over 500 um,
+# whose global-route estimate reads up to 29% low against extraction
+# (runs/rc-1.rst). At placement they and a 1,000 um wire limit filled a
+# window channel's west mouth to 50.8% after legalization, over the ECO
+# room's 50% (46.1% without them), so the margins are set for the
+# global-route repair only, in flow/global_route.tcl.
 
 # setup repair after placement
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl

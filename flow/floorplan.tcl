@@ -96,3 +96,20 @@ if { $delay_cells == 0 } {
   utl::error FLW 212 "no video delay cells found"
 }
 utl::info FLW 213 "$delay_cells video delay cells kept from resizing"
+
+# The nets between two delay cells are kept as well, because the resizer
+# stops when it cannot buffer in front of a dont_touch load (RSZ-3006).
+set chain_nets 0
+foreach net [$block getNets] {
+  set inside 1
+  foreach iterm [$net getITerms] {
+    if { ![[$iterm getInst] isDoNotTouch] } {
+      set inside 0
+    }
+  }
+  if { $inside && [llength [$net getITerms]] > 1 && [llength [$net getBTerms]] == 0 } {
+    $net setDoNotTouch 1
+    incr chain_nets
+  }
+}
+utl::info FLW 214 "$chain_nets nets inside the video delay chains kept"

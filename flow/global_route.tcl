@@ -16,3 +16,7 @@ set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 set_routing_layers -signal Metal2-Metal5
+
+# repair margins for the global-route repair (flow/config.mk)
+set ::env(CAP_MARGIN) 20
+set ::env(SLEW_MARGIN) 20
