@@ -8,7 +8,8 @@ views. A second pass over the plan worked five more cases (S1 to S5). Each row
 gives the failing case, its severity, the fix taken into the specification or
 the reason for none, and the test or run that covers it. Bench runs are named
 by their ``+test`` argument. Rows A1 and A2 come from sign-off (run route-1
-and its size report) and changed the design after RTL freeze.
+and its size report) and changed the design after RTL freeze. Rows E1 and E2
+come from the model and bench runs of the stale-packet ECO.
 
 .. list-table::
    :header-rows: 1
@@ -215,3 +216,25 @@ and its size report) and changed the design after RTL freeze.
      - every bench run at ``SLOTS`` = 8, ``+test=frame_pulse`` (five-word
        packets read back to back behind one waiting row, path B trailing by
        ``SLOTS`` - 4 packets), the size check
+   * - E1
+     - A packet played with a timestamp far ahead of the stream makes every
+       later packet stale, so the merge plays nothing more until a restart.
+       That needs the numbers to run out of range and the other path to have
+       had nothing in range or behind for 2 ms. With one packet 2^30 ahead,
+       2 x ``SLOTS`` + 3 packets are counted in ``STALE_A`` before the
+       restart.
+     - medium
+     - None in the RTL. Such a timestamp comes only from a faulty sender, the
+       restart ends the stall, and the interface states the case.
+     - ``+test=stale`` (a frame far ahead, until a restart)
+   * - E2
+     - The trailing path's copies of a frame's last packets arrive after the
+       merge has begun the next frame, so they are counted in ``STALE`` and
+       no longer in ``DUPLICATE``.
+     - low
+     - The stale rule comes before the range rules, as the requirements'
+       rule drops any such copy. The interface states that ``STALE`` takes
+       these copies, about one for each packet time of skew at every frame
+       boundary.
+     - ``+test=stale`` (timestamps that wrap, path a a frame late, with the
+       sum of ``DUPLICATE_A``, ``LATE_A`` and ``STALE_A`` checked)

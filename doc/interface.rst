@@ -223,6 +223,8 @@ writes only an accepted packet into its window.
 #. A malformed header or a packet of fewer than 20 bytes is counted in
    ``HEADER_ERRORS`` and dropped.
 #. A packet longer than a slot is counted in ``OVERSIZE`` and dropped.
+#. A stale packet (see Stale packets below) is counted in ``STALE`` and
+   dropped, unless it restarts the merge.
 #. While the merge is not synchronized, the packet is accepted when the
    path's slot s mod ``SLOTS`` is free, and otherwise dropped and counted in
    ``OVERWRITE``.
@@ -297,8 +299,9 @@ or behind for 2 ms (206,000 core cycles): every tag of both windows is freed,
 except that the slot of a packet in play stays busy until the merge has issued
 the read of its last word, packets that are being written are dropped, ``DISCONTINUITY`` counts one, the
 merge becomes unsynchronized and this packet is accepted as the first of the
-new sequence. Otherwise the packet is counted in ``LATE``, and so is every
-further packet of the run while the other path keeps delivering. A single
+new sequence. Otherwise the packet is counted in ``LATE`` (``STALE`` if it is
+stale), and so is every further packet of the run while the other path keeps
+delivering. A single
 stray packet is therefore counted in ``LATE`` and the stream goes on.
 
 A path that has accepted no packet in range or behind for 2 ms is inactive
@@ -324,6 +327,62 @@ lines the waiting packets fill the window, so the first packet of the next
 row can find its slot still held, and it is then dropped and counted in
 ``OVERWRITE``. The lead follows from the frame pulse against the sender, both
 of which are set outside the chip.
+
+Stale packets
+~~~~~~~~~~~~~
+
+The stale-packet filter is added to the signed-off chip as an ECO. The frozen
+database does not have it and reads 0 at 0x1A and 0x2A.
+
+Each path holds the frame being assembled in a frame register. It is the RTP
+timestamp of the packet that the merge most recently played into the line
+buffer. Every packet of a frame, or of a field in 1080i, carries the same
+timestamp, so the register changes with the first packet of each frame. It
+takes a packet's timestamp from the seventh core cycle after the cycle in
+which the merge commits to that packet. A packet played while ``video_reset``
+is 1, whose words are discarded, loads nothing, and neither does a packet that
+the merge committed to before a restart.
+
+A timestamp T precedes the frame F when (F - T) mod 2^32 lies between 1 and
+2^31, which is when T - F read as a signed 32-bit number is negative. A
+timestamp equal to F or up to 2^31 - 1 ahead of it does not precede F, and one
+exactly 2^31 away does.
+
+A packet is stale when the merge is synchronized, the frame register of its
+path holds a frame and the packet's timestamp precedes it. The filter makes
+this check once, one core cycle after it takes the packet's second word, and
+a later change of the register leaves the verdict as it is. None of a stale
+packet's words is written into the window and its tag is never written. The
+exception is an out-of-range packet that completes a run of four and restarts
+the merge, which is accepted as the first of the new sequence. A stale packet
+counts in a run of out-of-range packets like any other, and a stale packet in
+range or behind ends the run and keeps its path active.
+
+A stale copy holds no slot, so the other path's copy of the same number is
+judged as if the stale copy had never arrived. That copy carries the same
+timestamp and is normally stale as well, and the number is then declared lost
+by the loss rule. A copy with a timestamp that does not precede the frame is
+accepted and can be played.
+
+Both registers are emptied by ``rst_n``, while the merge is not synchronized
+(after reset and after a restart) and while ``video_reset`` is 1. A path reset
+empties the register of that path only. ``FORMAT`` is changed under
+``video_reset``, so a new format always starts with empty registers. An empty
+register makes no packet stale, and the next packet played sets it whatever
+its timestamp.
+
+The trailing path's copies of the last packets of a frame can reach the
+filter after the merge has begun the next frame. They are then counted in
+``STALE`` in place of ``DUPLICATE``, about one for each packet time of skew
+at every frame boundary. A path that trails by a whole frame is stale for all
+its packets except those that arrive before the leading path's copy of the
+same place in the next frame is played.
+
+A played packet whose timestamp lies far ahead of the stream makes every
+later packet stale, so the merge plays nothing more. The stream returns only
+through a restart, once the numbers have run out of range and the other path
+has had no packet in range or behind for 2 ms. Such a timestamp comes only
+from a faulty sender, and the chip does not guard against it further.
 
 Video path
 ----------
@@ -592,6 +651,11 @@ address reads 0.
      - RC
      - 0
      - packets of path A dropped at a full receive FIFO
+   * - 0x1A
+     - ``STALE_A``
+     - RC
+     - 0
+     - stale packets of path A (stale-packet ECO)
    * - 0x20 to 0x27
      - path B counters
      - RC
@@ -607,6 +671,11 @@ address reads 0.
      - RC
      - 0
      - packets of path B dropped at a full receive FIFO
+   * - 0x2A
+     - ``STALE_B``
+     - RC
+     - 0
+     - stale packets of path B (stale-packet ECO)
    * - 0x30
      - ``LOST``
      - RC
@@ -669,7 +738,7 @@ Resets
      - 4 cycles of ``pix_clk`` (54 ns), with every clock running
    * - ``rxa_reset`` (``rxb_reset``)
      - capture, FIFO, filter and window tags of path A (B), and the path's
-       run and activity state
+       run and activity state and frame register
      - 8 cycles of ``rxa_clk`` (``rxb_clk``), which any SPI write exceeds
    * - ``video_reset``
      - depacketizer, line buffer state and raster
@@ -729,3 +798,7 @@ Order of simultaneous requests
      - the new value acts from the core cycle after the write arrives
    * - path reset and a packet in play from that path
      - the packet is played to its end
+   * - frame register load and a packet's stale check in one cycle
+     - the check sees the register as it was before the cycle
+   * - frame register load and its emptying in one cycle
+     - the register is emptied

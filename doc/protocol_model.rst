@@ -269,6 +269,22 @@ reported by the model, in 131 s for all eight.
      - write waited too long
      - 6
 
+Stale-packet ECO
+----------------
+
+The stale-packet filter (Interface, Stale packets) drops a packet at the
+filter's decision, before the packet takes a slot or writes a tag, and its
+frame register is loaded from the read pipeline without touching a tag or a
+slot. In the message model such a drop is the step of a packet that the
+network never delivers, except that the packet still counts for its path's
+activity and its run, which the model already lets change at any time. The
+stale packet that restarts the merge is accepted as before. The ECO therefore
+changes no ownership, data or order rule of either model, and the models were
+not changed or run again for it. The hazard of a played timestamp far ahead of
+the stream, after which every packet is stale until a restart, depends on
+timestamps, which the models leave out. It is covered by the bench run
+``stale``.
+
 What the models leave out
 -------------------------
 

@@ -443,6 +443,76 @@ level ``running``.
 ``oc_regs`` (core) synchronizes the SPI toggles and the raster's events, holds
 the registers and counters and drives ``irq``.
 
+Stale-packet filter
+-------------------
+
+The stale-packet filter of Interface, Stale packets, is an ECO on the
+signed-off database. The frozen RTL, testbench and cases stay as they are,
+and ``make eco-rtl`` copies them to ``build/eco`` and applies
+``eco/stale_filter.patch``, which changes ``oc_rx_filter``, ``oc_merge``,
+``oc_regs`` and ``oc_core``, and the testbench's register names and case
+folder (``build/eco/tests/cases``). The model writes the run ``stale`` for the
+patched copy (``python3 model/oc_model.py --out DIR stale``), and
+``signoff/oystercatcher_eco.toml`` names the patched copy's ``design.json``.
+
+Each filter gets a 32-bit frame register, its valid flag and a 32-bit compare
+in the receive strip, beside the window macros. The merge sends the frame to
+both filters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Driven by
+     - Meaning
+   * - ``frame_load``
+     - ``oc_merge``, a flop
+     - ``frame_timestamp`` is the frame of the packet being delivered
+   * - ``frame_timestamp[31:0]``
+     - ``oc_merge``, bits 31:0 of ``prev``
+     - bytes 4 to 7 of the packet's first window word
+   * - ``frame_clear``
+     - ``oc_merge``, a flop
+     - the merge was not synchronized or ``video_reset`` was 1 in the cycle
+       before
+   * - ``ev_stale``
+     - ``oc_rx_filter``, a flop
+     - one stale packet, to ``STALE_A`` (0x1A) or ``STALE_B`` (0x2A)
+
+The merge commits to a packet in cycle c and issues its first read in c + 1.
+The first word arrives at the header strip in c + 5, where ``prev`` takes it
+at the end of the cycle while ``frame_load`` is set, so the filter loads the
+register at the end of c + 6 and holds the new frame from c + 7. The load
+reuses ``prev``, and ``frame_load`` is 1 only when the packet's record has
+``discard`` at 0. ``frame_clear`` wins over ``frame_load`` in the filter.
+
+A packet committed before a restart can deliver its first word after it. The
+last such commit falls in the cycle r of ``restart_in`` at the latest, so its
+load comes by r + 6. The new stream's first tag is that of the restart packet
+or of a packet accepted after the flush, which is written no earlier than
+r + 5, so ``synced`` rises at r + 7 at the earliest and ``frame_clear`` holds
+until r + 7. The old frame is therefore always emptied again, and no mark
+for old packets is needed. No bench run reaches a load after ``restart_in``,
+so this rests on the cycle count above.
+
+The filter subtracts the frame from bits 31:0 of ``held_word0`` and registers
+the sign, qualified by the valid flag, in ``SNAPSHOT`` with the other
+snapshots. In ``DECIDE`` a stale packet that does not restart the merge gets
+no write and none of the classes accept, duplicate and overwrite, and its
+class is carried to ``CLOSE`` and reported with the other counter events. The
+run count, the restart and the activity timer take the packet as before, and
+an assertion checks that no tag is written for a stale packet.
+
+Latency is unchanged. The check lies ahead of the window write, and the
+merge's additions sit beside the read pipeline and feed nothing into it, so
+window read to line-buffer write stays at six cycles, and seven for a
+packet's tail, under the assertion in ``oc_core``.
+
+The frame crosses the window column to both filters in one cycle, from flops
+in the merge to the register in the filter, as ``next_seq`` does. The compare
+runs from flops to a flop inside the filter. The two counters are placed with
+the other counters in ``oc_regs``, outside the receive strip.
+
 Timing budgets
 --------------
 

@@ -82,37 +82,21 @@
    output logic                 ev_lost,
    output logic                 ev_discontinuity,
    output logic                 ev_played_a,
-@@ -567,6 +571,18 @@
-   logic  record_two [2];
-   logic  record_discard [2];
- 
-+  // a packet committed before a restart belongs to the old stream and sets no frame
-+  logic record_old [2];
-+
-+  always_ff @(posedge clk) begin
-+    if (restart_in) begin
-+      record_old[0] <= 1'b1;
-+      record_old[1] <= 1'b1;
-+    end else if (commit) begin
-+      record_old[record_next] <= 1'b0;
-+    end
-+  end
-+
-   always_ff @(posedge clk) begin
-     if (commit) begin
-       record_line[record_next] <= lb_query_line;
-@@ -715,6 +731,20 @@
+@@ -715,6 +719,23 @@
      end
    end
  
 +  // frame of the packet delivered last, for the filters' stale check. prev holds the
-+  // first word in the cycle of the load, and the timestamp is in its bytes 4 to 7
++  // first word in the cycle of the load, and the timestamp is in its bytes 4 to 7.
++  // A packet committed before a restart loads at most six cycles after restart_in,
++  // and frame_clear stays 1 until at least the seventh, since the new stream's first
++  // tag comes later, so the old frame is emptied again
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      frame_load <= 1'b0;
 +      frame_clear <= 1'b1;
 +    end else begin
-+      frame_load <= arrive && word_first && !record_discard[word_record] && !record_old[word_record];
++      frame_load <= arrive && word_first && !record_discard[word_record];
 +      frame_clear <= !synced || video_reset;
 +    end
 +  end
