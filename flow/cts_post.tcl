@@ -8,6 +8,9 @@ set ::clock_tree_built 1
 source $::env(OC_FLOW_SDC)
 estimate_parasitics -placement
 
+# taps and clock gates balanced at the registers
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 proc clock_pin_of { inst } {
   foreach iterm [$inst getITerms] {
     if { [[$iterm getMTerm] getSigType] eq "CLOCK" } {

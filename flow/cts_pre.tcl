@@ -35,3 +35,6 @@ foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
   odb::dbRegion_destroy $region
 }
+
+# core_clk trunk and taps, built ahead of the leaf trees
+source [file join [file dirname [info script]] clock_trunk.tcl]

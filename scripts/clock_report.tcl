@@ -120,6 +120,9 @@ verdict [expr {[llength $unclocked] == 0}] "unclocked registers" \
 
 # insertion delay and skew
 # vid_clk clocks no register, so its figure is the arrival at its pad's pin.
+# The macro clock pins are left out of the skew, since they lead by design.
+set skew_limit 0.4
+set skews {}
 puts [format "%-9s %9s %9s %9s %9s %9s" domain registers min_ns max_ns mean_ns skew_ns]
 foreach name $domains {
   set values [dict get $arrivals $name]
@@ -139,6 +142,10 @@ foreach name $domains {
   }
   lassign [stats $values] low high mean
   puts [format "%-9s %9d %9.3f %9.3f %9.3f %9.3f" $name [llength $values] $low $high $mean [expr {$high - $low}]]
+  lappend skews $name [expr {$high - $low}]
+}
+foreach {name skew} $skews {
+  verdict [expr {$skew < $skew_limit}] "skew $name" [format "%.3f ns against %.1f ns" $skew $skew_limit]
 }
 
 # slew on the tree
@@ -161,6 +168,28 @@ foreach net [sta::find_all_clk_nets] {
 puts [format "clock tree: %d pins, worst slew %.3f ns at %s, at the pads %.3f ns at %s" $tree_pins \
   [dict get $worst chip] [dict get $worst_pin chip] [dict get $worst board] [dict get $worst_pin board]]
 
+# slew at the clock pins of registers and macros
+# Sign-off holds every clock pin to 150 ps at the typical corner. The tree is
+# held to that figure here at the slow and the fast corner, so that it meets
+# it with the margin of the slow corner.
+set slew_limit 0.150
+set slew_worst 0.0
+set slew_pin ""
+set slew_over 0
+set clock_pins [concat [all_registers -edge_triggered -clock_pins] [all_registers -level_sensitive -clock_pins]]
+foreach pin $clock_pins {
+  set slew [get_property $pin slew_max]
+  if {$slew > $slew_limit} {
+    incr slew_over
+  }
+  if {$slew > $slew_worst} {
+    set slew_worst $slew
+    set slew_pin [get_full_name $pin]
+  }
+}
+verdict [expr {[llength $clock_pins] > 0 && $slew_over == 0}] "clock pin slew" \
+  [format "worst %.3f ns at %s, %d of %d pins over %.3f ns" $slew_worst $slew_pin $slew_over [llength $clock_pins] $slew_limit]
+
 # utilization
 # Fill and decap are left out (LEF class CORE SPACER), as in the floorplan's
 # count, which the 52% target refers to.
@@ -176,15 +205,13 @@ if {$corner eq "slow"} {
   puts [format "core utilization %.2f%% (target 52%%)" [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]]
 }
 
-# macro clock lead, slow corner
+# macro clock lead
 # The memories need about 1.0 ns of hold on their inputs at the slow corner,
 # and the tree lets each macro clock pin lead its registers by about 0.8 ns.
 # Below 0.5 ns hold repair must add more than half a nanosecond of delay on
 # every input pin. Above 1.1 ns the lead exceeds the hold that it serves and
-# only takes setup from the paths into the macro.
-if {$corner ne "slow"} {
-  finish
-}
+# only takes setup from the paths into the macro. The band is held at both
+# corners.
 set lead_low 0.5
 set lead_high 1.1
 set passing {^sg13g2_(buf|inv|dlygate|dlyb)}
