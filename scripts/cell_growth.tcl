@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
   set kind logic
   if { [string match sg13g2_tie* [$master getName]] } {
     set kind tie
-  } elseif { [string match sg13g2_dlygate* [$master getName]] && [string match *u_delay* $leaf] } {
+  } elseif { [string match u_video_delay/* [$inst getName]] } {
     set kind video_delay
   } else {
     foreach {name pattern} $kinds {
