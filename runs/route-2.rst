@@ -1,0 +1,143 @@
+route-2: SLOTS = 8 with the video delay, through the tree and the test-mode hold repair
+=======================================================================================
+
+The chip was built from a fresh clone with an empty build folder at eight
+threads, first at commit 8fe0475 and then, after four flow fixes found on
+the way (below), at commit 632c0e6 by ``make route``. The RTL is the frozen
+RTL with SLOTS = 8 and ``oc_video_delay`` in front of the video pads. The
+run reached the tree and the hold repair of the test modes, and global
+routing had started when these figures were taken. It gives no routed or
+signed-off figures.
+
+Outline at 52%
+--------------
+
+SLOTS = 8 gives 38,791 synthesized cells in sign-off's count. The floorplan
+script sizes the core to 52% of standard cells and macros after scan
+insertion, and gives a die of 2,789 x 4,326 um (12,065,214 um2) and a core
+of 2,112.96 x 3,647.7 um (7,707,444 um2) at (337.92, 340.2). At SLOTS = 16
+the die was 2,849 x 4,326 um. The macros take 3,168,238 um2 of the core
+either way, so the core narrows by only 60 um.
+
+Fixes on the way
+----------------
+
+The floorplan's buffer removal (``REMOVE_ABC_BUFFERS``) deleted all 212
+cells of the video delay, since they are buffers to it. They are now marked
+dont_touch in ``flow/floorplan.tcl`` ahead of that step. global_connect then
+left their supply pins open::
+
+  [ERROR FLW-0301] supply pin u_video_delay/g_bit\[0\].g_stage\[0\].u_delay/VDD is unconnected
+
+so ``flow/pdn.tcl`` releases them while it connects the supplies. The scan
+stitch traced each chain's tail back from its video pad through buffers
+only, and now also through delay cells. The 1,000 um long-wire pass of
+run rc-1 stopped on a net into the delay chain::
+
+  [ERROR RSZ-3006] Failed to insert buffer before loads for net vid_data_scan\[0\]
+
+and, once those nets were held out, the pass and the 20% repair margins
+filled the west mouth of a window B channel to 50.8% after legalization,
+over the 50% kept for the ECO::
+
+  [INFO FLW-0402] ECO region 538.1 1629.2 638.1 1829.5 um: 50.8% placed
+  [ERROR FLW-0403] ECO regions reach 50.8%, limit 50%
+
+The margins now apply at the global-route repair only, and the long-wire
+pass is dropped. A trial with partial placement blockages of 30% over the
+mouths kept them at 11% after global placement, but the resizer then
+stopped on a net between two delay cells that placement had pulled apart
+(RSZ-3006 on ``u_video_delay/g_bit[5].chain[3]``), so the nets inside the
+chains are now dont_touch too. The blockages were not taken further.
+
+Two placement regions were also tried, an east strip for the raster and
+the video path and a region for the register block above the line-buffer
+column. Both stopped the legalizer on a line-buffer flop left by global
+placement in the east strip (DPL-0036), whether the region was exclusive or
+inclusive, because the legalizer keeps every cell of no group out of a
+region. They were dropped.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - placement, setup repair only
+     - 694 setup endpoints repaired but 21, all on ``vid_data``
+       (-6.02 ns, ideal clocks, where the forwarded clock's pad delay is not
+       counted); no hold buffers
+   * - ``scripts/check_floorplan.tcl`` on the placement
+     - passes: utilization 52.66%, 8,295 scan flops in chains of 1,036 and
+       1,037, receive strip 43.1%, ECO room at most 46.6%
+   * - ``signoff run --early`` on the placement
+     - sdc, constrained and exceptions pass
+   * - tree and its hook, flow constraints
+     - macro leads 0.609 to 0.879 ns (all 16 within 0.5 to 1.1); 2,088 hold
+       buffers; setup -7.49 ns and hold -1.71 ns after repair, both
+       corners in one session
+   * - hold in ``shift``
+     - -4.97 ns (595 endpoints) to +0.05 ns with 1,081 buffers
+   * - hold in ``capture``
+     - -3.21 ns (475 endpoints) to -0.07 ns with 6 more buffers
+
+Cells by the step that added them (``scripts/cell_growth.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - route-1 final (SLOTS = 16)
+     - route-2 placement
+     - route-2 after tree and hold
+   * - synthesized logic and ties
+     - 50,111
+     - 44,509
+     - 44,560
+   * - video delay
+     - none
+     - 212
+     - 212
+   * - fanout buffers
+     - 5,993
+     - 5,021
+     - 5,004
+   * - long-wire and slew buffers
+     - 821
+     - 1,030
+     - 1,077
+   * - setup repair
+     - 38
+     - 44
+     - 148
+   * - hold buffers
+     - 4,595 (1,304 of them at placement)
+     - 0
+     - 3,175
+   * - clock tree
+     - 4,141 (167,640 um2)
+     - none
+     - 3,185 (130,098 um2)
+   * - antenna diodes
+     - 966
+     - not yet
+     - not yet
+   * - utilization
+     - 55.77%
+     - 52.66%
+     - 55.10%
+
+The fanout buffers serve the scan enable, the test mode and the resets,
+which each reach thousands of flops against the cells' fanout limit of 8.
+The tie cells (8,949) hold the reset pins of flops without a reset, one
+cell a flop, as synthesis gives them.
+
+Not checked
+-----------
+
+The setup and hold figures after the tree come from the flow's one session
+with both corners, which mixes the forwarded video clock's latency, so the
+-7.49 ns and -1.71 ns were not read path by path. No routed database, GDS
+or sign-off run came from this run.

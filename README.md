@@ -10,17 +10,25 @@ Registers are reached over SPI. The core runs at 103 MHz, with eight
 ![routed chip](doc/images/routed.png)
 
 The chip is not signed off. It has been through one complete pass to GDS
-with seal ring and fill, and through a full sign-off run in both modes, whose
-misses are listed below and in `signoff/pending`.
+with seal ring and fill at SLOTS = 16 (run route-1), and through a full
+sign-off run, whose misses are listed below and in `signoff/pending`. The
+RTL has since changed to SLOTS = 8 with a designed video output delay, and
+the layout of that RTL has reached the clock tree and the test-mode hold
+repair (run route-2), not yet routing or sign-off.
 
 ## RTL freeze
 
-The RTL is frozen at commit 67ce353. After freeze an RTL change needs a
-reason from a report, a review or a failing test.
+The RTL is frozen at commit 2f91518. After freeze an RTL change needs a
+reason from a report, a review or a failing test. Two changes were made
+after the first freeze at 67ce353: SLOTS went from 16 to 8, from sign-off's
+size report (43,412 cells against the specified size of about 31,000), and
+`oc_video_delay` holds the video data back against the forwarded clock,
+from run route-1's video output hold (review rows A1 and A2).
 
 ## Targets and results
 
-Figures come from run route-1 of `runs/runs.rst`: a fresh clone with an
+Figures come from run route-1 of `runs/runs.rst`, at SLOTS = 16 and
+without the video delay, unless a row says otherwise: a fresh clone with an
 empty build folder, built by `make cts`, `make route` and
 `make signoff SIGNOFF_ARGS=--record` at commit af17037 (RTL as at
 67ce353). Two fixes to the tree and global-route hooks were pulled into the
@@ -56,11 +64,15 @@ uncertainty.
 | DRC with seal ring and fill | 212 markers (80 M4.b, 132 NW.b1), all where two line-buffer macros stood 0.19 um apart; density clean | missed, floorplan fixed after the run |
 | routing on Metal2 to Metal5 | clean router check; the 72 signal pads' bond-pad pins lie on TopMetal2 (see below) | tool row |
 
-The die is 2,849 x 4,326 um (12,324,774 um2) and the core 2,173.44 x
-3,647.7 um (7,928,057 um2). The west pad row of 46 pads sets the height, and
-52% utilization of standard cells and macros at the floorplan sets the width.
-The routed chip has 66,665 placed cells (no fill) with 1,253,533 um2 of cell
-area and 3,168,238 um2 of macros.
+At SLOTS = 8 the die is 2,789 x 4,326 um (12,065,214 um2) and the core
+2,112.96 x 3,647.7 um (7,707,444 um2) at (337.92, 340.2), from run route-2.
+The west pad row of 46 pads sets the height, and 52% utilization of standard
+cells and macros after scan insertion at the floorplan sets the width.
+Utilization is 52.66% after placement and 55.10% after the tree and the
+hold repair of all three modes (`scripts/cell_growth.tcl`). Run route-1 at
+SLOTS = 16 had a die of 2,849 x 4,326 um, and its routed chip had 66,665
+placed cells (no fill) with 1,253,533 um2 of cell area and 3,168,238 um2 of
+macros.
 
 Flat timing across levels does not apply: the chip is one flat block.
 
@@ -86,18 +98,25 @@ Closed:
   antenna, parasitics, corners, power, ir, lvs, sdc, constrained,
   exceptions
 - the project's own checks: scan shift through every chain, four-state
-  simulation after reset, pad list, clock report, capture-mode timing and
-  grid current density (results in `runs/route-1.rst`)
+  simulation after reset, pad list, clock report and grid current density
+  (results in `runs/route-1.rst`)
+- the `capture` timing mode in the sign-off configuration, with the locked
+  budget, and hold repair of `shift` and `capture` after the tree, a session
+  a mode (`flow/hold_modes.tcl`)
+- setup repair only at placement (`flow/place_setup_repair.tcl`), so hold
+  is repaired once the tree is built, and wire parasitics fitted to
+  sign-off's extraction for every stage's estimate (`runs/rc-1.rst`)
 
 Open, each with its row and figure in `signoff/pending`:
 
 - setup in `func` (window B read data, -1.535 ns) and the slew and
   capacitance limits on long nets, which the global-route repair did not
   see with its estimated parasitics
-- hold of the video outputs against the forwarded clock, which needs a
-  delay of about 2 ns at the fast corner on each data path, and hold in
-  `shift` at inputs and chain heads against the 3 to 5 ns of core tree
-  insertion
+- hold of the video outputs against the forwarded clock, now designed in
+  by `oc_video_delay` (0.12 ns of derived hold margin at fast and 0.15 ns
+  of setup margin at slow) but not yet timed on a routed chip, and hold in
+  `shift` and `capture` at inputs and chain heads against the core tree,
+  repaired in run route-2 on estimated parasitics but not yet routed
 - clock slew at the window tag flops, whose gated trees span up to 800 um,
   and 2.1 ns of skew inside `core_clk`
 - the 72 signal pads' pins on TopMetal2: sign-off's layer check counts the
@@ -110,9 +129,17 @@ Open, each with its row and figure in `signoff/pending`:
   1.1 ns band of `scripts/clock_report.tcl`) and utilization of 55.77% on
   the routed chip against the floorplan check's 52% band
 - the `capture` timing mode, which the locked limits now budget and
-  sign-off times; run route-1 timed it with `scripts/capture_timing.tcl`,
-  since removed, which missed hold by 4.038 ns at slow
-- no ECO yet
+  sign-off times but has not yet run on a layout; run route-1 timed it with
+  a script of the project, since removed, which missed hold by 4.038 ns at
+  slow
+- no routed run at SLOTS = 8: run route-2 stopped at global routing when
+  the session ended; the slew and capacitance margins act only at the
+  global-route repair, since at placement they took the ECO room past its
+  50% (`runs/route-2.rst`)
+- the core_clk trunk built by script, the gated tag subtrees, the repair
+  stage on the routed database with extracted parasitics, and the ECO of
+  the stale-packet filter (its patch in `eco/` and `make eco-rtl` exist;
+  the physical ECO does not)
 
 ## Building and testing
 
