@@ -233,32 +233,49 @@ module merge_latency
   end
 
   // the slot being read stays held until its last read, unless its path was reset
-  // after the decision to play it
-  logic reset_since_a;
-  logic reset_since_b;
+  // after the decision to play it. The next decision can fall on the last read of
+  // the packet before, so the flag of the decided packet moves to the read at the commit.
+  logic reset_decided_a;
+  logic reset_decided_b;
+  logic reset_read_a;
+  logic reset_read_b;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reset_since_a <= 1'b0;
+      reset_decided_a <= 1'b0;
+      reset_read_a <= 1'b0;
     end else if (path_reset_a) begin
-      reset_since_a <= 1'b1;
-    end else if (u_merge.go && !u_merge.found_on_b) begin
-      reset_since_a <= 1'b0;
+      reset_decided_a <= 1'b1;
+      reset_read_a <= 1'b1;
+    end else begin
+      if (u_merge.go && !u_merge.found_on_b) begin
+        reset_decided_a <= 1'b0;
+      end
+      if (u_merge.commit && !u_merge.found_on_b) begin
+        reset_read_a <= reset_decided_a;
+      end
     end
 
     if (!rst_n) begin
-      reset_since_b <= 1'b0;
+      reset_decided_b <= 1'b0;
+      reset_read_b <= 1'b0;
     end else if (path_reset_b) begin
-      reset_since_b <= 1'b1;
-    end else if (u_merge.go && u_merge.found_on_b) begin
-      reset_since_b <= 1'b0;
+      reset_decided_b <= 1'b1;
+      reset_read_b <= 1'b1;
+    end else begin
+      if (u_merge.go && u_merge.found_on_b) begin
+        reset_decided_b <= 1'b0;
+      end
+      if (u_merge.commit && u_merge.found_on_b) begin
+        reset_read_b <= reset_decided_b;
+      end
     end
 
-    if (started && rst_n && rd_req_a && !reset_since_a) begin
+    if (started && rst_n && rd_req_a && !reset_read_a) begin
       assert (held_a[rd_slot_a]);
     end
 
-    if (started && rst_n && rd_req_b && !reset_since_b) begin
+    if (started && rst_n && rd_req_b && !reset_read_b) begin
       assert (held_b[rd_slot_b]);
     end
   end

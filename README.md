@@ -141,6 +141,12 @@ Open, each with its row and figure in `signoff/pending`:
   the stale-packet filter (its patch in `eco/` and `make eco-rtl` exist;
   the physical ECO does not)
 
+The merge's bounded proof (`formal/latency.sby`, outside sign-off and CI)
+fails at step 20: after a path reset the slot of the packet still being
+read can take a new packet, which the merge does not see until the old
+reads end, so a loss that falls due meanwhile declares its number lost
+while a window holds it (`runs/bench-1.rst`).
+
 ## Building and testing
 
 The project needs the installed OpenROAD-flow-scripts (`$FLOW_HOME`), the
@@ -162,9 +168,9 @@ and the pad list (`scripts/pad_list.tcl`). CI takes about 15 minutes.
 The ten bench runs took 24.9 s together at commit 5c700ed, against the
 40 s that sign-off allows so that gate-level and mutant reruns stay short.
 The cases added after it double the simulated time of `+test=sequence`
-(0.93 to 1.88 ms). On a machine loaded by other jobs (load average 10 to
-15 on 15 cores) the ten runs took 37 to 47 s, so the 40 s target holds only
-when the machine is not shared (`runs/bench-1.rst`).
+(0.93 to 1.88 ms). On a machine loaded by other jobs (load average 6 to
+15 on 15 cores) the ten runs took 34 to 47 s, so the 40 s target holds only
+when the machine is not heavily shared (`runs/bench-1.rst`).
 
 `make signoff` builds the chip to GDS with seal ring and fill, runs
 `signoff run signoff/oystercatcher.toml` in full and then the project's own
