@@ -190,9 +190,9 @@ SIGNOFF_PARASITICS = build/signoff/oystercatcher/parasitics
 $(eval $(call stamp,route_repair,flow/route_repair.tcl))
 
 .PHONY: route-repair
-route-repair: $(REPAIR_RESULTS)/6_final.gds
+route-repair: $(REPAIR_RESULTS)/6_final_sealed.gds
 
-$(REPAIR_RESULTS)/6_final.gds: $(FINAL) $(STAMPS)/route_repair.sha
+$(REPAIR_RESULTS)/6_final_sealed.gds: $(FINAL) $(STAMPS)/route_repair.sha
 	rm -rf $(REPAIR_RESULTS)
 	mkdir -p $(REPAIR_RESULTS)/parasitics
 	for corner in slow:slow_1p08V_125C:1.12 fast:fast_1p32V_m40C:0.88; do \
@@ -207,6 +207,7 @@ $(REPAIR_RESULTS)/6_final.gds: $(FINAL) $(STAMPS)/route_repair.sha
 	$(ORFS) FLOW_VARIANT=route_repair run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl \
 		RUN_LOG_NAME_STEM=5_4_route_repair
 	$(ORFS) FLOW_VARIANT=route_repair do-6_report do-gds
+	bash flow/gds_finish.sh $(REPAIR_RESULTS)/6_final.gds $(REPAIR_RESULTS)/6_final_sealed.gds
 
 # stale-packet filter ECO: a copy of the frozen RTL, bench and cases with
 # eco/stale_filter.patch applied, its bench case from the model, and the

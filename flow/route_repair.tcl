@@ -1,0 +1,109 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../base/6_final.odb ../base/6_final.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# extracted parasitics, one file a corner
+# The files hold hierarchical names with slashes, so the divider that each
+# file declares is used while it is read.
+foreach corner [sta::scenes] {
+  set spef $::env(RESULTS_DIR)/parasitics/$corner.spef
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+  read_spef -corner $corner $spef
+  sta::set_path_divider /
+}
+
+report_check_types -max_slew -max_capacitance -violators -format end
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# cells as routed
+set routed [dict create]
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set pins [dict create]
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+}
+
+remove_fillers
+
+# Nets that the repair creates carry no parasitics until they are routed
+# (EST-0027), so it keeps the 1,000 um wire limit and the 20% margins of
+# runs/rc-1.rst.
+set_dont_use $::env(DONT_USE_CELLS)
+log_cmd repair_design -max_wire_length 1000 -slew_margin 20 -cap_margin 20
+log_cmd repair_timing -setup -verbose -max_passes 20
+log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# placement of new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $routed $name] || [$inst getPlacementStatus] ne "PLACED" } {
+    continue
+  }
+  if { [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of changed nets
+set changed 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getWire] eq "NULL" } {
+    continue
+  }
+  set name [$net getName]
+  set stale [expr { ![dict exists $pins $name]
+    || [dict get $pins $name] ne [lsort [lmap iterm [$net getITerms] { $iterm getName }]] }]
+  foreach iterm [$net getITerms] {
+    if { $stale } {
+      break
+    }
+    set inst [$iterm getInst]
+    set was [dict get $routed [$inst getName]]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set stale [expr { $was ne $now }]
+  }
+  if { $stale } {
+    odb::dbWire_destroy [$net getWire]
+    incr changed
+  }
+}
+utl::info FLW 701 "$changed nets lose their wires for rerouting"
+
+# The global router routes only nets without wires. An incremental round
+# (-start_incremental before the repairs, -end_incremental here) ran its maze
+# router for over 20 minutes on route-1's database, with or without a first
+# global route, so the changed nets are routed in a plain round instead.
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+log_cmd global_route -congestion_iterations 30 -allow_congestion -verbose
+log_cmd detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt
+
+# antennas
+set rounds 0
+while { [check_antennas] && $rounds < 4 } {
+  repair_antennas
+  log_cmd detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_repair_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
