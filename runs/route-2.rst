@@ -82,6 +82,13 @@ Results
      - -4.97 ns (595 endpoints) to +0.05 ns with 1,081 buffers
    * - hold in ``capture``
      - -3.21 ns (475 endpoints) to -0.07 ns with 6 more buffers
+   * - global route (13:24, 1.7 GB)
+     - no overflow after one round of extra iterations, 6,735,045 um of
+       wire, Metal2 at 23.5% and Metal5 at 5.8% of its resource; the
+       repair with 20% margins found 304 slew and 262 capacitance misses
+       and inserted 387 buffers; setup -6.892 ns on ``vid_data`` only (the
+       two-corner session), hold -0.259 ns at the scan input of a FIFO
+       word flop after 124 hold buffers
 
 Cells by the step that added them (``scripts/cell_growth.tcl``):
 
@@ -133,6 +140,20 @@ The fanout buffers serve the scan enable, the test mode and the resets,
 which each reach thousands of flops against the cells' fanout limit of 8.
 The tie cells (8,949) hold the reset pins of flops without a reset, one
 cell a flop, as synthesis gives them.
+
+Stop in the antenna repair
+--------------------------
+
+The antenna repair after global routing stopped on a net between two delay
+cells::
+
+  [ERROR ODB-0373] Attempt to connect iterm to dont_touch net u_video_delay/g_bit\[3\].chain\[3\]
+
+A chain net long enough to need a diode shows that placement spread the
+chain's cells along the path from the raster flop to the pad, since any
+spacing along a line between two fixed ends has the same wire length. The
+chains must be placed together beside their pads, with only the net from
+the output flop long. That is open.
 
 Not checked
 -----------

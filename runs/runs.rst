@@ -95,11 +95,11 @@ macros.
      - `rc-1 <rc-1.rst>`_
    * - route-2
      - 8fe0475 (SLOTS = 8, video delay; flow at 632c0e6)
-     - tree and test-mode hold repair; global routing started
-     - -7.49 (flow constraints, both corners in one session)
+     - global route with no overflow; stopped in the antenna repair (ODB-0373 on a delay chain net)
+     - -7.49 after the tree, -6.892 at global route, all on ``vid_data`` (flow constraints, both corners in one session)
      - -117.3
-     - -1.71 in ``func`` (flow), +0.05 in ``shift``, -0.07 in ``capture``
-     - not run
+     - -0.259 in ``func`` at global route (flow), +0.05 in ``shift``, -0.07 in ``capture`` after the tree
+     - 0
      - not run
      - 1,078,904 um2, 55.1% after the tree (52.66% at placement)
      - `route-2 <route-2.rst>`_
