@@ -152,8 +152,12 @@ cells::
 A chain net long enough to need a diode shows that placement spread the
 chain's cells along the path from the raster flop to the pad, since any
 spacing along a line between two fixed ends has the same wire length. The
-chains must be placed together beside their pads, with only the net from
-the output flop long. That is open.
+raster's output flops sit near the middle of the east side, up to 1.5 mm
+from the farthest video pads, while the derived setup margin of the delay
+is 0.15 ns at slow. The output flops and their chains must therefore be
+placed beside their pads, which needs a placement region that the
+legalizer accepts (the east strip region failed with DPL-0036, above).
+That is open.
 
 Not checked
 -----------
