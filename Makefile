@@ -16,6 +16,7 @@ FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/pads.tcl flow/pad_ring.tcl flow/make
 PLACE_SCRIPTS = flow/region_members.tcl flow/place.tcl flow/scan_stitch.tcl flow/place_repair.tcl \
 	flow/place_setup_repair.tcl
 CTS_SCRIPTS = flow/config_route.mk flow/cts_pre.tcl flow/cts_post.tcl flow/hold_modes.tcl \
+	$(sort $(wildcard flow/clock_*.tcl)) \
 	constraints/oystercatcher_shift.sdc constraints/oystercatcher_capture.sdc
 ROUTE_SCRIPTS = flow/global_route.tcl
 
