@@ -132,14 +132,20 @@ Open, each with its row and figure in `signoff/pending`:
   sign-off times but has not yet run on a layout; run route-1 timed it with
   a script of the project, since removed, which missed hold by 4.038 ns at
   slow
-- no routed run at SLOTS = 8: run route-2 stopped at global routing when
-  the session ended; the slew and capacitance margins act only at the
+- no routed run at SLOTS = 8: run route-2 routed globally with no
+  overflow and stopped in the antenna repair on a net inside a video delay
+  chain, which placement had spread between the raster and the pad; the
+  video output flops and chains need placing beside their pads
+  (`runs/route-2.rst`). The slew and capacitance margins act only at the
   global-route repair, since at placement they took the ECO room past its
-  50% (`runs/route-2.rst`)
-- the core_clk trunk built by script, the gated tag subtrees, the repair
-  stage on the routed database with extracted parasitics, and the ECO of
-  the stale-packet filter (its patch in `eco/` and `make eco-rtl` exist;
-  the physical ECO does not)
+  50%.
+- the core_clk trunk built by script (`flow/clock_trunk.tcl`,
+  `flow/clock_balance.tcl`) and the repair stage on the routed database
+  with extracted parasitics (`make route-repair`) are in the flow, but no
+  full run has used them yet; the trunk's figures so far are on placement
+  parasitics
+- the ECO of the stale-packet filter: its patch in `eco/` and
+  `make eco-rtl` exist, the review and the physical ECO do not
 
 The merge's bounded proof (`formal/latency.sby`, outside sign-off and CI)
 fails at step 20: after a path reset the slot of the packet still being
