@@ -14,7 +14,7 @@ FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/pads.tcl flow/pad_ring.tcl flow/make
 	flow/macro_place.tcl flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl \
 	flow/scan_replace.tcl flow/layer_rc.tcl
 PLACE_SCRIPTS = flow/region_members.tcl flow/place.tcl flow/scan_stitch.tcl flow/place_repair.tcl \
-	flow/place_setup_repair.tcl
+	flow/place_setup_repair.tcl flow/global_place_post.tcl flow/video_place.tcl
 CTS_SCRIPTS = flow/config_route.mk flow/cts_pre.tcl flow/cts_post.tcl flow/hold_modes.tcl \
 	$(sort $(wildcard flow/clock_*.tcl)) \
 	constraints/oystercatcher_shift.sdc constraints/oystercatcher_capture.sdc

@@ -88,8 +88,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export GPL_TIMING_DRIVEN = 0
 
 # With the pad ring placed, ORFS skips the placement without pins, so chains
-# are stitched after the main global placement.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# are stitched after the main global placement, and the video output cells
+# are moved beside their pads then too.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
