@@ -155,9 +155,11 @@ spacing along a line between two fixed ends has the same wire length. The
 raster's output flops sit near the middle of the east side, up to 1.5 mm
 from the farthest video pads, while the derived setup margin of the delay
 is 0.15 ns at slow. The output flops and their chains must therefore be
-placed beside their pads, which needs a placement region that the
-legalizer accepts (the east strip region failed with DPL-0036, above).
-That is open.
+placed beside their pads. ``flow/video_place.tcl`` now moves each bit's
+output flop, scan mux and chain beside its pad after global placement. On
+this run's global placement all 240 cells legalized there (output flops at
+x = 2,403 to 2,421 um, each at its pad's height) and the ECO room stayed at
+46.2%. The stages after legalization have not been run with it yet.
 
 Not checked
 -----------

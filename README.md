@@ -134,8 +134,9 @@ Open, each with its row and figure in `signoff/pending`:
   slow
 - no routed run at SLOTS = 8: run route-2 routed globally with no
   overflow and stopped in the antenna repair on a net inside a video delay
-  chain, which placement had spread between the raster and the pad; the
-  video output flops and chains need placing beside their pads
+  chain, which placement had spread between the raster and the pad. The
+  video output flops and chains are now moved beside their pads after
+  global placement, checked through legalization only
   (`runs/route-2.rst`). The slew and capacitance margins act only at the
   global-route repair, since at placement they took the ECO room past its
   50%.
