@@ -513,6 +513,42 @@ in the merge to the register in the filter, as ``next_seq`` does. The compare
 runs from flops to a flop inside the filter. The two counters are placed with
 the other counters in ``oc_regs``, outside the receive strip.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Frozen RTL
+     - Patched copy
+     - Added
+   * - ``u_filter_a``
+     - 3,769
+     - 4,000
+     - 231
+   * - ``u_filter_b``
+     - 3,789
+     - 4,022
+     - 233
+   * - ``u_merge``
+     - 3,967
+     - 4,016
+     - 49
+   * - ``u_regs``
+     - 7,060
+     - 7,542
+     - 482
+   * - chip
+     - 38,719
+     - 39,645
+     - 926
+
+The cells are those of ``flow/cells.tcl`` after synthesis with
+``flow/config.mk`` of the frozen RTL and of the patched copy at commit
+a053ac6. The filters' 464 cells fit the room of about 600 cells that the
+receive strip keeps. The counters' 482 cells land in ``oc_regs``, where no
+room was planned. Units that the patch does not touch moved by up to 50 cells
+between the two runs, so the physical ECO copies only the changed registers'
+fan-in cones into the database.
+
 Timing budgets
 --------------
 

@@ -185,14 +185,18 @@
    output logic [DROP_BITS-1:0] ev_overflow
  );
  
-@@ -412,6 +417,30 @@
+@@ -412,6 +417,34 @@
      end
    end
  
 +  // timestamp of the frame being assembled, as the merge plays it
 +  logic [31:0] frame;
 +  logic        frame_known;
++
++  // only the sign of the difference is read
++  /* verilator lint_off UNUSEDSIGNAL */
 +  logic [31:0] frame_lead;
++  /* verilator lint_on UNUSEDSIGNAL */
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -216,7 +220,7 @@
    // classification
    seq_t                     distance;
    logic                     in_range;
-@@ -421,11 +450,13 @@
+@@ -421,11 +454,13 @@
    logic                     snap_history;
    logic                     snap_holds;
    logic                     snap_run;
@@ -230,7 +234,7 @@
    logic                     restart_armed;
    logic [2:0]               run_count;
    logic [2:0]               run_next;
-@@ -446,17 +477,20 @@
+@@ -446,17 +481,20 @@
        snap_history <= history_q;
        snap_holds <= tag_seq_q == seq[31:SLOT_BITS];
        snap_run <= seq == run_last + 32'd1;
@@ -252,7 +256,7 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -465,14 +499,16 @@
+@@ -465,14 +503,16 @@
        class_overwrite <= 1'b0;
        class_out <= 1'b0;
        class_range <= 1'b0;
@@ -272,7 +276,7 @@
        restart_armed <= decide_restart;
        writing <= decide_write;
      end else if (state == IDLE) begin
-@@ -551,6 +587,7 @@
+@@ -551,6 +591,7 @@
    logic       final_overwrite;
    logic       final_duplicate;
    logic       final_late;
@@ -280,7 +284,7 @@
    logic       final_accept;
    logic       final_range;
    logic [14:0] bytes_held;
-@@ -578,6 +615,7 @@
+@@ -578,6 +619,7 @@
        final_overwrite <= 1'b0;
        final_duplicate <= 1'b0;
        final_late <= 1'b0;
@@ -288,7 +292,7 @@
        final_accept <= 1'b0;
        final_range <= 1'b0;
      end else if (state == CLOSE && close_ready) begin
-@@ -587,7 +625,8 @@
+@@ -587,7 +629,8 @@
        final_oversize <= header_good && !size_bad && oversize;
        final_overwrite <= header_good && !size_bad && !oversize && class_overwrite;
        final_duplicate <= header_good && !size_bad && !oversize && class_duplicate;
@@ -298,7 +302,7 @@
        final_accept <= header_good && !size_bad && !oversize && class_accept;
        final_range <= header_good && !size_bad && !oversize && class_range;
      end
-@@ -628,6 +667,7 @@
+@@ -628,6 +671,7 @@
        ev_overwrite <= 1'b0;
        ev_duplicate <= 1'b0;
        ev_late <= 1'b0;
@@ -306,7 +310,7 @@
      end else begin
        tag_ready <= finish && final_accept && !drop_now && keep;
        packet_done <= report;
-@@ -639,6 +679,7 @@
+@@ -639,6 +683,7 @@
        ev_overwrite <= report && final_overwrite;
        ev_duplicate <= report && final_duplicate;
        ev_late <= report && (final_late || (final_accept && !drop_now && !keep));
@@ -314,7 +318,7 @@
      end
    end
  
-@@ -776,6 +817,7 @@
+@@ -776,6 +821,7 @@
  
        if (tag_wr) begin
          assert (word_count >= COUNT_BITS'(4) && word_count <= COUNT_BITS'(SLOT_WORDS));
