@@ -159,7 +159,11 @@ placed beside their pads. ``flow/video_place.tcl`` now moves each bit's
 output flop, scan mux and chain beside its pad after global placement. On
 this run's global placement all 240 cells legalized there (output flops at
 x = 2,403 to 2,421 um, each at its pad's height) and the ECO room stayed at
-46.2%. The stages after legalization have not been run with it yet.
+46.2%. The run was then restarted from the floorplan at 98dab48, with
+this placement step and the scripted core_clk trunk. Its placement passes
+the floorplan check (utilization 52.67%, ECO room at most 46.6%), the pad
+list and ``signoff run --early``. Its tree stage had not finished when the
+figures here were taken.
 
 Not checked
 -----------
