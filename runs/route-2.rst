@@ -162,8 +162,36 @@ x = 2,403 to 2,421 um, each at its pad's height) and the ECO room stayed at
 46.2%. The run was then restarted from the floorplan at 98dab48, with
 this placement step and the scripted core_clk trunk. Its placement passes
 the floorplan check (utilization 52.67%, ECO room at most 46.6%), the pad
-list and ``signoff run --early``. Its tree stage had not finished when the
-figures here were taken.
+list and ``signoff run --early``. Its tree stage, against the first run's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree
+     - stock tree (632c0e6)
+     - scripted trunk (98dab48)
+   * - macro leads
+     - 0.609 to 0.879 ns
+     - 0.664 to 1.074 ns
+   * - hold buffers in ``func``, ``shift``, ``capture``
+     - 2,088, 1,081, 6
+     - 799, 313, 7
+   * - hold in ``shift`` before and after its repair
+     - -4.97 to +0.05 ns
+     - -5.40 to +0.05 ns
+   * - hold in ``capture`` before and after its repair
+     - -3.21 to -0.07 ns
+     - -3.07 to +0.05 ns
+   * - tree cells
+     - 3,185 (130,098 um2)
+     - 3,153 (128,140 um2)
+   * - utilization
+     - 55.10%
+     - 54.69%
+
+The flow's two-corner figures after the tree's repair were setup -5.54 ns
+and hold -2.24 ns, not read path by path. Global routing of this run had
+not finished when the figures here were taken.
 
 Not checked
 -----------
