@@ -3,9 +3,18 @@ load_design ../base/6_final.odb ../base/6_final.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# extracted parasitics, one file a corner
-# The files hold hierarchical names with slashes, so the divider that each
-# file declares is used while it is read.
+# Fillers go before the parasitics are read. Removed after, they left the
+# estimator in a state that repair_design refuses (EST-0104).
+remove_fillers
+
+# extracted parasitics, one file a corner, over a placement estimate
+# Without the estimate the resizer gives the nets it creates no wires at all
+# (EST-0027), and on route-1's database it then drove 200 fF routes from
+# sg13g2_buf_1 and missed setup by 6.65 ns. With it, each new or changed net
+# is estimated from flow/layer_rc.tcl and the rest keep their extraction. The
+# files hold hierarchical names with slashes, so the divider that each file
+# declares is used while it is read.
+estimate_parasitics -placement
 foreach corner [sta::scenes] {
   set spef $::env(RESULTS_DIR)/parasitics/$corner.spef
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
@@ -31,13 +40,10 @@ foreach net [$block getNets] {
   dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
 }
 
-remove_fillers
-
-# Nets that the repair creates carry no parasitics until they are routed
-# (EST-0027), so it keeps the 1,000 um wire limit and the 20% margins of
-# runs/rc-1.rst.
+# The routed nets are judged by their extraction, so no wire limit is set.
+# The margins of runs/rc-1.rst stay for the nets that the repair creates.
 set_dont_use $::env(DONT_USE_CELLS)
-log_cmd repair_design -max_wire_length 1000 -slew_margin 20 -cap_margin 20
+log_cmd repair_design -slew_margin 20 -cap_margin 20
 log_cmd repair_timing -setup -verbose -max_passes 20
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 

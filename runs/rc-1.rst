@@ -73,15 +73,20 @@ detailed-placement step sources the platform's file again after loading, so
 its own report alone still uses the platform's figures, and no repair runs
 there.
 
-Long nets are split at placement by ``flow/long_wires.tcl``
-(``POST_RESIZE_TCL``), a second ``repair_design`` with a maximum wire length
-of 1,000 um. A flop's Q pin is held to 300 fF, and 1,000 um at 0.227 fF/um
-with 12 fF of pins is 239 fF, with a far-end slew of 1.5 ns against 2.507 ns
-(slow Liberty tables, Elmore wire term). The tree hook's own
-``repair_design`` takes no maximum length, so nets that the tree stage
-creates are held only by the limits. ``CAP_MARGIN`` and ``SLEW_MARGIN`` are
-set to 20, because the fitted global-route estimate still reads up to 29%
-low on single nets over 500 um (5% of them more than 20% low).
+The maximum wire length follows from the limits at slow. A flop's Q pin
+(sg13g2_sdfrbpq_1) is held to 300 fF, and 1,000 um at 0.227 fF/um with 12 fF
+of pins is 239 fF, with a far-end slew of 1.5 ns against 2.507 ns (slow
+Liberty tables, Elmore wire term). The slew limit alone would allow 1,620 um
+for that driver and 2,490 um for sg13g2_buf_2. A second ``repair_design``
+with this limit after the placement repair (``POST_RESIZE_TCL``) was taken
+out again once the flow ran at SLOTS = 8, because with it and the margins a
+window channel's west mouth reached 50.8% after legalization, over the ECO
+room's 50% (46.1% without them). The tree hook's own ``repair_design`` takes
+no maximum length either, so long nets are held only by the limits and the
+margins. ``CAP_MARGIN`` and ``SLEW_MARGIN`` of 20 are set for the
+global-route repair alone (``flow/global_route.tcl``), because the fitted
+global-route estimate still reads up to 29% low on single nets over 500 um
+(5% of them more than 20% low).
 
 Comparison
 ----------

@@ -103,3 +103,13 @@ macros.
      - not run
      - 1,078,904 um2, 55.1% after the tree (52.66% at placement)
      - `route-2 <route-2.rst>`_
+   * - repair-1
+     - 67ce353 (route-1's layout)
+     - repair on the routed chip with extracted parasitics, rerouted, sealed GDS
+     - -0.610
+     - -28.2
+     - -0.155 to register data pins (fast)
+     - not run
+     - 0 router violations, 0 antenna violations
+     - +498 buffers, +20 hold buffers, 391 resized
+     - `repair-1 <repair-1.rst>`_
