@@ -760,33 +760,119 @@ supply pads are the only sources of the grid.
 Clock trees
 -----------
 
-``core_clk`` enters at the south pad row under the centre column. Its tree
-runs a trunk up the centre, with branches west into the four window channels
-and east into the two line-buffer channels, and gives each macro clock pin a
-lead of about 0.8 ns over the registers at its pins.
+``core_clk`` enters at the south pad row under the window column. Its tree
+has three parts: a trunk and taps that a script places
+(``flow/clock_trunk.tcl``, sourced from ``flow/cts_pre.tcl``), leaf trees
+below the taps and below every clock gate, which the tree builder makes, and
+delay buffers that bring all of them to one arrival
+(``flow/clock_balance.tcl``). Every object is found by query: the root is the
+output of the pad on the ``core_clk`` port, and the channels are the gaps
+between the pin edges of facing macro pairs.
 
-The register trees are built with the macro clock pins taken off their nets
+The trunk is an H of ``sg13g2_buf_16`` at most 400 um apart. The root runs
+from the pad along the core's south edge to the centre column and up it to
+the centre node. The north and south nodes lie on the centre column midway
+between the two window channels of their half, and the centre node midway
+between them, so both halves of the H are equal. From its node a branch runs
+to each tap of that half, along the centre column, then across in a channel
+or a free row and never over a macro. Every branch has the stage count of the
+longest one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap region
+     - Taps
+     - Place
+   * - window channel
+     - one in each of the four
+     - on the channel's centre line, at the centroid of its sinks
+   * - line-buffer channel
+     - one in each of the two
+     - on the channel's centre line
+   * - receive strip
+     - up to eight bands
+     - centroid of the band's core flops (filters, FIFO read sides)
+   * - centre column
+     - up to eight bands
+     - centroid of the band's sinks (tags, merge, depacketizer, registers)
+   * - above and below the line buffer
+     - one each
+     - centroid of the register and SPI flops
+
+The bands are bounded by the trunk's nodes and the points midway between
+them. A region with fewer than eight sinks gets no tap. Each sink of the root
+net, whether flop, clock gate or the ``core_clk`` input of a test clock mux,
+is moved to its nearest tap. The tree builder is then given the tap nets and
+every net behind a clock gate or a test clock mux (``-clk_nets``), so that it
+leaves the trunk as it is and builds only below. Its leaves drive at most
+eight sinks within 60 um, within the cells' fanout limit, with buffers at
+most 200 um apart.
+
+The tree builder clusters no sinks on a net of fewer than about 200, and the
+tag flops of one slot lie spread over half the window column. Each register
+clock pin whose slew at the slow corner exceeds 150 ps after the builder gets
+an ``sg13g2_buf_4`` among its neighbours, one to each 100 um square of its
+leaf net (``flow/clock_leaves.tcl``).
+
+Balancing uses ``sg13g2_buf_2`` delay buffers of about 0.1 ns at the slow
+corner and mean register arrivals from placement parasitics, in this order:
+
+1. In every tree below a tap or a gate, at each branching from the leaves
+   up, the earlier branches are delayed to the latest.
+2. Each tap is delayed to the latest tap.
+3. Each clock gate, whose own delay and tree come on top of its tap's, is fed
+   from a net higher up the trunk through a chain of ``sg13g2_buf_8`` at most
+   400 um apart, and delayed ahead of the gate to the taps' arrival. A gate
+   that still arrives late is fed from one net further up.
+4. Taps and gates are delayed once more to the latest of them.
+5. Below each test clock mux, the first branches of the domain's tree are
+   delayed to the latest, with ``test_mode`` at 0.
+
+Each group's arrival before and after is written to ``clock_balance.rpt`` in
+the flow's reports.
+
+The macro clock pins are taken off their nets before the trees are built
 (``flow/cts_pre.tcl``). Each pin then gets a tap buffer beside it
-(``flow/cts_post.tcl``), driven from the branch that clocks the registers
-at that macro port, at the level whose arrival lies closest to 0.8 ns plus
-the tap's own delay ahead of those registers. The tap moves one level up or
-down until the lead at the slow corner, from placement parasitics, is within
-0.15 ns of 0.8 ns or no level is left. Only levels above the last clock gate
-are candidates, since a macro takes the free-running clock. The leads that
-were reached are written to ``macro_clock_lead.rpt`` in the flow's reports,
-and ``scripts/clock_report.tcl`` measures them again on the final layout.
-
-The tree's leaves drive at most eight sinks, within the cells' fanout limit,
-with buffers at most 100 um apart. After the taps the constraints are read
+(``flow/cts_post.tcl``), driven from the branch that clocks the registers at
+that macro port, at the level whose arrival lies closest to 0.8 ns plus the
+tap's own delay ahead of those registers. The tap moves one level up or down,
+at most eight times, until the lead at the slow corner is within 0.15 ns of
+0.8 ns or no level is left. Only levels above the last clock gate are
+candidates, since a macro takes the free-running clock. The leads are
+written to ``macro_clock_lead.rpt``. After the taps the constraints are read
 again with propagated clocks, and setup and hold are repaired once before
-global routing. Each receive clock has a
-local tree in the receive strip, so that its insertion delay is close to the
-data's pad and wire delay. ``pix_clk`` serves the east strip and has a branch
+global routing.
+
+Each receive clock has a local tree in the receive strip, so that its
+insertion delay is close to the data's pad and wire delay. ``pix_clk`` serves the east strip and has a branch
 into each line-buffer channel to the port B clock pins, where the port B
 address and enable registers sit, balanced to the raster flops. ``vid_clk``
 leaves from the east strip through ``oc_clock_buf``, whose pad input must
 meet the video output flops' clock within the alignment that the video
 output timing assumes.
+
+``scripts/clock_report.tcl`` measures the trees on a database at the slow and
+the fast corner, each in a session of its own, with extracted parasitics
+where a SPEF lies beside the database and placement parasitics otherwise. It
+fails on any of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+   * - register skew within each domain, macro clock pins aside
+     - under 0.4 ns
+   * - lead of every macro clock pin over the registers at its port
+     - 0.5 to 1.1 ns
+   * - slew at every register and macro clock pin
+     - at most 150 ps
+   * - registers without a clock, macro clock pins found
+     - none, and 16
+
+The slew limit is sign-off's clock-pin limit at the typical corner, held here
+at both corners. The report also gives each domain's insertion delay.
 
 Test
 ----

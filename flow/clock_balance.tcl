@@ -1,5 +1,5 @@
 set block [ord::get_db_block]
-set delay_master [[ord::get_db] findMaster sg13g2_buf_2]
+set ::delay_master [[ord::get_db] findMaster sg13g2_buf_2]
 set ::delay_count 0
 
 # clock pins of the registers below a net, through buffers and, if asked,
@@ -90,7 +90,6 @@ proc delay_before { iterm } {
   $iterm connect $output
   incr ::delay_count
 }
-set ::delay_master $delay_master
 
 # nets from a pin's net up to the root, through buffers
 proc nets_above { net } {
@@ -121,18 +120,21 @@ proc balance { groups target label } {
     estimate_parasitics -placement
     set means {}
     set added 0
+    set short 0.0
     dict for {iterm registers} $groups {
       set mean [mean_arrival $registers]
       dict set means $iterm $mean
-      set deficit [expr { $target - $mean }]
+      set wanted [expr { [string is double -strict $target] ? $target : [dict get $target $iterm] }]
+      set deficit [expr { $wanted - $mean }]
+      set short [expr { max($short, $deficit) }]
       set count [expr { $round == 0 ? int($deficit / ($step * 1.1)) : ($deficit > $step / 2) }]
       for { set k 0 } { $k < $count } { incr k } {
         delay_before $iterm
         incr added
       }
     }
-    utl::info FLW 621 [format "%s round %d: register means %.3f to %.3f ns, target %.3f ns, %d delay buffers added" \
-      $label $round [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $target $added]
+    utl::info FLW 621 [format "%s round %d: %d groups, register means %.3f to %.3f ns, %.3f ns short at most, %d delay buffers added" \
+      $label $round [dict size $groups] [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $short $added]
     if { $added == 0 } {
       return $means
     }
@@ -140,10 +142,74 @@ proc balance { groups target label } {
   return $means
 }
 
+# Each branching of a tree has its earlier branches delayed to the latest,
+# from the leaves up, so that a tree whose sinks lie far apart reaches them
+# together. Going from the leaves up, each branch is already even inside when
+# it is delayed as a whole.
+proc balance_trees { roots label } {
+  set levels {}
+  set level $roots
+  for { set depth 0 } { $depth < 16 && [llength $level] > 0 } { incr depth } {
+    set families {}
+    set next {}
+    foreach net $level {
+      set children {}
+      foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if { [$iterm getIoType] ne "INPUT" || ![string match sg13g2_buf_* [[$cell getMaster] getName]] } {
+          continue
+        }
+        set registers [registers_below [[$cell findITerm X] getNet] 0]
+        if { [llength $registers] > 0 } {
+          dict set children $iterm [sta_pins $registers]
+          lappend next [[$cell findITerm X] getNet]
+        }
+      }
+      if { [dict size $children] > 1 } {
+        lappend families $children
+      }
+    }
+    lappend levels $families
+    set level $next
+  }
+  for { set depth [expr { [llength $levels] - 1 }] } { $depth >= 0 } { incr depth -1 } {
+    set families [lindex $levels $depth]
+    if { [llength $families] == 0 } {
+      continue
+    }
+    estimate_parasitics -placement
+    set groups {}
+    set targets {}
+    foreach children $families {
+      set latest 0.0
+      dict for {iterm registers} $children {
+        set latest [expr { max($latest, [mean_arrival $registers]) }]
+      }
+      dict for {iterm registers} $children {
+        dict set groups $iterm $registers
+        dict set targets $iterm $latest
+      }
+    }
+    balance $groups $targets "$label level $depth"
+  }
+}
+
 set report [open $::env(REPORTS_DIR)/clock_balance.rpt w]
 
-# taps to the latest tap
+# trees below the taps and the clock gates
 set taps [lmap inst [$block getInsts] { expr { [string match clkbranch_* [$inst getName]] ? $inst : [continue] } }]
+set roots {}
+foreach tap $taps {
+  set net [[$tap findITerm X] getNet]
+  lappend roots $net
+  foreach gate [gates_below $net] {
+    lappend roots [[$gate findITerm GCLK] getNet]
+  }
+}
+estimate_parasitics -placement
+balance_trees $roots trees
+
+# taps to the latest tap
 set tap_groups {}
 foreach tap $taps {
   set registers [registers_below [[$tap findITerm X] getNet] 0]
@@ -165,9 +231,120 @@ dict for {iterm registers} $tap_groups {
 set means [balance $tap_groups $target taps]
 
 # clock gates to the taps' arrival
-# A gate's own delay and tree come on top of its tap's, so each gate is moved
-# up the trunk to the latest net that reaches it no later than the target
-# less the gate's latency, and is then delayed by buffers as the taps are.
+# A gate's own delay and tree come on top of its tap's, the spread tag flops'
+# trees most, so each gate is fed from a net higher up the trunk, through a
+# chain of buffers at most 400 um apart from that net's pin nearest the gate.
+# The net is the latest whose pin, plus 0.2 ns a chain buffer, comes ahead
+# of the target less the gate's latency, and delay buffers ahead of the gate
+# make up the rest.
+set ::feed_master [[ord::get_db] findMaster sg13g2_buf_8]
+set ::feed_pitch [expr { 400 * [$block getDbUnitsPerMicron] }]
+set ::feed_count 0
+set ::feed_chains {}
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc nearest_pin { net inst } {
+  lassign [$inst getLocation] inst_x inst_y
+  set best ""
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr { abs($x - $inst_x) + abs($y - $inst_y) }]
+    if { $best eq "" || $distance < [lindex $best 3] } {
+      set best [list $iterm $x $y $distance]
+    }
+  }
+  return $best
+}
+
+proc feed_stages { distance } {
+  return [expr { max(1, int(ceil(double($distance) / $::feed_pitch))) }]
+}
+
+proc on_macro { x y } {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if { $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The chain from a net to a gate's clock pin replaces any earlier chain of
+# that gate, and keeps the delay buffers that stand ahead of the gate.
+proc feed_chain { clock_pin net } {
+  set block [ord::get_db_block]
+  set gate [$clock_pin getInst]
+  set loads [list $clock_pin]
+  if { [dict exists $::feed_chains $clock_pin] } {
+    lassign [dict get $::feed_chains $clock_pin] old_source cells nets
+    set loads [lmap iterm [[lindex $nets end] getITerms] { expr { [$iterm getIoType] eq "INPUT" ? $iterm : [continue] } }]
+    foreach cell $cells {
+      odb::dbInst_destroy $cell
+    }
+    foreach old $nets {
+      odb::dbNet_destroy $old
+    }
+  } else {
+    $clock_pin disconnect
+  }
+  lassign [nearest_pin $net $gate] pin x0 y0 distance
+  lassign [$gate getLocation] x1 y1
+  set stages [feed_stages $distance]
+  set positions {}
+  foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
+    lassign $corner cx cy
+    set positions {}
+    set clear 1
+    for { set k 0 } { $k < $stages } { incr k } {
+      set along [expr { $distance * $k / $stages }]
+      set first [expr { abs($cx - $x0) + abs($cy - $y0) }]
+      if { $along <= $first && $first > 0 } {
+        set x [expr { $x0 + ($cx - $x0) * $along / $first }]
+        set y [expr { $y0 + ($cy - $y0) * $along / $first }]
+      } else {
+        set rest [expr { max(1, $distance - $first) }]
+        set x [expr { $cx + ($x1 - $cx) * ($along - $first) / $rest }]
+        set y [expr { $cy + ($y1 - $cy) * ($along - $first) / $rest }]
+      }
+      lappend positions [list $x $y]
+      if { [on_macro $x $y] } {
+        set clear 0
+      }
+    }
+    if { $clear } {
+      break
+    }
+  }
+  set cells {}
+  set nets {}
+  set input $net
+  foreach position $positions {
+    set cell [odb::dbInst_create $block $::feed_master clkfeed_$::feed_count]
+    $cell setLocation {*}$position
+    $cell setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clkfeed_net_$::feed_count]
+    $output setSigType CLOCK
+    [$cell findITerm A] connect $input
+    [$cell findITerm X] connect $output
+    lappend cells $cell
+    lappend nets $output
+    set input $output
+    incr ::feed_count
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  dict set ::feed_chains $clock_pin [list $net $cells $nets]
+}
+
 set gates {}
 foreach tap $taps {
   lappend gates {*}[gates_below [[$tap findITerm X] getNet]]
@@ -187,27 +364,96 @@ foreach gate $gates {
   set chosen [$clock_pin getNet]
   foreach net [nets_above [$clock_pin getNet]] {
     set chosen $net
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm getIoType] eq "OUTPUT" } {
-        set driver $iterm
-      }
-    }
-    if { $driver ne "" && [pin_arrival $driver] <= $wanted } {
+    lassign [nearest_pin $net $gate] pin x y distance
+    if { [pin_arrival $pin] + 0.2 * [feed_stages $distance] <= $wanted } {
       break
     }
   }
   puts $report [format "%-56s %9d %9.3f %9.3f %-24s" [$gate getName] [llength $registers] $clock_arrival $mean [$chosen getName]]
-  if { $chosen ne [$clock_pin getNet] } {
-    $clock_pin disconnect
-    $clock_pin connect $chosen
-  }
+  feed_chain $clock_pin $chosen
   dict set gate_groups $clock_pin $registers
 }
+set means [balance $gate_groups $target gates]
+
+# A gate that still arrives late is fed from one net further up.
+for { set pass 0 } { $pass < 6 } { incr pass } {
+  set moved 0
+  dict for {clock_pin mean} $means {
+    set above [lindex [nets_above [lindex [dict get $::feed_chains $clock_pin] 0]] 1]
+    if { $mean - $target > 0.05 && $above ne "" } {
+      feed_chain $clock_pin $above
+      incr moved
+    }
+  }
+  if { $moved == 0 } {
+    break
+  }
+  utl::info FLW 624 "$moved late clock gates fed from one net further up"
+  set means [balance $gate_groups $target gates]
+}
+
+# The feeds load the trunk, and a gate whose tree is too slow for the root
+# itself stays late, so the taps and gates are balanced once more to the
+# latest of them.
+estimate_parasitics -placement
+foreach groups [list $tap_groups $gate_groups] {
+  dict for {iterm registers} $groups {
+    set target [expr { max($target, [mean_arrival $registers]) }]
+  }
+}
+balance $tap_groups $target taps
 balance $gate_groups $target gates
 
+# branches of the other domains' trees
+# Below each test clock mux the tree builder's first branches serve apart
+# clusters (the raster flops above the line buffer and the port B registers
+# in its channel), which it balances only coarsely. They are timed with
+# test_mode at 0, since with test_mode free the latest arrival at their
+# registers comes through core_clk.
+set branch_groups {}
+set_case_analysis 0 [get_ports test_mode]
+foreach inst [$block getInsts] {
+  if { ![string match *mux* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if { $net eq "NULL" || [llength [lmap iterm [$net getITerms] { expr { [string match clkbuf_* [[$iterm getInst] getName]] ? 1 : [continue] } }]] == 0 } {
+    continue
+  }
+  while { 1 } {
+    set groups {}
+    foreach iterm [$net getITerms] {
+      set cell [$iterm getInst]
+      if { [$iterm getIoType] ne "INPUT" || ![string match sg13g2_buf_* [[$cell getMaster] getName]] } {
+        continue
+      }
+      set registers [registers_below [[$cell findITerm X] getNet] 1]
+      if { [llength $registers] > 0 } {
+        dict set groups $iterm $registers
+      }
+    }
+    if { [dict size $groups] != 1 } {
+      break
+    }
+    set net [[[[lindex [dict keys $groups] 0] getInst] findITerm X] getNet]
+  }
+  dict for {iterm registers} $groups {
+    dict set groups $iterm [sta_pins $registers]
+  }
+  if { [dict size $groups] < 2 } {
+    continue
+  }
+  set latest 0.0
+  dict for {iterm registers} $groups {
+    set latest [expr { max($latest, [mean_arrival $registers]) }]
+  }
+  balance $groups $latest [$inst getName]
+  set branch_groups [dict merge $branch_groups $groups]
+}
+unset_case_analysis [get_ports test_mode]
+
 puts $report [format "\n%-56s %9s %9s" group registers mean_ns]
-foreach groups [list $tap_groups $gate_groups] {
+foreach groups [list $tap_groups $gate_groups $branch_groups] {
   dict for {iterm registers} $groups {
     puts $report [format "%-56s %9d %9.3f" [[$iterm getInst] getName] [llength $registers] [mean_arrival $registers]]
   }

@@ -1,7 +1,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
-set ::trunk_pitch [expr {300 * $dbu}]
+set ::trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
+set ::trunk_pitch [expr {400 * $dbu}]
 set ::trunk_count 0
 
 # core_clk root net, the output of its pad
@@ -48,12 +48,13 @@ foreach inst [$block getInsts] {
 
 # the two pin edges of a facing pair bound one channel
 proc channels { pin_ys } {
+  set gap [expr { 300 * [[ord::get_db_block] getDbUnitsPerMicron] }]
   set found {}
   set sorted [lsort -integer $pin_ys]
   for { set i 0 } { $i < [llength $sorted] - 1 } { incr i } {
     set low [lindex $sorted $i]
     set high [lindex $sorted [expr { $i + 1 }]]
-    if { $high - $low < 300000 } {
+    if { $high - $low < $gap } {
       lappend found [expr { ($low + $high) / 2 }]
       incr i
     }
@@ -83,9 +84,17 @@ set north_y [expr { ([tcl::mathfunc::min {*}$north_channels] + [tcl::mathfunc::m
 set centre_y [expr { ($south_y + $north_y) / 2 }]
 
 # sinks of the root net
+# The test clock muxes pass core_clk only in test mode, where the tester's
+# inputs are timed against it, so they are fed apart from the balanced taps.
 set sinks {}
+set mux_pins {}
 foreach iterm [$root getITerms] {
-  if { [$iterm getIoType] eq "INPUT" } {
+  if { [$iterm getIoType] ne "INPUT" } {
+    continue
+  }
+  if { [string match *mux* [[[$iterm getInst] getMaster] getName]] } {
+    lappend mux_pins $iterm
+  } else {
     lappend sinks $iterm
   }
 }
@@ -98,7 +107,11 @@ proc iterm_xy { iterm } {
 # sink regions
 # The strip and the centre column are tall, so each is cut into bands.
 set strip_edge $window_low
-set bands [list [$core yMin] $south_y $centre_y $north_y [$core yMax]]
+set bands {}
+foreach {low high} [list [$core yMin] $south_y $south_y $centre_y $centre_y $north_y $north_y [$core yMax]] {
+  lappend bands $low [expr { ($low + $high) / 2 }]
+}
+lappend bands [$core yMax]
 proc band_of { y bands } {
   for { set i 1 } { $i < [llength $bands] - 1 } { incr i } {
     if { $y < [lindex $bands $i] } {
@@ -237,7 +250,6 @@ proc buffer_path { input points stages } {
   }
   return $net
 }
-set ::trunk_master $trunk_master
 
 
 proc stages_for { length } {
@@ -277,7 +289,7 @@ set tap_nets {}
 dict for {region branch} $branches {
   lassign $branch node points
   set net [buffer_path $node_net($node) $points $branch_stages]
-  set buffer [odb::dbInst_create $block $trunk_master clkbranch_$region]
+  set buffer [odb::dbInst_create $block $::trunk_master clkbranch_$region]
   $buffer setLocation {*}[lrange $points end-1 end]
   $buffer setPlacementStatus PLACED
   set tap_net [odb::dbNet_create $block clkbranch_net_$region]
@@ -310,12 +322,33 @@ dict for {region xy} $taps {
 }
 utl::info FLW 615 "$::trunk_count trunk buffers, $branch_stages on each branch, [dict size $taps] taps"
 
+# test clock muxes straight from the root, along the south edge and up the
+# mux's own column where no macro stands in it, else up the centre column
+foreach iterm $mux_pins {
+  lassign [iterm_xy $iterm] x y
+  set clear 1
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if { $x > $x0 - 10000 && $x < $x1 + 10000 && $y > $y0 } {
+      set clear 0
+    }
+  }
+  if { $clear } {
+    set points [list $pad_x $edge_y $x $edge_y $x $y]
+  } else {
+    set points [concat [list $pad_x $edge_y] [route [list $centre_x $edge_y] [list $x $y] $corridors]]
+  }
+  set net [buffer_path $root $points [stages_for [path_length $points]]]
+  $iterm disconnect
+  $iterm connect $net
+}
+
 # nets for the tree builder
 # Given a list, the builder leaves the trunk as it is and builds only the
 # listed nets. A net behind a clock gate or a test clock mux gets a tree only
 # when it is listed too.
 set clock_nets [lmap net [dict values $tap_nets] { $net getName }]
-foreach net [dict values $tap_nets] {
+foreach net [concat [dict values $tap_nets] [lmap iterm $mux_pins { $iterm getNet }]] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if { [$iterm getIoType] ne "INPUT" || ![regexp {gcp|mux} [[$inst getMaster] getName]] } {

@@ -8,7 +8,8 @@ set ::clock_tree_built 1
 source $::env(OC_FLOW_SDC)
 estimate_parasitics -placement
 
-# taps and clock gates balanced at the registers
+# leaf buffers for spread gated flops, then taps and clock gates balanced
+source [file join [file dirname [info script]] clock_leaves.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 proc clock_pin_of { inst } {
@@ -189,7 +190,7 @@ foreach entry $::macro_clock_pins {
   set best ""
   set best_lead 0.0
   set input [$buffer findITerm A]
-  for { set tried 0 } { $tried < 4 } { incr tried } {
+  for { set tried 0 } { $tried < 8 } { incr tried } {
     set net [lindex $path $level]
     $input connect $net
     estimate_parasitics -placement

@@ -113,3 +113,13 @@ macros.
      - 0 router violations, 0 antenna violations
      - +498 buffers, +20 hold buffers, 391 resized
      - `repair-1 <repair-1.rst>`_
+   * - cts-2
+     - 3935317 with ``SLOTS`` = 8
+     - clock tree with the scripted core_clk trunk, setup and hold repair
+     - -0.55 (flow constraints, both corners)
+     - -0.55
+     - -1.24 (flow constraints, both modes)
+     - not run
+     - not run
+     - 1,079,593 um2, 55.16%
+     - `cts-2 <cts-2.rst>`_
