@@ -7,6 +7,11 @@ FLOW_SDC_FILES = $(SDC_FILE) constraints/oystercatcher_functional.sdc
 
 WORK_HOME ?= $(CURDIR)/build/flow
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/oystercatcher/base
+# The chip that is signed off and handed on is the routed chip after its
+# repair with extracted parasitics (make route-repair), a flow variant of its
+# own beside base.
+REPAIR_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/oystercatcher/route_repair
+CHIP = $(REPAIR_RESULTS)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 
@@ -92,9 +97,9 @@ images: $(RESULTS)/3_place.odb
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/save_images.tcl || exit 1; \
 	done
 
-final-image: $(RESULTS)/6_final.gds
+final-image: $(SIGNOFF_GDS)
 	mkdir -p $(WORK_HOME)/images
-	IMAGE_STAGE=6_final RESULTS_DIR=$(RESULTS) IMAGE_DIR=$(WORK_HOME)/images \
+	IMAGE_STAGE=6_final RESULTS_DIR=$(CHIP) IMAGE_DIR=$(WORK_HOME)/images \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/save_images.tcl
 
 clean_flow:
@@ -131,14 +136,17 @@ pad-list: $(PLACED)
 ci: bench place placed-timing early check-floorplan pad-list
 
 # sign-off of the finished chip
-FINAL = $(RESULTS)/6_final.odb
-SIGNOFF_GDS = $(RESULTS)/6_final_sealed.gds
+FINAL = $(CHIP)/6_final.odb
+SIGNOFF_GDS = $(CHIP)/6_final_sealed.gds
 CHECKS = build/reports/checks
 
 .PHONY: gds own-checks signoff
 gds: $(SIGNOFF_GDS)
 
-$(SIGNOFF_GDS): $(RESULTS)/6_final.gds flow/gds_finish.sh flow/seal_fill.py
+# the routed chip before its repair, sealed, for a look at it on its own
+.PHONY: base-gds
+base-gds: $(RESULTS)/6_final_sealed.gds
+$(RESULTS)/6_final_sealed.gds: $(RESULTS)/6_final.gds flow/gds_finish.sh flow/seal_fill.py
 	bash flow/gds_finish.sh $(RESULTS)/6_final.gds $@
 
 # Each check runs whatever the others give, and the target fails at the end
@@ -146,8 +154,8 @@ $(SIGNOFF_GDS): $(RESULTS)/6_final.gds flow/gds_finish.sh flow/seal_fill.py
 own-checks: $(FINAL)
 	mkdir -p $(CHECKS)
 	status=0; \
-	bash scripts/scan_shift.sh $(RESULTS)/6_final.v > $(CHECKS)/scan_shift.log 2>&1 || status=1; \
-	bash scripts/four_state.sh $(RESULTS)/6_final.v > $(CHECKS)/four_state.log 2>&1 || status=1; \
+	bash scripts/scan_shift.sh $(CHIP)/6_final.v > $(CHECKS)/scan_shift.log 2>&1 || status=1; \
+	bash scripts/four_state.sh $(CHIP)/6_final.v > $(CHECKS)/four_state.log 2>&1 || status=1; \
 	ODB_FILE=$(FINAL) openroad -exit -no_init scripts/pad_list.tcl > $(CHECKS)/pad_list.log 2>&1 || status=1; \
 	ODB_FILE=$(FINAL) openroad -exit -no_init scripts/check_floorplan.tcl > $(CHECKS)/check_floorplan.log 2>&1 || status=1; \
 	ODB_FILE=$(FINAL) openroad -exit -no_init scripts/clock_report.tcl > $(CHECKS)/clock_report.log 2>&1 || status=1; \
@@ -183,27 +191,22 @@ signoff: gds
 
 # repair on the routed chip with extracted parasitics, as a flow variant of
 # its own beside base
-# Sign-off's extraction is read when it is newer than the chip. Otherwise the
-# flow's own, which comes from the same rules, is taken at sign-off's
-# capacitance factor for each corner.
-REPAIR_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/oystercatcher/route_repair
-SIGNOFF_PARASITICS = build/signoff/oystercatcher/parasitics
+# The flow's own extraction of the routed chip, which comes from the same
+# rules as sign-off's, is taken at sign-off's capacitance factor for each
+# corner. Sign-off's own files belong to the repaired chip, whose nets differ.
 $(eval $(call stamp,route_repair,flow/route_repair.tcl))
 
 .PHONY: route-repair
 route-repair: $(REPAIR_RESULTS)/6_final_sealed.gds
 
-$(REPAIR_RESULTS)/6_final_sealed.gds: $(FINAL) $(STAMPS)/route_repair.sha
+$(REPAIR_RESULTS)/6_final_sealed.gds: $(RESULTS)/6_final.gds flow/gds_finish.sh flow/seal_fill.py \
+		$(STAMPS)/route_repair.sha
 	rm -rf $(REPAIR_RESULTS)
 	mkdir -p $(REPAIR_RESULTS)/parasitics
-	for corner in slow:slow_1p08V_125C:1.12 fast:fast_1p32V_m40C:0.88; do \
-		set -- $$(echo $$corner | tr : ' '); name=$$1; full=$$2; scale=$$3; \
-		if [ $(SIGNOFF_PARASITICS)/$$full.spef -nt $(FINAL) ]; then \
-			ln -s $(abspath $(SIGNOFF_PARASITICS))/$$full.spef $(REPAIR_RESULTS)/parasitics/$$name.spef; \
-		else \
-			sed "0,/^\*C_UNIT/s/^\*C_UNIT .*/*C_UNIT $$scale PF/" $(RESULTS)/6_final.spef \
-				> $(REPAIR_RESULTS)/parasitics/$$name.spef; \
-		fi; \
+	for corner in slow:1.12 fast:0.88; do \
+		name=$${corner%%:*}; scale=$${corner##*:}; \
+		sed "0,/^\*C_UNIT/s/^\*C_UNIT .*/*C_UNIT $$scale PF/" $(RESULTS)/6_final.spef \
+			> $(REPAIR_RESULTS)/parasitics/$$name.spef; \
 	done
 	$(ORFS) FLOW_VARIANT=route_repair run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl \
 		RUN_LOG_NAME_STEM=5_4_route_repair
