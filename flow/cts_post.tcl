@@ -217,6 +217,8 @@ foreach entry $::macro_clock_pins {
 }
 close $report
 
+source [file join [file dirname [info script]] clock_video.tcl]
+
 detailed_placement
 estimate_parasitics -placement
 

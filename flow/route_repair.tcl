@@ -40,6 +40,10 @@ foreach net [$block getNets] {
   dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
 }
 
+# forwarded video clock, which the tree stage has matched already unless
+# the chip was built before that step
+source [file join [file dirname [info script]] clock_video.tcl]
+
 # The routed nets are judged by their extraction, so no wire limit is set.
 # The margins of runs/rc-1.rst stay for the nets that the repair creates.
 set_dont_use $::env(DONT_USE_CELLS)
