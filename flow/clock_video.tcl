@@ -53,7 +53,7 @@ set core [$block getCoreArea]
 set location [list [ord::dbu_to_microns [expr { min(max(([$pad_box xMin] + [$pad_box xMax]) / 2, [$core xMin]), [$core xMax]) }]] \
   [ord::dbu_to_microns [expr { min(max(([$pad_box yMin] + [$pad_box yMax]) / 2, [$core yMin]), [$core yMax]) }]]]
 
-# longest cells first, each kept only if it brings the pin nearer
+# one delay cell at a time, made smaller where it would overshoot
 # The estimator follows each change, so the extraction read by a routed
 # session stays on every other net.
 set lag [video_clock_lag $video_flops $pad_pin]
@@ -61,32 +61,31 @@ set target 0.15
 utl::info FLW 802 "vid_clk pad pin [format %.3f $lag] ns ahead of the video output flops"
 set pad_iterm [[$block findInst u_pad_vid_clk] findITerm c2p]
 set count 0
-foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
-  while { $lag - $target > 0.05 && $count < 12 } {
-    set before [$pad_iterm getNet]
-    insert_buffer -buffer_cell $cell -load_pins $pad_pin -location $location \
-      -buffer_name vid_clk_delay_$count -net_name vid_clk_delay_net_$count
-    set added [$pad_iterm getNet]
-    set delay_cell ""
-    foreach iterm [$added getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set delay_cell [$iterm getInst]
-      }
+while { $lag - $target > 0.05 && $count < 12 } {
+  set before [$pad_iterm getNet]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pad_pin -location $location \
+    -buffer_name vid_clk_delay_$count -net_name vid_clk_delay_net_$count
+  set added [$pad_iterm getNet]
+  set delay_cell ""
+  foreach iterm [$added getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set delay_cell [$iterm getInst]
     }
-    if { $delay_cell eq "" || $added eq $before } {
-      utl::error FLW 804 "no delay cell in front of the vid_clk pad after insert_buffer"
-    }
-    set next [video_clock_lag $video_flops $pad_pin]
-    if { abs($next - $target) >= abs($lag - $target) } {
-      $pad_iterm disconnect
-      $pad_iterm connect $before
-      odb::dbInst_destroy $delay_cell
-      odb::dbNet_destroy $added
+  }
+  if { $delay_cell eq "" || $added eq $before } {
+    utl::error FLW 804 "no delay cell in front of the vid_clk pad after insert_buffer"
+  }
+  set name [$delay_cell getName]
+  set next [video_clock_lag $video_flops $pad_pin]
+  foreach smaller {sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+    if { $next >= $target - 0.05 } {
       break
     }
-    set_dont_touch [get_cells [$delay_cell getName]]
-    set lag $next
-    incr count
+    replace_cell $name $smaller
+    set next [video_clock_lag $video_flops $pad_pin]
   }
+  set_dont_touch [get_cells $name]
+  set lag $next
+  incr count
 }
 utl::info FLW 803 "$count delay cells in front of the vid_clk pad, [format %.3f $lag] ns left"

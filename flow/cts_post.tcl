@@ -217,10 +217,13 @@ foreach entry $::macro_clock_pins {
 }
 close $report
 
-source [file join [file dirname [info script]] clock_video.tcl]
-
 detailed_placement
 estimate_parasitics -placement
+
+# The macro taps above are joined through odb, which the estimator does not
+# follow (EST-0104 at the next insertion), so the video clock comes after the
+# estimate.
+source [file join [file dirname [info script]] clock_video.tcl]
 
 repair_design
 repair_timing_helper -max_passes 20
