@@ -194,7 +194,8 @@ signoff: gds
 # The flow's own extraction of the routed chip, which comes from the same
 # rules as sign-off's, is taken at sign-off's capacitance factor for each
 # corner. Sign-off's own files belong to the repaired chip, whose nets differ.
-$(eval $(call stamp,route_repair,flow/route_repair.tcl))
+$(eval $(call stamp,route_repair,flow/route_repair.tcl flow/route_hold_mode.tcl flow/route_reroute.tcl \
+	flow/clock_video.tcl constraints/oystercatcher_shift.sdc constraints/oystercatcher_capture.sdc))
 
 .PHONY: route-repair
 route-repair: $(REPAIR_RESULTS)/6_final_sealed.gds
@@ -210,6 +211,14 @@ $(REPAIR_RESULTS)/6_final_sealed.gds: $(RESULTS)/6_final.gds flow/gds_finish.sh 
 	done
 	$(ORFS) FLOW_VARIANT=route_repair run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl \
 		RUN_LOG_NAME_STEM=5_4_route_repair
+	cp $(REPAIR_RESULTS)/5_4_repaired.odb $(REPAIR_RESULTS)/5_5_held.odb
+	for mode in shift capture; do \
+		OC_MODE=$$mode OC_MODE_SDC=$(CURDIR)/constraints/oystercatcher_$$mode.sdc \
+		$(ORFS) FLOW_VARIANT=route_repair run RUN_SCRIPT=$(CURDIR)/flow/route_hold_mode.tcl \
+			RUN_LOG_NAME_STEM=5_5_hold_$$mode || exit 1; \
+	done
+	$(ORFS) FLOW_VARIANT=route_repair run RUN_SCRIPT=$(CURDIR)/flow/route_reroute.tcl \
+		RUN_LOG_NAME_STEM=5_6_reroute
 	$(ORFS) FLOW_VARIANT=route_repair do-6_report do-gds
 	bash flow/gds_finish.sh $(REPAIR_RESULTS)/6_final.gds $(REPAIR_RESULTS)/6_final_sealed.gds
 

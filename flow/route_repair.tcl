@@ -69,51 +69,10 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# wires of changed nets
-set changed 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getWire] eq "NULL" } {
-    continue
-  }
-  set name [$net getName]
-  set stale [expr { ![dict exists $pins $name]
-    || [dict get $pins $name] ne [lsort [lmap iterm [$net getITerms] { $iterm getName }]] }]
-  foreach iterm [$net getITerms] {
-    if { $stale } {
-      break
-    }
-    set inst [$iterm getInst]
-    set was [dict get $routed [$inst getName]]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    set stale [expr { $was ne $now }]
-  }
-  if { $stale } {
-    odb::dbWire_destroy [$net getWire]
-    incr changed
-  }
-}
-utl::info FLW 701 "$changed nets lose their wires for rerouting"
+# cells and connections as routed, for the reroute after the test modes
+set snapshot [open $::env(RESULTS_DIR)/routed_cells.tcl w]
+puts $snapshot [list set routed $routed]
+puts $snapshot [list set pins $pins]
+close $snapshot
 
-# The global router routes only nets without wires. An incremental round
-# (-start_incremental before the repairs, -end_incremental here) ran its maze
-# router for over 20 minutes on route-1's database, with or without a first
-# global route, so the changed nets are routed in a plain round instead.
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-log_cmd global_route -congestion_iterations 30 -allow_congestion -verbose
-log_cmd detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt
-
-# antennas
-set rounds 0
-while { [check_antennas] && $rounds < 4 } {
-  repair_antennas
-  log_cmd detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt
-  incr rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_repair_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_4_repaired.odb

@@ -1,0 +1,52 @@
+# Hold repair of the routed chip in one test mode, in a session of its own as
+# after the tree, since the flow's constraints leave test_mode free.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_5_held.odb
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(OC_MODE_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+foreach corner [sta::scenes] {
+  set spef $::env(RESULTS_DIR)/parasitics/$corner.spef
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+  read_spef -corner $corner $spef
+  sta::set_path_divider /
+}
+
+puts "hold before repair in $::env(OC_MODE)"
+report_worst_slack -min
+report_tns -min
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+set_dont_use $::env(DONT_USE_CELLS)
+log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# placement of the new cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+       && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+puts "hold after repair in $::env(OC_MODE)"
+report_worst_slack -min
+report_tns -min
+report_worst_slack -max
+
+orfs_write_db $::env(RESULTS_DIR)/5_5_held.odb
