@@ -228,7 +228,7 @@ $(REPAIR_RESULTS)/6_final_sealed.gds: $(RESULTS)/6_final.gds flow/gds_finish.sh 
 ECO = build/eco
 ECO_CONFIG = signoff/oystercatcher_eco.toml
 
-.PHONY: eco-rtl eco-bench
+.PHONY: eco-rtl eco-bench eco-formal
 eco-rtl:
 	rm -rf $(ECO)/rtl $(ECO)/tb $(ECO)/tests $(ECO)/design.json
 	mkdir -p $(ECO)
@@ -240,3 +240,7 @@ eco-rtl:
 
 eco-bench: eco-rtl
 	signoff run $(ECO_CONFIG) --only design,bench,mutants,coverage --out build/signoff/eco-bench
+
+# the merge's bounded proof on the patched copy, about 20 minutes on one core
+eco-formal: eco-rtl
+	cd formal && sby -f latency_eco.sby bmc -d ../$(ECO)/formal/bmc

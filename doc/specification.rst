@@ -455,6 +455,17 @@ folder (``build/eco/tests/cases``). The model writes the run ``stale`` for the
 patched copy (``python3 model/oc_model.py --out DIR stale``), and
 ``signoff/oystercatcher_eco.toml`` names the patched copy's ``design.json``.
 
+The patch also carries a fix to the merge. A path reset frees the slot of the
+packet in play while its reads go on, and the filter can then write a new
+packet into that slot. The frozen merge keeps the slot out of the lookup until
+the old packet's last read, so a new packet of ``NEXT_SEQ`` there is not seen,
+and a loss that falls due meanwhile declares the number lost while the window
+holds it. In the patched copy ``play_mask_a`` and ``play_mask_b`` hide the
+slot only until ``play_gone`` is set, that is while the packet in play still
+owns it. ``make eco-formal`` runs the merge's bounded proof on the patched
+copy (run record eco-1). The cell counts below were taken before the fix,
+which adds one term to each mask.
+
 Each filter gets a 32-bit frame register, its valid flag and a 32-bit compare
 in the receive strip, beside the window macros. The merge sends the frame to
 both filters:

@@ -82,7 +82,19 @@
    output logic                 ev_lost,
    output logic                 ev_discontinuity,
    output logic                 ev_played_a,
-@@ -715,6 +719,23 @@
+@@ -135,8 +139,9 @@
+   logic [SLOTS-1:0] play_mask_b;
+   logic             play_present;
+ 
+-  assign play_mask_a = (play_valid && !play_on_b) ? play_hot : '0;
+-  assign play_mask_b = (play_valid && play_on_b) ? play_hot : '0;
++  // the mask lifts once a path reset has freed the slot, so that a new packet of NEXT_SEQ there is found
++  assign play_mask_a = (play_valid && !play_gone && !play_on_b) ? play_hot : '0;
++  assign play_mask_b = (play_valid && !play_gone && play_on_b) ? play_hot : '0;
+   assign play_present = |(play_hot & ~(play_on_b ? slot_free_b : slot_free_a));
+ 
+   // slots that hold a packet still to be played
+@@ -715,6 +720,23 @@
      end
    end
  

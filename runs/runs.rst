@@ -123,3 +123,13 @@ macros.
      - not run
      - 1,079,593 um2, 55.16%
      - `cts-2 <cts-2.rst>`_
+   * - eco-1
+     - 5b470ae with the stale-packet ECO patch
+     - merge proof (bmc to depth 24) and ECO bench, mutants and coverage; no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `eco-1 <eco-1.rst>`_
