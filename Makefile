@@ -163,22 +163,20 @@ own-checks: $(FINAL)
 	for log in $(CHECKS)/*.log; do tail -n 1 $$log; done; \
 	exit $$status
 
-# hand-off views: GDS, netlist, parasitics and constraints of the final chip,
-# with an abstract and a timing view for each corner, each written in a
-# session of its own so that no corner's delays leak into another's view
-HANDOFF = build/handoff
-.PHONY: handoff
-handoff: $(SIGNOFF_GDS)
-	mkdir -p $(HANDOFF)
-	cp $(SIGNOFF_GDS) $(HANDOFF)/oystercatcher.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/oystercatcher.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/oystercatcher.spef
-	cp constraints/oystercatcher_func.sdc constraints/oystercatcher_functional.sdc constraints/oystercatcher_shift.sdc $(HANDOFF)/
-	for corner in slow fast; do \
-		$(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
-		cp $(RESULTS)/oystercatcher_$$corner.lib $(HANDOFF)/ || exit 1; \
-	done
-	cp $(RESULTS)/oystercatcher.lef $(HANDOFF)/oystercatcher.lef
+# the ECO chip against the frozen one, placement and read-to-write latency
+ECO_CHIP = $(WORK_HOME)/results/ihp-sg13g2/oystercatcher/eco
+ECO_CHECKS = build/reports/eco_checks
+
+.PHONY: eco-checks
+eco-checks: $(FINAL) $(ECO_CHIP)/6_final_sealed.gds
+	mkdir -p $(ECO_CHECKS)
+	status=0; \
+	START_ODB=$(FINAL) ODB_FILE=$(ECO_CHIP)/6_final.odb openroad -exit -no_init scripts/eco_check.tcl > $(ECO_CHECKS)/eco_check.log 2>&1 || status=1; \
+	bash scripts/eco_latency.sh $(ECO_CHIP)/6_final.v build/eco/tb/oystercatcher_tb.sv > $(ECO_CHECKS)/eco_latency.log 2>&1 || status=1; \
+	for log in $(ECO_CHECKS)/eco_check.log $(ECO_CHECKS)/eco_latency.log; do tail -n 1 $$log; done; \
+	exit $$status
+
+include flow/handoff.mk
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the figures.

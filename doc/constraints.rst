@@ -1,0 +1,423 @@
+Constraints
+===========
+
+Oystercatcher-IPG is timed in three modes. ``func`` is the chip in use, with
+five clocks from pins and the forwarded video clock. ``shift`` and
+``capture`` are the scan test, in which every domain runs on ``core_clk``
+through its test clock mux. Sign-off reads one SDC file for each mode, and the
+flow reads a file of its own that keeps ``test_mode`` and ``scan_en`` free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Read by
+     - Contents
+   * - ``oystercatcher_functional.sdc``
+     - ``oystercatcher_func.sdc`` and ``oystercatcher_flow.sdc``
+     - functional clocks, budgets and crossings
+   * - ``oystercatcher_func.sdc``
+     - sign-off, mode ``func``
+     - ``test_mode`` and ``scan_en`` at 0, the functional file, scan links
+   * - ``oystercatcher_shift.sdc``
+     - sign-off, mode ``shift``, and the flow's hold repair of that mode
+     - ``core_clk`` at 40 ns, ``test_mode``, ``scan_en`` and ``rst_n`` at 1
+   * - ``oystercatcher_capture.sdc``
+     - sign-off, mode ``capture``, and the flow's hold repair of that mode
+     - ``core_clk`` at 40 ns, ``test_mode`` at 1 and ``scan_en`` at 0
+   * - ``oystercatcher_flow.sdc``
+     - synthesis, placement, tree, routing and their repairs
+     - the functional file with both test pins free, and the exceptions that
+       this needs
+
+The specification's limits on periods, uncertainty and port budgets are those
+of Specification, Timing budgets, and sign-off's ``sdc`` check holds every
+file to them. Every mode derates cells and nets by 5%, early and late. Clocks
+are ideal until the tree is built and propagated after it, when a session sets
+``clock_tree_built``.
+
+Clocks
+------
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps in every
+mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Defined at
+     - Period (ns)
+     - Setup uncertainty (ns)
+   * - ``func``, flow
+     - ``core_clk``
+     - port ``core_clk``
+     - 9.708
+     - 0.292
+   * - ``func``, flow
+     - ``rxa_clk``, ``rxb_clk``
+     - their ports
+     - 10.0
+     - 0.3
+   * - ``func``, flow
+     - ``pix_clk``
+     - port ``pix_clk``
+     - 13.468
+     - 0.405
+   * - ``func``, flow
+     - ``vid_clk``
+     - port ``vid_clk``, generated from port ``pix_clk``, divided by 1
+     - 13.468
+     - 0.405
+   * - ``func``, flow
+     - ``spi_sclk``
+     - port ``spi_sclk``
+     - 100.0
+     - 3.0
+   * - ``shift``, ``capture``
+     - ``core_clk``
+     - port ``core_clk``
+     - 40.0
+     - 1.2
+
+``vid_clk`` is ``pix_clk`` forwarded with the same polarity, so that the
+video outputs are timed against that pin. ``pix_clk`` is timed at 74.25 MHz,
+the faster of its two rates. The test modes have one clock, since every test
+clock mux selects ``core_clk`` while ``test_mode`` is 1.
+
+Port budgets
+------------
+
+Every budget counts from the clock at its pin. Every input is driven by an
+``sg13g2_buf_4`` and every output carries 8.0 pF, in every mode.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Minimum (ns)
+     - Maximum (ns)
+   * - receive A
+     - ``rxa_data[15:0]``, ``rxa_valid``, ``rxa_start``, ``rxa_end``
+     - ``rxa_clk``
+     - 1.0
+     - 4.0
+   * - receive B
+     - ``rxb_data[15:0]``, ``rxb_valid``, ``rxb_start``, ``rxb_end``
+     - ``rxb_clk``
+     - 1.0
+     - 4.0
+   * - video output
+     - ``vid_data[19:0]``
+     - ``vid_clk``
+     - -1.5
+     - 6.0
+   * - SPI input
+     - ``spi_mosi``
+     - ``spi_sclk``
+     - 0.0
+     - 40.0
+   * - SPI select
+     - ``spi_cs_n``
+     - ``spi_sclk``
+     - 0.0
+     - 50.0
+   * - SPI output
+     - ``spi_miso``
+     - ``spi_sclk``
+     - 0.0
+     - 45.0
+
+``spi_cs_n`` must fall at least 50 ns before the first rising edge of
+``spi_sclk`` (Interface, SPI), so its input delay is 50 ns, above the
+specification's 40 ns. ``rst_n``, ``frame_pulse`` and ``irq`` have no clock
+and are bounded by maximum delays (F3 to F5 below). ``test_mode`` and
+``scan_en`` are constants.
+
+.. list-table:: Test modes
+   :header-rows: 1
+
+   * - Mode
+     - Ports
+     - Clock
+     - Minimum (ns)
+     - Maximum (ns)
+   * - ``shift``
+     - inputs ``rxa_*``, ``rxb_*``, ``pix_clk``, ``frame_pulse``,
+       ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
+     - ``core_clk``
+     - 0.0
+     - 10.0
+   * - ``shift``
+     - every output
+     - ``core_clk``
+     - 0.0
+     - 10.0
+   * - ``capture``
+     - the inputs of ``shift`` and ``rst_n``
+     - ``core_clk``
+     - 0.0
+     - 10.0
+   * - ``capture``
+     - every output
+     - ``core_clk``
+     - 0.0
+     - 10.0
+
+The scan inputs are ``rxa_data[3:0]`` and ``rxb_data[3:0]`` and the scan
+outputs ``vid_data[7:0]``. The other pins are timed with the same budget.
+
+Functional mode
+---------------
+
+The mode has case analysis, maximum delays and hold false paths. It has no
+multicycle path, no clock group and no full false path. Each reason stands
+as a comment directly above or below its command, in
+``oystercatcher_func.sdc`` for F1, F2 and F11 and in
+``oystercatcher_functional.sdc`` for the rest, and the table gives it in
+short. The crossings that F3, F4 and F6 to F10 bound are each listed with
+their scheme under ``[[crossing]]`` in the sign-off configuration, whose
+reasons say the same, and they follow Specification, Clock-domain
+crossings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Exception
+     - Reason
+     - Held by
+   * - F1
+     - ``set_case_analysis 0`` on ``test_mode``
+     - low in functional use, so every test clock mux passes its own clock
+     - ``[[inserted]]`` of the sign-off configuration, which holds
+       ``test_mode`` at 0 for the ``equiv`` check
+   * - F2
+     - ``set_case_analysis 0`` on ``scan_en``
+     - low in functional use, so every scan flop takes D
+     - as F1, with ``scan_en`` at 0
+   * - F3
+     - ``set_max_delay 9.708`` from ``rst_n``, and ``set_false_path -hold``
+       from it
+     - asserted at once and released by a synchronizer in each domain, so a
+       bound of one core period keeps the release skew below one cycle of the
+       fastest domain, and the synchronizers take any arrival time
+     - crossings check, scheme ``reset`` and the two ``rst_n`` entries for
+       the SPI logic and the select synchronizer
+   * - F4
+     - ``set_max_delay 13.468`` from ``frame_pulse``, and
+       ``set_false_path -hold`` from it
+     - asynchronous, sampled by a two-flop synchronizer at ``pix_clk``, and
+       the bound keeps the wire within one pixel period
+     - crossings check, scheme ``synchroniser``
+   * - F5
+     - ``set_max_delay 9.708`` to ``irq``
+     - a level that software reads at no board clock, so only the path from
+       its core flop to the pin is bounded
+     - needs no proof, since it adds a bound where none would be
+   * - F6
+     - ``set_max_delay 59.708`` from ``spi_cs_n`` to ``core_clk``
+     - the select also enters a core synchronizer beside ``rst_n``, and its
+       input delay counts from an ``spi_sclk`` edge, so the bound is those
+       50 ns plus one core period
+     - crossings check, scheme ``synchroniser`` for ``spi_cs_n`` with
+       ``rst_n``
+   * - F7
+     - ``set_max_delay 9.708`` and ``set_false_path -hold``, ``rxa_clk`` to
+       ``core_clk`` and ``rxb_clk`` to ``core_clk``
+     - FIFO write pointers in Gray code and the words that they qualify, one
+       core period keeping the pointer bits within one sample
+     - crossings check, schemes ``synchroniser`` (pointers) and
+       ``qualified`` (FIFO words)
+   * - F8
+     - as F7, ``core_clk`` to ``rxa_clk`` and to ``rxb_clk``
+     - FIFO read pointers in Gray code and the path reset bits into the
+       receive reset synchronizers
+     - crossings check, schemes ``synchroniser`` and ``reset``
+   * - F9
+     - as F7, ``core_clk`` to ``pix_clk`` and ``pix_clk`` to ``core_clk``
+     - the completed-row and released-row Johnson counts, the line indices
+       that they qualify, ``video_reset``, the raster's event toggles and
+       running level, and ``FORMAT`` and ``LINE_OFFSET``, which change only
+       during ``video_reset``
+     - crossings check, schemes ``synchroniser``, ``qualified``, ``reset``
+       and ``static``
+   * - F10
+     - as F7, ``spi_sclk`` to ``core_clk`` and ``core_clk`` to ``spi_sclk``
+     - the request and done toggles and the address and data that they
+       qualify
+     - crossings check, schemes ``synchroniser``, ``qualified`` and
+       ``other`` (the read address, decoded every cycle)
+   * - F11
+     - ``set_max_delay 9.708 -to */SCD`` and ``set_false_path -hold -to
+       */SCD``
+     - the kit's scan flops check SCD with no condition on SCE, so the chain
+       links are timed although ``scan_en`` holds every flop on D, and with
+       ``scan_en`` at 0 no flop samples SCD, so the links need no hold
+     - the ``equiv`` check with ``scan_en`` and ``test_mode`` held at 0
+       (``[[inserted]]``), which proves the scan netlist equal to the
+       synthesized one in functional mode
+
+Every maximum delay is set with ``-ignore_clock_latency``, so it bounds the
+wire and logic between the two registers and not the trees.
+
+The hold exception of F3 also covers the SPI flops that ``rst_n`` clears
+with no synchronizer. There the reason is that of the crossing entry rather
+than the SDC comment, which names only the synchronizers: a transfer that
+overlaps ``rst_n`` is ignored as a whole (Specification, Clocks and resets),
+so the removal of ``rst_n`` against ``spi_sclk`` needs no check. The release
+of the SPI framing flag by ``spi_cs_n`` is timed as a recovery check against
+``spi_sclk`` through the 50 ns input delay.
+
+In run route-1 the ``sdc``, ``constrained``, ``exceptions`` and ``equiv``
+checks passed with the ``func`` and ``shift`` files as they stand. The
+``capture`` mode was not yet in the sign-off configuration. The crossings
+check passed 16 of 16 once the SPI read address had its own entry (scheme
+``other``).
+
+Scan modes
+----------
+
+``shift`` and ``capture`` have case analysis only. They have no maximum
+delay, false path, multicycle path or clock group. In ``capture`` the paths
+between the functional domains, the Gray pointers among them, are therefore
+timed for setup and hold as the capture edge sees them (Specification,
+Test). The reasons are the comments above each command in the mode's file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Mode
+     - Exception
+     - Reason
+     - Held by
+   * - S1
+     - ``shift``
+     - ``set_case_analysis 1`` on ``test_mode``
+     - selects ``core_clk`` at every test clock mux, the pin reset in every
+       reset synchronizer and the chain ends at the video pins
+     - the shift simulation (``tests/scan/scan_shift_tb.v``, run by
+       ``scripts/scan_shift.sh``), which drives it at 1
+   * - S2
+     - ``shift``
+     - ``set_case_analysis 1`` on ``scan_en``
+     - holds every scan flop on its scan input while the chains shift
+     - the shift simulation, as S1
+   * - S3
+     - ``shift``
+     - ``set_case_analysis 1`` on ``rst_n``
+     - the tester holds ``rst_n`` released while the chains shift
+     - the shift simulation, which releases ``rst_n`` two cycles before
+       the first shift and holds it there
+   * - C1
+     - ``capture``
+     - ``set_case_analysis 1`` on ``test_mode``
+     - as S1
+     - nothing at present (see below)
+   * - C2
+     - ``capture``
+     - ``set_case_analysis 0`` on ``scan_en``
+     - every scan flop takes D on the capture edge
+     - nothing at present (see below)
+
+The shift simulation drives S1 to S3 as stimulus and asserts nothing about
+the pins themselves. A domain left on its own clock, a flop not held on its
+scan input or a flop held in reset would stop its chain, and the compare of
+every chain's pattern after its traced length would fail. It passed on the
+final netlist of run route-1.
+
+C1 and C2 are held by no proof, assertion or simulation today. The project
+has no capture patterns and no simulation of a capture cycle, so nothing
+checks that a tester which drives ``scan_en`` low and ``test_mode`` high
+sees the paths that this mode times.
+
+Flow constraints
+----------------
+
+``oystercatcher_flow.sdc`` sources the functional file and leaves
+``test_mode`` and ``scan_en`` free, so that placement and repair see the
+shift paths through the test clock muxes beside the functional ones. It adds
+a minimum input delay of 0 ns against ``core_clk`` (``-add_delay``) on the
+eight scan inputs, for hold repair at the chain heads, and the exceptions
+below. Their reasons are the comments above each command in that file.
+Sign-off does not read this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Exception
+     - Reason
+     - Held by
+   * - L1
+     - ``set_max_delay 9.708`` and ``set_false_path -hold`` between 16 pairs
+       of clocks: both ways between ``rxa_clk``, ``rxb_clk``, ``pix_clk`` and
+       ``spi_sclk``, and from ``core_clk``, ``rxa_clk``, ``rxb_clk`` and
+       ``spi_sclk`` to ``vid_clk``
+     - with ``test_mode`` free every domain also sees ``core_clk``, and the
+       chains join domains that never talk in functional use, so each pair is
+       bounded like a crossing
+     - ``capture`` and ``shift``, which time the same paths on ``core_clk``
+       for setup and hold
+   * - L2
+     - ``set_false_path`` from ``core_clk`` to ``spi_miso``
+     - ``spi_miso`` is launched by ``core_clk`` only in test mode, where the
+       shift mode's output budget applies
+     - ``shift`` and ``capture``, which time the pin against ``core_clk``
+   * - L3
+     - ``set_false_path`` from ``spi_mosi`` to ``core_clk``
+     - ``spi_mosi`` reaches a ``core_clk`` register only in test mode, where
+       the shift mode's 10 ns input budget applies
+     - ``shift`` and ``capture``, as L2
+   * - L4
+     - ``set_false_path`` from ``core_clk`` to ``vid_data[*]``
+     - scan out leaves on ``vid_data`` only in test mode, where the shift
+       mode's output budget applies
+     - ``shift`` and ``capture``, as L2
+   * - L5
+     - ``set_false_path -hold`` to ``vid_data[*]``
+     - the flow times both corners in one session, where the forwarded
+       clock's pad delay takes the slow corner's value in hold checks and the
+       fast corner's in setup checks, so hold repair would add about 2 ns
+       ahead of the delay cells and break setup at the slow corner
+     - no proof or assertion (see below)
+
+L5 lies inside one clock, since ``vid_clk`` is generated from ``pix_clk``.
+It holds no proof or assertion. The hold it removes is checked only by
+sign-off's ``func`` mode, which keeps it one corner at a time, and by the
+derivation in Specification, Video output timing
+(``scripts/video_delay.py``). Sign-off has not yet timed a routed chip that
+has ``oc_video_delay``, and the video output hold stays an open row.
+
+Exceptions inside one clock
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Paths
+     - Proof, assertion or bench
+   * - F11
+     - scan links inside each domain, ``core_clk`` to ``core_clk`` among
+       them
+     - sign-off's ``equiv`` check with ``[[inserted]]`` holding ``scan_en``
+       and ``test_mode`` at 0, passed in run route-1
+   * - S1, S2, S3
+     - every path in ``shift``
+     - the shift simulation by ``scripts/scan_shift.sh`` on the final
+       netlist, passed in run route-1 (stimulus, no assertion on the pins)
+   * - C1, C2
+     - every path in ``capture``
+     - none
+   * - L5
+     - ``pix_clk`` to ``vid_clk`` at the video outputs, flow only
+     - none
+
+F3 to F10 lie between clocks or start or end at a port without a clock, and
+the crossings check holds their structure. F1 and F2 fix the mode, and L1 to
+L4 lie between clocks.

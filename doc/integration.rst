@@ -1,0 +1,484 @@
+Integration
+===========
+
+Oystercatcher-IPG sits between two network MACs and an SDI serializer. Each
+MAC delivers its copy of the stream on a 16-bit receive port with its own
+forwarded clock, the chip drives 20-bit video with ``pix_clk`` forwarded as
+``vid_clk``, and a host reaches the registers over SPI. The die has 92 pads,
+72 of them signals, in IHP SG13G2. Timing is given at the pins. The budgets
+are those of the constraints (chapter Constraints), and figures name the run
+that gave them. Run route-1 is the last routed run with sign-off figures. It
+was built at ``SLOTS`` = 16 without the video delay, and the chip is now
+built at ``SLOTS`` = 8 with it. Figures of run route-2 are estimates at
+placement and global routing.
+
+Pads and loads
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Pad cell
+     - Board load or drive in the timing
+   * - every input
+     - 49
+     - ``sg13g2_IOPadIn``
+     - driven as by an ``sg13g2_buf_4``
+   * - ``vid_data[19:0]``, ``vid_clk``
+     - 21
+     - ``sg13g2_IOPadOut30mA``
+     - 8 pF
+   * - ``spi_miso``, ``irq``
+     - 2
+     - ``sg13g2_IOPadOut16mA``
+     - 8 pF
+   * - ``vdd_*``, ``vss_*``, ``iovdd_*``, ``iovss_*``
+     - 5 each
+     - ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``, ``sg13g2_IOPadIOVdd``,
+       ``sg13g2_IOPadIOVss``
+     -
+
+The pad order on each side is given in Interface, Pads in ball-side order.
+The west side holds both receive ports (46 pads), the east side the video
+port with ``pix_clk`` and ``vid_clk`` (28), the north side SPI, ``irq`` and
+``frame_pulse`` (10), and the south side ``rst_n``, ``core_clk``,
+``scan_en`` and ``test_mode`` (8). At ``SLOTS`` = 8 the die is 2,789 x
+4,326 um (run route-2).
+
+No output pad of the kit meets 8 pF within its Liberty limits. The
+``sg13g2_IOPadOut30mA`` has a capacitance limit of 2.63 pF and tables up to
+30 pF, and the ``sg13g2_IOPadOut16mA`` 2.10 pF and tables up to 15 pF.
+Sign-off holds these pins to their tables instead (``[[timing.macro_pin]]``
+in the sign-off configuration). Every output figure below is for 8 pF on
+the pin.
+
+The chip is timed at three corners: slow (1.08 V, 125 C), typical (1.20 V,
+25 C) and fast (1.32 V, -40 C), with the pads' views at 3.0 V, 3.3 V and
+3.6 V on the I/O supply. Power was 70.9 mW with the pads in run route-1, and
+static IR drop 0.43% on VDD and 0.38% on VSS.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Frequency
+     - Period timed (ns)
+     - Notes
+   * - ``core_clk``
+     - 103 MHz
+     - 9.708
+     - also the scan clock, 25 MHz
+   * - ``rxa_clk``, ``rxb_clk``
+     - 100 MHz
+     - 10.0
+     - forwarded by each MAC with its data
+   * - ``pix_clk``
+     - 74.25 MHz or 74.25/1.001 MHz
+     - 13.468
+     - genlocked off chip
+   * - ``spi_sclk``
+     - up to 10 MHz
+     - 100.0
+     - low when idle, runs only during a transfer
+   * - ``vid_clk`` (out)
+     - as ``pix_clk``
+     - 13.468
+     - ``pix_clk`` forwarded, same polarity
+
+The clocks are unrelated, and every crossing between them is synchronized
+on chip, so the board needs no phase relation between any two of them.
+
+Receive ports
+-------------
+
+Each port is sampled on the rising edge of its own clock. At the pins,
+every data and control bit may change only between 1.0 and 4.0 ns after the
+rising edge of ``rxa_clk`` (``rxb_clk``), so the MAC and the board together
+must hold each bit from 4.0 ns after one edge to 1.0 ns after the next.
+Inside the chip this leaves about 5.5 ns for setup and 0.9 ns for hold
+(Specification, Timing budgets), with each receive clock on a local tree
+whose insertion is close to the data's pad and wire delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Clock
+     - Change after the rising edge (ns)
+   * - ``rxa_data[15:0]``, ``rxa_valid``, ``rxa_start``, ``rxa_end``
+     - ``rxa_clk``
+     - 1.0 to 4.0
+   * - ``rxb_data[15:0]``, ``rxb_valid``, ``rxb_start``, ``rxb_end``
+     - ``rxb_clk``
+     - 1.0 to 4.0
+
+No receive input is among the slack misses of run route-1. In test mode
+``rxa_data[3:0]`` and ``rxb_data[3:0]`` are the scan inputs.
+
+Video output
+------------
+
+``vid_data`` is launched by the rising edge of ``pix_clk`` and ``vid_clk``
+is ``pix_clk`` forwarded through the same pad type. The serializer samples
+on the rising edge of ``vid_clk`` and needs 6.0 ns of setup and 1.5 ns of
+hold at the pins with 8 pF on each. With the setup uncertainty of 0.405 ns
+and the hold uncertainty of 0.05 ns, ``vid_data`` may therefore change only
+from 1.5 + 0.05 = 1.55 ns to 13.468 - 6.0 - 0.405 = 7.06 ns after the rising
+edge of ``vid_clk`` at the pins.
+
+Every bit passes ``oc_video_delay`` on its way to the pad, which places the
+change in that window. ``scripts/video_delay.py`` times the path from the
+kit's Liberty views, stage by stage and with 5% on-chip variation, and with
+``--sta`` it times the same path in OpenSTA. Both were run at commit
+d32cbe8 (the script and the element are unchanged since 65d90d0) and agree
+within 3 ps. The table gives the earliest and the latest change over all 20
+bits, and the setup and hold that the serializer then sees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest change (ns)
+     - Latest change (ns)
+     - Setup at the serializer (ns)
+     - Hold at the serializer (ns)
+     - Margin, hold / setup (ns)
+   * - slow
+     - 4.63
+     - 6.92
+     - 6.55
+     - 4.63
+     - 3.08 / 0.15
+   * - typical
+     - 2.75
+     - 4.37
+     - 9.10
+     - 2.75
+     - 1.20 / 2.69
+   * - fast
+     - 1.67
+     - 3.00
+     - 10.47
+     - 1.67
+     - 0.12 / 4.07
+
+Setup at the serializer is the period less the latest change, and hold is
+the earliest change. The margins are against the window of 1.55 to 7.06 ns
+and include 0.10 ns between the clock arrivals at the output flops and at
+the ``vid_clk`` pad input. The derivation assumes that alignment, 80 ps of
+clock slew and short wires from each element to its pad (Specification,
+Video output timing). With the arrivals aligned the margins grow to 0.22 ns
+of hold at the fast corner and 0.25 ns of setup at the slow one. These are
+derived figures, and no routed chip with the element has been timed by
+sign-off yet.
+
+The tree stage puts delay cells in front of the ``vid_clk`` pad until its
+input leads the output flops' mean clock arrival by 0.15 ns at the slow
+corner (``flow/clock_video.tcl``). That is outside the 0.10 ns that the
+derivation assumes. Taken on the aligned figures, a 0.15 ns lead leaves
+about 0.10 ns of setup margin at the slow corner, and sign-off's ``func``
+mode on the routed chip decides.
+
+In test mode ``vid_data[7:0]`` carry the scan chains through the same
+delay, and ``vid_clk`` carries ``core_clk``, since the pixel domain's test
+clock mux then selects it.
+
+SPI
+---
+
+The port is an SPI slave in mode 0, where both sides sample on the rising
+edge of ``spi_sclk`` (Interface, SPI).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Requirement at the pin
+     - Budget in the chip
+   * - ``spi_mosi``
+     - changes from 0 to 40 ns after a rising edge
+     - 57 ns to the shift register
+   * - ``spi_cs_n``
+     - falls at least 50 ns before the first rising edge, rises 0 ns or
+       more after the last, and stays high at least 200 ns between transfers
+     - release of the framing flag timed as recovery against ``spi_sclk``
+   * - ``spi_miso``
+     - the master samples each bit one rising edge after the chip launched
+       it, with 45 ns of setup and 0 ns of hold
+     - 52 ns from ``spi_sclk`` to the pin
+
+At 10 MHz the timed input budget gives ``spi_mosi`` 60 ns of setup before
+the sampling edge. A master that changes ``spi_mosi`` on the falling edge
+gives half a period less its own delay, 50 ns at most at 10 MHz, which lies
+outside that budget.
+
+The SPI inputs and output met their budgets in run route-1. A transfer that
+begins while ``rst_n`` is low is ignored as a whole.
+
+Frame pulse and interrupt
+-------------------------
+
+``frame_pulse`` is asynchronous and active high, and is sampled by a
+two-flop synchronizer at ``pix_clk``. It must stay high for at least 2
+pixel clocks. The EAV of line 1 appears on ``vid_data`` 6 pixel clocks after
+the first rising edge of ``pix_clk`` at which ``frame_pulse`` is high
+(Interface, Frame pulse). The chip bounds the wire from the pin to the
+synchronizer to one pixel period and sets no setup or hold against any
+clock.
+
+``irq`` is an active-high level from a ``core_clk`` flop, bounded to one
+core period from that flop to the pin. Software reads it at no board clock.
+
+``test_mode`` and ``scan_en`` must be held low in use. The functional timing
+takes both as constant 0.
+
+Reset and power-up
+------------------
+
+``rst_n`` is active low and asserted asynchronously. It is released in each
+domain by a synchronizer, and the chip bounds its wire to the synchronizers
+to one core period, so each domain leaves reset within 3 cycles of its own
+clock after ``rst_n`` rises. The release needs no timing against any board
+clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+   * - ``rst_n`` low
+     - 4 cycles of ``pix_clk`` (54 ns), with every clock running
+   * - ``rxa_reset``, ``rxb_reset`` (``CONTROL`` bits 0 and 1)
+     - 8 cycles of the receive clock, which any SPI write exceeds
+   * - ``video_reset`` (``CONTROL`` bit 2)
+     - 8 cycles of ``pix_clk``, which any SPI write exceeds
+   * - ``spi_cs_n`` high
+     - 200 ns
+
+The project specifies no order between the core and the I/O supplies. Once
+both are stable, the chip is brought up as follows:
+
+#. Hold ``test_mode`` and ``scan_en`` low, ``spi_cs_n`` high, ``spi_sclk``
+   low and ``rst_n`` low.
+#. Start ``core_clk``, both receive clocks and ``pix_clk``, and keep
+   ``rst_n`` low for at least 4 cycles of ``pix_clk`` with every clock
+   running.
+#. Release ``rst_n``. A packet whose first beat arrives within 3 receive
+   clock cycles after the release is dropped whole or received whole.
+#. Read ``ID`` (0x4F430001).
+#. Set ``video_reset``. With it still set, write ``FORMAT``, then
+   ``LINE_OFFSET`` (16 to 270 pixel clocks), because the pixel domain reads
+   both without a synchronizer. Write ``PAYLOAD_TYPE``, ``SSRC_A``,
+   ``SSRC_B``, ``LOSS_TIMEOUT`` and ``IRQ_ENABLE`` as needed.
+#. Clear ``video_reset``. The raster drives blanking with no timing codes
+   until the first rising edge of ``frame_pulse``.
+
+While ``rst_n`` is low ``vid_data`` is zero, ``spi_miso`` is low, ``irq``
+is low and ``vid_clk`` follows ``pix_clk``. The four-state simulation of the
+final netlist of run route-1 found no unknown output from the release of
+``rst_n`` on (Specification, Test).
+
+Scan test
+---------
+
+The chip has full scan in eight chains on shared pins. With ``test_mode`` at
+1 every domain runs on ``core_clk`` through its test clock mux, the reset
+synchronizers pass ``rst_n`` straight through, the ``CONTROL`` reset bits are
+kept off the resets, and ``vid_data[7:0]`` show the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``rst_n``
+     - ``core_clk``
+   * - functional
+     - 0
+     - 0
+     - reset as above
+     - 103 MHz
+   * - shift
+     - 1
+     - 1
+     - held at 1
+     - 25 MHz (40 ns)
+   * - capture
+     - 1
+     - 0
+     - driven and timed as data
+     - 25 MHz (40 ns)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Scan in
+     - Scan out
+   * - 0 to 3
+     - ``rxa_data[0]`` to ``rxa_data[3]``
+     - ``vid_data[0]`` to ``vid_data[3]``
+   * - 4 to 7
+     - ``rxb_data[0]`` to ``rxb_data[3]``
+     - ``vid_data[4]`` to ``vid_data[7]``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``SLOTS``
+     - Scan flops
+     - Chain length
+     - Source
+   * - route-1
+     - 16
+     - 9,504
+     - 1,188 each
+     - shift simulation of the final netlist
+   * - route-2
+     - 8
+     - 8,295
+     - 1,036 and 1,037
+     - floorplan check on the placement
+
+A bit applied before edge *i* of ``core_clk`` leaves on the chain's output
+after edge *i* + *L* - 1, where *L* is the chain's length. The tester drives
+every input from 0 to 10 ns after each rising edge of ``core_clk`` at the
+pins and strobes every output with 10 ns of setup and 0 ns of hold at the
+next rising edge, in both test modes. The chip therefore drives each output
+within 40 - 10 - 1.2 = 28.8 ns of the rising edge. ``rxa_clk``, ``rxb_clk``,
+``pix_clk`` and ``spi_sclk`` are not used in test mode, and the shift
+simulation holds them low with ``spi_cs_n`` high.
+
+A test holds ``test_mode`` at 1 throughout and pulses ``rst_n`` low. Each
+pattern is then shifted in with ``scan_en`` at 1 for the longest chain's
+length, captured with ``scan_en`` at 0, and shifted out with ``scan_en`` at 1
+while the next pattern goes in. ``scan_en`` is a constant in both test
+modes, so its change between shift and capture is timed in no mode and no
+figure is given for it.
+
+``scripts/scan_shift.sh NETLIST`` traces every chain in the netlist from its
+``vid_data`` pad back to its scan-in pad and simulates the shift on the kit's
+cell models. The testbench (``tests/scan/scan_shift_tb.v``) holds ``rst_n``
+low for 4 cycles, releases it, waits 2 cycles and shifts for the longest
+chain plus 256 cycles, applying inputs and sampling outputs at the falling
+edge. It is a functional simulation, in which flop outputs carry 0.1 ns so
+that clock tree cells without delay cause no race. Every chain must deliver
+its pattern after exactly its traced length. It passed on the final netlist
+of run route-1 (1,445 shift cycles) and has not yet run at ``SLOTS`` = 8.
+The project has no capture patterns and no simulation of a capture cycle.
+
+Known limits
+------------
+
+- The video output window is derived and has not been timed on a routed chip
+  with ``oc_video_delay``. Its setup margin at the slow corner is 0.15 ns,
+  and the tree stage's 0.15 ns lead of the ``vid_clk`` pad input is outside
+  the alignment that the derivation assumes.
+- A master that changes ``spi_mosi`` on the falling edge at 10 MHz is
+  outside the timed budget (see SPI).
+- The switch of ``scan_en`` between shift and capture is not timed, and the
+  capture mode is timed but not simulated.
+- ``FORMAT`` and ``LINE_OFFSET`` may change only while ``video_reset`` is 1,
+  and ``LINE_OFFSET`` must be at least 16.
+- At 8 slots the chip tolerates about 59 us of skew between the paths in
+  1080i, less what rows that arrive early hold in the window (Interface,
+  Skew tolerance).
+- Packets of one or two beats back to back overflow the receive FIFO and
+  are counted in ``OVERFLOW`` (Interface, Receive-path rules).
+- The stale-packet filter is an ECO and is not in this chip, whose
+  ``STALE_A`` and ``STALE_B`` read 0.
+- After a path reset during a play a number can be declared lost while a
+  window holds it (row ``merge_proof`` below).
+
+Open rows
+---------
+
+Each row of ``signoff/pending`` is listed with its figure and the run that
+gave it, and later figures that are not sign-off's are given beside it. The
+key prefix ``oystercatcher:`` is left out. When a later run is signed off,
+its figures and its name replace those of the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 10 34
+
+   * - Row
+     - Figure
+     - Run
+     - Later figures, not sign-off's
+   * - ``slack:setup/func/slow_1p08V_125C``
+     - -1.535 ns, 256 of 20,080 endpoints, window B read data through nets
+       whose slew reaches 4.5 ns
+     - route-1
+     - -0.610 ns (TNS -28.2 ns) after repair on the routed chip with
+       extracted parasitics (repair-1)
+   * - ``slack:output_hold/func/*``
+     - -0.940 ns at slow, -1.372 ns at typical, -1.576 ns at fast, without
+       the video delay
+     - route-1
+     - with ``oc_video_delay``, 0.12 ns of hold margin at fast and 0.15 ns
+       of setup margin at slow, derived by ``scripts/video_delay.py``
+   * - ``slack:hold/func/typ_1p20V_25C``
+     - -0.011 ns, 2 endpoints, filter line to window tag
+     - route-1
+     - -0.048 ns to register data pins at typical (repair-1, its own
+       session)
+   * - ``slack:hold/func/fast_1p32V_m40C``
+     - -0.023 ns, 5 endpoints, window macro data inputs
+     - route-1
+     - -0.155 ns to register data pins at fast (repair-1, its own session)
+   * - ``slack:hold/shift/*``
+     - -4.198 ns at slow, -2.697 ns at typical, -1.837 ns at fast, 78 to
+       112 endpoints, inputs against the core tree
+     - route-1
+     - -5.40 to +0.05 ns by the flow's hold repair in ``shift``, estimated
+       parasitics (route-2)
+   * - ``slack:hold/capture/*``
+     - not timed by sign-off, and -4.038 ns at slow and -1.954 ns at fast by a
+       project script since removed, and -0.345 ns on window tag links
+     - route-1
+     - -3.07 to +0.05 ns by the flow's hold repair in ``capture``,
+       estimated parasitics (route-2)
+   * - ``electrical:*``
+     - 731 pins over the slew limit (worst 4.52 ns against 2.507 ns) and
+       435 over the capacitance limit (worst 549.5 fF against 300 fF) at
+       slow, and 125 at fast
+     - route-1
+     - 4 slew and 33 capacitance misses at slow after repair (repair-1)
+   * - ``clocks:slew/*``
+     - 569 ps against 150 ps at typical, 305 of 9,504 clock pins, window tag
+       flops
+     - route-1
+     - 45 pins over 150 ps at slow, worst 0.180 ns, placement parasitics
+       (cts-2)
+   * - ``routing:top_layer``
+     - tool row, the 72 signal pads' bond-pad pins counted on TopMetal2, and
+       ``scripts/check_floorplan.tcl`` finds no signal above Metal5
+     - route-1
+     -
+   * - ``drc:rule/*``
+     - 212 markers (80 M4.b, 132 NW.b1) where two line-buffer macros stood
+       0.19 um apart
+     - route-1
+     - macro pairs now at least 2 um apart, not yet routed
+   * - ``clock_report``
+     - A_CLK lead of ``u_sram_even_hi`` 1.129 ns against 0.5 to 1.1 ns, and
+       ``core_clk`` skew 2.629 ns at slow and 1.371 ns at fast
+     - route-1
+     - skew 0.663 ns at slow and 0.546 ns at fast (cts-2), and leads 0.664 to
+       1.074 ns (route-2), both on placement parasitics
+   * - ``check_floorplan``
+     - utilization 55.77% against 51.5 to 53.5% on the routed chip
+     - route-1
+     - 54.69% after the tree (route-2)
+   * - ``merge_proof``
+     - ``formal/latency.sby`` fails at step 20, at 8 and at 16 slots
+     - bench-1
+     - the fix in ``oc_merge`` is an RTL change after freeze, not made

@@ -208,4 +208,5 @@ of their inputs changes.
 - `doc/interface.rst`: ports, pads in ball-side order, packet and video formats, registers, resets
 - `doc/protocol_model.rst`: the merge's protocol models and the rules they settled
 - `doc/design_review.rst`: the review table
+- `doc/constraints.rst` and `doc/integration.rst`: timing modes and exceptions, and board timing, pads, reset, scan test and open rows
 - `runs/`: the run table and the records of runs that decided something
