@@ -200,3 +200,77 @@ The setup and hold figures after the tree come from the flow's one session
 with both corners, which mixes the forwarded video clock's latency, so the
 -7.49 ns and -1.71 ns were not read path by path. No routed database, GDS
 or sign-off run came from this run.
+
+Routed, repaired and signed off
+-------------------------------
+
+The restart at 98dab48 finished its detailed route in 30 minutes with no
+violation, and ``make final`` and the sealed GDS followed. The routed repair
+of commit 5b470ae (one session in ``func``) was then run on it, and a full
+sign-off on the result (``signoff run signoff/oystercatcher.toml -j 4``,
+85 minutes on a shared machine)::
+
+  SIGNOFF FAIL oystercatcher (not signed off): 23 passed; failed: drc, slack, clocks, record; open: routing, electrical
+
+DRC found no marker, so the 2 um between the line-buffer macro pairs cures
+route-1's 212 markers, and ``drc`` failed only on its pending row. LVS,
+equivalence, the netlist and RTL simulations, crossings (18 of 18), IR drop,
+power (69.6 mW), mutants and coverage passed at ``SLOTS`` = 8. ``record``
+failed because runs/signoff.csv still held route-1's figures. The video
+outputs met hold at every corner and missed setup at slow by 1.143 ns,
+since the pixel tree clocked the output flops 1.5 ns after the ``vid_clk``
+pad's driver.
+
+The three-step routed repair of commit 3fe94be (``func``, then hold in
+``shift`` and in ``capture`` each in its own session, then one reroute) was
+run on the same routed chip in a scratch folder, rerouted with no violation
+and no antenna, and was judged by ``signoff ... --only slack,electrical,clocks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Repair in ``func`` only
+     - Repair by mode
+   * - ``func`` setup, slow
+     - -0.341 ns (16 endpoints, input to chain head ``SCD``)
+     - -2.253 ns (28 endpoints, same links)
+   * - video output setup, slow
+     - -1.143 ns
+     - met (``vid_clk`` delay cells, flow/clock_video.tcl)
+   * - ``shift`` hold
+     - -0.681 ns at slow (46 endpoints)
+     - met at every corner
+   * - ``capture`` removal
+     - -2.864 ns at slow (333 endpoints)
+     - -0.050 ns at fast (3 endpoints)
+   * - ``func`` recovery, slow
+     - met
+     - -0.989 ns (34 endpoints, ``rst_n`` to reset synchronizers)
+   * - ``vid_clk`` output in ``shift`` and ``capture``, slow
+     - -0.467 ns
+     - -1.916 ns
+   * - test-mode port skew, slow
+     - 2.18 ns (limit 1.2), video output flops
+     - 2.18 ns
+   * - clock slew, typical
+     - 579 ps at 353 window tag flops
+     - 579 ps at 350
+   * - slew, capacitance, fanout at slow
+     - 10, 2, 2 pins
+     - 10, 2, 2 pins
+
+The repair by mode trades test-mode hold against ``func`` setup on paths
+that both modes share. The scan-in pads feed chain heads whose test-mode
+clock comes 4 to 5 ns late through the trunk, so ``shift`` hold wants about
+5 ns of delay cells on a link that ``func`` bounds at 9.708 ns from a 4 ns
+input delay. The hold cells that ``capture`` puts after ``rst_n`` against
+the tree likewise reach the reset synchronizers' recovery in ``func``. The
+``vid_clk`` delay cells that meet the video setup also lengthen the
+forwarded clock that the tester strobes in the test modes. Each of these
+follows from the test-mode insertion of the tree that this run used, which
+commit fe19227 shortens by feeding the test clock muxes from the pad; the
+figures of run route-3 show how far. The window tag flops' clock slew and
+the two clock branch buffers over the fanout limit come from the same older
+tree.
+

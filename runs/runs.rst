@@ -94,14 +94,14 @@ macros.
      - +0.6% at placement (1,137 buffers)
      - `rc-1 <rc-1.rst>`_
    * - route-2
-     - 8fe0475 (SLOTS = 8, video delay; flow at 632c0e6)
-     - global route with no overflow; stopped in the antenna repair (ODB-0373 on a delay chain net)
-     - -7.49 after the tree, -6.892 at global route, all on ``vid_data`` (flow constraints, both corners in one session)
-     - -117.3
-     - -0.259 in ``func`` at global route (flow), +0.05 in ``shift``, -0.07 in ``capture`` after the tree
+     - 8fe0475 (SLOTS = 8, video delay; flow at 632c0e6, restarted at 98dab48, repaired at 5b470ae)
+     - sign-off of the repaired chip: FAIL on slack and clocks, DRC and LVS clean
+     - -1.143 (video outputs at slow, sign-off)
+     - not read
+     - -2.864 (capture removal at slow, sign-off)
      - 0
-     - not run
-     - 1,078,904 um2, 55.1% after the tree (52.66% at placement)
+     - 0
+     - 1,065,200 um2 of cells (sign-off)
      - `route-2 <route-2.rst>`_
    * - repair-1
      - 67ce353 (route-1's layout)
