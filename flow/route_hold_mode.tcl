@@ -26,6 +26,9 @@ foreach inst [$block getInsts] {
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
+if { $::env(OC_MODE) eq "capture" } {
+  source [file join [file dirname [info script]] reset_bypass.tcl]
+}
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # placement of the new cells only
