@@ -193,7 +193,7 @@ signoff: gds
 # rules as sign-off's, is taken at sign-off's capacitance factor for each
 # corner. Sign-off's own files belong to the repaired chip, whose nets differ.
 $(eval $(call stamp,route_repair,flow/route_repair.tcl flow/route_hold_mode.tcl flow/route_reroute.tcl \
-	flow/clock_video.tcl flow/reset_bypass.tcl constraints/oystercatcher_shift.sdc constraints/oystercatcher_capture.sdc))
+	flow/clock_video.tcl flow/route_video_clock.tcl flow/reset_bypass.tcl constraints/oystercatcher_shift.sdc constraints/oystercatcher_capture.sdc))
 
 .PHONY: route-repair
 route-repair: $(REPAIR_RESULTS)/6_final_sealed.gds

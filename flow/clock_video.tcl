@@ -88,43 +88,4 @@ while { $lag - $target > 0.05 && $count < 12 } {
   set lag $next
   incr count
 }
-
-# cells made smaller where routing left the pin late
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![string match vid_clk_delay_* $name] } {
-    continue
-  }
-  foreach smaller {sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
-    if { $lag >= $target - 0.05 || [[$inst getMaster] getName] eq "sg13g2_buf_2" } {
-      break
-    }
-    set master [[$inst getMaster] getName]
-    unset_dont_touch [get_cells $name]
-    replace_cell $name $smaller
-    set next [video_clock_lag $video_flops $pad_pin]
-    if { $next > $target + 0.05 } {
-      replace_cell $name $master
-      set_dont_touch [get_cells $name]
-      break
-    }
-    set_dont_touch [get_cells $name]
-    set lag $next
-    incr count
-  }
-}
-utl::info FLW 803 "$count delay cells put in or made smaller in front of the vid_clk pad, [format %.3f $lag] ns left"
-
-# supplies of the delay cells
-# global_connect skips a dont_touch cell, so the pins are tied here, also for
-# cells that an earlier stage put in.
-set vdd [$block findNet VDD]
-set vss [$block findNet VSS]
-foreach inst [$block getInsts] {
-  if { [string match vid_clk_delay_* [$inst getName]] } {
-    $inst setDoNotTouch 0
-    [$inst findITerm VDD] connect $vdd
-    [$inst findITerm VSS] connect $vss
-    $inst setDoNotTouch 1
-  }
-}
+utl::info FLW 803 "$count delay cells in front of the vid_clk pad, [format %.3f $lag] ns left"

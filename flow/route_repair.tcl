@@ -43,6 +43,7 @@ foreach net [$block getNets] {
 # forwarded video clock, which the tree stage has matched already unless
 # the chip was built before that step
 source [file join [file dirname [info script]] clock_video.tcl]
+source [file join [file dirname [info script]] route_video_clock.tcl]
 
 # The routed nets are judged by their extraction, so no wire limit is set.
 # The margins of runs/rc-1.rst stay for the nets that the repair creates.
