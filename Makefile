@@ -242,3 +242,4 @@ eco-bench: eco-rtl
 # the merge's bounded proof on the patched copy, about 20 minutes on one core
 eco-formal: eco-rtl
 	cd formal && sby -f latency_eco.sby bmc -d ../$(ECO)/formal/bmc
+include eco/eco.mk

@@ -1,0 +1,46 @@
+# stale-packet filter ECO on the frozen routed chip, flow variant eco
+ECO_FROM ?= route_repair
+FROZEN = $(WORK_HOME)/results/ihp-sg13g2/oystercatcher/$(ECO_FROM)
+ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/oystercatcher/eco
+ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_typ_1p20V_25C.lib
+
+.PHONY: eco eco-synth eco-plan
+eco: $(ECO_RESULTS)/6_final_sealed.gds
+eco-synth: $(ECO_RESULTS)/1_2_yosys.v
+eco-plan: $(ECO_RESULTS)/eco_plan.tcl
+
+# patched RTL through the frozen flow's own synthesis settings
+$(ECO_RESULTS)/1_2_yosys.v: eco/stale_filter.patch flow/config.mk $(VERILOG_FILES) $(FLOW_SDC_FILES)
+	$(MAKE) --no-print-directory eco-rtl
+	$(ORFS) FLOW_VARIANT=eco clean_synth
+	$(ORFS) FLOW_VARIANT=eco VERILOG_FILES="$$(ls $(CURDIR)/$(ECO)/rtl/*.sv | sort | tr '\n' ' ')" synth
+
+# netlist difference over the changed registers' cones
+$(ECO_RESULTS)/eco_plan.tcl: $(ECO_RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v eco/eco_netlist.py
+	python3 eco/eco_netlist.py --base $(RESULTS)/1_2_yosys.v --eco $(ECO_RESULTS)/1_2_yosys.v \
+		--liberty $(ECO_LIBERTY) --out $@.new
+	mv $@.new $@
+
+# The frozen chip's own extraction is read at sign-off's capacitance factor for
+# each corner, as in the route-repair stage. The final netlist must then give
+# every live register, macro and output the function of the new netlist, in
+# functional mode.
+$(ECO_RESULTS)/6_final_sealed.gds: $(ECO_RESULTS)/eco_plan.tcl eco/eco_apply.tcl eco/eco_finish.tcl $(FROZEN)/6_final.odb \
+		$(FROZEN)/6_final.spef flow/gds_finish.sh flow/seal_fill.py
+	rm -rf $(ECO_RESULTS)/parasitics $(ECO_RESULTS)/5_5_* $(ECO_RESULTS)/6_*
+	mkdir -p $(ECO_RESULTS)/parasitics
+	for corner in slow:1.12 fast:0.88; do \
+		name=$${corner%%:*}; scale=$${corner##*:}; \
+		sed "0,/^\*C_UNIT/s/^\*C_UNIT .*/*C_UNIT $$scale PF/" $(FROZEN)/6_final.spef \
+			> $(ECO_RESULTS)/parasitics/$$name.spef; \
+	done
+	ECO_FROM=$(ECO_FROM) $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/eco/eco_apply.tcl \
+		RUN_LOG_NAME_STEM=5_5_eco
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/eco/eco_finish.tcl RUN_LOG_NAME_STEM=5_6_eco_finish
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	python3 eco/eco_netlist.py --eco $(ECO_RESULTS)/1_2_yosys.v --check $(ECO_RESULTS)/6_final.v \
+		--hold u_pad_scan_en/p2c=0 u_pad_test_mode/p2c=0 --liberty $(ECO_LIBERTY)
+	bash flow/gds_finish.sh $(ECO_RESULTS)/6_final.gds $@
