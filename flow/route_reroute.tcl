@@ -46,7 +46,20 @@ while { [check_antennas] && $rounds < 4 } {
 check_antennas -report_file $::env(REPORTS_DIR)/5_6_reroute_antennas.log
 
 filler_placement $::env(FILL_CELLS)
+
+# global_connect skips a dont_touch cell, so the kept cells are released while
+# the supplies are tied, the vid_clk delay cells of the tree stage among them
+set kept_cells {}
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+    lappend kept_cells $inst
+  }
+}
 global_connect
+foreach inst $kept_cells {
+  $inst setDoNotTouch 1
+}
 check_placement
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

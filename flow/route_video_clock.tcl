@@ -30,16 +30,3 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 805 "$count delay cells made smaller in front of the vid_clk pad, [format %.3f $lag] ns left"
 
-# supplies of the delay cells
-# global_connect skips a dont_touch cell, so the pins are tied here, also for
-# cells that an earlier stage put in.
-set vdd [$block findNet VDD]
-set vss [$block findNet VSS]
-foreach inst [$block getInsts] {
-  if { [string match vid_clk_delay_* [$inst getName]] } {
-    $inst setDoNotTouch 0
-    [$inst findITerm VDD] connect $vdd
-    [$inst findITerm VSS] connect $vss
-    $inst setDoNotTouch 1
-  }
-}
