@@ -43,7 +43,6 @@ foreach net [$block getNets] {
 # forwarded video clock, which the tree stage has matched already unless
 # the chip was built before that step
 source [file join [file dirname [info script]] clock_video.tcl]
-source [file join [file dirname [info script]] route_video_clock.tcl]
 
 # The routed nets are judged by their extraction, so no wire limit is set.
 # The margins of runs/rc-1.rst stay for the nets that the repair creates.
@@ -51,6 +50,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 log_cmd repair_design -slew_margin 20 -cap_margin 20
 log_cmd repair_timing -setup -verbose -max_passes 20
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# The delay cells are made smaller only after the repairs, since a resized
+# cell on an extracted net leaves the estimator inconsistent (EST-0104).
+source [file join [file dirname [info script]] route_video_clock.tcl]
 
 # placement of new and resized cells only
 set locked {}
