@@ -9,7 +9,9 @@ gives the failing case, its severity, the fix taken into the specification or
 the reason for none, and the test or run that covers it. Bench runs are named
 by their ``+test`` argument. Rows A1 and A2 come from sign-off (run route-1
 and its size report) and changed the design after RTL freeze. Rows E1 and E2
-come from the model and bench runs of the stale-packet ECO.
+come from the model and bench runs of the stale-packet ECO, and rows E3 to E9
+from a review of its interface and specification sections against the
+requirements.
 
 .. list-table::
    :header-rows: 1
@@ -238,3 +240,101 @@ come from the model and bench runs of the stale-packet ECO.
        boundary.
      - ``+test=stale`` (timestamps that wrap, path a a frame late, with the
        sum of ``DUPLICATE_A``, ``LATE_A`` and ``STALE_A`` checked)
+   * - E3
+     - The sender's timestamps step back by 90,000 (its PTP time stepped by
+       one second) while its numbers continue. Every later packet is stale on
+       both paths and no tag is written, so ``NEXT_SEQ`` stops. If the loss
+       rule advanced without a held slot, the arrivals would stay in range
+       and the merge would stall until the timestamps pass the frame again,
+       up to 6.6 hours for a frame far ahead.
+     - medium
+     - None in the RTL. The loss rule passes a number only after a later one
+       has been accepted, so the arrivals leave the range after 2 x
+       ``SLOTS`` numbers, form runs of four and let the other path's
+       activity timer lapse. The restart then comes 2 x ``SLOTS`` packet
+       times plus 2 ms plus at most one packet after the step (2.13 ms for a
+       linear 1080p29.97 sender). Counting stale packets ahead of
+       ``NEXT_SEQ`` as out of range would save only 93 us. The interface
+       states the bound and that a healthy sender can cause it.
+     - ``+test=stale`` (a step back of 90,000 after the sixth packet on both
+       paths: ``DISCONTINUITY`` 0 at 20 us before the bound and 1 at 10 us
+       after it, the merge synchronized again, 275 and 274 copies in
+       ``STALE_A`` and ``STALE_B``), run eco-1 (2.129 ms from the last
+       commit before the step to the first after the restart)
+   * - E4
+     - Three sentences of the interface disagree with its rule. A path a whole
+       frame late was exempt from ``STALE`` for every packet, the count of
+       about one stale copy for each packet time of skew at every frame
+       boundary is wrong for a gapped sender (none inside the window) and for
+       a linear one, and a stale copy was said to make its number lost.
+     - medium
+     - The interface now gives (s - W) / p stale copies a frame boundary for
+       a linear sender and none for a gapped one, exempts only the first
+       packets of each frame for a path a frame late, and states that in a
+       stream whose timestamps follow its numbers a stale copy is behind
+       ``NEXT_SEQ`` or out of range and costs no number.
+     - ``+test=stale`` (path a a frame late with the sum of ``DUPLICATE_A``,
+       ``LATE_A`` and ``STALE_A`` checked, a frame boundary during a copy on
+       a); a gapped sender across a boundary is not run
+   * - E5
+     - The 97% placement bound is not derived. With the added cells in the
+       denominator the review found room for about 196 moved or removed
+       frozen cells, which the copied fan-in cones must fit.
+     - medium
+     - The specification derives it. The ECO check counts frozen cells in
+       place against frozen cells, so at most 3% of them may move or go: at
+       least 1,161 of the frozen netlist's 38,719, and at least 392 with the
+       793 cells that the touched units gain in the denominator. The removed
+       cones and the cells that legalization moves are known only from the
+       netlist difference and the placed database.
+     - synthesis of the frozen RTL and the patched copy in run eco-1;
+       ``scripts/eco_check.tcl`` on the ECO database, not yet run
+   * - E6
+     - About 100 to 140 new flops have no stated scan treatment, although full
+       scan is a target.
+     - medium
+     - None. The physical ECO keeps the 146 new flops and two clock gates
+       non-scan and out of the chains, to leave the frozen chains in place,
+       and the specification states it. This is an open weakness: the scan
+       test does not reach the stale logic.
+     - the scan shift simulation on the ECO database, which sees only the
+       frozen chains; not yet run
+   * - E7
+     - The frame registers empty two cycles after the merge loses
+       synchronization or ``video_reset`` reaches it. A copy checked in those
+       cycles after ``video_reset`` counts in ``STALE``, where the interface
+       said the registers were empty.
+     - low
+     - The interface states the two cycles and lists the outcome as free in
+       the order table (``STALE``, or the counter without the filter). After
+       a restart the filters' one-cycle-late view of ``synced`` already
+       counts only the first cycle as synchronized, as for the range rules.
+       No RTL change, because such a copy was played or passed and only its
+       counter differs.
+     - ``+test=stale`` (its ``video_reset`` parts, under the model's
+       corners); the two cycles are not singled out
+   * - E8
+     - The restart argument has one cycle of margin. A first tag written at
+       r + 3 would let the load of a commit in the cycle r of
+       ``restart_in`` land after ``synced`` rises, and no test covered it.
+     - low
+     - Two assertions in the patched RTL: a load from the second to the sixth
+       cycle after ``restart_in`` meets ``frame_clear`` (``oc_core``, since the
+       margin rests on the filters' tag timing), and the frame register is
+       empty when ``synced`` rises (``oc_rx_filter``).
+     - ``+test=stale`` (twelve restarts swept across a burst of commits, four
+       with a commit in the cycle of ``restart_in``, and the new stream's
+       older timestamps waiting without room, so a surviving load counts them
+       in ``STALE_A``); both assertions and the case fail with
+       ``frame_clear`` held for one cycle only; the merge's bounded proof
+       with the check in ``oc_merge`` fails at step 15 on a tag written two
+       cycles after ``restart_in``
+   * - E9
+     - A stale out-of-range packet that completes a run of four and restarts
+       the merge has no stated class.
+     - low
+     - None in the RTL. The receive-path rules accept it like any restarting
+       packet, so it counts only in ``PACKETS``, and the stale section now
+       says that it is not counted in ``STALE``.
+     - ``+test=stale`` (a frame far ahead: 2 x ``SLOTS`` + 3 copies in
+       ``STALE_A``, the restarting one not among them)

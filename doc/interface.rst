@@ -352,37 +352,64 @@ A packet is stale when the merge is synchronized, the frame register of its
 path holds a frame and the packet's timestamp precedes it. The filter makes
 this check once, one core cycle after it takes the packet's second word, and
 a later change of the register leaves the verdict as it is. None of a stale
-packet's words is written into the window and its tag is never written. The
-exception is an out-of-range packet that completes a run of four and restarts
-the merge, which is accepted as the first of the new sequence. A stale packet
-counts in a run of out-of-range packets like any other, and a stale packet in
-range or behind ends the run and keeps its path active.
+packet's words is written into the window and its tag is never written. It is
+counted in ``STALE`` and in no other counter, except for an out-of-range
+packet that completes a run of four and restarts the merge. That packet is
+accepted as the first of the new sequence like any other restarting packet
+and is not counted in ``STALE``. A stale packet counts in a run of
+out-of-range packets like any other, and a stale packet in range or behind
+ends the run and keeps its path active.
 
-A stale copy holds no slot, so the other path's copy of the same number is
-judged as if the stale copy had never arrived. That copy carries the same
-timestamp and is normally stale as well, and the number is then declared lost
-by the loss rule. A copy with a timestamp that does not precede the frame is
-accepted and can be played.
+The merge plays in sequence order, so the register passes the timestamp of a
+number only after that number has been played or declared lost. In a stream
+whose timestamps follow its sequence numbers a stale copy is therefore behind
+``NEXT_SEQ`` or out of range, and without the filter it would have been
+counted in ``DUPLICATE`` or ``LATE``. The filter then costs no number. A stale
+copy holds no slot, so the other path's copy of the same number is judged as
+if the stale copy had never arrived.
+
+The trailing path's copies of the last packets of a frame become stale once
+the leading path's first packet of the next frame has been played. Take a skew
+s inside the window, a packet spacing p, and the wait W of that first packet
+in the leading window before it is played. A linear sender then has about
+(s - W) / p trailing copies counted in ``STALE`` in place of ``DUPLICATE`` at
+every frame boundary, and none when s is at most W. A gapped sender leaves an
+empty gap between frames (1.335 ms in 1080p29.97, 0.667 ms in 1080i and
+720p), longer than any skew inside the window, so its trailing copies are
+never stale. A path that trails by a whole frame is stale for all its packets
+except the first few of each frame, those that arrive before the leading
+path's first packet of the next frame has been played.
 
 Both registers are emptied by ``rst_n``, while the merge is not synchronized
 (after reset and after a restart) and while ``video_reset`` is 1. A path reset
 empties the register of that path only. ``FORMAT`` is changed under
 ``video_reset``, so a new format always starts with empty registers. An empty
 register makes no packet stale, and the next packet played sets it whatever
-its timestamp.
+its timestamp. The registers are empty from the second core cycle after the
+merge loses synchronization or ``video_reset`` reaches the core. The filters
+see the merge's synchronization one cycle late, as for the range rules, so
+after a restart only a packet checked in the first of these cycles is judged
+as synchronized, and after ``video_reset`` is set a packet checked in either
+cycle is judged against the old frame (see the order table).
 
-The trailing path's copies of the last packets of a frame can reach the
-filter after the merge has begun the next frame. They are then counted in
-``STALE`` in place of ``DUPLICATE``, about one for each packet time of skew
-at every frame boundary. A path that trails by a whole frame is stale for all
-its packets except those that arrive before the leading path's copy of the
-same place in the next frame is played.
-
-A played packet whose timestamp lies far ahead of the stream makes every
-later packet stale, so the merge plays nothing more. The stream returns only
-through a restart, once the numbers have run out of range and the other path
-has had no packet in range or behind for 2 ms. Such a timestamp comes only
-from a faulty sender, and the chip does not guard against it further.
+When the sender's timestamps step back by a frame period or more while its
+sequence numbers continue, as they do when the sender's PTP time is stepped
+back, the packets that follow are stale on both paths until the timestamps
+pass the frame again, at least a frame period later. A played packet whose
+timestamp lies far ahead of the stream has the same effect. No stale packet
+is accepted, and the loss rule
+passes a number only after a later one has been accepted, so ``NEXT_SEQ``
+stops at the first stale number. The arrivals leave the range after 2 x
+``SLOTS`` numbers, form runs of four from then on, and no longer keep their
+paths active. The first of them that arrives after the other path has become
+inactive restarts the merge, which empties both registers, and the stream is
+played again from that packet. The merge therefore plays nothing for 2 x
+``SLOTS`` packet times, plus the 2 ms of the activity rule, plus at most one
+packet time, whatever the size of the step. For a linear 1080p29.97 sender
+(7.724 us a packet) this is 2.13 ms. The numbers in between are neither
+played nor counted in ``LOST``, and each of their copies is counted in
+``STALE``. With the other path already inactive, the restart comes with the
+fourth out-of-range packet, 2 x ``SLOTS`` + 4 packet times after the step.
 
 Video path
 ----------
@@ -802,3 +829,7 @@ Order of simultaneous requests
      - the check sees the register as it was before the cycle
    * - frame register load and its emptying in one cycle
      - the register is emptied
+   * - ``video_reset`` set and a packet's stale check within two core cycles
+     - either order: the packet is judged against the old frame or against
+       the empty register, and is counted in ``STALE`` or as it would be
+       without the filter

@@ -463,8 +463,7 @@ and a loss that falls due meanwhile declares the number lost while the window
 holds it. In the patched copy ``play_mask_a`` and ``play_mask_b`` hide the
 slot only until ``play_gone`` is set, that is while the packet in play still
 owns it. ``make eco-formal`` runs the merge's bounded proof on the patched
-copy (run record eco-1). The cell counts below were taken before the fix,
-which adds one term to each mask.
+copy (run record eco-1).
 
 Each filter gets a 32-bit frame register, its valid flag and a 32-bit compare
 in the receive strip, beside the window macros. The merge sends the frame to
@@ -503,8 +502,21 @@ load comes by r + 6. The new stream's first tag is that of the restart packet
 or of a packet accepted after the flush, which is written no earlier than
 r + 5, so ``synced`` rises at r + 7 at the earliest and ``frame_clear`` holds
 until r + 7. The old frame is therefore always emptied again, and no mark
-for old packets is needed. No bench run reaches a load after ``restart_in``,
-so this rests on the cycle count above.
+for old packets is needed. The margin is one cycle: a first tag written at
+r + 3 would let the load of a commit in cycle r land. It rests on the
+filters, since the merge takes a tag in any cycle after the flush, so the
+check sits in ``oc_core``, where a load from r + 2 to r + 6 must meet
+``frame_clear``. A load at r + 1 lands and is emptied again at r + 2. Each
+filter also asserts that its register is empty in the cycle in which
+``synced`` rises. ``+test=stale`` sweeps a restart across a burst of commits
+one receive cycle at a time, and four of its twelve trials commit in the
+cycle of ``restart_in`` (run record eco-1).
+
+The filters see ``synced`` one cycle late, as for the range rules, and
+``frame_clear`` is a flop, so the registers are empty from the second cycle
+after the merge loses synchronization or sees ``video_reset``. A packet
+checked in between is judged against the old frame, which the interface
+allows.
 
 The filter subtracts the frame from bits 31:0 of ``held_word0`` and registers
 the sign, qualified by the valid flag, in ``SNAPSHOT`` with the other
@@ -513,6 +525,15 @@ no write and none of the classes accept, duplicate and overwrite, and its
 class is carried to ``CLOSE`` and reported with the other counter events. The
 run count, the restart and the activity timer take the packet as before, and
 an assertion checks that no tag is written for a stale packet.
+
+A stale packet therefore never advances ``NEXT_SEQ``. When the sender's
+timestamps step back, the merge waits until the arrivals have left the range,
+formed runs of four and let the activity timers lapse, and the restart then
+ends the outage within the bound that the interface gives. The alternative of
+counting a stale packet at or ahead of ``NEXT_SEQ`` as out of range for the
+run and the activity timer would shorten that outage only by 2 x ``SLOTS`` - 4
+packet times (93 us at 1080p29.97), at the cost of a second run rule, so the
+filter keeps the rule above.
 
 Latency is unchanged. The check lies ahead of the window write, and the
 merge's additions sit beside the read pipeline and feed nothing into it, so
@@ -533,32 +554,61 @@ the other counters in ``oc_regs``, outside the receive strip.
      - Added
    * - ``u_filter_a``
      - 3,769
-     - 4,000
-     - 231
+     - 3,960
+     - 191
    * - ``u_filter_b``
      - 3,789
-     - 4,022
-     - 233
+     - 3,966
+     - 177
    * - ``u_merge``
      - 3,967
-     - 4,016
-     - 49
+     - 4,049
+     - 82
    * - ``u_regs``
      - 7,060
-     - 7,542
-     - 482
+     - 7,403
+     - 343
    * - chip
      - 38,719
-     - 39,645
-     - 926
+     - 39,570
+     - 851
 
 The cells are those of ``flow/cells.tcl`` after synthesis with
-``flow/config.mk`` of the frozen RTL and of the patched copy at commit
-a053ac6. The filters' 464 cells fit the room of about 600 cells that the
-receive strip keeps. The counters' 482 cells land in ``oc_regs``, where no
-room was planned. Units that the patch does not touch moved by up to 50 cells
+``flow/config.mk`` of the frozen RTL and of the patched copy, merge fix and
+assertions included (run record eco-1). Synthesis drops the assertions'
+flops. The filters' 368 cells fit the room of about 600 cells that the
+receive strip keeps. The counters' 343 cells land in ``oc_regs``, where no
+room was planned. Units that the patch does not touch grew by a net 58 cells
 between the two runs, so the physical ECO copies only the changed registers'
-fan-in cones into the database.
+fan-in cones into the database and leaves the other units as they are.
+
+The placement bound of the requirements is checked by
+``scripts/eco_check.tcl`` as the share of the frozen database's standard
+cells (taps, ties and diodes included, fill and decap left out) that keep
+their name, place and orientation. With S such cells and M of them moved or
+removed by the ECO, the bound is (S - M) / S >= 0.97, that is M <= 0.03 S.
+Added cells do not enter the share, and a cell resized in place keeps its
+place. The frozen netlist has 38,719 standard cells, and the placed database
+holds more (buffers from repair, the clock trees, taps and diodes), so at
+least 1,161 frozen cells may move or go. Read with the added cells in the
+denominator, (S - M) / (S + N) >= 0.97 gives M <= 0.03 S - 0.97 N, and with
+the 793 cells that the touched units gain this leaves at least 392 cells.
+Each further 1,000 cells of the placed database raise both figures by 30.
+The cells that the ECO removes are those of the frozen fan-in cones that the
+new netlist replaces, among them the read multiplexer of ``oc_regs`` for the
+bits of 0x1A and 0x2A. They and the cells that legalization moves are known
+only from the netlist difference and the placed result, and the check on the
+ECO database is the measure.
+
+The physical ECO keeps the new flops as the non-scan ``sg13g2_dfrbpq_1`` of
+synthesis and links none of them into a chain, since stitching them in would
+move and reroute the frozen chains. The synthesized patched copy has 146
+more flops and two more clock gates: 37 flops in each filter (the 32 frame
+bits, the valid flag, and the stale snapshot, class, final class and event),
+``frame_load`` and ``frame_clear`` in the merge, and in ``oc_regs`` the two
+32-bit counters with their clear, first-event and read-hit bits and a clock
+gate each. These flops are outside the eight chains, so the scan test does
+not reach the stale logic, and the chain lengths are unchanged.
 
 Timing budgets
 --------------

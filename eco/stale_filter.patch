@@ -60,7 +60,36 @@
      .ev_lost          (ev_lost),
      .ev_discontinuity (ev_discontinuity),
      .ev_played_a      (ev_played_a),
-@@ -685,6 +703,8 @@
+@@ -621,6 +639,28 @@
+     end
+   end
+ 
++  // frame register after a restart
++  // A packet committed up to the cycle of restart_in loads its frame by the
++  // sixth cycle after. A load in the first cycle after is emptied again in the
++  // next, and from the second on frame_clear must meet it. The merge alone
++  // does not ensure this, because it rests on the filters writing no tag
++  // before the fifth cycle after restart_in.
++  logic [4:0] flush_history;
++
++  always_ff @(posedge core_clk or negedge core_rst_n) begin
++    if (!core_rst_n) begin
++      flush_history <= '0;
++    end else begin
++      flush_history <= {flush_history[3:0], flush};
++    end
++  end
++
++  always_ff @(posedge core_clk) begin
++    if (core_rst_n && frame_load && flush_history != '0) begin
++      assert (frame_clear);
++    end
++  end
++
+   // spi and registers
+   // chip select is held active in test mode, to keep the framing flops out of
+   // reset and in their chains while they shift
+@@ -685,6 +725,8 @@
      .filter_events_b    (filter_events_b),
      .overflow_a         (overflow_a),
      .overflow_b         (overflow_b),
@@ -330,11 +359,16 @@
      end
    end
  
-@@ -776,6 +821,7 @@
+@@ -776,6 +821,12 @@
  
        if (tag_wr) begin
          assert (word_count >= COUNT_BITS'(4) && word_count <= COUNT_BITS'(SLOT_WORDS));
 +        assert (!class_stale);
++      end
++
++      // a new sequence starts with the frame register empty
++      if (synced && !synced_q) begin
++        assert (!frame_known);
        end
  
        if (wr_req) begin

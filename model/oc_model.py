@@ -447,11 +447,11 @@ class Scenario:
         self.t = max(op.end, self.t + SPI_LEAD + (nbits - 1) * SPI_BIT + SPI_BIT // 2) + SPI_GAP
         return op
 
-    def read(self, addr, mask=MASK32, store=None, note='', at=None, check=True):
+    def read(self, addr, mask=MASK32, store=None, note='', at=None, check=True, limit=None):
         if at is not None:
             self.at(at)
         op = Op('read', self.t, addr=addr, mask=mask, store=store, note=note,
-                nbits=48, tail=SPI_TAIL, check=check)
+                nbits=48, tail=SPI_TAIL, check=check, limit=limit)
         op.edge8 = self.t + SPI_LEAD + 7 * SPI_BIT
         op.end = self.t + SPI_LEAD + 47 * SPI_BIT + SPI_TAIL
         self.ops.append(op)
@@ -657,6 +657,12 @@ class Expectations:
                     self.reads[id(op)] = None
                 else:
                     self.reads[id(op)] = union_range(values)
+                # a read with a stated limit holds the model to it as well
+                if op.limit is not None:
+                    lo, hi = self.reads[id(op)] or (None, None)
+                    if lo is None or lo & op.mask < op.limit[0] or hi & op.mask > op.limit[1]:
+                        raise SystemExit(f'{sc.name}: the model reads {REG_NAMES.get(op.addr, hex(op.addr))} '
+                                         f'as {lo}..{hi} at {op.t} ps, outside {op.limit}')
             elif op.kind == 'irq':
                 levels = {chip.irqs.get(id(op)) for chip in self.chips}
                 self.reads[id(op)] = (min(levels), max(levels))

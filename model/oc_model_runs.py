@@ -9,6 +9,13 @@ US = 1_000_000
 MS = 1_000_000_000
 RESTART_PS = 206_000 * CORE_PS
 
+# restart sweep of the stale run
+RESTART_TIMEOUT = 600
+RESTART_TRIALS = 12
+
+# packet spacing of a linear 1080p29.97 sender
+STEP_SPACING = 7_724_000
+
 VIDEO_RESET = 1 << 2
 RXA_RESET = 1 << 0
 RXB_RESET = 1 << 1
@@ -1139,6 +1146,52 @@ def run_stale():
     sc.read(reg('LOST'))
     sc.read(NEXT_SEQ)
 
+    # Path a alone, b quiet since reset. Two played packets and a backlog fill
+    # the three row slots, the backlog's loss timeout starts a burst of commits,
+    # and the restart packet of a run of four is swept across that burst one
+    # receive cycle at a time. The new stream's timestamps precede the old
+    # frame and wait in the window without room, so a load from before the
+    # restart would make them stale.
+    sc.label('commits in the cycle of the restart')
+    sc.write(LOSS_TIMEOUT, RESTART_TIMEOUT)
+
+    def tiny(n, row, offset, ts):
+        pkt = Packet(n, [Header(0, row, offset, 5)], gen=50, ts=ts & MASK32)
+        pkt.total = 26
+        return pkt
+
+    for trial in range(RESTART_TRIALS):
+        empty()
+        frame = base + 0x1000 * trial
+        newer = frame - 10_000
+        rows = [200 + 4 * trial + k for k in range(4)]
+        n = take(9)
+        t = sc.t + 2 * US
+        sc.send_at('a', t, tiny(n, rows[0], 0, frame))
+        sc.send_at('a', t, tiny(n + 1, rows[1], 0, frame))
+        backlog = [sc.send_at('a', t, tiny(n + 3 + k, rows[2], 2 * k, frame)) for k in range(6)]
+        m = (n + 0x100) & MASK32
+        seq[0] = m
+        take(6)
+        for k in range(3):
+            sc.send_at('a', t, tiny(m + k, rows[3], 2 * k, newer))
+        burst = sc.rx['a'].edge(beat_edges(backlog[0])[0]) + RESTART_TIMEOUT * CORE_PS
+        sc.send_at('a', burst + trial * RX_PS, tiny(m + 3, rows[3], 6, newer))
+        sc.send_at('a', sc.t, tiny(m + 4, rows[3], 8, newer))
+        sc.send_at('a', sc.t, tiny(m + 5, rows[3], 10, newer))
+        sc.at(last_packet_end(sc) + 5 * US)
+        sc.read(counter('a', 'STALE'))
+    empty()
+    sc.write(LOSS_TIMEOUT, 3000)
+    sc.read(reg('DISCONTINUITY'))
+    sc.read(reg('LOST'))
+    sc.read(NEXT_SEQ)
+
+    # how much of each backlog is played before its restart is left open, so
+    # these counts start afresh
+    sc.write(counter('a', 'PLAYED'), 0)
+    sc.write(reg('LOST'), 0)
+
     sc.label('half the timestamp range apart')
     ahead = (base + 0x7FFFFFFF) & MASK32
     n = take(3)
@@ -1259,6 +1312,39 @@ def run_stale():
     stream(16, gen=46, fmt=fmt2).send('ab', skew={'a': 9 * US}, mutate=rearm)
     settle()
     stale_counts()
+    sc.read(reg('LOST'))
+    sc.read(NEXT_SEQ)
+
+    # A linear 1080p29.97 sender whose clock steps back by one second after
+    # the sixth packet, on both paths with b 5 us behind. The merge plays
+    # nothing from the step until the restart, which must come within
+    # 2 x SLOTS packets and one more after the 2 ms activity timer.
+    sc.label('timestamps step back by 90,000 in mid-stream')
+    empty()
+    for name in ('DISCONTINUITY', 'LOST'):
+        sc.write(reg(name), 0)
+    for path in 'ab':
+        for name in ('PLAYED', 'STALE'):
+            sc.write(counter(path, name), 0)
+    frame = (frame + 0x100000) & MASK32
+    count = 6 + 2 * SLOTS + RESTART_PS // STEP_SPACING + 8
+    first = take(count)
+    t = sc.t + 5 * US
+    for i in range(count):
+        ts = frame if i < 6 else frame - 90_000
+        pkt = small_packet(first + i, row=300 + i // 8, offset=240 * (i % 8), pgroups=120,
+                           gen=47, ts=ts & MASK32)
+        sc.send_at('a', t + i * STEP_SPACING, pkt)
+        sc.send_at('b', t + i * STEP_SPACING + 5 * US, clone(pkt))
+    sc.at(t + (6 + 2 * SLOTS) * STEP_SPACING + RESTART_PS - 20 * US)
+    sc.read(reg('DISCONTINUITY'), limit=(0, 0))
+    sc.at(t + (6 + 2 * SLOTS + 1) * STEP_SPACING + RESTART_PS + 10 * US)
+    sc.read(reg('DISCONTINUITY'), limit=(1, 1))
+    sc.read(STATUS, mask=0x1, limit=(1, 1))
+    settle()
+    stale_counts()
+    sc.read(counter('a', 'PLAYED'))
+    sc.read(counter('b', 'PLAYED'))
     sc.read(reg('LOST'))
     sc.read(NEXT_SEQ)
     for path in 'ab':

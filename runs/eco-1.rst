@@ -144,3 +144,130 @@ Stale-packet filter section were taken before the fix, and the patched copy
 was not synthesized again. The physical ECO and its review have not been
 done. The 46 s of simulation exceed the bench's 40 s target on the loaded
 machine.
+
+Review of the stale-packet sections
+-----------------------------------
+
+A review of the interface's and the specification's stale-packet sections
+raised seven findings, now rows E3 to E9 of the design review. Each was
+worked through the patched RTL. The frozen RTL, bench and cases are
+unchanged, and the model still writes the ten frozen cases byte for byte.
+
+The step back of the sender's timestamps (E3) does not stall the merge until
+a restart that never comes. It was run as a linear 1080p29.97 stream on both
+paths (7.724 us a packet, path B 5 us behind) whose timestamps step back by
+90,000 after the sixth packet. With trace prints in a scratch copy of the
+patched RTL, the first stale packet reaches its decision at 1,553.799 us, the
+last stale packets in range (``NEXT_SEQ`` + 15) at 1,669.655 us on path A
+and 1,674.654 us on path B, and path B's next packet after path A has been
+inactive for 2 ms restarts the merge at 3,675.250 us. The merge commits
+nothing from 1,549.159 us to 3,678.279 us, 2.129 ms, against
+2 x ``SLOTS`` x 7.724 us + 1,999.8 us + 7.7 us = 2.131 ms from the interface.
+The rule stays, and the interface now states the bound and that a healthy
+sender whose PTP time steps back causes it.
+
+The restart margin (E8) is one cycle, as the review found, and it rests on
+the filters. With the check first written into ``oc_merge``, the merge's
+bounded proof failed in 34 s::
+
+  Assert failed in merge_latency: oc_merge.sv:808.9-808.30 (_witness_.check_1003)
+  failed assertion merge_latency._witness_.check_1003 at oc_merge.sv:808.9-808.30 step 15
+
+In the trace the merge commits in the cycle r of ``restart_in`` (step 8), the
+harness writes a tag of path B at r + 2, ``synced`` rises at r + 4 and the
+load lands at r + 6 with ``frame_clear`` at 0. The filters write no tag
+before r + 5, which the harness does not assume, so the check moved to
+``oc_core``, and covers loads from r + 2 to r + 6. A load at r + 1 lands and
+is emptied at r + 2, so the review's window of six cycles from
+``restart_in`` would flag a harmless case. The merge of the final patch is
+the one proved above, and ``make eco-formal`` on the final patch passes
+again, no assertion failing in 24 steps, in 1,186 s on one core.
+
+In ``+test=stale`` twelve restarts are swept across a burst of commits on
+path A one receive cycle apart. Trace prints show a commit in the cycle of
+``restart_in`` in trials 1, 2, 3 and 6, loads between r - 5 and r + 6 in the
+others, and the merge synchronizing again at r + 17 or r + 18. The new stream's
+timestamps precede the old frame and its packets wait without line-buffer
+room, so a surviving load would count them in ``STALE_A``. With
+``frame_clear`` set only in the cycle after ``restart_in`` (a scratch copy),
+the ``oc_core`` assertion fails at 152,741 ns, the filter's at 152,862 ns
+once that one is removed, and with both removed the run ends with BENCH FAIL
+and 16 errors, the first ``STALE_A`` 23 against 22. The run on the frozen RTL
+with the patched bench ends with 59 errors, among them ``DISCONTINUITY`` 0
+against 1 after the step.
+
+Findings E4, E7 and E9 were answered in the interface text alone, and E5 and
+E6 in the specification. For E5 both copies were synthesized with
+``flow/config.mk`` in a work area of their own and counted with
+``flow/cells.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen RTL
+     - Patched copy
+   * - standard cells
+     - 38,719
+     - 39,570
+   * - cells of the filters, merge and ``oc_regs``
+     - 18,585
+     - 19,378
+   * - flops
+     - 8,387
+     - 8,533
+   * - clock gates
+     - 61
+     - 63
+
+``eco/eco_netlist.py`` stopped on this pair of netlists before giving the
+removed cones::
+
+  eco_netlist: error: 33 registers or anchors of the frozen netlist are missing from the new one, first ['u_core/u_line_buffer/_1487_', ...]
+
+The 33 are flops of ``u_line_buffer`` whose names synthesis generates, and
+they differ between the two runs.
+
+The bench, coverage and mutants on the final patch, run as ``make eco-rtl``
+and then ``signoff run signoff/oystercatcher_eco.toml --only
+design,bench,mutants,coverage --out build/signoff/eco-bench -j 3``::
+
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  bench        18 of 18 items passed, 65 s
+  PASS  coverage     6 of 6 items passed, 69 s
+  PASS  mutants      2 of 2 items passed, 539 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Patch before the review
+     - Final patch
+   * - checks in ``+test=stale``
+     - 60
+     - 84
+   * - bench runs
+     - 11 of 11 pass, 46 s of simulation
+     - 11 of 11 pass, 41 s of simulation
+   * - lines covered
+     - 99.1% (1,560 of 1,574)
+     - 99.1% (1,570 of 1,584)
+   * - branches covered
+     - 99.2% (700 of 706)
+     - 99.2% (706 of 712)
+   * - mutants caught (all)
+     - 28 of 30
+     - 28 of 30
+   * - mutants caught (control)
+     - 19 of 20
+     - 19 of 20
+
+The step case adds 2.7 ms of simulated time, about 4 s, and the runs took
+41 s in all, above the bench's 40 s target. The survivors are mutants 12, 14
+and 92 as before.
+
+Not checked: a gapped sender across a frame boundary, the two cycles after
+``video_reset`` on their own, the cones that the physical ECO removes and the
+cells that it moves (``scripts/eco_check.tcl`` on the ECO database), and the
+scan shift simulation, which cannot reach the new flops because they are
+outside the chains.

@@ -124,8 +124,10 @@ macros.
      - 1,079,593 um2, 55.16%
      - `cts-2 <cts-2.rst>`_
    * - eco-1
-     - 5b470ae with the stale-packet ECO patch
-     - merge proof (bmc to depth 24) and ECO bench, mutants and coverage; no layout
+     - 5b470ae (unchanged at c003a26) with the stale-packet ECO patch
+     - merge proof (bmc to depth 24), ECO bench, mutants and coverage after the
+       review's findings, synthesis of the frozen and patched RTL (38,719 and
+       39,570 cells); no layout
      - not run
      - not run
      - not run
