@@ -7,8 +7,9 @@ limits, errors and mode changes, and the budgets recomputed from the kit's
 views. A second pass over the plan worked five more cases (S1 to S5). Each row
 gives the failing case, its severity, the fix taken into the specification or
 the reason for none, and the test or run that covers it. Bench runs are named
-by their ``+test`` argument. Rows A1 and A2 come from sign-off (run route-1
-and its size report) and changed the design after RTL freeze. Rows E1 and E2
+by their ``+test`` argument. Rows A1 to A7 come from sign-off of runs route-1 to
+route-3, its size report and the merge's bounded proof, and led to changes
+after RTL freeze. Rows E1 and E2
 come from the model and bench runs of the stale-packet ECO, and rows E3 to E9
 from a review of its interface and specification sections against the
 requirements.
@@ -199,10 +200,16 @@ requirements.
        one ``sg13g2_dlygate4sd2_1``, a trim cell on bits 19:8 and an
        ``sg13g2_buf_4`` pad driver), kept unchanged by the flow, with the
        output flops' clock within 0.10 ns of the ``vid_clk`` pad input.
-       Margins of 0.12 ns (hold, fast) and 0.15 ns (setup, slow).
+       Margins of 0.12 ns (hold, fast) and 0.15 ns (setup, slow). The pixel
+       tree clocks those flops 1.5 to 1.7 ns after the pad's driver, so
+       delay cells in front of the ``vid_clk`` pad align the two after the
+       tree and again on the routed chip (``flow/clock_video.tcl``,
+       ``flow/route_video_clock.tcl``).
      - ``scripts/video_delay.py --sta`` (Liberty and OpenSTA per corner),
-       the bench (all 10 runs pass with the delay at ``SLOTS`` = 16); the
-       timing check on a routed chip with the delay is not yet run
+       the bench; sign-off of run route-3, where the video outputs meet
+       setup and hold at every corner. The same delay cells lengthen
+       ``vid_clk`` in the test modes, which misses the tester's window by
+       0.661 ns (an open row).
    * - A2
      - With ``SLOTS`` = 16 the synthesized netlist has 43,412 cells against
        the estimate of about 31,000. At 8 slots a window holds two rows of
@@ -218,6 +225,55 @@ requirements.
      - every bench run at ``SLOTS`` = 8, ``+test=frame_pulse`` (five-word
        packets read back to back behind one waiting row, path B trailing by
        ``SLOTS`` - 4 packets), the size check
+   * - A3
+     - The global-route repair saw far less load than extraction gives, so
+       run route-1 ended with 731 pins over the slew limit and 435 over the
+       capacitance limit at slow, and setup -1.535 ns on window B's read
+       data through 4.5 ns slews.
+     - high
+     - Wire and via parasitics fitted to sign-off's extraction for every
+       estimate (``flow/layer_rc.tcl``), margins at the global-route repair,
+       and a repair of the routed chip with its extraction
+       (``make route-repair``).
+     - runs rc-1, repair-1 and route-3 (1 slew and 2 capacitance misses
+       left; every register-to-register path meets setup)
+   * - A4
+     - The stock tree gave ``core_clk`` 2.63 ns of skew and 569 ps of clock
+       slew at the window tag flops, whose slot gates drive leaves up to
+       800 um away (run route-1).
+     - high
+     - A scripted trunk up the centre column with taps, leaf buffers on
+       spread gated nets and balanced gates (``flow/clock_*.tcl``).
+     - runs cts-2 and route-3 (clock slew 184 ps at 7 pins; skew and leads
+       by ``scripts/clock_report.tcl``)
+   * - A5
+     - In ``shift`` and ``capture`` the tester's 0 ns minimum input delay met
+       3 to 5 ns of core tree at the receive, SPI and reset inputs and at
+       the chain heads (hold -4.198 ns in run route-1), and the flow's
+       constraints leave ``test_mode`` free, so no repair saw it.
+     - high
+     - The test clock muxes are fed from the ``core_clk`` pad, hold is
+       repaired in each test mode in a session of its own after the tree
+       and again on the routed chip, and the removal delay for ``rst_n``
+       goes on the reset bypass inputs only.
+     - run route-3 (hold -0.033 ns at one window scan link, removal
+       -0.025 ns at two synchronizer stages), run route-4
+   * - A6
+     - Two line-buffer macro pairs stood 0.19 um apart, and DRC found 80
+       M4.b and 132 NW.b1 markers between them (run route-1).
+     - medium
+     - At least 2 um between macro pairs (``flow/macro_place.tcl``).
+     - sign-off of run route-2: no DRC marker
+   * - A7
+     - After a path reset the slot of a packet still being read can take a
+       new packet, which the merge hides until the old reads end, so a loss
+       due meanwhile declares a number lost while a window holds it. The
+       merge's bounded proof fails at step 20.
+     - medium
+     - The stale-packet ECO patch hides the slot only until ``play_gone``.
+       The frozen RTL keeps the fault.
+     - ``make eco-formal`` (passes to depth 24 on the patched copy, fails
+       on the frozen RTL), run eco-1
    * - E1
      - A packet played with a timestamp far ahead of the stream makes every
        later packet stale, so the merge plays nothing more until a restart.

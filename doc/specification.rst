@@ -712,8 +712,7 @@ delay of the delay cells and the driver in the hold and the setup case.
 The figures come from ``scripts/video_delay.py`` at commit 65d90d0, which
 reads the kit's Liberty views and times the path stage by stage. With
 ``--sta`` it times the same path in a small netlist with OpenSTA, one corner
-a session, and the two agree within 3 ps. No layout has been timed with the
-element yet.
+a session, and the two agree within 3 ps.
 
 .. list-table::
    :header-rows: 1
@@ -750,6 +749,16 @@ one, while a ninth long stage in place of the shorter one would leave setup
 at the slow corner 0.06 ns short and eight long stages alone would leave
 only 0.10 ns of hold at the fast corner. The bits that pass the scan-out mux
 differ from the others by less than 30 ps.
+
+The pixel tree reaches the output flops 1.5 to 1.7 ns after the two buffers
+in front of the ``vid_clk`` pad. After the tree, ``flow/clock_video.tcl``
+puts delay cells in front of the pad until its ``c2p`` pin leads the flops'
+mean arrival by 0.15 ns at the slow corner, which splits the margins
+between hold at fast and setup at slow. Routing moves the pin by about
+0.2 ns, and the routed repair makes the cells smaller where it came late
+(``flow/route_video_clock.tcl``). In run route-3 the video outputs meet
+setup and hold at every corner in sign-off. The same cells lie on
+``vid_clk`` in the test modes, where it is forwarded from ``core_clk``.
 
 The flow times both corners in one session, in which the forwarded clock's
 pad delay is mixed between corners. Video output hold is therefore left out

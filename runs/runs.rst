@@ -135,3 +135,13 @@ macros.
      - not run
      - not run
      - `eco-1 <eco-1.rst>`_
+   * - route-3
+     - 5b470ae, tree at b79e651, routed repair at 3fe94be
+     - sign-off of the repaired chip: FAIL on slack, clocks, grid and ir; DRC and LVS clean
+     - -0.742 (one scan-in link in ``func``); -0.661 (``vid_clk`` in the test modes)
+     - not read
+     - -0.033 (one window scan link in ``shift`` and ``capture``), removal -0.025 at fast
+     - 0
+     - 0
+     - not read
+     - `route-3 <route-3.rst>`_
