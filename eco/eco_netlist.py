@@ -13,6 +13,7 @@ from collections import Counter, defaultdict
 TOP = 'oystercatcher'
 BUFFER = re.compile(r'^sg13g2_buf_\d+$')
 FLOP_SUFFIX = re.compile(r'\$_[A-Z0-9_]+_$')
+GENERATED = re.compile(r'(^|/)_[0-9]+_$')
 PHYSICAL = {'bondpad_70x70'}
 TIES = {'sg13g2_tiehi': '1', 'sg13g2_tielo': '0'}
 WIDTH = 8192
@@ -123,7 +124,7 @@ class Netlist:
         self.sequential = sequential
         self.wire_names = {}
         for name, entry in module['netnames'].items():
-            if entry.get('hide_name') or re.search(r'(^|/)_[0-9]+_$', name):
+            if entry.get('hide_name') or GENERATED.search(name):
                 continue
             for index, bit in enumerate(entry['bits']):
                 if isinstance(bit, int) and bit not in self.wire_names:
@@ -185,19 +186,24 @@ class Netlist:
             return self.cell_signatures[name] + ' ' + pin
         return self.walk(bit, self.signatures, lambda kind, label: f'{kind} {label}', combine)
 
-    def simulate(self, bit, functions):
+    def word(self, kind, label):
         # the same random words on anchors and ports in both netlists
-        def leaf(kind, label):
-            name = label.replace(' ', '/')
-            if name in self.held:
-                kind, label = 'const', self.held[name]
-            if kind == 'const':
-                return MASK if label == '1' else 0
-            return random.Random(f'{kind} {label}').getrandbits(WIDTH)
+        name = label.replace(' ', '/')
+        if name in self.held:
+            kind, label = 'const', self.held[name]
+        if kind == 'const':
+            return MASK if label == '1' else 0
+        return random.Random(f'{kind} {label}').getrandbits(WIDTH)
 
-        def combine(name, pin, values):
-            return functions[self.cells[name]['type']][pin](values)
-        return self.walk(bit, self.values, leaf, combine)
+    def evaluate(self, bit, memo, functions, leaf):
+        return self.walk(bit, memo, leaf, lambda name, pin, values: functions[self.cells[name]['type']][pin](values))
+
+    def simulate(self, bit, functions):
+        return self.evaluate(bit, self.values, functions, self.word)
+
+    def rename(self, keys):
+        self.anchors = {keys.get(key, key): name for key, name in self.anchors.items()}
+        self.names = {name: key for key, name in self.anchors.items()}
 
     def live(self):
         # anchors whose outputs reach an output port, a pad or a macro; the
@@ -246,6 +252,71 @@ class Netlist:
         return found
 
 
+def match_generated(frozen, other, functions, masters=True):
+    # Synthesis numbers the registers that it names itself afresh on every run,
+    # so they are matched to the frozen ones within their unit and take the
+    # frozen names, which the database holds. Random words are compared rather
+    # than structural hashes, because synthesis restructures even the units
+    # that the patch leaves alone.
+    sides = (frozen, other)
+    colors = [{key: key.rpartition('/')[0] for key in netlist.anchors if GENERATED.search(key)}
+              for netlist in sides]
+    if not colors[0] and not colors[1]:
+        return 0
+    # pins that only one side has, such as scan pins, are left out
+    pins = sorted(set.intersection(*({pin for key in color for pin, _ in side.inputs(side.anchors[key])}
+                                     for side, color in zip(sides, colors))))
+
+    # split classes by input cones until stable
+    count = 0
+    while True:
+        colors = [refine(netlist, color, pins, functions, masters) for netlist, color in zip(sides, colors)]
+        classes = len(set(colors[0].values()) | set(colors[1].values()))
+        if classes == count:
+            break
+        count = classes
+
+    # one frozen and one new register a class
+    members = defaultdict(lambda: ([], []))
+    for side, color in enumerate(colors):
+        for key, value in color.items():
+            members[value][side].append(key)
+    unmatched = sorted((sorted(pair[0]), sorted(pair[1])) for pair in members.values()
+                       if len(pair[0]) != 1 or len(pair[1]) != 1)
+    if unmatched:
+        lines = [f'  frozen {keys[0] or "none"}, new {keys[1] or "none"}' for keys in unmatched[:20]]
+        fail(f'{sum(len(a) + len(b) for a, b in unmatched)} registers with generated names '
+             f'cannot be matched one to one, in {len(unmatched)} classes:\n' + '\n'.join(lines))
+    other.rename({pair[1][0]: pair[0][0] for pair in members.values()})
+    return len(members)
+
+
+def refine(netlist, color, pins, functions, masters):
+    memo = {}
+
+    def leaf(kind, label):
+        key, _, pin = label.rpartition(' ')
+        if kind == 'anchor' and key in color:
+            return netlist.word('generated', f'{color[key]} {pin}')
+        return netlist.word(kind, label)
+
+    refined = {}
+    for key, previous in color.items():
+        name = netlist.anchors[key]
+        connections = dict(netlist.inputs(name))
+        parts = [previous, netlist.cells[name]['type'] if masters else '']
+        for pin in pins:
+            bit = connections.get(pin)
+            if bit is None:
+                parts.append(f'{pin} none')
+            elif isinstance(bit, int):
+                parts.append(f'{pin} {netlist.evaluate(bit, memo, functions, leaf):x}')
+            else:
+                parts.append(f'{pin} {bit}')
+        refined[key] = hashlib.sha1('|'.join(parts).encode()).hexdigest()
+    return refined
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--base')
@@ -265,6 +336,8 @@ def main():
     with tempfile.TemporaryDirectory() as folder:
         base = Netlist(flatten(args.base, args.liberty, folder), sequential, library)
         eco = Netlist(flatten(args.eco, args.liberty, folder), sequential, library)
+    functions = cell_functions(args.liberty[0])
+    matched = match_generated(base, eco, functions)
 
     missing = sorted(set(base.anchors) - set(eco.anchors))
     if missing:
@@ -288,7 +361,6 @@ def main():
     # A sink changes when it is new, when its cone reaches a new register, or
     # when random words tell the two cones apart. Synthesis restructures units
     # that the patch leaves alone, so a different structure alone is no change.
-    functions = cell_functions(args.liberty[0])
     fresh = set(eco.anchors) - set(base.anchors)
     changed = []
     restructured = 0
@@ -408,6 +480,7 @@ def main():
                 fail(f'output port {key[1]} changes, which the database stage does not handle')
 
     kinds = Counter(eco.cells[name]['type'] for name in added)
+    print(f'registers with generated names: {matched} matched')
     print(f'restructured without a change: {restructured} sinks')
     print(f'changed sinks: {len(changed)} '
           f'({sum(1 for key in changed if key[0] in base.anchors)} on frozen registers or macros)')
@@ -427,6 +500,7 @@ def check(args):
         final = Netlist(flatten(args.check, args.liberty, folder), sequential, library)
     for netlist in (eco, final):
         netlist.held = dict(hold.split('=') for hold in args.hold)
+    matched = match_generated(final, eco, functions, masters=False)
     final_sinks = final.sinks()
     missing = []
     differ = []
@@ -436,6 +510,7 @@ def check(args):
             missing.append(key)
         elif final.simulate(final_sinks[key], functions) != eco.simulate(bit, functions):
             differ.append(key)
+    print(f'check: {matched} registers with generated names matched')
     print(f'check: {len(eco_sinks)} inputs of registers, macros and outputs that reach an output compared, '
           f'{len(missing)} missing, {len(differ)} different')
     for key in (missing + differ)[:400]:
