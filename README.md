@@ -9,12 +9,13 @@ Registers are reached over SPI. The core runs at 103 MHz, with eight
 
 ![routed chip](doc/images/routed.png)
 
-The chip is not signed off. It has been through one complete pass to GDS
-with seal ring and fill at SLOTS = 16 (run route-1), and through a full
-sign-off run, whose misses are listed below and in `signoff/pending`. The
-RTL has since changed to SLOTS = 8 with a designed video output delay, and
-the layout of that RTL has reached the clock tree and the test-mode hold
-repair (run route-2), not yet routing or sign-off.
+The chip is not signed off. At SLOTS = 8 it has been built from a fresh
+clone to GDS with seal ring and fill and through a full sign-off (run
+route-3, picture above), which ended SIGNOFF FAIL on a few items of slack,
+clocks, grid and IR, each listed below and in `signoff/pending`. DRC and LVS
+are clean. The stale-packet ECO has its patch, review, bench, proof,
+sign-off configuration and scripts, but no ECO chip has been built yet, and
+release 1.0 has not been declared.
 
 ## RTL freeze
 
@@ -23,136 +24,97 @@ reason from a report, a review or a failing test. Two changes were made
 after the first freeze at 67ce353: SLOTS went from 16 to 8, from sign-off's
 size report (43,412 cells against the specified size of about 31,000), and
 `oc_video_delay` holds the video data back against the forwarded clock,
-from run route-1's video output hold (review rows A1 and A2).
+from run route-1's video output hold (review rows A1 and A2). The merge's
+fault that its bounded proof found (review row A7) stays in the frozen RTL
+and is fixed in the ECO patch.
 
 ## Targets and results
 
-Figures come from run route-1 of `runs/runs.rst`, at SLOTS = 16 and
-without the video delay, unless a row says otherwise: a fresh clone with an
-empty build folder, built by `make cts`, `make route` and
-`make signoff SIGNOFF_ARGS=--record` at commit af17037 (RTL as at
-67ce353). Two fixes to the tree and global-route hooks were pulled into the
-clone between stages, and each rerun started from the stage whose inputs
-had changed (`runs/route-1.rst`). Later commits changed the macro placement
-and the crossing list, so HEAD is not the build that these figures come
-from. Timing is sign-off's, one corner at a
-time, with parasitics extracted from the routed chip, 5% OCV and 3% setup
+Figures come from run route-3 of `runs/runs.rst` unless a row says
+otherwise: a fresh clone with an empty build folder, built by
+`make signoff SIGNOFF_ARGS="--record -j 8"` at eight threads. Synthesis,
+floorplan and placement ran at commit 5b470ae, the tree stage at b79e651,
+the routed repair at 3fe94be, and sign-off with the pending list of 06c8b67
+(`runs/route-3.rst` gives the restarts). Every stage's inputs are the same,
+by content, at those commits. Timing is sign-off's, one corner at a time,
+with parasitics extracted from the routed chip, 5% OCV and 3% setup
 uncertainty.
 
 | Target (specification) | Measured | Status |
 |---|---|---|
-| core clock 103 MHz (9.708 ns) at slow, 1.08 V, 125 C | setup WNS -1.535 ns in `func` at slow, 256 of 20,080 endpoints (window B read data) | missed |
-| hold 50 ps, also at fast | `func`: -0.023 ns at fast (5 endpoints), -0.011 ns at typical (2); video outputs -1.576 ns at fast; `shift`: -4.198 ns at slow, -1.837 ns at fast (78 to 112 endpoints, inputs against the core tree) | missed |
-| receive input 4.0 / 1.0 ns, video output 6.0 / -1.5 ns with 8 pF | receive inputs met; video output hold missed by up to 1.576 ns (forwarded clock against data through equal pads) | missed |
+| core clock 103 MHz (9.708 ns) at slow, 1.08 V, 125 C | every register-to-register path and every port budget of `func` met; -0.742 ns at one scan-in link (`rxb_data[2]` to a chain head's scan input), which `func` bounds at 9.708 ns from a 4 ns input delay | missed at one endpoint |
+| hold 50 ps, also at fast | `func` met at every corner, video outputs included; `shift` and `capture` -0.033 ns at one window scan link (slow, typical); `capture` removal -0.025 ns at fast at two reset synchronizer stages | missed at three endpoints |
+| receive input 4.0 / 1.0 ns, video output 6.0 / -1.5 ns with 8 pF | met at every corner (`oc_video_delay` and the `vid_clk` alignment) | met |
 | SPI inputs 40 ns, output 45 ns | met | met |
-| scan shift at 25 MHz | setup met; hold missed (above) | missed |
-| slew, capacitance and fanout within Liberty | 731 pins over the slew limit and 435 over the capacitance limit at slow (worst 4.52 ns, 549.5 fF), mostly long nets from window and filter flops | missed |
-| clock slew 150 ps at typical | 569 ps at the window tag flops, 305 of 9,504 clock pins over | missed |
-| about 31,000 cells estimated, 38,791 planned at SLOTS = 8 (ceiling 62,000) | 38,791 cells in the synthesized netlist at SLOTS = 8 (`make synth` and sign-off's size check on the RTL of 49b9f91); 43,412 at SLOTS = 16 in run route-1 | within the ceiling |
-| core utilization 52% | 52% at floorplan, 55.77% on the routed chip after tree, repair and diodes | met at floorplan, listed |
-| static IR drop 3% per rail | 0.43% on VDD (5.11 mV), 0.38% on VSS (4.58 mV), at 70.9 mW with the pads | met |
-| grid within DC EM limits | worst use 25.7% of the limit (Metal1), `scripts/ir_em.py` | met |
-| eight scan chains on the shared pins, balanced | 8 chains of 1,188 flops; shift simulation of the final netlist passes | met |
-| window read to line-buffer write at most 7 core cycles | 6 cycles, 7 for the tail bytes of a packet's last window word (RTL assertion, every bench run) | met |
-| drain at least 950 words per 1000 core cycles | 996 (bench `+test=workload`); 994 at SLOTS = 8 | met |
-| coverage 90% of lines and branches | 99.1% of lines and branches; at SLOTS = 8 99.1% of lines (1,533 of 1,547) and of branches (692 of 698) | met |
-| mutants | 27 of 30 over all modules, 15 of 20 in control logic; at SLOTS = 8 28 of 30 and 19 of 20 with the cases of `runs/bench-1.rst` | met |
-| equivalence, RTL against netlist, gate-level simulation | passed | met |
-| no control output unknown after reset | four-state simulation of the final netlist passes | met |
-| pad list in ball-side order | `scripts/pad_list.tcl` passes | met |
-| LVS | clean (25 of 25 items) | met |
-| DRC with seal ring and fill | 212 markers (80 M4.b, 132 NW.b1), all where two line-buffer macros stood 0.19 um apart; density clean | missed, floorplan fixed after the run |
+| scan shift at 25 MHz, tester budget 0 to 10 ns | `vid_clk`, forwarded from `core_clk` in the test modes, leaves 0.661 ns late at slow; port skew of the test-mode port registers 1.63 ns (shift) and 1.65 ns (capture) against 1.2 | missed |
+| slew, capacitance and fanout within Liberty | at slow 1 slew pin (0.603 ns against 0.595 at a line-buffer input), 2 capacitance pins (worst 379.9 fF), 6 clock root buffers at a fanout of 16 against 8 | missed (731 and 435 pins in run route-1) |
+| clock slew 150 ps at typical | 184 ps at 7 of 8,295 clock pins (window A tag flops) | missed (569 ps at 305 pins in run route-1) |
+| about 31,000 cells estimated, 38,791 planned at SLOTS = 8 (ceiling 62,000) | 38,791 cells in the synthesized netlist | within the ceiling |
+| die at most 12,324,774 um2 | 2,789 x 4,326 um, 12,065,214 um2 | met |
+| core utilization 52% | 52.66% after placement with scan (run route-2, the same floorplan and placement scripts), 55% after the tree and repairs | met at placement, listed |
+| static IR drop 3% per rail | not counted in run route-3: three delay cells had their supply pins on no net (fixed in the flow since); 0.43% and 0.38% in run route-1 | open |
+| grid | six supply pins of those three cells open | missed, fixed in the flow |
+| eight scan chains on the shared pins, balanced | 8 chains of 1,036 to 1,037 flops | met |
+| window read to line-buffer write at most 7 core cycles | 6 cycles, 7 for the tail bytes of a packet's last window word (RTL assertion, every bench run; `scripts/eco_latency.sh` on a gate netlist) | met |
+| drain at least 950 words per 1000 core cycles | 994 (bench `+test=workload`) | met |
+| coverage 90% of lines and branches | 99.1% of lines and branches | met |
+| mutants | 28 of 30 over all modules, 19 of 20 in control logic | met |
+| equivalence, RTL against netlist, gate-level simulation, crossings | passed (crossings 18 of 18) | met |
+| LVS | clean (26 of 26 items) | met |
+| DRC with seal ring and fill | no marker (runs route-2 and route-3) | met |
 | routing on Metal2 to Metal5 | clean router check; the 72 signal pads' bond-pad pins lie on TopMetal2 (see below) | tool row |
 
-At SLOTS = 8 the die is 2,789 x 4,326 um (12,065,214 um2) and the core
-2,112.96 x 3,647.7 um (7,707,444 um2) at (337.92, 340.2), from run route-2.
-The west pad row of 46 pads sets the height, and 52% utilization of standard
-cells and macros after scan insertion at the floorplan sets the width.
-Utilization is 52.66% after placement and 55.10% after the tree and the
-hold repair of all three modes (`scripts/cell_growth.tcl`). Run route-1 at
-SLOTS = 16 had a die of 2,849 x 4,326 um, and its routed chip had 66,665
-placed cells (no fill) with 1,253,533 um2 of cell area and 3,168,238 um2 of
-macros.
-
-Flat timing across levels does not apply: the chip is one flat block.
-
-The crossings check failed in run route-1 on the SPI read address, which the
-core decodes every cycle with no enable. Its `[[crossing]]` entry now names it
-as its own scheme with that reason, and `signoff run --only crossings` on the
-same build then passed 16 of 16 items.
+The die is 2,789 x 4,326 um and the core 2,112.96 x 3,647.7 um
+(7,707,444 um2) at (337.92, 340.2). The west pad row of 46 pads sets the
+height, and 52% utilization of standard cells and macros after scan
+insertion at the floorplan sets the width. Flat timing across levels does
+not apply: the chip is one flat block.
 
 ## What is closed and what is open
 
 Closed:
 
-- the specification (`doc/specification.rst`, `doc/interface.rst`), the
-  review table (`doc/design_review.rst`) and the merge's protocol models
-- the RTL at full size, frozen at 67ce353, with the reference model and a
-  testbench of 10 runs that passes on the RTL, on the synthesized and on the
-  final netlist, with 99.1% coverage and the mutants' bars met
+- the specification (`doc/specification.rst`, `doc/interface.rst`,
+  `doc/constraints.rst`, `doc/integration.rst`), the review table
+  (`doc/design_review.rst`) and the merge's protocol models
+- the RTL at SLOTS = 8, frozen at 2f91518, with the reference model and a
+  testbench of 10 runs that passes on the RTL, the synthesized and the final
+  netlist
 - the flow from RTL to GDS with the project's own hooks for pad ring,
-  macros, power grid, scan, clock tree with macro clock taps, routing, and
-  the seal ring and fill (`flow/gds_finish.sh`)
-- sign-off checks that pass on the routed chip: design, bench, coverage,
-  mutants, gatesim, size, structure, equiv, rtl, placement, macros, grid,
-  antenna, parasitics, corners, power, ir, lvs, sdc, constrained,
-  exceptions
-- the project's own checks: scan shift through every chain, four-state
-  simulation after reset, pad list, clock report and grid current density
-  (results in `runs/route-1.rst`)
-- the `capture` timing mode in the sign-off configuration, with the locked
-  budget, and hold repair of `shift` and `capture` after the tree, a session
-  a mode (`flow/hold_modes.tcl`)
-- setup repair only at placement (`flow/place_setup_repair.tcl`), so hold
-  is repaired once the tree is built, and wire parasitics fitted to
-  sign-off's extraction for every stage's estimate (`runs/rc-1.rst`)
+  macros, power grid, scan, the scripted `core_clk` trunk, taps and gate
+  balancing, the video clock alignment, routing, seal ring and fill, and a
+  repair of the routed chip with its extraction, in `func` and then in each
+  test mode in a session of its own (`make route-repair`)
+- sign-off checks that pass on the routed chip of run route-3: design,
+  size, structure, bench, antenna, placement, equiv, crossings, coverage,
+  parasitics, corners, power, constrained, exceptions, sdc, macros,
+  gatesim, lvs, rtl, mutants, drc
+- the stale-packet ECO's patch (with the merge's fix), specification,
+  independent review (rows E1 to E9), bench case, proof (`make eco-formal`),
+  sign-off configuration with its frozen table, ECO checks
+  (`scripts/eco_check.tcl`, `scripts/eco_latency.sh`) and hand-off target
 
 Open, each with its row and figure in `signoff/pending`:
 
-- setup in `func` (window B read data, -1.535 ns) and the slew and
-  capacitance limits on long nets, which the global-route repair did not
-  see with its estimated parasitics
-- hold of the video outputs against the forwarded clock, now designed in
-  by `oc_video_delay` (0.12 ns of derived hold margin at fast and 0.15 ns
-  of setup margin at slow) but not yet timed on a routed chip, and hold in
-  `shift` and `capture` at inputs and chain heads against the core tree,
-  repaired in run route-2 on estimated parasitics but not yet routed
-- clock slew at the window tag flops, whose gated trees span up to 800 um,
-  and 2.1 ns of skew inside `core_clk`
+- one scan-in link in `func` setup (-0.742 ns), where the shift mode's
+  hold cells meet the functional bound on the same wire
+- `vid_clk` as a test-mode output (-0.661 ns): the delay cells that align
+  it with the video output flops in `func` also lie on it in test mode
+- test-mode port skew (1.63 ns against 1.2): the SPI and receive test clocks
+  come straight from the pad, 1.6 ns ahead of the core trunk
+- hold in `shift` and `capture` at one window scan link (-0.033 ns) and
+  removal in `capture` at two synchronizer stages (-0.025 ns)
+- 1 slew and 2 capacitance misses and 6 clock root buffers over the fanout
+  limit, and clock slew of 184 ps at 7 tag flops
+- grid and IR in run route-3, on three delay cells whose supplies were left
+  open; the routed repair now ties them (run route-4)
 - the 72 signal pads' pins on TopMetal2: sign-off's layer check counts the
   bond pads as signal wiring (a `tool:` row), while
   `scripts/check_floorplan.tcl` finds no signal shape above Metal5
-- DRC: 212 markers where the two line-buffer pairs stood 0.19 um apart;
-  the macro placement now keeps pairs 2 um apart and its own check stops on
-  macros closer than 1.8 um, but no routed run has confirmed the fix
-- the A_CLK lead of one line-buffer macro (1.129 ns, outside the 0.5 to
-  1.1 ns band of `scripts/clock_report.tcl`) and utilization of 55.77% on
-  the routed chip against the floorplan check's 52% band
-- the `capture` timing mode, which the locked limits now budget and
-  sign-off times but has not yet run on a layout; run route-1 timed it with
-  a script of the project, since removed, which missed hold by 4.038 ns at
-  slow
-- no routed run at SLOTS = 8: run route-2 routed globally with no
-  overflow and stopped in the antenna repair on a net inside a video delay
-  chain, which placement had spread between the raster and the pad. The
-  video output flops and chains are now moved beside their pads after
-  global placement, checked through legalization only
-  (`runs/route-2.rst`). The slew and capacitance margins act only at the
-  global-route repair, since at placement they took the ECO room past its
-  50%.
-- the core_clk trunk built by script (`flow/clock_trunk.tcl`,
-  `flow/clock_balance.tcl`) and the repair stage on the routed database
-  with extracted parasitics (`make route-repair`) are in the flow, but no
-  full run has used them yet; the trunk's figures so far are on placement
-  parasitics
-- the ECO of the stale-packet filter: its patch in `eco/` and
-  `make eco-rtl` exist, the review and the physical ECO do not
-
-The merge's bounded proof (`formal/latency.sby`, outside sign-off and CI)
-fails at step 20: after a path reset the slot of the packet still being
-read can take a new packet, which the merge does not see until the old
-reads end, so a loss that falls due meanwhile declares its number lost
-while a window holds it (`runs/bench-1.rst`).
+- the merge's bounded proof fails on the frozen RTL (fixed in the ECO patch)
+- the ECO chip: `make eco` has reached a routed trial with 0 violations on
+  route-2's chip, but no ECO chip has been built to GDS or signed off, and
+  no hand-off views or release exist yet
 
 ## Building and testing
 
@@ -179,18 +141,25 @@ The cases added after it double the simulated time of `+test=sequence`
 15 on 15 cores) the ten runs took 34 to 47 s, so the 40 s target holds only
 when the machine is not heavily shared (`runs/bench-1.rst`).
 
-`make signoff` builds the chip to GDS with seal ring and fill, runs
-`signoff run signoff/oystercatcher.toml` in full and then the project's own
-checks (`make own-checks`). It takes about 75 minutes to GDS and about
-an hour more for sign-off at eight threads, so it runs outside CI.
+`make signoff` builds the chip to GDS with seal ring and fill, repairs the
+routed chip with its extraction (`make route-repair`), runs
+`signoff run signoff/oystercatcher.toml` in full on the repaired chip and
+then the project's own checks (`make own-checks`). In run route-3 it took
+about 90 minutes to the base GDS, 30 for the routed repair and about 80
+for sign-off at eight threads, so it runs outside CI. It does not yet build
+and sign off the ECO chip.
 
 | Target | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow's stages, each saving its database under `build/flow/` |
-| `make gds` | the final GDS with seal ring and fill (`flow/gds_finish.sh`) |
-| `make signoff` | GDS, the full sign-off and the project's own checks |
-| `make own-checks` | scan shift, four-state simulation, pad list, clocks, capture timing, grid current density |
-| `make handoff` | GDS, netlist, SPEF, constraints, LEF and a Liberty view for each corner in `build/handoff/` |
+| `make route-repair` | repair of the routed chip with its extraction, by mode, rerouted, with seal ring and fill (the chip that is signed off) |
+| `make gds` | the signed-off chip's GDS; `make base-gds` seals the chip before its repair |
+| `make signoff` | GDS, routed repair, the full sign-off and the project's own checks |
+| `make own-checks` | scan shift, four-state simulation, pad list, floorplan, clocks, grid current density |
+| `make eco-rtl`, `make eco-bench`, `make eco-formal` | the ECO's patched copy, its bench, mutants and coverage, and the merge's proof on it |
+| `make eco` | the ECO chip on the frozen routed chip (flow variant `eco`) |
+| `make eco-checks` | frozen cells in place, macros and pads, outline, and read-to-write latency on the ECO netlist |
+| `make handoff` | from the ECO chip: GDS, netlist, SPEF, LEF and Liberty at slow, typical and fast, and the SDC of each mode, in `build/handoff/` |
 | `make cells` | cells per instance of the synthesized netlist |
 | `make model` | the merge's protocol models (rumur), outside CI |
 | `make bench` | testbench and mutants through `signoff` |
