@@ -181,10 +181,16 @@ include flow/handoff.mk
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the figures.
 SIGNOFF_ARGS ?=
+# The frozen chip is signed off first, then the ECO chip built on it. Every
+# step runs whatever the others give, and the target fails at the end if any
+# of them failed.
 signoff: gds
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco || status=1; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 # repair on the routed chip with extracted parasitics, as a flow variant of

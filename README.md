@@ -146,8 +146,10 @@ routed chip with its extraction (`make route-repair`), runs
 `signoff run signoff/oystercatcher.toml` in full on the repaired chip and
 then the project's own checks (`make own-checks`). In run route-3 it took
 about 90 minutes to the base GDS, 30 for the routed repair and about 80
-for sign-off at eight threads, so it runs outside CI. It does not yet build
-and sign off the ECO chip.
+for sign-off at eight threads, so it runs outside CI. It then builds the ECO
+chip on the frozen chip (`make eco`), signs it off with
+`signoff/oystercatcher_eco.toml` and runs the ECO checks. No run has gone
+through that part yet.
 
 | Target | What it does |
 |---|---|
