@@ -7,10 +7,9 @@ forwarded clock, the chip drives 20-bit video with ``pix_clk`` forwarded as
 ``vid_clk``, and a host reaches the registers over SPI. The die has 92 pads,
 72 of them signals, in IHP SG13G2. Timing is given at the pins. The budgets
 are those of the constraints (chapter Constraints), and figures name the run
-that gave them. Run route-1 is the last routed run with sign-off figures. It
-was built at ``SLOTS`` = 16 without the video delay, and the chip is now
-built at ``SLOTS`` = 8 with it. Figures of run route-2 are estimates at
-placement and global routing.
+that gave them. Runs route-3 and route-4 are the routed runs with sign-off
+figures at ``SLOTS`` = 8 with the video delay. Run route-1 was built at
+``SLOTS`` = 16 without it.
 
 Pads and loads
 --------------
@@ -174,19 +173,22 @@ the ``vid_clk`` pad input. The derivation assumes that alignment, 80 ps of
 clock slew and short wires from each element to its pad (Specification,
 Video output timing). With the arrivals aligned the margins grow to 0.22 ns
 of hold at the fast corner and 0.25 ns of setup at the slow one. These are
-derived figures, and no routed chip with the element has been timed by
-sign-off yet.
+derived figures. Sign-off of runs route-3 and route-4 times the routed chip
+with the element, and the video outputs meet setup and hold at every
+corner there.
 
 The tree stage puts delay cells in front of the ``vid_clk`` pad until its
 input leads the output flops' mean clock arrival by 0.15 ns at the slow
 corner (``flow/clock_video.tcl``). That is outside the 0.10 ns that the
-derivation assumes. Taken on the aligned figures, a 0.15 ns lead leaves
-about 0.10 ns of setup margin at the slow corner, and sign-off's ``func``
-mode on the routed chip decides.
+derivation assumes. Routing moved the pin to 0.071 ns behind the flops in
+run route-3, and the routed repair makes the delay cells smaller until it
+leads again (0.110 ns in run route-4, ``flow/route_video_clock.tcl``).
 
 In test mode ``vid_data[7:0]`` carry the scan chains through the same
 delay, and ``vid_clk`` carries ``core_clk``, since the pixel domain's test
-clock mux then selects it.
+clock mux then selects it. The ``vid_clk`` delay cells lie on that path
+too, and ``vid_clk`` leaves 0.447 ns after the tester's window at slow in
+run route-4 (an open row).
 
 SPI
 ---
@@ -371,7 +373,9 @@ chain plus 256 cycles, applying inputs and sampling outputs at the falling
 edge. It is a functional simulation, in which flop outputs carry 0.1 ns so
 that clock tree cells without delay cause no race. Every chain must deliver
 its pattern after exactly its traced length. It passed on the final netlist
-of run route-1 (1,445 shift cycles) and has not yet run at ``SLOTS`` = 8.
+of run route-1 (1,445 shift cycles) and on that of run route-3 at
+``SLOTS`` = 8 (eight chains of 1,036 and 1,037 flops, 8,295 scan flops, 1,293
+shift cycles).
 The project has no capture patterns and no simulation of a capture cycle.
 
 Known limits
@@ -400,85 +404,91 @@ Known limits
 Open rows
 ---------
 
-Each row of ``signoff/pending`` is listed with its figure and the run that
-gave it, and later figures that are not sign-off's are given beside it. The
-key prefix ``oystercatcher:`` is left out. When a later run is signed off,
-its figures and its name replace those of the row.
+Each row of ``signoff/pending`` is listed with its figure, the run that gave
+it and its cause. The key prefix ``oystercatcher:`` is left out; a key
+without a colon names one of the project's own scripts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 34 10 34
+   :widths: 25 75
 
    * - Row
-     - Figure
-     - Run
-     - Later figures, not sign-off's
+     - Figure and cause
    * - ``slack:setup/func/slow_1p08V_125C``
-     - -1.535 ns, 256 of 20,080 endpoints, window B read data through nets
-       whose slew reaches 4.5 ns
-     - route-1
-     - -0.610 ns (TNS -28.2 ns) after repair on the routed chip with
-       extracted parasitics (repair-1)
-   * - ``slack:output_hold/func/*``
-     - -0.940 ns at slow, -1.372 ns at typical, -1.576 ns at fast, without
-       the video delay
-     - route-1
-     - with ``oc_video_delay``, 0.12 ns of hold margin at fast and 0.15 ns
-       of setup margin at slow, derived by ``scripts/video_delay.py``
-   * - ``slack:hold/func/typ_1p20V_25C``
-     - -0.011 ns, 2 endpoints, filter line to window tag
-     - route-1
-     - -0.048 ns to register data pins at typical (repair-1, its own
-       session)
-   * - ``slack:hold/func/fast_1p32V_m40C``
-     - -0.023 ns, 5 endpoints, window macro data inputs
-     - route-1
-     - -0.155 ns to register data pins at fast (repair-1, its own session)
-   * - ``slack:hold/shift/*``
-     - -4.198 ns at slow, -2.697 ns at typical, -1.837 ns at fast, 78 to
-       112 endpoints, inputs against the core tree
-     - route-1
-     - -5.40 to +0.05 ns by the flow's hold repair in ``shift``, estimated
-       parasitics (route-2)
-   * - ``slack:hold/capture/*``
-     - not timed by sign-off, and -4.038 ns at slow and -1.954 ns at fast by a
-       project script since removed, and -0.345 ns on window tag links
-     - route-1
-     - -3.07 to +0.05 ns by the flow's hold repair in ``capture``,
-       estimated parasitics (route-2)
-   * - ``electrical:*``
-     - 731 pins over the slew limit (worst 4.52 ns against 2.507 ns) and
-       435 over the capacitance limit (worst 549.5 fF against 300 fF) at
-       slow, and 125 at fast
-     - route-1
-     - 4 slew and 33 capacitance misses at slow after repair (repair-1)
-   * - ``clocks:slew/*``
-     - 569 ps against 150 ps at typical, 305 of 9,504 clock pins, window tag
-       flops
-     - route-1
-     - 45 pins over 150 ps at slow, worst 0.180 ns, placement parasitics
-       (cts-2)
+     - -0.742 ns at 3 of 17,640 endpoints (0.805 ns in all) in run route-4,
+       -0.742 ns at 1 in run route-3: the scan-in links from the receive
+       data pins to chain heads' SCD (worst rxb_data[2] to
+       u_filter_b/bytes_needed[12]), which the func constraints bound at
+       9.708 ns from the receive input delay of 4 ns, while shift hold puts
+       delay cells on the same links against the chain heads' test clock.
+       Every register-to-register path meets setup at slow.
    * - ``routing:top_layer``
-     - tool row, the 72 signal pads' bond-pad pins counted on TopMetal2, and
-       ``scripts/check_floorplan.tcl`` finds no signal above Metal5
-     - route-1
-     -
-   * - ``drc:rule/*``
-     - 212 markers (80 M4.b, 132 NW.b1) where two line-buffer macros stood
-       0.19 um apart
-     - route-1
-     - macro pairs now at least 2 um apart, not yet routed
+     - tool: the check counts the 72 signal pads' bond-pad pins on
+       TopMetal2 as signal nets above Metal5 (core_clk on TopMetal2 at
+       1286.000 105.000 um and 71 more). On a chip with a pad ring the
+       ports are bond pads on the top metal. scripts/check_floorplan.tcl
+       finds no signal routing above Metal5 and stands in.
    * - ``clock_report``
-     - A_CLK lead of ``u_sram_even_hi`` 1.129 ns against 0.5 to 1.1 ns, and
-       ``core_clk`` skew 2.629 ns at slow and 1.371 ns at fast
-     - route-1
-     - skew 0.663 ns at slow and 0.546 ns at fast (cts-2), and leads 0.664 to
-       1.074 ns (route-2), both on placement parasitics
+     - scripts/clock_report.tcl on run route-3: core_clk skew 0.841 ns at
+       slow and 0.604 ns at fast against 0.4 ns; clock pin slew worst 0.208
+       ns at slow at 10 of 8,311 pins (window A tag flops); macro leads
+       0.529 to 1.171 ns at slow (two window B macros over 1.1 ns) and 0.28
+       to 0.45 ns at fast for most macros, since a lead built of cells
+       shrinks with them and none reaches 0.5 ns at fast.
    * - ``check_floorplan``
-     - utilization 55.77% against 51.5 to 53.5% on the routed chip
-     - route-1
-     - 54.69% after the tree (route-2)
+     - scripts/check_floorplan.tcl on the routed chip of run route-3:
+       utilization 55.32% against 52% (51.5 to 53.5) after the tree (938
+       balancing buffers among its cells), repair and diodes, and the
+       receive strip 50.6% placed against at most 50%. Every other item
+       passes.
    * - ``merge_proof``
-     - ``formal/latency.sby`` fails at step 20, at 8 and at 16 slots
-     - bench-1
-     - the fix in ``oc_merge`` is an RTL change after freeze, not made
+     - formal/latency.sby (bounded, outside sign-off and CI) fails at step
+       20 on the frozen RTL, at 8 and at 16 slots: after a path reset the
+       slot of a packet still being read can take a new packet, which the
+       merge keeps hidden until the old reads end, so a loss that falls due
+       meanwhile declares a number lost while a window holds it
+       (runs/bench-1.rst). The stale-packet ECO patch now carries the fix
+       (play_mask_a and play_mask_b lift once play_gone is set), and on the
+       patched copy formal/latency_eco.sby (make eco-formal) passes to
+       depth 24 (runs/eco-1.rst). The item stays open until the ECO is in
+       the database; no bench case reaches the fault at the pins.
+   * - ``slack:output_setup/shift/slow_1p08V_125C``
+     - -0.447 ns in run route-4 (-0.661 ns in route-3): vid_clk, forwarded
+       from the falling edge of core_clk in test mode, leaves after the
+       tester's 8.8 ns, through the test clock mux and the delay cells that
+       align vid_clk with the video output flops in func
+       (flow/clock_video.tcl, flow/route_video_clock.tcl).
+   * - ``slack:output_setup/capture/slow_1p08V_125C``
+     - -0.447 ns in run route-4, the same vid_clk path as in shift.
+   * - ``slack:hold/shift/*``
+     - -0.033 ns at slow and -0.035 ns at typical in runs route-3 and
+       route-4, one scan link inside window A (dout_q[3][9] to tags[390]
+       SCD), left by the routed repair's 0.05 ns margin after rerouting.
+   * - ``slack:hold/capture/*``
+     - -0.033 ns at slow and -0.035 ns at typical in runs route-3 and
+       route-4, the same window A scan link as in shift.
+   * - ``slack:removal/capture/*``
+     - -0.0006 ns at fast in run route-4 at one of 1,942 endpoints, rst_n
+       to stage2 of the core reset synchronizer against the core tree in
+       capture (-0.025 ns at two in route-3, before the bypass delay).
+   * - ``electrical:*``
+     - Runs route-3 and route-4: at slow 1 pin over the slew limit (a line-
+       buffer macro data input, 0.603 ns against 0.595), 2 over the
+       capacitance limit (worst 351.8 fF against 300 in route-4), and 6
+       clock root buffers over the fanout limit of 8 (16 at the root of
+       spi_clock and of the line buffer's odd clock gate).
+   * - ``clocks:port_skew/*``
+     - 1.63 ns at slow in shift and 1.65 ns in capture against 1.2 in runs
+       route-3 and route-4: the test clock muxes of the SPI and receive
+       domains are fed from the core_clk pad, so their port registers are
+       clocked at 2.1 ns while the core's port registers average 3.8 ns
+       through the trunk.
+   * - ``clocks:slew/*``
+     - 184 ps at typical against 150 ps at 9 of 8,295 clock pins in run
+       route-4 (7 in route-3), window A tag flops (569 ps at 305 pins in
+       run route-1).
+   * - ``ir_em``
+     - scripts/ir_em.py on run route-3 found no current file, since sign-
+       off's ir check could not count the current of three vid_clk delay
+       cells whose supply pins were open (0.43% and 0.38% drop and 25.7% of
+       the current limit in run route-1).

@@ -1,0 +1,78 @@
+route-4: the routed repair again on route-3's chip, to sign-off
+================================================================
+
+Run route-4 takes the base chip of run route-3 (synthesis to the sealed GDS
+before the repair) into a fresh clone at commit b3a9dd0, whose content
+stamps match route-3's for every stage up to routing, and runs
+``make signoff NUM_CORES=4 SIGNOFF_ARGS="-j 4"``. Only the routed repair and
+sign-off run again. Against route-3 the repair now
+
+- ties the supplies of dont_touch cells around ``global_connect`` in the
+  reroute session, which the three ``vid_clk`` delay cells of the tree
+  stage had lacked,
+- makes those delay cells smaller where routing left the pad pin late, after
+  the other repairs (two attempts before it stopped with EST-0104 when a
+  cell on an extracted net was resized first, or its supplies tied through
+  odb),
+- puts the capture removal delay on each reset synchronizer's bypass input
+  before the hold repair in ``capture``.
+
+Repair
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``func``
+     - 172 buffers, 20 resized, 45 hold buffers; the ``vid_clk`` pad pin
+       moves from 0.071 ns behind the video output flops to 0.110 ns ahead,
+       with two delay cells made smaller
+   * - ``shift``
+     - hold -0.35 ns to +0.05 ns
+   * - ``capture``
+     - 2 delay cells on the bypass inputs (core and video core reset
+       synchronizers), every bypass with removal slack of 0.115 ns or more;
+       hold and removal -1.46 ns to +0.05 ns
+   * - reroute
+     - 322 nets, 63 violations in the first pass, 0 at the end, no antenna
+       violation
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - route-3
+     - route-4
+   * - grid, ir
+     - 6 open supply pins; IR not counted
+     - passed
+   * - ``func`` setup at slow
+     - -0.742 ns, 1 endpoint
+     - -0.742 ns, 3 endpoints (0.805 ns in all), all scan-in links from the
+       receive data pins
+   * - ``vid_clk`` in ``shift`` and ``capture`` at slow
+     - -0.661 ns
+     - -0.447 ns
+   * - hold in ``shift`` and ``capture``
+     - -0.033 ns, 1 endpoint
+     - -0.033 ns, the same endpoint
+   * - removal in ``capture`` at fast
+     - -0.025 ns, 2 endpoints
+     - -0.0006 ns, 1 endpoint
+   * - port skew in the test modes at slow
+     - 1.63 and 1.65 ns
+     - 1.63 and 1.65 ns
+   * - clock slew at typical
+     - 184 ps at 7 pins
+     - 184 ps at 9 pins
+   * - slew, capacitance, fanout at slow
+     - 1, 2, 6 pins
+     - 1, 2, 6 pins
+
+The checks not in the table (DRC, LVS, the simulations, mutants) were still
+running when this record was written.
