@@ -97,7 +97,9 @@ Sign-off
        crossings, coverage, parasitics, corners, power, constrained,
        exceptions, sdc, macros, gatesim, rtl, mutants (28 of 30, 19 of 20)
 
-The lock was not compared, since the clone's folder had no lock beside it.
+Power was 72.6 mW, wire length 5.73 m and cell area 1,095,840 um2
+(``runs/signoff.csv``). The lock was not compared, since the clone's folder
+had no lock beside it.
 
 What followed
 -------------
