@@ -13,7 +13,8 @@ The chip is not signed off. At SLOTS = 8 it has been built from a fresh
 clone to GDS with seal ring and fill and through a full sign-off (run
 route-3, picture above), which ended SIGNOFF FAIL on a few items of slack,
 clocks, grid and IR, each listed below and in `signoff/pending`. DRC and LVS
-are clean. The stale-packet ECO has its patch, review, bench, proof,
+are clean. Run route-4 repeated the routed repair and sign-off on route-3's
+chip with three fixes, and grid and IR then pass. The stale-packet ECO has its patch, review, bench, proof,
 sign-off configuration and scripts, but no ECO chip has been built yet, and
 release 1.0 has not been declared.
 
@@ -43,17 +44,17 @@ uncertainty.
 | Target (specification) | Measured | Status |
 |---|---|---|
 | core clock 103 MHz (9.708 ns) at slow, 1.08 V, 125 C | every register-to-register path and every port budget of `func` met; -0.742 ns at one scan-in link (`rxb_data[2]` to a chain head's scan input), which `func` bounds at 9.708 ns from a 4 ns input delay | missed at one endpoint |
-| hold 50 ps, also at fast | `func` met at every corner, video outputs included; `shift` and `capture` -0.033 ns at one window scan link (slow, typical); `capture` removal -0.025 ns at fast at two reset synchronizer stages | missed at three endpoints |
+| hold 50 ps, also at fast | `func` met at every corner, video outputs included; `shift` and `capture` -0.033 ns at one window scan link (slow, typical); `capture` removal -0.025 ns at fast at two reset synchronizer stages (-0.0006 ns at one in run route-4) | missed at three endpoints |
 | receive input 4.0 / 1.0 ns, video output 6.0 / -1.5 ns with 8 pF | met at every corner (`oc_video_delay` and the `vid_clk` alignment) | met |
 | SPI inputs 40 ns, output 45 ns | met | met |
-| scan shift at 25 MHz, tester budget 0 to 10 ns | `vid_clk`, forwarded from `core_clk` in the test modes, leaves 0.661 ns late at slow; port skew of the test-mode port registers 1.63 ns (shift) and 1.65 ns (capture) against 1.2 | missed |
+| scan shift at 25 MHz, tester budget 0 to 10 ns | `vid_clk`, forwarded from `core_clk` in the test modes, leaves 0.661 ns late at slow (0.447 ns in run route-4); port skew of the test-mode port registers 1.63 ns (shift) and 1.65 ns (capture) against 1.2 | missed |
 | slew, capacitance and fanout within Liberty | at slow 1 slew pin (0.603 ns against 0.595 at a line-buffer input), 2 capacitance pins (worst 379.9 fF), 6 clock root buffers at a fanout of 16 against 8 | missed (731 and 435 pins in run route-1) |
 | clock slew 150 ps at typical | 184 ps at 7 of 8,295 clock pins (window A tag flops) | missed (569 ps at 305 pins in run route-1) |
 | about 31,000 cells estimated, 38,791 planned at SLOTS = 8 (ceiling 62,000) | 38,791 cells in the synthesized netlist | within the ceiling |
 | die at most 12,324,774 um2 | 2,789 x 4,326 um, 12,065,214 um2 | met |
 | core utilization 52% | 52.66% after placement with scan (run route-2, the same floorplan and placement scripts), 55% after the tree and repairs | met at placement, listed |
-| static IR drop 3% per rail | not counted in run route-3: three delay cells had their supply pins on no net (fixed in the flow since); 0.43% and 0.38% in run route-1 | open |
-| grid | six supply pins of those three cells open | missed, fixed in the flow |
+| static IR drop 3% per rail | 0.45% on VDD (5.42 mV) and 0.37% on VSS (4.48 mV) in run route-4; not counted in run route-3, where three delay cells had their supply pins on no net | met (route-4) |
+| grid | passed in run route-4; six supply pins of those three cells open in route-3 | met (route-4) |
 | eight scan chains on the shared pins, balanced | 8 chains of 1,036 to 1,037 flops | met |
 | window read to line-buffer write at most 7 core cycles | 6 cycles, 7 for the tail bytes of a packet's last window word (RTL assertion, every bench run; `scripts/eco_latency.sh` on a gate netlist) | met |
 | drain at least 950 words per 1000 core cycles | 994 (bench `+test=workload`) | met |
@@ -106,8 +107,6 @@ Open, each with its row and figure in `signoff/pending`:
   removal in `capture` at two synchronizer stages (-0.025 ns)
 - 1 slew and 2 capacitance misses and 6 clock root buffers over the fanout
   limit, and clock slew of 184 ps at 7 tag flops
-- grid and IR in run route-3, on three delay cells whose supplies were left
-  open; the routed repair now ties them (run route-4)
 - the 72 signal pads' pins on TopMetal2: sign-off's layer check counts the
   bond pads as signal wiring (a `tool:` row), while
   `scripts/check_floorplan.tcl` finds no signal shape above Metal5
