@@ -74,5 +74,10 @@ Sign-off
      - 1, 2, 6 pins
      - 1, 2, 6 pins
 
-The checks not in the table (DRC, LVS, the simulations, mutants) were still
-running when this record was written.
+Design, size, structure, bench, placement, antenna, equiv, crossings,
+coverage, grid, power, parasitics, corners, constrained, sdc, exceptions,
+ir (0.45% on VDD, 0.37% on VSS), macros, lvs, gatesim, rtl and mutants
+passed. Slack, electrical and clocks ended open, every miss under a row of
+``signoff/pending``, and routing open on its ``tool:`` row. DRC, the last
+check, and the project's own checks after it had not finished when this
+record was written, so the run has no verdict here.

@@ -147,7 +147,7 @@ macros.
      - `route-3 <route-3.rst>`_
    * - route-4
      - route-3's base chip, routed repair at b3a9dd0
-     - routed repair again and sign-off; slack and clocks open on listed rows only, grid and IR pass
+     - routed repair again and sign-off; slack, clocks and electrical open on listed rows only, grid, IR and LVS pass, DRC not finished at the record
      - -0.742 (three scan-in links in ``func``); -0.447 (``vid_clk`` in the test modes)
      - not read
      - -0.033 (one window scan link in ``shift`` and ``capture``), removal -0.0006 at fast
