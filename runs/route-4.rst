@@ -74,10 +74,16 @@ Sign-off
      - 1, 2, 6 pins
      - 1, 2, 6 pins
 
-Design, size, structure, bench, placement, antenna, equiv, crossings,
-coverage, grid, power, parasitics, corners, constrained, sdc, exceptions,
-ir (0.45% on VDD, 0.37% on VSS), macros, lvs, gatesim, rtl and mutants
-passed. Slack, electrical and clocks ended open, every miss under a row of
-``signoff/pending``, and routing open on its ``tool:`` row. DRC, the last
-check, and the project's own checks after it had not finished when this
-record was written, so the run has no verdict here.
+Sign-off ended::
+
+  SIGNOFF FAIL oystercatcher (not signed off): 24 passed; failed: record; open: routing, slack, clocks, electrical
+
+DRC (no marker, 94 minutes at four threads), LVS, ir (0.45% on VDD, 0.37%
+on VSS), grid, gatesim, rtl, mutants and the rest passed. Slack,
+electrical and clocks ended open, every miss under a row of
+``signoff/pending``, and routing open on its ``tool:`` row. ``record``
+failed because the clone's ``runs/signoff.csv`` still held route-1's
+figures. Route-4's figures (setup -0.742 ns, hold -0.035 ns, 72.57 mW,
+1,095,900 um2 of cells, 5.73 m of wire) lie within the record's tolerance
+of route-3's, which ``runs/signoff.csv`` now holds. The project's own
+checks had not finished when this record was written.

@@ -147,12 +147,12 @@ macros.
      - `route-3 <route-3.rst>`_
    * - route-4
      - route-3's base chip, routed repair at b3a9dd0
-     - routed repair again and sign-off; slack, clocks and electrical open on listed rows only, grid, IR and LVS pass, DRC not finished at the record
+     - routed repair again and sign-off: FAIL on record only (route-1's csv in the clone); slack, clocks and electrical open on listed rows; DRC, LVS, grid and IR pass
      - -0.742 (three scan-in links in ``func``); -0.447 (``vid_clk`` in the test modes)
      - not read
      - -0.033 (one window scan link in ``shift`` and ``capture``), removal -0.0006 at fast
      - 0
-     - not read
-     - not read
+     - 0
+     - 1,095,900 um2 of cells (sign-off)
      - `route-4 <route-4.rst>`_
 

@@ -14,7 +14,10 @@ clone to GDS with seal ring and fill and through a full sign-off (run
 route-3, picture above), which ended SIGNOFF FAIL on a few items of slack,
 clocks, grid and IR, each listed below and in `signoff/pending`. DRC and LVS
 are clean. Run route-4 repeated the routed repair and sign-off on route-3's
-chip with three fixes, and grid and IR then pass. The stale-packet ECO has its patch, review, bench, proof,
+chip with three fixes. Grid and IR then pass, and its sign-off failed only
+on `record`, whose file in that clone still held route-1's figures, with
+slack, clocks and electrical open on listed rows and routing on its `tool:`
+row. The stale-packet ECO has its patch, review, bench, proof,
 sign-off configuration and scripts, but no ECO chip has been built yet, and
 release 1.0 has not been declared.
 
