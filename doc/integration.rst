@@ -429,17 +429,17 @@ without a colon names one of the project's own scripts.
        ports are bond pads on the top metal. scripts/check_floorplan.tcl
        finds no signal routing above Metal5 and stands in.
    * - ``clock_report``
-     - scripts/clock_report.tcl on run route-3: core_clk skew 0.841 ns at
-       slow and 0.604 ns at fast against 0.4 ns; clock pin slew worst 0.208
-       ns at slow at 10 of 8,311 pins (window A tag flops); macro leads
-       0.529 to 1.171 ns at slow (two window B macros over 1.1 ns) and 0.28
-       to 0.45 ns at fast for most macros, since a lead built of cells
-       shrinks with them and none reaches 0.5 ns at fast.
+     - scripts/clock_report.tcl on runs route-3 and route-4: core_clk skew
+       0.841 ns at slow and 0.604 ns at fast against 0.4 ns; clock pin slew
+       worst 0.208 ns at slow at 10 of 8,311 pins (window A tag flops);
+       macro leads 0.529 to 1.171 ns at slow (two window B macros over 1.1
+       ns) and 0.28 to 0.45 ns at fast for most macros, since a lead built
+       of cells shrinks with them and none reaches 0.5 ns at fast.
    * - ``check_floorplan``
-     - scripts/check_floorplan.tcl on the routed chip of run route-3:
-       utilization 55.32% against 52% (51.5 to 53.5) after the tree (938
-       balancing buffers among its cells), repair and diodes, and the
-       receive strip 50.6% placed against at most 50%. Every other item
+     - scripts/check_floorplan.tcl on the routed chips of runs route-3 and
+       route-4: utilization 55.32% against 52% (51.5 to 53.5) after the
+       tree (938 balancing buffers among its cells), repair and diodes, and
+       the receive strip 50.6% placed against at most 50%. Every other item
        passes.
    * - ``merge_proof``
      - formal/latency.sby (bounded, outside sign-off and CI) fails at step
@@ -487,8 +487,3 @@ without a colon names one of the project's own scripts.
      - 184 ps at typical against 150 ps at 9 of 8,295 clock pins in run
        route-4 (7 in route-3), window A tag flops (569 ps at 305 pins in
        run route-1).
-   * - ``ir_em``
-     - scripts/ir_em.py on run route-3 found no current file, since sign-
-       off's ir check could not count the current of three vid_clk delay
-       cells whose supply pins were open (0.43% and 0.38% drop and 25.7% of
-       the current limit in run route-1).

@@ -85,5 +85,12 @@ electrical and clocks ended open, every miss under a row of
 failed because the clone's ``runs/signoff.csv`` still held route-1's
 figures. Route-4's figures (setup -0.742 ns, hold -0.035 ns, 72.57 mW,
 1,095,900 um2 of cells, 5.73 m of wire) lie within the record's tolerance
-of route-3's, which ``runs/signoff.csv`` now holds. The project's own
-checks had not finished when this record was written.
+of route-3's, which ``runs/signoff.csv`` now holds.
+
+The project's own checks then gave scan shift, four-state, pad list and
+``scripts/ir_em.py`` PASS (every grid segment and via within its current
+limit), and ``scripts/check_floorplan.tcl`` and ``scripts/clock_report.tcl``
+FAIL on the figures of their pending rows (utilization 55.32%, the receive
+strip 50.6% placed, ``core_clk`` skew 0.841 ns at slow and 0.603 ns at
+fast, 10 clock pins over 150 ps at slow, and 18 macro leads outside 0.5 to
+1.1 ns, most of them at fast).
