@@ -179,18 +179,42 @@ eco-checks: $(FINAL) $(ECO_CHIP)/6_final_sealed.gds
 include flow/handoff.mk
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
-# the figures.
+# the figures. RELEASE=1 also runs each configuration with --release, in a
+# folder of its own beside the plain run. SIGNOFF_JOBS is each run's -j.
 SIGNOFF_ARGS ?=
-# The frozen chip is signed off first, then the ECO chip built on it. Every
+SIGNOFF_JOBS ?= 4
+RELEASE ?= 0
+SIGNOFF_LOGS = build/reports/signoff
+# The frozen chip is signed off while the ECO chip is built on it, since the
+# ECO reads only the frozen chip's database and the flow's extraction; the
+# ECO chip is then signed off. Each run's log goes to $(SIGNOFF_LOGS), every
 # step runs whatever the others give, and the target fails at the end if any
 # of them failed.
+define signoff_run
+{ signoff run $(1) -j $(SIGNOFF_JOBS) $(2) > $(SIGNOFF_LOGS)/$(3).log 2>&1; \
+	echo $$? > $(SIGNOFF_LOGS)/$(3).rc; } &
+endef
 signoff: gds
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(call signoff_run,$(CONFIG),$(SIGNOFF_ARGS),frozen) \
+	if [ "$(RELEASE)" = 1 ]; then \
+		$(call signoff_run,$(CONFIG),--release --out build/signoff/oystercatcher-release,frozen-release) \
+	fi; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco || status=1; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(call signoff_run,$(ECO_CONFIG),$(SIGNOFF_ARGS),eco) \
+	if [ "$(RELEASE)" = 1 ]; then \
+		$(call signoff_run,$(ECO_CONFIG),--release --out build/signoff/oystercatcher_eco-release,eco-release) \
+	fi; \
 	$(MAKE) eco-checks || status=1; \
+	wait; \
+	for run in frozen frozen-release eco eco-release; do \
+		[ -f $(SIGNOFF_LOGS)/$$run.rc ] || continue; \
+		echo "$$run: $$(tail -n 1 $(SIGNOFF_LOGS)/$$run.log) (exit $$(cat $(SIGNOFF_LOGS)/$$run.rc))"; \
+		[ "$$(cat $(SIGNOFF_LOGS)/$$run.rc)" = 0 ] || status=1; \
+	done; \
 	exit $$status
 
 # repair on the routed chip with extracted parasitics, as a flow variant of

@@ -1,5 +1,11 @@
 # stale-packet filter ECO on the frozen routed chip, flow variant eco
 ECO_FROM ?= route_repair
+# target density of the placer that spreads the new cells among the frozen
+# ones, the share of Liberty's slew limit that the repair keeps off the new
+# and changed nets (percent), and the setup repair's passes for each endpoint
+ECO_DENSITY ?= 0.85
+ECO_SLEW_MARGIN ?= 70
+ECO_SETUP_PASSES ?= 50
 FROZEN = $(WORK_HOME)/results/ihp-sg13g2/oystercatcher/$(ECO_FROM)
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/oystercatcher/eco
 ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -37,7 +43,8 @@ $(ECO_RESULTS)/6_final_sealed.gds: $(ECO_RESULTS)/eco_plan.tcl eco/eco_apply.tcl
 		sed "0,/^\*C_UNIT/s/^\*C_UNIT .*/*C_UNIT $$scale PF/" $(FROZEN)/6_final.spef \
 			> $(ECO_RESULTS)/parasitics/$$name.spef; \
 	done
-	ECO_FROM=$(ECO_FROM) $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/eco/eco_apply.tcl \
+	ECO_FROM=$(ECO_FROM) ECO_DENSITY=$(ECO_DENSITY) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_PASSES=$(ECO_SETUP_PASSES) \
+		$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/eco/eco_apply.tcl \
 		RUN_LOG_NAME_STEM=5_5_eco
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/eco/eco_finish.tcl RUN_LOG_NAME_STEM=5_6_eco_finish
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds

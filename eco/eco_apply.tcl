@@ -308,6 +308,22 @@ foreach inst $added {
   $inst setPlacementStatus PLACED
 }
 
+# From those places, the placer spreads the new cells among the frozen ones,
+# which it may not move while they are locked.
+if { ![env_var_equals ECO_GLOBAL_PLACE 0] } {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [dict exists $frozen [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  log_cmd global_placement -skip_initial_place -skip_io -density $::env(ECO_DENSITY)
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Clock pins of new registers and gates join the nearest leaf of their peers
 # with room under the fanout limit of 8. The rest are grouped by eights under
 # new leaf buffers, each a copy of a peer leaf's buffer on that buffer's own
@@ -563,11 +579,15 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 830 "resizer holds [llength $held_nets] nets and [llength $held_insts] cells"
 set_dont_use $::env(DONT_USE_CELLS)
-log_cmd repair_design -slew_margin 20 -cap_margin 20
+# Liberty allows 2.5 ns of slew at the slow corner, and new nets that the
+# first round left at 1.3 to 2.3 ns cost the merge's and the registers' read
+# paths up to 1.9 ns each (run eco-2), so the new and changed nets are
+# buffered to a tighter share of the limit.
+log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 20
 # Pin swaps, clones and buffer removal reconnect loads onto held nets
 # (ODB-0373), so only sizing and buffering are used.
 set moves {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
-log_cmd repair_timing -setup -verbose -max_passes 10 {*}$moves
+log_cmd repair_timing -setup -verbose -max_passes $::env(ECO_SETUP_PASSES) -repair_tns 100 {*}$moves
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose {*}$moves
 report_eco_slack
 foreach inst $held_insts {

@@ -155,4 +155,13 @@ macros.
      - 0
      - 1,095,900 um2 of cells (sign-off)
      - `route-4 <route-4.rst>`_
-
+   * - eco-2
+     - ef5f24b with the stale-packet ECO patch, on route-4's chip
+     - ECO placement and repair only (``ECO_PLACE_ONLY=1``), four trials
+     - -1.85 (``func`` on placement estimates, trial t3; the frozen chip reads -1.05 there)
+     - -55.38 (t3)
+     - ECO endpoints +0.079 (flow session)
+     - not run
+     - not run
+     - 3,518 cells added, 1,271 removed, 82 frozen cells moved (t3)
+     - `eco-2 <eco-2.rst>`_

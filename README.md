@@ -150,15 +150,19 @@ then the project's own checks (`make own-checks`). In run route-3 it took
 about 90 minutes to the base GDS, 30 for the routed repair and about 80
 for sign-off at eight threads, so it runs outside CI. It then builds the ECO
 chip on the frozen chip (`make eco`), signs it off with
-`signoff/oystercatcher_eco.toml` and runs the ECO checks. No run has gone
-through that part yet.
+`signoff/oystercatcher_eco.toml` and runs the ECO checks. The frozen chip's
+sign-off and own checks run beside the ECO build, each sign-off at
+`SIGNOFF_JOBS` cores (4) with its log in `build/reports/signoff/`.
+`RELEASE=1` adds a `signoff run --release` of each configuration, in
+`build/signoff/oystercatcher-release/` and
+`build/signoff/oystercatcher_eco-release/`, beside the plain runs.
 
 | Target | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow's stages, each saving its database under `build/flow/` |
 | `make route-repair` | repair of the routed chip with its extraction, by mode, rerouted, with seal ring and fill (the chip that is signed off) |
 | `make gds` | the signed-off chip's GDS; `make base-gds` seals the chip before its repair |
-| `make signoff` | GDS, routed repair, the full sign-off and the project's own checks |
+| `make signoff` | GDS, routed repair, the full sign-off and the project's own checks, then the ECO chip, its sign-off and checks (`RELEASE=1` adds the release-bar runs) |
 | `make own-checks` | scan shift, four-state simulation, pad list, floorplan, clocks, grid current density |
 | `make eco-rtl`, `make eco-bench`, `make eco-formal` | the ECO's patched copy, its bench, mutants and coverage, and the merge's proof on it |
 | `make eco` | the ECO chip on the frozen routed chip (flow variant `eco`) |
