@@ -164,7 +164,7 @@ own-checks: $(FINAL)
 	exit $$status
 
 # the ECO chip against the frozen one, placement and read-to-write latency
-ECO_CHIP = $(WORK_HOME)/results/ihp-sg13g2/oystercatcher/eco
+ECO_CHIP = $(WORK_HOME)/results/ihp-sg13g2/oystercatcher/eco_fix
 ECO_CHECKS = build/reports/eco_checks
 
 .PHONY: eco-checks
@@ -180,16 +180,17 @@ include flow/handoff.mk
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the figures. RELEASE=1 also runs each configuration with --release, in a
-# folder of its own beside the plain run. SIGNOFF_JOBS is each run's -j.
+# folder of its own. SIGNOFF_JOBS is each run's -j.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
 RELEASE ?= 0
 SIGNOFF_LOGS = build/reports/signoff
-# The frozen chip is signed off while the ECO chip is built on it, since the
-# ECO reads only the frozen chip's database and the flow's extraction; the
-# ECO chip is then signed off. Each run's log goes to $(SIGNOFF_LOGS), every
-# step runs whatever the others give, and the target fails at the end if any
-# of them failed.
+# The frozen chip is signed off while the ECO chip is built on it, then the
+# ECO chip beside the frozen chip's release run, then the ECO chip's release
+# run. A sign-off run holds up to 12 GB, and four at once ran out of memory
+# on 47 GB, so no more than two run together. The own checks read the
+# frozen run's report. Each run's log goes to $(SIGNOFF_LOGS), every step runs
+# whatever the others give, and the target fails at the end if any failed.
 define signoff_run
 { signoff run $(1) -j $(SIGNOFF_JOBS) $(2) > $(SIGNOFF_LOGS)/$(3).log 2>&1; \
 	echo $$? > $(SIGNOFF_LOGS)/$(3).rc; } &
@@ -199,18 +200,20 @@ signoff: gds
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	$(call signoff_run,$(CONFIG),$(SIGNOFF_ARGS),frozen) \
+	$(MAKE) eco || status=1; \
+	wait; \
+	$(call signoff_run,$(ECO_CONFIG),$(SIGNOFF_ARGS),eco) \
 	if [ "$(RELEASE)" = 1 ]; then \
 		$(call signoff_run,$(CONFIG),--release --out build/signoff/oystercatcher-release,frozen-release) \
 	fi; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco || status=1; \
-	$(call signoff_run,$(ECO_CONFIG),$(SIGNOFF_ARGS),eco) \
-	if [ "$(RELEASE)" = 1 ]; then \
-		$(call signoff_run,$(ECO_CONFIG),--release --out build/signoff/oystercatcher_eco-release,eco-release) \
-	fi; \
 	$(MAKE) eco-checks || status=1; \
 	wait; \
-	for run in frozen frozen-release eco eco-release; do \
+	if [ "$(RELEASE)" = 1 ]; then \
+		$(call signoff_run,$(ECO_CONFIG),--release --out build/signoff/oystercatcher_eco-release,eco-release) \
+		wait; \
+	fi; \
+	for run in frozen eco frozen-release eco-release; do \
 		[ -f $(SIGNOFF_LOGS)/$$run.rc ] || continue; \
 		echo "$$run: $$(tail -n 1 $(SIGNOFF_LOGS)/$$run.log) (exit $$(cat $(SIGNOFF_LOGS)/$$run.rc))"; \
 		[ "$$(cat $(SIGNOFF_LOGS)/$$run.rc)" = 0 ] || status=1; \
@@ -218,37 +221,44 @@ signoff: gds
 	exit $$status
 
 # repair on the routed chip with extracted parasitics, as a flow variant of
-# its own beside base
+# its own beside base (the ECO chip gets the same round, eco/eco.mk)
 # The flow's own extraction of the routed chip, which comes from the same
 # rules as sign-off's, is taken at sign-off's capacitance factor for each
 # corner. Sign-off's own files belong to the repaired chip, whose nets differ.
 $(eval $(call stamp,route_repair,flow/route_repair.tcl flow/route_hold_mode.tcl flow/route_reroute.tcl \
-	flow/clock_video.tcl flow/route_video_clock.tcl flow/reset_bypass.tcl constraints/oystercatcher_shift.sdc constraints/oystercatcher_capture.sdc))
+	flow/clock_video.tcl flow/route_video_clock.tcl flow/clock_fanout.tcl flow/reset_bypass.tcl \
+	constraints/oystercatcher_shift.sdc constraints/oystercatcher_capture.sdc))
+
+# $(1) results of the round, $(2) its variant, $(3) the chip it starts from,
+# $(4) that chip's variant, $(5) settings of the round
+define repair_round
+	rm -rf $(1)
+	mkdir -p $(1)/parasitics
+	for corner in slow:1.12 fast:0.88; do \
+		name=$${corner%%:*}; scale=$${corner##*:}; \
+		sed "0,/^\*C_UNIT/s/^\*C_UNIT .*/*C_UNIT $$scale PF/" $(3)/6_final.spef \
+			> $(1)/parasitics/$$name.spef; \
+	done
+	REPAIR_FROM=$(4) $(ORFS) $(5) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl \
+		RUN_LOG_NAME_STEM=5_4_route_repair
+	cp $(1)/5_4_repaired.odb $(1)/5_5_held.odb
+	for mode in shift capture; do \
+		REPAIR_FROM=$(4) OC_MODE=$$mode OC_MODE_SDC=$(CURDIR)/constraints/oystercatcher_$$mode.sdc \
+		$(ORFS) $(5) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/route_hold_mode.tcl \
+			RUN_LOG_NAME_STEM=5_5_hold_$$mode || exit 1; \
+	done
+	REPAIR_FROM=$(4) $(ORFS) $(5) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/route_reroute.tcl \
+		RUN_LOG_NAME_STEM=5_6_reroute
+	$(ORFS) $(5) FLOW_VARIANT=$(2) do-6_report do-gds
+	bash flow/gds_finish.sh $(1)/6_final.gds $(1)/6_final_sealed.gds
+endef
 
 .PHONY: route-repair
 route-repair: $(REPAIR_RESULTS)/6_final_sealed.gds
 
 $(REPAIR_RESULTS)/6_final_sealed.gds: $(RESULTS)/6_final.gds flow/gds_finish.sh flow/seal_fill.py \
 		$(STAMPS)/route_repair.sha
-	rm -rf $(REPAIR_RESULTS)
-	mkdir -p $(REPAIR_RESULTS)/parasitics
-	for corner in slow:1.12 fast:0.88; do \
-		name=$${corner%%:*}; scale=$${corner##*:}; \
-		sed "0,/^\*C_UNIT/s/^\*C_UNIT .*/*C_UNIT $$scale PF/" $(RESULTS)/6_final.spef \
-			> $(REPAIR_RESULTS)/parasitics/$$name.spef; \
-	done
-	$(ORFS) FLOW_VARIANT=route_repair run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl \
-		RUN_LOG_NAME_STEM=5_4_route_repair
-	cp $(REPAIR_RESULTS)/5_4_repaired.odb $(REPAIR_RESULTS)/5_5_held.odb
-	for mode in shift capture; do \
-		OC_MODE=$$mode OC_MODE_SDC=$(CURDIR)/constraints/oystercatcher_$$mode.sdc \
-		$(ORFS) FLOW_VARIANT=route_repair run RUN_SCRIPT=$(CURDIR)/flow/route_hold_mode.tcl \
-			RUN_LOG_NAME_STEM=5_5_hold_$$mode || exit 1; \
-	done
-	$(ORFS) FLOW_VARIANT=route_repair run RUN_SCRIPT=$(CURDIR)/flow/route_reroute.tcl \
-		RUN_LOG_NAME_STEM=5_6_reroute
-	$(ORFS) FLOW_VARIANT=route_repair do-6_report do-gds
-	bash flow/gds_finish.sh $(REPAIR_RESULTS)/6_final.gds $(REPAIR_RESULTS)/6_final_sealed.gds
+	$(call repair_round,$(REPAIR_RESULTS),route_repair,$(RESULTS),base)
 
 # stale-packet filter ECO: a copy of the frozen RTL, bench and cases with
 # eco/stale_filter.patch applied, its bench case from the model, and the

@@ -610,6 +610,14 @@ bits, the valid flag, and the stale snapshot, class, final class and event),
 gate each. These flops are outside the eight chains, so the scan test does
 not reach the stale logic, and the chain lengths are unchanged.
 
+The new cells are first placed at the centre of their placed neighbours and
+then spread by the global placer with every frozen cell locked, and new and
+changed nets are buffered to 0.75 ns of slew at the slow corner. Once the
+ECO chip is routed, it gets the frozen chip's routed repair round with its
+own extraction (flow variant ``eco_fix``): func repair, hold in each test
+mode, and a reroute of the changed nets. That round leaves the clock tree
+and the scan-in links' delay cells as they are.
+
 Timing budgets
 --------------
 

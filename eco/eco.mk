@@ -8,13 +8,14 @@ ECO_SLEW_MARGIN ?= 70
 ECO_SETUP_PASSES ?= 50
 FROZEN = $(WORK_HOME)/results/ihp-sg13g2/oystercatcher/$(ECO_FROM)
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/oystercatcher/eco
+ECO_FIX_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/oystercatcher/eco_fix
 ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_typ_1p20V_25C.lib
 
 .PHONY: eco eco-synth eco-plan
-eco: $(ECO_RESULTS)/6_final_sealed.gds
+eco: $(ECO_FIX_RESULTS)/6_final_sealed.gds
 eco-synth: $(ECO_RESULTS)/1_2_yosys.v
 eco-plan: $(ECO_RESULTS)/eco_plan.tcl
 
@@ -31,11 +32,9 @@ $(ECO_RESULTS)/eco_plan.tcl: $(ECO_RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v e
 	mv $@.new $@
 
 # The frozen chip's own extraction is read at sign-off's capacitance factor for
-# each corner, as in the route-repair stage. The final netlist must then give
-# every live register, macro and output the function of the new netlist, in
-# functional mode.
-$(ECO_RESULTS)/6_final_sealed.gds: $(ECO_RESULTS)/eco_plan.tcl eco/eco_apply.tcl eco/eco_finish.tcl $(FROZEN)/6_final.odb \
-		$(FROZEN)/6_final.spef flow/gds_finish.sh flow/seal_fill.py
+# each corner, as in the route-repair stage.
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/eco_plan.tcl eco/eco_apply.tcl eco/eco_finish.tcl $(FROZEN)/6_final.odb \
+		$(FROZEN)/6_final.spef
 	rm -rf $(ECO_RESULTS)/parasitics $(ECO_RESULTS)/5_5_* $(ECO_RESULTS)/6_*
 	mkdir -p $(ECO_RESULTS)/parasitics
 	for corner in slow:1.12 fast:0.88; do \
@@ -47,7 +46,16 @@ $(ECO_RESULTS)/6_final_sealed.gds: $(ECO_RESULTS)/eco_plan.tcl eco/eco_apply.tcl
 		$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/eco/eco_apply.tcl \
 		RUN_LOG_NAME_STEM=5_5_eco
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/eco/eco_finish.tcl RUN_LOG_NAME_STEM=5_6_eco_finish
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
-	python3 eco/eco_netlist.py --eco $(ECO_RESULTS)/1_2_yosys.v --check $(ECO_RESULTS)/6_final.v \
+	$(ORFS) FLOW_VARIANT=eco do-6_report
+
+# The routed ECO nets come out far longer than their placement estimates
+# (944 fF on next_seq[0] against the 0.75 ns slew target, and -7.92 ns at
+# sign-off where the flow saw -1.47 ns, run eco-3), so the ECO chip gets the
+# frozen chip's repair round on its own extraction, with the tree left as it
+# is. The final netlist must then give every live register, macro and output
+# the function of the new netlist, in functional mode.
+$(ECO_FIX_RESULTS)/6_final_sealed.gds: $(ECO_RESULTS)/6_final.odb $(STAMPS)/route_repair.sha \
+		flow/gds_finish.sh flow/seal_fill.py
+	$(call repair_round,$(ECO_FIX_RESULTS),eco_fix,$(ECO_RESULTS),eco,REPAIR_CLOCKS=0)
+	python3 eco/eco_netlist.py --eco $(ECO_RESULTS)/1_2_yosys.v --check $(ECO_FIX_RESULTS)/6_final.v \
 		--hold u_pad_scan_en/p2c=0 u_pad_test_mode/p2c=0 --liberty $(ECO_LIBERTY)
-	bash flow/gds_finish.sh $(ECO_RESULTS)/6_final.gds $@

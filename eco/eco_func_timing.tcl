@@ -1,8 +1,9 @@
 # func setup at the slow corner of a placed or routed ECO database, with the
 # built clock tree propagated and every net estimated from its placement by
 # the flow's layer figures (flow/layer_rc.tcl), so that an ECO placement and
-# the frozen chip read alike. Run from the project's root:
-#   ODB_FILE=... openroad -exit -no_init eco/eco_func_timing.tcl
+# the frozen chip read alike, or with the flow's extraction (SPEF_FILE, its
+# capacitance scaled for the corner). Run from the project's root:
+#   ODB_FILE=... [SPEF_FILE=...] openroad -exit -no_init eco/eco_func_timing.tcl
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set flow_home /opt/orfs/flow
 if { [info exists ::env(FLOW_HOME)] } {
@@ -19,7 +20,13 @@ read_db $::env(ODB_FILE)
 read_sdc constraints/oystercatcher_func.sdc
 set_propagated_clock [all_clocks]
 source flow/layer_rc.tcl
-estimate_parasitics -placement
+if { [info exists ::env(SPEF_FILE)] } {
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(SPEF_FILE)] 1]
+  read_spef $::env(SPEF_FILE)
+  sta::set_path_divider /
+} else {
+  estimate_parasitics -placement
+}
 report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 15 -endpoint_path_count 1 -format end

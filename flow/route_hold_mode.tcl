@@ -25,6 +25,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# A round on a chip that was repaired before leaves the scan-in links from
+# the receive pins as they are. Each delay cell there costs func setup
+# 0.75 ns at slow, and a second round that topped one up for a few
+# picoseconds of margin took the links from -0.742 to -1.515 ns (run route-5).
+if { [info exists ::env(REPAIR_FROM)] && $::env(REPAIR_FROM) ne "base" } {
+  set_false_path -hold -from [all_inputs] -to [get_pins */SCD]
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 if { $::env(OC_MODE) eq "capture" } {
   source [file join [file dirname [info script]] reset_bypass.tcl]

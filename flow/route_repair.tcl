@@ -1,11 +1,50 @@
+# The repair runs on the base chip, and on the ECO chip (REPAIR_FROM = eco).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design ../base/6_final.odb ../base/6_final.sdc
+set from base
+if { [info exists ::env(REPAIR_FROM)] } {
+  set from $::env(REPAIR_FROM)
+}
+set from_sdc [expr { $from eq "base" ? "6_final.sdc" : "6_1_fill.sdc" }]
+load_design ../$from/6_final.odb ../$from/$from_sdc
 set_propagated_clock [all_clocks]
+
+# The flow's constraints leave test_mode free, so paths from rst_n through the
+# reset bypass muxes, whose removal delay the capture round adds, miss setup
+# there by up to 3.4 ns although func never times them (685 such endpoints
+# on route-4's chip, run route-5). The repair takes func's case analysis.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# The scan-in links from the receive pins carry the delay that shift hold
+# needs, and func bounds the same wires, so the setup repair would strip the
+# delay that the next shift round puts back (run route-5). The repair leaves
+# them to the test modes, and sign-off still times them.
+set_false_path -setup -from [all_inputs] -to [get_pins */SCD]
 set block [ord::get_db_block]
 
 # Fillers go before the parasitics are read. Removed after, they left the
 # estimator in a state that repair_design refuses (EST-0104).
 remove_fillers
+
+# cells as routed
+set routed [dict create]
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set pins [dict create]
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+}
+
+# Clock nets are split through odb before the parasitics are read, since the
+# estimator does not follow connections that odb makes (EST-0104). An ECO
+# keeps the frozen chip's tree (REPAIR_CLOCKS = 0).
+if { ![env_var_equals REPAIR_CLOCKS 0] } {
+  source [file join [file dirname [info script]] clock_fanout.tcl]
+}
 
 # extracted parasitics, one file a corner, over a placement estimate
 # Without the estimate the resizer gives the nets it creates no wires at all
@@ -26,19 +65,6 @@ report_check_types -max_slew -max_capacitance -violators -format end
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-# cells as routed
-set routed [dict create]
-foreach inst [$block getInsts] {
-  dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-set pins [dict create]
-foreach net [$block getNets] {
-  if { [$net isSpecial] } {
-    continue
-  }
-  dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
-}
 
 # forwarded video clock, which the tree stage has matched already unless
 # the chip was built before that step

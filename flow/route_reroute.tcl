@@ -1,5 +1,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_5_held.odb ../base/6_final.sdc
+set from base
+if { [info exists ::env(REPAIR_FROM)] } {
+  set from $::env(REPAIR_FROM)
+}
+load_design 5_5_held.odb ../$from/[expr { $from eq "base" ? "6_final.sdc" : "6_1_fill.sdc" }]
 set block [ord::get_db_block]
 source $::env(RESULTS_DIR)/routed_cells.tcl
 

@@ -165,3 +165,23 @@ macros.
      - not run
      - 3,518 cells added, 1,271 removed, 82 frozen cells moved (t3)
      - `eco-2 <eco-2.rst>`_
+   * - route-5
+     - route-4's chip, second repair round at 32cbeda with changes
+     - second routed repair round, three trials; ``--only slack,clocks,electrical``
+     - -1.515 (scan-in links, trial 2; route-4: -0.742)
+     - not read
+     - -0.006 at fast (trial 2); removal met
+     - 0
+     - 0 router violations
+     - fanout misses 6 to 0
+     - `route-5 <route-5.rst>`_
+   * - eco-3
+     - 32cbeda with the stale-packet ECO patch, on route-4's chip
+     - ECO chip to GDS, eco-checks, ``--only frozen,slack,electrical,clocks``; then the repair round on it
+     - -7.921 (sign-off); -3.41 after the repair round (flow's extraction)
+     - -433.4 (flow's extraction); -67.0 after the round
+     - -0.379 (new STALE_B counter)
+     - congested (30 rounds)
+     - 0 router violations
+     - 97.75% of frozen cells in place (97.70% after the round)
+     - `eco-3 <eco-3.rst>`_

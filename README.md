@@ -114,9 +114,11 @@ Open, each with its row and figure in `signoff/pending`:
   bond pads as signal wiring (a `tool:` row), while
   `scripts/check_floorplan.tcl` finds no signal shape above Metal5
 - the merge's bounded proof fails on the frozen RTL (fixed in the ECO patch)
-- the ECO chip: `make eco` has reached a routed trial with 0 violations on
-  route-2's chip, but no ECO chip has been built to GDS or signed off, and
-  no hand-off views or release exist yet
+- the ECO chip: built to GDS on route-4's chip in run eco-3, where the ECO
+  checks pass (97.75% of frozen cells in place, latency 7 cycles) and
+  sign-off finds func setup at -7.92 ns and hold at -0.379 ns on the ECO's
+  routed nets; the repair round on the ECO chip, added after that run,
+  takes setup to -3.41 ns in the flow's extraction, not yet signed off
 
 ## Building and testing
 
@@ -149,13 +151,14 @@ routed chip with its extraction (`make route-repair`), runs
 then the project's own checks (`make own-checks`). In run route-3 it took
 about 90 minutes to the base GDS, 30 for the routed repair and about 80
 for sign-off at eight threads, so it runs outside CI. It then builds the ECO
-chip on the frozen chip (`make eco`), signs it off with
-`signoff/oystercatcher_eco.toml` and runs the ECO checks. The frozen chip's
-sign-off and own checks run beside the ECO build, each sign-off at
-`SIGNOFF_JOBS` cores (4) with its log in `build/reports/signoff/`.
-`RELEASE=1` adds a `signoff run --release` of each configuration, in
-`build/signoff/oystercatcher-release/` and
-`build/signoff/oystercatcher_eco-release/`, beside the plain runs.
+chip on the frozen chip (`make eco`), with its own routed repair round,
+signs it off with `signoff/oystercatcher_eco.toml` and runs the ECO checks.
+The frozen chip is signed off while the ECO chip is built, and the own
+checks follow its report. `RELEASE=1` adds a `signoff run --release` of each
+configuration, in `build/signoff/oystercatcher-release/` and
+`build/signoff/oystercatcher_eco-release/`. A sign-off run holds up to
+12 GB, so no more than two run at once. Each run's log is in
+`build/reports/signoff/`.
 
 | Target | What it does |
 |---|---|
@@ -165,7 +168,7 @@ sign-off and own checks run beside the ECO build, each sign-off at
 | `make signoff` | GDS, routed repair, the full sign-off and the project's own checks, then the ECO chip, its sign-off and checks (`RELEASE=1` adds the release-bar runs) |
 | `make own-checks` | scan shift, four-state simulation, pad list, floorplan, clocks, grid current density |
 | `make eco-rtl`, `make eco-bench`, `make eco-formal` | the ECO's patched copy, its bench, mutants and coverage, and the merge's proof on it |
-| `make eco` | the ECO chip on the frozen routed chip (flow variant `eco`) |
+| `make eco` | the ECO chip on the frozen routed chip (flow variant `eco`), and its routed repair round (`eco_fix`) |
 | `make eco-checks` | frozen cells in place, macros and pads, outline, and read-to-write latency on the ECO netlist |
 | `make handoff` | from the ECO chip: GDS, netlist, SPEF, LEF and Liberty at slow, typical and fast, and the SDC of each mode, in `build/handoff/` |
 | `make cells` | cells per instance of the synthesized netlist |
