@@ -185,33 +185,29 @@ SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
 RELEASE ?= 0
 SIGNOFF_LOGS = build/reports/signoff
-# The frozen chip is signed off while the ECO chip is built on it, then the
-# ECO chip beside the frozen chip's release run, then the ECO chip's release
-# run. A sign-off run holds up to 12 GB, and four at once ran out of memory
-# on 47 GB, so no more than two run together. The own checks read the
-# frozen run's report. Each run's log goes to $(SIGNOFF_LOGS), every step runs
-# whatever the others give, and the target fails at the end if any failed.
+# The frozen chip is signed off while the ECO chip is built on it, and every
+# other sign-off run follows alone: a run holds up to 14 GB in its own
+# process and about 10 GB in its DRC jobs, and two runs at once filled 46 of
+# the machine's 47 GB (run release-1). The own checks read the frozen run's
+# report. Each run's log goes to $(SIGNOFF_LOGS), every step runs whatever the
+# others give, and the target fails at the end if any of them failed.
 define signoff_run
-{ signoff run $(1) -j $(SIGNOFF_JOBS) $(2) > $(SIGNOFF_LOGS)/$(3).log 2>&1; \
-	echo $$? > $(SIGNOFF_LOGS)/$(3).rc; } &
+signoff run $(1) -j $(SIGNOFF_JOBS) $(2) > $(SIGNOFF_LOGS)/$(3).log 2>&1; \
+	echo $$? > $(SIGNOFF_LOGS)/$(3).rc;
 endef
 signoff: gds
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(call signoff_run,$(CONFIG),$(SIGNOFF_ARGS),frozen) \
+	{ $(call signoff_run,$(CONFIG),$(SIGNOFF_ARGS),frozen) } & \
 	$(MAKE) eco || status=1; \
 	wait; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	$(call signoff_run,$(ECO_CONFIG),$(SIGNOFF_ARGS),eco) \
 	if [ "$(RELEASE)" = 1 ]; then \
 		$(call signoff_run,$(CONFIG),--release --out build/signoff/oystercatcher-release,frozen-release) \
-	fi; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	wait; \
-	if [ "$(RELEASE)" = 1 ]; then \
 		$(call signoff_run,$(ECO_CONFIG),--release --out build/signoff/oystercatcher_eco-release,eco-release) \
-		wait; \
 	fi; \
 	for run in frozen eco frozen-release eco-release; do \
 		[ -f $(SIGNOFF_LOGS)/$$run.rc ] || continue; \
@@ -226,7 +222,7 @@ signoff: gds
 # rules as sign-off's, is taken at sign-off's capacitance factor for each
 # corner. Sign-off's own files belong to the repaired chip, whose nets differ.
 $(eval $(call stamp,route_repair,flow/route_repair.tcl flow/route_hold_mode.tcl flow/route_reroute.tcl \
-	flow/clock_video.tcl flow/route_video_clock.tcl flow/clock_fanout.tcl flow/reset_bypass.tcl \
+	flow/clock_video.tcl flow/route_video_clock.tcl flow/reset_bypass.tcl \
 	constraints/oystercatcher_shift.sdc constraints/oystercatcher_capture.sdc))
 
 # $(1) results of the round, $(2) its variant, $(3) the chip it starts from,

@@ -7,8 +7,9 @@ forwarded clock, the chip drives 20-bit video with ``pix_clk`` forwarded as
 ``vid_clk``, and a host reaches the registers over SPI. The die has 92 pads,
 72 of them signals, in IHP SG13G2. Timing is given at the pins. The budgets
 are those of the constraints (chapter Constraints), and figures name the run
-that gave them. Runs route-3 and route-4 are the routed runs with sign-off
-figures at ``SLOTS`` = 8 with the video delay. Run route-1 was built at
+that gave them. Runs route-3, route-4 and release-1 are the routed runs
+with sign-off figures at ``SLOTS`` = 8 with the video delay, and release-1
+built the chip of release 1.0. Run route-1 was built at
 ``SLOTS`` = 16 without it.
 
 Pads and loads
@@ -415,75 +416,96 @@ without a colon names one of the project's own scripts.
    * - Row
      - Figure and cause
    * - ``slack:setup/func/slow_1p08V_125C``
-     - -0.742 ns at 3 of 17,640 endpoints (0.805 ns in all) in run route-4,
-       -0.742 ns at 1 in run route-3: the scan-in links from the receive
-       data pins to chain heads' SCD (worst rxb_data[2] to
-       u_filter_b/bytes_needed[12]), which the func constraints bound at
-       9.708 ns from the receive input delay of 4 ns, while shift hold puts
-       delay cells on the same links against the chain heads' test clock.
-       Every register-to-register path meets setup at slow.
+     - -0.742 ns at 3 of 17,640 endpoints (0.805 ns in all) in runs
+       route-4 and release-1, -0.742 ns at 1 in run route-3: the scan-in
+       links from the receive data pins to chain heads' SCD (worst
+       rxb_data[2] to u_filter_b/bytes_needed[12]), which the func
+       constraints bound at 9.708 ns from the receive input delay of 4 ns,
+       while shift hold puts delay cells on the same links against the
+       chain heads' test clock. Every register-to-register path meets
+       setup at slow.
    * - ``routing:top_layer``
      - tool: the check counts the 72 signal pads' bond-pad pins on
        TopMetal2 as signal nets above Metal5 (core_clk on TopMetal2 at
-       1286.000 105.000 um and 71 more). On a chip with a pad ring the
-       ports are bond pads on the top metal. scripts/check_floorplan.tcl
-       finds no signal routing above Metal5 and stands in.
+       1286.000 105.000 um and 71 more), again in run release-1. On a chip
+       with a pad ring the ports are bond pads on the top metal.
+       scripts/check_floorplan.tcl finds no signal routing above Metal5
+       and stands in.
    * - ``clock_report``
-     - scripts/clock_report.tcl on runs route-3 and route-4: core_clk skew
-       0.841 ns at slow and 0.604 ns at fast against 0.4 ns; clock pin slew
-       worst 0.208 ns at slow at 10 of 8,311 pins (window A tag flops);
-       macro leads 0.529 to 1.171 ns at slow (two window B macros over 1.1
-       ns) and 0.28 to 0.45 ns at fast for most macros, since a lead built
-       of cells shrinks with them and none reaches 0.5 ns at fast.
+     - scripts/clock_report.tcl on runs route-3, route-4 and release-1:
+       core_clk skew 0.841 ns at slow and 0.604 ns at fast against 0.4 ns;
+       clock pin slew worst 0.208 ns at slow at 10 of 8,311 pins (window A
+       tag flops); macro leads 0.529 to 1.171 ns at slow (two window B
+       macros over 1.1 ns) and 0.28 to 0.45 ns at fast for most macros,
+       since a lead built of cells shrinks with them and none reaches 0.5
+       ns at fast.
    * - ``check_floorplan``
-     - scripts/check_floorplan.tcl on the routed chips of runs route-3 and
-       route-4: utilization 55.32% against 52% (51.5 to 53.5) after the
-       tree (938 balancing buffers among its cells), repair and diodes, and
-       the receive strip 50.6% placed against at most 50%. Every other item
-       passes.
+     - scripts/check_floorplan.tcl on the routed chips of runs route-3,
+       route-4 and release-1: utilization 55.32% against 52% (51.5 to
+       53.5) after the tree (938 balancing buffers among its cells),
+       repair and diodes, and the receive strip 50.6% placed against at
+       most 50%. Every other item passes.
    * - ``merge_proof``
      - formal/latency.sby (bounded, outside sign-off and CI) fails at step
        20 on the frozen RTL, at 8 and at 16 slots: after a path reset the
        slot of a packet still being read can take a new packet, which the
-       merge keeps hidden until the old reads end, so a loss that falls due
-       meanwhile declares a number lost while a window holds it
+       merge keeps hidden until the old reads end, so a loss that falls
+       due meanwhile declares a number lost while a window holds it
        (runs/bench-1.rst). The stale-packet ECO patch now carries the fix
-       (play_mask_a and play_mask_b lift once play_gone is set), and on the
-       patched copy formal/latency_eco.sby (make eco-formal) passes to
+       (play_mask_a and play_mask_b lift once play_gone is set), and on
+       the patched copy formal/latency_eco.sby (make eco-formal) passes to
        depth 24 (runs/eco-1.rst). The item stays open until the ECO is in
        the database; no bench case reaches the fault at the pins.
    * - ``slack:output_setup/shift/slow_1p08V_125C``
-     - -0.447 ns in run route-4 (-0.661 ns in route-3): vid_clk, forwarded
-       from the falling edge of core_clk in test mode, leaves after the
-       tester's 8.8 ns, through the test clock mux and the delay cells that
-       align vid_clk with the video output flops in func
-       (flow/clock_video.tcl, flow/route_video_clock.tcl).
+     - -0.447 ns in runs route-4 and release-1 (-0.661 ns in route-3):
+       vid_clk, forwarded from the falling edge of core_clk in test mode,
+       leaves after the tester's 8.8 ns, through the test clock mux and
+       the delay cells that align vid_clk with the video output flops in
+       func (flow/clock_video.tcl, flow/route_video_clock.tcl).
    * - ``slack:output_setup/capture/slow_1p08V_125C``
-     - -0.447 ns in run route-4, the same vid_clk path as in shift.
+     - -0.447 ns in runs route-4 and release-1, the same vid_clk path as
+       in shift.
    * - ``slack:hold/shift/*``
-     - -0.033 ns at slow and -0.035 ns at typical in runs route-3 and
-       route-4, one scan link inside window A (dout_q[3][9] to tags[390]
-       SCD), left by the routed repair's 0.05 ns margin after rerouting.
+     - -0.033 ns at slow and -0.035 ns at typical in runs route-3, route-4
+       and release-1, one scan link inside window A (dout_q[3][9] to
+       tags[390] SCD), left by the routed repair's 0.05 ns margin after
+       rerouting.
    * - ``slack:hold/capture/*``
-     - -0.033 ns at slow and -0.035 ns at typical in runs route-3 and
-       route-4, the same window A scan link as in shift.
+     - -0.033 ns at slow and -0.035 ns at typical in runs route-3, route-4
+       and release-1, the same window A scan link as in shift.
    * - ``slack:removal/capture/*``
-     - -0.0006 ns at fast in run route-4 at one of 1,942 endpoints, rst_n
-       to stage2 of the core reset synchronizer against the core tree in
-       capture (-0.025 ns at two in route-3, before the bypass delay).
+     - -0.0006 ns at fast in runs route-4 and release-1 at one of 1,942
+       endpoints, rst_n to stage2 of the core reset synchronizer against
+       the core tree in capture (-0.025 ns at two in route-3, before the
+       bypass delay).
    * - ``electrical:*``
-     - Runs route-3 and route-4: at slow 1 pin over the slew limit (a line-
-       buffer macro data input, 0.603 ns against 0.595), 2 over the
-       capacitance limit (worst 351.8 fF against 300 in route-4), and 6
-       clock root buffers over the fanout limit of 8 (16 at the root of
-       spi_clock and of the line buffer's odd clock gate).
+     - Runs route-3, route-4 and release-1: at slow 1 pin over the slew
+       limit (a line-buffer macro data input, 0.603 ns against 0.595), 2
+       over the capacitance limit (worst 351.8 fF against 300 in route-4),
+       and 6 clock nets over the fanout limit of 8 (16 at the roots of
+       spi_clock and of the line buffer's odd clock gate, 13 at the
+       core_clk pad, 9 to 12 at three trunk branch points). Twin buffers
+       on the routed chip removed them but moved clock arrivals that the
+       repair then misjudged, so hold failed by up to 0.144 ns (run
+       route-5); the split belongs in the tree stage.
    * - ``clocks:port_skew/*``
      - 1.63 ns at slow in shift and 1.65 ns in capture against 1.2 in runs
-       route-3 and route-4: the test clock muxes of the SPI and receive
-       domains are fed from the core_clk pad, so their port registers are
-       clocked at 2.1 ns while the core's port registers average 3.8 ns
-       through the trunk.
+       route-3, route-4 and release-1: the test clock muxes of the SPI and
+       receive domains are fed from the core_clk pad, so their port
+       registers are clocked at 2.1 ns while the core's port registers
+       average 3.8 ns through the trunk.
    * - ``clocks:slew/*``
-     - 184 ps at typical against 150 ps at 9 of 8,295 clock pins in run
-       route-4 (7 in route-3), window A tag flops (569 ps at 305 pins in
-       run route-1).
+     - 184 ps at typical against 150 ps at 9 of 8,295 clock pins in runs
+       route-4 and release-1 (7 in route-3), window A tag flops (569 ps at
+       305 pins in run route-1).
+
+The chip with the stale-packet ECO has no rows of its own, so its sign-off
+fails. In run eco-3, whose ECO chip equals that of release 1.0, it misses
+func setup by 7.92 ns at 190 endpoints and hold by 0.379 ns at 18, with 323
+slew and 103 capacitance pins over, all on the ECO's routed nets in the
+merge and the registers, besides every row above. Sign-off's equivalence
+check also finds 16 merge registers (``found_line_a``, ``found_line_b``,
+``found_words_a``, ``found_words_b`` and ``skew`` bits) whose next state
+differs from the patched RTL's synthesis, so the ECO chip does not carry
+the patch in full. Its views from ``make handoff`` carry those figures and
+that logic, so they serve integration trials and not sign-off.

@@ -56,6 +56,6 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/eco_plan.tcl eco/eco_apply.tcl eco/ec
 # the function of the new netlist, in functional mode.
 $(ECO_FIX_RESULTS)/6_final_sealed.gds: $(ECO_RESULTS)/6_final.odb $(STAMPS)/route_repair.sha \
 		flow/gds_finish.sh flow/seal_fill.py
-	$(call repair_round,$(ECO_FIX_RESULTS),eco_fix,$(ECO_RESULTS),eco,REPAIR_CLOCKS=0)
+	$(call repair_round,$(ECO_FIX_RESULTS),eco_fix,$(ECO_RESULTS),eco)
 	python3 eco/eco_netlist.py --eco $(ECO_RESULTS)/1_2_yosys.v --check $(ECO_FIX_RESULTS)/6_final.v \
 		--hold u_pad_scan_en/p2c=0 u_pad_test_mode/p2c=0 --liberty $(ECO_LIBERTY)

@@ -39,13 +39,6 @@ foreach net [$block getNets] {
   dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
 }
 
-# Clock nets are split through odb before the parasitics are read, since the
-# estimator does not follow connections that odb makes (EST-0104). An ECO
-# keeps the frozen chip's tree (REPAIR_CLOCKS = 0).
-if { ![env_var_equals REPAIR_CLOCKS 0] } {
-  source [file join [file dirname [info script]] clock_fanout.tcl]
-}
-
 # extracted parasitics, one file a corner, over a placement estimate
 # Without the estimate the resizer gives the nets it creates no wires at all
 # (EST-0027), and on route-1's database it then drove 200 fF routes from

@@ -108,13 +108,35 @@ links out of the second round's hold repair. It was routed (390 nets, 0
 violations), but its check was stopped to free memory for the release run,
 so it has no figures.
 
+Single round with the changes
+-----------------------------
+
+The changes then went into the single routed repair round (commit
+87a5094), and trial 4 ran that round on route-4's base chip, as
+``make route-repair`` does. The twins left hold unmet where the repair's
+session had judged it met::
+
+  fail hold/func/typ_1p20V_25C: -0.14399 ns, u_core/u_filter_a/stamp[3]$_DFFE_PP_/Q to u_core/u_window_a/tags[94]$_DFF_P_/D
+  fail setup/func/slow_1p08V_125C: -0.89664 ns, rxb_data[2] to u_core/u_filter_b/bytes_needed[12]$_SDFFCE_PN0P_/SCD; 2 of 17640 endpoints miss
+
+The repair reads the routed clock nets from the extraction of the chip
+before the split, so the arrivals behind each twin are estimates, and the
+pad's two buffers add about 0.1 ns to every test-mode clock, which the
+scan-in links' hold delay then follows. In the shift round ``repair_timing``
+also gave up on one window B scan link (RSZ-0064, -0.081 ns). The clock net
+split was therefore taken out of the routed repair; the fanout limit has to
+be met where the tree is built. Trial 5 ran the single round with func's
+case analysis and the scan-in links' exclusion but without the split.
+
+Trial 5 was being routed at the time of this record.
+
 Decision
 --------
 
 The second round costs a reroute and a GDS (about 25 minutes at three
-threads) and gives mixed results, so it is not part of the flow. The clock
-net split, the func case analysis and the scan-in links' exclusion from the
-setup repair go into the single routed repair round, and the repair round
-also serves the ECO chip (run eco-3). The clock slew at the window A tag
-flops (leaf nets of 640 to 785 um half-perimeter) and the port skew, which
-trades against the scan-in links' hold, need changes at the tree stage.
+threads) and gave mixed results, so it is not part of the flow. The routed
+repair round keeps func's case analysis and leaves the scan-in links to the
+test modes, and it also serves the ECO chip (run eco-3). The fanout limit at
+the trunk and tree roots, the clock slew at the window A tag flops (leaf
+nets of 640 to 785 um half-perimeter) and the port skew, which trades
+against the scan-in links' hold, need changes at the tree stage.

@@ -185,3 +185,15 @@ macros.
      - 0 router violations
      - 97.75% of frozen cells in place (97.70% after the round)
      - `eco-3 <eco-3.rst>`_
+   * - release-1
+     - 32cbeda, fresh clone beside the locked limits
+     - frozen chip, ECO chip, hand-off views; frozen sign-off OPEN (25 passed,
+       every miss on a listed row); ECO sign-off stopped for memory, its
+       release run below
+     - -0.742 (frozen, three scan-in links); ECO as eco-3
+     - not read
+     - -0.035 (frozen, one window scan link at typical)
+     - 0
+     - 0 (frozen)
+     - 1,095,903 um2 of cells, 55.32% (frozen)
+     - `release-1 <release-1.rst>`_

@@ -1,15 +1,15 @@
 name,figure,value
 oystercatcher,bench_drain_words_per_kcycle,994
-oystercatcher,cell_area_um2,1.09584e+06
+oystercatcher,cell_area_um2,1.0959e+06
 oystercatcher,core_area_um2,7.70744e+06
 oystercatcher,die_area_um2,1.20652e+07
 oystercatcher,excepted_endpoints,17732
 oystercatcher,exceptions,31
-oystercatcher,hold_slack_ns,-0.035386
+oystercatcher,hold_slack_ns,-0.035367
 oystercatcher,max_delays_ns,82.884
 oystercatcher,period_ns,9.708
-oystercatcher,power_mw,72.5673
+oystercatcher,power_mw,72.5716
 oystercatcher,setup_slack_ns,-0.742102
 oystercatcher,synth_cells,38791
 oystercatcher,timed_endpoints,56809
-oystercatcher,wire_length_um,5.7321e+06
+oystercatcher,wire_length_um,5.73213e+06
