@@ -580,7 +580,12 @@ flops. The filters' 368 cells fit the room of about 600 cells that the
 receive strip keeps. The counters' 343 cells land in ``oc_regs``, where no
 room was planned. Units that the patch does not touch grew by a net 58 cells
 between the two runs, so the physical ECO copies only the changed registers'
-fan-in cones into the database and leaves the other units as they are.
+fan-in cones into the database and leaves the other units as they are. A
+register, macro or output input counts as changed when its cone in the new
+netlist has another function than in the frozen one. Cones of the same
+structure are equal. Cones that random words tell apart are changed, and
+the rest must be proved equal by ABC's ``cec``, or they count as changed.
+The same rule checks the final netlist against the new one.
 
 The placement bound of the requirements is checked by
 ``scripts/eco_check.tcl`` as the share of the frozen database's standard

@@ -201,6 +201,41 @@ class Netlist:
     def simulate(self, bit, functions):
         return self.evaluate(bit, self.values, functions, self.word)
 
+    def blif(self, bit, functions):
+        # the cone of one bit as BLIF lines over its leaves, output sink
+        lines = []
+        leaves = set()
+        count = [0]
+
+        def leaf(kind, label):
+            held = self.held.get(label.replace(' ', '/'))
+            if held is not None:
+                kind, label = 'const', held
+            if kind == 'const' and label in '01':
+                return 'const_' + label
+            node = re.sub(r'[^\w\[\].$/]', '_', f'{kind}_{label}')
+            leaves.add(node)
+            return node
+
+        def combine(name, pin, values):
+            if self.is_buffer(name):
+                return next(iter(values.values()))
+            pins = sorted(values)
+            words = {p: sum(((j >> i) & 1) << j for j in range(1 << len(pins))) for i, p in enumerate(pins)}
+            table = functions[self.cells[name]['type']][pin](words)
+            count[0] += 1
+            node = f'n{count[0]}'
+            lines.append('.names ' + ' '.join(values[p] for p in pins) + f' {node}')
+            for j in range(1 << len(pins)):
+                if (table >> j) & 1:
+                    lines.append(''.join(str((j >> i) & 1) for i in range(len(pins))) + ' 1')
+            return node
+
+        top = self.walk(bit, {}, leaf, combine)
+        lines.append(f'.names {top} sink')
+        lines.append('1 1')
+        return leaves, lines
+
     def rename(self, keys):
         self.anchors = {keys.get(key, key): name for key, name in self.anchors.items()}
         self.names = {name: key for key, name in self.anchors.items()}
@@ -317,6 +352,37 @@ def refine(netlist, color, pins, functions, masters):
     return refined
 
 
+def prove_equal(keys, base, base_sinks, eco, eco_sinks, functions):
+    # one cec of ABC for each pair of cones, in one session
+    proved = set()
+    if not keys:
+        return proved
+    with tempfile.TemporaryDirectory() as folder:
+        script = []
+        for index, key in enumerate(keys):
+            cones = [base.blif(base_sinks[key], functions), eco.blif(eco_sinks[key], functions)]
+            inputs = ' '.join(sorted(cones[0][0] | cones[1][0]))
+            paths = []
+            for side, (_, lines) in zip(('base', 'eco'), cones):
+                paths.append(os.path.join(folder, f'{side}{index}.blif'))
+                with open(paths[-1], 'w') as out:
+                    out.write('.model cone\n' + (f'.inputs {inputs}\n' if inputs else '') + '.outputs sink\n')
+                    out.write('.names const_1\n1\n.names const_0\n')
+                    out.write('\n'.join(lines) + '\n.end\n')
+            script.append(f'cec {paths[0]} {paths[1]}')
+        with open(os.path.join(folder, 'cec.abc'), 'w') as out:
+            out.write('\n'.join(script) + '\n')
+        result = subprocess.run(['yosys-abc', '-F', os.path.join(folder, 'cec.abc')],
+                                capture_output=True, text=True)
+        verdicts = re.findall(r'^Networks are (.*)$', result.stdout, re.M)
+        if len(verdicts) != len(keys):
+            fail(f'ABC gave {len(verdicts)} verdicts for {len(keys)} cone pairs')
+        for key, verdict in zip(keys, verdicts):
+            if verdict.startswith('equivalent'):
+                proved.add(key)
+    return proved
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--base')
@@ -363,7 +429,7 @@ def main():
     # that the patch leaves alone, so a different structure alone is no change.
     fresh = set(eco.anchors) - set(base.anchors)
     changed = []
-    restructured = 0
+    candidates = []
     for key, bit in eco_sinks.items():
         if key not in base_sinks:
             changed.append(key)
@@ -371,7 +437,15 @@ def main():
             if eco.reaches(bit, fresh) or base.simulate(base_sinks[key], functions) != eco.simulate(bit, functions):
                 changed.append(key)
             else:
-                restructured += 1
+                candidates.append(key)
+
+    # Random words missed a change at 16 registers of the merge, which only
+    # sign-off's equivalence check found (run release-1), so a cone that they
+    # cannot tell apart is compared by ABC, and one that ABC does not prove
+    # equal counts as changed.
+    proved = prove_equal(candidates, base, base_sinks, eco, eco_sinks, functions)
+    changed += [key for key in candidates if key not in proved]
+    restructured = len(proved)
 
     added = {}
     kept = set()
@@ -481,7 +555,7 @@ def main():
 
     kinds = Counter(eco.cells[name]['type'] for name in added)
     print(f'registers with generated names: {matched} matched')
-    print(f'restructured without a change: {restructured} sinks')
+    print(f'restructured without a change, proved by ABC: {restructured} sinks')
     print(f'changed sinks: {len(changed)} '
           f'({sum(1 for key in changed if key[0] in base.anchors)} on frozen registers or macros)')
     print(f'kept: {len(kept)} cells of the frozen netlist feed the new logic')
@@ -492,7 +566,8 @@ def main():
 
 def check(args):
     # Every register, macro and output of the new netlist must see the same
-    # function in the final netlist, on the same random words.
+    # function in the final netlist: the same values on the same random
+    # words, and where the cones differ in structure, equality proved by ABC.
     sequential, library = sequential_masters(args.liberty[0])
     functions = cell_functions(args.liberty[0])
     with tempfile.TemporaryDirectory() as folder:
@@ -505,11 +580,17 @@ def check(args):
     missing = []
     differ = []
     eco_sinks = {key: bit for key, bit in eco.sinks().items() if key[0] in eco.live() or key[0] == ''}
+    candidates = []
     for key, bit in eco_sinks.items():
         if key not in final_sinks:
             missing.append(key)
         elif final.simulate(final_sinks[key], functions) != eco.simulate(bit, functions):
             differ.append(key)
+        elif final.signature(final_sinks[key]) != eco.signature(bit):
+            candidates.append(key)
+    proved = prove_equal(candidates, final, final_sinks, eco, eco_sinks, functions)
+    differ += [key for key in candidates if key not in proved]
+    print(f'check: {len(candidates)} cones of another structure, {len(proved)} proved equal by ABC')
     print(f'check: {matched} registers with generated names matched')
     print(f'check: {len(eco_sinks)} inputs of registers, macros and outputs that reach an output compared, '
           f'{len(missing)} missing, {len(differ)} different')

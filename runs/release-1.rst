@@ -129,8 +129,19 @@ it is a weaker check than it claimed. Counting every structural difference
 inside the patched units (both filters, the merge, the registers and
 ``oc_core``'s own cells) as a change gives a sound plan, but it replaces
 10,530 frozen cells and adds 10,880 (17.5% of the frozen cells), against
-the 3% that the placement bound allows. The plan needs a formal comparison,
-per register input, of the cones that random words cannot tell apart.
+the 3% that the placement bound allows.
+
+After this run, ``eco/eco_netlist.py`` compares each pair of cones that
+random words cannot tell apart with ABC's ``cec`` and counts every pair that
+it does not prove equal as changed, in the plan and in ``--check``. On this
+run's two synthesized netlists the plan then proves 3,040 of the 3,056
+pairs equal and marks exactly the 16 registers that sign-off reported (570
+changed register inputs, 1,417 cells removed and 2,730 added, against 554,
+1,201 and 2,693). ``--check`` on this run's final ECO netlist fails at the
+same 16 registers (6,375 cones of another structure, 6,359 proved equal, 40
+s), so the check is seen to fail on a real fault. On the frozen chip
+against its own synthesis it passes (4,498 cones of another structure, all
+proved equal). No ECO chip has been built with the new plan yet.
 
 The run had not ended at the time of this record.
 

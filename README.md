@@ -91,7 +91,7 @@ plan, counts and flow slack, and from the checks of release-1.
 | at least 97% of frozen standard cells in place | 58,669 of 60,022 (97.75%); 1,271 removed, 82 moved, 241 resized, 3,518 added | met |
 | macros and pads at their frozen place and orientation, outline, pins and pin order | 12 macros and 373 pad cells in place; sign-off's `frozen` check passes | met |
 | latency unchanged (window read to line-buffer write at most 7 core cycles) | 7 cycles on the ECO netlist (`scripts/eco_latency.sh`) | met |
-| function of the patched RTL | sign-off's equivalence check: 16 of 8,441 registers' next states differ from the synthesized patched RTL (`found_line_a/b`, `found_words_a/b`, `skew` in the merge); the project's check by random simulation (`eco/eco_netlist.py --check`) saw no difference; ECO bench on the RTL 11 runs, coverage 99.1% and 99.2%, mutants 28 of 30 and 19 of 20 (run eco-1) | missed |
+| function of the patched RTL | sign-off's equivalence check: 16 of 8,441 registers' next states differ from the synthesized patched RTL (`found_line_a/b`, `found_words_a/b`, `skew` in the merge); the project's check by random simulation (`eco/eco_netlist.py --check`) saw no difference, and with ABC's `cec`, added after the run, it finds the same 16; ECO bench on the RTL 11 runs, coverage 99.1% and 99.2%, mutants 28 of 30 and 19 of 20 (run eco-1) | missed |
 | core clock 103 MHz at slow | -7.921 ns at 190 of 17,790 endpoints (`next_hot[1]` to `look_stamp_a[21]`), the ECO's routed nets | missed |
 | hold 50 ps | -0.379 ns at 18 endpoints of the new STALE_B counter | missed |
 | slew and capacitance | 323 slew and 103 capacitance pins over at slow (worst 12.66 ns, 944 fF), on the ECO's nets | missed |
@@ -158,11 +158,12 @@ so its sign-off fails:
   register's logic when its structure differs from the new synthesis but
   8,192 random words give the same values. At 16 merge registers the two
   differ on rarer inputs, which sign-off's equivalence check found, and the
-  project's own check of the final netlist uses the same random words, so
-  it passed. Counting every structural difference inside the patched units
-  as a change would replace 10,530 frozen cells (17.5%), beyond the 3% that
-  the placement bound allows, so the plan needs a formal comparison of the
-  cones that random words cannot tell apart.
+  project's own check of the final netlist used the same random words, so
+  it passed. Both now prove such cones equal with ABC's `cec` or count them
+  as changed. On release-1's netlists the plan then marks exactly those 16
+  registers (1,417 cells removed instead of 1,201), and the check fails the
+  release's ECO netlist at them. No ECO chip has been built with the new
+  plan yet.
 - func setup -7.92 ns and hold -0.379 ns on the ECO's routed nets, with 323
   slew and 103 capacitance pins over. The ECO replaces 1,271 frozen cells of
   the merge's and registers' cones with 3,518 new ones, whose nets the
