@@ -8,18 +8,20 @@ set from_sdc [expr { $from eq "base" ? "6_final.sdc" : "6_1_fill.sdc" }]
 load_design ../$from/6_final.odb ../$from/$from_sdc
 set_propagated_clock [all_clocks]
 
-# The flow's constraints leave test_mode free, so paths from rst_n through the
-# reset bypass muxes, whose removal delay the capture round adds, miss setup
-# there by up to 3.4 ns although func never times them (685 such endpoints
-# on route-4's chip, run route-5). The repair takes func's case analysis.
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
-
-# The scan-in links from the receive pins carry the delay that shift hold
-# needs, and func bounds the same wires, so the setup repair would strip the
-# delay that the next shift round puts back (run route-5). The repair leaves
-# them to the test modes, and sign-off still times them.
-set_false_path -setup -from [all_inputs] -to [get_pins */SCD]
+# On a chip that was repaired before, the flow's constraints, which leave
+# test_mode free, show paths from rst_n through the reset bypass muxes (whose
+# removal delay the capture round added) 3.4 ns short of setup, although
+# func never times them (685 such endpoints on route-4's chip, run route-5).
+# There the repair takes func's case analysis. It also leaves the scan-in
+# links from the receive pins to the test modes, since their setup repair
+# would strip the delay that shift hold put there and the next shift round
+# puts back. On the base chip both cost the links 0.15 ns of func setup
+# (run route-5), so the first round keeps the flow's constraints.
+if { $from ne "base" } {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+  set_false_path -setup -from [all_inputs] -to [get_pins */SCD]
+}
 set block [ord::get_db_block]
 
 # Fillers go before the parasitics are read. Removed after, they left the

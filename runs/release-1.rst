@@ -143,7 +143,17 @@ s), so the check is seen to fail on a real fault. On the frozen chip
 against its own synthesis it passes (4,498 cones of another structure, all
 proved equal). No ECO chip has been built with the new plan yet.
 
-The run had not ended at the time of this record.
+The ECO chip's release run ended after 45 minutes (in release mode the
+kit's extra DRC rules are left out above 10,000 cells)::
+
+  SIGNOFF FAIL oystercatcher_eco (not signed off): 24 passed; failed: equiv, rtl, routing, slack, clocks, electrical, record; not applicable: rebuilt, levels, faults
+
+``rtl`` finds 15 registers of the merge whose next state differs from the
+patched RTL, the same fault as ``equiv``. ``routing`` fails on the bond
+pads' pins on TopMetal2, the frozen chip's ``tool:`` row, which has no
+counterpart under the ECO's name. ``record`` has no row for the ECO, whose
+plain run with ``--record`` had been stopped. DRC (0 markers), LVS, gatesim
+(22 of 22), frozen, mutants, coverage, ir and power (73.64 mW) pass.
 
 
 Not done

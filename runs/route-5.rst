@@ -128,15 +128,28 @@ split was therefore taken out of the routed repair; the fanout limit has to
 be met where the tree is built. Trial 5 ran the single round with func's
 case analysis and the scan-in links' exclusion but without the split.
 
-Trial 5 was being routed at the time of this record.
+Trial 5 checked both changes on the base chip::
+
+  fail setup/func/slow_1p08V_125C: -0.89649 ns, rxb_data[2] to u_core/u_filter_b/bytes_needed[12]$_SDFFCE_PN0P_/SCD; 3 of 17640 endpoints miss
+  fail hold/shift/slow_1p08V_125C: -0.018327 ns, u_core/u_window_a/dout_q[3][9]$_DFF_P_/Q to u_core/u_window_a/tags[390]$_DFF_P_/SCD
+  fail removal/capture/fast_1p32V_m40C: -0.000595 ns
+
+Against route-4 (-0.742, -0.033 and -0.0006 ns) the scan-in links lose
+0.154 ns and the window scan link gains 0.015 ns. On the base chip the func
+repair still sizes the links' drivers while no shift delay lies on them,
+and the exclusion takes that away. The first round therefore keeps the
+flow's constraints, as in route-4 and release-1, and the case analysis and
+the exclusion apply only to a round on a chip that was repaired before,
+which is the ECO chip's round.
 
 Decision
 --------
 
 The second round costs a reroute and a GDS (about 25 minutes at three
 threads) and gave mixed results, so it is not part of the flow. The routed
-repair round keeps func's case analysis and leaves the scan-in links to the
-test modes, and it also serves the ECO chip (run eco-3). The fanout limit at
+repair round takes the chip it starts from as a setting and also serves
+the ECO chip (run eco-3), where it takes func's case analysis and leaves
+the scan-in links to the test modes. The fanout limit at
 the trunk and tree roots, the clock slew at the window A tag flops (leaf
 nets of 640 to 785 um half-perimeter) and the port skew, which trades
 against the scan-in links' hold, need changes at the tree stage.

@@ -24,10 +24,9 @@ not signed off.
   check finds 16 registers of the merge whose next state differs from the
   patched RTL's synthesis: the ECO's netlist difference kept frozen logic
   there that random simulation could not tell from the new.
-- The release-bar runs (`signoff run --release`) run one at a time after
-  the plain runs, the ECO chip's first. At this commit the ECO chip's run
-  has failed equiv, slack, electrical, clocks and routing, and the frozen
-  chip's run has not started.
+- The release-bar runs (`signoff run --release`) ran one at a time after
+  the plain runs. The ECO chip's ends SIGNOFF FAIL (24 passed; equiv, rtl,
+  routing, slack, clocks, electrical and record failed). FROZEN_RELEASE
 - The hand-off views were built from the ECO chip of 32cbeda (`make handoff`).
 
 No single `make signoff` ran from the clean checkout through all of its
@@ -91,11 +90,11 @@ plan, counts and flow slack, and from the checks of release-1.
 | at least 97% of frozen standard cells in place | 58,669 of 60,022 (97.75%); 1,271 removed, 82 moved, 241 resized, 3,518 added | met |
 | macros and pads at their frozen place and orientation, outline, pins and pin order | 12 macros and 373 pad cells in place; sign-off's `frozen` check passes | met |
 | latency unchanged (window read to line-buffer write at most 7 core cycles) | 7 cycles on the ECO netlist (`scripts/eco_latency.sh`) | met |
-| function of the patched RTL | sign-off's equivalence check: 16 of 8,441 registers' next states differ from the synthesized patched RTL (`found_line_a/b`, `found_words_a/b`, `skew` in the merge); the project's check by random simulation (`eco/eco_netlist.py --check`) saw no difference, and with ABC's `cec`, added after the run, it finds the same 16; ECO bench on the RTL 11 runs, coverage 99.1% and 99.2%, mutants 28 of 30 and 19 of 20 (run eco-1) | missed |
+| function of the patched RTL | sign-off's equivalence check: 16 of 8,441 registers' next states differ from the synthesized patched RTL, and its RTL check 15 of 8,538 from the patched RTL (`found_line_a/b`, `found_words_a/b`, `skew` in the merge); the project's check by random simulation (`eco/eco_netlist.py --check`) saw no difference, and with ABC's `cec`, added after the run, it finds the same 16; ECO bench on the RTL 11 runs, coverage 99.1% and 99.2%, mutants 28 of 30 and 19 of 20 (run eco-1) | missed |
 | core clock 103 MHz at slow | -7.921 ns at 190 of 17,790 endpoints (`next_hot[1]` to `look_stamp_a[21]`), the ECO's routed nets | missed |
 | hold 50 ps | -0.379 ns at 18 endpoints of the new STALE_B counter | missed |
 | slew and capacitance | 323 slew and 103 capacitance pins over at slow (worst 12.66 ns, 944 fF), on the ECO's nets | missed |
-| routing, DRC | 0 router violations after two antenna rounds; DRC not yet read | open |
+| routing, DRC, LVS | 0 router violations after two antenna rounds; DRC 0 markers and LVS clean in the release-bar run (which leaves out the kit's extra DRC rules above 10,000 cells); the bond pads' pins on TopMetal2 as on the frozen chip | met, apart from the pads |
 
 The die is 2,789 x 4,326 um and the core 2,112.96 x 3,647.7 um
 (7,707,444 um2) at (337.92, 340.2). The west pad row of 46 pads sets the
