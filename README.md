@@ -26,7 +26,8 @@ not signed off.
   there that random simulation could not tell from the new.
 - The release-bar runs (`signoff run --release`) ran one at a time after
   the plain runs. The ECO chip's ends SIGNOFF FAIL (24 passed; equiv, rtl,
-  routing, slack, clocks, electrical and record failed). FROZEN_RELEASE
+  routing, slack, clocks, electrical and record failed). The frozen chip's
+  was running at this commit.
 - The hand-off views were built from the ECO chip of 32cbeda (`make handoff`).
 
 No single `make signoff` ran from the clean checkout through all of its
