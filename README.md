@@ -34,8 +34,10 @@ No single `make signoff` ran from the clean checkout through all of its
 sign-off runs: the first lost them when the machine ran out of memory, and
 they were run again on the same build at the same commit
 (`runs/release-1.rst`). Commits after 32cbeda add a routed repair round on
-the ECO chip and the records of the runs above; they have not been through
-a full run.
+the ECO chip, a formal comparison (ABC's `cec`) in the ECO's netlist
+difference and its final check, the sign-off runs one at a time, and the
+records of the runs above. Only the frozen flow is unchanged by them; the
+ECO chip with those changes has not been built through sign-off.
 
 ## RTL freeze
 
