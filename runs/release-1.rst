@@ -156,9 +156,18 @@ plain run with ``--record`` had been stopped. DRC (0 markers), LVS, gatesim
 (22 of 22), frozen, mutants, coverage, ir and power (73.64 mW) pass.
 
 
+The frozen chip's release run, alone after the ECO's, ended after 41
+minutes::
+
+  SIGNOFF FAIL oystercatcher (not signed off): 26 passed; failed: routing, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Its four failures are the open rows of the plain run; ``record`` passed
+(16 of 16 figures within 2% of runs/signoff.csv).
+
 Not done
 --------
 
 - No single ``make signoff`` ran from the clean checkout through every
   sign-off run: the first lost its sign-off runs as described above.
-- The ECO chip's plain sign-off run was stopped for memory.
+- The ECO chip's plain sign-off run was stopped for memory. It was started
+  again alone after the release runs, with ``--record``.

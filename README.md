@@ -27,7 +27,9 @@ not signed off.
 - The release-bar runs (`signoff run --release`) ran one at a time after
   the plain runs. The ECO chip's ends SIGNOFF FAIL (24 passed; equiv, rtl,
   routing, slack, clocks, electrical and record failed). The frozen chip's
-  was running at this commit.
+  ends SIGNOFF FAIL with 26 passed and the four open checks (routing,
+  slack, clocks, electrical) failed, since the release bars allow no open
+  item.
 - The hand-off views were built from the ECO chip of 32cbeda (`make handoff`).
 
 No single `make signoff` ran from the clean checkout through all of its
