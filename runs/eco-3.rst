@@ -74,3 +74,29 @@ a smaller netlist difference (matching cones by function rather than by
 structure) is the way to fewer and shorter ECO nets. The repaired trial was
 not signed off: its check would have run beside the release run, and a
 sign-off run holds up to 12 GB.
+
+ECO with the proved plan
+------------------------
+
+After release-1, the ECO was built again on the same frozen chip at commit
+b5ae316, whose netlist difference proves restructured cones equal with
+ABC's ``cec`` (run release-1). The plan marked 570 register inputs as
+changed (16 more than before), and the ECO chip was routed with 0
+violations after two antenna rounds::
+
+  [INFO FLW-0826] cells added 3585, removed 1497, resized 224, frozen standard cells moved 66 of 57594 (0.11%)
+  standard cells: 60022 frozen, 58459 in place (97.40%, at least 97%), 66 moved, 1497 removed, 224 resized, 3745 added
+  check: 6374 cones of another structure, 6374 proved equal by ABC
+  check: 29159 inputs of registers, macros and outputs that reach an output compared, 0 missing, 0 different
+
+So this ECO chip implements the patched RTL's synthesis, proved cone by
+cone, where release-1's did not. Its routed nets read -11.38 ns of func
+setup at slow in the flow's extraction (``u_filter_b/snap_stale``), and
+its repair round stopped in the reroute::
+
+  [WARNING GRT-0115] Global routing finished with congestion.   (1 overflow on Metal3)
+  [ERROR DRT-0352] Input route guides are congested.
+
+The round's global route leaves one overflow in the merge area after 30
+rounds, which detailed routing refuses. It was not run again in this
+session, and the chip was not signed off.

@@ -177,7 +177,7 @@ macros.
      - `route-5 <route-5.rst>`_
    * - eco-3
      - 32cbeda with the stale-packet ECO patch, on route-4's chip
-     - ECO chip to GDS, eco-checks, ``--only frozen,slack,electrical,clocks``; then the repair round on it
+     - ECO chip to GDS, eco-checks, ``--only frozen,slack,electrical,clocks``; then the repair round on it; an ECO with the proved plan (routed, proved equal, repair round stopped at DRT-0352)
      - -7.921 (sign-off); -3.41 after the repair round (flow's extraction)
      - -433.4 (flow's extraction); -67.0 after the round
      - -0.379 (new STALE_B counter)

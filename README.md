@@ -166,8 +166,11 @@ so its sign-off fails:
   it passed. Both now prove such cones equal with ABC's `cec` or count them
   as changed. On release-1's netlists the plan then marks exactly those 16
   registers (1,417 cells removed instead of 1,201), and the check fails the
-  release's ECO netlist at them. No ECO chip has been built with the new
-  plan yet.
+  release's ECO netlist at them. An ECO chip built with the new plan on the
+  same frozen chip (run eco-3) is proved equal to the patched synthesis at
+  every register input, with 97.40% of frozen cells in place, but its
+  repair round stopped at congested route guides (DRT-0352), so it has no
+  timing fix and no sign-off.
 - func setup -7.92 ns and hold -0.379 ns on the ECO's routed nets, with 323
   slew and 103 capacitance pins over. The ECO replaces 1,271 frozen cells of
   the merge's and registers' cones with 3,518 new ones, whose nets the
