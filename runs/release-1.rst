@@ -169,5 +169,11 @@ Not done
 
 - No single ``make signoff`` ran from the clean checkout through every
   sign-off run: the first lost its sign-off runs as described above.
-- The ECO chip's plain sign-off run was stopped for memory. It was started
-  again alone after the release runs, with ``--record``.
+- The ECO chip's plain sign-off run was stopped for memory. Run again alone
+  after the release runs, with ``--record``, it ended after 67 minutes::
+
+    SIGNOFF FAIL oystercatcher_eco (not signed off): 24 passed; failed: equiv, rtl, routing, slack, clocks, electrical; not applicable: rebuilt, levels, faults, record
+
+  with the same failures as the ECO's release run, DRC (the kit's extra
+  rules included), LVS, gatesim and mutants passing, and the ECO's row of
+  runs/signoff.csv written.

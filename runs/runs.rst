@@ -188,8 +188,9 @@ macros.
    * - release-1
      - 32cbeda, fresh clone beside the locked limits
      - frozen chip, ECO chip, hand-off views; frozen sign-off OPEN (25 passed,
-       every miss on a listed row); ECO sign-off stopped for memory, its
-       release run below
+       every miss on a listed row), release-bar run FAIL on those four
+       checks; ECO sign-off FAIL (24 passed; equiv, rtl, routing, slack,
+       clocks, electrical), release-bar run likewise
      - -0.742 (frozen, three scan-in links); ECO as eco-3
      - not read
      - -0.035 (frozen, one window scan link at typical)

@@ -24,9 +24,12 @@ not signed off.
   check finds 16 registers of the merge whose next state differs from the
   patched RTL's synthesis: the ECO's netlist difference kept frozen logic
   there that random simulation could not tell from the new.
+- The ECO chip's plain run ends SIGNOFF FAIL (24 passed; equiv, rtl,
+  routing, slack, clocks and electrical failed).
 - The release-bar runs (`signoff run --release`) ran one at a time after
   the plain runs. The ECO chip's ends SIGNOFF FAIL (24 passed; equiv, rtl,
-  routing, slack, clocks, electrical and record failed). The frozen chip's
+  routing, slack, clocks, electrical and record failed, the last since the
+  ECO's plain run had not yet recorded its figures). The frozen chip's
   ends SIGNOFF FAIL with 26 passed and the four open checks (routing,
   slack, clocks, electrical) failed, since the release bars allow no open
   item.
@@ -99,7 +102,7 @@ plan, counts and flow slack, and from the checks of release-1.
 | core clock 103 MHz at slow | -7.921 ns at 190 of 17,790 endpoints (`next_hot[1]` to `look_stamp_a[21]`), the ECO's routed nets | missed |
 | hold 50 ps | -0.379 ns at 18 endpoints of the new STALE_B counter | missed |
 | slew and capacitance | 323 slew and 103 capacitance pins over at slow (worst 12.66 ns, 944 fF), on the ECO's nets | missed |
-| routing, DRC, LVS | 0 router violations after two antenna rounds; DRC 0 markers and LVS clean in the release-bar run (which leaves out the kit's extra DRC rules above 10,000 cells); the bond pads' pins on TopMetal2 as on the frozen chip | met, apart from the pads |
+| routing, DRC, LVS | 0 router violations after two antenna rounds; DRC 0 markers (the kit's extra rules included) and LVS clean; the bond pads' pins on TopMetal2 as on the frozen chip | met, apart from the pads |
 
 The die is 2,789 x 4,326 um and the core 2,112.96 x 3,647.7 um
 (7,707,444 um2) at (337.92, 340.2). The west pad row of 46 pads sets the
