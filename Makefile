@@ -133,7 +133,7 @@ pad-list: $(PLACED)
 	ODB_FILE=$(PLACED) openroad -exit -no_init scripts/pad_list.tcl
 
 # the test command of the README
-ci: bench place placed-timing early check-floorplan pad-list
+ci: bench eco-equiv place placed-timing early check-floorplan pad-list
 
 # sign-off of the finished chip
 FINAL = $(CHIP)/6_final.odb
@@ -262,7 +262,7 @@ $(REPAIR_RESULTS)/6_final_sealed.gds: $(RESULTS)/6_final.gds flow/gds_finish.sh 
 ECO = build/eco
 ECO_CONFIG = signoff/oystercatcher_eco.toml
 
-.PHONY: eco-rtl eco-bench eco-formal
+.PHONY: eco-rtl eco-bench eco-formal eco-equiv
 eco-rtl:
 	rm -rf $(ECO)/rtl $(ECO)/tb $(ECO)/tests $(ECO)/design.json
 	mkdir -p $(ECO)
@@ -274,6 +274,11 @@ eco-rtl:
 
 eco-bench: eco-rtl
 	signoff run $(ECO_CONFIG) --only design,bench,mutants,coverage --out build/signoff/eco-bench
+
+# the rewritten patch against the reviewed one (commit 27266ce), module by
+# module, in a few seconds
+eco-equiv:
+	bash eco/patch_equiv.sh
 
 # the merge's bounded proof on the patched copy, about 20 minutes on one core
 eco-formal: eco-rtl

@@ -587,6 +587,23 @@ structure are equal. Cones that random words tell apart are changed, and
 the rest must be proved equal by ABC's ``cec``, or they count as changed.
 The same rule checks the final netlist against the new one.
 
+The patch is written so that the difference keeps the frozen logic where it
+can. In ``oc_regs`` the read value of the registers and of the counters
+before the stale ones, and in each filter the next values of the decision
+flags, the late class and the next state as the frozen RTL computes them,
+pass through ``oc_eco_cut``, a pass-through module that synthesis keeps as a
+boundary as it keeps every module; the stale terms are applied after it. The
+patch gives ``oc_rx_filter`` and ``oc_regs`` the same function as the patch
+that was reviewed (commit 27266ce), which ``eco/patch_equiv.sh`` proves
+module by module with Yosys's equivalence passes (``make eco-equiv``, part of
+``make ci``; it fails on a patch whose stale read term or overwrite flag is
+altered). Beside the structural match, a new net whose 8,192 random words
+equal those of a frozen net is taken from the frozen netlist once ABC's
+``cec`` proves the two cones equal; a refused pair tries the next candidate.
+On the synthesis of run release-1 the plan then adds 1,301 cells and removes
+309 (148 of the added are flops and clock gates), against 2,730 and 1,417
+with the earlier patch and matching (run eco-4).
+
 The placement bound of the requirements is checked by
 ``scripts/eco_check.tcl`` as the share of the frozen database's standard
 cells (taps, ties and diodes included, fill and decap left out) that keep

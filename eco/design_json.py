@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import json
+import os
 import sys
 
 source, folder = sys.argv[1], sys.argv[2].rstrip('/')
@@ -14,6 +15,9 @@ def moved(path):
 
 
 design['files'] = [moved(path) for path in design['files']]
+# the patch's synthesis boundary, after the package
+if os.path.exists(f'{folder}/rtl/oc_eco_cut.sv'):
+    design['files'].insert(design['files'].index(f'{folder}/rtl/oc_pkg.sv') + 1, f'{folder}/rtl/oc_eco_cut.sv')
 bench = design['bench']
 bench['files'] = [moved(path) for path in bench['files']]
 bench['data'] = [moved(path) for path in bench['data']]

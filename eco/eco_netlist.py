@@ -383,6 +383,90 @@ def prove_equal(keys, base, base_sinks, eco, eco_sinks, functions):
     return proved
 
 
+def explore(eco, base, eco_sinks, changed, existing, by_value, refused, functions):
+    # cones of the changed sinks, from the sinks back to signals that the
+    # frozen netlist already has, by structure or by a function that ABC proves
+    added = {}
+    kept = set()
+    new_nets = {}
+    matched = {}
+
+    def reference(bit):
+        signature = eco.signature(bit)
+        if signature.startswith('const'):
+            value = signature.split()[1]
+            if value not in '01':
+                fail(f'undriven or unknown signal feeds the change ({signature})')
+            return ['tie', value]
+        if signature in existing:
+            drivers = existing[signature]
+            refs = []
+            for name, pin in drivers:
+                if name == '':
+                    return ['port', db_name(pin)]
+                if not base.is_anchor(name):
+                    kept.add(name)
+                refs.append([db_name(name), pin])
+            return ['pin', refs]
+        name, pin = eco.driver[bit]
+        while eco.is_buffer(name) and not eco.is_anchor(name):
+            bit = next(b for _, b in eco.inputs(name))
+            name, pin = eco.driver[bit]
+        if name and not eco.is_anchor(name):
+            # the first frozen net of the same words that ABC has not refused
+            for frozen_name, frozen_pin, frozen_bit in by_value.get(eco.simulate(bit, functions), []):
+                if (bit, frozen_bit) not in refused:
+                    matched[bit] = frozen_bit
+                    kept.add(frozen_name)
+                    return ['pin', [[db_name(frozen_name), frozen_pin]]]
+        if name == '':
+            fail(f'input port {pin} has no counterpart in the frozen netlist')
+        if eco.is_anchor(name) and eco.names[name] in base.anchors:
+            fail(f'{name} {pin} drives the change but is not used in the frozen netlist')
+        added.setdefault(name, None)
+        if (name, pin) not in new_nets:
+            new_nets[(name, pin)] = eco.wire_names.get(bit) or (
+                f'{name.rsplit("/", 1)[0]}/eco_net_{len(new_nets)}' if '/' in name else f'eco_net_{len(new_nets)}')
+        return ['new', db_name(new_nets[(name, pin)])]
+
+    sink_refs = {}
+    for key in changed:
+        sink_refs[key] = reference(eco_sinks[key])
+    done = set()
+    while len(done) < len(added):
+        for name in [n for n in added if n not in done]:
+            done.add(name)
+            added[name] = {pin: reference(bit) for pin, bit in eco.inputs(name)}
+    return added, kept, new_nets, sink_refs, matched
+
+
+def prove_nets(pairs, functions):
+    # one cec of ABC for each pair of nets (netlist, bit, netlist, bit), in one session
+    if not pairs:
+        return []
+    with tempfile.TemporaryDirectory() as folder:
+        script = []
+        for index, (first, first_bit, second, second_bit) in enumerate(pairs):
+            cones = [first.blif(first_bit, functions), second.blif(second_bit, functions)]
+            inputs = ' '.join(sorted(cones[0][0] | cones[1][0]))
+            paths = []
+            for side, (_, lines) in zip(('base', 'eco'), cones):
+                paths.append(os.path.join(folder, f'{side}{index}.blif'))
+                with open(paths[-1], 'w') as out:
+                    out.write('.model cone\n' + (f'.inputs {inputs}\n' if inputs else '') + '.outputs sink\n')
+                    out.write('.names const_1\n1\n.names const_0\n')
+                    out.write('\n'.join(lines) + '\n.end\n')
+            script.append(f'cec {paths[0]} {paths[1]}')
+        with open(os.path.join(folder, 'cec.abc'), 'w') as out:
+            out.write('\n'.join(script) + '\n')
+        result = subprocess.run(['yosys-abc', '-F', os.path.join(folder, 'cec.abc')],
+                                capture_output=True, text=True)
+        verdicts = re.findall(r'^Networks are (.*)$', result.stdout, re.M)
+        if len(verdicts) != len(pairs):
+            fail(f'ABC gave {len(verdicts)} verdicts for {len(pairs)} net pairs')
+        return [verdict.startswith('equivalent') for verdict in verdicts]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--base')
@@ -447,51 +531,32 @@ def main():
     changed += [key for key in candidates if key not in proved]
     restructured = len(proved)
 
-    added = {}
-    kept = set()
-    new_nets = {}
+    # Signals of the frozen netlist by their random words, for the nets that
+    # synthesis built afresh with the function of a frozen net (such as a
+    # register's old next value, which the patch keeps as a net of its own).
+    # A net found so is used only once ABC proves the two cones equal.
+    by_value = defaultdict(list)
+    for bit, (name, pin) in base.driver.items():
+        if not name or base.is_anchor(name) or base.is_buffer(name):
+            continue
+        value = base.simulate(bit, functions)
+        if value not in (0, MASK):
+            by_value[value].append((name, pin, bit))
 
-    def reference(bit):
-        signature = eco.signature(bit)
-        if signature.startswith('const'):
-            value = signature.split()[1]
-            if value not in '01':
-                fail(f'undriven or unknown signal feeds the change ({signature})')
-            return ['tie', value]
-        if signature in existing:
-            drivers = existing[signature]
-            refs = []
-            for name, pin in drivers:
-                if name == '':
-                    return ['port', db_name(pin)]
-                if not base.is_anchor(name):
-                    kept.add(name)
-                refs.append([db_name(name), pin])
-            return ['pin', refs]
-        name, pin = eco.driver[bit]
-        while eco.is_buffer(name) and not eco.is_anchor(name):
-            bit = next(b for _, b in eco.inputs(name))
-            name, pin = eco.driver[bit]
-        if name == '':
-            fail(f'input port {pin} has no counterpart in the frozen netlist')
-        if eco.is_anchor(name) and eco.names[name] in base.anchors:
-            fail(f'{name} {pin} drives the change but is not used in the frozen netlist')
-        added.setdefault(name, None)
-        if (name, pin) not in new_nets:
-            new_nets[(name, pin)] = eco.wire_names.get(bit) or (
-                f'{name.rsplit("/", 1)[0]}/eco_net_{len(new_nets)}' if '/' in name else f'eco_net_{len(new_nets)}')
-        return ['new', db_name(new_nets[(name, pin)])]
-
-    # cones of the changed sinks, from the sinks back to signals the frozen
-    # netlist already has
-    sink_refs = {}
-    for key in changed:
-        sink_refs[key] = reference(eco_sinks[key])
-    done = set()
-    while len(done) < len(added):
-        for name in [n for n in added if n not in done]:
-            done.add(name)
-            added[name] = {pin: reference(bit) for pin, bit in eco.inputs(name)}
+    refused = set()
+    proved_nets = set()
+    while True:
+        added, kept, new_nets, sink_refs, by_function = explore(eco, base, eco_sinks, changed, existing, by_value,
+                                                            refused, functions)
+        pending = sorted((bit, frozen_bit) for bit, frozen_bit in by_function.items()
+                         if (bit, frozen_bit) not in proved_nets)
+        equal = prove_nets([(base, frozen_bit, eco, bit) for bit, frozen_bit in pending], functions)
+        proved_nets |= {pair for pair, ok in zip(pending, equal) if ok}
+        wrong = {pair for pair, ok in zip(pending, equal) if not ok}
+        if not wrong:
+            break
+        refused |= wrong
+    reused = len(by_function)
 
     # clock pins of new registers and gates hang on their peers' leaves
     peers = defaultdict(list)
@@ -558,7 +623,8 @@ def main():
     print(f'restructured without a change, proved by ABC: {restructured} sinks')
     print(f'changed sinks: {len(changed)} '
           f'({sum(1 for key in changed if key[0] in base.anchors)} on frozen registers or macros)')
-    print(f'kept: {len(kept)} cells of the frozen netlist feed the new logic')
+    print(f'kept: {len(kept)} cells of the frozen netlist feed the new logic, '
+          f'{reused} nets of them found by function and proved by ABC ({len(refused)} refused)')
     print(f'added: {len(added)} cells, {len(new_anchors)} of them registers or clock gates')
     print(f'removed: {len(removed)} cells')
     print('added by master: ' + ', '.join(f'{kind} {count}' for kind, count in sorted(kinds.items())))

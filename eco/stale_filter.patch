@@ -187,6 +187,15 @@
    };
  
    logic                wr_sync;
+@@ -130,7 +137,7 @@
+   logic [6:0]          read_address_q;
+   logic [COUNTERS-1:0] read_hit;
+   logic [31:0]         counter [COUNTERS];
+-  logic [31:0]         counter_value;
++  logic [31:0]         stale_value;
+ 
+   logic [6:0]          control;
+   logic [6:0]          irq_enable;
 @@ -243,6 +250,8 @@
      count_first[DRAIN_CYCLES] = ev_drain_cycle;
      count_first[OVERFLOW_A] = overflow_a != '0;
@@ -205,6 +214,50 @@
        assign next = value + 32'(overflow_due[i - OVERFLOW_A]);
      end else begin : g_step
        logic [31:0] plus_one;
+@@ -471,13 +480,31 @@
+     endcase
+   end
+ 
++  // The read value of the registers and of the counters before STALE_A passes
++  // a synthesis boundary, and the two stale counters are ORed in after it, so
++  // that the read logic that the chip already has stays and the change adds
++  // only the stale counters' terms.
++  logic [31:0] read_value_base;
++  logic [31:0] read_value_kept;
++  logic [31:0] counter_value_base;
++
+   always_comb begin
+-    counter_value = '0;
+-    for (int i = 0; i < COUNTERS; i++) begin
+-      counter_value = counter_value | (counter[i] & {32{read_hit[i]}});
++    counter_value_base = '0;
++    for (int i = 0; i < STALE_A; i++) begin
++      counter_value_base = counter_value_base | (counter[i] & {32{read_hit[i]}});
+     end
+   end
+ 
++  assign read_value_base = register_value | counter_value_base;
++
++  oc_eco_cut #(
++    .WIDTH (32)
++  ) u_read_cut (
++    .in  (read_value_base),
++    .out (read_value_kept)
++  );
++  assign stale_value = (counter[STALE_A] & {32{read_hit[STALE_A]}}) | (counter[STALE_B] & {32{read_hit[STALE_B]}});
++
+   oc_clock_gate u_rd_data_gate (
+     .clk         (clk),
+     .enable      (read),
+@@ -489,7 +516,7 @@
+     if (!rst_n) begin
+       rd_data_q <= '0;
+     end else begin
+-      rd_data_q <= register_value | counter_value;
++      rd_data_q <= read_value_kept | stale_value;
+     end
+   end
+ 
 --- a/rtl/oc_rx_filter.sv
 +++ b/rtl/oc_rx_filter.sv
 @@ -20,6 +20,10 @@
@@ -275,7 +328,7 @@
    logic                     restart_armed;
    logic [2:0]               run_count;
    logic [2:0]               run_next;
-@@ -446,17 +481,20 @@
+@@ -446,37 +481,81 @@
        snap_history <= history_q;
        snap_holds <= tag_seq_q == seq[31:SLOT_BITS];
        snap_run <= seq == run_last + 32'd1;
@@ -285,7 +338,7 @@
  
    logic decide_out;
    logic decide_restart;
-   logic decide_write;
+-  logic decide_write;
 +  logic decide_stale;
  
    assign decide_out = snap_synced && !in_range && !behind;
@@ -293,31 +346,80 @@
    assign decide_restart = decide_out && run_next == 3'(RESTART_RUN) && !other_active_q;
 -  assign decide_write = !pt_bad && !ssrc_bad && snap_free && (!snap_synced || in_range || decide_restart);
 +  assign decide_stale = snap_synced && snap_stale && !decide_restart;
-+  assign decide_write = !pt_bad && !ssrc_bad && !decide_stale && snap_free && (!snap_synced || in_range || decide_restart);
++
++  // A stale copy is decided as if it were not stale, and the stale check then
++  // clears the decision. The next values without the check pass a synthesis
++  // boundary (oc_eco_cut), so that the logic that the chip already has stays
++  // and the check adds only its own gates.
++  logic       decide_drop;
++  logic       decide_write_base;
++  logic       class_accept_base;
++  logic       class_duplicate_base;
++  logic       class_overwrite_base;
++  logic       writing_base;
++  logic [3:0] decision_kept;
++
++  assign decide_drop = state == DECIDE && decide_stale;
++  assign decide_write_base = !pt_bad && !ssrc_bad && snap_free && (!snap_synced || in_range || decide_restart);
++
++  always_comb begin
++    class_accept_base = class_accept;
++    class_duplicate_base = class_duplicate;
++    class_overwrite_base = class_overwrite;
++    writing_base = writing;
++    if (state == DECIDE) begin
++      class_accept_base = snap_free && (!snap_synced || in_range || decide_restart);
++      class_duplicate_base = !snap_free && snap_holds && (!snap_synced || in_range) || snap_synced && behind && snap_history;
++      class_overwrite_base = !snap_free && (decide_restart || !snap_holds && (!snap_synced || in_range));
++      writing_base = decide_write_base;
++    end else if (state == IDLE) begin
++      writing_base = 1'b0;
++    end
++  end
++
++  oc_eco_cut #(
++    .WIDTH (4)
++  ) u_decision_cut (
++    .in  ({writing_base, class_overwrite_base, class_duplicate_base, class_accept_base}),
++    .out (decision_kept)
++  );
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -465,14 +503,16 @@
+       class_accept <= 1'b0;
+       class_duplicate <= 1'b0;
        class_overwrite <= 1'b0;
++      writing <= 1'b0;
++    end else begin
++      class_accept <= decision_kept[0] && !decide_drop;
++      class_duplicate <= decision_kept[1] && !decide_drop;
++      class_overwrite <= decision_kept[2] && !decide_drop;
++      writing <= decision_kept[3] && !decide_drop;
++    end
++  end
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
        class_out <= 1'b0;
        class_range <= 1'b0;
 +      class_stale <= 1'b0;
        restart_armed <= 1'b0;
-       writing <= 1'b0;
+-      writing <= 1'b0;
      end else if (state == DECIDE) begin
 -      class_accept <= snap_free && (!snap_synced || in_range || decide_restart);
 -      class_duplicate <= !snap_free && snap_holds && (!snap_synced || in_range) || snap_synced && behind && snap_history;
 -      class_overwrite <= !snap_free && (decide_restart || !snap_holds && (!snap_synced || in_range));
-+      class_accept <= !decide_stale && snap_free && (!snap_synced || in_range || decide_restart);
-+      class_duplicate <= !decide_stale && (!snap_free && snap_holds && (!snap_synced || in_range) || snap_synced && behind && snap_history);
-+      class_overwrite <= !decide_stale && !snap_free && (decide_restart || !snap_holds && (!snap_synced || in_range));
        class_out <= decide_out;
        class_range <= !snap_synced || in_range || behind;
 +      class_stale <= decide_stale;
        restart_armed <= decide_restart;
-       writing <= decide_write;
-     end else if (state == IDLE) begin
-@@ -551,6 +591,7 @@
+-      writing <= decide_write;
+-    end else if (state == IDLE) begin
+-      writing <= 1'b0;
+     end
+   end
+ 
+@@ -551,6 +630,7 @@
    logic       final_overwrite;
    logic       final_duplicate;
    logic       final_late;
@@ -325,25 +427,54 @@
    logic       final_accept;
    logic       final_range;
    logic [14:0] bytes_held;
-@@ -578,6 +619,7 @@
+@@ -569,6 +649,28 @@
+     end
+   end
+ 
++  // late as if no copy were stale, through a synthesis boundary, and cleared
++  // after for a stale copy, as in the decision above
++  logic final_late_base;
++  logic final_late_kept;
++
++  assign final_late_base = (state == CLOSE && close_ready)
++      ? header_good && !size_bad && !oversize && !class_accept && !class_overwrite && !class_duplicate
++      : final_late;
++
++  oc_eco_cut u_late_cut (
++    .in  (final_late_base),
++    .out (final_late_kept)
++  );
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      final_late <= 1'b0;
++    end else begin
++      final_late <= final_late_kept && !(state == CLOSE && close_ready && class_stale);
++    end
++  end
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       final_pt <= 1'b0;
+@@ -577,7 +679,7 @@
+       final_oversize <= 1'b0;
        final_overwrite <= 1'b0;
        final_duplicate <= 1'b0;
-       final_late <= 1'b0;
+-      final_late <= 1'b0;
 +      final_stale <= 1'b0;
        final_accept <= 1'b0;
        final_range <= 1'b0;
      end else if (state == CLOSE && close_ready) begin
-@@ -587,7 +629,8 @@
+@@ -587,7 +689,7 @@
        final_oversize <= header_good && !size_bad && oversize;
        final_overwrite <= header_good && !size_bad && !oversize && class_overwrite;
        final_duplicate <= header_good && !size_bad && !oversize && class_duplicate;
 -      final_late <= header_good && !size_bad && !oversize && !class_accept && !class_overwrite && !class_duplicate;
-+      final_late <= header_good && !size_bad && !oversize && !class_accept && !class_overwrite && !class_duplicate && !class_stale;
 +      final_stale <= header_good && !size_bad && !oversize && class_stale;
        final_accept <= header_good && !size_bad && !oversize && class_accept;
        final_range <= header_good && !size_bad && !oversize && class_range;
      end
-@@ -628,6 +671,7 @@
+@@ -628,6 +730,7 @@
        ev_overwrite <= 1'b0;
        ev_duplicate <= 1'b0;
        ev_late <= 1'b0;
@@ -351,7 +482,7 @@
      end else begin
        tag_ready <= finish && final_accept && !drop_now && keep;
        packet_done <= report;
-@@ -639,6 +683,7 @@
+@@ -639,6 +742,7 @@
        ev_overwrite <= report && final_overwrite;
        ev_duplicate <= report && final_duplicate;
        ev_late <= report && (final_late || (final_accept && !drop_now && !keep));
@@ -359,7 +490,120 @@
      end
    end
  
-@@ -776,6 +821,12 @@
+@@ -674,79 +778,92 @@
+   assign tag.two_rows = two_rows;
+ 
+   // sequencing
++  // The next state as if no copy were stale passes a synthesis boundary, and a
++  // stale copy then goes to BODY, as in the decision above.
+   state_t state_next;
++  state_t state_next_base;
++  logic [$bits(state_t)-1:0] state_next_kept;
+ 
+   always_comb begin
+-    state_next = state;
++    state_next_base = state;
+     case (state)
+       IDLE: begin
+         if (pop_word0 && word_last) begin
+-          state_next = CLOSE;
++          state_next_base = CLOSE;
+         end else if (pop_word0) begin
+-          state_next = HEADER;
++          state_next_base = HEADER;
+         end
+       end
+       HEADER: begin
+         if (truncated) begin
+-          state_next = CLOSE;
++          state_next_base = CLOSE;
+         end else if (take && word_last) begin
+-          state_next = CLOSE;
++          state_next_base = CLOSE;
+         end else if (take) begin
+-          state_next = SNAPSHOT;
++          state_next_base = SNAPSHOT;
+         end
+       end
+       SNAPSHOT: begin
+-        state_next = DECIDE;
++        state_next_base = DECIDE;
+       end
+       DECIDE: begin
+-        if (decide_write) begin
+-          state_next = WRITE_WORD0;
++        if (decide_write_base) begin
++          state_next_base = WRITE_WORD0;
+         end else begin
+-          state_next = BODY;
++          state_next_base = BODY;
+         end
+       end
+       WRITE_WORD0: begin
+         if (!write_enable || !spare_valid) begin
+-          state_next = WRITE_WORD1;
++          state_next_base = WRITE_WORD1;
+         end
+       end
+       WRITE_WORD1: begin
+         if (!write_enable || !spare_valid) begin
+-          state_next = BODY;
++          state_next_base = BODY;
+         end
+       end
+       BODY: begin
+         if (truncated || (take && word_last)) begin
+-          state_next = CLOSE;
++          state_next_base = CLOSE;
+         end
+       end
+       CLOSE: begin
+         if (close_ready) begin
+-          state_next = FINISH;
++          state_next_base = FINISH;
+         end
+       end
+       FINISH: begin
+         if (recheck) begin
+-          state_next = CLOSE;
++          state_next_base = CLOSE;
+         end else if (final_accept && !drop_now && keep) begin
+-          state_next = TAG;
++          state_next_base = TAG;
+         end else begin
+-          state_next = IDLE;
++          state_next_base = IDLE;
+         end
+       end
+       TAG: begin
+         if (withheld) begin
+-          state_next = CLOSE;
++          state_next_base = CLOSE;
+         end else begin
+-          state_next = IDLE;
++          state_next_base = IDLE;
+         end
+       end
+       default: begin
+-        state_next = IDLE;
++        state_next_base = IDLE;
+       end
+     endcase
+   end
+ 
++  oc_eco_cut #(
++    .WIDTH ($bits(state_t))
++  ) u_state_cut (
++    .in  (state_next_base),
++    .out (state_next_kept)
++  );
++
++  assign state_next = decide_drop ? BODY : state_t'(state_next_kept);
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       state <= IDLE;
+@@ -776,6 +893,12 @@
  
        if (tag_wr) begin
          assert (word_count >= COUNT_BITS'(4) && word_count <= COUNT_BITS'(SLOT_WORDS));
@@ -403,3 +647,21 @@
    endfunction
  
    task automatic forget_count(int address);
+--- /dev/null
++++ b/rtl/oc_eco_cut.sv
+@@ -0,0 +1,15 @@
++// A boundary that synthesis keeps, since every module keeps its hierarchy:
++// the logic on each side is optimized on its own. The stale-packet change puts
++// one after each frozen next value that it alters, so that synthesis builds the
++// change after a net that the frozen chip already has, rather than merging the
++// two into new logic.
++module oc_eco_cut #(
++  parameter int WIDTH = 1
++) (
++  input  logic [WIDTH-1:0] in,
++  output logic [WIDTH-1:0] out
++);
++
++  assign out = in;
++
++endmodule
