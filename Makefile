@@ -164,7 +164,7 @@ own-checks: $(FINAL)
 	exit $$status
 
 # the ECO chip against the frozen one, placement and read-to-write latency
-ECO_CHIP = $(WORK_HOME)/results/ihp-sg13g2/oystercatcher/eco_fix
+ECO_CHIP = $(WORK_HOME)/results/ihp-sg13g2/oystercatcher/eco_last
 ECO_CHECKS = build/reports/eco_checks
 
 .PHONY: eco-checks
@@ -175,6 +175,13 @@ eco-checks: $(FINAL) $(ECO_CHIP)/6_final_sealed.gds
 	bash scripts/eco_latency.sh $(ECO_CHIP)/6_final.v build/eco/tb/oystercatcher_tb.sv > $(ECO_CHECKS)/eco_latency.log 2>&1 || status=1; \
 	for log in $(ECO_CHECKS)/eco_check.log $(ECO_CHECKS)/eco_latency.log; do tail -n 1 $$log; done; \
 	exit $$status
+
+# the ECO chip's picture, doc/images/routed_eco.png
+.PHONY: eco-image
+eco-image: $(ECO_CHIP)/6_final_sealed.gds
+	mkdir -p $(WORK_HOME)/images/eco
+	IMAGE_STAGE=6_final RESULTS_DIR=$(ECO_CHIP) IMAGE_DIR=$(WORK_HOME)/images/eco \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/save_images.tcl
 
 include flow/handoff.mk
 

@@ -12,7 +12,7 @@ route-3, its size report and the merge's bounded proof, and led to changes
 after RTL freeze. Rows E1 and E2
 come from the model and bench runs of the stale-packet ECO, and rows E3 to E9
 from a review of its interface and specification sections against the
-requirements.
+requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
 
 .. list-table::
    :header-rows: 1
@@ -344,7 +344,8 @@ requirements.
        cones and the cells that legalization moves are known only from the
        netlist difference and the placed database.
      - synthesis of the frozen RTL and the patched copy in run eco-1;
-       ``scripts/eco_check.tcl`` on the ECO database, not yet run
+       ``scripts/eco_check.tcl`` on the ECO database of run eco-4: 59,632 of
+       60,022 frozen standard cells in place (99.35%), 341 removed, 49 moved
    * - E6
      - About 100 to 140 new flops have no stated scan treatment, although full
        scan is a target.
@@ -353,8 +354,9 @@ requirements.
        non-scan and out of the chains, to leave the frozen chains in place,
        and the specification states it. This is an open weakness: the scan
        test does not reach the stale logic.
-     - the scan shift simulation on the ECO database, which sees only the
-       frozen chains; not yet run
+     - ``scripts/scan_shift.sh`` on the ECO netlist of run eco-4 shifts all
+       eight chains (8,295 scan flops), which shows only that the frozen
+       chains are intact; the weakness stays open
    * - E7
      - The frame registers empty two cycles after the merge loses
        synchronization or ``video_reset`` reaches it. A copy checked in those
@@ -394,3 +396,22 @@ requirements.
        says that it is not counted in ``STALE``.
      - ``+test=stale`` (a frame far ahead: 2 x ``SLOTS`` + 3 copies in
        ``STALE_A``, the restarting one not among them)
+   * - E10
+     - The ECO chip of release 1.0 missed func setup by 7.92 ns and its
+       equivalence check at 16 merge registers. The patch rebuilt the SPI
+       read multiplexer and the filters' decision and state logic, so the
+       netlist difference replaced 1,417 frozen cells with 2,730 new ones,
+       whose routes the router lengthened in the congested centre column; and
+       the difference had kept frozen logic that random words could not tell
+       from the new.
+     - high
+     - The patch keeps the frozen read, decision and state logic behind
+       ``oc_eco_cut`` and applies the stale terms after it, with the function
+       of the reviewed patch (``make eco-equiv``). The difference proves every
+       kept cone with ABC's ``cec`` and also takes frozen nets of proved equal
+       function: 1,301 cells added and 309 removed. A last stage on the
+       routed ECO chip (``eco/eco_last.tcl``) repairs func at the slow corner.
+     - run eco-4: ``equiv``, ``rtl`` and ``frozen`` pass on the ECO chip,
+       99.35% of frozen cells in place, func setup -0.13 ns at one merge
+       register in the flow's extraction besides the frozen chip's scan-in
+       links

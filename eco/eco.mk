@@ -9,13 +9,14 @@ ECO_SETUP_PASSES ?= 50
 FROZEN = $(WORK_HOME)/results/ihp-sg13g2/oystercatcher/$(ECO_FROM)
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/oystercatcher/eco
 ECO_FIX_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/oystercatcher/eco_fix
+ECO_LAST_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/oystercatcher/eco_last
 ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_typ_1p20V_25C.lib
 
 .PHONY: eco eco-synth eco-plan
-eco: $(ECO_FIX_RESULTS)/6_final_sealed.gds
+eco: $(ECO_LAST_RESULTS)/6_final_sealed.gds
 eco-synth: $(ECO_RESULTS)/1_2_yosys.v
 eco-plan: $(ECO_RESULTS)/eco_plan.tcl
 
@@ -58,4 +59,21 @@ $(ECO_FIX_RESULTS)/6_final_sealed.gds: $(ECO_RESULTS)/6_final.odb $(STAMPS)/rout
 		flow/gds_finish.sh flow/seal_fill.py
 	$(call repair_round,$(ECO_FIX_RESULTS),eco_fix,$(ECO_RESULTS),eco)
 	python3 eco/eco_netlist.py --eco $(ECO_RESULTS)/1_2_yosys.v --check $(ECO_FIX_RESULTS)/6_final.v \
+		--hold u_pad_scan_en/p2c=0 u_pad_test_mode/p2c=0 --liberty $(ECO_LIBERTY)
+
+# The last setup misses of the ECO chip, in func alone at the slow corner on
+# the round's own extraction (eco/eco_last.tcl), as flow variant eco_last:
+# the chip that is signed off and handed on.
+$(ECO_LAST_RESULTS)/6_final_sealed.gds: $(ECO_FIX_RESULTS)/6_final_sealed.gds eco/eco_last.tcl \
+		constraints/oystercatcher_func.sdc constraints/oystercatcher_functional.sdc
+	rm -rf $(ECO_LAST_RESULTS)
+	mkdir -p $(ECO_LAST_RESULTS)/parasitics
+	sed "0,/^\*C_UNIT/s/^\*C_UNIT .*/*C_UNIT 1.12 PF/" $(ECO_FIX_RESULTS)/6_final.spef \
+		> $(ECO_LAST_RESULTS)/parasitics/slow.spef
+	ECO_LAST_FROM=eco_fix OC_FUNC_SDC=$(CURDIR)/constraints/oystercatcher_func.sdc \
+		$(ORFS) CORNERS=slow FLOW_VARIANT=eco_last run RUN_SCRIPT=$(CURDIR)/eco/eco_last.tcl \
+		RUN_LOG_NAME_STEM=5_7_eco_last
+	$(ORFS) FLOW_VARIANT=eco_last do-6_report do-gds
+	bash flow/gds_finish.sh $(ECO_LAST_RESULTS)/6_final.gds $(ECO_LAST_RESULTS)/6_final_sealed.gds
+	python3 eco/eco_netlist.py --eco $(ECO_RESULTS)/1_2_yosys.v --check $(ECO_LAST_RESULTS)/6_final.v \
 		--hold u_pad_scan_en/p2c=0 u_pad_test_mode/p2c=0 --liberty $(ECO_LIBERTY)

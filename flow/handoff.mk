@@ -1,7 +1,7 @@
 # hand-off views of the ECO chip
 
 HANDOFF = build/handoff
-HANDOFF_CHIP = $(WORK_HOME)/results/ihp-sg13g2/oystercatcher/eco_fix
+HANDOFF_CHIP = $(WORK_HOME)/results/ihp-sg13g2/oystercatcher/eco_last
 HANDOFF_PARASITICS = build/signoff/oystercatcher_eco/parasitics
 HANDOFF_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARASITICS)/$(lastword $(subst :, ,$(corner))).spef)
@@ -33,7 +33,7 @@ handoff: $(HANDOFF_CHIP)/6_final_sealed.gds $(HANDOFF_CHIP)/6_final.odb $(HANDOF
 		short=$${corner%%:*}; name=$${corner##*:}; \
 		cp $(HANDOFF_PARASITICS)/$$name.spef $(HANDOFF)/oystercatcher_$$short.spef || exit 1; \
 		rm -f $(HANDOFF_CHIP)/oystercatcher_$$short.lib; \
-		$(ORFS) FLOW_VARIANT=eco_fix do-generate_abstract CORNERS=$$short || exit 1; \
+		$(ORFS) FLOW_VARIANT=eco_last do-generate_abstract CORNERS=$$short || exit 1; \
 		cp $(HANDOFF_CHIP)/oystercatcher_$$short.lib $(HANDOFF)/ || exit 1; \
 	done
 	cp $(HANDOFF_CHIP)/oystercatcher.lef $(HANDOFF)/oystercatcher.lef

@@ -6,8 +6,8 @@ patience = 4
 # cannot take another's [files].
 [files]
 synth = "build/flow/results/ihp-sg13g2/oystercatcher/eco/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/oystercatcher/eco_fix/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/oystercatcher/eco_fix/6_final_sealed.gds"
+odb = "build/flow/results/ihp-sg13g2/oystercatcher/eco_last/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/oystercatcher/eco_last/6_final_sealed.gds"
 
 [frozen]
 start = "build/flow/results/ihp-sg13g2/oystercatcher/route_repair/6_final.odb"

@@ -1,0 +1,144 @@
+# Last setup misses of the ECO chip, on its routed database after the repair
+# round (flow variant eco_fix), as a scripted stage of its own (flow variant
+# eco_last). The round's session keeps the flow's two corners and judges the
+# forwarded video outputs with mixed corner latencies, so its setup repair
+# spent its passes on vid_data paths that func meets at sign-off and left
+# u_merge/next_seq[15] at -0.64 ns (run eco-4). Here func is read alone at
+# the slow corner (make passes CORNERS=slow), as sign-off reads one corner at
+# a time, with the round's own extraction at sign-off's capacitance factor;
+# the resizer sizes and buffers the missing paths, new and resized cells are
+# legalized with every other cell locked, and only the nets whose pins or
+# cells changed are rerouted. Hold is not repaired here: sign-off judges it.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/../$::env(ECO_LAST_FROM)/6_final.odb
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(OC_FUNC_SDC)
+set_propagated_clock [all_clocks]
+# The scan-in links from the receive pins keep the delay that shift hold put
+# there: a setup repair here removed one of its delay cells (flow/route_repair.tcl
+# leaves them out of its rounds on a repaired chip for the same reason).
+set_false_path -setup -from [all_inputs] -to [get_pins */SCD]
+
+# Fillers go before the parasitics are read (flow/route_repair.tcl).
+remove_fillers
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+foreach corner [sta::scenes] {
+  set spef $::env(RESULTS_DIR)/parasitics/$corner.spef
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+  read_spef -corner $corner $spef
+  sta::set_path_divider /
+}
+
+puts "func at slow before the stage"
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+
+# cells and connections as routed
+set routed [dict create]
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set pins [dict create]
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+  }
+}
+
+# Sign-off found the frame bit 3 of filter A at 722 fF, routed around the
+# congested centre column (run eco-4), so slew and capacitance are repaired
+# first, at the margins of the repair round.
+set_dont_use $::env(DONT_USE_CELLS)
+log_cmd repair_design -slew_margin 20 -cap_margin 20
+# The resizer judges the nets that it creates or resizes by their placement
+# estimate. A first run of this stage without margin reached +0.02 ns in its
+# own view, and the rerouted chip's extraction then gave -0.39 ns at
+# u_merge/look_words_a[4] and -0.34 ns at next_seq[15] (run eco-4), so the
+# repair keeps 0.4 ns of setup margin.
+log_cmd repair_timing -setup -verbose -max_passes 50 -repair_tns 100 -setup_margin 0.4
+
+puts "func at slow after the repair"
+report_worst_slack -max
+report_tns
+
+# placement of new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $routed $name] || [$inst getPlacementStatus] ne "PLACED" } {
+    continue
+  }
+  if { [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of changed nets
+set changed 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getWire] eq "NULL" } {
+    continue
+  }
+  set name [$net getName]
+  set stale [expr { ![dict exists $pins $name]
+    || [dict get $pins $name] ne [lsort [lmap iterm [$net getITerms] { $iterm getName }]] }]
+  foreach iterm [$net getITerms] {
+    if { $stale } {
+      break
+    }
+    set inst [$iterm getInst]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set stale [expr { ![dict exists $routed [$inst getName]] || [dict get $routed [$inst getName]] ne $now }]
+  }
+  if { $stale } {
+    odb::dbWire_destroy [$net getWire]
+    incr changed
+  }
+}
+utl::info FLW 840 "$changed nets lose their wires for rerouting"
+
+# a plain global route round for the nets without wires (flow/route_reroute.tcl)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+log_cmd global_route -congestion_iterations 30 -allow_congestion -verbose
+log_cmd detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/5_7_eco_last_drc.rpt
+
+set rounds 0
+while { [check_antennas] && $rounds < 4 } {
+  repair_antennas
+  log_cmd detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/5_7_eco_last_drc.rpt
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_7_eco_last_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+set kept_cells {}
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+    lappend kept_cells $inst
+  }
+}
+global_connect
+foreach inst $kept_cells {
+  $inst setDoNotTouch 1
+}
+check_placement
+set drc [llength [regexp -all -inline -line {^violation type} [exec cat $::env(REPORTS_DIR)/5_7_eco_last_drc.rpt]]]
+utl::info FLW 841 "routing violations $drc, antenna repair rounds $rounds"
+
+# The database keeps the flow's constraints of the round, which the final
+# report reads.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/../$::env(ECO_LAST_FROM)/6_1_fill.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
