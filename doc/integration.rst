@@ -499,13 +499,34 @@ without a colon names one of the project's own scripts.
        route-4 and release-1 (7 in route-3), window A tag flops (569 ps at
        305 pins in run route-1).
 
-The chip with the stale-packet ECO has no rows of its own, so its sign-off
-fails. In run eco-3, whose ECO chip equals that of release 1.0, it misses
-func setup by 7.92 ns at 190 endpoints and hold by 0.379 ns at 18, with 323
-slew and 103 capacitance pins over, all on the ECO's routed nets in the
-merge and the registers, besides every row above. Sign-off's equivalence
-check also finds 16 merge registers (``found_line_a``, ``found_line_b``,
-``found_words_a``, ``found_words_b`` and ``skew`` bits) whose next state
-differs from the patched RTL's synthesis, so the ECO chip does not carry
-the patch in full. Its views from ``make handoff`` carry those figures and
-that logic, so they serve integration trials and not sign-off.
+The chip with the stale-packet ECO (flow variant ``eco_last``, run eco-4)
+has rows of its own under the prefix ``oystercatcher_eco:``. It inherits
+every row above except the removal miss and the frozen chip's own slew and
+capacitance pins, and its sign-off equivalence, RTL and frozen checks pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - ``slack:setup/func/slow_1p08V_125C``
+     - -0.742 ns at the frozen chip's scan-in link and -0.130 ns at
+       ``u_merge/next_seq[15]``, a frozen path that the ECO's placement
+       repair lengthened by a buffer for new loads (run eco-4).
+   * - ``slack:output_setup/shift`` and ``capture``
+     - -0.447 ns, the frozen chip's ``vid_clk`` path in test mode.
+   * - ``slack:hold/shift/*`` and ``hold/capture/*``
+     - -0.019 ns at slow and -0.029 ns at typical, the frozen chip's window
+       A scan link.
+   * - ``electrical:*``
+     - the frozen chip's 6 clock nets over the fanout limit; 3 slew pins
+       (2.964 ns against 2.507) and 4 capacitance pins on the ECO's nets,
+       worst ``u_filter_a/frame[3]`` at 721.8 fF against 600, whose net
+       routes around the window macros.
+   * - ``clocks:port_skew/*`` and ``clocks:slew/*``
+     - 1.661 ns (shift) and 1.684 ns (capture) against 1.2; 177 ps at
+       typical at 10 of 8,441 clock pins.
+   * - ``routing:top_layer``
+     - ``tool:`` the bond pads' pins on TopMetal2, as on the frozen chip.
+
+The views from ``make handoff`` are those of this chip, with these
+figures, so they serve integration trials and not sign-off.

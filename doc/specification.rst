@@ -638,7 +638,12 @@ changed nets are buffered to 0.75 ns of slew at the slow corner. Once the
 ECO chip is routed, it gets the frozen chip's routed repair round with its
 own extraction (flow variant ``eco_fix``): func repair, hold in each test
 mode, and a reroute of the changed nets. That round leaves the clock tree
-and the scan-in links' delay cells as they are.
+and the scan-in links' delay cells as they are. A last stage
+(``eco/eco_last.tcl``, flow variant ``eco_last``) then reads func alone at
+the slow corner with that round's extraction, repairs slew, capacitance and
+setup with 0.4 ns of setup margin (the error of the resizer's placement
+estimate on the nets that it changes, run eco-4), leaves the scan-in links
+out, and reroutes the changed nets. That chip is signed off and handed on.
 
 Timing budgets
 --------------

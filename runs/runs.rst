@@ -198,3 +198,17 @@ macros.
      - 0 (frozen)
      - 1,095,903 um2 of cells, 55.32% (frozen)
      - `release-1 <release-1.rst>`_
+   * - eco-4
+     - 87342ff (frozen flow of 32cbeda), with the rewritten ECO patch
+     - frozen chip rebuilt from an empty folder and signed off (OPEN, as
+       release-1, ``record`` passing); ECO chip with the smaller netlist
+       difference, its repair round and the last func stage, to GDS and
+       sign-off (``equiv``, ``rtl`` and ``frozen`` pass)
+     - -0.742 (frozen and ECO, scan-in link); ECO -0.130 at one merge
+       register
+     - not read
+     - -0.019 (ECO, the frozen chip's window A scan link); ECO func met
+     - 0 (ECO's nets)
+     - 0 router violations (ECO)
+     - 99.35% of frozen cells in place
+     - `eco-4 <eco-4.rst>`_

@@ -10,39 +10,30 @@ Registers are reached over SPI. The core runs at 103 MHz, with eight
 ![routed chip](doc/images/routed.png)
 
 Release 1.0 is commit 32cbeda (run release-1 of `runs/runs.rst`). It is
-not signed off.
+not signed off. The figures below come from run eco-4 at commit 87342ff,
+in which the frozen chip was built again from an empty build folder (its
+flow is unchanged since 32cbeda) and the ECO chip was built on it.
 
-- The frozen chip, built from a fresh clone of 32cbeda with an empty build
-  folder, ends its sign-off SIGNOFF OPEN: 25 checks pass, DRC and LVS are
-  clean, and slack, clocks and electrical are open on the rows listed below,
-  with routing on its `tool:` row. The project's own checks pass except the
-  clock report and the floorplan check, both listed.
-- The ECO chip with the stale-packet filter is built on it (below) with the
-  outline, pads, macros and latency unchanged and 97.75% of the frozen
-  standard cells in place, but it is not signed off. Its routed nets miss
-  func setup by 7.92 ns and hold by 0.379 ns, and sign-off's equivalence
-  check finds 16 registers of the merge whose next state differs from the
-  patched RTL's synthesis: the ECO's netlist difference kept frozen logic
-  there that random simulation could not tell from the new.
-- The ECO chip's plain run ends SIGNOFF FAIL (24 passed; equiv, rtl,
-  routing, slack, clocks and electrical failed).
-- The release-bar runs (`signoff run --release`) ran one at a time after
-  the plain runs. The ECO chip's ends SIGNOFF FAIL (24 passed; equiv, rtl,
-  routing, slack, clocks, electrical and record failed, the last since the
-  ECO's plain run had not yet recorded its figures). The frozen chip's
-  ends SIGNOFF FAIL with 26 passed and the four open checks (routing,
-  slack, clocks, electrical) failed, since the release bars allow no open
-  item.
-- The hand-off views were built from the ECO chip of 32cbeda (`make handoff`).
-
-No single `make signoff` ran from the clean checkout through all of its
-sign-off runs: the first lost them when the machine ran out of memory, and
-they were run again on the same build at the same commit
-(`runs/release-1.rst`). Commits after 32cbeda add a routed repair round on
-the ECO chip, a formal comparison (ABC's `cec`) in the ECO's netlist
-difference and its final check, the sign-off runs one at a time, and the
-records of the runs above. Only the frozen flow is unchanged by them; the
-ECO chip with those changes has not been built through sign-off.
+- The frozen chip ends its sign-off SIGNOFF OPEN, as at release 1.0: 26
+  checks pass, DRC and LVS are clean, `record` finds every figure within 2%
+  of release-1's, and slack, clocks and electrical are open on the rows
+  listed below, with routing on its `tool:` row. The project's own checks
+  pass except the clock report and the floorplan check, both listed.
+- The ECO chip with the stale-packet filter keeps outline, pads, macros and
+  latency, with 99.35% of the frozen standard cells in place. Its
+  equivalence, RTL and frozen checks now pass (they failed at release 1.0),
+  and func setup misses only at the frozen chip's scan-in link (-0.742 ns)
+  and at one merge register (-0.130 ns). It is not signed off: its
+  open items are the frozen chip's, plus that register and the slew and
+  capacitance of three of its own nets, each on a row of `signoff/pending`.
+- No single `make signoff` ran from a clean checkout through every sign-off
+  run at one commit: the frozen chip, the ECO chip and their sign-off runs
+  were made step by step in run eco-4 (`runs/eco-4.rst`). The ECO chip's
+  full run ended SIGNOFF FAIL (26 passed; routing, slack, clocks and
+  electrical failed) because its rows in `signoff/pending` were written
+  while it ran; a run of those four checks with the rows in place ends
+  OPEN on each, so every miss lies under a listed row.
+- The hand-off views (`make handoff`) were built from this ECO chip.
 
 ## RTL freeze
 
@@ -58,8 +49,8 @@ and is fixed in the ECO patch.
 ## Targets and results
 
 Figures of the frozen chip come from the sign-off of run release-1 at
-commit 32cbeda, which equal those of run route-4 (the same chip, built
-again). Timing is sign-off's, one corner at a time, with parasitics
+commit 32cbeda, which equal those of run route-4 and of run eco-4 (the same
+chip, built again each time; eco-4's `record` item passes). Timing is sign-off's, one corner at a time, with parasitics
 extracted from the routed chip, 5% OCV and 3% setup uncertainty.
 
 | Target (specification) | Frozen chip, release-1 | Status |
@@ -86,23 +77,28 @@ extracted from the routed chip, 5% OCV and 3% setup uncertainty.
 | DRC with seal ring and fill | no marker | met |
 | routing on Metal2 to Metal5 | clean router check; the 72 signal pads' bond-pad pins lie on TopMetal2 (see below) | tool row |
 
-The ECO chip of release-1 is the frozen chip with the stale-packet filter
-(Interface, Stale packets), built by `make eco` at 32cbeda. Its figures
-come from run eco-3, whose trial ECO on the same frozen chip gave the same
-plan, counts and flow slack, and from the checks of release-1.
+The ECO chip is the frozen chip with the stale-packet filter (Interface,
+Stale packets), built by `make eco` in run eco-4: the patched RTL's
+netlist difference (1,301 cells added, 309 removed), placed among the
+locked frozen cells, repaired and rerouted (flow variant `eco`), the frozen
+chip's routed repair round (`eco_fix`) and a last func repair at the slow
+corner (`eco_last`), which is the chip signed off and handed on. Its
+figures come from its sign-off run in eco-4.
 
 ![ECO chip](doc/images/routed_eco.png)
 
-| Target | ECO chip | Status |
+| Target | ECO chip, eco-4 | Status |
 |---|---|---|
-| at least 97% of frozen standard cells in place | 58,669 of 60,022 (97.75%); 1,271 removed, 82 moved, 241 resized, 3,518 added | met |
+| at least 97% of frozen standard cells in place | 59,632 of 60,022 (99.35%); 341 removed, 49 moved, 143 resized, 1,956 added | met |
 | macros and pads at their frozen place and orientation, outline, pins and pin order | 12 macros and 373 pad cells in place; sign-off's `frozen` check passes | met |
 | latency unchanged (window read to line-buffer write at most 7 core cycles) | 7 cycles on the ECO netlist (`scripts/eco_latency.sh`) | met |
-| function of the patched RTL | sign-off's equivalence check: 16 of 8,441 registers' next states differ from the synthesized patched RTL, and its RTL check 15 of 8,538 from the patched RTL (`found_line_a/b`, `found_words_a/b`, `skew` in the merge); the project's check by random simulation (`eco/eco_netlist.py --check`) saw no difference, and with ABC's `cec`, added after the run, it finds the same 16; ECO bench on the RTL 11 runs, coverage 99.1% and 99.2%, mutants 28 of 30 and 19 of 20 (run eco-1) | missed |
-| core clock 103 MHz at slow | -7.921 ns at 190 of 17,790 endpoints (`next_hot[1]` to `look_stamp_a[21]`), the ECO's routed nets | missed |
-| hold 50 ps | -0.379 ns at 18 endpoints of the new STALE_B counter | missed |
-| slew and capacitance | 323 slew and 103 capacitance pins over at slow (worst 12.66 ns, 944 fF), on the ECO's nets | missed |
-| routing, DRC, LVS | 0 router violations after two antenna rounds; DRC 0 markers (the kit's extra rules included) and LVS clean; the bond pads' pins on TopMetal2 as on the frozen chip | met, apart from the pads |
+| function of the patched RTL | sign-off's `equiv` and `rtl` pass; `eco/eco_netlist.py --check`: 29,159 inputs compared, 6,496 restructured cones proved equal by ABC, 0 different; ECO bench 18 of 18, mutants and coverage pass on the patched RTL | met |
+| core clock 103 MHz at slow | -0.742 ns at the frozen chip's scan-in link and -0.130 ns at `u_merge/next_seq[15]` (2 of 17,790 endpoints) | missed at two endpoints |
+| hold 50 ps | `func` met at every corner; the frozen chip's window A scan link in `shift` and `capture` (-0.019 ns at slow, -0.029 ns at typical) | missed at one endpoint |
+| slew, capacitance and fanout | the frozen chip's 6 clock nets over the fanout limit; on the ECO's nets 3 slew pins (2.964 ns against 2.507) and 4 capacitance pins (worst `u_filter_a/frame[3]`, 721.8 fF against 600) | missed |
+| clock slew, port skew | 177 ps at 10 pins at typical; 1.661 and 1.684 ns in the test modes, as the frozen chip | missed |
+| routing, DRC, LVS | 0 router violations; DRC 0 markers with seal ring and fill, LVS clean (26 of 26 items); the bond pads' pins on TopMetal2 as on the frozen chip | met, apart from the pads (`tool:` row) |
+| gate-level simulation, mutants, IR drop, power | gatesim 22 of 22, mutants, ir pass; 73.52 mW on the workload | met, power reported |
 
 The die is 2,789 x 4,326 um and the core 2,112.96 x 3,647.7 um
 (7,707,444 um2) at (337.92, 340.2). The west pad row of 46 pads sets the
@@ -125,17 +121,20 @@ Closed:
   balancing, the video clock alignment, routing, seal ring and fill, and a
   repair of the routed chip with its extraction, in `func` and then in each
   test mode in a session of its own (`make route-repair`)
-- sign-off checks that pass on the frozen chip of run release-1: lock,
+- sign-off checks that pass on the frozen chip of runs release-1 and eco-4: lock,
   design, size, structure, bench, crossings, antenna, placement, equiv,
   coverage, parasitics, corners, constrained, exceptions, macros, sdc, grid,
   power, lvs, ir, gatesim, rtl, drc, mutants and goals
 - the project's own checks on that chip: scan shift through all eight
   chains, four-state simulation, pad list, grid current density
 - the stale-packet ECO's patch (with the merge's fix), specification,
-  independent review (rows E1 to E9), bench case, proof (`make eco-formal`),
-  sign-off configuration with its frozen table, ECO chip to GDS, ECO checks
-  (`scripts/eco_check.tcl`, `scripts/eco_latency.sh`), and the hand-off
-  views of the ECO chip (`make handoff`)
+  independent review (rows E3 to E9; rows E1, E2 and E10 come from
+  its runs), bench case, proof (`make
+  eco-formal`), the patch's equivalence to the reviewed one (`make
+  eco-equiv`), sign-off configuration with its frozen table, ECO chip to
+  GDS with the `equiv`, `rtl` and `frozen` checks passing, ECO checks
+  (`scripts/eco_check.tcl`, `scripts/eco_latency.sh`, the scan shift on its
+  netlist), and the hand-off views of the ECO chip (`make handoff`)
 
 Open on the frozen chip, each with its row and figure in `signoff/pending`:
 
@@ -158,30 +157,23 @@ Open on the frozen chip, each with its row and figure in `signoff/pending`:
   shape above Metal5
 - the merge's bounded proof fails on the frozen RTL (fixed in the ECO patch)
 
-Open on the ECO chip, which has no rows of its own in `signoff/pending`,
-so its sign-off fails:
+Open on the ECO chip, each with its row under `oystercatcher_eco` in
+`signoff/pending`:
 
-- function: the netlist difference (`eco/eco_netlist.py`) keeps a frozen
-  register's logic when its structure differs from the new synthesis but
-  8,192 random words give the same values. At 16 merge registers the two
-  differ on rarer inputs, which sign-off's equivalence check found, and the
-  project's own check of the final netlist used the same random words, so
-  it passed. Both now prove such cones equal with ABC's `cec` or count them
-  as changed. On release-1's netlists the plan then marks exactly those 16
-  registers (1,417 cells removed instead of 1,201), and the check fails the
-  release's ECO netlist at them. An ECO chip built with the new plan on the
-  same frozen chip (run eco-3) is proved equal to the patched synthesis at
-  every register input, with 97.40% of frozen cells in place, but its
-  repair round stopped at congested route guides (DRT-0352), so it has no
-  timing fix and no sign-off.
-- func setup -7.92 ns and hold -0.379 ns on the ECO's routed nets, with 323
-  slew and 103 capacitance pins over. The ECO replaces 1,271 frozen cells of
-  the merge's and registers' cones with 3,518 new ones, whose nets the
-  router lengthened in the congested merge area. The routed repair round on
-  the ECO chip, added after 32cbeda, takes setup to -3.41 ns in the flow's
-  extraction (run eco-3) and has not been signed off. A smaller netlist
-  difference is the next step.
-- every open item of the frozen chip, which the ECO inherits
+- every open item of the frozen chip, which the ECO inherits: the scan-in
+  link (-0.742 ns), the test-mode `vid_clk` output (-0.447 ns), the window A
+  scan link's hold (-0.019 ns), clock fanout, clock slew, test-mode port
+  skew and the bond pads' `tool:` row
+- func setup at `u_merge/next_seq[15]` (-0.130 ns): a frozen path that the
+  ECO's placement repair lengthened by a buffer for new loads; the last
+  stage (`eco/eco_last.tcl`) took it from -0.64 ns, and its resizer reads
+  the nets it changes by their placement estimate, so its own view said
+  +0.34 ns
+- slew and capacitance on three of the ECO's nets: `u_filter_a/frame[3]`,
+  whose 674 um net routes 3,619 um around the window macros (721.8 fF), and
+  a buffer that the last stage added (380.9 fF against 300)
+- the scan test does not reach the 146 new flops, which stay out of the
+  chains so that the frozen chains keep their place (review row E6)
 
 ## Building and testing
 
@@ -196,7 +188,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the testbench, coverage and mutants through `signoff run --only
-lock,design,bench,mutants,coverage`, the flow through placement and setup
+lock,design,bench,mutants,coverage`, the proof that the ECO patch equals
+the reviewed one (`eco/patch_equiv.sh`), the flow through placement and setup
 repair, the placed timing figures in both modes, `signoff run --early` on
 the placed database, the floorplan check (`scripts/check_floorplan.tcl`)
 and the pad list (`scripts/pad_list.tcl`). CI takes about 15 minutes.
@@ -214,8 +207,10 @@ routed chip with its extraction (`make route-repair`), runs
 then the project's own checks (`make own-checks`). In run release-1 it took 71
 minutes to the base GDS, 26 for the routed repair and 58 for the ECO chip
 at eight threads, and about 70 for each sign-off run at four, so it runs
-outside CI. It then builds the ECO
-chip on the frozen chip (`make eco`), with its own routed repair round,
+outside CI (run eco-4: about 100 minutes to the repaired frozen chip, and
+about 85 for the ECO chip with its last stage). It then builds the ECO
+chip on the frozen chip (`make eco`), with its own routed repair round and
+last func repair,
 signs it off with `signoff/oystercatcher_eco.toml` and runs the ECO checks.
 The frozen chip is signed off while the ECO chip is built, and every other
 sign-off run follows alone, since a run holds up to 24 GB and two at once
@@ -233,7 +228,9 @@ run's log is in `build/reports/signoff/`.
 | `make signoff` | GDS, routed repair, the full sign-off and the project's own checks, then the ECO chip, its sign-off and checks (`RELEASE=1` adds the release-bar runs) |
 | `make own-checks` | scan shift, four-state simulation, pad list, floorplan, clocks, grid current density |
 | `make eco-rtl`, `make eco-bench`, `make eco-formal` | the ECO's patched copy, its bench, mutants and coverage, and the merge's proof on it |
-| `make eco` | the ECO chip on the frozen routed chip (flow variant `eco`), and its routed repair round (`eco_fix`) |
+| `make eco` | the ECO chip on the frozen routed chip (flow variant `eco`), its routed repair round (`eco_fix`) and the last func repair at slow (`eco_last`, the ECO chip that is signed off) |
+| `make eco-equiv` | the proof that `eco/stale_filter.patch` gives the changed modules the function of the reviewed patch |
+| `make eco-image` | the ECO chip's picture (`doc/images/routed_eco.png`) |
 | `make eco-checks` | frozen cells in place, macros and pads, outline, and read-to-write latency on the ECO netlist |
 | `make handoff` | from the ECO chip: GDS, netlist, SPEF, LEF and Liberty at slow, typical and fast, and the SDC of each mode, in `build/handoff/` |
 | `make cells` | cells per instance of the synthesized netlist |
