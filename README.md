@@ -21,7 +21,8 @@ flow is unchanged since 32cbeda) and the ECO chip was built on it.
   pass except the clock report and the floorplan check, both listed.
 - The ECO chip with the stale-packet filter keeps outline, pads, macros and
   latency, with 99.35% of the frozen standard cells in place. Its
-  equivalence, RTL and frozen checks now pass (they failed at release 1.0),
+  frozen, equivalence and RTL checks pass (the last two failed at release
+  1.0),
   and func setup misses only at the frozen chip's scan-in link (-0.742 ns)
   and at one merge register (-0.130 ns). It is not signed off: its
   open items are the frozen chip's, plus that register and the slew and
