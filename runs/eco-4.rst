@@ -248,9 +248,16 @@ Not done
 --------
 
 - The remaining ECO misses of its own: ``next_seq[15]`` and the three nets
-  whose slew and capacitance ``eco/eco_last.tcl`` reads by their placement
-  estimate once it has changed them. A second pass of the stage on its own
-  extraction, or buffers placed by the ECO for new loads so that frozen
-  critical loads stay on their driver, are the next attempts; neither was
-  built.
+  whose slew and capacitance ``eco/eco_last.tcl`` leaves. A trial second
+  pass of the stage on the signed-off chip's own extraction (flow variant
+  ``eco_last2``, run by hand with ``ECO_LAST_FROM=eco_last``, not in the
+  Makefile, not signed off) rerouted 16 nets with 0 violations, and in the
+  flow's extraction at slow left func setup only at the scan-in link (TNS
+  -0.74 ns, ``next_seq[15]`` met), but ``u_filter_a/frame[3]`` stayed at
+  722 fF with 2.96 ns at its two new inputs, ``fanout19824`` at 0.39 pF,
+  and two buffers of that pass added 0.34 pF and 2.57 ns misses of their
+  own. Its repair reported 25 capacitance misses and buffered 31 nets, yet
+  left ``frame[3]``, whose cause is not yet read. Buffers placed by the ECO
+  for new loads, so that frozen critical loads stay on their driver, are
+  the other next attempt; not built.
 - No single ``make signoff`` from a clean checkout at one commit.
