@@ -997,7 +997,12 @@ to a long one needs hold delay at that point, so the chains are stitched in
 eight bands of equal count from north to south, and within each band the
 receive flops come first, next to the scan-in pads, followed by the SPI, core
 and pixel flops, each walked in 40 um columns. A chain then changes domain at
-most three times.
+most three times. Every chain starts on a receive or SPI flop, so that the
+link from its scan-in pin ends on a short tree: its hold delay at the fast
+corner then still fits the ``func`` bound of the link at the slow corner. A
+band that holds no such flop takes, as its head, the receive or SPI flop
+nearest to its scan-in pad from another band whose own head stays a receive
+or SPI flop; the two chains then differ by up to two flops.
 
 Three timing modes are signed off. ``func`` has the functional clocks with
 ``test_mode`` and ``scan_en`` at 0. ``shift`` has ``test_mode`` and

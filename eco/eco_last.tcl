@@ -53,9 +53,82 @@ foreach net [$block getNets] {
 
 # Sign-off found the frame bit 3 of filter A at 722 fF, routed around the
 # congested centre column (run eco-4), so slew and capacitance are repaired
-# first, at the margins of the repair round.
-set_dont_use $::env(DONT_USE_CELLS)
+# first, at the margins of the repair round. A buffer that the repair adds
+# here gets a new net, which the router may lead around the window macros as
+# well: in a trial second pass of this stage (run eco-4), two new sg13g2_buf_1
+# reached 381 fF against their 300 fF. The stage therefore buffers with
+# sg13g2_buf_2 and larger.
+set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1]
 log_cmd repair_design -slew_margin 20 -cap_margin 20
+
+# repair_design reads a net's capacitance from the extraction but sizes its
+# buffering from the placement's Steiner tree, so a net that the router led
+# around the macros keeps its load: frame[3] spreads over 674 um and is
+# routed over 3,620 um, east of window B, north along the centre column and
+# back west over Metal5 (run eco-4), and the repair left it at 722 fF. Each
+# such net gets an sg13g2_buf_4 (1.2 pF limit) beside its driver for all its
+# loads, or its driver the next size if it is a buffer, ahead of the timing
+# repair. Nets within 10% of their cap or slew
+# limit in the extraction count; pad pins, whose limits sign-off replaces,
+# and clock nets do not.
+proc eco_load_violators {} {
+  set report $::env(RESULTS_DIR)/eco_load_violators.rpt
+  report_check_types -max_capacitance -max_slew -violators -digits 4 > $report
+  set text [exec cat $report]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if { [llength $line] < 4 || ![regexp {^[^ ]+/[^ /]+$} [lindex $line 0]] } {
+      continue
+    }
+    lassign $line name limit value
+    if { ![string is double -strict $limit] || ![string is double -strict $value] || $value < 0.9 * $limit } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" || [string match u_pad_* $name] } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" } {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if { [$db_net getSigType] eq "CLOCK" || [$db_net isSpecial] } {
+      continue
+    }
+    set drivers {}
+    foreach iterm [$db_net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lappend drivers $iterm
+      }
+    }
+    if { [llength $drivers] != 1 || [[[[lindex $drivers 0] getInst] getMaster] isBlock] } {
+      continue
+    }
+    dict set nets [$db_net getName] [list $net [lindex $drivers 0]]
+  }
+  return $nets
+}
+set load_nets [eco_load_violators]
+set count 0
+dict for {name entry} $load_nets {
+  lassign $entry net driver
+  set inst [$driver getInst]
+  lassign [$inst getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[$inst getMaster] getName]
+  if { [regexp {^sg13g2_buf_(2|4|8)$} $master unused size] } {
+    set larger sg13g2_buf_[expr { 2 * $size }]
+    utl::info FLW 842 "extracted load: $name ($master) becomes an $larger"
+    $inst swapMaster [[ord::get_db] findMaster $larger]
+    continue
+  }
+  utl::info FLW 842 "extracted load: $name ($master) gets an sg13g2_buf_4"
+  insert_buffer -net $net -buffer_cell sg13g2_buf_4 -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name eco_load_buf_$count -net_name eco_load_net_$count
+  incr count
+}
+utl::info FLW 843 "$count nets buffered for their extracted load"
 # The resizer judges the nets that it creates or resizes by their placement
 # estimate. A first run of this stage without margin reached +0.02 ns in its
 # own view, and the rerouted chip's extraction then gave -0.39 ns at

@@ -22,7 +22,7 @@ set heads {}
 foreach port {rxa_data[0] rxa_data[1] rxa_data[2] rxa_data[3] rxb_data[0] rxb_data[1] rxb_data[2] rxb_data[3]} {
   lassign [scan_pad_net $block $port p2c] pad net
   lassign [$pad getLocation] x y
-  lappend heads [list $port $net $y]
+  lappend heads [list $port $net $y $x]
 }
 
 # chain tails, the scan input of the mux in front of each video pad
@@ -144,6 +144,55 @@ for {set band 0} {$band < 8} {incr band} {
   set walk [lsort -integer -index 1 $walk]
   set walk [lsort -integer -index 3 $walk]
   lappend chains [lmap step $walk {lindex $step 0}]
+}
+
+# A chain must start on a receive or SPI flop. In test mode their trees are
+# short (about 1.0 ns from the pin at fast against 2.1 ns for the core tree),
+# so the scan-in link needs little hold delay, and that delay still fits the
+# functional bound on the link at slow. A band with no such flop takes the
+# receive or SPI flop nearest to its scan-in pad from another band that keeps
+# one at its own head; that chain grows by one flop and the other shrinks.
+proc head_rank {inst} {
+  return [dict get {rxa 0 rxb 0 spi 1 core 2 pix 3} [clock_domain $inst]]
+}
+for {set k 0} {$k < 8} {incr k} {
+  set chain [lindex $chains $k]
+  if {[head_rank [lindex $chain 0]] <= 1} {
+    continue
+  }
+  lassign [lindex $heads $k] port unused pad_y pad_x
+  set best ""
+  foreach other {0 1 2 3 4 5 6 7} {
+    if {$other == $k} {
+      continue
+    }
+    set donor [lindex $chains $other]
+    if {[head_rank [lindex $donor 0]] > 1} {
+      continue
+    }
+    # every flop of the donor's receive and SPI part but its head
+    for {set i 1} {$i < [llength $donor] - 1} {incr i} {
+      set inst [lindex $donor $i]
+      if {[head_rank $inst] > 1} {
+        break
+      }
+      set box [$inst getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pad_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pad_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $other $i]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "scan_stitch: no receive or SPI flop left for the head of the $port chain"
+  }
+  lassign $best distance other i
+  set donor [lindex $chains $other]
+  set inst [lindex $donor $i]
+  lset chains $other [lreplace $donor $i $i]
+  lset chains $k [linsert $chain 0 $inst]
+  puts [format "scan chain %s: head %s (%s) taken from band %d, %.0f um from the pad" $port [$inst getName] \
+    [clock_domain $inst] $other [expr {$distance / double([$block getDbUnitsPerMicron])}]]
 }
 
 # The last flop of a chain must be fed by logic, so that no chain ends on a
