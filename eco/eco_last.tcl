@@ -8,7 +8,8 @@
 # a time, with the round's own extraction at sign-off's capacitance factor;
 # the resizer sizes and buffers the missing paths, new and resized cells are
 # legalized with every other cell locked, and only the nets whose pins or
-# cells changed are rerouted. Hold is not repaired here: sign-off judges it.
+# cells changed are rerouted. Hold is repaired in func at the slow corner
+# only (below); sign-off judges the other corners.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -136,8 +137,17 @@ utl::info FLW 843 "$count nets buffered for their extracted load"
 # repair keeps 0.4 ns of setup margin.
 log_cmd repair_timing -setup -verbose -max_passes 50 -repair_tns 100 -setup_margin 0.4
 
+# Hold in func at the slow corner: the frozen chip of run route-6 missed it by
+# 0.049 ns at slow (0.005 at typical, 0.004 at fast) at one window A tag
+# flop fed from filter A, whose gated leaves are clocked late, and its
+# routed repair round, in the flow's two-corner session, left it. The tag
+# flops' hold misses are worst at slow, so the slow corner that this stage
+# reads finds them; the repair adds delay only where setup allows it.
+log_cmd repair_timing -hold -hold_margin 0.05 -setup_margin 0.1 -verbose
+
 puts "func at slow after the repair"
 report_worst_slack -max
+report_worst_slack -min
 report_tns
 
 # placement of new and resized cells only
