@@ -133,7 +133,15 @@ pad-list: $(PLACED)
 	ODB_FILE=$(PLACED) openroad -exit -no_init scripts/pad_list.tcl
 
 # the test command of the README
-ci: bench eco-equiv place placed-timing early check-floorplan pad-list
+ci: bench eco-equiv open-rows place placed-timing early check-floorplan pad-list
+
+# doc/open_rows.rst is generated from signoff/pending (scripts/open_rows.py)
+.PHONY: open-rows
+open-rows:
+	mkdir -p build
+	python3 scripts/open_rows.py signoff/pending > build/open_rows.rst
+	cmp build/open_rows.rst doc/open_rows.rst || { echo "doc/open_rows.rst differs from signoff/pending:" \
+		"run python3 scripts/open_rows.py signoff/pending > doc/open_rows.rst"; exit 1; }
 
 # sign-off of the finished chip
 FINAL = $(CHIP)/6_final.odb

@@ -255,9 +255,14 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
      - The test clock muxes are fed from the ``core_clk`` pad, hold is
        repaired in each test mode in a session of its own after the tree
        and again on the routed chip, and the removal delay for ``rst_n``
-       goes on the reset bypass inputs only.
+       goes on the reset bypass inputs only. Every chain starts on a
+       receive or SPI flop (``flow/scan_stitch.tcl``), so that the hold
+       delay of its scan-in link fits the link's func bound at slow.
      - run route-3 (hold -0.033 ns at one window scan link, removal
-       -0.025 ns at two synchronizer stages), run route-4
+       -0.025 ns at two synchronizer stages), run route-4; run route-6
+       (the scan-in links meet func setup, worst +0.130 ns, where runs
+       route-3 to release-1 missed by 0.742 ns at ``rxb_data[2]``'s
+       core-flop head)
    * - A6
      - Two line-buffer macro pairs stood 0.19 um apart, and DRC found 80
        M4.b and 132 NW.b1 markers between them (run route-1).
@@ -410,8 +415,12 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
        of the reviewed patch (``make eco-equiv``). The difference proves every
        kept cone with ABC's ``cec`` and also takes frozen nets of proved equal
        function: 1,301 cells added and 309 removed. A last stage on the
-       routed ECO chip (``eco/eco_last.tcl``) repairs func at the slow corner.
+       routed ECO chip (``eco/eco_last.tcl``, two rounds since run eco-5)
+       repairs func at the slow corner and buffers nets whose extracted
+       load nears its limit.
      - run eco-4: ``equiv``, ``rtl`` and ``frozen`` pass on the ECO chip,
        99.35% of frozen cells in place, func setup -0.13 ns at one merge
        register in the flow's extraction besides the frozen chip's scan-in
-       links
+       links; run eco-5: no slew or capacitance miss on the ECO's nets,
+       func hold met, func setup -0.018 ns at one merge register at
+       sign-off

@@ -349,6 +349,11 @@ kept off the resets, and ``vid_data[7:0]`` show the chains.
      - 8,295
      - 1,036 and 1,037
      - floorplan check on the placement
+   * - route-6
+     - 8
+     - 8,295
+     - 1,036 to 1,038 (``rxb_data[2]``'s chain 1,038)
+     - floorplan check and shift simulation of the final netlist
 
 A bit applied before edge *i* of ``core_clk`` leaves on the chain's output
 after edge *i* + *L* - 1, where *L* is the chain's length. The tester drives
@@ -376,7 +381,9 @@ that clock tree cells without delay cause no race. Every chain must deliver
 its pattern after exactly its traced length. It passed on the final netlist
 of run route-1 (1,445 shift cycles) and on that of run route-3 at
 ``SLOTS`` = 8 (eight chains of 1,036 and 1,037 flops, 8,295 scan flops, 1,293
-shift cycles).
+shift cycles), and on that of run route-6 (1,036 to 1,038 flops, 1,294 shift
+cycles). Since run route-6 every chain starts on a receive or SPI flop
+(Specification, Test).
 The project has no capture patterns and no simulation of a capture cycle.
 
 Known limits
@@ -406,127 +413,17 @@ Open rows
 ---------
 
 Each row of ``signoff/pending`` is listed with its figure, the run that gave
-it and its cause. The key prefix ``oystercatcher:`` is left out; a key
-without a colon names one of the project's own scripts.
+it and its cause. The tables below are generated from that file by
+``scripts/open_rows.py``; the key prefix is left out, and a key without a
+colon names one of the project's own scripts.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
+.. include:: open_rows.rst
 
-   * - Row
-     - Figure and cause
-   * - ``slack:setup/func/slow_1p08V_125C``
-     - -0.742 ns at 3 of 17,640 endpoints (0.805 ns in all) in runs
-       route-4 and release-1, -0.742 ns at 1 in run route-3: the scan-in
-       links from the receive data pins to chain heads' SCD (worst
-       rxb_data[2] to u_filter_b/bytes_needed[12]), which the func
-       constraints bound at 9.708 ns from the receive input delay of 4 ns,
-       while shift hold puts delay cells on the same links against the
-       chain heads' test clock. Every register-to-register path meets
-       setup at slow.
-   * - ``routing:top_layer``
-     - tool: the check counts the 72 signal pads' bond-pad pins on
-       TopMetal2 as signal nets above Metal5 (core_clk on TopMetal2 at
-       1286.000 105.000 um and 71 more), again in run release-1. On a chip
-       with a pad ring the ports are bond pads on the top metal.
-       scripts/check_floorplan.tcl finds no signal routing above Metal5
-       and stands in.
-   * - ``clock_report``
-     - scripts/clock_report.tcl on runs route-3, route-4 and release-1:
-       core_clk skew 0.841 ns at slow and 0.604 ns at fast against 0.4 ns;
-       clock pin slew worst 0.208 ns at slow at 10 of 8,311 pins (window A
-       tag flops); macro leads 0.529 to 1.171 ns at slow (two window B
-       macros over 1.1 ns) and 0.28 to 0.45 ns at fast for most macros,
-       since a lead built of cells shrinks with them and none reaches 0.5
-       ns at fast.
-   * - ``check_floorplan``
-     - scripts/check_floorplan.tcl on the routed chips of runs route-3,
-       route-4 and release-1: utilization 55.32% against 52% (51.5 to
-       53.5) after the tree (938 balancing buffers among its cells),
-       repair and diodes, and the receive strip 50.6% placed against at
-       most 50%. Every other item passes.
-   * - ``merge_proof``
-     - formal/latency.sby (bounded, outside sign-off and CI) fails at step
-       20 on the frozen RTL, at 8 and at 16 slots: after a path reset the
-       slot of a packet still being read can take a new packet, which the
-       merge keeps hidden until the old reads end, so a loss that falls
-       due meanwhile declares a number lost while a window holds it
-       (runs/bench-1.rst). The stale-packet ECO patch now carries the fix
-       (play_mask_a and play_mask_b lift once play_gone is set), and on
-       the patched copy formal/latency_eco.sby (make eco-formal) passes to
-       depth 24 (runs/eco-1.rst). The item stays open until the ECO is in
-       the database; no bench case reaches the fault at the pins.
-   * - ``slack:output_setup/shift/slow_1p08V_125C``
-     - -0.447 ns in runs route-4 and release-1 (-0.661 ns in route-3):
-       vid_clk, forwarded from the falling edge of core_clk in test mode,
-       leaves after the tester's 8.8 ns, through the test clock mux and
-       the delay cells that align vid_clk with the video output flops in
-       func (flow/clock_video.tcl, flow/route_video_clock.tcl).
-   * - ``slack:output_setup/capture/slow_1p08V_125C``
-     - -0.447 ns in runs route-4 and release-1, the same vid_clk path as
-       in shift.
-   * - ``slack:hold/shift/*``
-     - -0.033 ns at slow and -0.035 ns at typical in runs route-3, route-4
-       and release-1, one scan link inside window A (dout_q[3][9] to
-       tags[390] SCD), left by the routed repair's 0.05 ns margin after
-       rerouting.
-   * - ``slack:hold/capture/*``
-     - -0.033 ns at slow and -0.035 ns at typical in runs route-3, route-4
-       and release-1, the same window A scan link as in shift.
-   * - ``slack:removal/capture/*``
-     - -0.0006 ns at fast in runs route-4 and release-1 at one of 1,942
-       endpoints, rst_n to stage2 of the core reset synchronizer against
-       the core tree in capture (-0.025 ns at two in route-3, before the
-       bypass delay).
-   * - ``electrical:*``
-     - Runs route-3, route-4 and release-1: at slow 1 pin over the slew
-       limit (a line-buffer macro data input, 0.603 ns against 0.595), 2
-       over the capacitance limit (worst 351.8 fF against 300 in route-4),
-       and 6 clock nets over the fanout limit of 8 (16 at the roots of
-       spi_clock and of the line buffer's odd clock gate, 13 at the
-       core_clk pad, 9 to 12 at three trunk branch points). Twin buffers
-       on the routed chip removed them but moved clock arrivals that the
-       repair then misjudged, so hold failed by up to 0.144 ns (run
-       route-5); the split belongs in the tree stage.
-   * - ``clocks:port_skew/*``
-     - 1.63 ns at slow in shift and 1.65 ns in capture against 1.2 in runs
-       route-3, route-4 and release-1: the test clock muxes of the SPI and
-       receive domains are fed from the core_clk pad, so their port
-       registers are clocked at 2.1 ns while the core's port registers
-       average 3.8 ns through the trunk.
-   * - ``clocks:slew/*``
-     - 184 ps at typical against 150 ps at 9 of 8,295 clock pins in runs
-       route-4 and release-1 (7 in route-3), window A tag flops (569 ps at
-       305 pins in run route-1).
-
-The chip with the stale-packet ECO (flow variant ``eco_last``, run eco-4)
-has rows of its own under the prefix ``oystercatcher_eco:``. It inherits
-every row above except the removal miss and the frozen chip's own slew and
-capacitance pins, and its sign-off equivalence, RTL and frozen checks pass.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
-
-   * - ``slack:setup/func/slow_1p08V_125C``
-     - -0.742 ns at the frozen chip's scan-in link and -0.130 ns at
-       ``u_merge/next_seq[15]``, a frozen path that the ECO's placement
-       repair lengthened by a buffer for new loads (run eco-4).
-   * - ``slack:output_setup/shift`` and ``capture``
-     - -0.447 ns, the frozen chip's ``vid_clk`` path in test mode.
-   * - ``slack:hold/shift/*`` and ``hold/capture/*``
-     - -0.019 ns at slow and -0.029 ns at typical, the frozen chip's window
-       A scan link.
-   * - ``electrical:*``
-     - the frozen chip's 6 clock nets over the fanout limit; 3 slew pins
-       (2.964 ns against 2.507) and 4 capacitance pins on the ECO's nets,
-       worst ``u_filter_a/frame[3]`` at 721.8 fF against 600, whose net
-       routes around the window macros.
-   * - ``clocks:port_skew/*`` and ``clocks:slew/*``
-     - 1.661 ns (shift) and 1.684 ns (capture) against 1.2; 177 ps at
-       typical at 10 of 8,441 clock pins.
-   * - ``routing:top_layer``
-     - ``tool:`` the bond pads' pins on TopMetal2, as on the frozen chip.
+The chip with the stale-packet ECO (flow variant ``eco_last``) has rows of
+its own. It inherits the frozen chip's test-mode ``vid_clk`` output, the
+window A scan links' hold, the clock fanout, clock slew and test-mode port
+skew and the bond pads' ``tool:`` row, and its sign-off equivalence, RTL and
+frozen checks pass.
 
 The views from ``make handoff`` are those of this chip, with these
 figures, so they serve integration trials and not sign-off.

@@ -639,11 +639,16 @@ ECO chip is routed, it gets the frozen chip's routed repair round with its
 own extraction (flow variant ``eco_fix``): func repair, hold in each test
 mode, and a reroute of the changed nets. That round leaves the clock tree
 and the scan-in links' delay cells as they are. A last stage
-(``eco/eco_last.tcl``, flow variant ``eco_last``) then reads func alone at
-the slow corner with that round's extraction, repairs slew, capacitance and
-setup with 0.4 ns of setup margin (the error of the resizer's placement
-estimate on the nets that it changes, run eco-4), leaves the scan-in links
-out, and reroutes the changed nets. That chip is signed off and handed on.
+(``eco/eco_last.tcl``) then reads func alone at the slow corner with the
+chip's own extraction, repairs slew and capacitance, gives every net within
+10% of its load limits in the extraction a buffer beside its driver (the
+resizer plans buffering on the placement's tree, which misses a route that
+runs around the macros), repairs setup with 0.4 ns of margin (the error of
+the resizer's placement estimate on the nets that it changes, run eco-4)
+and func hold at the slow corner, leaves the scan-in links out, and
+reroutes the changed nets. It runs twice, as flow variant ``eco_pass`` and
+then ``eco_last`` on ``eco_pass``'s extraction (run eco-5). The chip of the
+second round is signed off and handed on.
 
 Timing budgets
 --------------

@@ -88,3 +88,101 @@ In the first round the ``next_seq[15]`` path still runs through
 ``u_merge/_5776_``, an ``sg13g2_nand2_2`` driving 373 fF of wire (1.84 ns of
 slew) into an ``sg13g2_o21ai_1``; the second round, on the first round's
 extraction, repairs it.
+
+ECO build on route-6's frozen chip
+----------------------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` at commit 7dfc8dd built
+the ECO chip while the frozen chip was signed off. The plan was that of
+run eco-4 (the synthesis of both netlists unchanged): 1,301 cells added,
+309 removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (flow variant)
+     - time
+     - result
+   * - placement, repair, routing, antennas, report (``eco``)
+     - 28 min
+     - 1,388 cells added (72 ties, 15 clock leaves), after the repair
+       1,712 added, 339 removed, 100 resized, 27 of 58,769 frozen
+       standard cells moved; 2,721 nets rerouted, 0 routing violations
+       after two antenna rounds
+   * - routed repair round (``eco_fix``)
+     - 20 min
+     - ``eco/eco_netlist.py --check``: 29,159 inputs compared, 0
+       different
+   * - last stage, first round (``eco_pass``)
+     - 17 min
+     - 3 nets for their extracted load (``u_filter_a/eco_net_287``, a
+       line-buffer data input's ``sg13g2_buf_4`` made an ``sg13g2_buf_8``,
+       ``aged_a[3]``); setup repair -0.21 to +0.33 ns in its view, no hold
+       miss at slow; 113 nets rerouted; func at slow +0.03 ns in its
+       extraction
+   * - last stage, second round (``eco_last``)
+     - 14 min, and GDS
+     - 1 net for its extracted load (``lb_wr_data[24]``); 19 nets
+       rerouted, 0 routing violations; func at slow -0.020 ns at
+       ``next_seq[15]`` in its extraction; ``eco_netlist.py --check`` 0
+       different
+
+``make eco-checks``: 59,575 of 59,957 frozen standard cells in place
+(99.36%; 339 removed, 43 moved, 151 resized, 1,945 added), 12 macros and
+373 pad cells in place, outline unchanged; latency 7 core cycles at most.
+
+Sign-off
+--------
+
+``signoff run signoff/oystercatcher_eco.toml -j 4 --record``, after the
+frozen chip's run, 75 minutes::
+
+  SIGNOFF OPEN oystercatcher_eco (not signed off): 26 passed; open: routing, slack, clocks, electrical; not applicable: rebuilt, levels, faults, record
+
+``equiv``, ``rtl``, ``frozen``, DRC (0 markers), LVS (26 of 26), gatesim
+(22 of 22), mutants, IR drop (0.457%) and power (73.52 mW) pass; ``record``
+wrote the ECO's figures to ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - eco-5
+     - eco-4
+   * - func setup at slow
+     - -0.0177 ns at ``next_seq[15]`` (1 of 17,790 endpoints); the
+       scan-in links met
+     - -0.742 ns (scan-in link) and -0.130 ns (``next_seq[15]``)
+   * - func hold
+     - met at every corner
+     - met
+   * - shift and capture hold
+     - -0.071 ns at slow, -0.066 at typical, -0.021 at fast at one window A
+       scan link (``u_merge/look_stamp_a[16]`` to ``u_window_a/tags[423]``
+       SCD)
+     - -0.019 ns at slow, -0.029 at typical (another window A scan link)
+   * - slew and capacitance
+     - none
+     - 3 slew pins (2.964 ns), 4 capacitance pins (721.8 fF)
+   * - fanout
+     - the frozen tree's 6 clock nets
+     - the same
+   * - test-mode ``vid_clk``, port skew, clock slew
+     - -0.401 ns; 1.661 ns; 171 ps at 5 pins
+     - -0.447 ns; 1.661 and 1.684 ns; 177 ps at 10 pins
+   * - wire, power, IR drop
+     - 6.06 m, 73.52 mW, 0.457%
+     - 6.06 m, 73.52 mW, not listed here
+
+Every miss lies under an ``oystercatcher_eco`` row of ``signoff/pending``.
+
+Trial: a third round
+--------------------
+
+A third round of the last stage on this chip, by hand as flow variant
+``eco_try3`` with six threads (not signed off), buffered no net for its
+extracted load, repaired setup to +0.33 ns in its own view and rerouted 14
+nets with 0 violations. Its own extraction read func at slow +0.08 ns,
+func hold +0.07 ns at slow and +0.05 ns at fast, and no load miss; the
+window A scan link's shift hold stayed at -0.071 ns (slow) and -0.021 ns
+(fast), since the stage repairs hold in func only.

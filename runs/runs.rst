@@ -212,3 +212,30 @@ macros.
      - 0 router violations (ECO)
      - 99.35% of frozen cells in place
      - `eco-4 <eco-4.rst>`_
+   * - route-6
+     - 7dfc8dd (frozen RTL of 2f91518; scan stitch with a receive or SPI
+       head on every chain)
+     - frozen chip rebuilt from placement and signed off (FAIL on two
+       ``slack`` rows written while it ran; ``slack`` alone with them
+       OPEN); trial of the ECO's last stage on it
+     - -0.155 (func, ``next_seq[15]``); scan-in links met (+0.130);
+       -0.413 (test-mode ``vid_clk``)
+     - -0.180 (func, 2 endpoints)
+     - -0.049 (func and test modes, window A tag flops, at slow)
+     - 0
+     - 0 router violations, DRC 0 markers
+     - 1,095,918 um2 of cells, 55.33%
+     - `route-6 <route-6.rst>`_
+   * - eco-5
+     - 7dfc8dd, on route-6's chip
+     - ECO chip with the extracted-load repair and the last stage in two
+       rounds, to GDS and sign-off (SIGNOFF OPEN, 26 passed); a third round by
+       hand
+     - -0.018 (``next_seq[15]``); +0.08 after a third round (flow's
+       extraction)
+     - -0.018
+     - -0.071 (test modes, one window A scan link); func met
+     - 0 (no slew or capacitance pin)
+     - 0 router violations
+     - 99.36% of frozen cells in place
+     - `eco-5 <eco-5.rst>`_

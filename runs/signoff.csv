@@ -1,29 +1,29 @@
 name,figure,value
 oystercatcher,bench_drain_words_per_kcycle,994
-oystercatcher,cell_area_um2,1.0959e+06
+oystercatcher,cell_area_um2,1.09592e+06
 oystercatcher,core_area_um2,7.70744e+06
 oystercatcher,die_area_um2,1.20652e+07
 oystercatcher,excepted_endpoints,17732
 oystercatcher,exceptions,31
-oystercatcher,hold_slack_ns,-0.035367
+oystercatcher,hold_slack_ns,-0.048802
 oystercatcher,max_delays_ns,82.884
 oystercatcher,period_ns,9.708
-oystercatcher,power_mw,72.5716
-oystercatcher,setup_slack_ns,-0.742102
+oystercatcher,power_mw,72.5909
+oystercatcher,setup_slack_ns,-0.413028
 oystercatcher,synth_cells,38791
 oystercatcher,timed_endpoints,56809
-oystercatcher,wire_length_um,5.73213e+06
+oystercatcher,wire_length_um,5.7411e+06
 oystercatcher_eco,bench_drain_words_per_kcycle,994
-oystercatcher_eco,cell_area_um2,1.12138e+06
+oystercatcher_eco,cell_area_um2,1.12135e+06
 oystercatcher_eco,core_area_um2,7.70744e+06
 oystercatcher_eco,die_area_um2,1.20652e+07
 oystercatcher_eco,excepted_endpoints,17740
 oystercatcher_eco,exceptions,31
-oystercatcher_eco,hold_slack_ns,-0.029304
+oystercatcher_eco,hold_slack_ns,-0.071118
 oystercatcher_eco,max_delays_ns,82.884
 oystercatcher_eco,period_ns,9.708
-oystercatcher_eco,power_mw,73.5161
-oystercatcher_eco,setup_slack_ns,-0.742355
+oystercatcher_eco,power_mw,73.5192
+oystercatcher_eco,setup_slack_ns,-0.401306
 oystercatcher_eco,synth_cells,39638
 oystercatcher_eco,timed_endpoints,57405
-oystercatcher_eco,wire_length_um,6.06069e+06
+oystercatcher_eco,wire_length_um,6.06111e+06
