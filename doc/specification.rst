@@ -646,9 +646,10 @@ resizer plans buffering on the placement's tree, which misses a route that
 runs around the macros), repairs setup with 0.4 ns of margin (the error of
 the resizer's placement estimate on the nets that it changes, run eco-4)
 and func hold at the slow corner, leaves the scan-in links out, and
-reroutes the changed nets. It runs twice, as flow variant ``eco_pass`` and
-then ``eco_last`` on ``eco_pass``'s extraction (run eco-5). The chip of the
-second round is signed off and handed on.
+reroutes the changed nets. It runs three times, as flow variants
+``eco_pass``, ``eco_pass2`` and ``eco_last``, each on the extraction of the
+round before (run eco-5). The chip of the third round is signed off and
+handed on.
 
 Timing budgets
 --------------

@@ -62,13 +62,16 @@ $(ECO_FIX_RESULTS)/6_final_sealed.gds: $(ECO_RESULTS)/6_final.odb $(STAMPS)/rout
 		--hold u_pad_scan_en/p2c=0 u_pad_test_mode/p2c=0 --liberty $(ECO_LIBERTY)
 
 # The last setup misses and load misses of the ECO chip, in func alone at the
-# slow corner on the chip's own extraction (eco/eco_last.tcl), in two rounds:
-# flow variant eco_pass from the repair round, then flow variant eco_last from
-# eco_pass, the chip that is signed off and handed on. Each round's rerouted
-# nets read longer in the next extraction than in the placement estimate that
-# the resizer judged them by, and the second round repairs those (runs eco-4
-# and eco-5).
+# slow corner on the chip's own extraction (eco/eco_last.tcl), in three
+# rounds: flow variant eco_pass from the repair round, eco_pass2 from
+# eco_pass and eco_last from eco_pass2, each on the extraction of the one
+# before; eco_last is the chip that is signed off and handed on. Each round's
+# rerouted nets read longer in the next extraction than in the placement
+# estimate that the resizer judged them by: in run eco-5 the worst func path
+# at slow read +0.03 ns after the first round, -0.018 ns at sign-off after
+# the second and +0.08 ns after a third in the flow's extraction.
 ECO_PASS_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/oystercatcher/eco_pass
+ECO_PASS2_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/oystercatcher/eco_pass2
 
 # $(1) results of the round, $(2) its variant, $(3) the chip it starts from,
 # $(4) that chip's variant
@@ -86,8 +89,11 @@ $(ECO_PASS_RESULTS)/6_final.odb: $(ECO_FIX_RESULTS)/6_final_sealed.gds eco/eco_l
 		constraints/oystercatcher_func.sdc constraints/oystercatcher_functional.sdc
 	$(call eco_last_round,$(ECO_PASS_RESULTS),eco_pass,$(ECO_FIX_RESULTS),eco_fix)
 
-$(ECO_LAST_RESULTS)/6_final_sealed.gds: $(ECO_PASS_RESULTS)/6_final.odb
-	$(call eco_last_round,$(ECO_LAST_RESULTS),eco_last,$(ECO_PASS_RESULTS),eco_pass)
+$(ECO_PASS2_RESULTS)/6_final.odb: $(ECO_PASS_RESULTS)/6_final.odb
+	$(call eco_last_round,$(ECO_PASS2_RESULTS),eco_pass2,$(ECO_PASS_RESULTS),eco_pass)
+
+$(ECO_LAST_RESULTS)/6_final_sealed.gds: $(ECO_PASS2_RESULTS)/6_final.odb
+	$(call eco_last_round,$(ECO_LAST_RESULTS),eco_last,$(ECO_PASS2_RESULTS),eco_pass2)
 	$(ORFS) FLOW_VARIANT=eco_last do-gds
 	bash flow/gds_finish.sh $(ECO_LAST_RESULTS)/6_final.gds $(ECO_LAST_RESULTS)/6_final_sealed.gds
 	python3 eco/eco_netlist.py --eco $(ECO_RESULTS)/1_2_yosys.v --check $(ECO_LAST_RESULTS)/6_final.v \
