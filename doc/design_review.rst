@@ -415,12 +415,12 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
        of the reviewed patch (``make eco-equiv``). The difference proves every
        kept cone with ABC's ``cec`` and also takes frozen nets of proved equal
        function: 1,301 cells added and 309 removed. A last stage on the
-       routed ECO chip (``eco/eco_last.tcl``, two rounds since run eco-5)
+       routed ECO chip (``eco/eco_last.tcl``, three rounds since run eco-5)
        repairs func at the slow corner and buffers nets whose extracted
        load nears its limit.
      - run eco-4: ``equiv``, ``rtl`` and ``frozen`` pass on the ECO chip,
        99.35% of frozen cells in place, func setup -0.13 ns at one merge
        register in the flow's extraction besides the frozen chip's scan-in
        links; run eco-5: no slew or capacitance miss on the ECO's nets,
-       func hold met, func setup -0.018 ns at one merge register at
-       sign-off
+       func hold met, func setup met (+0.084 ns at slow) after three
+       rounds

@@ -131,8 +131,8 @@ run eco-4 (the synthesis of both netlists unchanged): 1,301 cells added,
 (99.36%; 339 removed, 43 moved, 151 resized, 1,945 added), 12 macros and
 373 pad cells in place, outline unchanged; latency 7 core cycles at most.
 
-Sign-off
---------
+Sign-off after two rounds
+-------------------------
 
 ``signoff run signoff/oystercatcher_eco.toml -j 4 --record``, after the
 frozen chip's run, 75 minutes::
@@ -176,13 +176,38 @@ wrote the ECO's figures to ``runs/signoff.csv``.
 
 Every miss lies under an ``oystercatcher_eco`` row of ``signoff/pending``.
 
-Trial: a third round
---------------------
+Third round
+-----------
 
 A third round of the last stage on this chip, by hand as flow variant
-``eco_try3`` with six threads (not signed off), buffered no net for its
-extracted load, repaired setup to +0.33 ns in its own view and rerouted 14
-nets with 0 violations. Its own extraction read func at slow +0.08 ns,
-func hold +0.07 ns at slow and +0.05 ns at fast, and no load miss; the
-window A scan link's shift hold stayed at -0.071 ns (slow) and -0.021 ns
-(fast), since the stage repairs hold in func only.
+``eco_try3`` with six threads, buffered no net for its extracted load,
+repaired setup to +0.33 ns in its own view and rerouted 14 nets with 0
+violations; its own extraction read func at slow +0.08 ns, func hold +0.07
+ns at slow and +0.05 ns at fast, and no load miss. ``eco/eco.mk`` then got
+the third round (commit 0eefe96: flow variants ``eco_pass``, ``eco_pass2``
+and ``eco_last``). The second round's database was moved to ``eco_pass2``,
+the variant that the same script and input give it, rather than built
+again, and ``make eco NUM_CORES=8`` built the third round into
+``eco_last``: the same 14 nets and figures as the trial, ``eco_netlist.py
+--check`` 0 different. ``make eco-checks``: 59,572 of 59,957 frozen
+standard cells in place (99.36%; 339 removed, 46 moved, 153 resized, 1,951
+added), macros, pads and outline unchanged, latency 7 core cycles.
+``scripts/scan_shift.sh`` on its netlist: SCAN PASS (8,295 scan flops,
+1,294 shift cycles).
+
+``signoff run signoff/oystercatcher_eco.toml -j 4 --record``::
+
+  SIGNOFF OPEN oystercatcher_eco (not signed off): 26 passed; open: routing, slack, clocks, electrical; not applicable: rebuilt, levels, faults, record
+
+``func`` meets setup at slow (+0.084 ns; the func setup row of
+``signoff/pending`` was removed before the run, from the flow's +0.08 ns)
+and hold at every corner (+0.067 ns at slow, +0.075 at typical, +0.020 at
+fast). ``equiv``, ``rtl``, ``frozen``, DRC (0 markers), LVS, gatesim (22 of
+22), mutants, IR drop (0.457%) and power (73.52 mW) pass. Open, each on a
+row: the test-mode ``vid_clk`` output (-0.401 ns), hold in ``shift`` and
+``capture`` at the window A scan link ``u_merge/look_stamp_a[16]`` to
+``u_window_a/tags[423]`` SCD (-0.071 ns at slow, -0.066 at typical, -0.021
+at fast), clock slew (171 ps at 5 pins), test-mode port skew (1.661 ns), the
+frozen tree's 6 clock nets over the fanout limit and the bond pads'
+``tool:`` row. ``record`` wrote the figures to ``runs/signoff.csv``, and
+the hand-off views were built again from this chip (``make handoff``).

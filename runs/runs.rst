@@ -227,13 +227,12 @@ macros.
      - 1,095,918 um2 of cells, 55.33%
      - `route-6 <route-6.rst>`_
    * - eco-5
-     - 7dfc8dd, on route-6's chip
+     - 7dfc8dd and 0eefe96 (third round), on route-6's chip
      - ECO chip with the extracted-load repair and the last stage in two
-       rounds, to GDS and sign-off (SIGNOFF OPEN, 26 passed); a third round by
-       hand
-     - -0.018 (``next_seq[15]``); +0.08 after a third round (flow's
-       extraction)
-     - -0.018
+       rounds, to GDS and sign-off (SIGNOFF OPEN, 26 passed); then a third
+       round (``make eco``) and its sign-off (SIGNOFF OPEN, 26 passed)
+     - +0.084 after the third round; -0.018 (``next_seq[15]``) after two
+     - 0.000 after the third round; -0.018 after two
      - -0.071 (test modes, one window A scan link); func met
      - 0 (no slew or capacitance pin)
      - 0 router violations

@@ -14,16 +14,16 @@ oystercatcher,synth_cells,38791
 oystercatcher,timed_endpoints,56809
 oystercatcher,wire_length_um,5.7411e+06
 oystercatcher_eco,bench_drain_words_per_kcycle,994
-oystercatcher_eco,cell_area_um2,1.12135e+06
+oystercatcher_eco,cell_area_um2,1.12144e+06
 oystercatcher_eco,core_area_um2,7.70744e+06
 oystercatcher_eco,die_area_um2,1.20652e+07
 oystercatcher_eco,excepted_endpoints,17740
 oystercatcher_eco,exceptions,31
-oystercatcher_eco,hold_slack_ns,-0.071118
+oystercatcher_eco,hold_slack_ns,-0.071016
 oystercatcher_eco,max_delays_ns,82.884
 oystercatcher_eco,period_ns,9.708
-oystercatcher_eco,power_mw,73.5192
+oystercatcher_eco,power_mw,73.5157
 oystercatcher_eco,setup_slack_ns,-0.401306
 oystercatcher_eco,synth_cells,39638
 oystercatcher_eco,timed_endpoints,57405
-oystercatcher_eco,wire_length_um,6.06111e+06
+oystercatcher_eco,wire_length_um,6.06415e+06

@@ -10,11 +10,14 @@ Registers are reached over SPI. The core runs at 103 MHz, with eight
 ![routed chip](doc/images/routed.png)
 
 Release 1.0 is commit 32cbeda (run release-1 of `runs/runs.rst`). It is
-not signed off. The figures below come from runs route-6 and eco-5, made at
-commit 7dfc8dd with `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in the
-working checkout (not a clean one): the frozen chip was built again from
-placement with every scan chain starting on a receive or SPI flop, and the
-ECO chip was built on it with its last stage in two rounds.
+not signed off. The figures below come from runs route-6 and eco-5 in the
+working checkout (not a clean one): at commit 7dfc8dd, `make signoff
+NUM_CORES=8 SIGNOFF_ARGS=--record` built the frozen chip again from
+placement with every scan chain starting on a receive or SPI flop, signed
+it off, and built the ECO chip on it with two rounds of its last stage; at
+commit 0eefe96, `make eco NUM_CORES=8` added the third round, and `make
+eco-checks` and `signoff run signoff/oystercatcher_eco.toml -j 4 --record`
+judged that chip.
 
 - The frozen chip's sign-off read SIGNOFF FAIL (25 passed; slack failed,
   routing, clocks and electrical open) because two of its `slack` rows
@@ -26,11 +29,11 @@ ECO chip was built on it with its last stage in two rounds.
   repair round does not reach (`runs/route-6.rst`).
 - The ECO chip with the stale-packet filter keeps outline, pads, macros and
   latency, with 99.36% of the frozen standard cells in place. Its sign-off
-  ends SIGNOFF OPEN (26 passed; routing, slack, clocks and electrical open,
-  each on a row). Its own slew and capacitance misses of run eco-4 are
-  gone (only the frozen tree's 6 clock nets over the fanout limit remain),
-  func hold is met, and func setup misses by 0.018 ns at one merge register
-  (`runs/eco-5.rst`).
+  ends SIGNOFF OPEN (26 passed; routing, slack, clocks and electrical
+  open, each on a row). `func` meets setup (+0.084 ns at slow) and hold at
+  every corner, and no slew or capacitance pin misses; what is open is the
+  frozen chip's test-mode and clock-tree items and one window A scan link's
+  test-mode hold (`runs/eco-5.rst`).
 - No single `make signoff` ran from a clean checkout at one commit.
 - The hand-off views (`make handoff`) were built from this ECO chip.
 
@@ -81,23 +84,23 @@ Stale packets), built by `make eco` in run eco-5: the patched RTL's netlist
 difference (1,301 cells added, 309 removed), placed among the locked frozen
 cells, repaired and rerouted (flow variant `eco`), the frozen chip's routed
 repair round (`eco_fix`) and the last stage in func at the slow corner in
-two rounds (`eco_pass`, then `eco_last`), which is the chip signed off and
-handed on.
+three rounds (`eco_pass`, `eco_pass2`, then `eco_last`), which is the chip
+signed off and handed on.
 
 ![ECO chip](doc/images/routed_eco.png)
 
 | Target | ECO chip, eco-5 | Status |
 |---|---|---|
-| at least 97% of frozen standard cells in place | 59,575 of 59,957 (99.36%); 339 removed, 43 moved, 151 resized, 1,945 added | met |
+| at least 97% of frozen standard cells in place | 59,572 of 59,957 (99.36%); 339 removed, 46 moved, 153 resized, 1,951 added | met |
 | macros and pads at their frozen place and orientation, outline, pins and pin order | 12 macros and 373 pad cells in place; sign-off's `frozen` check passes | met |
 | latency unchanged (window read to line-buffer write at most 7 core cycles) | 7 cycles on the ECO netlist (`scripts/eco_latency.sh`) | met |
 | function of the patched RTL | sign-off's `equiv` and `rtl` pass; `eco/eco_netlist.py --check`: 29,159 inputs compared, 0 different; ECO bench 18 of 18, mutants and coverage pass on the patched RTL | met |
-| core clock 103 MHz at slow | -0.018 ns at `u_merge/next_seq[15]` (1 of 17,790 endpoints); every other path met, the scan-in links included | missed at one endpoint |
+| core clock 103 MHz at slow | every `func` path met, worst +0.084 ns (-0.018 ns at `u_merge/next_seq[15]` after two rounds of the last stage) | met |
 | hold 50 ps | `func` met at every corner; `shift` and `capture` -0.071 ns at slow, -0.066 ns at typical, -0.021 ns at fast at one window A scan link (`u_merge/look_stamp_a[16]` to `u_window_a/tags[423]` SCD) | missed at one endpoint |
 | slew, capacitance and fanout | no slew or capacitance pin; the frozen tree's 6 clock nets over the fanout limit | missed (fanout) |
 | clock slew, port skew | 171 ps at 5 pins at typical; 1.661 ns in the test modes, from the frozen chip's test clock muxes | missed |
 | routing, DRC, LVS | 0 router violations; DRC 0 markers with seal ring and fill, LVS clean (26 of 26 items); the bond pads' pins on TopMetal2 as on the frozen chip | met, apart from the pads (`tool:` row) |
-| gate-level simulation, mutants, IR drop, power | gatesim 22 of 22, mutants, ir (0.457%) pass; 73.52 mW on the workload | met, power reported |
+| gate-level simulation, mutants, IR drop, power | gatesim 22 of 22, mutants, ir (0.457%) pass; 73.52 mW on the workload, 6.06 m of wire | met, power reported |
 
 The die is 2,789 x 4,326 um and the core 2,112.96 x 3,647.7 um
 (7,707,444 um2) at (337.92, 340.2). The west pad row of 46 pads sets the
@@ -167,10 +170,6 @@ Open on the ECO chip, each with its row under `oystercatcher_eco` in
 - the frozen chip's inherited items: the test-mode `vid_clk` output
   (-0.401 ns), clock fanout, clock slew, test-mode port skew and the bond
   pads' `tool:` row
-- `func` setup at `u_merge/next_seq[15]` (-0.018 ns): the second round of
-  the last stage rerouted 19 nets and lost the +0.03 ns of the first. A
-  third round on this chip, by hand (not signed off), read +0.08 ns in the
-  flow's extraction (`runs/eco-5.rst`)
 - hold in `shift` and `capture` at one window A scan link (-0.071 ns at
   slow): the last stage repairs hold in `func` only
 - the scan test does not reach the 146 new flops, which stay out of the
@@ -232,7 +231,7 @@ run's log is in `build/reports/signoff/`.
 | `make signoff` | GDS, routed repair, the full sign-off and the project's own checks, then the ECO chip, its sign-off and checks (`RELEASE=1` adds the release-bar runs) |
 | `make own-checks` | scan shift, four-state simulation, pad list, floorplan, clocks, grid current density |
 | `make eco-rtl`, `make eco-bench`, `make eco-formal` | the ECO's patched copy, its bench, mutants and coverage, and the merge's proof on it |
-| `make eco` | the ECO chip on the frozen routed chip (flow variant `eco`), its routed repair round (`eco_fix`) and the last func stage at slow in rounds (`eco_pass`, then `eco_last`, the ECO chip that is signed off) |
+| `make eco` | the ECO chip on the frozen routed chip (flow variant `eco`), its routed repair round (`eco_fix`) and the last func stage at slow in three rounds (`eco_pass`, `eco_pass2`, then `eco_last`, the ECO chip that is signed off) |
 | `make open-rows` | checks that `doc/open_rows.rst` is `scripts/open_rows.py` run on `signoff/pending` |
 | `make eco-equiv` | the proof that `eco/stale_filter.patch` gives the changed modules the function of the reviewed patch |
 | `make eco-image` | the ECO chip's picture (`doc/images/routed_eco.png`) |
