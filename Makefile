@@ -195,9 +195,12 @@ include flow/handoff.mk
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the figures. RELEASE=1 also runs each configuration with --release, in a
-# folder of its own. SIGNOFF_JOBS is each run's -j.
+# folder of its own. SIGNOFF_JOBS is the -j of the frozen chip's run, which
+# goes beside the ECO build, and SIGNOFF_ALONE_JOBS that of every run that
+# goes alone after it.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
+SIGNOFF_ALONE_JOBS ?= $(SIGNOFF_JOBS)
 RELEASE ?= 0
 SIGNOFF_LOGS = build/reports/signoff
 # The frozen chip is signed off while the ECO chip is built on it, and every
@@ -207,22 +210,22 @@ SIGNOFF_LOGS = build/reports/signoff
 # report. Each run's log goes to $(SIGNOFF_LOGS), every step runs whatever the
 # others give, and the target fails at the end if any of them failed.
 define signoff_run
-signoff run $(1) -j $(SIGNOFF_JOBS) $(2) > $(SIGNOFF_LOGS)/$(3).log 2>&1; \
+signoff run $(1) -j $(4) $(2) > $(SIGNOFF_LOGS)/$(3).log 2>&1; \
 	echo $$? > $(SIGNOFF_LOGS)/$(3).rc;
 endef
 signoff: gds
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	{ $(call signoff_run,$(CONFIG),$(SIGNOFF_ARGS),frozen) } & \
+	{ $(call signoff_run,$(CONFIG),$(SIGNOFF_ARGS),frozen,$(SIGNOFF_JOBS)) } & \
 	$(MAKE) eco || status=1; \
 	wait; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-checks || status=1; \
-	$(call signoff_run,$(ECO_CONFIG),$(SIGNOFF_ARGS),eco) \
+	$(call signoff_run,$(ECO_CONFIG),$(SIGNOFF_ARGS),eco,$(SIGNOFF_ALONE_JOBS)) \
 	if [ "$(RELEASE)" = 1 ]; then \
-		$(call signoff_run,$(CONFIG),--release --out build/signoff/oystercatcher-release,frozen-release) \
-		$(call signoff_run,$(ECO_CONFIG),--release --out build/signoff/oystercatcher_eco-release,eco-release) \
+		$(call signoff_run,$(CONFIG),--release --out build/signoff/oystercatcher-release,frozen-release,$(SIGNOFF_ALONE_JOBS)) \
+		$(call signoff_run,$(ECO_CONFIG),--release --out build/signoff/oystercatcher_eco-release,eco-release,$(SIGNOFF_ALONE_JOBS)) \
 	fi; \
 	for run in frozen eco frozen-release eco-release; do \
 		[ -f $(SIGNOFF_LOGS)/$$run.rc ] || continue; \
