@@ -8,10 +8,11 @@ FLOW_SDC_FILES = $(SDC_FILE) constraints/oystercatcher_functional.sdc
 WORK_HOME ?= $(CURDIR)/build/flow
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/oystercatcher/base
 # The chip that is signed off and handed on is the routed chip after its
-# repair with extracted parasitics (make route-repair), a flow variant of its
-# own beside base.
+# repair with extracted parasitics (make route-repair) and its last round
+# (make route-last), flow variants of their own beside base.
 REPAIR_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/oystercatcher/route_repair
-CHIP = $(REPAIR_RESULTS)
+LAST_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/oystercatcher/route_last
+CHIP = $(LAST_RESULTS)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 
@@ -273,6 +274,24 @@ route-repair: $(REPAIR_RESULTS)/6_final_sealed.gds
 $(REPAIR_RESULTS)/6_final_sealed.gds: $(RESULTS)/6_final.gds flow/gds_finish.sh flow/seal_fill.py \
 		$(STAMPS)/route_repair.sha
 	$(call repair_round,$(REPAIR_RESULTS),route_repair,$(RESULTS),base)
+
+# The routed repair round repairs in the flow's two-corner session, whose
+# forwarded video outputs read -4 ns that sign-off does not see, so its setup
+# repair stopped before u_merge/next_seq[15] (-0.155 ns at slow) and its
+# hold repair left window A tag flops (-0.049 ns at slow) in run route-6.
+# The chip's last round (flow/last.mk) reads func alone at the slow corner
+# and repairs hold at both corners and in the test modes; its result is the
+# frozen chip.
+include flow/last.mk
+$(eval $(call stamp,last,$(LAST_SCRIPTS)))
+
+.PHONY: route-last
+route-last: $(LAST_RESULTS)/6_final_sealed.gds
+
+$(LAST_RESULTS)/6_final_sealed.gds: $(REPAIR_RESULTS)/6_final_sealed.gds $(STAMPS)/last.sha
+	$(call last_round,$(LAST_RESULTS),route_last,$(REPAIR_RESULTS),route_repair)
+	$(ORFS) FLOW_VARIANT=route_last do-gds
+	bash flow/gds_finish.sh $(LAST_RESULTS)/6_final.gds $(LAST_RESULTS)/6_final_sealed.gds
 
 # stale-packet filter ECO: a copy of the frozen RTL, bench and cases with
 # eco/stale_filter.patch applied, its bench case from the model, and the

@@ -415,7 +415,7 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
        of the reviewed patch (``make eco-equiv``). The difference proves every
        kept cone with ABC's ``cec`` and also takes frozen nets of proved equal
        function: 1,301 cells added and 309 removed. A last stage on the
-       routed ECO chip (``eco/eco_last.tcl``, three rounds since run eco-5)
+       routed ECO chip (``flow/last.mk``, three rounds since run eco-5)
        repairs func at the slow corner and buffers nets whose extracted
        load nears its limit.
      - run eco-4: ``equiv``, ``rtl`` and ``frozen`` pass on the ECO chip,

@@ -638,18 +638,32 @@ changed nets are buffered to 0.75 ns of slew at the slow corner. Once the
 ECO chip is routed, it gets the frozen chip's routed repair round with its
 own extraction (flow variant ``eco_fix``): func repair, hold in each test
 mode, and a reroute of the changed nets. That round leaves the clock tree
-and the scan-in links' delay cells as they are. A last stage
-(``eco/eco_last.tcl``) then reads func alone at the slow corner with the
-chip's own extraction, repairs slew and capacitance, gives every net within
-10% of its load limits in the extraction a buffer beside its driver (the
-resizer plans buffering on the placement's tree, which misses a route that
-runs around the macros), repairs setup with 0.4 ns of margin (the error of
-the resizer's placement estimate on the nets that it changes, run eco-4)
-and func hold at the slow corner, leaves the scan-in links out, and
-reroutes the changed nets. It runs three times, as flow variants
+and the scan-in links' delay cells as they are. The last round of a routed
+chip (``flow/last.mk``) then follows three times, as flow variants
 ``eco_pass``, ``eco_pass2`` and ``eco_last``, each on the extraction of the
-round before (run eco-5). The chip of the third round is signed off and
+round before (run eco-5); the chip of the third round is signed off and
 handed on.
+
+The last round is the frozen chip's too (flow variant ``route_last`` after
+``route_repair``). Its first session (``flow/last_repair.tcl``) reads func
+alone at the slow corner with the extraction of the chip that it starts
+from, repairs slew and capacitance, gives every net whose extracted load
+reaches 90% of its driver's limit, or whose slew is over its limit, a buffer
+beside its driver (the resizer plans buffering on the placement's tree,
+which misses a route that runs around the macros), repairs setup with
+0.4 ns of margin (the error of the resizer's placement estimate on the nets
+that it changes, run eco-4) and func hold at the slow corner, and leaves
+the scan-in links out. Sessions of their own (``flow/last_hold.tcl``) then
+repair hold in func at both corners, with the video outputs left to the
+video delay, and in each test mode on every path but the flops' D inputs:
+a D input's setup binds in func, which a test-mode session, timed against
+the tester's 40 ns, cannot judge, and its test-mode hold is repaired by the
+tree stage and the routed repair round, mode by mode. The changed nets are rerouted at the end
+(``flow/route_reroute.tcl``). The round exists because the routed repair
+round repairs in the flow's two-corner session, whose forwarded video
+outputs read -4 ns that sign-off does not see, so it stopped before
+``u_merge/next_seq[15]`` (-0.155 ns at slow) and left hold at window A tag
+flops (-0.049 ns at slow) in run route-6.
 
 Timing budgets
 --------------

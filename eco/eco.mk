@@ -1,5 +1,5 @@
 # stale-packet filter ECO on the frozen routed chip, flow variant eco
-ECO_FROM ?= route_repair
+ECO_FROM ?= route_last
 # target density of the placer that spreads the new cells among the frozen
 # ones, the share of Liberty's slew limit that the repair keeps off the new
 # and changed nets (percent), and the setup repair's passes for each endpoint
@@ -61,39 +61,26 @@ $(ECO_FIX_RESULTS)/6_final_sealed.gds: $(ECO_RESULTS)/6_final.odb $(STAMPS)/rout
 	python3 eco/eco_netlist.py --eco $(ECO_RESULTS)/1_2_yosys.v --check $(ECO_FIX_RESULTS)/6_final.v \
 		--hold u_pad_scan_en/p2c=0 u_pad_test_mode/p2c=0 --liberty $(ECO_LIBERTY)
 
-# The last setup misses and load misses of the ECO chip, in func alone at the
-# slow corner on the chip's own extraction (eco/eco_last.tcl), in three
-# rounds: flow variant eco_pass from the repair round, eco_pass2 from
-# eco_pass and eco_last from eco_pass2, each on the extraction of the one
-# before; eco_last is the chip that is signed off and handed on. Each round's
-# rerouted nets read longer in the next extraction than in the placement
-# estimate that the resizer judged them by: in run eco-5 the worst func path
-# at slow read +0.03 ns after the first round, -0.018 ns at sign-off after
-# the second and +0.08 ns after a third in the flow's extraction.
+# The last setup, load and hold misses of the ECO chip, in the last round of
+# the frozen chip (flow/last.mk), three times: flow variant eco_pass from the
+# repair round, eco_pass2 from eco_pass and eco_last from eco_pass2, each on
+# the extraction of the one before; eco_last is the chip that is signed off
+# and handed on. Each round's rerouted nets read longer in the next
+# extraction than in the placement estimate that the resizer judged them by:
+# in run eco-5 the worst func path at slow read +0.03 ns after the first
+# round, -0.018 ns at sign-off after the second and +0.08 ns after a third in
+# the flow's extraction.
 ECO_PASS_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/oystercatcher/eco_pass
 ECO_PASS2_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/oystercatcher/eco_pass2
 
-# $(1) results of the round, $(2) its variant, $(3) the chip it starts from,
-# $(4) that chip's variant
-define eco_last_round
-	rm -rf $(1)
-	mkdir -p $(1)/parasitics
-	sed "0,/^\*C_UNIT/s/^\*C_UNIT .*/*C_UNIT 1.12 PF/" $(3)/6_final.spef > $(1)/parasitics/slow.spef
-	ECO_LAST_FROM=$(4) OC_FUNC_SDC=$(CURDIR)/constraints/oystercatcher_func.sdc \
-		$(ORFS) CORNERS=slow FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/eco/eco_last.tcl \
-		RUN_LOG_NAME_STEM=5_7_eco_last
-	$(ORFS) FLOW_VARIANT=$(2) do-6_report
-endef
-
-$(ECO_PASS_RESULTS)/6_final.odb: $(ECO_FIX_RESULTS)/6_final_sealed.gds eco/eco_last.tcl \
-		constraints/oystercatcher_func.sdc constraints/oystercatcher_functional.sdc
-	$(call eco_last_round,$(ECO_PASS_RESULTS),eco_pass,$(ECO_FIX_RESULTS),eco_fix)
+$(ECO_PASS_RESULTS)/6_final.odb: $(ECO_FIX_RESULTS)/6_final_sealed.gds $(STAMPS)/last.sha
+	$(call last_round,$(ECO_PASS_RESULTS),eco_pass,$(ECO_FIX_RESULTS),eco_fix)
 
 $(ECO_PASS2_RESULTS)/6_final.odb: $(ECO_PASS_RESULTS)/6_final.odb
-	$(call eco_last_round,$(ECO_PASS2_RESULTS),eco_pass2,$(ECO_PASS_RESULTS),eco_pass)
+	$(call last_round,$(ECO_PASS2_RESULTS),eco_pass2,$(ECO_PASS_RESULTS),eco_pass)
 
 $(ECO_LAST_RESULTS)/6_final_sealed.gds: $(ECO_PASS2_RESULTS)/6_final.odb
-	$(call eco_last_round,$(ECO_LAST_RESULTS),eco_last,$(ECO_PASS2_RESULTS),eco_pass2)
+	$(call last_round,$(ECO_LAST_RESULTS),eco_last,$(ECO_PASS2_RESULTS),eco_pass2)
 	$(ORFS) FLOW_VARIANT=eco_last do-gds
 	bash flow/gds_finish.sh $(ECO_LAST_RESULTS)/6_final.gds $(ECO_LAST_RESULTS)/6_final_sealed.gds
 	python3 eco/eco_netlist.py --eco $(ECO_RESULTS)/1_2_yosys.v --check $(ECO_LAST_RESULTS)/6_final.v \

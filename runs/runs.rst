@@ -238,3 +238,15 @@ macros.
      - 0 router violations
      - 99.36% of frozen cells in place
      - `eco-5 <eco-5.rst>`_
+   * - route-7
+     - b41944f with the last round (frozen RTL of 2f91518)
+     - trial: the last round (``flow/last.mk``) on route-6's chip, twice,
+       each read by sign-off's ``slack``, ``clocks`` and ``electrical``
+       alone
+     - +0.130 (func); -0.413 (test-mode ``vid_clk``)
+     - 0.000 (func)
+     - +0.002 (test modes, fast); func +0.052
+     - 0 (no slew or capacitance pin in the second trial)
+     - not run
+     - not read
+     - `route-7 <route-7.rst>`_

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/oystercatcher/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/oystercatcher/route_repair/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/oystercatcher/route_repair/6_final_sealed.gds"
+odb = "build/flow/results/ihp-sg13g2/oystercatcher/route_last/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/oystercatcher/route_last/6_final_sealed.gds"
 
 [[mode]]
 name = "func"

@@ -10,7 +10,7 @@ odb = "build/flow/results/ihp-sg13g2/oystercatcher/eco_last/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/oystercatcher/eco_last/6_final_sealed.gds"
 
 [frozen]
-start = "build/flow/results/ihp-sg13g2/oystercatcher/route_repair/6_final.odb"
+start = "build/flow/results/ihp-sg13g2/oystercatcher/route_last/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = [
   # stale check in each filter

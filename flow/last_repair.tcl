@@ -1,19 +1,21 @@
-# Last setup misses of the ECO chip, on its routed database after the repair
-# round (flow variant eco_fix), as a scripted stage of its own (flow variant
-# eco_last). The round's session keeps the flow's two corners and judges the
-# forwarded video outputs with mixed corner latencies, so its setup repair
-# spent its passes on vid_data paths that func meets at sign-off and left
-# u_merge/next_seq[15] at -0.64 ns (run eco-4). Here func is read alone at
-# the slow corner (make passes CORNERS=slow), as sign-off reads one corner at
-# a time, with the round's own extraction at sign-off's capacitance factor;
-# the resizer sizes and buffers the missing paths, new and resized cells are
-# legalized with every other cell locked, and only the nets whose pins or
-# cells changed are rerouted. Hold is repaired in func at the slow corner
-# only (below); sign-off judges the other corners.
+# Last round of a routed chip, first session: setup, load and func hold
+# repair on the chip's own extraction (flow/last.mk). The routed repair
+# round's session keeps the flow's two corners and judges the forwarded video
+# outputs with mixed corner latencies, so its setup repair spent its passes on
+# vid_data paths that func meets at sign-off: it left u_merge/next_seq[15] at
+# -0.64 ns on the ECO chip (run eco-4) and at -0.155 ns on the frozen chip
+# (run route-6). Here func is read alone at the slow corner (make passes
+# CORNERS=slow), as sign-off reads one corner at a time, with the extraction
+# of the chip that the round starts from at sign-off's capacitance factor;
+# the resizer sizes and buffers the missing paths, and new and resized cells
+# are legalized with every other cell locked. Hold at the fast corner and in
+# the test modes follows in sessions of their own (flow/last_hold.tcl), and
+# only the nets whose pins or cells changed are rerouted at the end
+# (flow/route_reroute.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/../$::env(ECO_LAST_FROM)/6_final.odb
+read_db $::env(RESULTS_DIR)/../$::env(LAST_FROM)/6_final.odb
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
@@ -69,24 +71,91 @@ log_cmd repair_design -slew_margin 20 -cap_margin 20
 # back west over Metal5 (run eco-4), and the repair left it at 722 fF. Each
 # such net gets an sg13g2_buf_4 (1.2 pF limit) beside its driver for all its
 # loads, or its driver the next size if it is a buffer, ahead of the timing
-# repair. Nets within 10% of their cap or slew
-# limit in the extraction count; pad pins, whose limits sign-off replaces,
-# and clock nets do not.
-proc eco_load_violators {} {
-  set report $::env(RESULTS_DIR)/eco_load_violators.rpt
-  report_check_types -max_capacitance -max_slew -violators -digits 4 > $report
-  set text [exec cat $report]
+# repair. A net counts when its extracted load reaches 90% of its driver's
+# Liberty limit, or its slew is over the limit; pad pins, whose limits
+# sign-off replaces, and clock nets do not. The first version of this stage
+# took the capacitance from report_check_types -violators, which lists only
+# the nets over their limit, so the 10% margin never acted: the trial round
+# on the frozen chip of run route-6 left u_depacketizer/wr_data[24] at
+# 302.5 fF against 300 at sign-off (run route-7).
+proc liberty_cap_limits {} {
+  set limits [dict create]
+  foreach file $::env(SLOW_LIB_FILES) {
+    set stream [open $file]
+    set cell ""
+    set pin ""
+    while { [gets $stream line] >= 0 } {
+      if { [regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line unused cell] } {
+        set pin ""
+      } elseif { [regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line unused pin] } {
+      } elseif { $pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line unused value] } {
+        dict set limits $cell/$pin $value
+      }
+    }
+    close $stream
+  }
+  if { [dict size $limits] == 0 } {
+    utl::error FLW 844 "no max_capacitance found in $::env(SLOW_LIB_FILES)"
+  }
+  return $limits
+}
+
+proc single_driver { db_net } {
+  if { [$db_net getSigType] eq "CLOCK" || [$db_net isSpecial] } {
+    return ""
+  }
+  set drivers {}
+  foreach iterm [$db_net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      lappend drivers $iterm
+    }
+  }
+  if { [llength $drivers] != 1 } {
+    return ""
+  }
+  set driver [lindex $drivers 0]
+  set master [[$driver getInst] getMaster]
+  if { [$master isBlock] || [$master isPad] || [string match u_pad_* [[$driver getInst] getName]] } {
+    return ""
+  }
+  return $driver
+}
+
+proc load_violators {} {
+  set block [ord::get_db_block]
+  set limits [liberty_cap_limits]
   set nets {}
+  set report [open $::env(RESULTS_DIR)/load_violators.rpt w]
+  set scene [sta::cmd_scene]
+  foreach db_net [$block getNets] {
+    set driver [single_driver $db_net]
+    if { $driver eq "" } {
+      continue
+    }
+    set key [[[$driver getInst] getMaster] getName]/[[$driver getMTerm] getName]
+    if { ![dict exists $limits $key] } {
+      continue
+    }
+    set net [get_nets -quiet [$db_net getName]]
+    if { $net eq "" } {
+      continue
+    }
+    set load [expr { [$net capacitance $scene max] * 1e12 }]
+    set limit [dict get $limits $key]
+    if { $load >= 0.9 * $limit } {
+      puts $report [format "%-60s %-28s %8.1f fF of %6.1f" [$db_net getName] $key [expr { $load * 1000 }] [expr { $limit * 1000 }]]
+      dict set nets [$db_net getName] [list $net $driver]
+    }
+  }
+  set slew_report $::env(RESULTS_DIR)/slew_violators.rpt
+  report_check_types -max_slew -violators -digits 4 > $slew_report
+  set text [exec cat $slew_report]
   foreach line [split $text "\n"] {
     if { [llength $line] < 4 || ![regexp {^[^ ]+/[^ /]+$} [lindex $line 0]] } {
       continue
     }
-    lassign $line name limit value
-    if { ![string is double -strict $limit] || ![string is double -strict $value] || $value < 0.9 * $limit } {
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if { $pin eq "" || [string match u_pad_* $name] } {
+    set pin [get_pins -quiet [lindex $line 0]]
+    if { $pin eq "" || [string match u_pad_* [lindex $line 0]] } {
       continue
     }
     set net [get_nets -quiet -of_objects $pin]
@@ -94,23 +163,16 @@ proc eco_load_violators {} {
       continue
     }
     set db_net [sta::sta_to_db_net $net]
-    if { [$db_net getSigType] eq "CLOCK" || [$db_net isSpecial] } {
-      continue
+    set driver [single_driver $db_net]
+    if { $driver ne "" } {
+      puts $report "[$db_net getName] slew: $line"
+      dict set nets [$db_net getName] [list $net $driver]
     }
-    set drivers {}
-    foreach iterm [$db_net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        lappend drivers $iterm
-      }
-    }
-    if { [llength $drivers] != 1 || [[[[lindex $drivers 0] getInst] getMaster] isBlock] } {
-      continue
-    }
-    dict set nets [$db_net getName] [list $net [lindex $drivers 0]]
   }
+  close $report
   return $nets
 }
-set load_nets [eco_load_violators]
+set load_nets [load_violators]
 set count 0
 dict for {name entry} $load_nets {
   lassign $entry net driver
@@ -126,7 +188,7 @@ dict for {name entry} $load_nets {
   }
   utl::info FLW 842 "extracted load: $name ($master) gets an sg13g2_buf_4"
   insert_buffer -net $net -buffer_cell sg13g2_buf_4 -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
-    -buffer_name eco_load_buf_$count -net_name eco_load_net_$count
+    -buffer_name load_buf_$::env(FLOW_VARIANT)_$count -net_name load_net_$::env(FLOW_VARIANT)_$count
   incr count
 }
 utl::info FLW 843 "$count nets buffered for their extracted load"
@@ -142,7 +204,8 @@ log_cmd repair_timing -setup -verbose -max_passes 50 -repair_tns 100 -setup_marg
 # flop fed from filter A, whose gated leaves are clocked late, and its
 # routed repair round, in the flow's two-corner session, left it. The tag
 # flops' hold misses are worst at slow, so the slow corner that this stage
-# reads finds them; the repair adds delay only where setup allows it.
+# reads finds them; the repair adds delay only where setup allows it. The
+# fast corner and the test modes follow in flow/last_hold.tcl.
 log_cmd repair_timing -hold -hold_margin 0.05 -setup_margin 0.1 -verbose
 
 puts "func at slow after the repair"
@@ -168,60 +231,10 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# wires of changed nets
-set changed 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getWire] eq "NULL" } {
-    continue
-  }
-  set name [$net getName]
-  set stale [expr { ![dict exists $pins $name]
-    || [dict get $pins $name] ne [lsort [lmap iterm [$net getITerms] { $iterm getName }]] }]
-  foreach iterm [$net getITerms] {
-    if { $stale } {
-      break
-    }
-    set inst [$iterm getInst]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    set stale [expr { ![dict exists $routed [$inst getName]] || [dict get $routed [$inst getName]] ne $now }]
-  }
-  if { $stale } {
-    odb::dbWire_destroy [$net getWire]
-    incr changed
-  }
-}
-utl::info FLW 840 "$changed nets lose their wires for rerouting"
+# cells and connections as routed, for the reroute after the hold sessions
+set snapshot [open $::env(RESULTS_DIR)/routed_cells.tcl w]
+puts $snapshot [list set routed $routed]
+puts $snapshot [list set pins $pins]
+close $snapshot
 
-# a plain global route round for the nets without wires (flow/route_reroute.tcl)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-log_cmd global_route -congestion_iterations 30 -allow_congestion -verbose
-log_cmd detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/5_7_eco_last_drc.rpt
-
-set rounds 0
-while { [check_antennas] && $rounds < 4 } {
-  repair_antennas
-  log_cmd detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/5_7_eco_last_drc.rpt
-  incr rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_7_eco_last_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-set kept_cells {}
-foreach inst [$block getInsts] {
-  if { [$inst isDoNotTouch] } {
-    $inst setDoNotTouch 0
-    lappend kept_cells $inst
-  }
-}
-global_connect
-foreach inst $kept_cells {
-  $inst setDoNotTouch 1
-}
-check_placement
-set drc [llength [regexp -all -inline -line {^violation type} [exec cat $::env(REPORTS_DIR)/5_7_eco_last_drc.rpt]]]
-utl::info FLW 841 "routing violations $drc, antenna repair rounds $rounds"
-
-# The database keeps the flow's constraints of the round, which the final
-# report reads.
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/../$::env(ECO_LAST_FROM)/6_1_fill.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_5_held.odb

@@ -36,6 +36,14 @@ judged that chip.
   test-mode hold (`runs/eco-5.rst`).
 - No single `make signoff` ran from a clean checkout at one commit.
 - The hand-off views (`make handoff`) were built from this ECO chip.
+- Since these figures, the frozen chip has a last round of its own
+  (`make route-last`, flow variant `route_last`, the chip that is now
+  signed off; `flow/last.mk`), which the ECO's three rounds share: func
+  setup, load and hold repair at slow, then hold at both corners and in
+  each test mode. A trial of it on route-6's chip met func setup
+  (+0.130 ns), func hold and test-mode hold at every corner in a `slack`,
+  `clocks` and `electrical` run (run route-7); no full `make signoff` has
+  run with it yet.
 
 ## RTL freeze
 
@@ -226,12 +234,13 @@ run's log is in `build/reports/signoff/`.
 | Target | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow's stages, each saving its database under `build/flow/` |
-| `make route-repair` | repair of the routed chip with its extraction, by mode, rerouted, with seal ring and fill (the chip that is signed off) |
+| `make route-repair` | repair of the routed chip with its extraction, by mode, rerouted, with seal ring and fill |
 | `make gds` | the signed-off chip's GDS; `make base-gds` seals the chip before its repair |
 | `make signoff` | GDS, routed repair, the full sign-off and the project's own checks, then the ECO chip, its sign-off and checks (`RELEASE=1` adds the release-bar runs) |
 | `make own-checks` | scan shift, four-state simulation, pad list, floorplan, clocks, grid current density |
 | `make eco-rtl`, `make eco-bench`, `make eco-formal` | the ECO's patched copy, its bench, mutants and coverage, and the merge's proof on it |
-| `make eco` | the ECO chip on the frozen routed chip (flow variant `eco`), its routed repair round (`eco_fix`) and the last func stage at slow in three rounds (`eco_pass`, `eco_pass2`, then `eco_last`, the ECO chip that is signed off) |
+| `make route-last` | the last round of the routed chip (`flow/last.mk`): func repair at slow, hold at both corners and in each test mode, rerouted, with seal ring and fill (the frozen chip that is signed off) |
+| `make eco` | the ECO chip on the frozen routed chip (flow variant `eco`), its routed repair round (`eco_fix`) and the last round three times (`eco_pass`, `eco_pass2`, then `eco_last`, the ECO chip that is signed off) |
 | `make open-rows` | checks that `doc/open_rows.rst` is `scripts/open_rows.py` run on `signoff/pending` |
 | `make eco-equiv` | the proof that `eco/stale_filter.patch` gives the changed modules the function of the reviewed patch |
 | `make eco-image` | the ECO chip's picture (`doc/images/routed_eco.png`) |
