@@ -236,7 +236,9 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
        and a repair of the routed chip with its extraction
        (``make route-repair``).
      - runs rc-1, repair-1 and route-3 (1 slew and 2 capacitance misses
-       left; every register-to-register path meets setup)
+       left; every register-to-register path meets setup); run route-7,
+       a trial of the last round (``flow/last.mk``) on the frozen chip:
+       no slew or capacitance pin, func setup met (+0.130 ns)
    * - A4
      - The stock tree gave ``core_clk`` 2.63 ns of skew and 569 ps of clock
        slew at the window tag flops, whose slot gates drive leaves up to
@@ -262,7 +264,9 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
        -0.025 ns at two synchronizer stages), run route-4; run route-6
        (the scan-in links meet func setup, worst +0.130 ns, where runs
        route-3 to release-1 missed by 0.742 ns at ``rxb_data[2]``'s
-       core-flop head)
+       core-flop head); run route-7, a trial of the last round, which
+       repairs hold in each test mode: shift and capture hold met at every
+       corner (+0.002 ns at fast)
    * - A6
      - Two line-buffer macro pairs stood 0.19 um apart, and DRC found 80
        M4.b and 132 NW.b1 markers between them (run route-1).

@@ -239,7 +239,7 @@ macros.
      - 99.36% of frozen cells in place
      - `eco-5 <eco-5.rst>`_
    * - route-7
-     - b41944f with the last round (frozen RTL of 2f91518)
+     - 5d76c9e (frozen RTL of 2f91518), the last round
      - trial: the last round (``flow/last.mk``) on route-6's chip, twice,
        each read by sign-off's ``slack``, ``clocks`` and ``electrical``
        alone
@@ -250,3 +250,16 @@ macros.
      - not run
      - not read
      - `route-7 <route-7.rst>`_
+   * - release-2
+     - b41944f (frozen RTL of 2f91518; the flow of runs route-6 and eco-5)
+     - one uninterrupted ``make signoff`` with ``RELEASE=1`` from a clean
+       clone: frozen chip SIGNOFF OPEN (25 passed), ECO chip SIGNOFF OPEN
+       (26 passed), every figure equal to route-6's and eco-5's
+     - -0.155 (frozen func); ECO func +0.084; -0.413 / -0.401 (test-mode
+       ``vid_clk``)
+     - -0.180 (frozen func)
+     - -0.049 (frozen, func and test modes); -0.071 (ECO, test modes)
+     - 1 slew pin (frozen), 0 (ECO)
+     - 0 router violations, DRC 0 markers, LVS clean (both)
+     - 55.33% (frozen); 99.36% of frozen cells in place (ECO)
+     - `release-2 <release-2.rst>`_

@@ -9,41 +9,39 @@ Registers are reached over SPI. The core runs at 103 MHz, with eight
 
 ![routed chip](doc/images/routed.png)
 
-Release 1.0 is commit 32cbeda (run release-1 of `runs/runs.rst`). It is
-not signed off. The figures below come from runs route-6 and eco-5 in the
-working checkout (not a clean one): at commit 7dfc8dd, `make signoff
-NUM_CORES=8 SIGNOFF_ARGS=--record` built the frozen chip again from
-placement with every scan chain starting on a receive or SPI flop, signed
-it off, and built the ECO chip on it with two rounds of its last stage; at
-commit 0eefe96, `make eco NUM_CORES=8` added the third round, and `make
-eco-checks` and `signoff run signoff/oystercatcher_eco.toml -j 4 --record`
-judged that chip.
+Release 1.0 is commit b41944f. One uninterrupted `make signoff
+NUM_CORES=8 SIGNOFF_ARGS=--record SIGNOFF_JOBS=4 SIGNOFF_ALONE_JOBS=8
+RELEASE=1` from a clean clone of that commit built both chips and signed
+them off (run release-2, `runs/release-2.rst`). Neither chip is signed off:
 
-- The frozen chip's sign-off read SIGNOFF FAIL (25 passed; slack failed,
-  routing, clocks and electrical open) because two of its `slack` rows
-  were brought up to date only while it ran; a `slack` run with the rows
-  in place ends OPEN, so every miss lies under a row. DRC and LVS are
-  clean. The scan-in links that missed by 0.742 ns since run route-3 now
-  meet (worst +0.130 ns), but the new placement left one merge register at
-  -0.155 ns and the window A tag flops' hold at -0.049 ns, which the routed
-  repair round does not reach (`runs/route-6.rst`).
+- The frozen chip ends SIGNOFF OPEN (25 passed; routing, slack, clocks and
+  electrical open, every miss under a row of `signoff/pending`). DRC and
+  LVS are clean. Open: one merge register at -0.155 ns and the window A tag
+  flops' hold at -0.049 ns (both left by the routed repair round), the
+  test-mode `vid_clk` output (-0.413 ns) and port skew (1.62 ns against
+  1.2), clock slew (167 ps at 5 pins), one slew pin, 6 clock nets over the
+  fanout limit, and the bond pads' `tool:` row.
 - The ECO chip with the stale-packet filter keeps outline, pads, macros and
-  latency, with 99.36% of the frozen standard cells in place. Its sign-off
-  ends SIGNOFF OPEN (26 passed; routing, slack, clocks and electrical
-  open, each on a row). `func` meets setup (+0.084 ns at slow) and hold at
-  every corner, and no slew or capacitance pin misses; what is open is the
-  frozen chip's test-mode and clock-tree items and one window A scan link's
-  test-mode hold (`runs/eco-5.rst`).
-- No single `make signoff` ran from a clean checkout at one commit.
-- The hand-off views (`make handoff`) were built from this ECO chip.
-- Since these figures, the frozen chip has a last round of its own
-  (`make route-last`, flow variant `route_last`, the chip that is now
-  signed off; `flow/last.mk`), which the ECO's three rounds share: func
-  setup, load and hold repair at slow, then hold at both corners and in
-  each test mode. A trial of it on route-6's chip met func setup
-  (+0.130 ns), func hold and test-mode hold at every corner in a `slack`,
-  `clocks` and `electrical` run (run route-7); no full `make signoff` has
-  run with it yet.
+  latency, with 99.36% of the frozen standard cells in place, and ends
+  SIGNOFF OPEN (26 passed). `func` meets setup (+0.084 ns) and hold at
+  every corner; open are the frozen chip's test-mode and clock-tree items
+  and one window A scan link's test-mode hold (-0.071 ns).
+- The release runs (`signoff run --release`) of both configurations were
+  still running when this commit was made; with open rows they cannot
+  pass.
+- Every figure of this run equals those of runs route-6 and eco-5, which
+  were built from the same flow in the working checkout.
+- The hand-off views (`make handoff`) come from this ECO chip.
+
+Commits after b41944f change the flow and are not in release 1.0; no full
+`make signoff` has run with them yet:
+
+- the last round of every routed chip (`make route-last`, flow variant
+  `route_last`, `flow/last.mk`): func setup, load and hold repair at slow,
+  then hold at both corners and in each test mode. On release-2's frozen
+  chip it met func setup (+0.130 ns) and func and test-mode hold at every
+  corner, with no slew or capacitance pin (run route-7, sign-off's `slack`,
+  `clocks` and `electrical` only).
 
 ## RTL freeze
 
@@ -58,12 +56,12 @@ and is fixed in the ECO patch.
 
 ## Targets and results
 
-Figures of the frozen chip come from its sign-off in run route-6, and those
-of the ECO chip from its sign-off in run eco-5. Timing is sign-off's, one
-corner at a time, with parasitics extracted from the routed chip, 5% OCV and
-3% setup uncertainty.
+Figures of both chips come from their sign-off in run release-2 at commit
+b41944f (equal to those of runs route-6 and eco-5). Timing is sign-off's,
+one corner at a time, with parasitics extracted from the routed chip, 5%
+OCV and 3% setup uncertainty.
 
-| Target (specification) | Frozen chip, route-6 | Status |
+| Target (specification) | Frozen chip, release-2 | Status |
 |---|---|---|
 | core clock 103 MHz (9.708 ns) at slow, 1.08 V, 125 C | every port budget of `func` met, the scan-in links included (worst +0.130 ns; -0.742 ns in runs route-3 to release-1); -0.155 ns at `u_merge/next_seq[15]` and a little at `next_seq[29]` (2 of 17,640 endpoints), which the routed repair round left | missed at two endpoints |
 | hold 50 ps, also at fast | `func`: -0.049 ns at slow, -0.005 ns at typical, -0.004 ns at fast, one window A tag flop each; `shift` and `capture` the same flops' D pins | missed at one endpoint per corner |
@@ -88,7 +86,7 @@ corner at a time, with parasitics extracted from the routed chip, 5% OCV and
 | routing on Metal2 to Metal5 | clean router check; the 72 signal pads' bond-pad pins lie on TopMetal2 (see below) | tool row |
 
 The ECO chip is the frozen chip with the stale-packet filter (Interface,
-Stale packets), built by `make eco` in run eco-5: the patched RTL's netlist
+Stale packets), built by `make eco` in run release-2: the patched RTL's netlist
 difference (1,301 cells added, 309 removed), placed among the locked frozen
 cells, repaired and rerouted (flow variant `eco`), the frozen chip's routed
 repair round (`eco_fix`) and the last stage in func at the slow corner in
@@ -97,7 +95,7 @@ signed off and handed on.
 
 ![ECO chip](doc/images/routed_eco.png)
 
-| Target | ECO chip, eco-5 | Status |
+| Target | ECO chip, release-2 | Status |
 |---|---|---|
 | at least 97% of frozen standard cells in place | 59,572 of 59,957 (99.36%); 339 removed, 46 moved, 153 resized, 1,951 added | met |
 | macros and pads at their frozen place and orientation, outline, pins and pin order | 12 macros and 373 pad cells in place; sign-off's `frozen` check passes | met |
@@ -131,7 +129,9 @@ Closed:
   balancing, the video clock alignment, routing, seal ring and fill, and a
   repair of the routed chip with its extraction, in `func` and then in each
   test mode in a session of its own (`make route-repair`)
-- sign-off checks that pass on the frozen chip of run route-6: lock,
+- one uninterrupted `make signoff` from a clean checkout at one commit,
+  with the release runs of both configurations (run release-2)
+- sign-off checks that pass on the frozen chip of run release-2: lock,
   design, size, structure, bench, crossings, antenna, placement, equiv,
   coverage, parasitics, corners, constrained, exceptions, macros, sdc, grid,
   power, lvs, ir, gatesim, rtl, drc, mutants and goals
@@ -146,29 +146,27 @@ Closed:
   (`scripts/eco_check.tcl`, `scripts/eco_latency.sh`, the scan shift on its
   netlist), and the hand-off views of the ECO chip (`make handoff`)
 
-Open on the frozen chip, each with its row and figure in `signoff/pending`
-(the tables in `doc/integration.rst` are generated from it):
+Open on the frozen chip of release 1.0 (run release-2). Rows of
+`signoff/pending` at b41944f cover each; the rows at the current commit
+(generated into `doc/open_rows.rst`) are those that the next full run is
+expected to meet, after the changes listed above:
 
 - `func` setup at `u_merge/next_seq[15]` (-0.155 ns) and `func` hold at
-  the window A tag flops (-0.049 ns at slow): the routed repair round runs
-  in the flow's two-corner session, whose forwarded video outputs read -4
-  ns that sign-off does not see, so its setup repair stops before these
-  paths. The ECO's last stage, which reads `func` alone at slow, met both
-  on the frozen chip in a trial round (+0.13 ns setup, +0.08 ns hold at
-  slow; -0.003 ns hold left at fast, `runs/route-6.rst`); taking it into
-  the frozen flow means building the ECO chip and both sign-offs again
-- `vid_clk` as a test-mode output (-0.413 ns): the delay cells that align
-  it with the video output flops in `func` also lie on it in test mode
-- test-mode port skew (1.622 ns against 1.2): the SPI and receive test
-  clocks come straight from the pad, 1.6 ns ahead of the core trunk
-- 1 slew miss, 6 clock nets over the fanout limit, and clock slew of 167 ps
+  the window A tag flops (-0.049 ns at slow), left by the routed repair
+  round's two-corner session; the last round (run route-7) meets both
+- `vid_clk` as a test-mode output (-0.413 ns): the path runs from the
+  `core_clk` pad through 8 feed buffers, the pixel mux and the delay cells
+  that align `vid_clk` with the video output flops in `func`
+- test-mode port skew (1.622 ns against 1.2): the SPI and receive B test
+  clocks come from near the `core_clk` pad, 1.6 ns ahead of the mean
+- 1 slew pin, 6 clock nets over the fanout limit, and clock slew of 167 ps
   at 5 tag flops
 - the clock report (core_clk skew 0.872 ns at slow against 0.4, macro leads
   under 0.5 ns at fast) and the floorplan check (55.33% utilization after
   the tree and repairs, receive strip 50.6%)
 - the 72 signal pads' pins on TopMetal2: sign-off's layer check counts the
-  bond pads as signal wiring (a `tool:` row, tried again in run route-6
-  with the same result), while `scripts/check_floorplan.tcl` finds no
+  bond pads as signal wiring (a `tool:` row, tried again in run release-2
+  with signoff 1.6d and the same result), while `scripts/check_floorplan.tcl` finds no
   signal shape above Metal5
 - the merge's bounded proof fails on the frozen RTL (fixed in the ECO patch)
 
@@ -179,7 +177,8 @@ Open on the ECO chip, each with its row under `oystercatcher_eco` in
   (-0.401 ns), clock fanout, clock slew, test-mode port skew and the bond
   pads' `tool:` row
 - hold in `shift` and `capture` at one window A scan link (-0.071 ns at
-  slow): the last stage repairs hold in `func` only
+  slow): the last stage of b41944f repairs hold in `func` only; the last
+  round after it also repairs each test mode (not yet run on the ECO chip)
 - the scan test does not reach the 146 new flops, which stay out of the
   chains so that the frozen chains keep their place (review row E6)
 
@@ -211,25 +210,24 @@ The cases added after it double the simulated time of `+test=sequence`
 when the machine is not heavily shared (`runs/bench-1.rst`).
 
 `make signoff` builds the chip to GDS with seal ring and fill, repairs the
-routed chip with its extraction (`make route-repair`), runs
-`signoff run signoff/oystercatcher.toml` in full on the repaired chip and
-then the project's own checks (`make own-checks`). In run release-1 it took 71
-minutes to the base GDS, 26 for the routed repair and 58 for the ECO chip
-at eight threads, and about 70 for each sign-off run at four, so it runs
-outside CI (run route-6: 82 minutes from placement to the repaired frozen
-chip; run eco-5: 28 minutes for the ECO placement, repair, routing and
-report, 20 for its repair round and 15 to 20 for each round of the last
-stage, at eight threads). It then builds the ECO chip on the frozen chip (`make
-eco`), with its own routed repair round and the last func stage in
-rounds,
-signs it off with `signoff/oystercatcher_eco.toml` and runs the ECO checks.
-The frozen chip is signed off while the ECO chip is built, and every other
-sign-off run follows alone, since a run holds up to 24 GB and two at once
-filled the machine's 47 GB. The own checks read the frozen run's report.
-`RELEASE=1` adds a `signoff run --release` of each configuration, in
-`build/signoff/oystercatcher-release/` and
-`build/signoff/oystercatcher_eco-release/`, about 90 minutes each. Each
-run's log is in `build/reports/signoff/`.
+routed chip with its extraction (`make route-repair`) and gives it its last
+round (`make route-last`), runs `signoff run signoff/oystercatcher.toml` in
+full on that chip while it builds the ECO chip on it (`make eco`, with its
+own routed repair round and three last rounds), then runs the project's own
+checks (`make own-checks`) and the ECO checks, and signs the ECO chip off
+with `signoff/oystercatcher_eco.toml`. The frozen chip is signed off while
+the ECO chip is built, and every other sign-off run follows alone, since a
+run holds up to 24 GB and two at once filled the machine's 47 GB. The own
+checks read the frozen run's report. `RELEASE=1` adds a `signoff run
+--release` of each configuration, in `build/signoff/oystercatcher-release/`
+and `build/signoff/oystercatcher_eco-release/`. Each run's log is in
+`build/reports/signoff/`. In run release-2 (commit b41944f, before the last
+round) it took 54 minutes to the base GDS, 22 for the routed repair and 87
+for the ECO chip at eight threads, 62 for the frozen chip's sign-off at
+`SIGNOFF_JOBS=4`, 61 for the ECO chip's at `SIGNOFF_ALONE_JOBS=8` (most of
+it in DRC), and then the release runs, so it runs outside CI.
+The last round adds about 15 minutes to the frozen chip and to each ECO
+round (run route-7).
 
 | Target | What it does |
 |---|---|
