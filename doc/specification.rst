@@ -652,13 +652,14 @@ reaches 90% of its driver's limit, or whose slew is over its limit, a buffer
 beside its driver (the resizer plans buffering on the placement's tree,
 which misses a route that runs around the macros), repairs setup with
 0.4 ns of margin (the error of the resizer's placement estimate on the nets
-that it changes, run eco-4) and func hold at the slow corner, and leaves
-the scan-in links out. Sessions of their own (``flow/last_hold.tcl``) then
-repair hold in func at both corners, with the video outputs left to the
-video delay, and in each test mode on every path but the flops' D inputs:
-a D input's setup binds in func, which a test-mode session, timed against
-the tester's 40 ns, cannot judge, and its test-mode hold is repaired by the
-tree stage and the routed repair round, mode by mode. The changed nets are rerouted at the end
+that it changes, run eco-4), the scan-in links included, with every delay
+cell held and no buffer removed so that the links' hold cells stay, and
+repairs func hold at the slow corner. Sessions of their own (``flow/last_hold.tcl``) then repair
+hold in func at both corners, with the video outputs left to the video
+delay, and in each test mode on every path but the scan-in links. A D
+input's setup binds in func, which a test-mode session, timed against the
+tester's 40 ns, cannot judge; sign-off's func setup shows whether such a
+repair cost any. The changed nets are rerouted at the end
 (``flow/route_reroute.tcl``). The round exists because the routed repair
 round repairs in the flow's two-corner session, whose forwarded video
 outputs read -4 ns that sign-off does not see, so it stopped before
@@ -936,9 +937,20 @@ most 200 um apart.
 
 The tree builder clusters no sinks on a net of fewer than about 200, and the
 tag flops of one slot lie spread over half the window column. Each register
-clock pin whose slew at the slow corner exceeds 150 ps after the builder gets
-an ``sg13g2_buf_4`` among its neighbours, one to each 100 um square of its
-leaf net (``flow/clock_leaves.tcl``).
+clock pin whose slew at the slow corner exceeds 150 ps after the builder, or
+that stands more than 300 um from its leaf net's driver, gets an
+``sg13g2_buf_4`` among its neighbours, one to each 100 um square of its
+leaf net (``flow/clock_leaves.tcl``). The distance rule came after run
+route-6, where a window A tag leaf placed 290 to 370 um from its flops read
+167 ps at typical at sign-off while its estimate stayed under the limit.
+
+The feeds of the test clock muxes run from the root along the south edge and
+up the mux's column or the centre column, with the trunk's stage pitch; the
+pixel mux's feed has its stages 800 um apart, since a stage's delay is
+mostly the buffer's own, and an ``sg13g2_buf_16`` on the nearest free row
+beside the pixel mux drives the pixel tree. Both shorten the forwarded
+``vid_clk`` in the test modes, whose path runs from the ``core_clk`` pad
+through the feed, the mux and the alignment delay to the pad (run cts-3).
 
 Balancing uses ``sg13g2_buf_2`` delay buffers of about 0.1 ns at the slow
 corner and mean register arrivals from placement parasitics, in this order:
@@ -953,6 +965,17 @@ corner and mean register arrivals from placement parasitics, in this order:
 4. Taps and gates are delayed once more to the latest of them.
 5. Below each test clock mux, the first branches of the domain's tree are
    delayed to the latest, with ``test_mode`` at 0.
+6. With ``test_mode`` at 1, the feeds of the receive A, receive B and SPI
+   muxes are delayed ahead of the muxes' test inputs until each domain's
+   port registers come with the latest of them, since sign-off holds the
+   registers on port paths in the test modes within 1.2 ns of their mean.
+   func does not pass these buffers. The pixel mux's feed is left as it is:
+   the forwarded ``vid_clk`` shares it.
+
+After the macro taps, every clock net with more than eight loads (the cells'
+fanout limit) has them split in halves by location until no part holds more
+than eight, each part behind an ``sg13g2_buf_16`` at its centre
+(``flow/cts_post.tcl``).
 
 Each group's arrival before and after is written to ``clock_balance.rpt`` in
 the flow's reports.

@@ -452,8 +452,101 @@ foreach inst [$block getInsts] {
 }
 unset_case_analysis [get_ports test_mode]
 
+# test clock feeds
+# In the test modes every domain takes core_clk through its test clock mux,
+# and sign-off holds the registers on port paths within 1.2 ns (3% of the
+# tester's 40 ns) of their mean. The muxes of the receive B and SPI domains
+# stand nearest the core_clk pad, so their port registers were clocked at
+# 2.15 ns against a mean of 3.78 ns at slow (1.62 ns, run route-6), while
+# those of receive A, fed from further, came at 3.15 ns. Each feed of the
+# receive and SPI muxes is delayed ahead of the mux's test input, which only
+# test_mode selects, until its domain's port registers come with the latest
+# of them; func timing does not pass these buffers. They go no later: the
+# test-mode hold delay that a scan-in link then needs counts against its
+# func bound, which receive A's links met by 0.130 ns at 3.15 ns (run
+# route-6). The pixel mux is left out: its domain's port registers are the
+# video output flops, whose feed the forwarded vid_clk shares.
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach pad [$block getInsts] {
+    if { ![[$pad getMaster] isPad] } {
+      continue
+    }
+    foreach iterm [$pad getITerms] {
+      if { [[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      set pending [list [list [$iterm getNet] [expr { [$iterm getIoType] eq "OUTPUT" }]]]
+      for { set depth 0 } { $depth < 6 && [llength $pending] > 0 } { incr depth } {
+        set next {}
+        foreach entry $pending {
+          lassign $entry net forward
+          foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if { $inst eq $pad } {
+              continue
+            }
+            set master [$inst getMaster]
+            set type [$other getIoType]
+            if { ($forward && $type ne "INPUT") || (!$forward && $type ne "OUTPUT") } {
+              continue
+            }
+            if { [$master isSequential] } {
+              dict set found [$inst getName] $inst
+            } elseif { [regexp {^sg13g2_(buf|dlygate)} [$master getName]] } {
+              foreach side [$inst getITerms] {
+                if { [[$side getMTerm] getSigType] ne "SIGNAL" || [$side getNet] eq "NULL" } {
+                  continue
+                }
+                if { ($forward && [$side getIoType] eq "OUTPUT") || (!$forward && [$side getIoType] eq "INPUT") } {
+                  lappend next [list [$side getNet] $forward]
+                }
+              }
+            }
+          }
+        }
+        set pending $next
+      }
+    }
+  }
+  return $found
+}
+
+set ports [port_registers]
+set feed_groups {}
+set_case_analysis 1 [get_ports test_mode]
+foreach inst [$block getInsts] {
+  if { ![string match *mux* [[$inst getMaster] getName]] || [string match *u_clock_mux_pix* [$inst getName]] } {
+    continue
+  }
+  set registers {}
+  foreach clock_pin [registers_below [[$inst findITerm X] getNet] 1] {
+    if { [dict exists $ports [file dirname $clock_pin]] } {
+      lappend registers $clock_pin
+    }
+  }
+  if { [llength $registers] == 0 } {
+    utl::warn FLW 625 "no port registers below [$inst getName]"
+    continue
+  }
+  dict set feed_groups [$inst findITerm A1] [sta_pins $registers]
+}
+if { [dict size $feed_groups] > 0 } {
+  estimate_parasitics -placement
+  set latest 0.0
+  dict for {iterm registers} $feed_groups {
+    set latest [expr { max($latest, [mean_arrival $registers]) }]
+  }
+  set means [balance $feed_groups $latest "test feeds"]
+  dict for {iterm mean} $means {
+    utl::info FLW 626 [format "%s: port registers at %.3f ns in the test modes, target %.3f ns" [[$iterm getInst] getName] $mean $latest]
+  }
+}
+unset_case_analysis [get_ports test_mode]
+
 puts $report [format "\n%-56s %9s %9s" group registers mean_ns]
-foreach groups [list $tap_groups $gate_groups $branch_groups] {
+foreach groups [list $tap_groups $gate_groups $branch_groups $feed_groups] {
   dict for {iterm registers} $groups {
     puts $report [format "%-56s %9d %9.3f" [[$iterm getInst] getName] [llength $registers] [mean_arrival $registers]]
   }

@@ -17,6 +17,41 @@ foreach pin [concat [all_registers -edge_triggered -clock_pins] [all_registers -
     dict set nets [$net getName] $net
   }
 }
+# The placement estimate misses what the router adds: in run route-6 a tag
+# leaf of window A (clkbuf_4_4__f of g_tag[4], placed by the tree builder
+# 290 to 370 um from its five flops) read 167 ps at typical at sign-off,
+# over the 150 ps limit, while its estimate at slow was under it. A leaf
+# net whose driver stands more than 300 um from one of its clock pins is
+# buffered the same way (204 of the tree builder's leaf nets in a trial on
+# run route-6's placement, 181 of them over 400 um).
+set reach [expr { 300 * $dbu }]
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" || [dict exists $nets [$net getName]] } {
+    continue
+  }
+  set driver ""
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] eq "OUTPUT" } {
+      set driver [$iterm getInst]
+    } elseif { [[$iterm getMTerm] getSigType] eq "CLOCK" && [[[$iterm getInst] getMaster] isSequential]
+               && ![string match *gcp* [[[$iterm getInst] getMaster] getName]] } {
+      lappend pins $iterm
+    }
+  }
+  if { $driver eq "" || [llength $pins] == 0 } {
+    continue
+  }
+  lassign [$driver getLocation] dx dy
+  foreach iterm $pins {
+    lassign [[$iterm getInst] getLocation] x y
+    if { abs($x - $dx) + abs($y - $dy) > $reach } {
+      dict set nets [$net getName] $net
+      break
+    }
+  }
+}
+
 set count 0
 foreach net [dict values $nets] {
   set groups {}
@@ -49,4 +84,4 @@ foreach net [dict values $nets] {
     incr count
   }
 }
-utl::info FLW 631 "$count leaf buffers on [dict size $nets] clock nets with a slew over $slew_limit ns"
+utl::info FLW 631 "$count leaf buffers on [dict size $nets] clock nets with a slew over $slew_limit ns or a clock pin over 300 um from the driver"

@@ -324,6 +324,14 @@ utl::info FLW 615 "$::trunk_count trunk buffers, $branch_stages on each branch, 
 
 # test clock muxes straight from the root, along the south edge and up the
 # mux's own column where no macro stands in it, else up the centre column
+# The pixel mux's feed has its stages twice as far apart as the trunk's: a
+# stage of sg13g2_buf_16 took 0.13 to 0.16 ns at slow over 400 um with
+# 50 fF, mostly the buffer's own delay, and that feed of 2.5 mm took 8 of
+# them (1.25 ns), which left the forwarded vid_clk 0.413 ns late for the
+# tester's output budget in the test modes (run route-6). The other feeds
+# keep the trunk's pitch, since their domains' port registers come too early
+# in the test modes already (flow/clock_balance.tcl).
+set ::feed_pitch [expr { 2 * $::trunk_pitch }]
 foreach iterm $mux_pins {
   lassign [iterm_xy $iterm] x y
   set clear 1
@@ -338,9 +346,126 @@ foreach iterm $mux_pins {
   } else {
     set points [concat [list $pad_x $edge_y] [route [list $centre_x $edge_y] [list $x $y] $corridors]]
   }
-  set net [buffer_path $root $points [stages_for [path_length $points]]]
+  set pitch [expr { [string match *u_clock_mux_pix* [[$iterm getInst] getName]] ? $::feed_pitch : $::trunk_pitch }]
+  set stages [expr { max(1, int(ceil(double([path_length $points]) / $pitch))) }]
+  set net [buffer_path $root $points $stages]
   $iterm disconnect
   $iterm connect $net
+}
+
+# The pixel mux, an sg13g2_mux2_2 of the RTL, drove the pixel tree's two
+# first buffers over 238 fF at 0.634 ns of slew (0.81 ns) in run route-6, on
+# the path of the forwarded vid_clk in every mode. An sg13g2_buf_16 beside
+# it takes that load, and the tree is built below the buffer. Put down on
+# the mux itself, the buffer was legalized 714 um away in a trial, where
+# the mux then drove 295 fF (0.82 ns) and the buffer 309 fF back (0.55 ns),
+# so it goes on the free stretch of row nearest to the mux.
+proc free_spot { master x y } {
+  set block [ord::get_db_block]
+  set width [$master getWidth]
+  set reach [ord::microns_to_dbu 150]
+  set pad 0
+  if { [info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] && $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) ne "" } {
+    set pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  }
+  set boxes {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if { [$box xMax] < $x - $reach || [$box xMin] > $x + $reach || [$box yMax] < $y - $reach || [$box yMin] > $y + $reach } {
+      continue
+    }
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach blockage [$block getBlockages] {
+    if { [$blockage isSoft] } {
+      continue
+    }
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set best ""
+  set best_cost 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_y [$box yMin]
+    if { abs($row_y - $y) > $reach || [$box xMax] < $x - $reach || [$box xMin] > $x + $reach } {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set margin [expr { $pad * $site }]
+    set busy {}
+    foreach other $boxes {
+      lassign $other x0 y0 x1 y1
+      if { $y1 <= $row_y || $y0 >= [$box yMax] } {
+        continue
+      }
+      lappend busy [list [expr { $x0 - $margin }] [expr { $x1 + $margin }]]
+    }
+    set origin [$box xMin]
+    set start [expr { $origin + (($x - $origin) / $site) * $site }]
+    for { set step 0 } { $step * $site <= $reach } { incr step } {
+      foreach candidate [list [expr { $start - $step * $site }] [expr { $start + $step * $site }]] {
+        if { $candidate < [$box xMin] || $candidate + $width > [$box xMax] } {
+          continue
+        }
+        set clear 1
+        foreach interval $busy {
+          if { $candidate < [lindex $interval 1] && $candidate + $width > [lindex $interval 0] } {
+            set clear 0
+            break
+          }
+        }
+        if { $clear } {
+          set cost [expr { abs($candidate - $x) + abs($row_y - $y) }]
+          if { $best eq "" || $cost < $best_cost } {
+            set best [list $candidate $row_y [$row getOrient]]
+            set best_cost $cost
+          }
+          break
+        }
+      }
+      if { $best ne "" && $step * $site > $best_cost } {
+        break
+      }
+    }
+  }
+  return $best
+}
+
+set ::mux_buffers {}
+foreach iterm $mux_pins {
+  set mux [$iterm getInst]
+  if { ![string match *u_clock_mux_pix* [$mux getName]] } {
+    continue
+  }
+  set output [$mux findITerm X]
+  set mux_net [$output getNet]
+  set buffer [odb::dbInst_create $block $::trunk_master clkbuf_mux_pix]
+  lassign [$mux getLocation] mux_x mux_y
+  set spot [free_spot $::trunk_master $mux_x $mux_y]
+  if { $spot eq "" } {
+    utl::warn FLW 619 "no free row within 150 um of [$mux getName]; its buffer goes on the mux for the legalizer"
+    $buffer setLocation $mux_x $mux_y
+  } else {
+    $buffer setLocation [lindex $spot 0] [lindex $spot 1]
+    $buffer setOrient [lindex $spot 2]
+  }
+  $buffer setPlacementStatus PLACED
+  set tree_net [odb::dbNet_create $block clkbuf_mux_pix_net]
+  $tree_net setSigType CLOCK
+  foreach load [$mux_net getITerms] {
+    if { $load ne $output && [$load getIoType] eq "INPUT" } {
+      $load disconnect
+      $load connect $tree_net
+    }
+  }
+  foreach bterm [$mux_net getBTerms] {
+    utl::error FLW 617 "the pixel mux drives port [$bterm getName] directly"
+  }
+  [$buffer findITerm A] connect $mux_net
+  [$buffer findITerm X] connect $tree_net
+  dict set ::mux_buffers [$mux_net getName] [$tree_net getName]
+  utl::info FLW 618 "[$mux getName] drives its tree through [$buffer getName] at [lmap v [$buffer getLocation] { expr { $v / 1000.0 } }] um"
 }
 
 # nets for the tree builder
@@ -356,7 +481,11 @@ foreach net [concat [dict values $tap_nets] [lmap iterm $mux_pins { $iterm getNe
     }
     foreach output [$inst getITerms] {
       if { [$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL" } {
-        lappend clock_nets [[$output getNet] getName]
+        set name [[$output getNet] getName]
+        if { [dict exists $::mux_buffers $name] } {
+          set name [dict get $::mux_buffers $name]
+        }
+        lappend clock_nets $name
       }
     }
   }

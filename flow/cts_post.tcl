@@ -217,6 +217,73 @@ foreach entry $::macro_clock_pins {
 }
 close $report
 
+# Liberty's fanout limit of 8 binds the clock nets too. The trunk's nodes
+# start every branch to their taps, the feeds of late clock gates join trunk
+# nets, and the tree builder's roots of the SPI tree and of the line buffer's
+# odd clock gate drove 16 loads each: six nets over the limit at sign-off in
+# runs route-3 to route-6. Each clock net with more than 8 loads has them
+# split in halves by location, along the longer side of their box, until no
+# part holds more than 8, and each part gets an sg13g2_buf_16 at its centre.
+# Every load of such a net then passes one more buffer, so the balance above
+# holds within the parts' difference in load. Twin buffers added on the
+# routed chip instead had moved arrivals that its repair misjudged (run
+# route-5), so the split is made here, ahead of the repairs.
+proc split_parts { iterms limit } {
+  if { [llength $iterms] <= $limit } {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set wide [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set index [expr { $wide ? 0 : 1 }]
+  set sorted [lsort -integer -index 1 [lmap iterm $iterms { list $iterm [lindex [[$iterm getInst] getLocation] $index] }]]
+  set half [expr { [llength $sorted] / 2 }]
+  set low [lmap entry [lrange $sorted 0 [expr { $half - 1 }]] { lindex $entry 0 }]
+  set high [lmap entry [lrange $sorted $half end] { lindex $entry 0 }]
+  return [concat [split_parts $low $limit] [split_parts $high $limit]]
+}
+
+set split_master [[ord::get_db] findMaster sg13g2_buf_16]
+set split_count 0
+set split_nets 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" || [$net isSpecial] } {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] { expr { [$iterm getIoType] eq "INPUT" ? $iterm : [continue] } }]
+  if { [llength $loads] <= 8 } {
+    continue
+  }
+  incr split_nets
+  foreach part [split_parts $loads 8] {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $part {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set buffer [odb::dbInst_create $block $split_master clksplit_$split_count]
+    $buffer setLocation [expr { $sum_x / [llength $part] }] [expr { $sum_y / [llength $part] }]
+    $buffer setPlacementStatus PLACED
+    set part_net [odb::dbNet_create $block clksplit_net_$split_count]
+    $part_net setSigType CLOCK
+    foreach iterm $part {
+      $iterm disconnect
+      $iterm connect $part_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $part_net
+    incr split_count
+  }
+}
+utl::info FLW 605 "$split_nets clock nets over 8 loads split by $split_count buffers"
+
 detailed_placement
 estimate_parasitics -placement
 

@@ -25,13 +25,15 @@ if { $::env(OC_MODE) eq "func" } {
   set_false_path -hold -to [get_ports vid_*]
 } else {
   # The scan-in links from the receive pins keep the delay that the routed
-  # repair round gave them (flow/route_hold_mode.tcl). A D input's setup
-  # binds in func, which this session, timed against the tester's 40 ns,
-  # cannot judge, so delay added here could break it; its test-mode hold is
-  # repaired by the tree stage and the routed repair round, mode by mode.
-  # This session repairs the scan links (SCD) and the other test-mode paths.
+  # repair round gave them (flow/route_hold_mode.tcl): a cell more for a few
+  # picoseconds costs a link 0.75 ns of its func bound at slow (run route-5).
   set_false_path -hold -from [all_inputs] -to [get_pins */SCD]
-  set_false_path -hold -to [get_pins */D]
+  # D inputs are repaired too. Their setup binds in func, which this session,
+  # timed against the tester's 40 ns, cannot judge; the misses that the
+  # earlier rounds leave here are crossings that the test modes time as one
+  # domain (receive A's FIFO store to its read register, -0.018 ns at fast in
+  # a trial), whose func bound is a 9.708 ns maximum delay, and sign-off's
+  # func setup shows whether a repair here cost any.
 }
 
 source $::env(LAYER_PARASITICS_FILE)

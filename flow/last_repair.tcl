@@ -21,10 +21,14 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(OC_FUNC_SDC)
 set_propagated_clock [all_clocks]
-# The scan-in links from the receive pins keep the delay that shift hold put
-# there: a setup repair here removed one of its delay cells (flow/route_repair.tcl
-# leaves them out of its rounds on a repaired chip for the same reason).
-set_false_path -setup -from [all_inputs] -to [get_pins */SCD]
+# The scan-in links from the receive pins keep the delay cells that shift
+# hold put there: a setup repair here once removed one of them
+# (flow/route_repair.tcl leaves the links out of its rounds on a repaired
+# chip for the same reason). Their setup is repaired here all the same, with
+# every delay cell held and no buffer removed (below): with the test clocks
+# of the receive and SPI domains balanced, a link's last hold cells drove
+# 120 and 304 fF at 0.63 and 0.79 ns of slew, and the link missed its func
+# bound by 0.091 ns in a trial.
 
 # Fillers go before the parasitics are read (flow/route_repair.tcl).
 remove_fillers
@@ -197,7 +201,17 @@ utl::info FLW 843 "$count nets buffered for their extracted load"
 # own view, and the rerouted chip's extraction then gave -0.39 ns at
 # u_merge/look_words_a[4] and -0.34 ns at next_seq[15] (run eco-4), so the
 # repair keeps 0.4 ns of setup margin.
-log_cmd repair_timing -setup -verbose -max_passes 50 -repair_tns 100 -setup_margin 0.4
+set held_cells {}
+foreach inst [$block getInsts] {
+  if { [string match sg13g2_dlygate* [[$inst getMaster] getName]] && ![$inst isDoNotTouch] } {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
+log_cmd repair_timing -setup -verbose -max_passes 50 -repair_tns 100 -setup_margin 0.4 -skip_buffer_removal
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
 
 # Hold in func at the slow corner: the frozen chip of run route-6 missed it by
 # 0.049 ns at slow (0.005 at typical, 0.004 at fast) at one window A tag

@@ -1,0 +1,121 @@
+cts-3: the tree stage for fanout, test-mode port skew and the test-mode vid_clk
+================================================================================
+
+Release-2's frozen chip (equal to route-6's) leaves four items of the tree
+stage open: 6 clock nets over the fanout limit of 8, test-mode port skew of
+1.622 ns against 1.2, the forwarded ``vid_clk`` 0.413 ns late for the
+tester's output budget in the test modes, and clock slew of 167 ps at 5
+window A tag flops at typical. This record reads their causes on that chip
+and tries changes to the tree stage in trials from route-6's placement
+(``3_6_place_repair_timing.odb``) through the tree, routing, the routed
+repair round and the last round of run route-7, each in a build folder of
+its own at four threads, read by sign-off's ``slack``, ``clocks`` and
+``electrical`` alone (no DRC, LVS, power or function checks).
+
+Causes
+------
+
+- Fanout: the trunk's nodes start every branch to their taps (12 and 11
+  loads), the feeds of late clock gates join trunk nets (9), the
+  ``core_clk`` pad's net starts the trunk and the four mux feeds with eight
+  gate feeds (13), and the tree builder's roots of the SPI tree and of the
+  line buffer's odd clock gate drove 16 loads each.
+- Port skew: in the test modes the receive B and SPI muxes, nearest the
+  ``core_clk`` pad, clock their port registers at 2.15 ns at slow, receive A
+  at 3.15 ns, and the core and pixel port registers (chain tails, ``irq``,
+  the video output flops) at 4.1 to 4.7 ns; the mean was 3.78 ns.
+- ``vid_clk`` in the test modes (shift, slow)::
+
+    u_pad_core_clk/p2c     0.992
+    clktrunk_129..136      1.250   8 feed stages of sg13g2_buf_16, 400 um apart
+    u_clock_mux_pix/u_mux  0.815   238.8 fF, 0.634 ns slew
+    clkbuf_0_vid_clk_out   0.404
+    clkbuf_1_0__f..        0.121
+    vid_clk_delay_0..2     1.474   align vid_clk with the video flops in func
+    u_pad_vid_clk/pad      3.917   8 pF
+    arrival 29.213 ns against 28.800 (the tester's 10 ns before the next edge)
+
+  The tree stage's legalization had moved the pixel mux from (2383, 2143) um,
+  beside the pixel and ``vid_clk`` pads, to (1681, 2170) um, so the mux drove
+  700 um of wire.
+- Clock slew: the tree builder placed the leaf buffer of one window A tag
+  gate (``clkbuf_4_4__f`` of ``g_tag[4]``) 290 to 370 um from its five
+  flops; its placement estimate at slow stayed under 0.15 ns, so the leaf
+  step (``flow/clock_leaves.tcl``) left it.
+
+Changes
+-------
+
+- ``flow/cts_post.tcl``: after the macro taps, every clock net with more
+  than 8 loads has them split in halves by location until no part holds
+  more than 8, each part behind an ``sg13g2_buf_16`` at its centre.
+- ``flow/clock_balance.tcl``: with ``test_mode`` at 1, the feeds of the
+  receive A, receive B and SPI muxes get delay buffers ahead of the muxes'
+  test inputs until each domain's port registers come with the latest of
+  them. func does not pass these buffers.
+- ``flow/clock_trunk.tcl``: the pixel mux's feed has its stages 800 um
+  apart (4 in place of 8), and an ``sg13g2_buf_16`` beside the mux drives
+  the pixel tree (after the first trial: on the nearest free row, found by
+  the script, rather than on the mux for the legalizer).
+
+First trial
+-----------
+
+At the tree stage, read in an OpenSTA session on ``4_cts.odb`` with
+placement parasitics in ``shift`` at slow (a scratch script, not in the
+repository, that lists the registers on port paths as sign-off describes
+them; not sign-off's reading), the port registers'
+worst distance from their mean fell from 1.756 to 0.986 ns, and the
+``vid_clk`` output from -1.12 to -0.72 ns. The split put 12 buffers on 6
+nets, and the test feeds 22 delay buffers on the receive B and SPI muxes.
+Shift hold repair after the tree added 334 buffers, against 724 before.
+Global routing had no overflow (14.75% of the resources, 14.77% before).
+
+Sign-off's ``slack``, ``clocks`` and ``electrical`` on the chip after its
+routed repair round and its last round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - route-7 (the last round on release-2's chip)
+     - first trial
+   * - test-mode port skew at slow
+     - 1.623 ns (receive B at 2.154 ns, mean 3.778)
+     - 1.066 ns (receive A at 2.848 ns, mean 3.915): met
+   * - clock nets over the fanout limit
+     - 6
+     - none: electrical met at every corner and mode
+   * - test-mode ``vid_clk`` output at slow
+     - -0.413 ns
+     - -0.165 ns
+   * - func setup at slow
+     - +0.130 ns
+     - -0.091 ns at one scan-in link (``rxa_data[0]`` to
+       ``u_spi/wr_data[0]`` SCD)
+   * - test-mode hold at fast
+     - +0.002 ns
+     - -0.018 ns (``u_fifo_a/store[5][12]`` to ``rd_data[12]`` D)
+   * - func hold, slow / typical / fast
+     - +0.084 / +0.061 / +0.052 ns
+     - +0.111 / +0.081 / +0.031 ns
+   * - clock slew at typical
+     - 167 ps at 5 pins
+     - 187 ps at 9 pins (the same tag leaf)
+
+The buffer beside the pixel mux was itself legalized 714 um away, at
+(1669, 2155) um, so the mux drove 295 fF (0.816 ns) and the buffer 309 fF
+back east (0.551 ns). The scan-in link's last two hold cells drove 120 and
+304 fF at 0.63 and 0.79 ns of slew; the routed rounds leave the links out
+of their setup repair. The test-mode hold miss is a crossing that the test
+modes time as one domain, a D input, which the last round's test-mode
+sessions left to the earlier rounds.
+
+Second trial
+------------
+
+With the changes above and three more (leaf buffers for flops over 300 um
+from their leaf driver; the last round's setup repair takes the scan-in
+links with every delay cell held and no buffer removed; its test-mode hold
+sessions repair D inputs too), a second trial was started from the same
+placement; it was still running when this record was first written.

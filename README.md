@@ -42,6 +42,17 @@ Commits after b41944f change the flow and are not in release 1.0; no full
   chip it met func setup (+0.130 ns) and func and test-mode hold at every
   corner, with no slew or capacitance pin (run route-7, sign-off's `slack`,
   `clocks` and `electrical` only).
+- tree-stage changes (run cts-3): clock nets over 8 loads split after the
+  tree, the receive and SPI test clock feeds balanced to one arrival in
+  the test modes, a shorter pixel mux feed with a buffer beside the mux,
+  and leaf buffers for flops over 300 um from their leaf driver. A first
+  trial from route-6's placement met the test-mode port skew (1.066 ns)
+  and every electrical item, took the test-mode `vid_clk` output from
+  -0.413 to -0.165 ns, and brought two new misses: one scan-in link's func
+  bound (-0.091 ns) and a test-mode hold at fast (-0.018 ns). The last
+  round now repairs the scan-in links' setup with their delay cells held,
+  and test-mode hold on D inputs too; a second trial with these changes
+  was running when this commit was made.
 
 ## RTL freeze
 
