@@ -45,11 +45,11 @@ Times
      - 23:12 to 00:13 (61 min, 63 of them in DRC)
      - SIGNOFF OPEN, 26 passed
    * - frozen chip's release run (``-j 8``)
-     - from 00:13
-     - running when this record was first written
+     - 00:13 to 00:51 (38 min)
+     - SIGNOFF FAIL, 26 passed
    * - ECO chip's release run (``-j 8``)
-     - after it
-     - not yet run when this record was first written
+     - 00:51 to 01:29 (38 min)
+     - SIGNOFF FAIL, 27 passed
 
 The machine also ran the trials of run route-7 and of the tree-stage
 changes at four and eight threads during this run; they share no files
@@ -140,7 +140,24 @@ Every figure equals run eco-5's third round.
 Release runs
 ------------
 
-The release runs were still running when this record was first written.
+``make signoff`` ended at 01:29 (5 h 11 min after it began) and printed::
+
+  frozen: SIGNOFF OPEN oystercatcher (not signed off): 25 passed; open: routing, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record (exit 0)
+  eco: SIGNOFF OPEN oystercatcher_eco (not signed off): 26 passed; open: routing, slack, clocks, electrical; not applicable: rebuilt, levels, faults, record (exit 0)
+  frozen-release: SIGNOFF FAIL oystercatcher (not signed off): 26 passed; failed: routing, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults (exit 1)
+  eco-release: SIGNOFF FAIL oystercatcher_eco (not signed off): 27 passed; failed: routing, slack, clocks, electrical; not applicable: rebuilt, levels, faults (exit 1)
+  make: *** [Makefile:219: signoff] Error 1
+
+The release bar allows nothing open, so each release run fails on exactly
+the groups that the plain run left open under rows; every other check
+passes, ``record`` among them (16 of 16 figures of each configuration
+within its tolerance of ``runs/signoff.csv``). In release mode the kit's
+extra DRC rules are left out above 10,000 cells, which is why these runs
+took 38 minutes where the plain runs took about an hour. ``make signoff``
+exits with an error, as it must when a run fails.
+
+``make handoff`` then built the hand-off views from this ECO chip in the
+same clone.
 
 What this run settles and what it does not
 -----------------------------------------

@@ -254,7 +254,8 @@ macros.
      - b41944f (frozen RTL of 2f91518; the flow of runs route-6 and eco-5)
      - one uninterrupted ``make signoff`` with ``RELEASE=1`` from a clean
        clone: frozen chip SIGNOFF OPEN (25 passed), ECO chip SIGNOFF OPEN
-       (26 passed), every figure equal to route-6's and eco-5's
+       (26 passed), every figure equal to route-6's and eco-5's; release
+       runs SIGNOFF FAIL (26 and 27 passed) on the open groups alone
      - -0.155 (frozen func); ECO func +0.084; -0.413 / -0.401 (test-mode
        ``vid_clk``)
      - -0.180 (frozen func)

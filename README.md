@@ -26,9 +26,10 @@ them off (run release-2, `runs/release-2.rst`). Neither chip is signed off:
   SIGNOFF OPEN (26 passed). `func` meets setup (+0.084 ns) and hold at
   every corner; open are the frozen chip's test-mode and clock-tree items
   and one window A scan link's test-mode hold (-0.071 ns).
-- The release runs (`signoff run --release`) of both configurations were
-  still running when this commit was made; with open rows they cannot
-  pass.
+- The release runs (`signoff run --release`) of both configurations end
+  SIGNOFF FAIL (26 and 27 passed), failing on exactly the groups that are
+  open under rows, since the release bar allows nothing open; `record`
+  passes in both. `make signoff` therefore ends with an error.
 - Every figure of this run equals those of runs route-6 and eco-5, which
   were built from the same flow in the working checkout.
 - The hand-off views (`make handoff`) come from this ECO chip.
@@ -236,7 +237,8 @@ and `build/signoff/oystercatcher_eco-release/`. Each run's log is in
 round) it took 54 minutes to the base GDS, 22 for the routed repair and 87
 for the ECO chip at eight threads, 62 for the frozen chip's sign-off at
 `SIGNOFF_JOBS=4`, 61 for the ECO chip's at `SIGNOFF_ALONE_JOBS=8` (most of
-it in DRC), and then the release runs, so it runs outside CI.
+it in DRC), and 38 minutes for each release run at eight, 5 h 11 min in
+all, so it runs outside CI.
 The last round adds about 15 minutes to the frozen chip and to each ECO
 round (run route-7).
 
