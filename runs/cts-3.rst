@@ -117,5 +117,65 @@ Second trial
 With the changes above and three more (leaf buffers for flops over 300 um
 from their leaf driver; the last round's setup repair takes the scan-in
 links with every delay cell held and no buffer removed; its test-mode hold
-sessions repair D inputs too), a second trial was started from the same
-placement; it was still running when this record was first written.
+sessions repair D inputs too), a second trial ran from the same placement
+(the commands of ``make route-last`` at commit bd9c484 in a build folder of
+its own, four threads), read by ``signoff run signoff/oystercatcher.toml
+--only slack,clocks,electrical -j 8`` as soon as the last round's report
+had written its database. The leaf step put 590 buffers on 205 nets (316
+on 108 before), the split 14 buffers on 7 nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - route-7
+     - first trial
+     - second trial
+   * - test-mode port skew at slow
+     - 1.623 ns
+     - 1.066 ns
+     - 0.983 ns (receive A at 2.857 ns, mean 3.84): met
+   * - clock slew at typical
+     - 167 ps at 5 pins
+     - 187 ps at 9 pins
+     - 63 ps: met
+   * - electrical
+     - 6 clock nets over fanout 8
+     - met
+     - met
+   * - test-mode ``vid_clk`` output at slow
+     - -0.413 ns
+     - -0.165 ns
+     - -0.023 ns
+   * - func setup at slow
+     - +0.130 ns
+     - -0.091 ns (scan-in link)
+     - -0.2375 ns at ``u_merge/next_seq[15]`` (3 of 17,649 endpoints,
+       -0.40 ns in all); the scan-in links met
+   * - func hold, slow / typical / fast
+     - +0.084 / +0.061 / +0.052 ns
+     - +0.111 / +0.081 / +0.031 ns
+     - +0.061 / +0.055 / +0.050 ns
+   * - test-mode hold, slow / typical / fast
+     - +0.049 / +0.018 / +0.002 ns
+     - +0.040 / +0.024 / -0.018 ns
+     - +0.061 / +0.049 / +0.002 ns
+
+Reading of the second trial:
+
+- The buffer beside the pixel mux went on the free row that the script
+  found, at (2383.2, 2147.0) um beside the mux at (2383.2, 2143.3), and the
+  tree step's legalization moved it to (1669.0, 2154.6) um all the same;
+  the mux still drives 256 fF (0.762 ns) and the buffer 244 fF back east
+  (0.508 ns). Why the legalizer finds no place for it there is not read
+  yet; the ``vid_clk`` path gained 0.14 ns from the shorter tree below.
+- The last round's setup repair, with its buffer removal barred so that
+  the scan-in links keep their cells, ended at -0.12 ns in its own view
+  (inserting 12 buffers and resizing 35 cells), where the round on
+  release-2's chip (run route-7) had removed 4 buffers among its moves and
+  reached +0.32 ns. The merge's ``next_seq[15]`` path came out at
+  -0.2375 ns at sign-off. Whether the barred removal or the new placement
+  of the tree is the cause is not read yet.
+
+Not done: neither trial built the ECO chip, and no full sign-off ran with
+these changes.

@@ -264,3 +264,16 @@ macros.
      - 0 router violations, DRC 0 markers, LVS clean (both)
      - 55.33% (frozen); 99.36% of frozen cells in place (ECO)
      - `release-2 <release-2.rst>`_
+   * - cts-3
+     - bd9c484 (frozen RTL of 2f91518), tree-stage changes
+     - two trials from route-6's placement through the tree, routing, the
+       routed repair round and the last round, each read by sign-off's
+       ``slack``, ``clocks`` and ``electrical`` alone
+     - second trial: -0.2375 (func, ``next_seq[15]``); -0.023 (test-mode
+       ``vid_clk``); port skew 0.983 ns and clock slew 63 ps met
+     - -0.40 (func, 3 endpoints)
+     - +0.002 (test modes, fast); func +0.050
+     - 0 (electrical met in both trials)
+     - not run
+     - not read
+     - `cts-3 <cts-3.rst>`_

@@ -46,14 +46,16 @@ Commits after b41944f change the flow and are not in release 1.0; no full
 - tree-stage changes (run cts-3): clock nets over 8 loads split after the
   tree, the receive and SPI test clock feeds balanced to one arrival in
   the test modes, a shorter pixel mux feed with a buffer beside the mux,
-  and leaf buffers for flops over 300 um from their leaf driver. A first
-  trial from route-6's placement met the test-mode port skew (1.066 ns)
-  and every electrical item, took the test-mode `vid_clk` output from
-  -0.413 to -0.165 ns, and brought two new misses: one scan-in link's func
-  bound (-0.091 ns) and a test-mode hold at fast (-0.018 ns). The last
-  round now repairs the scan-in links' setup with their delay cells held,
-  and test-mode hold on D inputs too; a second trial with these changes
-  was running when this commit was made.
+  and leaf buffers for flops over 300 um from their leaf driver; the last
+  round also repairs the scan-in links' setup with their delay cells held,
+  and test-mode hold on D inputs. A trial from route-6's placement through
+  the last round, read by sign-off's `slack`, `clocks` and `electrical`,
+  met the test-mode port skew (0.983 ns), clock slew (63 ps), every
+  electrical item and hold at every corner and mode, took the test-mode
+  `vid_clk` output from -0.413 to -0.023 ns, and missed func setup at
+  `u_merge/next_seq[15]` by 0.2375 ns (3 endpoints), which the last round's
+  barred buffer removal may have left. The rows of `signoff/pending` at the
+  current commit are this trial's.
 
 ## RTL freeze
 
