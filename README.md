@@ -11,8 +11,9 @@ Registers are reached over SPI. The core runs at 103 MHz, with eight
 
 Release 1.0 is commit b41944f. One uninterrupted `make signoff
 NUM_CORES=8 SIGNOFF_ARGS=--record SIGNOFF_JOBS=4 SIGNOFF_ALONE_JOBS=8
-RELEASE=1` from a clean clone of that commit built both chips and signed
-them off (run release-2, `runs/release-2.rst`). Neither chip is signed off:
+RELEASE=1` from a clean clone of that commit built both chips and ran the
+sign-off of each (run release-2, `runs/release-2.rst`). Neither chip is
+signed off:
 
 - The frozen chip ends SIGNOFF OPEN (25 passed; routing, slack, clocks and
   electrical open, every miss under a row of `signoff/pending`). DRC and
