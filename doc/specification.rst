@@ -648,9 +648,11 @@ The last round is the frozen chip's too (flow variant ``route_last`` after
 ``route_repair``). Its first session (``flow/last_repair.tcl``) reads func
 alone at the slow corner with the extraction of the chip that it starts
 from, repairs slew and capacitance, gives every net whose extracted load
-reaches 90% of its driver's limit, or whose slew is over its limit, a buffer
-beside its driver (the resizer plans buffering on the placement's tree,
-which misses a route that runs around the macros), repairs setup with
+reaches 90% of its driver's limit, whose slew is over its limit, or whose
+extracted load is at least 150 fF and more than twice its placement
+estimate a buffer beside its driver (the resizer plans buffering and setup
+repair on the placement's tree, which misses a route that runs around the
+macros; run cts-3), repairs setup with
 0.4 ns of margin (the error of the resizer's placement estimate on the nets
 that it changes, run eco-4), the scan-in links included, with every delay
 cell held and no buffer removed so that the links' hold cells stay, and

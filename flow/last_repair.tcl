@@ -34,6 +34,20 @@ set_propagated_clock [all_clocks]
 remove_fillers
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
+
+# each net's load in the placement estimate, before the extraction replaces it
+set ::estimated_load [dict create]
+set estimate_scene [sta::cmd_scene]
+foreach db_net [$block getNets] {
+  if { [$db_net isSpecial] || [$db_net getSigType] eq "CLOCK" } {
+    continue
+  }
+  set net [get_nets -quiet [$db_net getName]]
+  if { $net ne "" } {
+    dict set ::estimated_load [$db_net getName] [expr { [$net capacitance $estimate_scene max] * 1e12 }]
+  }
+}
+
 foreach corner [sta::scenes] {
   set spef $::env(RESULTS_DIR)/parasitics/$corner.spef
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
@@ -81,7 +95,13 @@ log_cmd repair_design -slew_margin 20 -cap_margin 20
 # took the capacitance from report_check_types -violators, which lists only
 # the nets over their limit, so the 10% margin never acted: the trial round
 # on the frozen chip of run route-6 left u_depacketizer/wr_data[24] at
-# 302.5 fF against 300 at sign-off (run route-7).
+# 302.5 fF against 300 at sign-off (run route-7). A net whose extracted
+# load is at least 150 fF and more than twice its placement estimate counts
+# too: the router led it around, and the setup repair, which plans on the
+# estimate, sees no cause for its delay. u_merge/_5776_ (an sg13g2_nand2_2)
+# drove 445 fF at 2.18 ns of slew into an sg13g2_o21ai_1 on the merge's
+# next_seq[15] path, 74% of its limit, and the repair stopped at -0.123 ns
+# in its own view and -0.233 ns at sign-off (run cts-3).
 proc liberty_cap_limits {} {
   set limits [dict create]
   foreach file $::env(SLOW_LIB_FILES) {
@@ -149,6 +169,11 @@ proc load_violators {} {
     if { $load >= 0.9 * $limit } {
       puts $report [format "%-60s %-28s %8.1f fF of %6.1f" [$db_net getName] $key [expr { $load * 1000 }] [expr { $limit * 1000 }]]
       dict set nets [$db_net getName] [list $net $driver]
+    } elseif { $load >= 0.15 && [dict exists $::estimated_load [$db_net getName]]
+               && $load > 2.0 * [dict get $::estimated_load [$db_net getName]] } {
+      puts $report [format "%-60s %-28s %8.1f fF, %6.1f fF estimated" [$db_net getName] $key [expr { $load * 1000 }] \
+        [expr { [dict get $::estimated_load [$db_net getName]] * 1000 }]]
+      dict set nets [$db_net getName] [list $net $driver]
     }
   }
   set slew_report $::env(RESULTS_DIR)/slew_violators.rpt
@@ -203,12 +228,13 @@ utl::info FLW 843 "$count nets buffered for their extracted load"
 # repair keeps 0.4 ns of setup margin.
 set held_cells {}
 foreach inst [$block getInsts] {
-  if { [string match sg13g2_dlygate* [[$inst getMaster] getName]] && ![$inst isDoNotTouch] } {
+  if { ([string match sg13g2_dlygate* [[$inst getMaster] getName]] || [string match hold* [$inst getName]])
+       && ![$inst isDoNotTouch] } {
     $inst setDoNotTouch 1
     lappend held_cells $inst
   }
 }
-log_cmd repair_timing -setup -verbose -max_passes 50 -repair_tns 100 -setup_margin 0.4 -skip_buffer_removal
+log_cmd repair_timing -setup -verbose -max_passes 50 -repair_tns 100 -setup_margin 0.4
 foreach inst $held_cells {
   $inst setDoNotTouch 0
 }

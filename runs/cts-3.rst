@@ -177,5 +177,52 @@ Reading of the second trial:
   -0.2375 ns at sign-off. Whether the barred removal or the new placement
   of the tree is the cause is not read yet.
 
-Not done: neither trial built the ECO chip, and no full sign-off ran with
-these changes.
+Third and fourth readings
+-------------------------
+
+Both reran only the last round on the second trial's routed repair round
+(flow variants ``route_last2`` and ``route_last3`` in the same build folder,
+eight threads), each read by the same sign-off groups:
+
+- Holding every delay cell and every hold buffer (``hold*``) in the setup
+  repair, with buffer removal allowed again, gave the same end in the
+  round's own view (-0.123 ns at ``next_seq[15]``, one buffer removed) and
+  -0.233 ns at sign-off (2 endpoints). Buffer removal was not the cause.
+- The path: ``u_merge/_5776_``, an ``sg13g2_nand2_2``, drives 445 fF at
+  2.18 ns of slew (1.46 ns) into an ``sg13g2_o21ai_1`` (2.05 ns): 74% of its
+  load limit, so the load check left it, and twice the load of its
+  placement estimate, so the setup repair saw no cause. The load check now
+  also takes every net whose extracted load is at least 150 fF and more
+  than twice its placement estimate (``flow/last_repair.tcl``). With it the
+  round buffered 19 nets for their extracted load (``_2630_``, the
+  nand's net, among them), ended at +0.25 ns in its own view, and rerouted
+  171 nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - second trial
+     - fourth reading (``route_last3``)
+   * - func setup at slow
+     - -0.2375 ns
+     - +0.097 ns
+   * - func hold, slow / typical / fast
+     - +0.061 / +0.055 / +0.050 ns
+     - +0.063 / +0.055 / +0.047 ns
+   * - test-mode hold, slow / typical / fast
+     - +0.061 / +0.049 / +0.002 ns
+     - +0.063 / +0.047 / +0.001 ns
+   * - test-mode ``vid_clk`` output at slow
+     - -0.023 ns
+     - -0.012 ns
+   * - port skew, clock slew, electrical
+     - 0.983 ns, 63 ps, met
+     - 0.985 ns, 63 ps, met
+
+On this trial chip every item of ``slack``, ``clocks`` and ``electrical``
+but the test-mode ``vid_clk`` output (-0.012 ns) passes.
+
+Not done: none of these trials built the ECO chip, no full sign-off (DRC,
+LVS, power, function) ran on their chips, and the own checks (clock report,
+floorplan check) were not run on them.

@@ -269,10 +269,12 @@ macros.
      - two trials from route-6's placement through the tree, routing, the
        routed repair round and the last round, each read by sign-off's
        ``slack``, ``clocks`` and ``electrical`` alone
-     - second trial: -0.2375 (func, ``next_seq[15]``); -0.023 (test-mode
-       ``vid_clk``); port skew 0.983 ns and clock slew 63 ps met
-     - -0.40 (func, 3 endpoints)
-     - +0.002 (test modes, fast); func +0.050
+     - second trial: -0.2375 (func, ``next_seq[15]``); with the load
+       check for nets routed over twice their estimate: func +0.097,
+       -0.012 (test-mode ``vid_clk``); port skew 0.985 ns and clock slew
+       63 ps met
+     - 0.000 (func, last reading)
+     - +0.001 (test modes, fast); func +0.047
      - 0 (electrical met in both trials)
      - not run
      - not read

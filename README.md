@@ -54,9 +54,12 @@ Commits after b41944f change the flow and are not in release 1.0; no full
   met the test-mode port skew (0.983 ns), clock slew (63 ps), every
   electrical item and hold at every corner and mode, took the test-mode
   `vid_clk` output from -0.413 to -0.023 ns, and missed func setup at
-  `u_merge/next_seq[15]` by 0.2375 ns (3 endpoints), which the last round's
-  barred buffer removal may have left. The rows of `signoff/pending` at the
-  current commit are this trial's.
+  `u_merge/next_seq[15]` by 0.2375 ns (3 endpoints): a net routed at twice
+  its placement estimate. With the last round's load check also taking
+  such nets, a rerun of the last round on that trial chip met func setup
+  (+0.097 ns) and every other item of sign-off's `slack`, `clocks` and
+  `electrical` but the test-mode `vid_clk` output (-0.012 ns). The rows
+  of `signoff/pending` at the current commit are this reading's.
 
 ## RTL freeze
 
