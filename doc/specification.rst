@@ -655,7 +655,7 @@ repair on the placement's tree, which misses a route that runs around the
 macros; run cts-3), repairs setup with
 0.4 ns of margin (the error of the resizer's placement estimate on the nets
 that it changes, run eco-4), the scan-in links included, with every delay
-cell held and no buffer removed so that the links' hold cells stay, and
+cell and hold buffer held so that the links' hold cells stay, and
 repairs func hold at the slow corner. Sessions of their own (``flow/last_hold.tcl``) then repair
 hold in func at both corners, with the video outputs left to the video
 delay, and in each test mode on every path but the scan-in links. A D

@@ -25,10 +25,11 @@ set_propagated_clock [all_clocks]
 # hold put there: a setup repair here once removed one of them
 # (flow/route_repair.tcl leaves the links out of its rounds on a repaired
 # chip for the same reason). Their setup is repaired here all the same, with
-# every delay cell held and no buffer removed (below): with the test clocks
+# every delay cell and hold buffer held (below): with the test clocks
 # of the receive and SPI domains balanced, a link's last hold cells drove
 # 120 and 304 fF at 0.63 and 0.79 ns of slew, and the link missed its func
-# bound by 0.091 ns in a trial.
+# bound by 0.091 ns in a trial (run cts-3). Barring buffer removal instead
+# left the repair 0.11 ns short elsewhere in that run.
 
 # Fillers go before the parasitics are read (flow/route_repair.tcl).
 remove_fillers
