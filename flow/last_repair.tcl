@@ -28,8 +28,8 @@ set_propagated_clock [all_clocks]
 # every delay cell and hold buffer held (below): with the test clocks
 # of the receive and SPI domains balanced, a link's last hold cells drove
 # 120 and 304 fF at 0.63 and 0.79 ns of slew, and the link missed its func
-# bound by 0.091 ns in a trial (run cts-3). Barring buffer removal instead
-# left the repair 0.11 ns short elsewhere in that run.
+# bound by 0.091 ns in a trial (run cts-3). A first version barred buffer
+# removal instead; the merge path of that run ended alike either way.
 
 # Fillers go before the parasitics are read (flow/route_repair.tcl).
 remove_fillers
