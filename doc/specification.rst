@@ -953,6 +953,10 @@ mostly the buffer's own, and an ``sg13g2_buf_16`` on the nearest free row
 beside the pixel mux drives the pixel tree. Both shorten the forwarded
 ``vid_clk`` in the test modes, whose path runs from the ``core_clk`` pad
 through the feed, the mux and the alignment delay to the pad (run cts-3).
+The tree builder moves the driver of each net that it builds, and in run
+cts-3 the legalizer then took that buffer 714 um west of the line-buffer
+macros, where the mux drove 256 fF to it. The buffer is therefore FIRM from
+its placement until the tree stage's last legalization and PLACED after it.
 
 Balancing uses ``sg13g2_buf_2`` delay buffers of about 0.1 ns at the slow
 corner and mean register arrivals from placement parasitics, in this order:

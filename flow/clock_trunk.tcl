@@ -359,7 +359,13 @@ foreach iterm $mux_pins {
 # it takes that load, and the tree is built below the buffer. Put down on
 # the mux itself, the buffer was legalized 714 um away in a trial, where
 # the mux then drove 295 fF (0.82 ns) and the buffer 309 fF back (0.55 ns),
-# so it goes on the free stretch of row nearest to the mux.
+# so it goes on the free stretch of row nearest to the mux. Put there, it
+# still ended 714 um away in run cts-3: the tree builder moves the driver of
+# a net that it builds (to 1939.6 2162.2 um, on the line-buffer macro's edge,
+# in a replay of that run's tree stage), and the legalizer then takes it
+# west of the macros. The buffer is therefore FIRM while the tree is built
+# and legalized, which kept it on its row in the replay, and
+# flow/cts_post.tcl sets it back to PLACED after its last legalization.
 proc free_spot { master x y } {
   set block [ord::get_db_block]
   set width [$master getWidth]
@@ -450,7 +456,7 @@ foreach iterm $mux_pins {
     $buffer setLocation [lindex $spot 0] [lindex $spot 1]
     $buffer setOrient [lindex $spot 2]
   }
-  $buffer setPlacementStatus PLACED
+  $buffer setPlacementStatus FIRM
   set tree_net [odb::dbNet_create $block clkbuf_mux_pix_net]
   $tree_net setSigType CLOCK
   foreach load [$mux_net getITerms] {

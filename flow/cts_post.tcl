@@ -310,6 +310,15 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement -max_displacement {2000 400}
+# The pixel mux buffer was FIRM through the tree builder and the
+# legalizations of this stage (flow/clock_trunk.tcl); later repairs may size
+# it again.
+foreach inst [$block getInsts] {
+  if { [string match clkbuf_mux_pix* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM" } {
+    $inst setPlacementStatus PLACED
+    utl::info FLW 620 "[$inst getName] kept at [lmap v [$inst getLocation] { expr { $v / 1000.0 } }] um through the tree stage"
+  }
+}
 check_placement -verbose
 report_worst_slack -max
 report_worst_slack -min
