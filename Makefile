@@ -288,8 +288,16 @@ $(eval $(call stamp,last,$(LAST_SCRIPTS)))
 .PHONY: route-last
 route-last: $(LAST_RESULTS)/6_final_sealed.gds
 
+# The round runs twice, as the ECO chip's does (eco/eco.mk): flow variant
+# route_pass from the repair round, then route_last from route_pass. In run
+# route-8 one round ended at +0.27 ns in its own view, and the reroute of
+# the nets that it changed left window A's rd_data[50] at -0.166 ns at
+# sign-off; the second round reads that reroute's extraction.
+PASS_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/oystercatcher/route_pass
+
 $(LAST_RESULTS)/6_final_sealed.gds: $(REPAIR_RESULTS)/6_final_sealed.gds $(STAMPS)/last.sha
-	$(call last_round,$(LAST_RESULTS),route_last,$(REPAIR_RESULTS),route_repair)
+	$(call last_round,$(PASS_RESULTS),route_pass,$(REPAIR_RESULTS),route_repair)
+	$(call last_round,$(LAST_RESULTS),route_last,$(PASS_RESULTS),route_pass)
 	$(ORFS) FLOW_VARIANT=route_last do-gds
 	bash flow/gds_finish.sh $(LAST_RESULTS)/6_final.gds $(LAST_RESULTS)/6_final_sealed.gds
 
