@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 # The flow's steps name the cells they add, and a cell that synthesis made
 # keeps a name with an escaped or generated part.
 set kinds {
-  tree      {^(clkbuf|clkload|clktap|clk_trunk|clksplit|cts)|tag_clk|gclk|din_clk|_clock[0-9]*$}
+  tree      {^(clk|cts)|tag_clk|gclk|din_clk|_clock[0-9]*$}
   hold      {^hold[0-9]+$}
   setup     {^(rebuffer|split|clone|gate_clone)[0-9]+$}
   fanout    {^fanout[0-9]+$}
