@@ -238,7 +238,10 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
      - runs rc-1, repair-1 and route-3 (1 slew and 2 capacitance misses
        left; every register-to-register path meets setup); run route-7,
        a trial of the last round (``flow/last.mk``) on the frozen chip:
-       no slew or capacitance pin, func setup met (+0.130 ns)
+       no slew or capacitance pin, func setup met (+0.130 ns); run route-8:
+       no slew, capacitance or fanout pin on either chip at any corner or
+       mode, the ECO chip's setup met (+0.221 ns), the frozen chip's missed
+       at one endpoint (-0.166 ns) after a single last round
    * - A4
      - The stock tree gave ``core_clk`` 2.63 ns of skew and 569 ps of clock
        slew at the window tag flops, whose slot gates drive leaves up to
@@ -247,7 +250,9 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
      - A scripted trunk up the centre column with taps, leaf buffers on
        spread gated nets and balanced gates (``flow/clock_*.tcl``).
      - runs cts-2 and route-3 (clock slew 184 ps at 7 pins; skew and leads
-       by ``scripts/clock_report.tcl``)
+       by ``scripts/clock_report.tcl``); run route-8 (clock slew 70 ps,
+       met; skew 1.047 ns at slow, open); run cts-4 (grouped spread nets:
+       skew 0.473 ns at slow and 0.279 ns at fast on a routed trial)
    * - A5
      - In ``shift`` and ``capture`` the tester's 0 ns minimum input delay met
        3 to 5 ns of core tree at the receive, SPI and reset inputs and at
@@ -266,7 +271,8 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
        route-3 to release-1 missed by 0.742 ns at ``rxb_data[2]``'s
        core-flop head); run route-7, a trial of the last round, which
        repairs hold in each test mode: shift and capture hold met at every
-       corner (+0.002 ns at fast)
+       corner (+0.002 ns at fast); run route-8: met at every corner on both
+       chips (+0.004 and +0.006 ns at fast)
    * - A6
      - Two line-buffer macro pairs stood 0.19 um apart, and DRC found 80
        M4.b and 132 NW.b1 markers between them (run route-1).

@@ -1,5 +1,5 @@
 route-8: one uninterrupted make signoff at commit db7bb34
-========================================================
+=========================================================
 
 A fresh clone of commit db7bb34, placed beside the locked limits, with its
 ``build`` a link to an empty folder, ran from start to end without a stop::
@@ -35,12 +35,22 @@ Times
    * - frozen chip's sign-off (``-j 4``), beside the ECO build
      - 05:04 to 06:08 (64 min)
      - SIGNOFF FAIL, 27 passed
-   * - ECO build (8 threads)
-     - 05:04 to ECO_END
-     - ECO_RESULT
-   * - own checks, ECO checks, ECO chip's sign-off (``-j 8``)
-     - ECO_SIGNOFF_TIMES
-     - ECO_VERDICT
+   * - ECO: synthesis, plan, placement among locked cells, repair, reroute,
+       repair round, three last rounds, seal ring and fill (8 threads)
+     - 05:04 to 06:44 (100 min)
+     - ``eco_last``
+   * - own checks, ECO checks
+     - 06:44 to 06:52
+     - see below
+   * - ECO chip's sign-off (``-j 8``)
+     - 06:52 to 07:55 (63 min, 61 of them until DRC ended)
+     - SIGNOFF OPEN, 29 passed
+
+``make signoff`` ended at 07:55 (4 h 33 min after it began) with an error,
+since the frozen chip's run failed::
+
+  frozen: SIGNOFF FAIL oystercatcher (not signed off): 27 passed; failed: slack; open: routing; not applicable: frozen, rebuilt, levels, faults, record (exit 1)
+  eco: SIGNOFF OPEN oystercatcher_eco (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record (exit 0)
 
 The machine also ran trials of the tree stage (run cts-4) and of a second
 last round at four threads during this run, in build folders of their own.
@@ -112,8 +122,73 @@ run three times for this reason (run eco-5). The frozen chip's round now
 runs twice (flow variant ``route_pass``, then ``route_last``), at a later
 commit.
 
-``--record`` wrote the frozen chip's 14 figures to the clone's
-``runs/signoff.csv``, which the repository now carries.
+Own checks (``make own-checks``) on the frozen chip: scan shift PASS
+(eight chains of 1,036 to 1,038 flops, 1,294 shift cycles), four-state
+PASS, pad list PASS, grid current density PASS; floorplan FAIL on
+utilization alone (55.29%; the receive strip passes at 49.5%, 50.6% in
+release-2); clock report FAIL (``core_clk`` skew 1.047 ns at slow and
+0.652 ns at fast; clock pin slew met at both corners; macro leads 0.623 to
+1.000 ns at slow, all inside 0.5 to 1.1, and 0.283 to 0.416 ns at fast,
+none inside).
+
+ECO chip
+--------
+
+::
+
+  SIGNOFF OPEN oystercatcher_eco (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record
+
+Only the bond pads' ``tool:`` row is open. The ECO build placed the
+patched netlist's difference (1,696 cells added, 339 removed, 95 resized,
+28 of 58,568 frozen cells moved at placement) and ran the repair round and
+three last rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release-2
+     - route-8
+   * - frozen cells in place (``scripts/eco_check.tcl``)
+     - 59,572 of 59,957 (99.36%)
+     - 59,431 of 59,821 (99.35%); 50 moved, 340 removed, 140 resized,
+       1,944 added; 12 macros and 373 pad cells in place
+   * - latency (``scripts/eco_latency.sh``)
+     - 7 core cycles
+     - 7 core cycles (limit 7)
+   * - func setup at slow
+     - +0.084 ns
+     - +0.221 ns
+   * - hold, worst over corners and modes
+     - -0.071 ns (test modes, one scan link)
+     - +0.006 ns at fast (func and test modes)
+   * - test-mode ``vid_clk`` output, port skew
+     - -0.401 ns; 1.661 ns
+     - +0.371 ns; 0.972 ns (shift), 1.063 ns (capture)
+   * - clock slew at typical, electrical
+     - 171 ps; 6 clock nets over the fanout limit
+     - 104 ps; no pin over
+   * - DRC, LVS, IR drop, power, wire
+     - 0 markers, clean, 0.457%, 73.52 mW, 6.06 m
+     - 0 markers, clean, 0.483% on VDD, 73.61 mW, 6.03 m
+   * - equiv, rtl, frozen, gatesim, bench, mutants, coverage
+     - pass
+     - pass (gatesim 22 of 22, bench 18 of 18)
+
+``--record`` wrote both configurations' figures (14 each) to the clone's
+``runs/signoff.csv``, which the repository now carries. The pictures in
+``doc/images`` were drawn from this run's chips with ``flow/save_images.tcl``
+(the commands of ``make final-image`` and ``make eco-image``).
+
+What this run settles and what it does not
+------------------------------------------
+
+The ECO chip of a full run from a clean checkout ends SIGNOFF OPEN with
+the ``tool:`` row alone for the first time. The frozen chip misses by one
+endpoint, which its single last round left, and the own clock report and
+the utilization stay open on both. The flow after db7bb34 runs the frozen
+chip's last round twice and changes the tree stage (run cts-4); no full run
+has those yet.
 
 A second last round on this chip
 --------------------------------

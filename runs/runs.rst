@@ -279,3 +279,30 @@ macros.
      - not run
      - not read
      - `cts-3 <cts-3.rst>`_
+   * - route-8
+     - db7bb34 (frozen RTL of 2f91518; last round once, tree of cts-3
+       with the pixel mux buffer FIRM)
+     - one uninterrupted ``make signoff`` from a clean clone: frozen chip
+       SIGNOFF FAIL (27 passed; slack at one endpoint); ECO chip SIGNOFF OPEN (29 passed, the ``tool:`` row alone);
+       a second last round on a copy of the frozen chip met ``slack``,
+       ``clocks`` and ``electrical``
+     - -0.166 (frozen func, ``rd_data[50]``); +0.239 after a second round;
+       +0.382 (test-mode ``vid_clk``); ECO func +0.221
+     - -0.166 (frozen func)
+     - +0.004 (frozen, test modes, fast); func +0.050; ECO +0.006
+     - 0 (both chips, every corner and mode)
+     - 0 router violations, DRC 0 markers, LVS clean
+     - 1,092,930 um2 of cells, 55.29%
+     - `route-8 <route-8.rst>`_
+   * - cts-4
+     - 1817e8f (frozen RTL of 2f91518), tree stage for ``core_clk`` skew
+     - replays of the tree builder and trials of the tree stage from
+       route-6's placement; one routed trial read by
+       ``scripts/clock_report.tcl``
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - 55.59% (routed trial)
+     - `cts-4 <cts-4.rst>`_
