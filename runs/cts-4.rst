@@ -184,6 +184,26 @@ them (and, for one tap, the net that the tap had joined). The taps now come
 after that balance, on nets of fewer than eight loads (``flow/cts_post.tcl``);
 this order has not been through routing yet.
 
+The same trial then went through the routed repair round and one last
+round (the flow of route-8's commit, one round), and sign-off's ``slack``,
+``clocks`` and ``electrical`` read it (its copy of ``signoff/pending``
+still held the four test-mode ``vid_clk`` rows, which sign-off asked to
+remove since that output met timing):
+
+- ``electrical``: 28 of 28 items passed;
+- ``slack``: func setup -0.096 ns at one endpoint (``u_merge/now[0]`` to
+  ``now[23]``), which a second last round is there for; hold met at every
+  corner and mode (+0.032 ns at worst);
+- ``clocks``: test-mode port skew 1.487 ns against 1.2 (route-8: 0.955 ns).
+  The receive A port registers came at 2.851 ns against a mean of 4.338 ns:
+  the balances after the split raised the ``core_clk`` registers by about
+  0.5 ns, and the test clock feeds (step 6) had been balanced before them,
+  to the latest of the three muxes' domains and not to the core's port
+  registers. This is a fault of the changes above, open at their commit:
+  step 6 must come after the last balance and take the core's port
+  registers into its target, against the scan-in links' func bound that
+  kept the feeds from going later (run route-6).
+
 With the taps last, the tree stage alone ran once more from the same
 placement: the taps' estimated leads at slow came out at 0.653 to 1.013 ns,
 all 16 inside 0.5 to 1.1 ns, and the split after the taps had nothing to
@@ -202,4 +222,5 @@ What stays open
   to 1.1 ns at both corners (1.1 ns at slow gives under 0.5 ns at fast).
   Every run so far (route-3 to route-8, and this trial) shows it.
 - The insertion delay grew by about 0.7 ns, which the test modes' input
-  hold repair makes up for against the tester's 0 ns.
+  hold repair makes up for against the tester's 0 ns, and which broke the
+  test-mode port skew (1.487 ns in the routed trial, above).

@@ -54,7 +54,11 @@ with them yet:
   trial, `core_clk` skew fell from 1.047 to 0.473 ns at slow and to
   0.279 ns at fast; that trial had its macro taps before the last balance,
   which pushed the leads past 1.1 ns, the fault that the last change
-  addresses and that has not been through routing.
+  addresses and that has not been through routing. The same trial broke
+  the test-mode port skew (1.487 ns against 1.2): the balances after the
+  split raised the core's registers by about 0.5 ns after the test clock
+  feeds had been balanced. That fault is open at the current commit, so a
+  full run at it would miss the port skew.
 
 ## RTL freeze
 
