@@ -114,17 +114,9 @@ proc nets_above { net } {
 # the group's input pin. The first round adds what the deficit calls for at
 # 0.1 ns a buffer, less a tenth to avoid overshoot, and later rounds add one
 # at a time until every group is within half a buffer.
-#
-# Each round begins with a legalization. The buffers of one round stand on
-# the pin that they delay until then, and a chain of them spread by the
-# legalizer reads later: in a replay of a trial's tree stage, the seven
-# buffers ahead of one window B tag group put it 0.18 ns later once
-# legalized, and that gate's groups 0.25 ns apart where the balance had
-# left them within 0.12 ns.
 proc balance { groups target label } {
   set step 0.1
   for { set round 0 } { $round < 12 } { incr round } {
-    detailed_placement
     estimate_parasitics -placement
     set means {}
     set added 0
@@ -185,25 +177,20 @@ proc balance_trees { roots label } {
     if { [llength $families] == 0 } {
       continue
     }
-    # The latest branch moves as the others take their buffers, so the
-    # targets are taken again for a second pass.
-    for { set pass 0 } { $pass < 2 } { incr pass } {
-      detailed_placement
-      estimate_parasitics -placement
-      set groups {}
-      set targets {}
-      foreach children $families {
-        set latest 0.0
-        dict for {iterm registers} $children {
-          set latest [expr { max($latest, [mean_arrival $registers]) }]
-        }
-        dict for {iterm registers} $children {
-          dict set groups $iterm $registers
-          dict set targets $iterm $latest
-        }
+    estimate_parasitics -placement
+    set groups {}
+    set targets {}
+    foreach children $families {
+      set latest 0.0
+      dict for {iterm registers} $children {
+        set latest [expr { max($latest, [mean_arrival $registers]) }]
       }
-      balance $groups $targets "$label level $depth"
+      dict for {iterm registers} $children {
+        dict set groups $iterm $registers
+        dict set targets $iterm $latest
+      }
     }
+    balance $groups $targets "$label level $depth"
   }
 }
 

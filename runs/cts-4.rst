@@ -224,3 +224,21 @@ What stays open
 - The insertion delay grew by about 0.7 ns, which the test modes' input
   hold repair makes up for against the tester's 0 ns, and which broke the
   test-mode port skew (1.487 ns in the routed trial, above).
+
+Withdrawn from the flow
+-----------------------
+
+Read against route-8's sign-off, the fix named above does not fit. The
+receive and SPI port registers must come within 1.2 ns of the mean of all
+registers in the test modes, and the mean rose by about 0.5 ns; a test
+clock feed delayed by that much makes the hold cells on the receive pins'
+scan-in links and input paths longer by about as much at slow, and those
+paths meet their func bound by 0.277 ns (receive B's scan-in link to
+``u_fifo_b/store[4][34]``) and 0.474 ns (receive A's) in route-8's func
+setup report. The tree-stage scripts are therefore route-8's again (commit
+db7bb34's ``flow/clock_balance.tcl``, ``flow/clock_trunk.tcl``,
+``flow/config_route.mk`` and ``flow/cts_post.tcl``; ``flow/clock_groups.tcl``
+removed; the counting of tree cells in ``scripts/cell_growth.tcl`` kept),
+and this stage stays in commit 1817e8f until a structure keeps the core's
+insertion down, for instance by splitting the trunk before the balance so
+that no second balance is needed.

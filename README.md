@@ -46,19 +46,17 @@ with them yet:
   `route_last`), as the ECO chip's does. A second round on a copy of
   route-8's frozen chip met sign-off's `slack` (57 of 57, +0.239 ns),
   `clocks` and `electrical`.
-- The tree stage parts the spread clock nets into groups of 300 um below
-  one root (`flow/clock_groups.tcl`), builds without the tree builder's
-  obstruction avoidance, feeds each macro tap through a buffer beside the
-  net that it joins, legalizes every balance round, balances again after
-  the fanout split and places the macro taps last (run cts-4). On a routed
-  trial, `core_clk` skew fell from 1.047 to 0.473 ns at slow and to
-  0.279 ns at fast; that trial had its macro taps before the last balance,
-  which pushed the leads past 1.1 ns, the fault that the last change
-  addresses and that has not been through routing. The same trial broke
-  the test-mode port skew (1.487 ns against 1.2): the balances after the
-  split raised the core's registers by about 0.5 ns after the test clock
-  feeds had been balanced. That fault is open at the current commit, so a
-  full run at it would miss the port skew.
+- The tree stage of run cts-4 (commit 1817e8f: spread clock nets parted
+  into groups of 300 um, a second balance after the fanout split, macro
+  taps last) took a routed trial's `core_clk` skew from 1.047 to 0.473 ns
+  at slow and to 0.279 ns at fast, but raised the core's registers by
+  about 0.5 ns in the test modes, so that the receive and SPI port
+  registers came 1.487 ns ahead of the mean (sign-off's port skew, at most
+  1.2). Raising those domains' test clock feeds would add the same delay
+  to the hold cells of their scan-in links and input paths, whose func
+  bound they meet by 0.277 ns at worst (run route-8). The tree stage is
+  therefore route-8's again at the current commit, and the cts-4 stage
+  waits for a structure that keeps the core's insertion down.
 
 ## RTL freeze
 
