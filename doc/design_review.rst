@@ -252,7 +252,10 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
      - runs cts-2 and route-3 (clock slew 184 ps at 7 pins; skew and leads
        by ``scripts/clock_report.tcl``); run route-8 (clock slew 70 ps,
        met; skew 1.047 ns at slow, open); run cts-4 (grouped spread nets:
-       skew 0.473 ns at slow and 0.279 ns at fast on a routed trial)
+       skew 0.473 ns at slow and 0.279 ns at fast on a routed trial, test-mode
+       port skew broken); run cts-5 (split ahead of the balance: skew
+       0.490 ns at slow and 0.335 ns at fast, port skew 1.028 ns, on a routed
+       trial)
    * - A5
      - In ``shift`` and ``capture`` the tester's 0 ns minimum input delay met
        3 to 5 ns of core tree at the receive, SPI and reset inputs and at

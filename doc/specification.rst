@@ -938,7 +938,23 @@ is moved to its nearest tap. The tree builder is then given the tap nets and
 every net behind a clock gate or a test clock mux (``-clk_nets``), so that it
 leaves the trunk as it is and builds only below. Its leaves drive at most
 eight sinks within 60 um, within the cells' fanout limit, with buffers at
-most 200 um apart.
+most 200 um apart. It places its buffers without regard to the macros
+(``-no_obstruction_aware``), and the legalizer moves those that land on a
+macro to its edge: with the builder's avoidance of the macros, its leaf
+buffers below the tag gates had stood up to 1,395 um from their flops (run
+cts-4).
+
+Before the builder runs, every net of a clock gate or a tap whose sinks
+spread over more than 400 um on a side is parted into groups
+(``flow/clock_groups.tcl``): the sinks are split at the widest gap along
+either axis until each group fits in 300 um on both sides, each group gets
+an ``sg13g2_buf_16`` at its centre, and one ``sg13g2_buf_16`` beside the
+net's driver drives the groups, through middle buffers where it would
+drive more than eight and through ``sg13g2_buf_16`` repeaters at most
+400 um apart on wires longer than 450 um. The builder then builds the group
+nets. The tag flops of one slot stand in two columns about 800 um apart,
+each up to 1,500 um long, with the window macros between; in run cts-4 the
+45 spread nets went into 290 groups.
 
 The tree builder clusters no sinks on a net of fewer than about 200, and the
 tag flops of one slot lie spread over half the window column. Each register
@@ -962,15 +978,25 @@ macros, where the mux drove 256 fF to it. The buffer is therefore FIRM from
 its placement until the tree stage's last legalization and PLACED after it.
 
 Balancing uses ``sg13g2_buf_2`` delay buffers of about 0.1 ns at the slow
-corner and mean register arrivals from placement parasitics, in this order:
+corner and mean register arrivals from placement parasitics. Each round of
+it begins with a legalization, since a chain of delay buffers that stands
+on one pin reads earlier than the same chain legalized apart (0.18 ns for
+seven in run cts-4). Ahead of the balance, every clock net with more than
+eight loads (the cells' fanout limit) has them split in halves by location
+until no part holds more than eight, each part behind an ``sg13g2_buf_16`` at
+its centre (``flow/cts_post.tcl``), so that the balance sees the buffers that
+the split adds. The order is then:
 
 1. In every tree below a tap or a gate, at each branching from the leaves
-   up, the earlier branches are delayed to the latest.
+   up, the earlier branches are delayed to the latest, in two passes, the
+   second with the latest taken again.
 2. Each tap is delayed to the latest tap.
 3. Each clock gate, whose own delay and tree come on top of its tap's, is fed
    from a net higher up the trunk through a chain of ``sg13g2_buf_8`` at most
    400 um apart, and delayed ahead of the gate to the taps' arrival. A gate
-   that still arrives late is fed from one net further up.
+   that still arrives late is fed from one net further up. A feed joins only
+   a net of fewer than eight loads, and otherwise the next one up that has
+   room, so that no net goes over the fanout limit after the split.
 4. Taps and gates are delayed once more to the latest of them.
 5. Below each test clock mux, the first branches of the domain's tree are
    delayed to the latest, with ``test_mode`` at 0.
@@ -981,10 +1007,15 @@ corner and mean register arrivals from placement parasitics, in this order:
    func does not pass these buffers. The pixel mux's feed is left as it is:
    the forwarded ``vid_clk`` shares it.
 
-After the macro taps, every clock net with more than eight loads (the cells'
-fanout limit) has them split in halves by location until no part holds more
-than eight, each part behind an ``sg13g2_buf_16`` at its centre
-(``flow/cts_post.tcl``).
+After the balance the split runs again, and where it finds a net to split,
+steps 1, 2 and 4 run once more, since it puts one more buffer ahead of the
+loads of the nets that it splits only. With the split ahead of the balance
+and the feeds on nets with room, it found none in run cts-5; in run cts-4,
+which split only after the balance, it split 25 nets, and the second balance
+raised every register by about 0.5 ns, which put the receive port registers
+1.487 ns ahead of the mean in the test modes. The macro taps come last, on
+nets of fewer than eight loads, so that no later balance moves the registers
+that they lead.
 
 Each group's arrival before and after is written to ``clock_balance.rpt`` in
 the flow's reports.
@@ -993,10 +1024,15 @@ The macro clock pins are taken off their nets before the trees are built
 (``flow/cts_pre.tcl``). Each pin then gets a tap buffer beside it
 (``flow/cts_post.tcl``), driven from the branch that clocks the registers at
 that macro port, at the level whose arrival lies closest to 0.8 ns plus the
-tap's own delay ahead of those registers. The tap moves one level up or down,
+delay of its feed and tap buffers ahead of those registers. The tap buffer is driven by an
+``sg13g2_buf_8`` feed beside the driver of the net that it joins, so that
+net takes one input pin and not the wire to the macro: joined directly, two
+taps on the net of one delay buffer had made that tap's 88 registers 0.5 ns
+late after the balance (run cts-4). The tap moves one level up or down,
 at most eight times, until the lead at the slow corner is within 0.15 ns of
 0.8 ns or no level is left. Only levels above the last clock gate are
-candidates, since a macro takes the free-running clock. The leads are
+candidates, since a macro takes the free-running clock, and only nets of
+fewer than eight loads. The leads are
 written to ``macro_clock_lead.rpt``. After the taps the constraints are read
 again with propagated clocks, and setup and hold are repaired once before
 global routing.

@@ -114,9 +114,17 @@ proc nets_above { net } {
 # the group's input pin. The first round adds what the deficit calls for at
 # 0.1 ns a buffer, less a tenth to avoid overshoot, and later rounds add one
 # at a time until every group is within half a buffer.
+#
+# Each round begins with a legalization. The buffers of one round stand on
+# the pin that they delay until then, and a chain of them spread by the
+# legalizer reads later: in a replay of a trial's tree stage, the seven
+# buffers ahead of one window B tag group put it 0.18 ns later once
+# legalized, and that gate's groups 0.25 ns apart where the balance had
+# left them within 0.12 ns.
 proc balance { groups target label } {
   set step 0.1
   for { set round 0 } { $round < 12 } { incr round } {
+    detailed_placement
     estimate_parasitics -placement
     set means {}
     set added 0
@@ -177,20 +185,25 @@ proc balance_trees { roots label } {
     if { [llength $families] == 0 } {
       continue
     }
-    estimate_parasitics -placement
-    set groups {}
-    set targets {}
-    foreach children $families {
-      set latest 0.0
-      dict for {iterm registers} $children {
-        set latest [expr { max($latest, [mean_arrival $registers]) }]
+    # The latest branch moves as the others take their buffers, so the
+    # targets are taken again for a second pass.
+    for { set pass 0 } { $pass < 2 } { incr pass } {
+      detailed_placement
+      estimate_parasitics -placement
+      set groups {}
+      set targets {}
+      foreach children $families {
+        set latest 0.0
+        dict for {iterm registers} $children {
+          set latest [expr { max($latest, [mean_arrival $registers]) }]
+        }
+        dict for {iterm registers} $children {
+          dict set groups $iterm $registers
+          dict set targets $iterm $latest
+        }
       }
-      dict for {iterm registers} $children {
-        dict set groups $iterm $registers
-        dict set targets $iterm $latest
-      }
+      balance $groups $targets "$label level $depth"
     }
-    balance $groups $targets "$label level $depth"
   }
 }
 
@@ -260,6 +273,17 @@ proc nearest_pin { net inst } {
     }
   }
   return $best
+}
+
+# a net takes a feed only while it has fewer than eight loads
+proc room_on { net } {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] eq "INPUT" } {
+      incr loads
+    }
+  }
+  return [expr { $loads < 8 }]
 }
 
 proc feed_stages { distance } {
@@ -363,6 +387,9 @@ foreach gate $gates {
   set wanted [expr { $target - ($mean - $clock_arrival) }]
   set chosen [$clock_pin getNet]
   foreach net [nets_above [$clock_pin getNet]] {
+    if { [room_on $net] == 0 } {
+      continue
+    }
     set chosen $net
     lassign [nearest_pin $net $gate] pin x y distance
     if { [pin_arrival $pin] + 0.2 * [feed_stages $distance] <= $wanted } {
@@ -379,7 +406,13 @@ set means [balance $gate_groups $target gates]
 for { set pass 0 } { $pass < 6 } { incr pass } {
   set moved 0
   dict for {clock_pin mean} $means {
-    set above [lindex [nets_above [lindex [dict get $::feed_chains $clock_pin] 0]] 1]
+    set above ""
+    foreach net [lrange [nets_above [lindex [dict get $::feed_chains $clock_pin] 0]] 1 end] {
+      if { [room_on $net] } {
+        set above $net
+        break
+      }
+    }
     if { $mean - $target > 0.05 && $above ne "" } {
       feed_chain $clock_pin $above
       incr moved

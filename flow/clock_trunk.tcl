@@ -496,5 +496,6 @@ foreach net [concat [dict values $tap_nets] [lmap iterm $mux_pins { $iterm getNe
     }
   }
 }
+source [file join [file dirname [info script]] clock_groups.tcl]
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $clock_nets]]]
 utl::info FLW 616 "[llength $clock_nets] nets for the tree builder"

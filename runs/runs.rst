@@ -306,3 +306,15 @@ macros.
      - not run
      - 55.59% (routed trial)
      - `cts-4 <cts-4.rst>`_
+   * - cts-5
+     - commit after 42f66e5 (frozen RTL of 2f91518), fanout split ahead of
+       the balance, gate feeds on nets with room
+     - tree stage from route-6's placement, routed with one last round;
+       ``slack``, ``clocks`` and ``electrical`` read by sign-off
+     - +0.152 (func, slow)
+     - 0.000
+     - +0.024
+     - not read
+     - not run
+     - 55.43% (routed trial)
+     - `cts-5 <cts-5.rst>`_

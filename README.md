@@ -46,17 +46,15 @@ with them yet:
   `route_last`), as the ECO chip's does. A second round on a copy of
   route-8's frozen chip met sign-off's `slack` (57 of 57, +0.239 ns),
   `clocks` and `electrical`.
-- The tree stage of run cts-4 (commit 1817e8f: spread clock nets parted
-  into groups of 300 um, a second balance after the fanout split, macro
-  taps last) took a routed trial's `core_clk` skew from 1.047 to 0.473 ns
-  at slow and to 0.279 ns at fast, but raised the core's registers by
-  about 0.5 ns in the test modes, so that the receive and SPI port
-  registers came 1.487 ns ahead of the mean (sign-off's port skew, at most
-  1.2). Raising those domains' test clock feeds would add the same delay
-  to the hold cells of their scan-in links and input paths, whose func
-  bound they meet by 0.277 ns at worst (run route-8). The tree stage is
-  therefore route-8's again at the current commit, and the cts-4 stage
-  waits for a structure that keeps the core's insertion down.
+- The tree stage of run cts-4 (commit 1817e8f) is back, with the fanout
+  split ahead of the balance and the clock gate feeds joining only nets
+  with room (run cts-5). Split only after the balance, as in cts-4, 25 nets
+  took buffers and the second balance raised every register by about
+  0.5 ns, which broke the test-mode port skew (1.487 ns against 1.2). With
+  the split first, a routed trial with one last round read `core_clk` skew
+  0.490 ns at slow and 0.335 ns at fast (1.047 and 0.652 ns in route-8),
+  port skew 1.028 ns, func setup +0.152 ns and hold +0.024 ns, with
+  `slack`, `clocks` and `electrical` met.
 
 ## RTL freeze
 
