@@ -658,10 +658,15 @@ repair on the placement's tree, which misses a route that runs around the
 macros; run cts-3), repairs setup with
 0.4 ns of margin (the error of the resizer's placement estimate on the nets
 that it changes, run eco-4), the scan-in links included, with every delay
-cell and hold buffer held so that the links' hold cells stay, and
+cell and hold buffer held so that the links' hold cells stay, and without
+pin swaps, since a swapped net's extraction no longer matches its pins and
+the repair then reads it without its wire delay (run route-9), and
 repairs func hold at the slow corner. Sessions of their own (``flow/last_hold.tcl``) then repair
 hold in func at both corners, with the video outputs left to the video
-delay, and in each test mode on every path but the scan-in links. A D
+delay, and in each test mode on every path but the scan-in links; a link
+below 0.02 ns of test-mode hold gets an ``sg13g2_buf_1`` beside its flop
+instead of a delay cell, since the reroute moves the links' hold by a few
+picoseconds (run route-9). A D
 input's setup binds in func, which a test-mode session, timed against the
 tester's 40 ns, cannot judge; sign-off's func setup shows whether such a
 repair cost any. The changed nets are rerouted at the end

@@ -27,7 +27,8 @@ if { $::env(OC_MODE) eq "func" } {
   # The scan-in links from the receive pins keep the delay that the routed
   # repair round gave them (flow/route_hold_mode.tcl): a cell more for a few
   # picoseconds costs a link 0.75 ns of its func bound at slow (run route-5).
-  set_false_path -hold -from [all_inputs] -to [get_pins */SCD]
+  # The repair below leaves them out, and only a link that misses hold by a
+  # few picoseconds gets a small buffer (after the parasitics, below).
   # D inputs are repaired too. Their setup binds in func, which this session,
   # timed against the tester's 40 ns, cannot judge; the misses that the
   # earlier rounds leave here are crossings that the test modes time as one
@@ -52,6 +53,47 @@ report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Scan-in links short of hold: the reroute of a round moves a link's wires
+# and its hold with them, by up to 0.017 ns at fast in a trial (run route-9:
+# rxa_data[0] to u_spi/wr_data[0] SCD, +0.009 ns on the run's frozen chip
+# and -0.009 ns after a trial round on its repair round's chip). A link
+# below 0.02 ns gets one sg13g2_buf_1 beside its flop, up to three passes.
+# In the trial that took this stage (run route-9) three buffers went on the
+# links to u_spi/wr_data[0] and [2]: the links' test-mode hold then met
+# with more than the chip's worst +0.035 ns, and the link to wr_data[2]
+# kept +0.079 ns of its func bound at slow (+0.239 ns without its buffer);
+# a delay cell would take about 0.7 ns of it.
+if { $::env(OC_MODE) ne "func" } {
+  set link_buffers 0
+  for { set pass 0 } { $pass < 3 } { incr pass } {
+    set short {}
+    foreach path_end [find_timing_paths -path_delay min -from [all_inputs] -to [get_pins */SCD] \
+                        -group_path_count 200 -endpoint_path_count 1] {
+      set slack [get_property $path_end slack]
+      if { $slack < 0.02 } {
+        lappend short [list [get_property $path_end endpoint] $slack]
+      }
+    }
+    if { [llength $short] == 0 } {
+      break
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    foreach entry $short {
+      lassign $entry pin slack
+      set pin_name [get_full_name $pin]
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pin \
+        -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+        -buffer_name link_hold_$::env(FLOW_VARIANT)_$::env(OC_MODE)_$link_buffers \
+        -net_name link_hold_net_$::env(FLOW_VARIANT)_$::env(OC_MODE)_$link_buffers
+      utl::info FLW 845 [format "scan-in link to %s at %.4f ns of hold gets an sg13g2_buf_1" $pin_name $slack]
+      incr link_buffers
+    }
+  }
+  utl::info FLW 846 "$link_buffers buffers on scan-in links short of hold"
+  set_false_path -hold -from [all_inputs] -to [get_pins */SCD]
 }
 
 set_dont_use [concat $::env(DONT_USE_CELLS) sg13g2_buf_1]

@@ -227,6 +227,18 @@ utl::info FLW 843 "$count nets buffered for their extracted load"
 # own view, and the rerouted chip's extraction then gave -0.39 ns at
 # u_merge/look_words_a[4] and -0.34 ns at next_seq[15] (run eco-4), so the
 # repair keeps 0.4 ns of setup margin.
+# Pin swaps are left out. A swap moves a net to another pin of its load, so
+# the net's extracted network no longer matches its pins; the chip after the
+# repair, read with the same extraction, showed such a net with its total
+# capacitance and no wire delay at all. In run route-9 the frozen
+# chip's first last round swapped the inputs A1 and A2 of window A's
+# u_window_a/_1767_ (sg13g2_a22oi_1), and the 306 fF net from _1763_ lost its
+# 0.225 ns of wire delay in that reading, so rd_data[50] read +0.128 ns
+# there; rerouted and extracted it read -0.17 ns at the start of the second
+# round, which buffered that net and met it. Sizing keeps a net's pins, so
+# its extraction holds. Without swaps, a trial of both rounds on the same
+# chip (run route-9) began its second round at +0.27 ns, where its first
+# had ended.
 set held_cells {}
 foreach inst [$block getInsts] {
   if { ([string match sg13g2_dlygate* [[$inst getMaster] getName]] || [string match hold* [$inst getName]])
@@ -235,7 +247,7 @@ foreach inst [$block getInsts] {
     lappend held_cells $inst
   }
 }
-log_cmd repair_timing -setup -verbose -max_passes 50 -repair_tns 100 -setup_margin 0.4
+log_cmd repair_timing -setup -verbose -max_passes 50 -repair_tns 100 -setup_margin 0.4 -skip_pin_swap
 foreach inst $held_cells {
   $inst setDoNotTouch 0
 }
