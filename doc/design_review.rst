@@ -241,7 +241,11 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
        no slew or capacitance pin, func setup met (+0.130 ns); run route-8:
        no slew, capacitance or fanout pin on either chip at any corner or
        mode, the ECO chip's setup met (+0.221 ns), the frozen chip's missed
-       at one endpoint (-0.166 ns) after a single last round
+       at one endpoint (-0.166 ns) after a single last round; run route-9,
+       with the frozen chip's last round twice: its setup met (+0.239 ns),
+       no electrical pin; the first round's pin swap had hidden a net's
+       wire delay from the repair, and the round now swaps no pins (a
+       trial: +0.248 ns)
    * - A4
      - The stock tree gave ``core_clk`` 2.63 ns of skew and 569 ps of clock
        slew at the window tag flops, whose slot gates drive leaves up to
@@ -255,7 +259,8 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
        skew 0.473 ns at slow and 0.279 ns at fast on a routed trial, test-mode
        port skew broken); run cts-5 (split ahead of the balance: skew
        0.490 ns at slow and 0.335 ns at fast, port skew 1.028 ns, on a routed
-       trial)
+       trial); run route-9 (route-8's tree: clock slew 70 ps, skew
+       1.048 ns at slow, open)
    * - A5
      - In ``shift`` and ``capture`` the tester's 0 ns minimum input delay met
        3 to 5 ns of core tree at the receive, SPI and reset inputs and at
@@ -275,7 +280,10 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
        core-flop head); run route-7, a trial of the last round, which
        repairs hold in each test mode: shift and capture hold met at every
        corner (+0.002 ns at fast); run route-8: met at every corner on both
-       chips (+0.004 and +0.006 ns at fast)
+       chips (+0.004 and +0.006 ns at fast); run route-9: met on the frozen
+       chip (+0.009 ns at fast, at a scan-in link whose hold moves with each
+       reroute; a trial round read -0.009 ns there, and such links now get
+       a small buffer in the last round: +0.035 ns)
    * - A6
      - Two line-buffer macro pairs stood 0.19 um apart, and DRC found 80
        M4.b and 132 NW.b1 markers between them (run route-1).

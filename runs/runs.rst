@@ -307,8 +307,8 @@ macros.
      - 55.59% (routed trial)
      - `cts-4 <cts-4.rst>`_
    * - cts-5
-     - commit after 42f66e5 (frozen RTL of 2f91518), fanout split ahead of
-       the balance, gate feeds on nets with room
+     - 2a4c0f4 (frozen RTL of 2f91518), fanout split ahead of the
+       balance, gate feeds on nets with room
      - tree stage from route-6's placement, routed with one last round;
        ``slack``, ``clocks`` and ``electrical`` read by sign-off
      - +0.152 (func, slow)
@@ -318,3 +318,18 @@ macros.
      - not run
      - 55.43% (routed trial)
      - `cts-5 <cts-5.rst>`_
+   * - route-9
+     - 42f66e5 (frozen RTL of 2f91518; route-8's tree, frozen chip's last
+       round twice)
+     - one uninterrupted ``make signoff`` from a clean clone: frozen chip
+       SIGNOFF OPEN (28 passed) and ECO chip SIGNOFF OPEN (29 passed), the
+       ``tool:`` row alone on each; two trials of the last round on a copy
+       of the repair-round chip
+     - +0.239 (frozen func); ECO func +0.223; trial without pin swaps and
+       with link buffers +0.079
+     - 0.000
+     - +0.009 (frozen, test modes, fast); ECO +0.003
+     - 0 (both chips, every corner and mode)
+     - 0 router violations, DRC 0 markers, LVS clean
+     - 1,094,045 um2 of cells, 55.30%
+     - `route-9 <route-9.rst>`_
