@@ -403,8 +403,14 @@ dict for {group names} $peers {
     set order [lsort -integer -index 1 [lmap entry $waiting {
       list $entry [distance $here [[lindex $entry 0] getLocation]]
     }]]
-    set cluster [lmap item [lrange $order 0 [expr { $fanout_limit - 1 }]] { lindex $item 0 }]
-    set waiting [lmap item [lrange $order $fanout_limit end] { lindex $item 0 }]
+    # A leaf takes the seed's nearest registers within the reach of 150 um
+    # only: taken by count alone, the last leaf of filter A's new flops in
+    # run route-9 held frame[4] 416 um from the other eight, and its 0.19 pF
+    # of wire gave that flop 147 ps of clock slew at typical against
+    # sign-off's 150.
+    set near [lmap item $order { expr { [lindex $item 1] <= $reach ? $item : [continue] } }]
+    set cluster [lmap item [lrange $near 0 [expr { $fanout_limit - 1 }]] { lindex $item 0 }]
+    set waiting [lmap item [lrange $order [llength $cluster] end] { lindex $item 0 }]
     set x 0
     set y 0
     foreach entry $cluster {

@@ -172,8 +172,16 @@ repair round and three last rounds.
      - pass (gatesim 22 of 22, bench 18 of 18, mutants 28 of 30)
 
 The clock slew at one filter A flop came within 3 ps of its limit (104 ps
-in route-8): a weakness of the ECO chip's tree that this run shows and that
-no change has addressed yet.
+in route-8). Its leaf, ``clknet_eco_2`` (an ``sg13g2_buf_16`` at (651,
+2527) um), drives eight new filter A flops within 140 um of it and
+``u_filter_a/frame[4]`` at (517, 2111) um, 416 um away, with 0.19 pF of
+wire. The ECO's leaf clustering (``eco/eco_apply.tcl``) gave each new leaf
+the eight registers nearest to its seed, however far, so the last leaf of a
+group gathered the leftovers. A leaf now takes only registers within
+150 um of its seed (the reach that the joining of existing leaves uses);
+the apply step alone, run again on this run's frozen chip, made 13 new
+leaves of 1 to 8 clock pins where it had made 7 of 7 or 8. No full ECO
+build has this change yet.
 
 ``--record`` wrote both configurations' figures (14 each) to the clone's
 ``runs/signoff.csv``, which the repository now carries. The pictures in

@@ -194,7 +194,10 @@ Open on the ECO chip of run route-9:
 - the bond pads' `tool:` row, as on the frozen chip; nothing else under
   sign-off
 - clock slew 147 ps at one filter A flop against 150 (104 ps in route-8),
-  met by 3 ps
+  met by 3 ps: the ECO's last new clock leaf of filter A gathered a flop
+  416 um from the others; leaves now take registers within 150 um only
+  (`eco/eco_apply.tcl`, `runs/route-9.rst`), which no full ECO build has
+  yet
 - the scan test does not reach the 146 new flops, which stay out of the
   chains so that the frozen chains keep their place (review row E6)
 
