@@ -130,11 +130,17 @@ early: $(PLACED)
 check-floorplan: $(PLACED)
 	ODB_FILE=$(PLACED) openroad -exit -no_init scripts/check_floorplan.tcl
 
+# the floorplan check on three faulty copies of the placed chip: a window
+# macro turned, 3,000 added buffers, and a wire without PLACED_ODB
+.PHONY: check-floorplan-test
+check-floorplan-test: $(PLACED)
+	ODB_FILE=$(PLACED) openroad -exit -no_init scripts/check_floorplan_test.tcl
+
 pad-list: $(PLACED)
 	ODB_FILE=$(PLACED) openroad -exit -no_init scripts/pad_list.tcl
 
 # the test command of the README
-ci: bench eco-equiv open-rows place placed-timing early check-floorplan pad-list
+ci: bench eco-equiv open-rows place placed-timing early check-floorplan check-floorplan-test pad-list
 
 # doc/open_rows.rst is generated from signoff/pending (scripts/open_rows.py)
 .PHONY: open-rows
@@ -160,13 +166,13 @@ $(RESULTS)/6_final_sealed.gds: $(RESULTS)/6_final.gds flow/gds_finish.sh flow/se
 
 # Each check runs whatever the others give, and the target fails at the end
 # if any of them failed.
-own-checks: $(FINAL)
+own-checks: $(FINAL) $(PLACED)
 	mkdir -p $(CHECKS)
 	status=0; \
 	bash scripts/scan_shift.sh $(CHIP)/6_final.v > $(CHECKS)/scan_shift.log 2>&1 || status=1; \
 	bash scripts/four_state.sh $(CHIP)/6_final.v > $(CHECKS)/four_state.log 2>&1 || status=1; \
 	ODB_FILE=$(FINAL) openroad -exit -no_init scripts/pad_list.tcl > $(CHECKS)/pad_list.log 2>&1 || status=1; \
-	ODB_FILE=$(FINAL) openroad -exit -no_init scripts/check_floorplan.tcl > $(CHECKS)/check_floorplan.log 2>&1 || status=1; \
+	ODB_FILE=$(FINAL) PLACED_ODB=$(PLACED) openroad -exit -no_init scripts/check_floorplan.tcl > $(CHECKS)/check_floorplan.log 2>&1 || status=1; \
 	ODB_FILE=$(FINAL) openroad -exit -no_init scripts/clock_report.tcl > $(CHECKS)/clock_report.log 2>&1 || status=1; \
 	openroad -python -exit scripts/ir_em.py --odb $(FINAL) --out build/signoff/oystercatcher > $(CHECKS)/ir_em.log 2>&1 || status=1; \
 	for log in $(CHECKS)/*.log; do tail -n 1 $$log; done; \

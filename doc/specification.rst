@@ -841,7 +841,14 @@ the supply pads need. With the pad depth of 180 um and the 17.5 um core
 margin, the core is about 3,645 um tall.
 
 Core utilization is the area of standard cells and macros over the core area
-as OpenROAD's floorplan counts it, after scan insertion. The eight window
+as OpenROAD's floorplan counts it, after scan insertion. The 52% is measured
+on the placed chip with its scan flops, after placement repair
+(``3_6_place_repair_timing.odb``), the stage for which the floorplan sizes
+the core. The clock tree, the hold and late repairs and the antenna diodes
+add cells after it. ``scripts/check_floorplan.tcl`` gives its verdict on
+that stage, also when it checks the routed chip, and prints the routed
+figure beside it; ``scripts/cell_growth.tcl`` gives the cells and the
+utilization of any stage by the step that added them. The eight window
 macros (784.48 x 336.46 um) take 2.11 mm2 and the four line-buffer macros
 (685.49 x 385.37 um) 1.06 mm2. With about 0.66 mm2 of standard cells, 52%
 gives a core of about 7.36 mm2, so about 2.02 mm wide, and a die near 2.7 by

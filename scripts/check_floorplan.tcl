@@ -69,20 +69,81 @@ foreach inst [$block getInsts] {
 }
 
 # utilization
-# The floorplan sizes the core for 52% of the macros and the synthesized cells
-# with their scan twins. Placement repair then adds buffers and upsizes cells,
-# so the placed figure may lie up to 1.5 points above the target, and 0.5 below
-# it for the rounding of the outline. One point is about 11% of the
-# standard-cell area, since the macros make up most of what is counted.
-set used 0.0
-foreach inst [concat $macros $cells] {
-  set master [$inst getMaster]
-  set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+# The specification measures core utilization on the placed chip with its
+# scan flops (3_6_place_repair_timing.odb), the stage at which the floorplan
+# sizes the core for 52% of the macros and the synthesized cells with their
+# scan twins. Placement repair adds buffers and upsizes cells, so the placed
+# figure may lie up to 1.5 points above the target, and 0.5 below it for the
+# rounding of the outline. One point is about 11% of the standard-cell area,
+# since the macros make up most of what is counted. The clock tree, the hold
+# and late repairs and the antenna diodes add to it after that stage; on a
+# routed chip the check reads its placement from PLACED_ODB for the verdict
+# and prints the routed figure beside it, with no verdict of its own.
+proc utilization_of {block} {
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ([$master isCore] && [$master getType] ne "CORE_SPACER")} {
+      set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  set box [$block getCoreArea]
+  return [list [expr {100.0 * $used / ([microns [$box dx]] * [microns [$box dy]])}] \
+    [microns [$box dx]] [microns [$box dy]]]
 }
-set utilization [expr {100.0 * $used / ([microns [$core dx]] * [microns [$core dy]])}]
-verdict [expr {$utilization >= 51.5 && $utilization <= 53.5}] utilization \
-  [format "%.2f%% of a %.1f x %.1f um core, target 52%% (51.5 to 53.5)" $utilization \
-    [microns [$core dx]] [microns [$core dy]]]
+
+# nets of the clock tree: clock nets that a buffer or inverter drives
+proc tree_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv|clkbuf|clkinv)} [[[$iterm getInst] getMaster] getName]]} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+proc routed {block} {
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set placed_block $block
+set placed_name $odb_file
+if {[routed $block]} {
+  lassign [utilization_of $block] routed_utilization
+  puts [format "INFO routed utilization: %.2f%% of the same core, after the tree, repairs and diodes (no verdict)" \
+    $routed_utilization]
+  if {![info exists ::env(PLACED_ODB)] || ![file exists $::env(PLACED_ODB)]} {
+    set placed_block NULL
+  } else {
+    set placed_name $::env(PLACED_ODB)
+    set placed_db [odb::dbDatabase_create]
+    odb::read_db $placed_db $placed_name
+    set placed_block [[$placed_db getChip] getBlock]
+  }
+}
+if {$placed_block eq "NULL"} {
+  verdict 0 utilization "a routed chip was given without its placement (PLACED_ODB)"
+} elseif {[routed $placed_block] || [tree_nets $placed_block] > 0} {
+  verdict 0 utilization "$placed_name holds routing or a clock tree, so it is not the placed chip"
+} elseif {[[$placed_block getCoreArea] dx] != [$core dx] || [[$placed_block getCoreArea] dy] != [$core dy]} {
+  verdict 0 utilization "$placed_name has another core than $odb_file"
+} else {
+  lassign [utilization_of $placed_block] utilization dx dy
+  verdict [expr {$utilization >= 51.5 && $utilization <= 53.5}] utilization \
+    [format "%.2f%% of a %.1f x %.1f um core after placement with scan, target 52%% (51.5 to 53.5)" \
+      $utilization $dx $dy]
+}
 
 # macro pin edges
 proc pin_edge {inst} {
