@@ -1032,6 +1032,31 @@ that they lead.
 Each group's arrival before and after is written to ``clock_balance.rpt`` in
 the flow's reports.
 
+The balance works from placement parasitics, and the routed wires of a few
+gated groups come out longer or shorter than their estimate: in run cts-5
+98% of the 6,525 ``core_clk`` registers of the routed chip lay within
+0.29 ns, but window tag groups reached 0.31 ns over the mean and single
+early groups 0.18 ns under it, so the skew at slow was 0.490 ns. The routed
+repair round of the base chip therefore trims the tree first
+(``flow/clock_trim.tcl``), in its own session with the chip's extraction at
+the slow corner. It takes the mean of the ``core_clk`` registers, leaving out
+those at the macros' data pins, whose leads the tree stage has set, and
+moves the registers outside 0.15 ns of that mean toward it, the farthest
+first:
+
+- a late register loses one balance delay buffer (``clkdelay_*``) on its
+  path, the highest one whose loads are all such registers, provided that no
+  register below it falls under the band;
+- an early register gets one ``sg13g2_buf_2`` ahead of the highest buffer on
+  its path whose loads are all such registers, beside that buffer, and the
+  buffer is taken out again if a register below it rises over the band.
+
+Loads of the tree builder's own load cells (``clkload*``, whose outputs are
+open) count as neither. A register that neither edit can move is left and
+logged. The resizer makes the edits and estimates the changed nets, and the
+round's reroute routes them. The ECO chip keeps the frozen chip's tree, so
+its round makes no trim.
+
 The macro clock pins are taken off their nets before the trees are built
 (``flow/cts_pre.tcl``). Each pin then gets a tap buffer beside it
 (``flow/cts_post.tcl``), driven from the branch that clocks the registers at

@@ -65,6 +65,12 @@ report_tns
 # the chip was built before that step
 source [file join [file dirname [info script]] clock_video.tcl]
 
+# core_clk tails of the base chip toward the mean, before the repairs see
+# the tree (flow/clock_trim.tcl); the ECO chip keeps the frozen chip's tree
+if { $from eq "base" } {
+  source [file join [file dirname [info script]] clock_trim.tcl]
+}
+
 # The routed nets are judged by their extraction, so no wire limit is set.
 # The margins of runs/rc-1.rst stay for the nets that the repair creates.
 set_dont_use $::env(DONT_USE_CELLS)

@@ -333,3 +333,16 @@ macros.
      - 0 router violations, DRC 0 markers, LVS clean
      - 1,094,045 um2 of cells, 55.30%
      - `route-9 <route-9.rst>`_
+   * - cts-6
+     - trim of the routed ``core_clk`` tree (``flow/clock_trim.tcl``) on
+       2a4c0f4's tree stage (frozen RTL of 2f91518)
+     - cts-5's routed base chip through the routed repair round with the
+       trim and the last round twice; ``slack``, ``clocks`` and
+       ``electrical`` read by sign-off, ``scripts/clock_report.tcl``
+     - +0.307 (func, slow)
+     - 0.000
+     - +0.024
+     - not read
+     - not run
+     - 55.45% (routed trial)
+     - `cts-6 <cts-6.rst>`_

@@ -55,6 +55,18 @@ with them yet:
   on route-9's frozen chip, -0.009 ns on a trial). Two rounds on a copy of
   route-9's repair-round chip with both changes met `slack` (setup
   +0.079 ns, hold +0.035 ns), `clocks` and `electrical`.
+- The routed repair round of the base chip first trims the `core_clk`
+  tree (`flow/clock_trim.tcl`, run cts-6): registers more than 0.15 ns
+  from the mean lose a balance delay buffer or gain one, with the chip's
+  extraction. On cts-5's routed chip it removed 13 delay buffers and added
+  3, and after the last rounds the skew read 0.335 ns at slow and
+  0.228 ns at fast (0.490 and 0.335 ns without it), both met, with
+  `slack` (setup +0.307 ns, hold +0.024 ns), `clocks` (port skew
+  1.024 ns) and `electrical` met.
+- The specification states that the 52% utilization is measured on the
+  placed chip with scan, where the floorplan sizes the core, and the
+  floorplan check takes its verdict there (52.67% on route-9's placement)
+  and prints the routed figure beside it (55.17% on route-9's base chip).
 
 ## RTL freeze
 
@@ -87,7 +99,7 @@ the routed chip, 5% OCV and 3% setup uncertainty.
 | die at most 12,324,774 um2 | 2,789 x 4,326 um, 12,065,214 um2 | met |
 | core utilization 52% | 52.66% after placement with scan (run route-2, the same floorplan and placement scripts), 55.30% after the tree and repairs | met at placement, listed |
 | receive strip below 50% placed | 49.6% on the routed chip | met |
-| `core_clk` skew under 0.4 ns, macro leads 0.5 to 1.1 ns (`scripts/clock_report.tcl`) | skew 1.048 ns at slow, 0.655 ns at fast (0.490 and 0.335 ns on run cts-5's routed trial); leads 0.622 to 1.003 ns at slow, 0.283 to 0.416 ns at fast | missed |
+| `core_clk` skew under 0.4 ns, macro leads 0.5 to 1.1 ns (`scripts/clock_report.tcl`) | skew 1.048 ns at slow, 0.655 ns at fast (0.335 and 0.228 ns on run cts-6's routed trial with the trim of the routed tree, not yet in a full run); leads 0.622 to 1.003 ns at slow, 0.283 to 0.416 ns at fast | skew met on a trial only; leads at fast missed |
 | static IR drop 3% per rail | 0.475% on VDD (5.7 mV), 0.383% on VSS | met |
 | power | 72.66 mW on the workload at typical | reported |
 | eight scan chains on the shared pins, balanced | 8 chains of 1,036 to 1,038 flops, each starting on a receive or SPI flop; all eight shift in simulation | met |
@@ -173,12 +185,13 @@ row and the own-check rows of `signoff/pending` (generated into
 `doc/open_rows.rst`) cover each item:
 
 - the clock report: `core_clk` skew 1.048 ns at slow and 0.655 ns at fast
-  against 0.4 (0.490 and 0.335 ns on run cts-5's routed trial of the tree
-  stage that the flow now has), and the macro leads at the fast corner,
-  which no lead built of cells can bring inside 0.5 to 1.1 ns at both
-  corners
-- the floorplan check's utilization: 55.30% after the tree and repairs
-  against 52% (52.66% after placement with scan)
+  against 0.4 (0.335 and 0.228 ns on run cts-6's routed trial with the
+  trim that the flow now has), and the macro leads at the fast corner,
+  which no lead built of buffers brings inside 0.5 to 1.1 ns at both
+  corners (leads of inverters not tried)
+- the floorplan check's utilization as route-9 ran it, on the routed chip:
+  55.30% against 52% (52.66% after placement with scan, the stage that
+  the specification now names and the check now reads)
 - the 72 signal pads' pins on TopMetal2: sign-off's layer check counts the
   bond pads as signal wiring (a `tool:` row, tried again in run route-9
   with signoff 1.6d and the same result), while `scripts/check_floorplan.tcl` finds no
