@@ -260,7 +260,9 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
        port skew broken); run cts-5 (split ahead of the balance: skew
        0.490 ns at slow and 0.335 ns at fast, port skew 1.028 ns, on a routed
        trial); run route-9 (route-8's tree: clock slew 70 ps, skew
-       1.048 ns at slow, open)
+       1.048 ns at slow, open); run cts-6 (trim of the routed tree in the
+       repair round, ``flow/clock_trim.tcl``: skew 0.335 ns at slow and
+       0.228 ns at fast on a routed trial, met; leads at fast open)
    * - A5
      - In ``shift`` and ``capture`` the tester's 0 ns minimum input delay met
        3 to 5 ns of core tree at the receive, SPI and reset inputs and at
