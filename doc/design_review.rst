@@ -245,7 +245,8 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
        with the frozen chip's last round twice: its setup met (+0.239 ns),
        no electrical pin; the first round's pin swap had hidden a net's
        wire delay from the repair, and the round now swaps no pins (a
-       trial: +0.248 ns)
+       trial: +0.248 ns); run route-10, the first full run without pin
+       swaps: setup met on both chips (+0.293 ns), no electrical pin
    * - A4
      - The stock tree gave ``core_clk`` 2.63 ns of skew and 569 ps of clock
        slew at the window tag flops, whose slot gates drive leaves up to
@@ -285,7 +286,10 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
        chips (+0.004 and +0.006 ns at fast); run route-9: met on the frozen
        chip (+0.009 ns at fast, at a scan-in link whose hold moves with each
        reroute; a trial round read -0.009 ns there, and such links now get
-       a small buffer in the last round: +0.035 ns)
+       a small buffer in the last round: +0.035 ns); run route-10: met on
+       the frozen chip (+0.024 ns at fast), missed on the ECO chip by
+       0.002 ns at fast at four ECO counter flops behind ``g_counter[30]``'s
+       clock gate (open, ``runs/route-10.rst``)
    * - A6
      - Two line-buffer macro pairs stood 0.19 um apart, and DRC found 80
        M4.b and 132 NW.b1 markers between them (run route-1).

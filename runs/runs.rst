@@ -346,3 +346,16 @@ macros.
      - not run
      - 55.45% (routed trial)
      - `cts-6 <cts-6.rst>`_
+   * - route-10
+     - dc9cd67 (frozen RTL of 2f91518; cts-5's tree stage, the last round
+       without pin swaps, ECO clock leaves within 150 um)
+     - one uninterrupted ``make signoff`` from a clean clone: frozen chip
+       SIGNOFF OPEN (28 passed, the ``tool:`` row alone), ECO chip SIGNOFF
+       FAIL (28 passed, ``slack`` failed on hold at fast)
+     - +0.293 (frozen func); ECO func +0.293
+     - 0.000
+     - +0.024 (frozen, fast); ECO -0.002 (fast, 4 endpoints)
+     - 0 (both chips, every corner and mode)
+     - 0 router violations, DRC 0 markers, LVS clean
+     - 1,104,594 um2 of cells, 55.44% (52.67% after placement with scan)
+     - `route-10 <route-10.rst>`_

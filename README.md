@@ -13,48 +13,33 @@ Release 1.0 is commit b41944f (run release-2, `runs/release-2.rst`); its
 hand-off views come from that run's ECO chip, and neither of its chips is
 signed off.
 
-The latest full run is route-9 (`runs/route-9.rst`): one uninterrupted
+The latest full run is route-10 (`runs/route-10.rst`): one uninterrupted
 `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record SIGNOFF_JOBS=4
-SIGNOFF_ALONE_JOBS=8` from a clean clone of commit 42f66e5, the first with
-the frozen chip's last round twice. The figures below come from it.
-Neither chip is signed off, since the bond pads' `tool:` row stays open:
+SIGNOFF_ALONE_JOBS=8` from a clean clone of commit dc9cd67, the first with
+run cts-5's tree stage, the last round without pin swaps and the ECO's
+clock leaves within 150 um. The figures below come from it. Neither chip is
+signed off:
 
-- The frozen chip ends SIGNOFF OPEN (28 passed) with only that row open:
-  func setup +0.239 ns at slow, hold met at every corner and mode
-  (+0.009 ns worst), the test-mode `vid_clk` output +0.382 ns, test-mode
-  port skew 0.959 ns against 1.2, clock slew 70 ps, no slew, capacitance
-  or fanout pin, DRC, LVS and IR drop met.
-- The ECO chip ends SIGNOFF OPEN (29 passed) with only that row open:
-  func setup +0.223 ns, hold +0.003 ns at worst, test-mode `vid_clk`
-  +0.370 ns, port skew 1.082 ns, clock slew 147 ps against 150 (104 ps in
-  route-8; one filter A flop), as well as `frozen`, `equiv`, `rtl`, DRC,
-  LVS and IR drop.
+- The frozen chip ends SIGNOFF OPEN (28 passed) with only the bond pads'
+  `tool:` row open: func setup +0.293 ns at slow, hold met at every corner
+  and mode (+0.024 ns worst), the test-mode `vid_clk` output +0.709 ns,
+  test-mode port skew 1.027 ns against 1.2, clock slew 70 ps, no slew,
+  capacitance or fanout pin, DRC, LVS and IR drop met.
+- The ECO chip ends SIGNOFF FAIL (28 passed): hold misses by 0.002 ns at
+  the fast corner at four flops of the ECO's own counters, behind
+  `g_counter[30]`'s clock gate (+0.003 ns on the same family in route-9);
+  func setup +0.293 ns, port skew 1.147 ns, clock slew 69 ps (147 ps in
+  route-9, fixed by the leaf limit), `frozen`, `equiv`, `rtl`, DRC, LVS
+  and IR drop met.
 - The own checks on the frozen chip pass but for the clock report
-  (`core_clk` skew 1.048 ns at slow and 0.655 ns at fast against 0.4; the
-  macro leads at the fast corner) and the floorplan check's utilization
-  (55.30% after the tree and repairs against 52%). `make signoff` therefore
-  ends with an error.
+  (`core_clk` skew 0.491 ns at slow against 0.4; the macro leads at the
+  fast corner) and the floorplan check (utilization read on the routed
+  chip, 55.44%, and the receive strip at 50.7% against under 50%).
+  `make signoff` therefore ends with an error.
 
-Commits after 42f66e5 change the flow; no full `make signoff` has run
+Commits after dc9cd67 change the flow; no full `make signoff` has run
 with them yet:
 
-- The tree stage of run cts-4 (commit 1817e8f) is back, with the fanout
-  split ahead of the balance and the clock gate feeds joining only nets
-  with room (run cts-5, commit 2a4c0f4). Split only after the balance, as
-  in cts-4, 25 nets took buffers and the second balance raised every
-  register by about 0.5 ns, which broke the test-mode port skew (1.487 ns
-  against 1.2). With the split first, a routed trial with one last round
-  read `core_clk` skew 0.490 ns at slow and 0.335 ns at fast (1.048 and
-  0.655 ns in route-9), port skew 1.028 ns, func setup +0.152 ns and hold
-  +0.024 ns, with `slack`, `clocks` and `electrical` met.
-- The last round repairs setup without pin swaps, and a scan-in link short
-  of test-mode hold gets a small buffer (commit bcfe51e, run route-9). In
-  route-9 a pin swap had hidden a 306 fF net's wire delay from the first
-  round, whose +0.27 ns became -0.17 ns after its reroute (the second round
-  met it); and the scan-in links' hold moves with each reroute (+0.009 ns
-  on route-9's frozen chip, -0.009 ns on a trial). Two rounds on a copy of
-  route-9's repair-round chip with both changes met `slack` (setup
-  +0.079 ns, hold +0.035 ns), `clocks` and `electrical`.
 - The routed repair round of the base chip first trims the `core_clk`
   tree (`flow/clock_trim.tcl`, run cts-6): registers more than 0.15 ns
   from the mean lose a balance delay buffer or gain one, with the chip's
@@ -62,11 +47,12 @@ with them yet:
   3, and after the last rounds the skew read 0.335 ns at slow and
   0.228 ns at fast (0.490 and 0.335 ns without it), both met, with
   `slack` (setup +0.307 ns, hold +0.024 ns), `clocks` (port skew
-  1.024 ns) and `electrical` met.
+  1.024 ns) and `electrical` met. That trial started from route-10's base
+  chip, which is byte for byte the one it had used.
 - The specification states that the 52% utilization is measured on the
   placed chip with scan, where the floorplan sizes the core, and the
-  floorplan check takes its verdict there (52.67% on route-9's placement)
-  and prints the routed figure beside it (55.17% on route-9's base chip).
+  floorplan check takes its verdict there (52.67% on route-9's and
+  route-10's placement) and prints the routed figure beside it.
 
 ## RTL freeze
 
@@ -81,60 +67,60 @@ and is fixed in the ECO patch.
 
 ## Targets and results
 
-Figures of both chips come from their sign-off in run route-9 at commit
-42f66e5 (release 1.0's, from run release-2, are in `runs/release-2.rst`).
+Figures of both chips come from their sign-off in run route-10 at commit
+dc9cd67 (release 1.0's, from run release-2, are in `runs/release-2.rst`).
 Timing is sign-off's, one corner at a time, with parasitics extracted from
 the routed chip, 5% OCV and 3% setup uncertainty.
 
-| Target (specification) | Frozen chip, route-9 | Status |
+| Target (specification) | Frozen chip, route-10 | Status |
 |---|---|---|
-| core clock 103 MHz (9.708 ns) at slow, 1.08 V, 125 C | every path and port budget of `func` met, worst +0.239 ns (a scan-in link's func bound); -0.166 ns at one endpoint in run route-8 | met |
-| hold 50 ps, also at fast | `func` +0.068 / +0.057 / +0.050 ns at slow / typical / fast; `shift` and `capture` +0.068 / +0.035 / +0.009 ns | met |
+| core clock 103 MHz (9.708 ns) at slow, 1.08 V, 125 C | every path and port budget of `func` met, worst +0.293 ns (a scan-in link's func bound) | met |
+| hold 50 ps, also at fast | `func` +0.058 / +0.044 / +0.024 ns at slow / typical / fast; `shift` and `capture` +0.058 / +0.044 / +0.024 ns | met |
 | receive input 4.0 / 1.0 ns, video output 6.0 / -1.5 ns with 8 pF | met at every corner (`oc_video_delay` and the `vid_clk` alignment) | met |
 | SPI inputs 40 ns, output 45 ns | met | met |
-| scan shift at 25 MHz, tester budget 0 to 10 ns | `vid_clk` as a test-mode output +0.382 ns at slow (-0.413 ns in run release-2); port skew of the test-mode port registers 0.957 ns (shift) and 0.959 ns (capture) against 1.2 | met |
+| scan shift at 25 MHz, tester budget 0 to 10 ns | `vid_clk` as a test-mode output +0.709 ns at slow (-0.413 ns in run release-2); port skew of the test-mode port registers 1.027 ns (shift and capture) against 1.2 | met |
 | slew, capacitance and fanout within Liberty | no pin over at any corner or mode | met (731 and 435 pins in run route-1) |
 | clock slew 150 ps at typical | 70 ps at worst | met (569 ps at 305 pins in run route-1) |
 | about 31,000 cells estimated, 38,791 planned at SLOTS = 8 (ceiling 62,000) | 38,791 cells in the synthesized netlist | within the ceiling |
 | die at most 12,324,774 um2 | 2,789 x 4,326 um, 12,065,214 um2 | met |
-| core utilization 52% | 52.66% after placement with scan (run route-2, the same floorplan and placement scripts), 55.30% after the tree and repairs | met at placement, listed |
-| receive strip below 50% placed | 49.6% on the routed chip | met |
-| `core_clk` skew under 0.4 ns, macro leads 0.5 to 1.1 ns (`scripts/clock_report.tcl`) | skew 1.048 ns at slow, 0.655 ns at fast (0.335 and 0.228 ns on run cts-6's routed trial with the trim of the routed tree, not yet in a full run); leads 0.622 to 1.003 ns at slow, 0.283 to 0.416 ns at fast | skew met on a trial only; leads at fast missed |
-| static IR drop 3% per rail | 0.475% on VDD (5.7 mV), 0.383% on VSS | met |
-| power | 72.66 mW on the workload at typical | reported |
+| core utilization 52%, after placement with scan | 52.67% after placement with scan; 55.05% after the tree, 55.44% on the frozen chip (reported) | met at the specified stage; the floorplan check of this run still read the routed chip (see below) |
+| receive strip below 50% placed | 50.7% on the routed chip (49.6% in route-9): run cts-5's tree stage put 5,728 um2 more clock tree and 3,248 um2 more hold buffers there | missed |
+| `core_clk` skew under 0.4 ns, macro leads 0.5 to 1.1 ns (`scripts/clock_report.tcl`) | skew 0.491 ns at slow, 0.337 ns at fast (0.335 and 0.228 ns on run cts-6's routed trial with the trim of the routed tree, from this run's base chip); leads 0.555 to 0.901 ns at slow, 0.179 to 0.419 ns at fast | skew met on a trial only; leads at fast missed |
+| static IR drop 3% per rail | 0.454% on VDD (5.4 mV), 0.397% on VSS | met |
+| power | 75.20 mW on the workload at typical | reported |
 | eight scan chains on the shared pins, balanced | 8 chains of 1,036 to 1,038 flops, each starting on a receive or SPI flop; all eight shift in simulation | met |
 | window read to line-buffer write at most 7 core cycles | 6 cycles, 7 for the tail bytes of a packet's last window word (RTL assertion, every bench run; `scripts/eco_latency.sh` on a gate netlist) | met |
 | drain at least 950 words per 1000 core cycles | 994 (bench `+test=workload`) | met |
 | coverage 90% of lines and branches | 99.1% of lines and branches | met |
-| mutants | 28 of 30 over all modules (29 in route-8: mutant 14's equivalence proof undecided in this run), 19 of 20 in control logic | met |
+| mutants | 29 of 30 over all modules (mutant 14 proved equivalent; 28 in route-9, where its proof was undecided), 19 of 20 in control logic | met |
 | equivalence, RTL against netlist, gate-level simulation, crossings, grid | passed (crossings 18 of 18, gatesim 20 of 20) | met |
 | LVS | clean (26 of 26 items) | met |
 | DRC with seal ring and fill | no marker (863 rules) | met |
 | routing on Metal2 to Metal5 | clean router check; the 72 signal pads' bond-pad pins lie on TopMetal2 (see below) | tool row |
 
 The ECO chip is the frozen chip with the stale-packet filter (Interface,
-Stale packets), built by `make eco` in run route-9: the patched RTL's netlist
-difference (1,700 cells added, 339 removed, 94 resized at placement), placed
+Stale packets), built by `make eco` in run route-10: the patched RTL's netlist
+difference, placed
 among the locked frozen cells, repaired and rerouted (flow variant `eco`),
 the frozen chip's routed repair round (`eco_fix`) and the last round in
 three rounds (`eco_pass`, `eco_pass2`, then `eco_last`), which is the chip
-signed off. The hand-off views of release 1.0 come from run release-2's ECO
+that sign-off reads. The hand-off views of release 1.0 come from run release-2's ECO
 chip.
 
 ![ECO chip](doc/images/routed_eco.png)
 
-| Target | ECO chip, route-9 | Status |
+| Target | ECO chip, route-10 | Status |
 |---|---|---|
-| at least 97% of frozen standard cells in place | 59,488 of 59,871 (99.36%); 340 removed, 43 moved, 125 resized, 1,894 added | met |
+| at least 97% of frozen standard cells in place | 59,558 of 59,943 (99.36%); 340 removed, 45 moved, 130 resized, 1,928 added | met |
 | macros and pads at their frozen place and orientation, outline, pins and pin order | 12 macros and 373 pad cells in place; sign-off's `frozen` check passes (6 of 6) | met |
 | latency unchanged (window read to line-buffer write at most 7 core cycles) | 7 cycles on the ECO netlist (`scripts/eco_latency.sh`) | met |
 | function of the patched RTL | sign-off's `equiv` and `rtl` pass; ECO bench 18 of 18, mutants and coverage pass on the patched RTL | met |
-| core clock 103 MHz at slow | every `func` path met, worst +0.223 ns | met |
-| hold 50 ps | met at every corner and mode; worst +0.003 ns at fast (`u_regs/clear_due[29]` to `g_counter[29].value[5]`) | met |
+| core clock 103 MHz at slow | every `func` path met, worst +0.293 ns | met |
+| hold 50 ps | met at slow and typical; at fast -0.002 ns in every mode at four ECO counter flops (`u_regs/clear_due[30]` to `g_counter[30].value[22]`, whose capture clock runs through the counter's gate driving 79 fF at 0.209 ns of slew) | missed |
 | slew, capacitance and fanout | no pin over at any corner or mode | met |
-| scan shift, tester budget | test-mode `vid_clk` +0.370 ns; port skew 0.970 ns (shift), 1.082 ns (capture) against 1.2; clock slew 147 ps at typical against 150 (104 ps in route-8) | met, slew by 3 ps |
+| scan shift, tester budget | test-mode `vid_clk` +0.709 ns; port skew 1.050 ns (shift), 1.147 ns (capture) against 1.2; clock slew 69 ps at typical against 150 (147 ps in route-9) | met |
 | routing, DRC, LVS | 0 router violations; DRC 0 markers with seal ring and fill, LVS clean (26 of 26 items); the bond pads' pins on TopMetal2 as on the frozen chip | met, apart from the pads (`tool:` row) |
-| gate-level simulation, mutants, IR drop, power | gatesim 22 of 22, mutants (28 of 30), ir (0.484% on VDD) pass; 73.60 mW on the workload, 6.04 m of wire | met, power reported |
+| gate-level simulation, mutants, IR drop, power | gatesim 22 of 22, mutants (28 of 30), ir (0.460% on VDD) pass; 75.88 mW on the workload, 5.76 m of wire | met, power reported |
 
 The die is 2,789 x 4,326 um and the core 2,112.96 x 3,647.7 um
 (7,707,444 um2) at (337.92, 340.2). The west pad row of 46 pads sets the
@@ -160,16 +146,19 @@ Closed:
 - one uninterrupted `make signoff` from a clean checkout at one commit,
   with the release runs of both configurations (run release-2), and again
   with the last round and the tree-stage changes (run route-8) and with the
-  frozen chip's last round twice (run route-9)
-- every sign-off check but the bond pads' layer row on both chips of run
-  route-9: on the frozen chip lock, design, size, structure, bench,
-  crossings, antenna, placement, equiv, coverage, parasitics, electrical,
-  corners, constrained, clocks, exceptions, macros, sdc, grid, power, lvs,
-  ir, gatesim, rtl, drc, mutants, goals and `slack` (57 of 57 items); on
-  the ECO chip those and `frozen`
-- the project's own checks on that chip: scan shift through all eight
-  chains, four-state simulation, pad list, grid current density; the
-  floorplan check on all but utilization
+  frozen chip's last round twice (run route-9), and with run cts-5's
+  tree stage (run route-10)
+- every sign-off check but the bond pads' layer row on the frozen chip of
+  run route-10: lock, design, size, structure, bench, crossings, antenna,
+  placement, equiv, coverage, parasitics, electrical, corners, constrained,
+  clocks, exceptions, macros, sdc, grid, power, lvs, ir, gatesim, rtl, drc,
+  mutants, goals and `slack` (57 of 57 items); on its ECO chip those and
+  `frozen` but `slack` (hold at fast, below); both chips of run route-9
+  passed all but that row
+- the project's own checks on route-10's frozen chip: scan shift through
+  all eight chains, four-state simulation, pad list, grid current density;
+  the floorplan check on all but utilization (as then read) and the
+  receive strip
 - the stale-packet ECO's patch (with the merge's fix), specification,
   independent review (rows E3 to E9; rows E1, E2 and E10 come from
   its runs), bench case, proof (`make
@@ -180,37 +169,38 @@ Closed:
   netlist), and the hand-off views of the ECO chip (`make handoff`, from
   run release-2)
 
-Open on the frozen chip of run route-9 (commit 42f66e5). The sign-off
+Open on the frozen chip of run route-10 (commit dc9cd67). The sign-off
 row and the own-check rows of `signoff/pending` (generated into
 `doc/open_rows.rst`) cover each item:
 
-- the clock report: `core_clk` skew 1.048 ns at slow and 0.655 ns at fast
-  against 0.4 (0.335 and 0.228 ns on run cts-6's routed trial with the
-  trim that the flow now has), and the macro leads at the fast corner,
-  which no lead built of buffers brings inside 0.5 to 1.1 ns at both
-  corners (leads of inverters not tried)
-- the floorplan check's utilization as route-9 ran it, on the routed chip:
-  55.30% against 52% (52.66% after placement with scan, the stage that
-  the specification now names and the check now reads)
+- the clock report: `core_clk` skew 0.491 ns at slow against 0.4 (0.335
+  and 0.228 ns on run cts-6's routed trial with the trim that the flow now
+  has), and the macro leads at the fast corner, which no lead built of
+  buffers brings inside 0.5 to 1.1 ns at both corners (leads of inverters
+  not tried)
+- the floorplan check: utilization 55.44% as route-10 read it, on the
+  routed chip (52.67% after placement with scan, the stage that the
+  specification now names and the check now reads), and the receive strip
+  at 50.7% placed against under 50%, from the tree stage's sg13g2_buf_16
+  group drivers, splits and repeaters and more hold buffers there
 - the 72 signal pads' pins on TopMetal2: sign-off's layer check counts the
   bond pads as signal wiring (a `tool:` row, tried again in run route-9
   with signoff 1.6d and the same result), while `scripts/check_floorplan.tcl` finds no
   signal shape above Metal5
 - the merge's bounded proof fails on the frozen RTL (fixed in the ECO patch)
-- weaknesses that sign-off passed: the scan-in links' test-mode hold
-  (+0.009 ns) moves with each reroute, and the last round's pin swaps hid
-  wire delay from its repair; both are changed at bcfe51e, which no full
-  run has yet
+- a weakness that sign-off passed: the test-mode port skew (1.027 ns
+  against 1.2) leaves 0.17 ns
 
-Open on the ECO chip of run route-9:
+Open on the ECO chip of run route-10:
 
-- the bond pads' `tool:` row, as on the frozen chip; nothing else under
-  sign-off
-- clock slew 147 ps at one filter A flop against 150 (104 ps in route-8),
-  met by 3 ps: the ECO's last new clock leaf of filter A gathered a flop
-  416 um from the others; leaves now take registers within 150 um only
-  (`eco/eco_apply.tcl`, `runs/route-9.rst`), which no full ECO build has
-  yet
+- hold at the fast corner: -0.002 ns at four flops of the ECO's counters
+  behind `g_counter[30]`'s clock gate, which route-9 met by 0.003 ns; the
+  last round's hold session saw no such path under its 0.05 ns margin, and
+  where its view differs from sign-off's has not been read yet
+  (`runs/route-10.rst`)
+- the bond pads' `tool:` row, as on the frozen chip
+- a weakness that sign-off passed: the capture-mode port skew, 1.147 ns
+  against 1.2, at a new counter flop
 - the scan test does not reach the 146 new flops, which stay out of the
   chains so that the frozen chains keep their place (review row E6)
 
@@ -253,13 +243,13 @@ run holds up to 24 GB and two at once filled the machine's 47 GB. The own
 checks read the frozen run's report. `RELEASE=1` adds a `signoff run
 --release` of each configuration, in `build/signoff/oystercatcher-release/`
 and `build/signoff/oystercatcher_eco-release/`. Each run's log is in
-`build/reports/signoff/`. In run route-9 (commit 42f66e5) it took 60
-minutes to the base GDS, 18 for the routed repair and 31 for the two last
-rounds at eight threads, 71 for the frozen chip's sign-off at
-`SIGNOFF_JOBS=4` beside the ECO build, 114 for the ECO chip at eight
-threads, 7 for the own and ECO checks and 64 for the ECO chip's sign-off at
-`SIGNOFF_ALONE_JOBS=8` (most of it in DRC), 5 h 05 min in all, so it runs
-outside CI. In run release-2 each release run took 38 minutes.
+`build/reports/signoff/`. In run route-10 (commit dc9cd67) it took 59
+minutes to the base GDS, 24 for the routed repair and 35 for the two last
+rounds at eight threads, 76 for the frozen chip's sign-off at
+`SIGNOFF_JOBS=4` beside the ECO build, 109 for the ECO chip at eight
+threads, 7 for the own and ECO checks and 69 for the ECO chip's sign-off at
+`SIGNOFF_ALONE_JOBS=8` (most of it in DRC and LVS), 5 h 03 min in all,
+with a trial and CI beside it for its first hours, so it runs outside CI. In run release-2 each release run took 38 minutes.
 
 | Target | What it does |
 |---|---|
