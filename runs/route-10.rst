@@ -242,8 +242,21 @@ Route-9's ECO chip had the same family at +0.003 ns
 (``clear_due[29]`` to ``g_counter[29].value[5]``). The last round's hold
 session at fast, with the extraction of the round before, showed no such
 path under its 0.05 ns margin (its worst was +0.02 ns at a window B macro
-pin), so the flow's view of these gated ECO paths differs from sign-off's
-by more than 0.05 ns; where it differs has not been read yet. It is open.
+pin). Its log shows why: the parasitics reader found no instance for 16
+pins of the two gates that the ECO adds, ``g_counter[29]`` and
+``g_counter[30]``::
+
+  [WARNING STA-1648] .../eco_last/parasitics/slow.spef line 2332265, instance u_core/u_regs/g_counter\[30\].u_gate/u_gate:CLK not found.
+
+while the frozen chip's 29 gates of the same name pattern read without a
+warning (none in ``route_last``'s sessions). The SPEF names both alike
+(``u_core/u_regs/g_counter\[29\]\.u_gate/u_gate`` and ``...\[12\]...``), so
+the difference lies in how the ECO step names or places the new instances
+in the database; that has not been read yet. Without those pins' wire the
+flow timed the gate's output at 40 fF and 0.111 ns of slew where sign-off
+has 79 fF and 0.209 ns. The same path read with each of the flow's two
+extractions of the ECO chip, in a plain session at fast with func's
+constraints, gave +0.079 and +0.099 ns. It is open.
 
 ``--record`` wrote both configurations' figures (14 each) to the clone's
 ``runs/signoff.csv``, which the repository now carries. The pictures in

@@ -195,9 +195,10 @@ Open on the ECO chip of run route-10:
 
 - hold at the fast corner: -0.002 ns at four flops of the ECO's counters
   behind `g_counter[30]`'s clock gate, which route-9 met by 0.003 ns; the
-  last round's hold session saw no such path under its 0.05 ns margin, and
-  where its view differs from sign-off's has not been read yet
-  (`runs/route-10.rst`)
+  flow's sessions find no instance for the pins of the two gates that the
+  ECO adds when they read the extraction (`STA-1648`, 16 pins), so they
+  timed the gates' outputs without their wire and saw these paths at
+  +0.08 ns (`runs/route-10.rst`)
 - the bond pads' `tool:` row, as on the frozen chip
 - a weakness that sign-off passed: the capture-mode port skew, 1.147 ns
   against 1.2, at a new counter flop
