@@ -246,7 +246,7 @@ signoff: gds
 # The flow's own extraction of the routed chip, which comes from the same
 # rules as sign-off's, is taken at sign-off's capacitance factor for each
 # corner. Sign-off's own files belong to the repaired chip, whose nets differ.
-$(eval $(call stamp,route_repair,flow/route_repair.tcl flow/clock_trim.tcl flow/route_hold_mode.tcl flow/route_reroute.tcl \
+$(eval $(call stamp,route_repair,flow/route_repair.tcl flow/clock_strip.tcl flow/clock_trim.tcl flow/route_hold_mode.tcl flow/route_reroute.tcl \
 	flow/clock_video.tcl flow/route_video_clock.tcl flow/reset_bypass.tcl \
 	constraints/oystercatcher_shift.sdc constraints/oystercatcher_capture.sdc))
 

@@ -1051,6 +1051,15 @@ first:
   its path whose loads are all such registers, beside that buffer, and the
   buffer is taken out again if a register below it rises over the band.
 
+Ahead of the trim, each ``sg13g2_buf_16`` in the receive strip whose output
+carries ``core_clk`` alone is made ``sg13g2_buf_4``, or else
+``sg13g2_buf_8``, where the slew at its output and at the pins it drives
+stays within 0.110 ns in that session (``flow/clock_strip.tcl``), since the
+tree stage drives every leaf, group and repeater with ``sg13g2_buf_16`` and
+the strip keeps its placement under 50% for the ECO (50.7% in run route-10,
+49.2% on run cts-7's trial with the sizing). The receive clocks' trees keep
+their cells.
+
 Loads of the tree builder's own load cells (``clkload*``, whose outputs are
 open) count as neither. A register that neither edit can move is left and
 logged. The resizer makes the edits and estimates the changed nets, and the

@@ -48,13 +48,16 @@ foreach net [$block getNets] {
 # is estimated from flow/layer_rc.tcl and the rest keep their extraction. The
 # files hold hierarchical names with slashes, so the divider that each file
 # declares is used while it is read.
-estimate_parasitics -placement
-foreach corner [sta::scenes] {
-  set spef $::env(RESULTS_DIR)/parasitics/$corner.spef
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-  read_spef -corner $corner $spef
-  sta::set_path_divider /
+proc read_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner [sta::scenes] {
+    set spef $::env(RESULTS_DIR)/parasitics/$corner.spef
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    read_spef -corner $corner $spef
+    sta::set_path_divider /
+  }
 }
+read_parasitics
 
 report_check_types -max_slew -max_capacitance -violators -format end
 report_worst_slack -max
@@ -65,9 +68,14 @@ report_tns
 # the chip was built before that step
 source [file join [file dirname [info script]] clock_video.tcl]
 
-# core_clk tails of the base chip toward the mean, before the repairs see
-# the tree (flow/clock_trim.tcl); the ECO chip keeps the frozen chip's tree
+# On the base chip, before the repairs see the tree: the receive strip's
+# core_clk buffers at the size that their load needs (flow/clock_strip.tcl,
+# whose replace_cell the estimator does not follow, so the parasitics are
+# read again after it), then the core_clk tails toward the mean
+# (flow/clock_trim.tcl). The ECO chip keeps the frozen chip's tree.
 if { $from eq "base" } {
+  source [file join [file dirname [info script]] clock_strip.tcl]
+  read_parasitics
   source [file join [file dirname [info script]] clock_trim.tcl]
 }
 

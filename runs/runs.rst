@@ -359,3 +359,17 @@ macros.
      - 0 router violations, DRC 0 markers, LVS clean
      - 1,104,594 um2 of cells, 55.44% (52.67% after placement with scan)
      - `route-10 <route-10.rst>`_
+   * - cts-7
+     - the receive strip's ``core_clk`` buffers sized to their load
+       (``flow/clock_strip.tcl``) ahead of the trim, on dc9cd67's tree stage
+     - route-10's base chip through the routed repair round and the last
+       round twice; ``slack``, ``clocks`` and ``electrical`` read by
+       sign-off, ``scripts/clock_report.tcl`` and
+       ``scripts/check_floorplan.tcl``
+     - +0.307 (func, slow)
+     - 0.000
+     - +0.0016 (fast)
+     - not read
+     - not run
+     - 55.33% routed (52.67% after placement with scan), strip 49.2%
+     - `cts-7 <cts-7.rst>`_

@@ -49,6 +49,14 @@ with them yet:
   `slack` (setup +0.307 ns, hold +0.024 ns), `clocks` (port skew
   1.024 ns) and `electrical` met. That trial started from route-10's base
   chip, which is byte for byte the one it had used.
+- Ahead of the trim, the receive strip's `core_clk` buffers are sized to
+  their load (`flow/clock_strip.tcl`, run cts-7): 318 of its
+  `sg13g2_buf_16` became `sg13g2_buf_4` and 65 `sg13g2_buf_8`. A trial
+  from route-10's base chip with both steps read the strip at 49.2%, the
+  floorplan check passing whole, `core_clk` skew 0.389 ns at slow and
+  0.238 ns at fast, and `slack`, `clocks` (port skew 0.832 ns) and
+  `electrical` met, with setup +0.307 ns and hold +0.0016 ns at fast; the
+  skew and the hold keep little margin.
 - The specification states that the 52% utilization is measured on the
   placed chip with scan, where the floorplan sizes the core, and the
   floorplan check takes its verdict there (52.67% on route-9's and
@@ -84,7 +92,7 @@ the routed chip, 5% OCV and 3% setup uncertainty.
 | about 31,000 cells estimated, 38,791 planned at SLOTS = 8 (ceiling 62,000) | 38,791 cells in the synthesized netlist | within the ceiling |
 | die at most 12,324,774 um2 | 2,789 x 4,326 um, 12,065,214 um2 | met |
 | core utilization 52%, after placement with scan | 52.67% after placement with scan; 55.05% after the tree, 55.44% on the frozen chip (reported) | met at the specified stage; the floorplan check of this run still read the routed chip (see below) |
-| receive strip below 50% placed | 50.7% on the routed chip (49.6% in route-9): run cts-5's tree stage put 5,728 um2 more clock tree and 3,248 um2 more hold buffers there | missed |
+| receive strip below 50% placed | 50.7% on the routed chip (49.6% in route-9): run cts-5's tree stage put 5,728 um2 more clock tree and 3,248 um2 more hold buffers there; 49.2% on run cts-7's trial with the strip's clock buffers sized to their load | missed in the full run; met on a trial |
 | `core_clk` skew under 0.4 ns, macro leads 0.5 to 1.1 ns (`scripts/clock_report.tcl`) | skew 0.491 ns at slow, 0.337 ns at fast (0.335 and 0.228 ns on run cts-6's routed trial with the trim of the routed tree, from this run's base chip); leads 0.555 to 0.901 ns at slow, 0.179 to 0.419 ns at fast | skew met on a trial only; leads at fast missed |
 | static IR drop 3% per rail | 0.454% on VDD (5.4 mV), 0.397% on VSS | met |
 | power | 75.20 mW on the workload at typical | reported |
