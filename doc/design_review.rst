@@ -140,7 +140,11 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
      - The strip was widened to 110 um in the plan. With the synthesized receive logic
        (about 7,900 cells a path) that strip was 61% full, and at 170 um the
        pipelined filter reached 50.2%, so it is now 200 um wide.
-     - the floorplan check's density figure for the strip
+     - the floorplan check's density figure for the strip: 49.6% on the
+       routed chip of run route-9; 50.7% in run route-10, after run
+       cts-5's tree stage put more ``sg13g2_buf_16`` there (open); 49.2% on
+       run cts-7's trial, with the strip's clock buffers sized to their
+       load in the routed repair round
    * - S1
      - With one path 300 us late, its out-of-range packets restart the merge,
        the healthy path is then out of range too and restarts it again, and
