@@ -103,6 +103,46 @@ set added {}
 set stale_nets {}
 set tie_count 0
 
+# A new cell goes into the database's module hierarchy at the place that its
+# name gives. The flow's sessions read the database flat, but the extraction
+# reader resolves an instance path through the module instances that the
+# name crosses: a cell left in the top module under a path whose levels do not
+# exist (the patch's new clock-gate wrappers, u_regs/g_counter[29].u_gate) had
+# its pins and nets refused with STA-1648 and STA-1650, so the ECO rounds timed
+# those gates' outputs without their wires (run route-10: 40 fF where sign-off
+# read 79 fF, and a hold miss of 0.002 ns at the fast corner behind them).
+# Missing levels get a module of their own and an instance of it in the
+# parent's module; a cell whose path exists joins the module it names.
+proc place_in_hierarchy { inst } {
+  global block
+  set path [string map {"\\/" "\x01"} [$inst getName]]
+  set levels [lrange [split $path /] 0 end-1]
+  set module [$block getTopModule]
+  set walked {}
+  foreach level $levels {
+    set level [string map {"\x01" "\\/"} $level]
+    lappend walked $level
+    set child [$module findModInst $level]
+    if { $child eq "NULL" } {
+      set master_name "eco_hier\$[join [concat [$block getName] $walked] .]"
+      set master [odb::dbModule_create $block $master_name]
+      if { $master eq "NULL" } {
+        utl::error FLW 862 "cannot create module $master_name for [$inst getName]"
+      }
+      set child [odb::dbModInst_create $module $master $level]
+      if { $child eq "NULL" } {
+        utl::error FLW 863 "cannot create module instance $level for [$inst getName]"
+      }
+      incr ::hier_levels
+    }
+    set module [$child getMaster]
+  }
+  if { [$inst getModule] ne $module } {
+    $module addInst $inst
+  }
+}
+set hier_levels 0
+
 proc resolve { ref inst_name pin } {
   global block db nets tie_count added
   switch [lindex $ref 0] {
@@ -167,6 +207,7 @@ foreach line $plan {
       if { $inst eq "NULL" } {
         utl::error FLW 815 "cannot create $name of [lindex $line 2]"
       }
+      place_in_hierarchy $inst
       lappend added $inst
     }
     net {
@@ -247,6 +288,7 @@ foreach name [lsort -unique $stale_nets] {
   }
 }
 utl::info FLW 820 "removed $removed cells of the plan ($already_gone gone before), $swept more that drove nothing"
+utl::info FLW 864 "$hier_levels module levels created for new cells whose names cross them"
 
 # first places: the centre of the placed neighbours, repeated so that chains of
 # new cells settle between their ends
