@@ -139,8 +139,13 @@ check-floorplan-test: $(PLACED)
 pad-list: $(PLACED)
 	ODB_FILE=$(PLACED) openroad -exit -no_init scripts/pad_list.tcl
 
+# the check of the extraction's names on made-up logs
+.PHONY: extraction-names-test
+extraction-names-test:
+	bash scripts/extraction_names_test.sh
+
 # the test command of the README
-ci: bench eco-equiv open-rows place placed-timing early check-floorplan check-floorplan-test pad-list
+ci: bench eco-equiv open-rows place placed-timing early check-floorplan check-floorplan-test pad-list extraction-names-test
 
 # doc/open_rows.rst is generated from signoff/pending (scripts/open_rows.py)
 .PHONY: open-rows
@@ -166,6 +171,14 @@ $(RESULTS)/6_final_sealed.gds: $(RESULTS)/6_final.gds flow/gds_finish.sh flow/se
 
 # Each check runs whatever the others give, and the target fails at the end
 # if any of them failed.
+# The sessions that read the extraction of the chip they load
+# (scripts/extraction_names.sh), frozen chip and ECO chip.
+FLOW_LOGS = $(WORK_HOME)/logs/ihp-sg13g2/oystercatcher
+FROZEN_EXTRACTION_LOGS = base/6_report.log route_repair/5_4_route_repair.log route_repair/6_report.log \
+	route_pass/5_7_last_repair.log route_pass/6_report.log route_last/5_7_last_repair.log route_last/6_report.log
+ECO_EXTRACTION_LOGS = eco/6_report.log eco_fix/5_4_route_repair.log eco_fix/6_report.log \
+	eco_pass/5_7_last_repair.log eco_pass/6_report.log eco_pass2/5_7_last_repair.log eco_pass2/6_report.log \
+	eco_last/5_7_last_repair.log eco_last/6_report.log
 own-checks: $(FINAL) $(PLACED)
 	mkdir -p $(CHECKS)
 	status=0; \
@@ -175,6 +188,7 @@ own-checks: $(FINAL) $(PLACED)
 	ODB_FILE=$(FINAL) PLACED_ODB=$(PLACED) openroad -exit -no_init scripts/check_floorplan.tcl > $(CHECKS)/check_floorplan.log 2>&1 || status=1; \
 	ODB_FILE=$(FINAL) openroad -exit -no_init scripts/clock_report.tcl > $(CHECKS)/clock_report.log 2>&1 || status=1; \
 	openroad -python -exit scripts/ir_em.py --odb $(FINAL) --out build/signoff/oystercatcher > $(CHECKS)/ir_em.log 2>&1 || status=1; \
+	bash scripts/extraction_names.sh $(foreach log,$(FROZEN_EXTRACTION_LOGS),$(FLOW_LOGS)/$(log)) > $(CHECKS)/extraction_names.log 2>&1 || status=1; \
 	for log in $(CHECKS)/*.log; do tail -n 1 $$log; done; \
 	exit $$status
 
@@ -188,7 +202,8 @@ eco-checks: $(FINAL) $(ECO_CHIP)/6_final_sealed.gds
 	status=0; \
 	START_ODB=$(FINAL) ODB_FILE=$(ECO_CHIP)/6_final.odb openroad -exit -no_init scripts/eco_check.tcl > $(ECO_CHECKS)/eco_check.log 2>&1 || status=1; \
 	bash scripts/eco_latency.sh $(ECO_CHIP)/6_final.v build/eco/tb/oystercatcher_tb.sv > $(ECO_CHECKS)/eco_latency.log 2>&1 || status=1; \
-	for log in $(ECO_CHECKS)/eco_check.log $(ECO_CHECKS)/eco_latency.log; do tail -n 1 $$log; done; \
+	bash scripts/extraction_names.sh $(foreach log,$(ECO_EXTRACTION_LOGS),$(FLOW_LOGS)/$(log)) > $(ECO_CHECKS)/extraction_names.log 2>&1 || status=1; \
+	for log in $(ECO_CHECKS)/eco_check.log $(ECO_CHECKS)/eco_latency.log $(ECO_CHECKS)/extraction_names.log; do tail -n 1 $$log; done; \
 	exit $$status
 
 # the ECO chip's picture, doc/images/routed_eco.png

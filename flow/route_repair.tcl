@@ -54,6 +54,7 @@ proc read_parasitics {} {
     set spef $::env(RESULTS_DIR)/parasitics/$corner.spef
     sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
     read_spef -corner $corner $spef
+    utl::info FLW 865 "extraction read for corner $corner: $spef"
     sta::set_path_divider /
   }
 }
