@@ -1039,14 +1039,15 @@ gated groups come out longer or shorter than their estimate: in run cts-5
 early groups 0.18 ns under it, so the skew at slow was 0.490 ns. The routed
 repair round of the base chip therefore trims the tree first
 (``flow/clock_trim.tcl``), in its own session with the chip's extraction at
-the slow corner. It takes the mean of the ``core_clk`` registers, leaving out
-those at the macros' data pins, whose leads the tree stage has set, and
-moves the registers outside 0.15 ns of that mean toward it, the farthest
-first:
+the slow corner. It takes the mean of all ``core_clk`` registers and moves
+those outside 0.15 ns of that mean toward it, the farthest first. The
+registers at the macros' data pins count in the mean and the band, since the
+skew is taken over every register, but they are only raised, so that no
+macro lead falls below what the tree stage set:
 
 - a late register loses one balance delay buffer (``clkdelay_*``) on its
-  path, the highest one whose loads are all such registers, provided that no
-  register below it falls under the band;
+  path, the highest one whose loads are all such registers and none at a
+  macro pin, provided that no register below it falls under the band;
 - an early register gets one ``sg13g2_buf_2`` ahead of the highest buffer on
   its path whose loads are all such registers, beside that buffer, and the
   buffer is taken out again if a register below it rises over the band.
@@ -1063,8 +1064,13 @@ their cells.
 Loads of the tree builder's own load cells (``clkload*``, whose outputs are
 open) count as neither. A register that neither edit can move is left and
 logged. The resizer makes the edits and estimates the changed nets, and the
-round's reroute routes them. The ECO chip keeps the frozen chip's tree, so
-its round makes no trim.
+round's reroute routes them. The trim runs a second time in the base chip's
+first last round, on the repaired chip's own extraction: in run cts-7 the
+first pass left the registers it moved within 0.336 ns in its own view, with
+the edited nets estimated, while the repaired chip's extraction read
+0.405 ns over them. With both passes and the macro-pin registers in the band,
+run cts-8's trial read 0.365 ns at slow and 0.195 ns at fast. The ECO chip
+keeps the frozen chip's tree, so its rounds make no trim.
 
 The macro clock pins are taken off their nets before the trees are built
 (``flow/cts_pre.tcl``). Each pin then gets a tap buffer beside it

@@ -17,14 +17,22 @@
 #   register below it then rises over mean + band.
 #
 # Only subtrees whose every load is a core_clk register (or a load cell of
-# the tree builder, whose output is open) are touched. The
-# registers at macro data pins are left out, so that the macro leads stay as
-# the tree stage built them, and so are the trunk, the gate feeds and the
-# test clocks, whose loads are mixed. The edits are made by the resizer, which
+# the tree builder, whose output is open) are touched. The registers at
+# macro data pins count in the mean and the band, since the skew is taken
+# over every register, but they are only ever raised: a removal above any of
+# them is not made, so that no macro lead falls below what the tree stage
+# built. The trunk, the gate feeds and the test clocks, whose loads are
+# mixed, are left alone. The edits are made by the resizer, which
 # re-estimates the changed nets; the reroute of the round routes them.
 #
-# Used by flow/route_repair.tcl on the base chip only: the ECO chip keeps the
-# frozen chip's tree.
+# Used by flow/route_repair.tcl and again by flow/last_repair.tcl in the
+# base chip's first last round (route_pass), on the base chip only: the ECO
+# chip keeps the frozen chip's tree. The second pass reads the extraction of
+# the repaired chip. In run cts-7 the first pass left the registers that it
+# may move within 0.336 ns in its own view, with the trimmed nets estimated,
+# while the repaired chip's extraction read 0.405 ns over the same registers
+# and 0.322 ns over those at the macro pins alone, whose late end (4.373 ns,
+# window B's rd_data) the first version left out of its band.
 
 set trim_band 0.15
 set trim_steps_max 400
@@ -114,13 +122,13 @@ proc trim_lead_registers { block } {
   return $found
 }
 
-# core_clk register clock pins: name -> iterm
-proc trim_sinks { block lead } {
+# core_clk register clock pins, those at macro pins included: name -> iterm
+proc trim_sinks { block } {
   set sinks [dict create]
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
-    if { [[$inst getMaster] isBlock] || [dict exists $lead [$inst getName]] } {
+    if { [[$inst getMaster] isBlock] } {
       continue
     }
     set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
@@ -209,10 +217,11 @@ proc trim_stats { sinks } {
 
 set trim_block [ord::get_db_block]
 set trim_lead [trim_lead_registers $trim_block]
-set trim_sink_pins [trim_sinks $trim_block $trim_lead]
+set trim_sink_pins [trim_sinks $trim_block]
+set trim_lead_count [llength [lmap name [dict keys $trim_sink_pins] { expr { [dict exists $trim_lead $name] ? 1 : [continue] } }]]
 lassign [trim_stats $trim_sink_pins] trim_low trim_high trim_mean
-utl::info FLW 851 [format "clock trim: %d core_clk registers (%d at macro pins left out), %.3f to %.3f ns, mean %.3f ns, band %.3f to %.3f ns" \
-  [dict size $trim_sink_pins] [dict size $trim_lead] $trim_low $trim_high $trim_mean \
+utl::info FLW 851 [format "clock trim: %d core_clk registers (%d at macro pins, raised only), %.3f to %.3f ns, mean %.3f ns, band %.3f to %.3f ns" \
+  [dict size $trim_sink_pins] $trim_lead_count $trim_low $trim_high $trim_mean \
   [expr { $trim_mean - $trim_band }] [expr { $trim_mean + $trim_band }]]
 set trim_top [expr { $trim_mean + $trim_band }]
 set trim_bottom [expr { $trim_mean - $trim_band }]
@@ -231,6 +240,9 @@ while { $trim_steps < $trim_steps_max } {
     }
     set arrival [trim_arrival $iterm]
     if { $arrival > $trim_top } {
+      if { [dict exists $trim_lead $name] } {
+        continue
+      }
       lappend outside [list [expr { $arrival - $trim_top }] late $name]
     } elseif { $arrival < $trim_bottom } {
       lappend outside [list [expr { $trim_bottom - $arrival }] early $name]
@@ -255,6 +267,16 @@ while { $trim_steps < $trim_steps_max } {
       }
       set delay [expr { [trim_arrival [trim_output $inst]] - [trim_arrival [$inst findITerm A]] }]
       if { $low - $delay < $trim_bottom } {
+        continue
+      }
+      set leads_below 0
+      foreach below_iterm $below {
+        if { [dict exists $trim_lead [[$below_iterm getInst] getName]] } {
+          set leads_below 1
+          break
+        }
+      }
+      if { $leads_below } {
         continue
       }
       set inst_name [$inst getName]

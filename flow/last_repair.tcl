@@ -74,6 +74,14 @@ foreach net [$block getNets] {
   }
 }
 
+# The base chip's first last round (route_pass, from route_repair) trims the
+# core_clk tree again, now on the repaired chip's own extraction
+# (flow/clock_trim.tcl); the edits count as changes of the round, so they are
+# legalized and rerouted with the rest. The ECO rounds keep the tree.
+if { $::env(LAST_FROM) eq "route_repair" } {
+  source [file join [file dirname [info script]] clock_trim.tcl]
+}
+
 # Sign-off found the frame bit 3 of filter A at 722 fF, routed around the
 # congested centre column (run eco-4), so slew and capacitance are repaired
 # first, at the margins of the repair round. A buffer that the repair adds

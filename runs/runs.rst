@@ -373,3 +373,17 @@ macros.
      - not run
      - 55.33% routed (52.67% after placement with scan), strip 49.2%
      - `cts-7 <cts-7.rst>`_
+   * - cts-8
+     - the trim with the macro-pin registers in its band (raised only) and a
+       second pass in the base chip's first last round
+     - route-10's base chip through the routed repair round and the last
+       round twice; ``slack``, ``clocks`` and ``electrical`` read by
+       sign-off, ``scripts/clock_report.tcl`` and
+       ``scripts/check_floorplan.tcl``
+     - +0.293 (func, slow)
+     - 0.000
+     - +0.0042 (fast)
+     - not read
+     - not run
+     - strip 49.2%, floorplan check passes
+     - `cts-8 <cts-8.rst>`_
