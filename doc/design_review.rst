@@ -99,7 +99,10 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
        rest.
      - run cts-1 (leads of 0.27 to 0.93 ns per macro clock pin at the slow
        corner), ``scripts/clock_report.tcl`` on the routed chip, and the
-       hold check at every corner in run route-1
+       hold check at every corner in run route-1; run route-11: leads 0.520
+       to 0.901 ns at slow, all inside 0.5 to 1.1 ns, and 0.151 to
+       0.428 ns at fast, where the clock report holds the same band (open,
+       own-check row ``clock_report``); hold met at every corner
    * - R9
      - No output pad meets 8 pF within its Liberty limits at the slow corner,
        and the video window left out the uncertainty.
@@ -142,9 +145,10 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
        pipelined filter reached 50.2%, so it is now 200 um wide.
      - the floorplan check's density figure for the strip: 49.6% on the
        routed chip of run route-9; 50.7% in run route-10, after run
-       cts-5's tree stage put more ``sg13g2_buf_16`` there (open); 49.2% on
-       run cts-7's trial, with the strip's clock buffers sized to their
-       load in the routed repair round
+       cts-5's tree stage put more ``sg13g2_buf_16`` there; 49.2% on run
+       cts-7's trial and on the routed chip of run route-11 (met), with the
+       strip's clock buffers sized to their load in the routed repair
+       round
    * - S1
      - With one path 300 us late, its out-of-range packets restart the merge,
        the healthy path is then out of range too and restarts it again, and
@@ -250,7 +254,10 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
        no electrical pin; the first round's pin swap had hidden a net's
        wire delay from the repair, and the round now swaps no pins (a
        trial: +0.248 ns); run route-10, the first full run without pin
-       swaps: setup met on both chips (+0.293 ns), no electrical pin
+       swaps: setup met on both chips (+0.293 ns), no electrical pin; run
+       route-11: frozen chip +0.307 ns, ECO chip -0.015 ns at one scan-in
+       link whose hold cells the last rounds keep (open,
+       ``runs/route-11.rst``), no electrical pin on either
    * - A4
      - The stock tree gave ``core_clk`` 2.63 ns of skew and 569 ps of clock
        slew at the window tag flops, whose slot gates drive leaves up to
@@ -267,7 +274,12 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
        trial); run route-9 (route-8's tree: clock slew 70 ps, skew
        1.048 ns at slow, open); run cts-6 (trim of the routed tree in the
        repair round, ``flow/clock_trim.tcl``: skew 0.335 ns at slow and
-       0.228 ns at fast on a routed trial, met; leads at fast open)
+       0.228 ns at fast on a routed trial, met; leads at fast open); run
+       route-11, the first full run with the trim and the strip's clock
+       sizing: skew 0.389 ns at slow and 0.238 ns at fast, met, clock slew
+       70 ps; run cts-8 (the trim with the macro-pin registers in its band
+       and a second pass on the repaired chip): 0.365 and 0.195 ns on a
+       routed trial; leads at fast open
    * - A5
      - In ``shift`` and ``capture`` the tester's 0 ns minimum input delay met
        3 to 5 ns of core tree at the receive, SPI and reset inputs and at
@@ -293,7 +305,9 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
        a small buffer in the last round: +0.035 ns); run route-10: met on
        the frozen chip (+0.024 ns at fast), missed on the ECO chip by
        0.002 ns at fast at four ECO counter flops behind ``g_counter[30]``'s
-       clock gate (open, ``runs/route-10.rst``)
+       clock gate, whose extracted nets the flow's sessions did not match;
+       run route-11, with the ECO's new cells in the module hierarchy: met
+       on both chips (+0.0016 ns at fast)
    * - A6
      - Two line-buffer macro pairs stood 0.19 um apart, and DRC found 80
        M4.b and 132 NW.b1 markers between them (run route-1).

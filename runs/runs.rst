@@ -387,3 +387,17 @@ macros.
      - not run
      - strip 49.2%, floorplan check passes
      - `cts-8 <cts-8.rst>`_
+   * - route-11
+     - 3ddd261 (frozen RTL of 2f91518; the trim, the strip's clock sizing,
+       the ECO's cells in the module hierarchy)
+     - one uninterrupted ``make signoff`` from a clean clone: frozen chip
+       SIGNOFF OPEN (28 passed, the ``tool:`` row alone), ECO chip SIGNOFF
+       FAIL (28 passed, ``slack`` failed on one scan-in link's setup)
+     - +0.307 (frozen func); ECO -0.015 (1 endpoint)
+     - 0.000 (frozen); ECO -0.015
+     - +0.0016 (both chips, fast)
+     - 0 (both chips, every corner and mode)
+     - 0 router violations, DRC 0 markers, LVS clean
+     - 1,096,603 um2 of cells, 55.33% (52.67% after placement with scan),
+       strip 49.2%
+     - `route-11 <route-11.rst>`_

@@ -13,54 +13,51 @@ Release 1.0 is commit b41944f (run release-2, `runs/release-2.rst`); its
 hand-off views come from that run's ECO chip, and neither of its chips is
 signed off.
 
-The latest full run is route-10 (`runs/route-10.rst`): one uninterrupted
+The latest full run is route-11 (`runs/route-11.rst`): one uninterrupted
 `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record SIGNOFF_JOBS=4
-SIGNOFF_ALONE_JOBS=8` from a clean clone of commit dc9cd67, the first with
-run cts-5's tree stage, the last round without pin swaps and the ECO's
-clock leaves within 150 um. The figures below come from it. Neither chip is
-signed off:
+SIGNOFF_ALONE_JOBS=8` from a clean clone of commit 3ddd261, the first with
+the trim of the routed `core_clk` tree, the receive strip's clock sizing,
+the floorplan check's utilization stage and the ECO's new cells in the
+database's module hierarchy. The figures below come from it. Neither chip
+is signed off:
 
 - The frozen chip ends SIGNOFF OPEN (28 passed) with only the bond pads'
-  `tool:` row open: func setup +0.293 ns at slow, hold met at every corner
-  and mode (+0.024 ns worst), the test-mode `vid_clk` output +0.709 ns,
-  test-mode port skew 1.027 ns against 1.2, clock slew 70 ps, no slew,
-  capacitance or fanout pin, DRC, LVS and IR drop met.
-- The ECO chip ends SIGNOFF FAIL (28 passed): hold misses by 0.002 ns at
-  the fast corner at four flops of the ECO's own counters, behind
-  `g_counter[30]`'s clock gate (+0.003 ns on the same family in route-9);
-  func setup +0.293 ns, port skew 1.147 ns, clock slew 69 ps (147 ps in
-  route-9, fixed by the leaf limit), `frozen`, `equiv`, `rtl`, DRC, LVS
-  and IR drop met.
-- The own checks on the frozen chip pass but for the clock report
-  (`core_clk` skew 0.491 ns at slow against 0.4; the macro leads at the
-  fast corner) and the floorplan check (utilization read on the routed
-  chip, 55.44%, and the receive strip at 50.7% against under 50%).
-  `make signoff` therefore ends with an error.
+  `tool:` row open: func setup +0.307 ns at slow, hold met at every corner
+  and mode (+0.0016 ns worst, at fast), the test-mode `vid_clk` output
+  +0.708 ns, test-mode port skew 0.832 ns against 1.2, clock slew 70 ps,
+  no slew, capacitance or fanout pin, DRC, LVS and IR drop met.
+- The ECO chip ends SIGNOFF FAIL (28 passed): func setup misses by
+  0.015 ns at one endpoint, the scan-in link from `rxb_data[3]` to
+  `u_spi/wr_data[2]`'s scan input, whose five hold delay cells the last
+  rounds keep and whose route to the SPI block takes 0.87 ns; the flow's
+  last round saw it at -0.033 ns and could not repair it. Hold, which
+  route-10's ECO chip missed by 0.002 ns, is met at every corner and mode:
+  the flow's sessions now match every name of the ECO chip's extraction.
+  Port skew 1.094 ns in capture against 1.2, clock slew 76 ps, `frozen`,
+  `equiv`, `rtl`, DRC, LVS and IR drop met.
+- The own checks on the frozen chip pass but for the clock report, which
+  fails on the macro leads at the fast corner alone (`core_clk` skew
+  0.389 ns at slow and 0.238 ns at fast, met). `make signoff` therefore
+  ends with an error.
 
-Commits after dc9cd67 change the flow; no full `make signoff` has run
+Commits after 3ddd261 change the flow; no full `make signoff` has run
 with them yet:
 
-- The routed repair round of the base chip first trims the `core_clk`
-  tree (`flow/clock_trim.tcl`, run cts-6): registers more than 0.15 ns
-  from the mean lose a balance delay buffer or gain one, with the chip's
-  extraction. On cts-5's routed chip it removed 13 delay buffers and added
-  3, and after the last rounds the skew read 0.335 ns at slow and
-  0.228 ns at fast (0.490 and 0.335 ns without it), both met, with
-  `slack` (setup +0.307 ns, hold +0.024 ns), `clocks` (port skew
-  1.024 ns) and `electrical` met. That trial started from route-10's base
-  chip, which is byte for byte the one it had used.
-- Ahead of the trim, the receive strip's `core_clk` buffers are sized to
-  their load (`flow/clock_strip.tcl`, run cts-7): 318 of its
-  `sg13g2_buf_16` became `sg13g2_buf_4` and 65 `sg13g2_buf_8`. A trial
-  from route-10's base chip with both steps read the strip at 49.2%, the
-  floorplan check passing whole, `core_clk` skew 0.389 ns at slow and
-  0.238 ns at fast, and `slack`, `clocks` (port skew 0.832 ns) and
-  `electrical` met, with setup +0.307 ns and hold +0.0016 ns at fast; the
-  skew and the hold keep little margin.
-- The specification states that the 52% utilization is measured on the
-  placed chip with scan, where the floorplan sizes the core, and the
-  floorplan check takes its verdict there (52.67% on route-9's and
-  route-10's placement) and prints the routed figure beside it.
+- The trim counts the registers at the macro pins in its mean and band
+  (raised only, so no macro lead shrinks) and runs a second time in the
+  base chip's first last round, on the repaired chip's own extraction
+  (run cts-8, 97fed8f). A trial from route-10's base chip read the
+  `core_clk` skew at 0.365 ns at slow and 0.195 ns at fast (0.389 and
+  0.238 ns in route-11), with `slack` (setup +0.293 ns, hold +0.0042 ns),
+  `clocks` (port skew 0.816 ns) and `electrical` met and the floorplan
+  check passing.
+- `scripts/extraction_names.sh` (b14127a), in `make own-checks` and `make
+  eco-checks`, fails when a flow session that reads its own chip's
+  extraction (the routed repair round, each last round's first session,
+  each final report) leaves a name of it unmatched (STA-1648 to
+  STA-1651), as route-10's ECO chip did. On route-11's logs the final
+  reports pass, and the other sessions, which predate the check's
+  marker line, show no such warning.
 
 ## RTL freeze
 
@@ -75,39 +72,39 @@ and is fixed in the ECO patch.
 
 ## Targets and results
 
-Figures of both chips come from their sign-off in run route-10 at commit
-dc9cd67 (release 1.0's, from run release-2, are in `runs/release-2.rst`).
+Figures of both chips come from their sign-off in run route-11 at commit
+3ddd261 (release 1.0's, from run release-2, are in `runs/release-2.rst`).
 Timing is sign-off's, one corner at a time, with parasitics extracted from
 the routed chip, 5% OCV and 3% setup uncertainty.
 
-| Target (specification) | Frozen chip, route-10 | Status |
+| Target (specification) | Frozen chip, route-11 | Status |
 |---|---|---|
-| core clock 103 MHz (9.708 ns) at slow, 1.08 V, 125 C | every path and port budget of `func` met, worst +0.293 ns (a scan-in link's func bound) | met |
-| hold 50 ps, also at fast | `func` +0.058 / +0.044 / +0.024 ns at slow / typical / fast; `shift` and `capture` +0.058 / +0.044 / +0.024 ns | met |
+| core clock 103 MHz (9.708 ns) at slow, 1.08 V, 125 C | every path and port budget of `func` met, worst +0.307 ns (a scan-in link's func bound) | met |
+| hold 50 ps, also at fast | `func` +0.058 / +0.044 / +0.0016 ns at slow / typical / fast; `shift` and `capture` +0.058 / +0.044 / +0.0016 ns (fast: `u_depacketizer/wr_data[51]` to `u_line_buffer/even_hi_din[19]`) | met, with 1.6 ps at fast |
 | receive input 4.0 / 1.0 ns, video output 6.0 / -1.5 ns with 8 pF | met at every corner (`oc_video_delay` and the `vid_clk` alignment) | met |
 | SPI inputs 40 ns, output 45 ns | met | met |
-| scan shift at 25 MHz, tester budget 0 to 10 ns | `vid_clk` as a test-mode output +0.709 ns at slow (-0.413 ns in run release-2); port skew of the test-mode port registers 1.027 ns (shift and capture) against 1.2 | met |
+| scan shift at 25 MHz, tester budget 0 to 10 ns | `vid_clk` as a test-mode output +0.708 ns at slow (-0.413 ns in run release-2); port skew of the test-mode port registers 0.832 ns (shift and capture) against 1.2 | met |
 | slew, capacitance and fanout within Liberty | no pin over at any corner or mode | met (731 and 435 pins in run route-1) |
 | clock slew 150 ps at typical | 70 ps at worst | met (569 ps at 305 pins in run route-1) |
 | about 31,000 cells estimated, 38,791 planned at SLOTS = 8 (ceiling 62,000) | 38,791 cells in the synthesized netlist | within the ceiling |
 | die at most 12,324,774 um2 | 2,789 x 4,326 um, 12,065,214 um2 | met |
-| core utilization 52%, after placement with scan | 52.67% after placement with scan; 55.05% after the tree, 55.44% on the frozen chip (reported) | met at the specified stage; the floorplan check of this run still read the routed chip (see below) |
-| receive strip below 50% placed | 50.7% on the routed chip (49.6% in route-9): run cts-5's tree stage put 5,728 um2 more clock tree and 3,248 um2 more hold buffers there; 49.2% on run cts-7's trial with the strip's clock buffers sized to their load | missed in the full run; met on a trial |
-| `core_clk` skew under 0.4 ns, macro leads 0.5 to 1.1 ns (`scripts/clock_report.tcl`) | skew 0.491 ns at slow, 0.337 ns at fast (0.335 and 0.228 ns on run cts-6's routed trial with the trim of the routed tree, from this run's base chip); leads 0.555 to 0.901 ns at slow, 0.179 to 0.419 ns at fast | skew met on a trial only; leads at fast missed |
-| static IR drop 3% per rail | 0.454% on VDD (5.4 mV), 0.397% on VSS | met |
-| power | 75.20 mW on the workload at typical | reported |
+| core utilization 52%, after placement with scan | 52.67% after placement with scan; 55.05% after the tree, 55.33% on the frozen chip (reported) | met |
+| receive strip below 50% placed | 49.2% on the routed chip, with the strip's clock buffers sized to their load (50.7% in route-10 without) | met |
+| `core_clk` skew under 0.4 ns, macro leads 0.5 to 1.1 ns (`scripts/clock_report.tcl`) | skew 0.389 ns at slow, 0.238 ns at fast (0.365 and 0.195 ns on run cts-8's trial with the trim's second pass); leads 0.520 to 0.901 ns at slow, 0.151 to 0.428 ns at fast | skew met; leads at fast missed |
+| static IR drop 3% per rail | 0.394% on VDD (4.7 mV), 0.363% on VSS | met |
+| power | 70.72 mW on the workload at typical | reported |
 | eight scan chains on the shared pins, balanced | 8 chains of 1,036 to 1,038 flops, each starting on a receive or SPI flop; all eight shift in simulation | met |
 | window read to line-buffer write at most 7 core cycles | 6 cycles, 7 for the tail bytes of a packet's last window word (RTL assertion, every bench run; `scripts/eco_latency.sh` on a gate netlist) | met |
 | drain at least 950 words per 1000 core cycles | 994 (bench `+test=workload`) | met |
 | coverage 90% of lines and branches | 99.1% of lines and branches | met |
-| mutants | 29 of 30 over all modules (mutant 14 proved equivalent; 28 in route-9, where its proof was undecided), 19 of 20 in control logic | met |
+| mutants | 29 of 30 over all modules (mutant 14 proved equivalent; survivors 12 and 91 in `runs/bench-1.rst`), 19 of 20 in control logic | met |
 | equivalence, RTL against netlist, gate-level simulation, crossings, grid | passed (crossings 18 of 18, gatesim 20 of 20) | met |
 | LVS | clean (26 of 26 items) | met |
 | DRC with seal ring and fill | no marker (863 rules) | met |
 | routing on Metal2 to Metal5 | clean router check; the 72 signal pads' bond-pad pins lie on TopMetal2 (see below) | tool row |
 
 The ECO chip is the frozen chip with the stale-packet filter (Interface,
-Stale packets), built by `make eco` in run route-10: the patched RTL's netlist
+Stale packets), built by `make eco` in run route-11: the patched RTL's netlist
 difference, placed
 among the locked frozen cells, repaired and rerouted (flow variant `eco`),
 the frozen chip's routed repair round (`eco_fix`) and the last round in
@@ -117,18 +114,18 @@ chip.
 
 ![ECO chip](doc/images/routed_eco.png)
 
-| Target | ECO chip, route-10 | Status |
+| Target | ECO chip, route-11 | Status |
 |---|---|---|
-| at least 97% of frozen standard cells in place | 59,558 of 59,943 (99.36%); 340 removed, 45 moved, 130 resized, 1,928 added | met |
+| at least 97% of frozen standard cells in place | 59,763 of 60,147 (99.36%); 339 removed, 45 moved, 125 resized, 1,921 added | met |
 | macros and pads at their frozen place and orientation, outline, pins and pin order | 12 macros and 373 pad cells in place; sign-off's `frozen` check passes (6 of 6) | met |
 | latency unchanged (window read to line-buffer write at most 7 core cycles) | 7 cycles on the ECO netlist (`scripts/eco_latency.sh`) | met |
 | function of the patched RTL | sign-off's `equiv` and `rtl` pass; ECO bench 18 of 18, mutants and coverage pass on the patched RTL | met |
-| core clock 103 MHz at slow | every `func` path met, worst +0.293 ns | met |
-| hold 50 ps | met at slow and typical; at fast -0.002 ns in every mode at four ECO counter flops (`u_regs/clear_due[30]` to `g_counter[30].value[22]`, whose capture clock runs through the counter's gate driving 79 fF at 0.209 ns of slew) | missed |
+| core clock 103 MHz at slow | -0.015 ns at one endpoint, the scan-in link from `rxb_data[3]` to `u_spi/wr_data[2]`'s scan input; every register-to-register path met | missed by 15 ps |
+| hold 50 ps | +0.058 / +0.044 / +0.0016 ns at slow / typical / fast in every mode (-0.002 ns at fast in route-10, at four ECO counter flops) | met |
 | slew, capacitance and fanout | no pin over at any corner or mode | met |
-| scan shift, tester budget | test-mode `vid_clk` +0.709 ns; port skew 1.050 ns (shift), 1.147 ns (capture) against 1.2; clock slew 69 ps at typical against 150 (147 ps in route-9) | met |
+| scan shift, tester budget | test-mode `vid_clk` +0.708 ns; port skew 0.827 ns (shift), 1.094 ns (capture) against 1.2; clock slew 76 ps at typical against 150 | met |
 | routing, DRC, LVS | 0 router violations; DRC 0 markers with seal ring and fill, LVS clean (26 of 26 items); the bond pads' pins on TopMetal2 as on the frozen chip | met, apart from the pads (`tool:` row) |
-| gate-level simulation, mutants, IR drop, power | gatesim 22 of 22, mutants (28 of 30), ir (0.460% on VDD) pass; 75.88 mW on the workload, 5.76 m of wire | met, power reported |
+| gate-level simulation, mutants, IR drop, power | gatesim 22 of 22, mutants (28 of 30; mutant 14's proof undecided in its time, as in route-9), ir (0.400% on VDD) pass; 71.41 mW on the workload, 5.77 m of wire | met, power reported |
 
 The die is 2,789 x 4,326 um and the core 2,112.96 x 3,647.7 um
 (7,707,444 um2) at (337.92, 340.2). The west pad row of 46 pads sets the
@@ -154,19 +151,21 @@ Closed:
 - one uninterrupted `make signoff` from a clean checkout at one commit,
   with the release runs of both configurations (run release-2), and again
   with the last round and the tree-stage changes (run route-8) and with the
-  frozen chip's last round twice (run route-9), and with run cts-5's
-  tree stage (run route-10)
+  frozen chip's last round twice (run route-9), with run cts-5's
+  tree stage (run route-10), and with the trim of the routed tree and the
+  strip's clock sizing (run route-11)
 - every sign-off check but the bond pads' layer row on the frozen chip of
-  run route-10: lock, design, size, structure, bench, crossings, antenna,
+  run route-11: lock, design, size, structure, bench, crossings, antenna,
   placement, equiv, coverage, parasitics, electrical, corners, constrained,
   clocks, exceptions, macros, sdc, grid, power, lvs, ir, gatesim, rtl, drc,
   mutants, goals and `slack` (57 of 57 items); on its ECO chip those and
-  `frozen` but `slack` (hold at fast, below); both chips of run route-9
-  passed all but that row
-- the project's own checks on route-10's frozen chip: scan shift through
-  all eight chains, four-state simulation, pad list, grid current density;
-  the floorplan check on all but utilization (as then read) and the
-  receive strip
+  `frozen` but `slack` (setup at one scan-in link, below); both chips of
+  run route-9 passed all but that row
+- the project's own checks on route-11's frozen chip: scan shift through
+  all eight chains, four-state simulation, pad list, grid current density
+  and the floorplan check (52.67% after placement with scan, the receive
+  strip at 49.2%); the clock report on all but the macro leads at the fast
+  corner
 - the stale-packet ECO's patch (with the merge's fix), specification,
   independent review (rows E3 to E9; rows E1, E2 and E10 come from
   its runs), bench case, proof (`make
@@ -177,39 +176,41 @@ Closed:
   netlist), and the hand-off views of the ECO chip (`make handoff`, from
   run release-2)
 
-Open on the frozen chip of run route-10 (commit dc9cd67). The sign-off
+Open on the frozen chip of run route-11 (commit 3ddd261). The sign-off
 row and the own-check rows of `signoff/pending` (generated into
 `doc/open_rows.rst`) cover each item:
 
-- the clock report: `core_clk` skew 0.491 ns at slow against 0.4 (0.335
-  and 0.228 ns on run cts-6's routed trial with the trim that the flow now
-  has), and the macro leads at the fast corner, which no lead built of
-  buffers brings inside 0.5 to 1.1 ns at both corners (leads of inverters
-  not tried)
-- the floorplan check: utilization 55.44% as route-10 read it, on the
-  routed chip (52.67% after placement with scan, the stage that the
-  specification now names and the check now reads), and the receive strip
-  at 50.7% placed against under 50%, from the tree stage's sg13g2_buf_16
-  group drivers, splits and repeaters and more hold buffers there
+- the clock report's macro leads at the fast corner: 0.520 to 0.901 ns at
+  slow, all inside 0.5 to 1.1 ns, and 0.151 to 0.428 ns at fast, none
+  inside. A lead is the delay of the register tree below the macro's tap,
+  and the kit's buffers keep 0.47 to 0.50 of their slow delay at fast, its
+  delay cells 0.43 to 0.46 and its inverters 0.55, so a lead of buffers
+  lies inside the band at both corners only between 1.06 and 1.1 ns at
+  slow. Leads of inverters, or delay cells on the macro's branch, have not
+  been tried. The specification sets the lead at about 0.8 ns at slow,
+  against a hold need of about 1.0 ns at slow and 0.4 ns at fast.
 - the 72 signal pads' pins on TopMetal2: sign-off's layer check counts the
-  bond pads as signal wiring (a `tool:` row, tried again in run route-9
-  with signoff 1.6d and the same result), while `scripts/check_floorplan.tcl` finds no
-  signal shape above Metal5
+  bond pads as signal wiring (a `tool:` row, tried again in run route-11
+  with signoff 1.6d and the same result), while `scripts/check_floorplan.tcl`
+  finds no signal shape above Metal5
 - the merge's bounded proof fails on the frozen RTL (fixed in the ECO patch)
-- a weakness that sign-off passed: the test-mode port skew (1.027 ns
-  against 1.2) leaves 0.17 ns
+- weaknesses that sign-off passed: hold at fast keeps 1.6 ps
+  (`u_depacketizer/wr_data[51]` to `u_line_buffer/even_hi_din[19]`, in
+  every mode), and the skew 11 ps (0.389 ns against 0.4 at slow; 35 ps on
+  run cts-8's trial)
 
-Open on the ECO chip of run route-10:
+Open on the ECO chip of run route-11:
 
-- hold at the fast corner: -0.002 ns at four flops of the ECO's counters
-  behind `g_counter[30]`'s clock gate, which route-9 met by 0.003 ns; the
-  flow's sessions find no instance for the pins of the two gates that the
-  ECO adds when they read the extraction (`STA-1648`, 16 pins), so they
-  timed the gates' outputs without their wire and saw these paths at
-  +0.08 ns (`runs/route-10.rst`)
+- func setup: -0.015 ns at the scan-in link from `rxb_data[3]` to
+  `u_spi/wr_data[2]`'s scan input (`runs/route-11.rst`): the pad, five
+  `sg13g2_dlygate4sd3_1` that shift-mode hold put there and three
+  buffers to the SPI block over 285 fF take 5.30 ns of the link's 5.28 ns.
+  The last rounds keep the hold cells, and the third saw -0.033 ns and
+  stopped (RSZ-0062). route-10's ECO chip met this link; the frozen chip
+  meets it.
 - the bond pads' `tool:` row, as on the frozen chip
-- a weakness that sign-off passed: the capture-mode port skew, 1.147 ns
-  against 1.2, at a new counter flop
+- a weakness that sign-off passed: the capture-mode port skew, 1.094 ns
+  against 1.2, at a new counter flop (`g_counter[29].value[31]`)
 - the scan test does not reach the 146 new flops, which stay out of the
   chains so that the frozen chains keep their place (review row E6)
 
@@ -231,7 +232,10 @@ the reviewed one (`eco/patch_equiv.sh`), a check that the open-row tables of
 `doc/open_rows.rst` are generated from `signoff/pending` (`make open-rows`),
 the flow through placement and setup repair, the placed timing figures in both modes, `signoff run --early` on
 the placed database, the floorplan check (`scripts/check_floorplan.tcl`)
-and the pad list (`scripts/pad_list.tcl`). CI takes about 15 minutes.
+and its test on three faulty copies, the pad list (`scripts/pad_list.tcl`)
+and the test of `scripts/extraction_names.sh` on made-up logs. CI takes
+about 17 minutes on an idle machine (25 minutes at the lowest priority
+beside a full run).
 
 The ten bench runs took 24.9 s together at commit 5c700ed, against the
 40 s that sign-off allows so that gate-level and mutant reruns stay short.
@@ -252,12 +256,12 @@ run holds up to 24 GB and two at once filled the machine's 47 GB. The own
 checks read the frozen run's report. `RELEASE=1` adds a `signoff run
 --release` of each configuration, in `build/signoff/oystercatcher-release/`
 and `build/signoff/oystercatcher_eco-release/`. Each run's log is in
-`build/reports/signoff/`. In run route-10 (commit dc9cd67) it took 59
-minutes to the base GDS, 24 for the routed repair and 35 for the two last
-rounds at eight threads, 76 for the frozen chip's sign-off at
-`SIGNOFF_JOBS=4` beside the ECO build, 109 for the ECO chip at eight
-threads, 7 for the own and ECO checks and 69 for the ECO chip's sign-off at
-`SIGNOFF_ALONE_JOBS=8` (most of it in DRC and LVS), 5 h 03 min in all,
+`build/reports/signoff/`. In run route-11 (commit 3ddd261) it took 55
+minutes to the base GDS, 14 for the routed repair and 33 for the two last
+rounds at eight threads, 73 for the frozen chip's sign-off at
+`SIGNOFF_JOBS=4` beside the ECO build, 125 for the ECO chip at eight
+threads, 8 for the own and ECO checks and 72 for the ECO chip's sign-off at
+`SIGNOFF_ALONE_JOBS=8` (most of it in DRC and LVS), 5 h 21 min in all,
 with a trial and CI beside it for its first hours, so it runs outside CI. In run release-2 each release run took 38 minutes.
 
 | Target | What it does |
@@ -266,14 +270,14 @@ with a trial and CI beside it for its first hours, so it runs outside CI. In run
 | `make route-repair` | repair of the routed chip with its extraction, by mode, rerouted, with seal ring and fill |
 | `make gds` | the signed-off chip's GDS; `make base-gds` seals the chip before its repair |
 | `make signoff` | GDS, routed repair, the full sign-off and the project's own checks, then the ECO chip, its sign-off and checks (`RELEASE=1` adds the release-bar runs) |
-| `make own-checks` | scan shift, four-state simulation, pad list, floorplan, clocks, grid current density |
+| `make own-checks` | scan shift, four-state simulation, pad list, floorplan, clocks, grid current density, names of the extraction matched in the flow's sessions |
 | `make eco-rtl`, `make eco-bench`, `make eco-formal` | the ECO's patched copy, its bench, mutants and coverage, and the merge's proof on it |
 | `make route-last` | the last round of the routed chip (`flow/last.mk`), twice (`route_pass`, then `route_last`): func repair at slow, hold at both corners and in each test mode, rerouted, with seal ring and fill (the frozen chip that is signed off) |
 | `make eco` | the ECO chip on the frozen routed chip (flow variant `eco`), its routed repair round (`eco_fix`) and the last round three times (`eco_pass`, `eco_pass2`, then `eco_last`, the ECO chip that is signed off) |
 | `make open-rows` | checks that `doc/open_rows.rst` is `scripts/open_rows.py` run on `signoff/pending` |
 | `make eco-equiv` | the proof that `eco/stale_filter.patch` gives the changed modules the function of the reviewed patch |
 | `make eco-image` | the ECO chip's picture (`doc/images/routed_eco.png`) |
-| `make eco-checks` | frozen cells in place, macros and pads, outline, and read-to-write latency on the ECO netlist |
+| `make eco-checks` | frozen cells in place, macros and pads, outline, read-to-write latency on the ECO netlist, names of the extraction matched in the ECO's flow sessions |
 | `make handoff` | from the ECO chip: GDS, netlist, SPEF, LEF and Liberty at slow, typical and fast, and the SDC of each mode, in `build/handoff/` |
 | `make cells` | cells per instance of the synthesized netlist |
 | `make model` | the merge's protocol models (rumur), outside CI |
