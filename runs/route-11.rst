@@ -191,8 +191,8 @@ on the frozen chip of this run the worst link is +0.307 ns. An own STA
 session on sign-off's ECO database and fast extraction, in ``shift`` with
 propagated clocks and without the 5% derate, read this link's hold at
 +0.45 ns (arrival 1.76 ns, the five delay cells 0.24 to 0.26 ns each,
-against 1.31 ns required), so the link carries about 0.3 ns more hold delay
-than shift needs once the derate is taken off it; one of the five cells a
+against 1.31 ns required), a margin of about 0.3 ns once the derate is
+allowed for; one of the five cells a
 size smaller (``sg13g2_dlygate4sd1_1``, 0.33 ns at slow against 0.71)
 would meet the func bound. The last rounds do not make that trade, since
 they judge func setup at slow and hold in other sessions.
