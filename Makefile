@@ -144,8 +144,13 @@ pad-list: $(PLACED)
 extraction-names-test:
 	bash scripts/extraction_names_test.sh
 
+# flow/spef_merge.py on made-up SPEF files, failing inputs among them
+.PHONY: spef-merge-test
+spef-merge-test:
+	python3 scripts/spef_merge_test.py
+
 # the test command of the README
-ci: bench eco-equiv open-rows place placed-timing early check-floorplan check-floorplan-test pad-list extraction-names-test
+ci: bench eco-equiv open-rows place placed-timing early check-floorplan check-floorplan-test pad-list extraction-names-test spef-merge-test
 
 # doc/open_rows.rst is generated from signoff/pending (scripts/open_rows.py)
 .PHONY: open-rows
@@ -261,7 +266,7 @@ signoff: gds
 # The flow's own extraction of the routed chip, which comes from the same
 # rules as sign-off's, is taken at sign-off's capacitance factor for each
 # corner. Sign-off's own files belong to the repaired chip, whose nets differ.
-$(eval $(call stamp,route_repair,flow/route_repair.tcl flow/clock_strip.tcl flow/clock_trim.tcl flow/route_hold_mode.tcl flow/route_reroute.tcl \
+$(eval $(call stamp,route_repair,flow/route_repair.tcl flow/clock_strip.tcl flow/clock_trim.tcl flow/route_hold_mode.tcl flow/read_extraction.tcl flow/spef_merge.py flow/route_reroute.tcl \
 	flow/clock_video.tcl flow/route_video_clock.tcl flow/reset_bypass.tcl \
 	constraints/oystercatcher_shift.sdc constraints/oystercatcher_capture.sdc))
 

@@ -257,7 +257,10 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
        swaps: setup met on both chips (+0.293 ns), no electrical pin; run
        route-11: frozen chip +0.307 ns, ECO chip -0.015 ns at one scan-in
        link whose hold cells the last rounds keep (open,
-       ``runs/route-11.rst``), no electrical pin on either
+       ``runs/route-11.rst``), no electrical pin on either; run link-1, the
+       ECO chip's last round again with the link's delay step and the
+       round's new and changed nets estimated: the link +0.660 ns, setup
+       +0.306 ns (``slack`` alone, not yet in a full run)
    * - A4
      - The stock tree gave ``core_clk`` 2.63 ns of skew and 569 ps of clock
        slew at the window tag flops, whose slot gates drive leaves up to
@@ -279,7 +282,9 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
        sizing: skew 0.389 ns at slow and 0.238 ns at fast, met, clock slew
        70 ps; run cts-8 (the trim with the macro-pin registers in its band
        and a second pass on the repaired chip): 0.365 and 0.195 ns on a
-       routed trial; leads at fast open
+       routed trial; leads at fast open; run cts-9, taps for 1.05 ns at
+       slow: at the tree stage 0.314 to 0.577 ns at fast, 12 of 16 below
+       0.5, and two above 1.1 at slow (the third attempt; open)
    * - A5
      - In ``shift`` and ``capture`` the tester's 0 ns minimum input delay met
        3 to 5 ns of core tree at the receive, SPI and reset inputs and at

@@ -666,7 +666,21 @@ hold in func at both corners, with the video outputs left to the video
 delay, and in each test mode on every path but the scan-in links; a link
 below 0.02 ns of test-mode hold gets an ``sg13g2_buf_1`` beside its flop
 instead of a delay cell, since the reroute moves the links' hold by a few
-picoseconds (run route-9). A D
+picoseconds (run route-9). The first session lists the scan-in links that
+it leaves below 0.15 ns of their func bound at slow, and the shift session
+gives up delay on each of them until it reads 0.3 ns: where the link leaves
+a chain of delay cells that other loads share, its branch moves up the chain
+by one cell, so that the other loads keep their delay, and on cells that only
+the link drives a delay cell becomes a smaller one; a step stands only while
+every path from an input keeps 0.1 ns of hold at both corners, or what it had
+(run link-1). Every session of a round after its first (the test-mode
+sessions of the routed repair round and the hold sessions of the last round)
+reads the extraction
+of the chip that the round starts from with the placement estimate of each
+net that the round created or whose pins it changed (``flow/read_extraction.tcl``,
+``flow/spef_merge.py``): read alone, the extraction leaves a new net without
+any wire, and a net whose pins changed with a network that no longer matches
+them (run link-1). A D
 input's setup binds in func, which a test-mode session, timed against the
 tester's 40 ns, cannot judge; sign-off's func setup shows whether such a
 repair cost any. The changed nets are rerouted at the end

@@ -4,7 +4,8 @@
 # the slow corner (flow/last_repair.tcl), hold in func at the flow's two
 # corners and in each test mode (flow/last_hold.tcl), then the changed nets
 # rerouted, antennas and fill (flow/route_reroute.tcl) and the final report.
-LAST_SCRIPTS = flow/last.mk flow/last_repair.tcl flow/clock_trim.tcl flow/last_hold.tcl flow/route_reroute.tcl flow/reset_bypass.tcl \
+LAST_SCRIPTS = flow/last.mk flow/last_repair.tcl flow/clock_trim.tcl flow/last_hold.tcl flow/read_extraction.tcl flow/spef_merge.py \
+	flow/route_reroute.tcl flow/reset_bypass.tcl \
 	constraints/oystercatcher_func.sdc constraints/oystercatcher_functional.sdc \
 	constraints/oystercatcher_shift.sdc constraints/oystercatcher_capture.sdc
 

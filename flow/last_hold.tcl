@@ -38,14 +38,8 @@ if { $::env(OC_MODE) eq "func" } {
 }
 
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
-foreach corner [sta::scenes] {
-  set spef $::env(RESULTS_DIR)/parasitics/$corner.spef
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-  read_spef -corner $corner $spef
-  utl::info FLW 865 "extraction read for corner $corner: $spef"
-  sta::set_path_divider /
-}
+source [file join [file dirname [info script]] read_extraction.tcl]
+read_round_extraction
 
 puts "hold before repair in $::env(OC_MODE)"
 report_worst_slack -min
@@ -54,6 +48,161 @@ report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Scan-in links short of their func bound: the setup repair of the round's
+# first session holds every delay cell, since shift hold put them there, and
+# lists the links left below 0.15 ns at slow (flow/last_repair.tcl). On the
+# ECO chip of run route-11 the link from rxb_data[3] to u_spi/wr_data[2] SCD
+# missed its func bound by 0.015 ns at sign-off, while its shift hold kept
+# +0.917 ns at slow and +0.412 ns at fast. The pad feeds five
+# sg13g2_dlygate4sd3_1 (3.40 ns at slow), whose last output feeds both
+# receive B's capture flop data_q[3] D and the link's three buffers over
+# 1.2 mm to SPI's chain head; the capture flop's shift hold needs all five.
+# Its slack moved from round to round with the reroute of its long wire
+# (+0.40, +0.68 and +0.03 ns at the start of the three ECO rounds).
+# A listed link therefore gives up delay, one step at a time, until its
+# func slack at slow reads 0.3 ns: where the link leaves a chain of delay
+# cells that other loads share, its branch moves up the chain by one cell,
+# so that the other loads keep their delay; on cells that only the link
+# drives, a delay cell becomes a smaller one. A step stands only while every
+# path from an input keeps 0.1 ns of hold at both corners of the session
+# (twice the hold repair's margin), or what it had before the step. In a
+# trial on route-11's ECO chip (run link-1) the move above the last shared
+# cell left the link 0.121 ns of shift hold at fast in this session. The gain is the change of the link's setup
+# slack at slow in this mode, whose data path is the one that func bounds.
+# Each step is judged on the parasitics read again (flow/read_extraction.tcl),
+# with the nets whose pins it moved taken from the placement estimate.
+set link_trade_target 0.3
+set link_hold_floor 0.1
+proc antenna_cell { inst } {
+  return [string match sg13g2_antenna* [[$inst getMaster] getName]]
+}
+proc signal_loads { net } {
+  return [lmap iterm [$net getITerms] {
+    expr { [$iterm isInputSignal] && ![antenna_cell [$iterm getInst]] ? $iterm : [continue] }
+  }]
+}
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc hold_chain_cell { inst } {
+  return [regexp {^sg13g2_(dlygate4sd[123]|buf)_[0-9]+$} [[$inst getMaster] getName]]
+}
+# The link's own cells, from its flop back to where its path joins other
+# loads, and the join: the input pin of the link's branch, its net, and the
+# cell that drives that net ("" where the path reaches its pad alone).
+proc link_path { pin } {
+  set own {}
+  set load [sta::sta_to_db_pin $pin]
+  while { 1 } {
+    set net [$load getNet]
+    set driver [net_driver $net]
+    if { $driver eq "" } {
+      return [list $own "" "" ""]
+    }
+    set inst [$driver getInst]
+    if { [llength [signal_loads $net]] > 1 } {
+      return [list $own $load $net $inst]
+    }
+    if { ![hold_chain_cell $inst] } {
+      return [list $own "" "" ""]
+    }
+    lappend own $inst
+    set load [$inst findITerm A]
+  }
+}
+proc input_hold_below { floor } {
+  set low [dict create]
+  foreach path_end [find_timing_paths -path_delay min -from [all_inputs] -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $floor] {
+    dict set low [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
+  }
+  return $low
+}
+proc link_setup_slack { pin } {
+  set path_end [lindex [find_timing_paths -path_delay max -from [all_inputs] -to $pin \
+                          -group_path_count 1 -endpoint_path_count 1] 0]
+  return [get_property $path_end slack]
+}
+# one step: the edit, the new reading, and the paths from inputs that it
+# leaves short of hold (empty when the step stands)
+proc link_step { pin floor edit } {
+  set low_before [input_hold_below [expr { $floor + 0.5 }]]
+  set setup_before [link_setup_slack $pin]
+  uplevel 1 $edit
+  read_round_extraction
+  set worse {}
+  dict for {endpoint slack} [input_hold_below $floor] {
+    if { ![dict exists $low_before $endpoint] || $slack < [dict get $low_before $endpoint] - 1e-4 } {
+      lappend worse [format "%s %.4f" $endpoint $slack]
+    }
+  }
+  return [list $worse [expr { [link_setup_slack $pin] - $setup_before }]]
+}
+if { $::env(OC_MODE) eq "shift" } {
+  source $::env(RESULTS_DIR)/link_setup.tcl
+  set trades 0
+  dict for {pin_name func_slack} $link_setup {
+    set pin [get_pins $pin_name]
+    set refused {}
+    while { $func_slack < $link_trade_target } {
+      lassign [link_path $pin] own branch join_net join_cell
+      set step ""
+      # the branch one cell up a shared chain
+      if { $join_cell ne "" && [hold_chain_cell $join_cell] && "move [$join_cell getName]" ni $refused } {
+        set upper [[$join_cell findITerm A] getNet]
+        set step "move [$join_cell getName]"
+        set edit [list apply {{branch net} { $branch disconnect; $branch connect $net }} $branch $upper]
+        set undo [list apply {{branch net} { $branch disconnect; $branch connect $net }} $branch $join_net]
+        set text "branch [$branch getName] moves above [$join_cell getName] to [$upper getName]"
+      } else {
+        foreach inst $own {
+          set master [[$inst getMaster] getName]
+          switch $master {
+            sg13g2_dlygate4sd3_1 { set smaller {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} }
+            sg13g2_dlygate4sd2_1 { set smaller {sg13g2_dlygate4sd1_1} }
+            default { set smaller {} }
+          }
+          foreach cell $smaller {
+            if { "$cell [$inst getName]" ni $refused } {
+              set step "$cell [$inst getName]"
+              set edit [list apply {{inst cell} { $inst swapMaster [[ord::get_db] findMaster $cell] }} $inst $cell]
+              set undo [list apply {{inst cell} { $inst swapMaster [[ord::get_db] findMaster $cell] }} $inst $master]
+              set text "[$inst getName] from $master to $cell"
+              break
+            }
+          }
+          if { $step ne "" } {
+            break
+          }
+        }
+      }
+      if { $step eq "" } {
+        break
+      }
+      lassign [link_step $pin $link_hold_floor $edit] worse gain
+      if { [llength $worse] > 0 } {
+        eval $undo
+        read_round_extraction
+        lappend refused $step
+        utl::info FLW 867 [format "link to %s: %s refused, hold %s" $pin_name $text [lindex $worse 0]]
+        continue
+      }
+      utl::info FLW 867 [format "link to %s: %s, func slack at slow %.4f %+.4f ns" $pin_name $text $func_slack $gain]
+      set func_slack [expr { $func_slack + $gain }]
+      incr trades
+    }
+    if { $func_slack < $link_trade_target } {
+      utl::warn FLW 868 [format "link to %s ends its trade at %.4f ns of func slack at slow" $pin_name $func_slack]
+    }
+  }
+  utl::info FLW 869 "$trades steps on scan-in links short of their func bound"
 }
 
 # Scan-in links short of hold: the reroute of a round moves a link's wires

@@ -9,14 +9,8 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(OC_MODE_SDC)
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
-foreach corner [sta::scenes] {
-  set spef $::env(RESULTS_DIR)/parasitics/$corner.spef
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-  read_spef -corner $corner $spef
-  utl::info FLW 865 "extraction read for corner $corner: $spef"
-  sta::set_path_divider /
-}
+source [file join [file dirname [info script]] read_extraction.tcl]
+read_round_extraction
 
 puts "hold before repair in $::env(OC_MODE)"
 report_worst_slack -min

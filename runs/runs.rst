@@ -401,3 +401,28 @@ macros.
      - 1,096,603 um2 of cells, 55.33% (52.67% after placement with scan),
        strip 49.2%
      - `route-11 <route-11.rst>`_
+   * - link-1
+     - the parasitics of a round's later sessions merged with the placement
+       estimate of new and changed nets; the scan-in link's delay step in
+       the last round's shift session
+     - route-11's ECO chip, its last round (``eco_last``) redone from
+       ``eco_pass2``; ``slack`` read by sign-off
+     - +0.306 (ECO func, slow; the link +0.660)
+     - 0.000
+     - +0.0016 (fast)
+     - not read
+     - not run
+     - not read
+     - `link-1 <link-1.rst>`_
+   * - cts-9
+     - macro clock taps for a lead of 1.05 ns at slow (a scratch change,
+       not committed)
+     - route-11's placed database through the tree stage;
+       ``scripts/clock_report.tcl`` with placement parasitics
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - leads 0.868 to 1.112 ns at slow, 0.314 to 0.577 ns at fast
+     - `cts-9 <cts-9.rst>`_

@@ -51,6 +51,16 @@ with them yet:
   0.238 ns in route-11), with `slack` (setup +0.293 ns, hold +0.0042 ns),
   `clocks` (port skew 0.816 ns) and `electrical` met and the floorplan
   check passing.
+- The sessions of a round after its first read the extraction merged with
+  the placement estimate of each net that the round created or whose pins
+  it changed (`flow/read_extraction.tcl`, `flow/spef_merge.py`, tested by
+  `make spef-merge-test`), and the last round's shift session moves a
+  scan-in link that misses its func bound up its shared chain of hold
+  delay cells, or downsizes the cells that only it drives, while every
+  input path keeps 0.1 ns of hold (run link-1). Redoing route-11's ECO
+  chip's last round so put the failing link at +0.660 ns (shift hold
+  +0.170 ns at fast), and sign-off's `slack` passed on that chip (setup
+  +0.306 ns, hold +0.0016 ns).
 - `scripts/extraction_names.sh` (b14127a), in `make own-checks` and `make
   eco-checks`, fails when a flow session that reads its own chip's
   extraction (the routed repair round, each last round's first session,
@@ -186,8 +196,14 @@ row and the own-check rows of `signoff/pending` (generated into
   and the kit's buffers keep 0.47 to 0.50 of their slow delay at fast, its
   delay cells 0.43 to 0.46 and its inverters 0.55, so a lead of buffers
   lies inside the band at both corners only between 1.06 and 1.1 ns at
-  slow. Leads of inverters, or delay cells on the macro's branch, have not
-  been tried. The specification sets the lead at about 0.8 ns at slow,
+  slow. Taps for a lead of 1.05 ns at slow (run cts-9, the third attempt
+  after the tree builder's leads and taps for 0.8 ns) gave 0.868 to
+  1.112 ns at slow and 0.314 to 0.577 ns at fast at the tree stage: at the
+  `A_CLK` pins the macro's 4.4 ns of insertion keeps 0.52 of itself at fast
+  and its registers' 0.50, which leaves at most 0.48 ns at fast from a slow
+  lead of 1.1 ns. Taps without feed and tap buffers, leads of inverters,
+  or delay cells on the macro's branch have not been tried. The
+  specification sets the lead at about 0.8 ns at slow,
   against a hold need of about 1.0 ns at slow and 0.4 ns at fast.
 - the 72 signal pads' pins on TopMetal2: sign-off's layer check counts the
   bond pads as signal wiring (a `tool:` row, tried again in run route-11
