@@ -312,7 +312,10 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
        0.002 ns at fast at four ECO counter flops behind ``g_counter[30]``'s
        clock gate, whose extracted nets the flow's sessions did not match;
        run route-11, with the ECO's new cells in the module hierarchy: met
-       on both chips (+0.0016 ns at fast)
+       on both chips (+0.0016 ns at fast); run hold-1: the last round's
+       hold repair ended at +0.050 ns without a change where the extraction
+       reads +0.0012 ns, and the hold sessions now read their parasitics
+       again and mend what is left
    * - A6
      - Two line-buffer macro pairs stood 0.19 um apart, and DRC found 80
        M4.b and 132 NW.b1 markers between them (run route-1).

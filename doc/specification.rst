@@ -680,7 +680,11 @@ of the chip that the round starts from with the placement estimate of each
 net that the round created or whose pins it changed (``flow/read_extraction.tcl``,
 ``flow/spef_merge.py``): read alone, the extraction leaves a new net without
 any wire, and a net whose pins changed with a network that no longer matches
-them (run link-1). A D
+them (run link-1). Each hold session reads its parasitics again after its
+repair, since the repair leaves the nets whose buffers it tried and took
+back with another reading than their extraction, and gives an endpoint still
+below 0.03 ns an ``sg13g2_buf_2`` or an ``sg13g2_dlygate4sd1_1`` on its pin
+where setup allows (run hold-1). A D
 input's setup binds in func, which a test-mode session, timed against the
 tester's 40 ns, cannot judge; sign-off's func setup shows whether such a
 repair cost any. The changed nets are rerouted at the end

@@ -252,6 +252,64 @@ if { $::env(OC_MODE) eq "capture" } {
 }
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.1 -verbose
 
+# The hold repair tries buffers and takes them back, and a net that it
+# touched keeps another reading afterwards than its extraction: on the
+# frozen chip of run route-11, route_last's func session found
+# u_line_buffer/even_hi_din[19] D at +0.001 ns, added nothing, and ended at
+# +0.050 ns, since the Q net of u_depacketizer/wr_data[51] now read 72.6 fF
+# for its extracted 33.4; sign-off read +0.0016 ns there (run hold-1). The
+# parasitics are therefore read again after the repair, and an endpoint
+# still below 0.03 ns gets a cell on its pin, an sg13g2_buf_2 for a miss
+# of up to 0.03 ns below that and an sg13g2_dlygate4sd1_1 beyond, where
+# setup at that pin keeps 0.3 ns more than the cell's delay at slow (0.1
+# and 0.35 ns are taken); up to three passes, each judged on a new reading.
+set mend_floor 0.03
+read_round_extraction
+set mended 0
+for { set pass 0 } { $pass < 3 } { incr pass } {
+  set short {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $mend_floor] {
+    set pin [get_property $path_end endpoint]
+    if { [$pin is_top_level_port] } {
+      continue
+    }
+    lappend short [list $pin [get_property $path_end slack]]
+  }
+  if { [llength $short] == 0 } {
+    break
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  foreach entry $short {
+    lassign $entry pin slack
+    set pin_name [get_full_name $pin]
+    if { $mend_floor - $slack <= 0.03 } {
+      set cell sg13g2_buf_2
+      set cost 0.1
+    } else {
+      set cell sg13g2_dlygate4sd1_1
+      set cost 0.35
+    }
+    set setup_end [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1] 0]
+    if { $setup_end ne "" && [get_property $setup_end slack] < $cost + 0.3 } {
+      utl::warn FLW 874 [format "hold at %s stays at %.4f ns: setup %.4f ns" $pin_name $slack [get_property $setup_end slack]]
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if { !$found } {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    }
+    insert_buffer -buffer_cell $cell -load_pins $pin \
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+      -buffer_name hold_mend_$::env(FLOW_VARIANT)_$::env(OC_MODE)_$mended \
+      -net_name hold_mend_net_$::env(FLOW_VARIANT)_$::env(OC_MODE)_$mended
+    utl::info FLW 873 [format "hold at %s read %.4f ns after the repair: %s on its pin" $pin_name $slack $cell]
+    incr mended
+  }
+  read_round_extraction
+}
+utl::info FLW 875 "$mended cells on endpoints that the hold repair left short"
+
 # placement of the new cells only
 set locked {}
 foreach inst [$block getInsts] {

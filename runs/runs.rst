@@ -426,3 +426,16 @@ macros.
      - not run
      - leads 0.868 to 1.112 ns at slow, 0.314 to 0.577 ns at fast
      - `cts-9 <cts-9.rst>`_
+   * - hold-1
+     - the last round's hold sessions read their parasitics again after the
+       repair and put a cell on each endpoint still below 0.03 ns
+     - route-11's ``route_last`` database, ``flow/last_hold.tcl`` in
+       ``func`` alone, not rerouted
+     - not read
+     - not read
+     - +0.03 (the flow's reading, both corners); the repair alone read
+       +0.05 where the extraction gives +0.0012
+     - not read
+     - not run
+     - two ``sg13g2_buf_2``
+     - `hold-1 <hold-1.rst>`_

@@ -61,6 +61,12 @@ with them yet:
   chip's last round so put the failing link at +0.660 ns (shift hold
   +0.170 ns at fast), and sign-off's `slack` passed on that chip (setup
   +0.306 ns, hold +0.0016 ns).
+- Each hold session of the last round reads its parasitics again after
+  the hold repair and puts a small cell on an endpoint still below
+  0.03 ns (run hold-1): the repair had ended at +0.050 ns without a change
+  at the endpoint that sign-off read at +0.0016 ns on route-11's frozen
+  chip, since the nets whose buffers it tried and took back kept another
+  reading than their extraction.
 - `scripts/extraction_names.sh` (b14127a), in `make own-checks` and `make
   eco-checks`, fails when a flow session that reads its own chip's
   extraction (the routed repair round, each last round's first session,
