@@ -59,5 +59,44 @@ database, its extraction and its snapshot (two threads, 2 min 43 s)::
   worst slack min 0.03
 
 The second endpoint is sign-off's next-worst hold path at fast on that chip
-(+0.0244 ns). The trial was not rerouted; the base chip's rounds with this
-change are run link-2.
+(+0.0244 ns). This trial was not rerouted.
+
+ECO chip
+--------
+
+Run link-1's trial again (route-11's ECO chip, ``eco_last`` redone from
+``eco_pass2`` at four threads, 04:30 to 05:15, then ``signoff run --only
+slack``, three jobs), now with this change as well::
+
+  [INFO FLW-0873] hold at u_core/u_line_buffer/even_hi_din[19]$_DFF_P_/D read 0.0017 ns after the repair: sg13g2_buf_2 on its pin
+  [INFO FLW-0873] hold at u_core/u_window_b/u_sram2/u_macro/A_DIN[56] read 0.0244 ns after the repair: sg13g2_buf_2 on its pin
+  [INFO FLW-0875] 2 cells on endpoints that the hold repair left short
+  [INFO FLW-0867] link to u_core/u_spi/wr_data[2]$_DFFE_PN0P_/SCD: branch u_core/u_spi/rebuffer19220/A moves above u_core/hold15223 to u_core/net17084, func slack at slow -0.0334 +0.6463 ns
+
+  PASS  slack        57 of 57 items passed, 197 s
+  figures: period_ns=9.708 setup_slack_ns=0.30623 hold_slack_ns=0.030675
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off item
+     - route-11 ECO chip
+     - run link-1's trial
+     - this trial
+   * - worst hold, fast (every mode)
+     - +0.0016 ns (``even_hi_din[19]``)
+     - +0.0016 ns
+     - +0.0307 ns (``u_depacketizer/wr_data[18]`` to
+       ``u_line_buffer/even_lo_din[18]``)
+   * - worst hold, slow / typical
+     - not listed here
+     - not read
+     - +0.086 / +0.060 ns (``u_window_b`` ``u_sram2`` ``A_DIN[56]``)
+   * - worst func setup, slow
+     - -0.015 ns (the link)
+     - +0.306 ns
+     - +0.306 ns (``rxb_data[1]`` to ``u_fifo_b/store[4][19]`` SCD; the
+       link +0.668 ns)
+
+Only ``slack`` was read. The base chip's rounds with this change are run
+link-2.
