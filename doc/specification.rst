@@ -666,9 +666,11 @@ hold in func at both corners, with the video outputs left to the video
 delay, and in each test mode on every path but the scan-in links; a link
 below 0.02 ns of test-mode hold gets an ``sg13g2_buf_1`` beside its flop
 instead of a delay cell, since the reroute moves the links' hold by a few
-picoseconds (run route-9). The first session lists the scan-in links that
-it leaves below 0.15 ns of their func bound at slow, and the shift session
-gives up delay on each of them until it reads 0.3 ns: where the link leaves
+picoseconds (run route-9). After the hold sessions, two steps of their own
+(``flow/last_links.tcl``) list the scan-in links below 0.15 ns of their
+func bound at slow, in func at the slow corner, and give up delay on each of
+them in shift until it reads 0.3 ns (the hold sessions change the links
+too, run link-2): where the link leaves
 a chain of delay cells that other loads share, its branch moves up the chain
 by one cell, so that the other loads keep their delay, and on cells that only
 the link drives a delay cell becomes a smaller one; a step stands only while

@@ -248,9 +248,6 @@ utl::info FLW 843 "$count nets buffered for their extracted load"
 # its extraction holds. Without swaps, a trial of both rounds on the same
 # chip (run route-9) began its second round at +0.27 ns, where its first
 # had ended.
-# A scan-in link below this slack at slow after the repair goes to the
-# shift session's delay trade (flow/last_hold.tcl).
-set ::link_setup_floor 0.15
 set held_cells {}
 foreach inst [$block getInsts] {
   if { ([string match sg13g2_dlygate* [[$inst getMaster] getName]] || [string match hold* [$inst getName]])
@@ -295,20 +292,6 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-
-# Scan-in links short of their func bound at slow, for the shift session of
-# flow/last_hold.tcl: their delay cells stay held above, since shift hold
-# put them there, and only a session with the test-mode constraints can tell
-# which of them shift hold can spare.
-set link_setup [dict create]
-foreach path_end [find_timing_paths -path_delay max -from [all_inputs] -to [get_pins */SCD] \
-                    -group_path_count 1000 -endpoint_path_count 1 -slack_max $::link_setup_floor] {
-  dict set link_setup [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
-}
-set stream [open $::env(RESULTS_DIR)/link_setup.tcl w]
-puts $stream [list set link_setup $link_setup]
-close $stream
-utl::info FLW 866 "[dict size $link_setup] scan-in links below $::link_setup_floor ns of their func bound at slow"
 
 # cells and connections as routed, for the reroute after the hold sessions
 set snapshot [open $::env(RESULTS_DIR)/routed_cells.tcl w]

@@ -54,7 +54,9 @@ Changes
   conversion, names compared with their escapes) each failed it.
 - ``flow/last_repair.tcl`` lists the scan-in links below 0.15 ns of their
   func bound at slow after its repair (FLW-0866), and the shift session of
-  ``flow/last_hold.tcl`` gives up delay on each until it reads 0.3 ns: the
+  ``flow/last_hold.tcl`` gives up delay on each until it reads 0.3 ns (this
+  trial's version; both steps moved after the hold sessions, into
+  ``flow/last_links.tcl``, with run link-2): the
   link's branch moves up a shared chain of delay cells by one cell, or a
   delay cell that only the link drives becomes a smaller one; a step stands
   while every path from an input keeps 0.1 ns of hold at both corners or

@@ -54,10 +54,11 @@ with them yet:
 - The sessions of a round after its first read the extraction merged with
   the placement estimate of each net that the round created or whose pins
   it changed (`flow/read_extraction.tcl`, `flow/spef_merge.py`, tested by
-  `make spef-merge-test`), and the last round's shift session moves a
-  scan-in link that misses its func bound up its shared chain of hold
-  delay cells, or downsizes the cells that only it drives, while every
-  input path keeps 0.1 ns of hold (run link-1). Redoing route-11's ECO
+  `make spef-merge-test`), and after its hold sessions the last round
+  moves a scan-in link that misses its func bound up its shared chain of
+  hold delay cells, or downsizes the cells that only it drives, while
+  every input path keeps 0.1 ns of hold (`flow/last_links.tcl`, runs
+  link-1 and link-2). Redoing route-11's ECO
   chip's last round so put the failing link at +0.660 ns (shift hold
   +0.170 ns at fast), and sign-off's `slack` passed on that chip (setup
   +0.306 ns, hold +0.0016 ns).
