@@ -260,7 +260,10 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
        ``runs/route-11.rst``), no electrical pin on either; run link-1, the
        ECO chip's last round again with the link's delay step and the
        round's new and changed nets estimated: the link +0.660 ns, setup
-       +0.306 ns (``slack`` alone, not yet in a full run)
+       +0.306 ns (``slack`` alone, not yet in a full run); run link-2, the
+       base chip's rounds with the link steps after the hold sessions:
+       setup +0.279 ns, the link +0.730 ns (``slack``, ``clocks`` and
+       ``electrical`` alone)
    * - A4
      - The stock tree gave ``core_clk`` 2.63 ns of skew and 569 ps of clock
        slew at the window tag flops, whose slot gates drive leaves up to
@@ -315,7 +318,8 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
        on both chips (+0.0016 ns at fast); run hold-1: the last round's
        hold repair ended at +0.050 ns without a change where the extraction
        reads +0.0012 ns, and the hold sessions now read their parasitics
-       again and mend what is left
+       again and mend what is left; run link-2: +0.0367 ns at fast on the
+       base chip's rounds with the mend
    * - A6
      - Two line-buffer macro pairs stood 0.19 um apart, and DRC found 80
        M4.b and 132 NW.b1 markers between them (run route-1).

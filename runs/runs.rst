@@ -439,3 +439,17 @@ macros.
      - not run
      - two ``sg13g2_buf_2``
      - `hold-1 <hold-1.rst>`_
+   * - link-2
+     - the merged parasitics, the hold mend and the link steps after the
+       hold sessions (a4a8d90), on the base chip
+     - route-11's base chip through the routed repair round and the last
+       round twice; ``slack``, ``clocks`` and ``electrical`` read by
+       sign-off, ``scripts/clock_report.tcl`` and
+       ``scripts/check_floorplan.tcl``
+     - +0.279 (func, slow)
+     - 0.000
+     - +0.0367 (fast)
+     - not read
+     - not run
+     - strip 49.3%, floorplan check passes
+     - `link-2 <link-2.rst>`_

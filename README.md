@@ -68,6 +68,12 @@ with them yet:
   at the endpoint that sign-off read at +0.0016 ns on route-11's frozen
   chip, since the nets whose buffers it tried and took back kept another
   reading than their extraction.
+- Run link-2 took route-11's base chip through the routed repair round
+  and both last rounds with these three changes (a4a8d90): sign-off's
+  `slack`, `clocks` and `electrical` pass with setup +0.279 ns, hold
+  +0.0367 ns at fast (+0.0016 ns in route-11) and port skew 0.838 ns;
+  `core_clk` skew 0.341 ns at slow and 0.195 ns at fast; the floorplan
+  check passes; the clock report still fails on the macro leads at fast.
 - `scripts/extraction_names.sh` (b14127a), in `make own-checks` and `make
   eco-checks`, fails when a flow session that reads its own chip's
   extraction (the routed repair round, each last round's first session,
