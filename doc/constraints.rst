@@ -390,8 +390,8 @@ L5 lies inside one clock, since ``vid_clk`` is generated from ``pix_clk``.
 It holds no proof or assertion. The hold it removes is checked only by
 sign-off's ``func`` mode, which keeps it one corner at a time, and by the
 derivation in Specification, Video output timing
-(``scripts/video_delay.py``). Sign-off has not yet timed a routed chip that
-has ``oc_video_delay``, and the video output hold stays an open row.
+(``scripts/video_delay.py``). Integration, Video output gives sign-off's
+result on the routed chip.
 
 Exceptions inside one clock
 ---------------------------

@@ -216,8 +216,8 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
      - ``scripts/video_delay.py --sta`` (Liberty and OpenSTA per corner),
        the bench; sign-off of run route-3, where the video outputs meet
        setup and hold at every corner. The same delay cells lengthen
-       ``vid_clk`` in the test modes, which misses the tester's window by
-       0.661 ns (an open row).
+       ``vid_clk`` in the test modes, which meets the tester's window with
+       0.708 ns at slow in run route-11.
    * - A2
      - With ``SLOTS`` = 16 the synthesized netlist has 43,412 cells against
        the estimate of about 31,000. At 8 slots a window holds two rows of
@@ -459,7 +459,7 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
      - ``+test=stale`` (a frame far ahead: 2 x ``SLOTS`` + 3 copies in
        ``STALE_A``, the restarting one not among them)
    * - E10
-     - The ECO chip of release 1.0 missed func setup by 7.92 ns and its
+     - The ECO chip of run release-1 missed func setup by 7.92 ns and its
        equivalence check at 16 merge registers. The patch rebuilt the SPI
        read multiplexer and the filters' decision and state logic, so the
        netlist difference replaced 1,417 frozen cells with 2,730 new ones,

@@ -7,10 +7,9 @@ forwarded clock, the chip drives 20-bit video with ``pix_clk`` forwarded as
 ``vid_clk``, and a host reaches the registers over SPI. The die has 92 pads,
 72 of them signals, in IHP SG13G2. Timing is given at the pins. The budgets
 are those of the constraints (chapter Constraints), and figures name the run
-that gave them. Runs route-3, route-4 and release-1 are the routed runs
-with sign-off figures at ``SLOTS`` = 8 with the video delay, and release-1
-built the chip of release 1.0. Run route-1 was built at
-``SLOTS`` = 16 without it.
+that gave them. Every chip from run route-3 on has ``SLOTS`` = 8 and the
+video delay, and release 1.0 is commit b41944f, built in run release-2. Run
+route-1 was built at ``SLOTS`` = 16 without the delay.
 
 Pads and loads
 --------------
@@ -174,9 +173,8 @@ the ``vid_clk`` pad input. The derivation assumes that alignment, 80 ps of
 clock slew and short wires from each element to its pad (Specification,
 Video output timing). With the arrivals aligned the margins grow to 0.22 ns
 of hold at the fast corner and 0.25 ns of setup at the slow one. These are
-derived figures. Sign-off of runs route-3 and route-4 times the routed chip
-with the element, and the video outputs meet setup and hold at every
-corner there.
+derived figures. Sign-off of run route-11 times the routed chip with the
+element, and the video outputs meet setup and hold at every corner.
 
 The tree stage puts delay cells in front of the ``vid_clk`` pad until its
 input leads the output flops' mean clock arrival by 0.15 ns at the slow
@@ -188,8 +186,8 @@ leads again (0.110 ns in run route-4, ``flow/route_video_clock.tcl``).
 In test mode ``vid_data[7:0]`` carry the scan chains through the same
 delay, and ``vid_clk`` carries ``core_clk``, since the pixel domain's test
 clock mux then selects it. The ``vid_clk`` delay cells lie on that path
-too, and ``vid_clk`` leaves 0.447 ns after the tester's window at slow in
-run route-4 (an open row).
+too, and ``vid_clk`` meets the tester's window with 0.708 ns of slack at
+slow in run route-11.
 
 SPI
 ---
@@ -389,10 +387,6 @@ The project has no capture patterns and no simulation of a capture cycle.
 Known limits
 ------------
 
-- The video output window is derived and has not been timed on a routed chip
-  with ``oc_video_delay``. Its setup margin at the slow corner is 0.15 ns,
-  and the tree stage's 0.15 ns lead of the ``vid_clk`` pad input is outside
-  the alignment that the derivation assumes.
 - A master that changes ``spi_mosi`` on the falling edge at 10 MHz is
   outside the timed budget (see SPI).
 - The switch of ``scan_en`` between shift and capture is not timed, and the
@@ -420,10 +414,8 @@ colon names one of the project's own scripts.
 .. include:: open_rows.rst
 
 The chip with the stale-packet ECO (flow variant ``eco_last``) has rows of
-its own. It inherits the frozen chip's test-mode ``vid_clk`` output, the
-window A scan links' hold, the clock fanout, clock slew and test-mode port
-skew and the bond pads' ``tool:`` row, and its sign-off equivalence, RTL and
-frozen checks pass.
+its own. It inherits the frozen chip's bond pads' ``tool:`` row, and its
+sign-off equivalence, RTL and frozen checks pass.
 
 The views from ``make handoff`` are those of this chip, with these
 figures, so they serve integration trials and not sign-off.

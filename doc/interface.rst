@@ -219,7 +219,8 @@ writes only an accepted packet into its window.
 #. The packet is counted in ``PACKETS``.
 #. A wrong V, P, X, CC or PT is counted in ``PT_ERRORS`` and dropped.
 #. With the path's SSRC check enabled, a wrong SSRC is counted in
-   ``SSRC_ERRORS`` and dropped.
+   ``SSRC_ERRORS`` and dropped. A packet too short to hold the SSRC is left
+   to rule 4.
 #. A malformed header or a packet of fewer than 20 bytes is counted in
    ``HEADER_ERRORS`` and dropped.
 #. A packet longer than a slot is counted in ``OVERSIZE`` and dropped.
@@ -234,7 +235,7 @@ writes only an accepted packet into its window.
    counted in ``DUPLICATE``, and if it holds another number, in ``OVERWRITE``,
    and it is dropped.
 #. With -``SLOTS`` <= d < 0 the packet is behind and is dropped. It is counted
-   in ``DUPLICATE`` when s was played and in ``LATE`` when s was declared lost.
+   in ``DUPLICATE`` when s was played and in ``LATE`` otherwise.
 #. Any other packet is out of range and is dropped and counted in ``LATE``,
    unless it restarts the merge (see below).
 
@@ -267,7 +268,9 @@ The merge
 
 The merge keeps ``NEXT_SEQ``, the next sequence number to play. After reset,
 and after a restart, it is not synchronized, and the first packet that either
-path accepts sets ``NEXT_SEQ`` to its sequence number.
+path accepts sets ``NEXT_SEQ`` to its sequence number. After a restart
+``NEXT_SEQ`` keeps its last value until the first packet of the new sequence
+sets it.
 
 - When a window holds ``NEXT_SEQ``, the merge plays it. When both do, it plays
   the copy with the earlier arrival stamp (path A on a tie), counts the other
@@ -474,8 +477,8 @@ Line buffer and row release
 
 Each slot holds one row with its line index. A row is opened in a free slot by
 the first packet that writes it, and is complete once the write of its last
-pixel (offset + pixels = width) has been made, or once a packet of another row
-has been opened after it. A packet can open at most two rows, and is played
+pixel (offset + pixels = width) has been made, or once a later packet has
+begun writing another row. A packet can open at most two rows, and is played
 only when enough free slots exist. A row's pixels that no packet wrote show
 whatever the slot held before.
 
@@ -502,7 +505,8 @@ After reset the raster drives the blanking levels with no timing codes until
 the first rising edge of ``frame_pulse``. The EAV of line 1 then appears on
 ``vid_data`` exactly 6 pixel clocks after the first rising edge of
 ``pix_clk`` at which ``frame_pulse`` is high, and the raster runs freely from
-there. ``frame_pulse`` must stay high for at least 2 pixel clocks.
+there. ``frame_pulse`` must stay high for at least 2 pixel clocks. The
+first pulse after ``rst_n`` or ``video_reset`` is not counted.
 
 Later rising edges are judged by the sample at which they would start line 1.
 One within two samples of the frame start that the raster produces itself is
@@ -540,7 +544,8 @@ A delay inside the chip on every data bit places the change in that window:
 
 The figures are derived from the kit's Liberty views with 5% on-chip
 variation, as the chapter Specification describes under video output
-timing. They have not yet been measured on a routed chip. The data are
+timing, and Integration, Video output gives sign-off's result on the routed
+chip. The data are
 stable from the latest change of one cycle to the earliest change of the
 next, so the board samples on the rising edge of ``vid_clk`` with at least
 1.5 ns of hold and 6.0 ns of setup. In test mode ``vid_data[7:0]`` carry the
@@ -635,7 +640,8 @@ address reads 0.
      - 0
      - bit 0 a loss, 1 a discontinuity, 2 an overwrite on either path,
        3 a pulse early, late or missing, 4 a blank line, 5 path A became
-       inactive, 6 path B became inactive
+       inactive (by the 2 ms rule or by its reset), 6 path B became inactive
+       (by the 2 ms rule or by its reset)
    * - 0x09
      - ``STATUS``
      - RO
@@ -654,95 +660,96 @@ address reads 0.
      - latest skew, core cycles, signed 24 bits, sign-extended
    * - 0x0C
      - ``DRAIN_WORDS``
-     - RC
+     - WC
      - 0
      - words read from the windows while draining
    * - 0x0D
      - ``DRAIN_CYCLES``
-     - RC
+     - WC
      - 0
      - core cycles spent draining
    * - 0x10 to 0x17
      - path A counters
-     - RC
+     - WC
      - 0
      - ``PACKETS``, ``PT_ERRORS``, ``SSRC_ERRORS``, ``HEADER_ERRORS``,
        ``OVERSIZE``, ``OVERWRITE``, ``DUPLICATE``, ``LATE``
    * - 0x18
      - ``PLAYED_A``
-     - RC
+     - WC
      - 0
      - packets played from path A
    * - 0x19
      - ``OVERFLOW_A``
-     - RC
+     - WC
      - 0
      - packets of path A dropped at a full receive FIFO
    * - 0x1A
      - ``STALE_A``
-     - RC
+     - WC
      - 0
      - stale packets of path A (stale-packet ECO)
    * - 0x20 to 0x27
      - path B counters
-     - RC
+     - WC
      - 0
      - as 0x10 to 0x17
    * - 0x28
      - ``PLAYED_B``
-     - RC
+     - WC
      - 0
      - packets played from path B
    * - 0x29
      - ``OVERFLOW_B``
-     - RC
+     - WC
      - 0
      - packets of path B dropped at a full receive FIFO
    * - 0x2A
      - ``STALE_B``
-     - RC
+     - WC
      - 0
      - stale packets of path B (stale-packet ECO)
    * - 0x30
      - ``LOST``
-     - RC
+     - WC
      - 0
      - sequence numbers declared lost
    * - 0x31
      - ``DISCONTINUITY``
-     - RC
+     - WC
      - 0
      - restarts
    * - 0x32
      - ``PULSE_EARLY``
-     - RC
+     - WC
      - 0
      - early frame pulses
    * - 0x33
      - ``PULSE_LATE``
-     - RC
+     - WC
      - 0
      - late frame pulses
    * - 0x34
      - ``PULSE_MISSING``
-     - RC
+     - WC
      - 0
      - frames started without a pulse
    * - 0x35
      - ``LINES_BLANK``
-     - RC
+     - WC
      - 0
      - active lines shown blank
    * - 0x36
      - ``LINES_DISCARDED``
-     - RC
+     - WC
      - 0
      - rows released unshown
 
-Counters (access RC) are 32 bits and wrap. Writing any value to a counter
-clears it, and a write to ``DRAIN_WORDS`` or ``DRAIN_CYCLES`` clears both. An
-event in the cycle of the clearing write is lost, and for ``OVERFLOW_A`` and
-``OVERFLOW_B`` that event can carry several packets. A read returns the value of
+Counters (access WC) are 32 bits and wrap. Writing any value to a counter
+clears it, and a write to ``DRAIN_WORDS`` or ``DRAIN_CYCLES`` clears both. A
+read leaves a counter unchanged. An event in the cycle of the clearing write
+is lost, and for ``OVERFLOW_A`` and ``OVERFLOW_B`` that event can carry
+several packets. A read returns the value of
 one core cycle, taken in the cycle in which the read request reaches the core.
 
 ``DRAIN_CYCLES`` counts core cycles in which ``video_reset`` is 0 and the
@@ -818,9 +825,13 @@ Order of simultaneous requests
        number was declared lost
    * - first tag writes of both paths in one cycle while unsynchronized
      - path A's number sets ``NEXT_SEQ``, and path B's tag is freed before
-       the merge's first lookup unless it is in range
+       the merge's first lookup, and the packet counted only in
+       ``PACKETS``, unless it is in range
    * - SPI counter clear and a counter event in one cycle
      - the clear wins and the event is not counted
+   * - SPI clear of an ``IRQ_STATUS`` bit and an event of that bit in one
+       cycle
+     - the bit stays set
    * - SPI write to ``CONTROL`` and traffic
      - the new value acts from the core cycle after the write arrives
    * - path reset and a packet in play from that path

@@ -172,8 +172,9 @@ design with every one of them in place.
    written does not yet cause a loss.
 #. While the merge is not synchronized, the first tag write sets
    ``NEXT_SEQ``. When both filters write a tag in the same cycle, path A's
-   sets it, and path B's tag is freed before the merge's first lookup unless it
-   is in range of path A's number.
+   sets it, and path B's tag is freed before the merge's first lookup, and
+   the packet counted only in ``PACKETS``, unless it is in range of path A's
+   number.
 #. The copy that is not played is freed in the cycle after the commit, and
    the played slot in the cycle after its last read. Both can fall on one path
    in one cycle, when a packet of path A ends in the cycle in which path B's

@@ -842,8 +842,8 @@ puts delay cells in front of the pad until its ``c2p`` pin leads the flops'
 mean arrival by 0.15 ns at the slow corner, which splits the margins
 between hold at fast and setup at slow. Routing moves the pin by about
 0.2 ns, and the routed repair makes the cells smaller where it came late
-(``flow/route_video_clock.tcl``). In run route-3 the video outputs meet
-setup and hold at every corner in sign-off. The same cells lie on
+(``flow/route_video_clock.tcl``). Integration, Video output gives
+sign-off's result on the routed chip. The same cells lie on
 ``vid_clk`` in the test modes, where it is forwarded from ``core_clk``.
 
 The flow times both corners in one session, in which the forwarded clock's
