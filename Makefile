@@ -346,8 +346,9 @@ eco-rtl:
 eco-bench: eco-rtl
 	signoff run $(ECO_CONFIG) --only design,bench,mutants,coverage --out build/signoff/eco-bench
 
-# the rewritten patch against the reviewed one (commit 27266ce), module by
-# module, in a few seconds
+# the patch against eco/stale_filter_reference.patch, the reviewed patch of
+# 27266ce rebased onto the frozen RTL with its mends, module by module, in a
+# few seconds
 eco-equiv:
 	bash eco/patch_equiv.sh
 

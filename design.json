@@ -66,7 +66,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 26,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=sequence",
@@ -74,6 +74,7 @@
       "+test=video_reset",
       "+test=frame_pulse",
       "+test=spi",
+      "+test=spi_overlap",
       "+test=resets",
       "+test=row_split",
       "+test=burst",

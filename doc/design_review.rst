@@ -171,7 +171,7 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
        (losses on both paths)
    * - S3
      - A packet lost near the end of a field is declared lost only when a
-       packet ``SLOTS`` - 1 ahead arrives, in the next field, so the packets held behind
+       packet ``SLOTS`` ahead arrives, in the next field, so the packets held behind
        it miss their field.
      - medium
      - A missing number is also declared lost once a later packet has waited
@@ -227,9 +227,9 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
        dropped as an overwrite and its number declared lost
        (``+test=frame_pulse`` at 8 slots: four numbers lost, 40 errors).
      - medium
-     - ``SLOTS`` = 8 (38,791 cells). The interface states how the rows'
-       lead takes from the skew tolerance, and the bench's streams arrive
-       three lines before their line.
+     - ``SLOTS`` = 8 (38,791 cells). The interface states the rows' lead
+       that the window holds, and the bench's streams arrive three lines
+       before their line.
      - every bench run at ``SLOTS`` = 8, ``+test=frame_pulse`` (five-word
        packets read back to back behind one waiting row, path B trailing by
        ``SLOTS`` - 4 packets), the size check
@@ -332,10 +332,12 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
        due meanwhile declares a number lost while a window holds it. The
        merge's bounded proof fails at step 20.
      - medium
-     - The stale-packet ECO patch hides the slot only until ``play_gone``.
-       The frozen RTL keeps the fault.
-     - ``make eco-formal`` (passes to depth 24 on the patched copy, fails
-       on the frozen RTL), run eco-1
+     - ``play_mask_a`` and ``play_mask_b`` hide the slot only until
+       ``play_gone``, first in the stale-packet ECO patch and now in the
+       frozen RTL.
+     - ``formal/latency.sby`` and ``make eco-formal`` (pass to depth 24),
+       ``+test=sequence`` (a path reset during a play, at the pins), run
+       eco-1
    * - E1
      - A packet played with a timestamp far ahead of the stream makes every
        later packet stale, so the merge plays nothing more until a restart.
@@ -469,8 +471,9 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
      - high
      - The patch keeps the frozen read, decision and state logic behind
        ``oc_eco_cut`` and applies the stale terms after it, with the function
-       of the reviewed patch (``make eco-equiv``). The difference proves every
-       kept cone with ABC's ``cec`` and also takes frozen nets of proved equal
+       of the reviewed patch rebased onto the mended frozen RTL
+       (``eco/stale_filter_reference.patch``, ``make eco-equiv``). The
+       difference proves every kept cone with ABC's ``cec`` and also takes frozen nets of proved equal
        function: 1,301 cells added and 309 removed. A last stage on the
        routed ECO chip (``flow/last.mk``, three rounds since run eco-5)
        repairs func at the slow corner and buffers nets whose extracted

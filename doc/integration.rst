@@ -202,24 +202,29 @@ edge of ``spi_sclk`` (Interface, SPI).
      - Requirement at the pin
      - Budget in the chip
    * - ``spi_mosi``
-     - changes from 0 to 40 ns after a rising edge
-     - 57 ns to the shift register
+     - changes up to 40 ns after either edge, stable until the rising edge
+     - 7 ns to the shift register after the falling edge, 57 ns after the
+       rising edge
    * - ``spi_cs_n``
      - falls at least 50 ns before the first rising edge, rises 0 ns or
        more after the last, and stays high at least 200 ns between transfers
-     - release of the framing flag timed as recovery against ``spi_sclk``
+     - release of the framing flag timed as recovery against ``spi_sclk``,
+       and its clear of the flag as hold against the last rising edge
    * - ``spi_miso``
      - the master samples each bit one rising edge after the chip launched
        it, with 45 ns of setup and 0 ns of hold
      - 52 ns from ``spi_sclk`` to the pin
 
-At 10 MHz the timed input budget gives ``spi_mosi`` 60 ns of setup before
-the sampling edge. A master that changes ``spi_mosi`` on the falling edge
-gives half a period less its own delay, 50 ns at most at 10 MHz, which lies
-outside that budget.
+The input delay of ``spi_mosi`` counts from both edges of ``spi_sclk``, so a
+mode-0 master that changes ``spi_mosi`` on the falling edge with up to 40 ns
+of output delay, 10 ns before the sampling edge at 10 MHz, is inside the
+budget. The asynchronous clear of the framing flag by ``spi_cs_n`` is timed
+too, so the write of the 40th bit holds when ``spi_cs_n`` rises at the last
+edge.
 
-The SPI inputs and output met their budgets in run route-1. A transfer that
-begins while ``rst_n`` is low is ignored as a whole.
+The SPI inputs and output met their rising-edge budgets in run route-1, which
+did not yet time the falling edge or the clear. A transfer that begins while
+``rst_n`` is low is ignored as a whole.
 
 Frame pulse and interrupt
 -------------------------
@@ -387,21 +392,17 @@ The project has no capture patterns and no simulation of a capture cycle.
 Known limits
 ------------
 
-- A master that changes ``spi_mosi`` on the falling edge at 10 MHz is
-  outside the timed budget (see SPI).
 - The switch of ``scan_en`` between shift and capture is not timed, and the
   capture mode is timed but not simulated.
 - ``FORMAT`` and ``LINE_OFFSET`` may change only while ``video_reset`` is 1,
   and ``LINE_OFFSET`` must be at least 16.
 - At 8 slots the chip tolerates about 59 us of skew between the paths in
-  1080i, less what rows that arrive early hold in the window (Interface,
-  Skew tolerance).
+  1080i, with rows that arrive at most three lines before their line
+  (Interface, Skew tolerance).
 - Packets of one or two beats back to back overflow the receive FIFO and
   are counted in ``OVERFLOW`` (Interface, Receive-path rules).
 - The stale-packet filter is an ECO and is not in this chip, whose
   ``STALE_A`` and ``STALE_B`` read 0.
-- After a path reset during a play a number can be declared lost while a
-  window holds it (row ``merge_proof`` below).
 
 Open rows
 ---------

@@ -260,8 +260,9 @@ it, at most 255 at a time, and further drops before that packet saturate at
 A slot is free when it holds no packet, or when the merge has issued the read
 of the last word of the packet in it. A packet that is accepted but is no
 longer in range of ``NEXT_SEQ`` (0 <= d < 2 x ``SLOTS``) in the cycle of its
-tag write, a few cycles after its last word, is counted in ``LATE`` and not
-kept.
+tag write, a few cycles after its last word, is not kept, and is counted as
+rule 9 counts a packet behind when -``SLOTS`` <= d < 0, and in ``LATE``
+otherwise.
 
 The merge
 ~~~~~~~~~
@@ -277,14 +278,17 @@ sets it.
   copy in its path's ``DUPLICATE``, frees its slot and records the skew.
   ``PLAYED`` of the path whose copy is played counts one.
 - When neither window holds ``NEXT_SEQ``, it is declared lost, counted in
-  ``LOST`` and passed, as soon as either a packet ahead of it by ``SLOTS`` - 1
+  ``LOST`` and passed, as soon as either a packet ahead of it by ``SLOTS``
   or more has been accepted by either path, or a packet ahead of it has waited
   in a window for ``LOSS_TIMEOUT`` core cycles since its arrival stamp.
 - Each played or lost number frees the slots that hold it and advances
   ``NEXT_SEQ`` by one.
 - The arrival stamp is the core cycle in which the packet's first word leaves
   the receive FIFO. The skew is the stamp of path B's copy less that of path
-  A's, in core cycles, and ``SKEW`` holds the latest value.
+  A's, in core cycles, and ``SKEW`` holds the latest value. It is recorded
+  whenever both copies of a number have arrived: when the merge finds both,
+  and when a path counts its copy in ``DUPLICATE`` while the other path's
+  latest accepted packet in that slot is the same number.
 - A packet is played only when the line buffer has free slots for the rows it
   writes (see the video path), so a played packet is never held up inside.
 - The merge commits to a packet, and ``NEXT_SEQ`` advances, in the cycle in
@@ -302,7 +306,9 @@ or behind for 2 ms (206,000 core cycles): every tag of both windows is freed,
 except that the slot of a packet in play stays busy until the merge has issued
 the read of its last word, packets that are being written are dropped, ``DISCONTINUITY`` counts one, the
 merge becomes unsynchronized and this packet is accepted as the first of the
-new sequence. Otherwise the packet is counted in ``LATE`` (``STALE`` if it is
+new sequence. It is judged against its slot as the restart left it, so only
+the slot of the packet in play refuses it, and it is then counted in
+``OVERWRITE``. Otherwise the packet is counted in ``LATE`` (``STALE`` if it is
 stale), and so is every further packet of the run while the other path keeps
 delivering. A single
 stray packet is therefore counted in ``LATE`` and the stream goes on.
@@ -313,9 +319,11 @@ last word, when the filter gives its verdict, so a packet that is still
 arriving leaves its path inactive.
 
 Skew tolerance. A copy is played from the path that delivered it first, so the
-output has no gap while the late path trails by less than the window. With
-the sender's spacing of about 7.4 us a packet in 1080i (7.7 us for a linear
-sender), 8 slots tolerate about 59 us of skew. Packets of a path that trails
+output has no gap while the late path trails by less than the window. A
+number that one path lacks waits for the other path's copy until the first
+path has accepted the packet ``SLOTS`` ahead. With the sender's spacing of
+about 7.4 us a packet in 1080i (7.7 us for a linear sender), 8 slots
+therefore tolerate about 59 us of skew. Packets of a path that trails
 by more are behind or out of range and are counted in ``DUPLICATE`` or
 ``LATE``.
 
@@ -324,12 +332,13 @@ opened once the row three before it has been released, which happens at the
 end of the line three lines before its own (see Line buffer and row release).
 Rows that arrive two lines or less before their line therefore do not wait.
 Each further line of lead keeps one row's packets in the window (four in
-1080 with 1,200-byte payloads) and takes them from the skew tolerance. At 8
-slots a lead of three lines leaves about 22 us in 1080i. With a lead of four
-lines the waiting packets fill the window, so the first packet of the next
-row can find its slot still held, and it is then dropped and counted in
-``OVERWRITE``. The lead follows from the frame pulse against the sender, both
-of which are set outside the chip.
+1080 with 1,200-byte payloads). The loss rule counts from ``NEXT_SEQ`` and
+not from the slots in use, so the waiting packets bring no loss forward, and
+at 8 slots a lead of three lines keeps the tolerance of about 59 us in 1080i.
+With a lead of four lines the waiting packets fill the window, so the first
+packet of the next row can find its slot still held, and it is then dropped
+and counted in ``OVERWRITE``. The lead follows from the frame pulse against
+the sender, both of which are set outside the chip.
 
 Stale packets
 ~~~~~~~~~~~~~
@@ -571,7 +580,14 @@ and 0 for a write, and bits 6 to 0 are the register address.
 ``spi_cs_n`` must fall at least 50 ns before the first rising edge of
 ``spi_sclk`` and may rise 0 ns or more after the last one. Between transfers it
 stays high for at least 200 ns. A transfer that began while ``rst_n`` was low
-is ignored. Input delay is 40 ns and output delay 45 ns.
+is ignored. The rise of ``spi_cs_n`` clears the framing asynchronously, and
+that clear is timed as hold against the last rising edge, so a rise at 0 ns
+keeps the write of the 40th bit.
+
+``spi_mosi`` may change up to 40 ns after either edge of ``spi_sclk`` and must
+stay stable until the rising edge that samples it. A mode-0 master that
+changes ``spi_mosi`` on the falling edge with up to 40 ns of output delay is
+therefore inside the budget. Output delay is 45 ns.
 
 Interrupt
 ---------

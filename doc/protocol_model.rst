@@ -150,13 +150,15 @@ design with every one of them in place.
 
 #. A tag is kept only when its packet is still in range of ``NEXT_SEQ``
    (ahead by 0 to 2 x ``SLOTS`` - 1) in the cycle of the tag write, or when
-   the merge is not synchronized. Otherwise the packet is counted in ``LATE``.
-   This covers a packet accepted while the merge was not synchronized and then
-   overtaken by the other path's first tag.
+   the merge is not synchronized. Otherwise the packet is counted in
+   ``DUPLICATE`` when its number was played and lies at most ``SLOTS`` behind,
+   and in ``LATE`` otherwise. This covers a packet accepted while the merge
+   was not synchronized and then overtaken by the other path's first tag.
 #. While the merge is not synchronized, a packet is accepted only into a free
    slot. Otherwise it is dropped and counted in ``OVERWRITE``.
 #. A restart frees every tag except that of the packet in play. Its slot is
-   freed in the cycle after its last read, as in normal play.
+   freed in the cycle after its last read, as in normal play. The packet that
+   restarts the merge is judged against its slot after the restart.
 #. A tag is used up when the merge commits to its packet. From the next cycle
    it no longer matches ``NEXT_SEQ``, and its slot stays busy until the last
    read has been issued.
@@ -168,8 +170,8 @@ design with every one of them in place.
    (the cycle of ``lb_alloc``), not at its last read. A copy of that number
    judged during the read is therefore behind and counted in ``DUPLICATE``.
 #. A packet counts as accepted for the loss rule once its tag has been
-   written. A packet ahead by ``SLOTS`` - 1 or more that is still being
-   written does not yet cause a loss.
+   written. A packet ahead by ``SLOTS`` or more that is still being written
+   does not yet cause a loss.
 #. While the merge is not synchronized, the first tag write sets
    ``NEXT_SEQ``. When both filters write a tag in the same cycle, path A's
    sets it, and path B's tag is freed before the merge's first lookup, and

@@ -115,13 +115,17 @@ straight through.
 The SPI slave has no reset synchronizer, because ``spi_sclk`` runs only
 during a transfer. A single framing flag is cleared asynchronously while
 ``rst_n`` is low or ``spi_cs_n`` is high, and its release is timed as a
-recovery check. The bit count, shift register and MISO flop are reset by
+recovery check. Its clear by ``spi_cs_n`` is timed as hold against the last
+rising edge, through the flop's clear arc.
+The bit count, shift register and MISO flop are reset by
 ``rst_n`` and restart at the first ``spi_sclk`` edge of each transfer, and
 ``spi_miso`` is the MISO flop gated by the framing flag, so it is low as soon
 as ``spi_cs_n`` rises. A transfer that overlaps a reset is ignored by the
 register block: ``spi_cs_n`` and the raw ``rst_n`` pass one two-flop
 synchronizer together into the core, so their order is kept, and such a
-transfer writes nothing and reads 0.
+transfer writes nothing and reads 0. The block holds its mark of such a
+transfer until the next transfer begins, because the write request passes a
+synchronizer of its own and can arrive cycles after ``spi_cs_n`` has risen.
 
 ``FORMAT`` and ``LINE_OFFSET`` are read by the pixel domain without a
 synchronizer. They must be changed only while ``video_reset`` is 1.
@@ -354,6 +358,15 @@ lags, so it never shows fewer words than the store holds.
      - packets dropped by the capture, from flops, for one cycle with the pop
        of the next first word
 
+A packet that restarts the merge and finds its slot held writes nothing until
+the restart has freed the windows. The filter holds words 0 to 3, waits in
+``RESTART_WAIT`` for the flush, and then writes them and the rest when the
+slot is free, or counts the packet in ``OVERWRITE`` when the slot still holds
+the packet in play. A packet accepted in range but not kept at its tag write
+is counted in ``DUPLICATE`` when it lies 1 to ``SLOTS`` behind and
+``history`` of the cycle of its report shows its number played, and in
+``LATE`` otherwise.
+
 ``oc_window`` (core): ``clk``, ``rst_n`` (chip reset, read pipeline),
 ``path_rst_n`` (tags and write side); the filter's write port and tag write;
 ``tags``, ``slot_free`` and ``aged[SLOTS-1:0]`` out; ``loss_timeout[23:0]``
@@ -371,7 +384,8 @@ progress.
 ``oc_merge`` (core): ``clk``, ``rst_n``; for each path ``tags_?``,
 ``aged_?``, ``slot_free_?``, the filter's ``tag_wr_?`` and ``tag_?`` in,
 ``rd_req_?``, ``rd_slot_?``, ``rd_word_?``, ``free_?`` (a mask) out
-and ``rd_valid_?``, ``rd_data_?`` in; ``restart_a``, ``restart_b`` in;
+and ``rd_valid_?``, ``rd_data_?`` in; ``restart_a``, ``restart_b`` and
+``copy_a``, ``copy_b`` (the filters' ``ev_duplicate``) in;
 ``flush``, ``next_seq``, ``synced``, ``history``, ``now``, ``tag_hold``
 out;
 ``video_reset`` in; ``lb_query_line``, ``lb_query_two``, ``lb_alloc`` out and
@@ -390,7 +404,13 @@ third and commits in the next cycle, from registered inputs only. A loss
 costs four cycles a number. A copy whose tag is written in the last four
 cycles before a commit or loss of its number is counted as a duplicate and
 freed, or cancels the loss, and takes no part in the choice by arrival stamp.
-``SKEW`` is therefore updated only when the lookup saw both copies. The merge
+``SKEW`` is loaded when the lookup saw both copies, and two cycles after a
+filter counts a copy in ``DUPLICATE`` when the other window's tag in that
+slot, which the window keeps after the slot is freed, holds the same number.
+A path reset frees the slot of the packet in play while its reads go on, and
+the filter can then write a new packet into that slot, so ``play_mask_a`` and
+``play_mask_b`` keep the slot out of the lookup only until ``play_gone`` is
+set, that is while the packet in play still owns it. The merge
 compares bit ``SLOT_BITS`` of a tag's sequence number with ``NEXT_SEQ``,
 since every usable tag lies less than 2 x ``SLOTS`` ahead, and an assertion
 checks the full number in simulation.
@@ -450,20 +470,15 @@ The stale-packet filter of Interface, Stale packets, is an ECO on the
 signed-off database. The frozen RTL, testbench and cases stay as they are,
 and ``make eco-rtl`` copies them to ``build/eco`` and applies
 ``eco/stale_filter.patch``, which changes ``oc_rx_filter``, ``oc_merge``,
-``oc_regs`` and ``oc_core``, and the testbench's register names and case
-folder (``build/eco/tests/cases``). The model writes the run ``stale`` for the
-patched copy (``python3 model/oc_model.py --out DIR stale``), and
+``oc_regs`` and ``oc_core``, and the testbench's register names, case
+folder (``build/eco/tests/cases``) and the stale-packet inputs of the
+register block that the run ``spi_overlap`` drives. The model writes the
+run ``stale`` for the patched copy
+(``python3 model/oc_model.py --out DIR stale``), and
 ``signoff/oystercatcher_eco.toml`` names the patched copy's ``design.json``.
 
-The patch also carries a fix to the merge. A path reset frees the slot of the
-packet in play while its reads go on, and the filter can then write a new
-packet into that slot. The frozen merge keeps the slot out of the lookup until
-the old packet's last read, so a new packet of ``NEXT_SEQ`` there is not seen,
-and a loss that falls due meanwhile declares the number lost while the window
-holds it. In the patched copy ``play_mask_a`` and ``play_mask_b`` hide the
-slot only until ``play_gone`` is set, that is while the packet in play still
-owns it. ``make eco-formal`` runs the merge's bounded proof on the patched
-copy (run record eco-1).
+``make eco-formal`` runs the merge's bounded proof on the patched copy (run
+record eco-1).
 
 Each filter gets a 32-bit frame register, its valid flag and a 32-bit compare
 in the receive strip, beside the window macros. The merge sends the frame to
@@ -593,13 +608,15 @@ before the stale ones, and in each filter the next values of the decision
 flags, the late class and the next state as the frozen RTL computes them,
 pass through ``oc_eco_cut``, a pass-through module that synthesis keeps as a
 boundary as it keeps every module; the stale terms are applied after it. The
-patch gives ``oc_rx_filter`` and ``oc_regs`` the same function as the patch
-that was reviewed (commit 27266ce), which ``eco/patch_equiv.sh`` proves
-module by module with Yosys's equivalence passes (``make eco-equiv``, part of
-``make ci``; it fails on a patch whose stale read term or overwrite flag is
-altered). Beside the structural match, a new net whose 8,192 random words
-equal those of a frozen net is taken from the frozen netlist once ABC's
-``cec`` proves the two cones equal; a refused pair tries the next candidate.
+patch gives ``oc_rx_filter`` and ``oc_regs`` the same function as
+``eco/stale_filter_reference.patch``, the reviewed patch of commit 27266ce
+rebased by hand onto the frozen RTL with its mends and kept without
+``oc_eco_cut``. ``eco/patch_equiv.sh`` proves this module by module with
+Yosys's equivalence passes (``make eco-equiv``, part of ``make ci``). The
+proof fails on a patch whose stale read term or stale decision is altered,
+and on a reference whose duplicate class or ``STALE_B`` count is altered.
+Beside the structural match, a new net whose 8,192 random words equal those
+of a frozen net is taken from the frozen netlist once ABC's ``cec`` proves the two cones equal; a refused pair tries the next candidate.
 On the synthesis of run release-1 the plan then adds 1,301 cells and removes
 309 (148 of the added are flops and clock gates), against 2,730 and 1,417
 with the earlier patch and matching (run eco-4).
@@ -728,8 +745,10 @@ cells and nets, and with the setup uncertainty of 3% of the period.
      - 100 ns less the 45 ns output delay and 3 ns uncertainty, since the
        data is launched on the rising edge before the master's sample
    * - ``spi_mosi`` to the shift register
-     - 57 ns
-     - 100 ns less the 40 ns input delay and 3 ns uncertainty
+     - 7 ns
+     - 50 ns from the falling edge to the sampling edge, less the 40 ns input
+       delay and 3 ns uncertainty, since a mode-0 master launches on the
+       falling edge
 
 Both SRAM types need about 1.0 ns of hold on ``DIN``, ``BM`` and ``ADDR`` at
 the slow corner and 0.4 ns at the fast one. The clock tree therefore makes

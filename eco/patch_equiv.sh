@@ -1,32 +1,37 @@
 #!/bin/bash
-# Proves that eco/stale_filter.patch gives the changed modules the same
-# function as the patch at an earlier commit (default 27266ce, the patch that
-# the ECO's review and the bench runs of runs eco-1 to eco-3 used). The patch
-# was later rewritten so that the ECO's netlist difference keeps more of the
-# frozen logic: the read value and the filter's decision and state logic pass
-# through oc_eco_cut, a kept synthesis boundary, before the stale terms are
-# added. Both patched copies are read with read_slang, flattened, and each of
-# oc_rx_filter and oc_regs is proved by equiv_make, equiv_simple and
-# equiv_induct, whose equiv_status -assert fails on any unproved pair.
+# Proves that eco/stale_filter.patch gives oc_rx_filter and oc_regs the same
+# function as the reference, eco/stale_filter_reference.patch. The reference is
+# the reviewed patch of 27266ce rebased onto the frozen RTL with its mends, in
+# its plain form. The patch under test passes the frozen read value and the
+# filter's decision and state logic through oc_eco_cut, a kept synthesis
+# boundary, before the stale terms are added. Each module is proved by
+# equiv_make, equiv_simple and equiv_induct, whose equiv_status -assert fails
+# on any unproved pair.
 #
-#   bash eco/patch_equiv.sh [COMMIT] [PATCH]
+#   bash eco/patch_equiv.sh [REFERENCE] [PATCH]
 #
-# PATCH (default eco/stale_filter.patch) is the patch under test; a mutated
-# copy given here must make the proof fail.
+# REFERENCE is a patch file, or a commit whose eco/stale_filter.patch is taken.
+# A mutated copy of either patch must make the proof fail.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
-commit=${1:-27266ce}
+reference=${1:-$root/eco/stale_filter_reference.patch}
 patch=$(realpath "${2:-$root/eco/stale_filter.patch}")
 work=$(mktemp -d /tmp/patch_equiv.XXXXXX)
 trap '[ -n "${KEEP:-}" ] || rm -rf "$work"' EXIT
 
+if [ -f "$reference" ]; then
+  cp "$reference" "$work/gold.patch"
+else
+  git -C "$root" show "$reference:eco/stale_filter.patch" > "$work/gold.patch"
+fi
+cp "$patch" "$work/gate.patch"
+
 for side in gold gate; do
   mkdir -p "$work/$side"
   cp -r "$root/rtl" "$root/tb" "$work/$side/"
+  patch -s -p1 -d "$work/$side" --batch --forward --fuzz=0 --no-backup-if-mismatch < "$work/$side.patch" || {
+    echo "PATCH_EQUIV FAIL: the $side patch does not apply"; exit 1; }
 done
-git -C "$root" show "$commit:eco/stale_filter.patch" > "$work/gold.patch"
-patch -s -p1 -d "$work/gold" --batch --forward --fuzz=0 --no-backup-if-mismatch < "$work/gold.patch"
-patch -s -p1 -d "$work/gate" --batch --forward --fuzz=0 --no-backup-if-mismatch < "$patch"
 
 # The kit's clock gate, as a gate without its latch: both sides clock the
 # same registers through the same gates, whose enables the patch leaves
@@ -74,7 +79,7 @@ EOF
   fi
 done
 if [ $status = 0 ]; then
-  echo "PATCH_EQUIV PASS: oc_rx_filter and oc_regs equal those of the patch at $commit"
+  echo "PATCH_EQUIV PASS: oc_rx_filter and oc_regs equal those of $reference"
 else
   echo "PATCH_EQUIV FAIL"
 fi

@@ -50,7 +50,7 @@
      .ev_overflow     (overflow_b)
    );
  
-@@ -493,6 +508,9 @@
+@@ -495,6 +510,9 @@
      .lb_room          (lb_room),
      .play_head        (play_head),
      .play_word        (play_word),
@@ -60,7 +60,7 @@
      .ev_lost          (ev_lost),
      .ev_discontinuity (ev_discontinuity),
      .ev_played_a      (ev_played_a),
-@@ -621,6 +639,28 @@
+@@ -623,6 +641,28 @@
      end
    end
  
@@ -89,7 +89,7 @@
    // spi and registers
    // chip select is held active in test mode, to keep the framing flops out of
    // reset and in their chains while they shift
-@@ -685,6 +725,8 @@
+@@ -687,6 +727,8 @@
      .filter_events_b    (filter_events_b),
      .overflow_a         (overflow_a),
      .overflow_b         (overflow_b),
@@ -100,7 +100,7 @@
      .ev_duplicate_a     (ev_duplicate_a),
 --- a/rtl/oc_merge.sv
 +++ b/rtl/oc_merge.sv
-@@ -55,6 +55,10 @@
+@@ -57,6 +57,10 @@
    output play_head_t           play_head,
    output play_word_t           play_word,
  
@@ -111,19 +111,7 @@
    output logic                 ev_lost,
    output logic                 ev_discontinuity,
    output logic                 ev_played_a,
-@@ -135,8 +139,9 @@
-   logic [SLOTS-1:0] play_mask_b;
-   logic             play_present;
- 
--  assign play_mask_a = (play_valid && !play_on_b) ? play_hot : '0;
--  assign play_mask_b = (play_valid && play_on_b) ? play_hot : '0;
-+  // the mask lifts once a path reset has freed the slot, so that a new packet of NEXT_SEQ there is found
-+  assign play_mask_a = (play_valid && !play_gone && !play_on_b) ? play_hot : '0;
-+  assign play_mask_b = (play_valid && !play_gone && play_on_b) ? play_hot : '0;
-   assign play_present = |(play_hot & ~(play_on_b ? slot_free_b : slot_free_a));
- 
-   // slots that hold a packet still to be played
-@@ -715,6 +720,23 @@
+@@ -719,6 +723,23 @@
      end
    end
  
@@ -187,7 +175,7 @@
    };
  
    logic                wr_sync;
-@@ -130,7 +137,7 @@
+@@ -131,7 +138,7 @@
    logic [6:0]          read_address_q;
    logic [COUNTERS-1:0] read_hit;
    logic [31:0]         counter [COUNTERS];
@@ -196,7 +184,7 @@
  
    logic [6:0]          control;
    logic [6:0]          irq_enable;
-@@ -243,6 +250,8 @@
+@@ -247,6 +254,8 @@
      count_first[DRAIN_CYCLES] = ev_drain_cycle;
      count_first[OVERFLOW_A] = overflow_a != '0;
      count_first[OVERFLOW_B] = overflow_b != '0;
@@ -205,7 +193,7 @@
      count_second[DUPLICATE_A] = ev_duplicate_a;
      count_second[DUPLICATE_B] = ev_duplicate_b;
    end
-@@ -281,7 +290,7 @@
+@@ -285,7 +294,7 @@
  
      // The sums come from the counter alone, and the gate opens only for an
      // event or a clear, so the counter needs no path that holds its value.
@@ -214,7 +202,7 @@
        assign next = value + 32'(overflow_due[i - OVERFLOW_A]);
      end else begin : g_step
        logic [31:0] plus_one;
-@@ -471,13 +480,31 @@
+@@ -475,13 +484,31 @@
      endcase
    end
  
@@ -249,7 +237,7 @@
    oc_clock_gate u_rd_data_gate (
      .clk         (clk),
      .enable      (read),
-@@ -489,7 +516,7 @@
+@@ -493,7 +520,7 @@
      if (!rst_n) begin
        rd_data_q <= '0;
      end else begin
@@ -279,7 +267,7 @@
    output logic [DROP_BITS-1:0] ev_overflow
  );
  
-@@ -412,6 +417,34 @@
+@@ -438,6 +443,34 @@
      end
    end
  
@@ -314,7 +302,7 @@
    // classification
    seq_t                     distance;
    logic                     in_range;
-@@ -421,11 +454,13 @@
+@@ -447,11 +480,13 @@
    logic                     snap_history;
    logic                     snap_holds;
    logic                     snap_run;
@@ -328,7 +316,7 @@
    logic                     restart_armed;
    logic [2:0]               run_count;
    logic [2:0]               run_next;
-@@ -446,37 +481,81 @@
+@@ -472,19 +507,20 @@
        snap_history <= history_q;
        snap_holds <= tag_seq_q == seq[31:SLOT_BITS];
        snap_run <= seq == run_last + 32'd1;
@@ -340,13 +328,21 @@
    logic decide_restart;
 -  logic decide_write;
 +  logic decide_stale;
+   logic decide_defer;
+   logic restart_settled;
  
    assign decide_out = snap_synced && !in_range && !behind;
    assign run_next = (run_count != 3'd0 && snap_run) ? (run_count == 3'(RESTART_RUN) ? run_count : run_count + 3'd1) : 3'd1;
    assign decide_restart = decide_out && run_next == 3'(RESTART_RUN) && !other_active_q;
 -  assign decide_write = !pt_bad && !ssrc_bad && snap_free && (!snap_synced || in_range || decide_restart);
 +  assign decide_stale = snap_synced && snap_stale && !decide_restart;
-+
+ 
+   // A restarting packet whose slot is held writes nothing until its restart has
+   // freed the windows, and is then judged again, so that only the slot of a packet
+@@ -492,31 +528,74 @@
+   // waits for their checks.
+   assign decide_defer = !pt_bad && !ssrc_bad && !snap_free && decide_restart;
+ 
 +  // A stale copy is decided as if it were not stale, and the stale check then
 +  // clears the decision. The next values without the check pass a synthesis
 +  // boundary (oc_eco_cut), so that the logic that the chip already has stays
@@ -372,6 +368,10 @@
 +      class_duplicate_base = !snap_free && snap_holds && (!snap_synced || in_range) || snap_synced && behind && snap_history;
 +      class_overwrite_base = !snap_free && (decide_restart || !snap_holds && (!snap_synced || in_range));
 +      writing_base = decide_write_base;
++    end else if (state == RESTART_WAIT && restart_settled) begin
++      class_accept_base = free_q;
++      class_overwrite_base = !free_q;
++      writing_base = free_q;
 +    end else if (state == IDLE) begin
 +      writing_base = 1'b0;
 +    end
@@ -383,7 +383,7 @@
 +    .in  ({writing_base, class_overwrite_base, class_duplicate_base, class_accept_base}),
 +    .out (decision_kept)
 +  );
- 
++
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        class_accept <= 1'b0;
@@ -405,6 +405,7 @@
 +      class_stale <= 1'b0;
        restart_armed <= 1'b0;
 -      writing <= 1'b0;
+       write_deferred <= 1'b0;
      end else if (state == DECIDE) begin
 -      class_accept <= snap_free && (!snap_synced || in_range || decide_restart);
 -      class_duplicate <= !snap_free && snap_holds && (!snap_synced || in_range) || snap_synced && behind && snap_history;
@@ -414,12 +415,17 @@
 +      class_stale <= decide_stale;
        restart_armed <= decide_restart;
 -      writing <= decide_write;
+       write_deferred <= decide_defer;
+-    end else if (state == RESTART_WAIT && restart_settled) begin
+-      class_accept <= free_q;
+-      class_overwrite <= !free_q;
+-      writing <= free_q;
 -    end else if (state == IDLE) begin
 -      writing <= 1'b0;
      end
    end
  
-@@ -551,6 +630,7 @@
+@@ -594,6 +673,7 @@
    logic       final_overwrite;
    logic       final_duplicate;
    logic       final_late;
@@ -427,7 +433,7 @@
    logic       final_accept;
    logic       final_range;
    logic [14:0] bytes_held;
-@@ -569,6 +649,28 @@
+@@ -612,6 +692,28 @@
      end
    end
  
@@ -456,7 +462,7 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        final_pt <= 1'b0;
-@@ -577,7 +679,7 @@
+@@ -620,7 +722,7 @@
        final_oversize <= 1'b0;
        final_overwrite <= 1'b0;
        final_duplicate <= 1'b0;
@@ -465,7 +471,7 @@
        final_accept <= 1'b0;
        final_range <= 1'b0;
      end else if (state == CLOSE && close_ready) begin
-@@ -587,7 +689,7 @@
+@@ -630,7 +732,7 @@
        final_oversize <= header_good && !size_bad && oversize;
        final_overwrite <= header_good && !size_bad && !oversize && class_overwrite;
        final_duplicate <= header_good && !size_bad && !oversize && class_duplicate;
@@ -474,7 +480,7 @@
        final_accept <= header_good && !size_bad && !oversize && class_accept;
        final_range <= header_good && !size_bad && !oversize && class_range;
      end
-@@ -628,6 +730,7 @@
+@@ -680,6 +782,7 @@
        ev_overwrite <= 1'b0;
        ev_duplicate <= 1'b0;
        ev_late <= 1'b0;
@@ -482,15 +488,15 @@
      end else begin
        tag_ready <= finish && final_accept && !drop_now && keep;
        packet_done <= report;
-@@ -639,6 +742,7 @@
+@@ -691,6 +794,7 @@
        ev_overwrite <= report && final_overwrite;
-       ev_duplicate <= report && final_duplicate;
-       ev_late <= report && (final_late || (final_accept && !drop_now && !keep));
+       ev_duplicate <= report && (final_duplicate || (final_accept && !drop_now && !keep && copy_played));
+       ev_late <= report && (final_late || (final_accept && !drop_now && !keep && !copy_played));
 +      ev_stale <= report && final_stale;
      end
    end
  
-@@ -674,79 +778,92 @@
+@@ -726,98 +830,111 @@
    assign tag.two_rows = two_rows;
  
    // sequencing
@@ -539,6 +545,15 @@
 +          state_next_base = BODY;
          end
        end
+       RESTART_WAIT: begin
+         if (restart_settled && free_q) begin
+-          state_next = WRITE_WORD0;
++          state_next_base = WRITE_WORD0;
+         end else if (restart_settled) begin
+-          state_next = word3_last ? CLOSE : BODY;
++          state_next_base = word3_last ? CLOSE : BODY;
+         end
+       end
        WRITE_WORD0: begin
          if (!write_enable || !spare_valid) begin
 -          state_next = WRITE_WORD1;
@@ -547,12 +562,27 @@
        end
        WRITE_WORD1: begin
          if (!write_enable || !spare_valid) begin
--          state_next = BODY;
-+          state_next_base = BODY;
+-          state_next = write_deferred ? WRITE_WORD2 : BODY;
++          state_next_base = write_deferred ? WRITE_WORD2 : BODY;
+         end
+       end
+       WRITE_WORD2: begin
+         if (!spare_valid || !write_enable) begin
+-          state_next = WRITE_WORD3;
++          state_next_base = WRITE_WORD3;
+         end
+       end
+       WRITE_WORD3: begin
+         if (!spare_valid || !write_enable) begin
+-          state_next = word3_last ? CLOSE : BODY;
++          state_next_base = word3_last ? CLOSE : BODY;
          end
        end
        BODY: begin
-         if (truncated || (take && word_last)) begin
+         if (pop_word3 && write_deferred) begin
+-          state_next = RESTART_WAIT;
++          state_next_base = RESTART_WAIT;
+         end else if (truncated || (take && word_last)) begin
 -          state_next = CLOSE;
 +          state_next_base = CLOSE;
          end
@@ -603,7 +633,7 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        state <= IDLE;
-@@ -776,6 +893,12 @@
+@@ -847,6 +964,12 @@
  
        if (tag_wr) begin
          assert (word_count >= COUNT_BITS'(4) && word_count <= COUNT_BITS'(SLOT_WORDS));
@@ -627,7 +657,7 @@
      for (int i = 0; i < PROGRAM_WORDS; i++) begin
        program_words[i] = '0;
      end
-@@ -446,6 +446,8 @@
+@@ -449,6 +449,8 @@
      names[8'h36] = "LINES_DISCARDED";
      counters = '{"PACKETS", "PT_ERRORS", "SSRC_ERRORS", "HEADER_ERRORS", "OVERSIZE",
                   "OVERWRITE", "DUPLICATE", "LATE", "PLAYED", "OVERFLOW"};
@@ -636,7 +666,7 @@
      if (address >= 8'h10 && address <= 8'h19) return {counters[address - 8'h10], "_A"};
      if (address >= 8'h20 && address <= 8'h29) return {counters[address - 8'h20], "_B"};
      if (names.exists(address)) return names[address];
-@@ -508,8 +510,8 @@
+@@ -511,8 +513,8 @@
    logic [31:0] counter_held [int];
  
    function automatic bit is_counter(int address);
@@ -647,6 +677,15 @@
    endfunction
  
    task automatic forget_count(int address);
+@@ -1183,6 +1185,8 @@
+     .filter_events_b    ('0),
+     .overflow_a         ('0),
+     .overflow_b         ('0),
++    .ev_stale_a         (1'b0),
++    .ev_stale_b         (1'b0),
+     .ev_played_a        (1'b0),
+     .ev_played_b        (1'b0),
+     .ev_duplicate_a     (1'b0),
 --- /dev/null
 +++ b/rtl/oc_eco_cut.sv
 @@ -0,0 +1,15 @@

@@ -16,6 +16,8 @@ module merge_latency
   input  logic [63:0]      rd_data_b,
   input  logic             restart_a,
   input  logic             restart_b,
+  input  logic             copy_a,
+  input  logic             copy_b,
   input  logic             video_reset,
   input  logic             lb_room
 );
@@ -188,6 +190,8 @@ module merge_latency
     .rd_data_b        (rd_data_b),
     .restart_a        (restart_a),
     .restart_b        (restart_b),
+    .copy_a           (copy_a),
+    .copy_b           (copy_b),
     .flush            (flush),
     .next_seq         (next_seq),
     .synced           (synced),

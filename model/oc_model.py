@@ -436,7 +436,8 @@ class Scenario:
     def label(self, text):
         self.ops.append(Op('label', self.t, text=text))
 
-    def write(self, addr, value, nbits=40, tail=SPI_TAIL, extra=0, at=None):
+    # gap is the time from the transfer's end to the next transfer
+    def write(self, addr, value, nbits=40, tail=SPI_TAIL, extra=0, at=None, gap=SPI_GAP):
         if at is not None:
             self.at(at)
         op = Op('write', self.t, addr=addr, value=value & MASK32, nbits=nbits,
@@ -444,7 +445,7 @@ class Scenario:
         op.edge40 = self.t + SPI_LEAD + 39 * SPI_BIT
         op.end = self.t + SPI_LEAD + (nbits - 1) * SPI_BIT + tail
         self.ops.append(op)
-        self.t = max(op.end, self.t + SPI_LEAD + (nbits - 1) * SPI_BIT + SPI_BIT // 2) + SPI_GAP
+        self.t = max(op.end, self.t + SPI_LEAD + (nbits - 1) * SPI_BIT + SPI_BIT // 2) + gap
         return op
 
     def read(self, addr, mask=MASK32, store=None, note='', at=None, check=True, limit=None):
@@ -645,10 +646,6 @@ class Expectations:
         for chip in self.chips:
             for text in chip.warnings:
                 self.warnings.append(f'{chip.c.name}: {text}')
-        copies = {chip.stats['late_copy_played'] for chip in self.chips}
-        if copies != {0}:
-            self.warnings.append(f'{min(copies)} to {max(copies)} copies were still being written '
-                                 'when the other copy was played')
         self.reads = {}
         for op in sc.ops:
             if op.kind == 'read':

@@ -86,6 +86,8 @@ class PathState:
         self.run_prev = None
         self.generation = 0
         self.frame = None
+        # the last tag written to each slot, as the window keeps it after the slot is freed
+        self.tags = [None] * SLOTS
 
 
 class Chip:
@@ -102,7 +104,6 @@ class Chip:
         self.lines = {}
         self.epoch = 0
         self.warnings = []
-        self.stats = {'late_copy_played': 0}
         self.reset_state(0)
         self.pix_running = False
         self.raster_token = 0
@@ -557,6 +558,8 @@ class Chip:
         if result != 'ACCEPTED':
             self.counters[f'{result}_{path}'] += 1
             self.count_risky(pkt, f'{result}_{path}')
+            if result == 'DUPLICATE':
+                self.copy_skew(pkt, run)
             return
         if id(pkt) in self.risky:
             raise SystemExit(f'{self.sc.name}: packet {pkt.label()} is accepted but may be dropped '
@@ -569,15 +572,29 @@ class Chip:
             self.next_seq = pkt.seq
             self.history = {}
         elif not 0 <= ahead(pkt.seq, self.next_seq) < 2 * SLOTS:
-            if self.history.get(pkt.seq) == 'played':
-                self.stats['late_copy_played'] += 1
-            self.counters[f'LATE_{path}'] += 1
+            # counted as a packet behind, since its number was passed while it was written
+            if -SLOTS <= ahead(pkt.seq, self.next_seq) < 0 and self.history.get(pkt.seq) == 'played':
+                self.counters[f'DUPLICATE_{path}'] += 1
+                self.copy_skew(pkt, run)
+            else:
+                self.counters[f'LATE_{path}'] += 1
             entry.freed = True
             self.paths[path].slots[pkt.seq % SLOTS] = None
             return
         entry.state = 'held'
         entry.stamp = run['stamp_t']
         entry.visible = t + CORE_PS
+        self.paths[path].tags[pkt.seq % SLOTS] = (pkt.seq, entry.stamp)
+
+    # a copy that its filter counts in DUPLICATE gives the skew when the other
+    # window's last tag in its slot is the same number
+    def copy_skew(self, pkt, run):
+        other = 'b' if pkt.path == 'a' else 'a'
+        twin = self.paths[other].tags[pkt.seq % SLOTS]
+        if twin is None or twin[0] != pkt.seq:
+            return
+        stamps = {pkt.path: run['stamp_t'], other: twin[1]}
+        self.skew_value = round((stamps['b'] - stamps['a']) / CORE_PS)
 
     # merge
     def video_reset_core(self):
@@ -644,7 +661,7 @@ class Chip:
                 if entry is None or entry.freed:
                     continue
                 d = ahead(entry.seq, n)
-                if d >= SLOTS - 1 and entry.state == 'held':
+                if d >= SLOTS and entry.state == 'held':
                     return True
                 if d > 0 and entry.state == 'held' and t >= entry.stamp + timeout:
                     return True

@@ -16,6 +16,18 @@ RESTART_TRIALS = 12
 # packet spacing of a linear 1080p29.97 sender
 STEP_SPACING = 7_724_000
 
+# packet spacing of a 1080i sender of 1,200-byte payloads
+SPACING_1080I = 7_400_000
+
+# core cycles from the end of a packet of a path alone to the merge's commit to it
+COMMIT_LAG = 12
+
+# Loss timeout of the path reset part of merge_rules, in core cycles. It lets
+# n + 9 age about 15 cycles before n + 8 is tagged. From 410 to 430 the part
+# fails on a merge that hides the freed slot until the last read, and passes
+# on the merge as it is.
+MERGE_RESET_TIMEOUT = 422
+
 VIDEO_RESET = 1 << 2
 RXA_RESET = 1 << 0
 RXB_RESET = 1 << 1
@@ -261,7 +273,8 @@ def run_workload():
     return sc
 
 
-# sequence wraps, jumps and restarts, with the video side discarding
+# sequence wraps, jumps and restarts, then the loss, copy and skew rules of the
+# merge, with the video side discarding
 
 def run_sequence():
     sc = Scenario('sequence')
@@ -389,8 +402,138 @@ def run_sequence():
             sc.write(reg('LOST'), 0)
             n += 2
     sc.read_all_counters()
+    merge_rules(sc)
     sc.end(sc.t + 1 * US)
     return sc
+
+
+# merge and receive-filter rules, each part after rst_n and with video_reset set
+def merge_rules(sc):
+    fmt = FORMATS[0]
+
+    def chip_reset():
+        reset = sc.rst(sc.t + 1 * US, 200_000)
+        sc.at(reset.t + 200_000 + 1 * US)
+        sc.write(CONTROL, VIDEO_RESET)
+
+    def settle():
+        sc.at(last_packet_end(sc) + 20 * US)
+
+    chip_reset()
+
+    # the loss of a number comes when the path that lacks it has written a tag
+    # SLOTS ahead, 59 us later here
+    sc.label('path b 53 us behind, path a without 7 single numbers')
+    packets = packetize(fmt, 0, 0, 23, 240, 0x00C00000, gen=60)[:90]
+    gone = set(range(6, 80, 11))
+    t = sc.t + 2 * US
+    for i, pkt in enumerate(packets):
+        if i not in gone:
+            sc.send_at('a', t + i * SPACING_1080I, clone(pkt))
+        sc.send_at('b', t + i * SPACING_1080I + 53 * US, clone(pkt))
+    settle()
+    sc.read(reg('LOST'))
+    sc.read(counter('a', 'PLAYED'))
+    sc.read(counter('b', 'PLAYED'))
+    sc.read(counter('b', 'DUPLICATE'))
+    sc.read(counter('b', 'LATE'))
+    sc.read(NEXT_SEQ)
+
+    # Path b is silent, so the fourth of a run out of range restarts the merge.
+    # Its slot holds a packet that waits for a number that never comes.
+    sc.label('restart onto the slot of a waiting packet')
+    chip_reset()
+    sc.write(LOSS_TIMEOUT, 0xFFFFFF)
+    n = 0x00D00000
+    for make in (small_packet, tiny_packet):
+        m = n + 799
+        t = sc.t + 2 * US
+        for i, seq in enumerate([n, n + 2, m, m + 1, m + 2, m + 3]):
+            sc.send_at('a', t + i * 3 * US, make(seq, 10 + i, gen=61))
+        settle()
+        sc.read(reg('DISCONTINUITY'))
+        sc.read(counter('a', 'OVERWRITE'))
+        sc.read(counter('a', 'LATE'))
+        sc.read(counter('a', 'PLAYED'))
+        sc.read(STATUS, mask=0x1)
+        sc.read(NEXT_SEQ)
+        n = m + 4
+
+    # the slot of the packet in play still refuses the restarting packet
+    m = n + 797
+    t = sc.t + 2 * US
+    sc.send_at('a', t, Packet(n, [Header(0, 16, 0, 4070)], gen=61, total=8 * SLOT_WORDS))
+    for seq in (m, m + 1, m + 2):
+        sc.send_at('a', t, tiny_packet(seq, 17, gen=61))
+    sc.send_at('a', t, small_packet(m + 3, 18, gen=61))
+    sc.send_at('a', t + 40 * US, tiny_packet(m + 4, 19, gen=61))
+    settle()
+    sc.read(reg('DISCONTINUITY'))
+    sc.read(counter('a', 'OVERWRITE'))
+    sc.read(counter('a', 'PLAYED'))
+    sc.read(NEXT_SEQ)
+
+    # Path a is reset while the merge reads n from it, and n + 8 then takes the
+    # freed slot before the last read. The loss of n + 1 to n + 7 runs while n
+    # is read, when n + 9 on path b has aged, and must stop at n + 8.
+    sc.label('rxa_reset in a play, then a packet in the freed slot')
+    chip_reset()
+    sc.write(LOSS_TIMEOUT, MERGE_RESET_TIMEOUT)
+    n = 0x00E00000
+    t = sc.t + 2 * US
+    sc.send_at('a', t, small_packet(n - 1, 20, gen=62))
+    big = Packet(n, [Header(0, 21, 0, 4070)], gen=62, total=8 * SLOT_WORDS)
+    sc.send_at('a', t + 5 * US, big)
+    commit = packet_end_time(sc, big) + COMMIT_LAG * CORE_PS
+    landing = commit + 25 * CORE_PS
+    sc.write(CONTROL, VIDEO_RESET | RXA_RESET, at=landing - SPI_LEAD - 39 * SPI_BIT,
+             tail=15_000, gap=165_000)
+    clear = sc.write(CONTROL, VIDEO_RESET, tail=15_000)
+    sc.send_at('b', commit + 400_000, tiny_packet(n + 9, 22, gen=62))
+    sc.send_at('a', clear.edge40 + 15 * CORE_PS, tiny_packet(n + 8, 23, gen=62))
+    settle()
+    sc.read(reg('LOST'))
+    sc.read(counter('a', 'PACKETS'))
+    sc.read(counter('a', 'PLAYED'))
+    sc.read(counter('b', 'PLAYED'))
+    sc.read(counter('a', 'LATE'))
+    sc.read(counter('a', 'OVERWRITE'))
+    sc.read(NEXT_SEQ)
+
+    # a copy accepted in range is passed by its twin before its own tag write
+    # up to a trail of about its length
+    sc.label('copies trailing their twins by 8 to 320 core cycles')
+    chip_reset()
+    n = 0x00F00000
+    t = sc.t + 2 * US
+    for k in range(40):
+        pkt = small_packet(n + k, k, pgroups=60, gen=63)
+        sc.send_at('a', t + k * 6 * US, pkt)
+        sc.send_at('b', t + k * 6 * US + 8 * (k + 1) * CORE_PS, clone(pkt))
+    settle()
+    sc.read(counter('a', 'PLAYED'))
+    sc.read(counter('b', 'DUPLICATE'))
+    sc.read(counter('b', 'LATE'))
+    sc.read(reg('LOST'))
+    sc.read(NEXT_SEQ)
+
+    # the first copy of each number is played before the second arrives
+    sc.label('skew, path b 10 us behind, then path a 5 us behind')
+    chip_reset()
+    n = 0x00F10000
+    for first, second in (('a', 'b'), ('b', 'a')):
+        trail = 10 * US if second == 'b' else 5 * US
+        t = sc.t + 2 * US
+        for i in range(40):
+            pkt = small_packet(n + i, i, pgroups=30, gen=64)
+            sc.send_at(first, t + i * SPACING_1080I, pkt)
+            sc.send_at(second, t + i * SPACING_1080I + trail, clone(pkt))
+        settle()
+        sc.read(SKEW)
+        sc.read(counter(second, 'DUPLICATE'))
+        sc.read(reg('LOST'))
+        n += 40
+    sc.read(NEXT_SEQ)
 
 
 # one slot and 52 bytes
@@ -690,8 +833,8 @@ def run_frame_pulse():
     lose_both = packets_of_row(stream, 136) | {min(packets_of_row(stream, 140)) + 1}
     lose = {'a': lose_both | {row_index[150], row_index[166]}, 'b': set(lose_both)}
 
-    # a row's packets wait in the window for one line, so the tolerance is
-    # about SLOTS - 4 packets here
+    # path b trails by SLOTS - 4 packets while a row's packets wait in the
+    # window for one line, then by 300 us, beyond the window
     def skew_b(i):
         if i < row_index[146]:
             return 9 * US
@@ -703,7 +846,7 @@ def run_frame_pulse():
     sc.read(counter('a', 'LATE'))
     sc.read(NEXT_SEQ)
     sc.at(line_start(sc, fmt, anchor, 170))
-    sc.label('path b at the tolerance')
+    sc.label('path b SLOTS - 4 packets behind')
     sc.read(reg('LOST'))
     sc.read(counter('b', 'PLAYED'))
     sc.at(line_start(sc, fmt, anchor, 216))

@@ -481,6 +481,8 @@ module oc_core
     .rd_data_b        (rd_data_b),
     .restart_a        (restart_a),
     .restart_b        (restart_b),
+    .copy_a           (filter_events_a[6]),
+    .copy_b           (filter_events_b[6]),
     .flush            (flush),
     .next_seq         (next_seq),
     .synced           (synced),

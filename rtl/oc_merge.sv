@@ -39,6 +39,8 @@ module oc_merge
 
   input  logic                 restart_a,
   input  logic                 restart_b,
+  input  logic                 copy_a,
+  input  logic                 copy_b,
   output logic                 flush,
   output seq_t                 next_seq,
   output logic                 synced,
@@ -135,8 +137,9 @@ module oc_merge
   logic [SLOTS-1:0] play_mask_b;
   logic             play_present;
 
-  assign play_mask_a = (play_valid && !play_on_b) ? play_hot : '0;
-  assign play_mask_b = (play_valid && play_on_b) ? play_hot : '0;
+  // the mask lifts once a path reset has freed the slot, so that a new packet of NEXT_SEQ there is found
+  assign play_mask_a = (play_valid && !play_gone && !play_on_b) ? play_hot : '0;
+  assign play_mask_b = (play_valid && !play_gone && play_on_b) ? play_hot : '0;
   assign play_present = |(play_hot & ~(play_on_b ? slot_free_b : slot_free_a));
 
   // slots that hold a packet still to be played
@@ -250,6 +253,7 @@ module oc_merge
   logic               found_two_a;
   logic               found_two_b;
   logic               settled;
+  logic [23:0]        pair_skew;
 
   // both copies are held and the choice is made after the register, so the stamp subtractor ends
   // in a flop. the registers hold through the commit, and the line buffer allocates on the query it saw
@@ -275,7 +279,7 @@ module oc_merge
       found_line_b <= look_line_b;
       found_two_a <= look_two_a;
       found_two_b <= look_two_b;
-      skew <= stamp_diff;
+      pair_skew <= stamp_diff;
     end
   end
 
@@ -302,7 +306,7 @@ module oc_merge
   logic  aged_any;
 
   assign found_any = found_a || found_b;
-  assign far_ahead = lead >= lead_t'(SLOTS - 1);
+  assign far_ahead = lead >= lead_t'(SLOTS);
   assign aged_any = |(aged_a & ~play_mask_a & ~free_a & ~next_hot) || |(aged_b & ~play_mask_b & ~free_b & ~next_hot);
 
   // decision, acted on in the next cycle
@@ -735,7 +739,56 @@ module oc_merge
   assign ev_played_a = commit && !found_on_b;
   assign ev_played_b = commit && found_on_b;
   assign ev_discontinuity = flush;
-  assign skew_valid = commit && found_a && found_b;
+
+  // skew of a copy that a filter counted in DUPLICATE after its twin was taken. The other
+  // window keeps the twin's tag after its slot is freed, until a new tag is written there.
+  // The tag lookup and the subtraction take a cycle each, as the lookup's select fans out
+  // to every tag
+  logic        copy_seen_a;
+  logic        copy_seen_b;
+  stamp_t      written_stamp_a;
+  stamp_t      written_stamp_b;
+  /* verilator lint_off UNUSEDSIGNAL */
+  tag_t        twin_a;
+  tag_t        twin_b;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        twin_found_a;
+  logic        twin_found_b;
+  logic        twin_found;
+  stamp_t      copy_stamp_a;
+  stamp_t      copy_stamp_b;
+  logic        copy_valid;
+  logic [23:0] copy_skew;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_seen_a <= 1'b0;
+      copy_seen_b <= 1'b0;
+      twin_found <= 1'b0;
+      copy_valid <= 1'b0;
+    end else begin
+      copy_seen_a <= copy_a;
+      copy_seen_b <= copy_b;
+      twin_found <= twin_found_a || twin_found_b;
+      copy_valid <= twin_found;
+    end
+  end
+
+  assign twin_a = tags_a[written_seq_b[SLOT_BITS-1:0]];
+  assign twin_b = tags_b[written_seq_a[SLOT_BITS-1:0]];
+  assign twin_found_a = copy_seen_b && twin_a.seq == written_seq_b;
+  assign twin_found_b = copy_seen_a && twin_b.seq == written_seq_a;
+
+  always_ff @(posedge clk) begin
+    written_stamp_a <= tag_a.stamp;
+    written_stamp_b <= tag_b.stamp;
+    copy_stamp_a <= twin_found_a ? twin_a.stamp : written_stamp_a;
+    copy_stamp_b <= twin_found_a ? written_stamp_b : twin_b.stamp;
+    copy_skew <= copy_stamp_b - copy_stamp_a;
+  end
+
+  assign skew_valid = copy_valid || (commit && found_a && found_b);
+  assign skew = copy_valid ? copy_skew : pair_skew;
 
   // a packet is read without a gap once its first read is issued
   logic read_owed;

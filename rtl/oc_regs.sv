@@ -110,6 +110,7 @@ module oc_regs
   logic                write;
   logic                read;
   logic                idle_sync;
+  logic                idle_seen;
   logic                pin_rst_sync;
   logic                overlap;
   logic                accept;
@@ -183,9 +184,7 @@ module oc_regs
 
   // a transfer that overlaps rst_n writes nothing and reads 0
   // chip select and the pin share one synchronizer to keep their order, and the
-  // flag has no reset because it must work through reset
-  // a write request is seen no later than the chip select that ends its
-  // transfer, and the flag still holds in that cycle
+  // flags have no reset because they must work through reset
   oc_sync #(
     .WIDTH (2)
   ) u_select_sync (
@@ -195,11 +194,16 @@ module oc_regs
     .q     ({idle_sync, pin_rst_sync})
   );
 
+  // The flag is cleared when the next transfer begins, not when chip select
+  // rises, because the write request passes a synchronizer of its own and can
+  // be seen cycles after the select. Chip select stays high for at least 200 ns
+  // between transfers, far longer than that lag.
   always_ff @(posedge clk) begin
-    if (idle_sync) begin
-      overlap <= 1'b0;
-    end else if (!pin_rst_sync) begin
+    idle_seen <= idle_sync;
+    if (!idle_sync && !pin_rst_sync) begin
       overlap <= 1'b1;
+    end else if (!idle_sync && idle_seen) begin
+      overlap <= 1'b0;
     end
   end
 

@@ -65,7 +65,10 @@ module oc_rx_filter
     BODY,
     CLOSE,
     FINISH,
-    TAG
+    TAG,
+    WRITE_WORD2,
+    WRITE_WORD3,
+    RESTART_WAIT
   } state_t;
 
   state_t state;
@@ -148,6 +151,8 @@ module oc_rx_filter
   // pop decision
   logic [COUNT_BITS-1:0] word_count;
   logic                  writing;
+  logic                  write_deferred;
+  logic                  word3_last;
   logic                  flush_drop;
   logic                  write_enable;
   logic                  body_write;
@@ -174,6 +179,8 @@ module oc_rx_filter
   // window write queue
   logic [63:0]          held_word0;
   logic [63:0]          held_word1;
+  logic [63:0]          held_word2;
+  logic [63:0]          held_word3;
   logic                 push;
   logic [WORD_BITS-1:0] push_word;
   logic [63:0]          push_data;
@@ -196,6 +203,16 @@ module oc_rx_filter
         push = write_enable && !spare_valid;
         push_data = held_word1;
         push_word = WORD_BITS'(1);
+      end
+      WRITE_WORD2: begin
+        push = write_enable && !spare_valid;
+        push_data = held_word2;
+        push_word = WORD_BITS'(2);
+      end
+      WRITE_WORD3: begin
+        push = write_enable && !spare_valid;
+        push_data = held_word3;
+        push_word = WORD_BITS'(3);
       end
       BODY: begin
         push = take && body_write;
@@ -319,6 +336,15 @@ module oc_rx_filter
     if (pop_word1) begin
       held_word1 <= data;
       seq[31:16] <= data[31:16];
+    end
+
+    if (pop_word2 && write_deferred) begin
+      held_word2 <= data;
+    end
+
+    if (pop_word3 && write_deferred) begin
+      held_word3 <= data;
+      word3_last <= word_last;
     end
 
     if (pop_word2) begin
@@ -452,11 +478,19 @@ module oc_rx_filter
   logic decide_out;
   logic decide_restart;
   logic decide_write;
+  logic decide_defer;
+  logic restart_settled;
 
   assign decide_out = snap_synced && !in_range && !behind;
   assign run_next = (run_count != 3'd0 && snap_run) ? (run_count == 3'(RESTART_RUN) ? run_count : run_count + 3'd1) : 3'd1;
   assign decide_restart = decide_out && run_next == 3'(RESTART_RUN) && !other_active_q;
   assign decide_write = !pt_bad && !ssrc_bad && snap_free && (!snap_synced || in_range || decide_restart);
+
+  // A restarting packet whose slot is held writes nothing until its restart has
+  // freed the windows, and is then judged again, so that only the slot of a packet
+  // in play refuses it. Words 2 and 3 are held meanwhile, because the restart
+  // waits for their checks.
+  assign decide_defer = !pt_bad && !ssrc_bad && !snap_free && decide_restart;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -467,6 +501,7 @@ module oc_rx_filter
       class_range <= 1'b0;
       restart_armed <= 1'b0;
       writing <= 1'b0;
+      write_deferred <= 1'b0;
     end else if (state == DECIDE) begin
       class_accept <= snap_free && (!snap_synced || in_range || decide_restart);
       class_duplicate <= !snap_free && snap_holds && (!snap_synced || in_range) || snap_synced && behind && snap_history;
@@ -475,6 +510,11 @@ module oc_rx_filter
       class_range <= !snap_synced || in_range || behind;
       restart_armed <= decide_restart;
       writing <= decide_write;
+      write_deferred <= decide_defer;
+    end else if (state == RESTART_WAIT && restart_settled) begin
+      class_accept <= free_q;
+      class_overwrite <= !free_q;
+      writing <= free_q;
     end else if (state == IDLE) begin
       writing <= 1'b0;
     end
@@ -497,6 +537,9 @@ module oc_rx_filter
   assign header_good = !pt_bad && !ssrc_bad && !header_bad;
   assign restart_now = commit && header_good && restart_armed && synced_q;
   assign restart = restart_now;
+
+  // free_q shows the slot after the restart from the cycle after its flush
+  assign restart_settled = !commit && !restart_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -597,12 +640,21 @@ module oc_rx_filter
   logic [1:0] advance;
   logic       drop_now;
   logic       keep;
+  logic       copy_behind;
+  logic       copy_played;
   logic       recheck;
   logic       finish;
 
   assign advance = next_seq[1:0] - end_base;
   assign drop_now = flush_drop || flush_q || flush;
   assign keep = !end_synced || (in_range && !(distance == 32'd0 && advance != 2'd0) && !(distance == 32'd1 && advance == 2'd2));
+
+  // A packet not kept is counted as one behind, by the history bit of its number
+  // when it lies 1 to SLOTS behind. The merge changes neither history nor next_seq
+  // at the end of a cycle in which the packet is reported.
+  assign copy_behind = distance < 32'd2
+                    || (behind && !(distance == seq_t'(-SLOTS) && advance != 2'd0) && !(distance == seq_t'(1 - SLOTS) && advance == 2'd2));
+  assign copy_played = copy_behind && history[seq[SLOT_BITS-1:0]];
 
   // the tag leaves in the cycle after this check, so the check waits for a cycle in
   // which tag_hold promises that next_seq and synced stay as they are
@@ -637,8 +689,8 @@ module oc_rx_filter
       ev_header_error <= report && final_header;
       ev_oversize <= report && final_oversize;
       ev_overwrite <= report && final_overwrite;
-      ev_duplicate <= report && final_duplicate;
-      ev_late <= report && (final_late || (final_accept && !drop_now && !keep));
+      ev_duplicate <= report && (final_duplicate || (final_accept && !drop_now && !keep && copy_played));
+      ev_late <= report && (final_late || (final_accept && !drop_now && !keep && !copy_played));
     end
   end
 
@@ -705,6 +757,13 @@ module oc_rx_filter
           state_next = BODY;
         end
       end
+      RESTART_WAIT: begin
+        if (restart_settled && free_q) begin
+          state_next = WRITE_WORD0;
+        end else if (restart_settled) begin
+          state_next = word3_last ? CLOSE : BODY;
+        end
+      end
       WRITE_WORD0: begin
         if (!write_enable || !spare_valid) begin
           state_next = WRITE_WORD1;
@@ -712,11 +771,23 @@ module oc_rx_filter
       end
       WRITE_WORD1: begin
         if (!write_enable || !spare_valid) begin
-          state_next = BODY;
+          state_next = write_deferred ? WRITE_WORD2 : BODY;
+        end
+      end
+      WRITE_WORD2: begin
+        if (!spare_valid || !write_enable) begin
+          state_next = WRITE_WORD3;
+        end
+      end
+      WRITE_WORD3: begin
+        if (!spare_valid || !write_enable) begin
+          state_next = word3_last ? CLOSE : BODY;
         end
       end
       BODY: begin
-        if (truncated || (take && word_last)) begin
+        if (pop_word3 && write_deferred) begin
+          state_next = RESTART_WAIT;
+        end else if (truncated || (take && word_last)) begin
           state_next = CLOSE;
         end
       end

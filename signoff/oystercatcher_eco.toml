@@ -165,7 +165,7 @@ mode = "func"
 [[coverage.exclude]]
 module = "oc_rx_filter"
 text = ["if (!write_enable || !spare_valid) begin"]
-reason = "spare_valid is always 0 in WRITE_WORD0 and WRITE_WORD1, so this test is always true there and the state never holds. CLOSE waits until the write queue is empty, no word is pushed between CLOSE and WRITE_WORD0, and WRITE_WORD0 then pushes into a free output register."
+reason = "spare_valid is always 0 in WRITE_WORD0 and WRITE_WORD1, so this test is always true there and the state never holds. CLOSE waits until the write queue is empty, no word is pushed between CLOSE and WRITE_WORD0 (a deferred packet pushes none before it either), and WRITE_WORD0 then pushes into a free output register. WRITE_WORD2 and WRITE_WORD3 write the test in the other order and are not excluded, since a read of the same macro can hold their words in the spare register."
 
 [[coverage.exclude]]
 module = "oc_rx_filter"
@@ -175,4 +175,4 @@ reason = "This test is never true. flush is 1 only in the cycle after restart_in
 [[coverage.exclude]]
 module = "oc_rx_filter"
 text = ["default: begin"]
-reason = "The default arm of the state decoder is never taken. The state register resets to IDLE and loads only state_next, whose every arm names one of the ten states, so the six unused codes of the 4-bit state never occur."
+reason = "The default arm of the state decoder is never taken. The state register resets to IDLE and loads only state_next, whose every arm names one of the thirteen states, so the three unused codes of the 4-bit state never occur."

@@ -140,10 +140,13 @@ module oystercatcher_tb;
 
   initial begin
     string problem;
-    problem = load_program();
+    if ($value$plusargs("test=%s", test_name) && test_name == "spi_overlap") problem = "";
+    else problem = load_program();
     if (problem != "") begin
       $display("BENCH FAIL %s", problem);
       $finish;
+    end else if (test_name == "spi_overlap") begin
+      overlap_run();
     end else begin
       if (program_words[19] != 0) rst_n = 1'b0;
       $display("-- run %s, core %0d ps, receive %0d and %0d ps, pixel %0d ps, %0d us",
@@ -1092,6 +1095,220 @@ module oystercatcher_tb;
     for (int path = 0; path < 2; path++) begin
       if (!path_done[path]) fail($sformatf("path %s did not send all its packets", path == 0 ? "a" : "b"));
     end
+    $display("-- %0d checks, %0d errors", checks, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  // spi write begun in rst_n
+  // In this simulation the chip's write request and chip select reach the core
+  // together. A second oc_spi_slave and oc_regs on the same pins take the
+  // request and the select through delays that the run sets, as a chip can
+  // deliver them. Both are clocked in the run spi_overlap alone.
+  localparam longint OVERLAP_PERIOD = 9_708;
+  localparam longint OVERLAP_PHASE = 1_000;
+  localparam int OVERLAP_PHASES = 39;
+
+  bit overlap_on = 1'b0;
+  int overlap_faults = 0;
+  longint request_lag = 0;
+  longint select_lag = 0;
+  logic lag_spi_clk;
+  logic lag_core_clk;
+  logic lag_wr_toggle;
+  logic late_wr_toggle = 1'b0;
+  logic late_cs_n = 1'b1;
+  logic [6:0] lag_wr_addr;
+  logic [31:0] lag_wr_data;
+  logic lag_rd_toggle;
+  logic [6:0] lag_rd_addr;
+  logic [31:0] lag_rd_data;
+  logic lag_rd_done;
+  logic [31:0] lag_ssrc_b;
+
+  assign lag_spi_clk = spi_sclk & overlap_on;
+  assign lag_core_clk = core_clk & overlap_on;
+
+  always @(lag_wr_toggle) late_wr_toggle <= #(request_lag) lag_wr_toggle;
+  always @(spi_cs_n) late_cs_n <= #(select_lag) spi_cs_n;
+
+  oc_spi_slave u_lag_spi (
+    .sclk           (lag_spi_clk),
+    .rst_n          (rst_n),
+    .cs_n           (spi_cs_n),
+    .mosi           (spi_mosi),
+    .miso           (),
+    .wr_toggle      (lag_wr_toggle),
+    .wr_addr        (lag_wr_addr),
+    .wr_data        (lag_wr_data),
+    .rd_toggle      (lag_rd_toggle),
+    .rd_addr        (lag_rd_addr),
+    .rd_data        (lag_rd_data),
+    .rd_done_toggle (lag_rd_done)
+  );
+
+  oc_regs u_lag_regs (
+    .clk                (lag_core_clk),
+    .rst_n              (rst_n),
+    .video_rst_n        (rst_n),
+    .scan_en            (1'b0),
+    .pin_rst_n          (rst_n),
+    .spi_cs_n           (late_cs_n),
+    .spi_wr_toggle      (late_wr_toggle),
+    .spi_wr_addr        (lag_wr_addr),
+    .spi_wr_data        (lag_wr_data),
+    .spi_rd_toggle      (lag_rd_toggle),
+    .spi_rd_addr        (lag_rd_addr),
+    .spi_rd_data        (lag_rd_data),
+    .spi_rd_done_toggle (lag_rd_done),
+    .rxa_reset          (),
+    .rxb_reset          (),
+    .video_reset        (),
+    .format             (),
+    .ssrc_check_a       (),
+    .ssrc_check_b       (),
+    .payload_type       (),
+    .ssrc_a             (),
+    .ssrc_b             (lag_ssrc_b),
+    .loss_timeout       (),
+    .line_offset        (),
+    .synced             (1'b0),
+    .active_a           (1'b0),
+    .active_b           (1'b0),
+    .next_seq           ('0),
+    .skew               ('0),
+    .skew_valid         (1'b0),
+    .filter_events_a    ('0),
+    .filter_events_b    ('0),
+    .overflow_a         ('0),
+    .overflow_b         ('0),
+    .ev_played_a        (1'b0),
+    .ev_played_b        (1'b0),
+    .ev_duplicate_a     (1'b0),
+    .ev_duplicate_b     (1'b0),
+    .ev_lost            (1'b0),
+    .ev_discontinuity   (1'b0),
+    .ev_drain_word      (1'b0),
+    .ev_drain_cycle     (1'b0),
+    .ev_pulse_early     (1'b0),
+    .ev_pulse_late      (1'b0),
+    .ev_pulse_missing   (1'b0),
+    .ev_line_blank      (1'b0),
+    .ev_line_discarded  (1'b0),
+    .running            (1'b0),
+    .irq                ()
+  );
+
+  // A write of SSRC_B whose 40th rising edge falls offset ps after a rising
+  // edge of core_clk, with spi_cs_n rising at that edge. One that begins in
+  // rst_n has spi_cs_n fall 60 ns before rst_n rises.
+  task automatic overlap_write(input logic [31:0] value, input bit in_reset, input longint offset);
+    longint last_edge;
+    logic [31:0] unused;
+    if (in_reset) begin
+      rst_n = 1'b0;
+      #(200_000);
+      spi_cs_n = 1'b0;
+      #(60_000);
+      rst_n = 1'b1;
+    end
+    last_edge = longint'($time) + 10_000 + SPI_LEAD + 39 * SPI_BIT - OVERLAP_PHASE - offset;
+    last_edge = OVERLAP_PHASE + offset + (last_edge + OVERLAP_PERIOD - 1) / OVERLAP_PERIOD * OVERLAP_PERIOD;
+    #(last_edge - SPI_LEAD - 39 * SPI_BIT - longint'($time));
+    spi_transfer(40, {88'd0, 1'b0, 7'h04, value}, 0, 1'b0, unused);
+    #(200_000);
+  endtask
+
+  task automatic overlap_read(input int address, input logic [31:0] expected, input string after);
+    logic [31:0] value;
+    spi_transfer(48, {80'd0, 1'b1, 7'(address), 40'd0}, 60_000, 1'b1, value);
+    if (value !== expected) begin
+      overlap_faults++;
+      fail($sformatf("read %s = 0x%08h after %s, expected 0x%08h", register_name(address), value, after, expected));
+    end
+    #(100_000);
+  endtask
+
+  // Each case steps the last edge over one core period in 0.25 ns steps. The
+  // request lags 0, 3 ns, one core period or three behind the select, or the
+  // select lags 50 ns behind the request. The chip is read in the case without
+  // lag, which is its own in this simulation.
+  task automatic overlap_run();
+    longint lags [5][2] = '{'{9_708, 0}, '{3_000, 0}, '{29_124, 0}, '{0, 0}, '{0, 50_000}};
+    longint offset;
+    logic [31:0] value;
+    int landed;
+    int lost;
+    string phases;
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns) && $rtoi(period_ns * 1000.0 + 0.5) != OVERLAP_PERIOD) begin
+      $display("BENCH FAIL +period_ns=%f differs from the %0d ps of this run", period_ns, OVERLAP_PERIOD);
+      $finish;
+    end
+    $display("-- run %s, core %0d ps", test_name, OVERLAP_PERIOD);
+    overlap_on = 1'b1;
+    rst_n = 1'b0;
+    fork
+      begin
+        #(OVERLAP_PHASE);
+        forever begin
+          core_clk = 1'b1;
+          #(OVERLAP_PERIOD / 2);
+          core_clk = 1'b0;
+          #(OVERLAP_PERIOD - OVERLAP_PERIOD / 2);
+        end
+      end
+      begin
+        #(64'd10_000_000_000);
+        $display("ERROR %0t ps: watchdog, the run did not reach its end", $time);
+        $display("BENCH FAIL watchdog");
+        $finish;
+      end
+    join_none
+
+    for (int c = 0; c < 5; c++) begin
+      request_lag = lags[c][0];
+      select_lag = lags[c][1];
+      landed = 0;
+      lost = 0;
+      phases = "";
+      for (int i = 0; i < OVERLAP_PHASES; i++) begin
+        offset = 125 + 250 * i;
+        value = 32'h5500_0000 | (c << 16) | (i << 8);
+        overlap_write(~value, 1'b1, offset);
+        if (lag_ssrc_b !== '0) begin
+          landed++;
+          phases = {phases, $sformatf(" %0d", offset)};
+        end
+        if (request_lag == 0 && select_lag == 0) begin
+          overlap_read(8'h00, 32'h4F43_0001, "a write begun in rst_n");
+          overlap_read(8'h04, 32'h0, "a write begun in rst_n");
+        end
+        overlap_write(value, 1'b0, offset);
+        if (lag_ssrc_b !== value) lost++;
+        if (request_lag == 0 && select_lag == 0) overlap_read(8'h04, value, "a write after rst_n");
+      end
+
+      checks++;
+      if (landed == 0)
+        $display("CHECK SSRC_B kept 0 after a write begun in rst_n in %0d of %0d phases, request %0d ps and select %0d ps late",
+                 OVERLAP_PHASES, OVERLAP_PHASES, request_lag, select_lag);
+      else
+        fail($sformatf("a write begun in rst_n landed in %0d of %0d phases (last edge%s ps after core_clk), request %0d ps and select %0d ps late",
+                       landed, OVERLAP_PHASES, phases, request_lag, select_lag));
+      checks++;
+      if (lost == 0)
+        $display("CHECK a write after rst_n landed in %0d of %0d phases, request %0d ps and select %0d ps late",
+                 OVERLAP_PHASES, OVERLAP_PHASES, request_lag, select_lag);
+      else
+        fail($sformatf("a write after rst_n was lost in %0d of %0d phases, request %0d ps and select %0d ps late",
+                       lost, OVERLAP_PHASES, request_lag, select_lag));
+    end
+    checks++;
+    if (overlap_faults == 0)
+      $display("CHECK the chip read ID, SSRC_B = 0 after each write begun in rst_n and SSRC_B as written after each other, %0d reads",
+               3 * OVERLAP_PHASES);
     $display("-- %0d checks, %0d errors", checks, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
