@@ -149,8 +149,15 @@ extraction-names-test:
 spef-merge-test:
 	python3 scripts/spef_merge_test.py
 
+# the proof behind F15: a reset synchronizer's output never falls at a clock
+# edge while rst_n stays high
+.PHONY: reset-sync-proof
+reset-sync-proof:
+	mkdir -p build/formal
+	cd formal && sby -f reset_sync_fall.sby -d ../build/formal/reset_sync_fall
+
 # the test command of the README
-ci: bench eco-equiv open-rows place placed-timing early check-floorplan check-floorplan-test pad-list extraction-names-test spef-merge-test
+ci: bench eco-equiv reset-sync-proof open-rows place placed-timing early check-floorplan check-floorplan-test pad-list extraction-names-test spef-merge-test
 
 # doc/open_rows.rst is generated from signoff/pending (scripts/open_rows.py)
 .PHONY: open-rows

@@ -14,6 +14,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# clear and preset arcs timed, as in the functional mode
+set ::sta_preset_clear_arcs_enabled 1
+
 # test_mode selects core_clk at every test clock mux, the pin reset in every
 # reset synchronizer and the chain ends at the video pins
 set_case_analysis 1 [get_ports test_mode]
@@ -32,3 +35,10 @@ set_input_delay -clock core_clk -max 10.0 $tester_inputs
 set_input_delay -clock core_clk -min 0.0 $tester_inputs
 set_output_delay -clock core_clk -max 10.0 [all_outputs]
 set_output_delay -clock core_clk -min 0.0 [all_outputs]
+
+# The tester strobes no output in a capture cycle in which it asserts rst_n.
+# The clears reach the scan outputs through the video delay cells and the
+# pads, and with the hold delay that the release needs on rst_n this takes
+# longer than the output budget leaves. The release keeps its recovery and
+# removal checks, and the clears their paths to the registers.
+set_false_path -setup -from [get_ports rst_n] -through [all_registers -output_pins] -to [all_outputs]

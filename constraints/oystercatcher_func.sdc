@@ -12,3 +12,7 @@ set_max_delay 9.708 -ignore_clock_latency -to [get_pins */SCD]
 # With scan_en at 0 no flop samples SCD, as the equivalence check with scan_en
 # held low proves, so the links need no hold in this mode.
 set_false_path -hold -to [get_pins */SCD]
+# spi_cs_n reaches a link through its clear of the framing flag. Its input
+# delay counts from an spi_sclk edge, so that link's bound is those 50 ns plus
+# one core period, as at the select synchronizer.
+set_max_delay 59.708 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_pins */SCD]

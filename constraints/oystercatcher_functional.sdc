@@ -25,6 +25,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# OpenSTA skips clear and preset arcs unless asked. They are timed here,
+# because spi_cs_n and the path reset bits reach registers through the
+# asynchronous clears that they drive.
+set ::sta_preset_clear_arcs_enabled 1
+
 # board
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 8.0 [all_outputs]
@@ -43,11 +48,17 @@ set_output_delay -clock vid_clk -max 6.0 [get_ports {vid_data[*]}]
 set_output_delay -clock vid_clk -min -1.5 [get_ports {vid_data[*]}]
 
 # spi, mode 0
+# A mode-0 master changes spi_mosi on the falling edge, up to 40 ns later, so
+# the maximum also counts from that edge. The minimum stays on the rising edge.
 set_input_delay -clock spi_sclk -max 40.0 [get_ports spi_mosi]
 set_input_delay -clock spi_sclk -min 0.0 [get_ports spi_mosi]
+set_input_delay -clock spi_sclk -clock_fall -max 40.0 -add_delay [get_ports spi_mosi]
 
 # spi_cs_n falls at least 50 ns before the first rising edge. Its release from
 # the framing reset is therefore timed as recovery from 50 ns after an edge.
+# It may rise 0 ns after the last edge, and its clear of the framing flag then
+# races that edge to the write registers, so the 0 ns minimum is timed as hold
+# through the clear.
 set_input_delay -clock spi_sclk -max 50.0 [get_ports spi_cs_n]
 set_input_delay -clock spi_sclk -min 0.0 [get_ports spi_cs_n]
 
@@ -56,12 +67,25 @@ set_input_delay -clock spi_sclk -min 0.0 [get_ports spi_cs_n]
 set_output_delay -clock spi_sclk -max 45.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
+# The master samples spi_miso only while spi_cs_n is low. Raising spi_cs_n
+# clears the framing flag, which drops miso at once, and the master never
+# samples that change, so it has no setup requirement.
+set_false_path -setup -from [get_ports spi_cs_n] -to [get_ports spi_miso]
+
 # rst_n is asserted asynchronously and released through a reset synchronizer in
 # each domain, and it clears the spi logic together with spi_cs_n. A bound of one
 # core period keeps its release skew below one cycle of the fastest domain.
 set_max_delay 9.708 -ignore_clock_latency -from [get_ports rst_n]
 # the synchronizers take any arrival time, so there is no hold requirement
 set_false_path -hold -from [get_ports rst_n]
+# rst_n low clears every domain at once and lasts at least 54 ns, so nothing
+# that its clears pass on is used before the release. A register without reset
+# may load any value meanwhile, as at power-up.
+set_false_path -setup -from [get_ports rst_n] -through [all_registers -output_pins]
+# The last stage of a reset synchronizer falls only through its clear, never
+# at a clock edge, because both stages share the clear and the first is set
+# before the second.
+set_false_path -from [get_cells u_core/u_reset_*/stage2*] -fall_through [get_pins u_core/u_reset_*/stage2*/Q]
 
 # frame_pulse is asynchronous and sampled by a synchronizer at pix_clk. The
 # bound keeps its wire within one pixel period.
@@ -106,6 +130,14 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pix_clk]
 set_max_delay 9.708 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks core_clk]
 # synchronized crossing, no hold requirement between unrelated clocks
 set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks core_clk]
+
+# A path reset bit clears the receive or pixel domain through that domain's
+# own synchronizer, and the domain then stays in reset for at least 8 of its
+# cycles. What the clear passes on inside the domain, vid_data included, need
+# only settle within those 8 cycles, so the bound is 80 ns for the receive
+# domains and 107.744 ns for the pixel domain.
+set_max_delay 80.0 -ignore_clock_latency -from [get_cells u_core/u_regs/control*] -through [get_pins {u_core/u_reset_rxa/u_bypass/X u_core/u_reset_rxb/u_bypass/X}] -to [get_clocks {rxa_clk rxb_clk}]
+set_max_delay 107.744 -ignore_clock_latency -from [get_cells u_core/u_regs/control*] -through [get_pins u_core/u_reset_pixel/u_bypass/X] -to [get_clocks {pix_clk vid_clk}]
 
 # SPI to core, the request toggles and the address and write data that they
 # qualify, bounded by one core period.

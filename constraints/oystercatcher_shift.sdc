@@ -14,6 +14,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# clear and preset arcs timed, as in the functional mode
+set ::sta_preset_clear_arcs_enabled 1
+
 # test_mode selects core_clk at every test clock mux, the pin reset in every
 # reset synchronizer and the chain ends at the video pins
 set_case_analysis 1 [get_ports test_mode]

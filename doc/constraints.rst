@@ -34,7 +34,10 @@ The specification's limits on periods, uncertainty and port budgets are those
 of Specification, Timing budgets, and sign-off's ``sdc`` check holds every
 file to them. Every mode derates cells and nets by 5%, early and late. Clocks
 are ideal until the tree is built and propagated after it, when a session sets
-``clock_tree_built``.
+``clock_tree_built``. Every mode also times the clear and preset arcs of the
+registers, which OpenSTA skips unless ``sta_preset_clear_arcs_enabled`` is
+set, so that a path through an asynchronous clear reaches the registers that
+sample the cleared flop.
 
 Clocks
 ------
@@ -119,7 +122,7 @@ Every budget counts from the clock at its pin. Every input is driven by an
      - ``spi_mosi``
      - ``spi_sclk``
      - 0.0
-     - 40.0
+     - 40.0, from either edge
    * - SPI select
      - ``spi_cs_n``
      - ``spi_sclk``
@@ -131,11 +134,18 @@ Every budget counts from the clock at its pin. Every input is driven by an
      - 0.0
      - 45.0
 
+The maximum of ``spi_mosi`` counts from both edges of ``spi_sclk`` and its
+minimum from the rising edge. A mode-0 master that changes ``spi_mosi`` up to
+40 ns after the falling edge is therefore timed, and leaves 7 ns to the shift
+register at 10 MHz (half the period less the 40 ns and the 3 ns uncertainty).
+
 ``spi_cs_n`` must fall at least 50 ns before the first rising edge of
 ``spi_sclk`` (Interface, SPI), so its input delay is 50 ns, above the
-specification's 40 ns. ``rst_n``, ``frame_pulse`` and ``irq`` have no clock
-and are bounded by maximum delays (F3 to F5 below). ``test_mode`` and
-``scan_en`` are constants.
+specification's 40 ns. Its minimum of 0 ns is a rise at the last rising edge,
+which is timed as hold through the clear of the SPI framing flag (see
+Functional mode). ``rst_n``, ``frame_pulse`` and ``irq`` have no clock and are
+bounded by maximum delays (F3 to F5 below). ``test_mode`` and ``scan_en`` are
+constants.
 
 .. list-table:: Test modes
    :header-rows: 1
@@ -173,15 +183,15 @@ outputs ``vid_data[7:0]``. The other pins are timed with the same budget.
 Functional mode
 ---------------
 
-The mode has case analysis, maximum delays and hold false paths. It has no
-multicycle path, no clock group and no full false path. Each reason stands
-as a comment directly above or below its command, in
-``oystercatcher_func.sdc`` for F1, F2 and F11 and in
-``oystercatcher_functional.sdc`` for the rest, and the table gives it in
-short. The crossings that F3, F4 and F6 to F10 bound are each listed with
-their scheme under ``[[crossing]]`` in the sign-off configuration, whose
-reasons say the same, and they follow Specification, Clock-domain
-crossings.
+The mode has case analysis, maximum delays, false paths for hold or for
+setup alone, and one full false path (F15) on an edge that never occurs. It
+has no multicycle path and no clock group. Each reason stands as a comment
+directly above or below its command, in ``oystercatcher_func.sdc`` for F1,
+F2, F11 and F13 and in ``oystercatcher_functional.sdc`` for the rest, and the
+table gives it in short. The crossings that F3, F4, F6 to F10 and F16 bound
+are each listed with their scheme under ``[[crossing]]`` in the sign-off
+configuration, whose reasons say the same, and they follow Specification,
+Clock-domain crossings.
 
 .. list-table::
    :header-rows: 1
@@ -260,6 +270,45 @@ crossings.
      - the ``equiv`` check with ``scan_en`` and ``test_mode`` held at 0
        (``[[inserted]]``), which proves the scan netlist equal to the
        synthesized one in functional mode
+   * - F12
+     - ``set_false_path -setup`` from ``spi_cs_n`` to ``spi_miso``
+     - the master samples ``spi_miso`` only while ``spi_cs_n`` is low, and
+       the rise of ``spi_cs_n`` drops ``spi_miso`` at once through the clear
+       of the framing flag, a change that no master samples
+     - the bench asserts that ``spi_sclk`` never rises while ``spi_cs_n`` is
+       high and that ``spi_miso`` is low then; the pin keeps its hold check
+   * - F13
+     - ``set_max_delay 59.708`` from ``spi_cs_n`` to ``*/SCD``
+     - the select reaches a chain link through its clear of the framing flag,
+       and its input delay counts from an ``spi_sclk`` edge, so the link's
+       bound is those 50 ns plus one core period, as in F6
+     - as F11
+   * - F14
+     - ``set_false_path -setup`` from ``rst_n`` through every register output
+     - ``rst_n`` low clears every domain at once and lasts at least 54 ns, so
+       what its clears pass on is not used before the release, and a
+       register without reset may load any value meanwhile, as at power-up
+     - crossings check, scheme ``reset``, and the ``gatesim`` check, which
+       runs the bench on the netlists from random starting states
+   * - F15
+     - ``set_false_path`` from the last stage of each reset synchronizer,
+       through the fall of its output
+     - the last stage falls only through its clear, never at a clock edge,
+       because both stages share the clear and the first is set before the
+       second
+     - ``formal/reset_sync_fall.sby`` (``make reset-sync-proof``, in CI), a
+       k-induction proof on ``oc_reset_sync`` that the output never falls at
+       a clock edge while ``rst_n`` stays high, and the crossings check,
+       scheme ``reset``, which holds the synchronizers' structure
+   * - F16
+     - ``set_max_delay 80.0`` from the path reset bits through the outputs
+       of the receive synchronizers, and ``set_max_delay 107.744`` through
+       that of the pixel synchronizer
+     - a path reset bit clears its receive or pixel domain through the
+       domain's own synchronizer, and the domain stays in reset for at least
+       8 of its cycles (Interface, Resets), so what the clear passes on,
+       ``vid_data`` included, need only settle within those cycles
+     - crossings check, scheme ``reset`` for the three bits
 
 Every maximum delay is set with ``-ignore_clock_latency``, so it bounds the
 wire and logic between the two registers and not the trees.
@@ -270,7 +319,17 @@ than the SDC comment, which names only the synchronizers: a transfer that
 overlaps ``rst_n`` is ignored as a whole (Specification, Clocks and resets),
 so the removal of ``rst_n`` against ``spi_sclk`` needs no check. The release
 of the SPI framing flag by ``spi_cs_n`` is timed as a recovery check against
-``spi_sclk`` through the 50 ns input delay.
+``spi_sclk`` through the 50 ns input delay. The rise of ``spi_cs_n`` may come
+0 ns after the last rising edge, and its clear of the framing flag then races
+that edge to the registers that the edge loads, the write toggle, address and
+data at the 40th edge among them. No exception covers that race, so it is
+timed as hold from the 0 ns minimum through the clear arc.
+
+The path reset bits clear the filter, the FIFO read side and the tag flops of
+their path through the core-domain synchronizers, while the merge and the
+register block, cleared by ``rst_n`` alone, sample those flops at the next
+core edge. No exception covers these paths either, so they are timed as
+single-cycle ``core_clk`` paths for setup and hold.
 
 In run route-1 the ``sdc``, ``constrained``, ``exceptions`` and ``equiv``
 checks passed with the ``func`` and ``shift`` files as they stand. The
@@ -281,11 +340,14 @@ check passed 16 of 16 once the SPI read address had its own entry (scheme
 Scan modes
 ----------
 
-``shift`` and ``capture`` have case analysis only. They have no maximum
-delay, false path, multicycle path or clock group. In ``capture`` the paths
-between the functional domains, the Gray pointers among them, are therefore
-timed for setup and hold as the capture edge sees them (Specification,
-Test). The reasons are the comments above each command in the mode's file.
+``shift`` has case analysis only, and ``capture`` has one setup false path
+besides (C3). Neither has a maximum delay, multicycle path or clock group. In
+``capture`` the paths between the functional domains, the Gray pointers among
+them, are therefore timed for setup and hold as the capture edge sees them
+(Specification, Test). The reasons are the comments above each command in the
+mode's file. Both modes time the clear and preset arcs as ``func`` does, so in
+``capture`` the paths by which ``rst_n`` clears the registers are held to the
+tester's budget like its other paths.
 
 .. list-table::
    :header-rows: 1
@@ -323,6 +385,15 @@ Test). The reasons are the comments above each command in the mode's file.
      - ``set_case_analysis 0`` on ``scan_en``
      - every scan flop takes D on the capture edge
      - nothing at present (see below)
+   * - C3
+     - ``capture``
+     - ``set_false_path -setup`` from ``rst_n`` through every register
+       output to the outputs
+     - the tester strobes no output in a capture cycle in which it asserts
+       ``rst_n``, because the clears reach the scan outputs through the video
+       delay cells and the pads, later than the output budget allows once
+       ``rst_n`` carries the delay that its release needs for hold
+     - a rule for the capture patterns, which do not exist yet
 
 The shift simulation drives S1 to S3 as stimulus and asserts nothing about
 the pins themselves. A domain left on its own clock, a flop not held on its
@@ -345,6 +416,11 @@ a minimum input delay of 0 ns against ``core_clk`` (``-add_delay``) on the
 eight scan inputs, for hold repair at the chain heads, and the exceptions
 below. Their reasons are the comments above each command in that file.
 Sign-off does not read this file.
+
+Every flow session times the clear arcs as well. The stages read the SDC
+that ``write_sdc`` saved after synthesis, which keeps every constraint but
+not the setting, so ``flow/layer_rc.tcl``, which every session loads, sets it
+again.
 
 .. list-table::
    :header-rows: 1
@@ -385,6 +461,20 @@ Sign-off does not read this file.
        fast corner's in setup checks, so hold repair would add about 2 ns
        ahead of the delay cells and break setup at the slow corner
      - no proof or assertion (see below)
+   * - L6
+     - ``set_false_path`` from ``test_mode`` through every register output
+     - ``test_mode`` is a constant in use, and its switch of the reset
+       synchronizers to the pin reset never clears a register while the chip
+       runs
+     - F1, S1 and C1, which hold ``test_mode`` constant in every signed-off
+       mode
+   * - L7
+     - ``set_false_path -setup`` from the path reset bits through the reset
+       synchronizers' outputs to the receive and pixel registers
+     - the bits are gated off while ``test_mode`` is 1, so their clears never
+       reach these registers while they run on ``core_clk``, and on their own
+       clocks the registers are in reset or under F16
+     - F16 in ``func``
 
 L5 lies inside one clock, since ``vid_clk`` is generated from ``pix_clk``.
 It holds no proof or assertion. The hold it removes is checked only by
@@ -407,6 +497,17 @@ Exceptions inside one clock
        them
      - sign-off's ``equiv`` check with ``[[inserted]]`` holding ``scan_en``
        and ``test_mode`` at 0, passed in run route-1
+   * - F12
+     - ``spi_cs_n`` to ``spi_miso`` through the framing flag's clear, both
+       on ``spi_sclk``
+     - the bench's assertions on ``spi_sclk`` and ``spi_miso`` while
+       ``spi_cs_n`` is high (see F12 above)
+   * - F13
+     - the chain link after the SPI framing flag, from ``spi_cs_n``
+     - as F11
+   * - F15
+     - each reset synchronizer's last stage, falling at its own clock's edge
+     - ``make reset-sync-proof`` (see F15 above)
    * - S1, S2, S3
      - every path in ``shift``
      - the shift simulation by ``scripts/scan_shift.sh`` on the final
@@ -414,10 +515,14 @@ Exceptions inside one clock
    * - C1, C2
      - every path in ``capture``
      - none
+   * - C3
+     - ``rst_n``'s clears to the outputs in ``capture``
+     - none
    * - L5
      - ``pix_clk`` to ``vid_clk`` at the video outputs, flow only
      - none
 
-F3 to F10 lie between clocks or start or end at a port without a clock, and
-the crossings check holds their structure. F1 and F2 fix the mode, and L1 to
-L4 lie between clocks.
+F3 to F10, F14 and F16 lie between clocks or start or end at a port without
+a clock, and the crossings check holds their structure. F1 and F2 fix the
+mode, L1 to L4 lie between clocks, and L6 and L7 cover paths that the
+signed-off modes time themselves or never see.

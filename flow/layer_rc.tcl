@@ -46,3 +46,8 @@ foreach corner [sta::scenes] {
   set_wire_rc -corner $corner -signal -resistance 1.07E-03 -capacitance [expr { 2.27E-04 * $scale }]
   set_wire_rc -corner $corner -clock -resistance 1.08E-03 -capacitance [expr { 2.47E-04 * $scale }]
 }
+
+# Every session loads this file, so the clear and preset arcs are timed here
+# too: the SDC that the flow's stages save keeps the constraints but drops the
+# setting that the mode files make.
+set ::sta_preset_clear_arcs_enabled 1

@@ -467,6 +467,12 @@ module oystercatcher_tb;
     end
   endtask
 
+  // the master never clocks while deselected, so it never samples the fall of
+  // spi_miso that the rise of spi_cs_n causes
+  always @(posedge spi_sclk) begin
+    if (spi_cs_n) fail("rising edge of spi_sclk while spi_cs_n is high");
+  end
+
   task automatic spi_transfer(input int nbits, input logic [127:0] out_bits, input longint tail,
                               input bit is_read, output logic [31:0] data);
     longint last_rise;
