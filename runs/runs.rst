@@ -453,3 +453,15 @@ macros.
      - not run
      - strip 49.3%, floorplan check passes
      - `link-2 <link-2.rst>`_
+   * - sdc-1
+     - 087e1f9, with the clear arcs timed and the mode-0 ``spi_mosi``
+       budget (9ebd433)
+     - tree stage, placement parasitics, own sessions one corner at a time
+     - -6.589 (func, slow, path resets through the clears); -4.285 after
+       the tree stage's repair
+     - not read
+     - +0.327 (fast, ``spi_cs_n`` through the framing flag's clear)
+     - not read
+     - not run
+     - 621 buffers more in the tree stage's repair
+     - `sdc-1 <sdc-1.rst>`_
