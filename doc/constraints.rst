@@ -325,11 +325,11 @@ that edge to the registers that the edge loads, the write toggle, address and
 data at the 40th edge among them. No exception covers that race, so it is
 timed as hold from the 0 ns minimum through the clear arc.
 
-The path reset bits clear the filter, the FIFO read side and the tag flops of
-their path through the core-domain synchronizers, while the merge and the
-register block, cleared by ``rst_n`` alone, sample those flops at the next
-core edge. No exception covers these paths either, so they are timed as
-single-cycle ``core_clk`` paths for setup and hold.
+In the core the path reset bits act as synchronous clears, so the path from a
+bit through the core synchronizer's clear arc and the path's reset tree ends
+at the D pins of the filter, FIFO read side, tag, depacketizer and line-buffer
+flops, and the merge and the register block read those flops through
+ordinary single-cycle ``core_clk`` paths. No exception covers these paths.
 
 In run route-1 the ``sdc``, ``constrained``, ``exceptions`` and ``equiv``
 checks passed with the ``func`` and ``shift`` files as they stand. The

@@ -800,8 +800,10 @@ Resets
 ``rst_n`` is applied at once and released by a synchronizer in each clock
 domain, so the logic of each domain leaves reset within 3 cycles of its own
 clock after ``rst_n`` rises. Register-controlled resets act likewise on the
-domains they clear. No port accepts a transfer while the logic behind it is in
-reset:
+receive and pixel domains. In the core they act synchronously, so the logic
+that a reset bit clears there is cleared at the first core edge after the bit
+is set, and is released as it would be by ``rst_n``. No port accepts a transfer while
+the logic behind it is in reset:
 
 - A packet whose first beat arrives while its path is in reset, or within 3
   receive clock cycles after ``rst_n`` rises or 40 core cycles after the write
@@ -849,7 +851,9 @@ Order of simultaneous requests
        cycle
      - the bit stays set
    * - SPI write to ``CONTROL`` and traffic
-     - the new value acts from the core cycle after the write arrives
+     - the new value acts from the core cycle after the write arrives, and a
+       reset bit that is set clears the core logic of its path at the end of
+       that cycle
    * - path reset and a packet in play from that path
      - the packet is played to its end
    * - frame register load and a packet's stale check in one cycle

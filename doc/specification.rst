@@ -112,6 +112,17 @@ bit where one applies. The register bits are core flops, so the synchronizer
 also times their release. In test mode the synchronizers pass ``rst_n``
 straight through.
 
+In the core domain the output of a path's synchronizer is a synchronous clear.
+Each flop that a path reset clears keeps ``rst_n`` (through the core's own
+synchronizer) as its asynchronous clear and takes the path reset at a
+``core_clk`` edge, so it is cleared one core cycle after the reset bit is set.
+The merge and the register block, which only ``rst_n`` clears, then read the
+cleared state through ordinary single-cycle paths rather than through clear
+arcs. The core-side synchronizers of the FIFO write pointer, the raster's
+released count and the raster's events are cleared by ``rst_n`` alone, since
+their sources return to 0 in the path's receive or pixel reset, and the
+register block ignores the raster's events while ``video_reset`` is applied.
+
 The SPI slave has no reset synchronizer, because ``spi_sclk`` runs only
 during a transfer. A single framing flag is cleared asynchronously while
 ``rst_n`` is low or ``spi_cs_n`` is high, and its release is timed as a
@@ -302,7 +313,8 @@ the filter also waits for window grants, and the cut covers that case.
 
 ``oc_async_fifo`` (``WIDTH``, ``DEPTH`` = 8): ``wr_clk``, ``wr_rst_n``,
 ``wr_valid``, ``wr_data``, ``wr_full``, ``wr_almost_full``; ``rd_clk``,
-``rd_rst_n``, ``rd_valid`` (not empty), ``rd_data`` (head word), ``rd_pop``.
+``rd_rst_n``, ``rd_path_rst_n`` (synchronous clear of the read side),
+``rd_valid`` (not empty), ``rd_data`` (head word), ``rd_pop``.
 The head word sits in a register that ``rd_pop`` loads from the store, so
 ``rd_valid`` and ``rd_data`` come from flops and the FIFO holds up to nine
 words. ``wr_almost_full`` is 1 while the write side counts ``DEPTH`` - 1 or
@@ -317,9 +329,9 @@ lags, so it never shows fewer words than the store holds.
    * - Signals
      - Dir
      - Meaning
-   * - ``clk``, ``rst_n``
+   * - ``clk``, ``rst_n``, ``path_rst_n``
      - in
-     - core clock, path reset
+     - core clock, chip reset, path reset (synchronous)
    * - ``in_valid``, ``in_word``, ``in_pop``
      - in, in, out
      - FIFO read side
@@ -368,7 +380,7 @@ is counted in ``DUPLICATE`` when it lies 1 to ``SLOTS`` behind and
 ``LATE`` otherwise.
 
 ``oc_window`` (core): ``clk``, ``rst_n`` (chip reset, read pipeline),
-``path_rst_n`` (tags and write side); the filter's write port and tag write;
+``path_rst_n`` (synchronous clear of the tags and age scan); the filter's write port and tag write;
 ``tags``, ``slot_free`` and ``aged[SLOTS-1:0]`` out; ``loss_timeout[23:0]``
 and ``now`` in; ``rd_req``, ``rd_slot``, ``rd_word`` in and ``rd_valid``,
 ``rd_data[63:0]`` out; the mask ``free[SLOTS-1:0]`` in from the merge;

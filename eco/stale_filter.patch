@@ -1,6 +1,6 @@
 --- a/rtl/oc_core.sv
 +++ b/rtl/oc_core.sv
-@@ -224,6 +224,13 @@
+@@ -227,6 +227,13 @@
    logic             ev_drain_cycle;
    logic             ev_drain_word;
  
@@ -14,17 +14,17 @@
    // video
    line_t            lb_query_line;
    logic             lb_query_two;
-@@ -294,6 +301,9 @@
+@@ -298,6 +305,9 @@
    oc_rx_filter u_filter_a (
      .clk             (core_clk),
      .tag_hold        (tag_hold),
 +    .frame_load      (frame_load),
 +    .frame_timestamp (frame_timestamp),
 +    .frame_clear     (frame_clear),
-     .rst_n           (rxa_core_rst_n),
+     .rst_n           (core_rst_n),
+     .path_rst_n      (rxa_core_rst_n),
      .in_valid        (fifo_valid_a),
-     .in_word         (fifo_word_a),
-@@ -328,6 +338,7 @@
+@@ -333,6 +343,7 @@
      .ev_overwrite    (filter_events_a[5]),
      .ev_duplicate    (filter_events_a[6]),
      .ev_late         (filter_events_a[7]),
@@ -32,17 +32,17 @@
      .ev_overflow     (overflow_a)
    );
  
-@@ -389,6 +400,9 @@
+@@ -395,6 +406,9 @@
    oc_rx_filter u_filter_b (
      .clk             (core_clk),
      .tag_hold        (tag_hold),
 +    .frame_load      (frame_load),
 +    .frame_timestamp (frame_timestamp),
 +    .frame_clear     (frame_clear),
-     .rst_n           (rxb_core_rst_n),
+     .rst_n           (core_rst_n),
+     .path_rst_n      (rxb_core_rst_n),
      .in_valid        (fifo_valid_b),
-     .in_word         (fifo_word_b),
-@@ -423,6 +437,7 @@
+@@ -430,6 +444,7 @@
      .ev_overwrite    (filter_events_b[5]),
      .ev_duplicate    (filter_events_b[6]),
      .ev_late         (filter_events_b[7]),
@@ -50,7 +50,7 @@
      .ev_overflow     (overflow_b)
    );
  
-@@ -495,6 +510,9 @@
+@@ -502,6 +517,9 @@
      .lb_room          (lb_room),
      .play_head        (play_head),
      .play_word        (play_word),
@@ -60,7 +60,7 @@
      .ev_lost          (ev_lost),
      .ev_discontinuity (ev_discontinuity),
      .ev_played_a      (ev_played_a),
-@@ -623,6 +641,28 @@
+@@ -632,6 +650,28 @@
      end
    end
  
@@ -89,7 +89,7 @@
    // spi and registers
    // chip select is held active in test mode, to keep the framing flops out of
    // reset and in their chains while they shift
-@@ -687,6 +727,8 @@
+@@ -696,6 +736,8 @@
      .filter_events_b    (filter_events_b),
      .overflow_a         (overflow_a),
      .overflow_b         (overflow_b),
@@ -184,7 +184,7 @@
  
    logic [6:0]          control;
    logic [6:0]          irq_enable;
-@@ -247,6 +254,8 @@
+@@ -250,6 +257,8 @@
      count_first[DRAIN_CYCLES] = ev_drain_cycle;
      count_first[OVERFLOW_A] = overflow_a != '0;
      count_first[OVERFLOW_B] = overflow_b != '0;
@@ -193,7 +193,7 @@
      count_second[DUPLICATE_A] = ev_duplicate_a;
      count_second[DUPLICATE_B] = ev_duplicate_b;
    end
-@@ -285,7 +294,7 @@
+@@ -288,7 +297,7 @@
  
      // The sums come from the counter alone, and the gate opens only for an
      // event or a clear, so the counter needs no path that holds its value.
@@ -202,7 +202,7 @@
        assign next = value + 32'(overflow_due[i - OVERFLOW_A]);
      end else begin : g_step
        logic [31:0] plus_one;
-@@ -475,13 +484,31 @@
+@@ -478,13 +487,31 @@
      endcase
    end
  
@@ -237,7 +237,7 @@
    oc_clock_gate u_rd_data_gate (
      .clk         (clk),
      .enable      (read),
-@@ -493,7 +520,7 @@
+@@ -496,7 +523,7 @@
      if (!rst_n) begin
        rd_data_q <= '0;
      end else begin
@@ -248,7 +248,7 @@
  
 --- a/rtl/oc_rx_filter.sv
 +++ b/rtl/oc_rx_filter.sv
-@@ -20,6 +20,10 @@
+@@ -21,6 +21,10 @@
    input  stamp_t               now,
    input  logic                 tag_hold,
  
@@ -259,7 +259,7 @@
    input  logic                 other_active,
    output logic                 active,
    output logic                 restart,
-@@ -48,6 +52,7 @@
+@@ -49,6 +53,7 @@
    output logic                 ev_overwrite,
    output logic                 ev_duplicate,
    output logic                 ev_late,
@@ -267,7 +267,7 @@
    output logic [DROP_BITS-1:0] ev_overflow
  );
  
-@@ -438,6 +443,34 @@
+@@ -459,6 +464,36 @@
      end
    end
  
@@ -282,6 +282,8 @@
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
++      frame_known <= 1'b0;
++    end else if (!path_rst_n) begin
 +      frame_known <= 1'b0;
 +    end else if (frame_clear) begin
 +      frame_known <= 1'b0;
@@ -302,7 +304,7 @@
    // classification
    seq_t                     distance;
    logic                     in_range;
-@@ -447,11 +480,13 @@
+@@ -468,11 +503,13 @@
    logic                     snap_history;
    logic                     snap_holds;
    logic                     snap_run;
@@ -316,7 +318,7 @@
    logic                     restart_armed;
    logic [2:0]               run_count;
    logic [2:0]               run_next;
-@@ -472,19 +507,20 @@
+@@ -493,19 +530,20 @@
        snap_history <= history_q;
        snap_holds <= tag_seq_q == seq[31:SLOT_BITS];
        snap_run <= seq == run_last + 32'd1;
@@ -339,7 +341,7 @@
  
    // A restarting packet whose slot is held writes nothing until its restart has
    // freed the windows, and is then judged again, so that only the slot of a packet
-@@ -492,31 +528,74 @@
+@@ -513,40 +551,85 @@
    // waits for their checks.
    assign decide_defer = !pt_bad && !ssrc_bad && !snap_free && decide_restart;
  
@@ -389,6 +391,15 @@
        class_accept <= 1'b0;
        class_duplicate <= 1'b0;
        class_overwrite <= 1'b0;
+-      class_out <= 1'b0;
+-      class_range <= 1'b0;
+-      restart_armed <= 1'b0;
+       writing <= 1'b0;
+-      write_deferred <= 1'b0;
+     end else if (!path_rst_n) begin
+       class_accept <= 1'b0;
+       class_duplicate <= 1'b0;
+       class_overwrite <= 1'b0;
 +      writing <= 1'b0;
 +    end else begin
 +      class_accept <= decision_kept[0] && !decide_drop;
@@ -402,6 +413,12 @@
 +    if (!rst_n) begin
        class_out <= 1'b0;
        class_range <= 1'b0;
++      class_stale <= 1'b0;
++      restart_armed <= 1'b0;
++      write_deferred <= 1'b0;
++    end else if (!path_rst_n) begin
++      class_out <= 1'b0;
++      class_range <= 1'b0;
 +      class_stale <= 1'b0;
        restart_armed <= 1'b0;
 -      writing <= 1'b0;
@@ -425,7 +442,7 @@
      end
    end
  
-@@ -594,6 +673,7 @@
+@@ -631,6 +714,7 @@
    logic       final_overwrite;
    logic       final_duplicate;
    logic       final_late;
@@ -433,7 +450,7 @@
    logic       final_accept;
    logic       final_range;
    logic [14:0] bytes_held;
-@@ -612,6 +692,28 @@
+@@ -649,6 +733,30 @@
      end
    end
  
@@ -454,6 +471,8 @@
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      final_late <= 1'b0;
++    end else if (!path_rst_n) begin
++      final_late <= 1'b0;
 +    end else begin
 +      final_late <= final_late_kept && !(state == CLOSE && close_ready && class_stale);
 +    end
@@ -462,7 +481,16 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        final_pt <= 1'b0;
-@@ -620,7 +722,7 @@
+@@ -657,7 +765,7 @@
+       final_oversize <= 1'b0;
+       final_overwrite <= 1'b0;
+       final_duplicate <= 1'b0;
+-      final_late <= 1'b0;
++      final_stale <= 1'b0;
+       final_accept <= 1'b0;
+       final_range <= 1'b0;
+     end else if (!path_rst_n) begin
+@@ -667,7 +775,7 @@
        final_oversize <= 1'b0;
        final_overwrite <= 1'b0;
        final_duplicate <= 1'b0;
@@ -471,7 +499,7 @@
        final_accept <= 1'b0;
        final_range <= 1'b0;
      end else if (state == CLOSE && close_ready) begin
-@@ -630,7 +732,7 @@
+@@ -677,7 +785,7 @@
        final_oversize <= header_good && !size_bad && oversize;
        final_overwrite <= header_good && !size_bad && !oversize && class_overwrite;
        final_duplicate <= header_good && !size_bad && !oversize && class_duplicate;
@@ -480,7 +508,15 @@
        final_accept <= header_good && !size_bad && !oversize && class_accept;
        final_range <= header_good && !size_bad && !oversize && class_range;
      end
-@@ -680,6 +782,7 @@
+@@ -727,6 +835,7 @@
+       ev_overwrite <= 1'b0;
+       ev_duplicate <= 1'b0;
+       ev_late <= 1'b0;
++      ev_stale <= 1'b0;
+     end else if (!path_rst_n) begin
+       tag_ready <= 1'b0;
+       packet_done <= 1'b0;
+@@ -738,6 +847,7 @@
        ev_overwrite <= 1'b0;
        ev_duplicate <= 1'b0;
        ev_late <= 1'b0;
@@ -488,7 +524,7 @@
      end else begin
        tag_ready <= finish && final_accept && !drop_now && keep;
        packet_done <= report;
-@@ -691,6 +794,7 @@
+@@ -749,6 +859,7 @@
        ev_overwrite <= report && final_overwrite;
        ev_duplicate <= report && (final_duplicate || (final_accept && !drop_now && !keep && copy_played));
        ev_late <= report && (final_late || (final_accept && !drop_now && !keep && !copy_played));
@@ -496,7 +532,7 @@
      end
    end
  
-@@ -726,98 +830,111 @@
+@@ -786,98 +897,111 @@
    assign tag.two_rows = two_rows;
  
    // sequencing
@@ -633,7 +669,7 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        state <= IDLE;
-@@ -847,6 +964,12 @@
+@@ -912,6 +1036,12 @@
  
        if (tag_wr) begin
          assert (word_count >= COUNT_BITS'(4) && word_count <= COUNT_BITS'(SLOT_WORDS));
@@ -666,7 +702,7 @@
      if (address >= 8'h10 && address <= 8'h19) return {counters[address - 8'h10], "_A"};
      if (address >= 8'h20 && address <= 8'h29) return {counters[address - 8'h20], "_B"};
      if (names.exists(address)) return names[address];
-@@ -511,8 +513,8 @@
+@@ -517,8 +519,8 @@
    logic [31:0] counter_held [int];
  
    function automatic bit is_counter(int address);
@@ -677,7 +713,7 @@
    endfunction
  
    task automatic forget_count(int address);
-@@ -1183,6 +1185,8 @@
+@@ -1189,6 +1191,8 @@
      .filter_events_b    ('0),
      .overflow_a         ('0),
      .overflow_b         ('0),

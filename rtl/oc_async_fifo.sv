@@ -10,6 +10,7 @@ module oc_async_fifo #(
   output logic             wr_almost_full,
   input  logic             rd_clk,
   input  logic             rd_rst_n,
+  input  logic             rd_path_rst_n,
   output logic             rd_valid,
   output logic [WIDTH-1:0] rd_data,
   input  logic             rd_pop
@@ -87,6 +88,10 @@ module oc_async_fifo #(
       rd_binary <= '0;
       rd_gray <= '0;
       head_valid <= 1'b0;
+    end else if (!rd_path_rst_n) begin
+      rd_binary <= '0;
+      rd_gray <= '0;
+      head_valid <= 1'b0;
     end else begin
       rd_binary <= rd_binary_next;
       rd_gray <= rd_binary_next ^ (rd_binary_next >> 1);
@@ -107,6 +112,9 @@ module oc_async_fifo #(
   assign rd_valid = head_valid;
   assign rd_data = head;
 
+  // Only rst_n clears the copy, because the path reset clears the read side
+  // synchronously. The write side holds its pointer at 0 through a path reset,
+  // so the copy is 0 again long before the read side is released.
   oc_sync #(
     .WIDTH (ADDR_BITS + 1)
   ) u_wr_gray_sync (

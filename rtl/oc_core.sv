@@ -68,6 +68,9 @@ module oc_core
   // resets
   // the register bits are scan flops and are kept off the resets in test mode,
   // which leaves every reset with the rst_n pin while the chains shift
+  // In the core the path resets are synchronous clears beside core_rst_n. The
+  // merge and the registers, which only rst_n clears, read the path flops in
+  // the next cycle, so a clear arc would put the reset tree in that cycle too.
   logic rxa_reset;
   logic rxb_reset;
   logic video_reset;
@@ -283,7 +286,8 @@ module oc_core
     .wr_full        (fifo_full_a),
     .wr_almost_full (fifo_almost_full_a),
     .rd_clk         (core_clk),
-    .rd_rst_n       (rxa_core_rst_n),
+    .rd_rst_n       (core_rst_n),
+    .rd_path_rst_n  (rxa_core_rst_n),
     .rd_valid       (fifo_valid_a),
     .rd_data        (fifo_word_a),
     .rd_pop         (fifo_pop_a)
@@ -294,7 +298,8 @@ module oc_core
   oc_rx_filter u_filter_a (
     .clk             (core_clk),
     .tag_hold        (tag_hold),
-    .rst_n           (rxa_core_rst_n),
+    .rst_n           (core_rst_n),
+    .path_rst_n      (rxa_core_rst_n),
     .in_valid        (fifo_valid_a),
     .in_word         (fifo_word_a),
     .in_pop          (fifo_pop_a),
@@ -380,7 +385,8 @@ module oc_core
     .wr_full        (fifo_full_b),
     .wr_almost_full (fifo_almost_full_b),
     .rd_clk         (core_clk),
-    .rd_rst_n       (rxb_core_rst_n),
+    .rd_rst_n       (core_rst_n),
+    .rd_path_rst_n  (rxb_core_rst_n),
     .rd_valid       (fifo_valid_b),
     .rd_data        (fifo_word_b),
     .rd_pop         (fifo_pop_b)
@@ -389,7 +395,8 @@ module oc_core
   oc_rx_filter u_filter_b (
     .clk             (core_clk),
     .tag_hold        (tag_hold),
-    .rst_n           (rxb_core_rst_n),
+    .rst_n           (core_rst_n),
+    .path_rst_n      (rxb_core_rst_n),
     .in_valid        (fifo_valid_b),
     .in_word         (fifo_word_b),
     .in_pop          (fifo_pop_b),
@@ -510,7 +517,8 @@ module oc_core
   // video
   oc_depacketizer u_depacketizer (
     .clk         (core_clk),
-    .rst_n       (video_core_rst_n),
+    .rst_n       (core_rst_n),
+    .path_rst_n  (video_core_rst_n),
     .scan_en     (scan_en),
     .format      (format),
     .play_head   (play_head),
@@ -533,7 +541,8 @@ module oc_core
 
   oc_line_buffer u_line_buffer (
     .clk           (core_clk),
-    .rst_n         (video_core_rst_n),
+    .rst_n         (core_rst_n),
+    .path_rst_n    (video_core_rst_n),
     .scan_en       (scan_en),
     .lb_query_line (lb_query_line),
     .lb_query_two  (lb_query_two),

@@ -3,6 +3,7 @@ module oc_depacketizer
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  path_rst_n,
   input  logic                  scan_en,
   input  logic [1:0]            format,
 
@@ -141,6 +142,8 @@ module oc_depacketizer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      record_valid <= 1'b0;
+    end else if (!path_rst_n) begin
       record_valid <= 1'b0;
     end else begin
       record_valid <= alloc_valid;
@@ -595,6 +598,10 @@ module oc_depacketizer
       wr_pixels <= '0;
       wr_done <= 2'd0;
       open <= 1'b0;
+    end else if (!path_rst_n) begin
+      wr_pixels <= '0;
+      wr_done <= 2'd0;
+      open <= 1'b0;
     end else begin
       wr_pixels <= d_pixels;
       wr_done <= {done_prev && done_row, done_prev ^ done_row};
@@ -607,6 +614,11 @@ module oc_depacketizer
   // stays off the control logic.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      active <= 1'b0;
+      phase <= 3'd0;
+      phase_hot <= 5'b00001;
+      due <= 1'b1;
+    end else if (!path_rst_n) begin
       active <= 1'b0;
       phase <= 3'd0;
       phase_hot <= 5'b00001;

@@ -3,6 +3,7 @@ module oc_line_buffer
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             path_rst_n,
   input  logic             scan_en,
 
   input  line_t            lb_query_line,
@@ -53,6 +54,8 @@ module oc_line_buffer
   endfunction
 
   // releases seen by the core
+  // Only rst_n clears the synchronizer. The raster holds its count at 0 through
+  // a video reset, which outlasts the two stages.
   logic [2:0] released_sync;
   logic [2:0] released_seen;
   logic       release_step;
@@ -70,6 +73,8 @@ module oc_line_buffer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      released_seen <= 3'd0;
+    end else if (!path_rst_n) begin
       released_seen <= 3'd0;
     end else if (release_step) begin
       released_seen <= johnson_step(released_seen);
@@ -120,6 +125,10 @@ module oc_line_buffer
       ready <= 1'b0;
       used <= 2'd0;
       next_slot <= 2'd0;
+    end else if (!path_rst_n) begin
+      ready <= 1'b0;
+      used <= 2'd0;
+      next_slot <= 2'd0;
     end else begin
       ready <= 1'b1;
       used <= lb_alloc ? used_taken : used_kept;
@@ -146,6 +155,11 @@ module oc_line_buffer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      queued <= 2'd0;
+      grant_head <= 1'b0;
+      grant_tail <= 1'b0;
+      granted <= 1'b0;
+    end else if (!path_rst_n) begin
       queued <= 2'd0;
       grant_head <= 1'b0;
       grant_tail <= 1'b0;
@@ -213,6 +227,9 @@ module oc_line_buffer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      pending <= 2'd0;
+      completed <= 3'd0;
+    end else if (!path_rst_n) begin
       pending <= 2'd0;
       completed <= 3'd0;
     end else begin
@@ -285,6 +302,11 @@ module oc_line_buffer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      even_lo_men <= 1'b0;
+      even_hi_men <= 1'b0;
+      odd_lo_men <= 1'b0;
+      odd_hi_men <= 1'b0;
+    end else if (!path_rst_n) begin
       even_lo_men <= 1'b0;
       even_hi_men <= 1'b0;
       odd_lo_men <= 1'b0;

@@ -211,26 +211,29 @@ module oc_regs
   assign read_address = spi_rd_addr | {7{overlap}};
 
   // raster events
-  // held in the video reset too, because the raster's toggles return to 0
-  // when video_reset is applied and that return is no event
+  // The raster's toggles return to 0 when video_reset is applied, and that
+  // return is no event, so the events are masked through the video reset. Only
+  // rst_n clears the synchronizer, whose stages are 0 again before the mask lifts.
   oc_sync #(
     .WIDTH (6)
   ) u_raster_sync (
     .clk   (clk),
-    .rst_n (video_rst_n),
+    .rst_n (rst_n),
     .d     ({running, ev_line_discarded, ev_line_blank, ev_pulse_missing, ev_pulse_late, ev_pulse_early}),
     .q     ({running_sync, raster_sync})
   );
 
-  always_ff @(posedge clk or negedge video_rst_n) begin
-    if (!video_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      raster_seen <= '0;
+    end else if (!video_rst_n) begin
       raster_seen <= '0;
     end else begin
       raster_seen <= raster_sync;
     end
   end
 
-  assign raster_event = raster_sync ^ raster_seen;
+  assign raster_event = (raster_sync ^ raster_seen) & {5{video_rst_n}};
 
   // counter events
   always_comb begin

@@ -3,6 +3,7 @@ module oc_rx_filter
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 path_rst_n,
 
   input  logic                 in_valid,
   input  rx_word_t             in_word,
@@ -107,6 +108,10 @@ module oc_rx_filter
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      synced_q <= 1'b0;
+      flush_q <= 1'b0;
+      other_active_q <= 1'b0;
+    end else if (!path_rst_n) begin
       synced_q <= 1'b0;
       flush_q <= 1'b0;
       other_active_q <= 1'b0;
@@ -230,6 +235,9 @@ module oc_rx_filter
     if (!rst_n) begin
       wr_req <= 1'b0;
       spare_valid <= 1'b0;
+    end else if (!path_rst_n) begin
+      wr_req <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
       if (out_free) begin
         wr_req <= spare_valid || push;
@@ -318,6 +326,8 @@ module oc_rx_filter
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ev_overflow <= '0;
+    end else if (!path_rst_n) begin
+      ev_overflow <= '0;
     end else if (pop_word0) begin
       ev_overflow <= in_word.dropped;
     end else begin
@@ -367,6 +377,8 @@ module oc_rx_filter
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_offset <= 1'b0;
+    end else if (!path_rst_n) begin
+      check_offset <= 1'b0;
     end else begin
       check_offset <= pop_word2;
     end
@@ -374,6 +386,10 @@ module oc_rx_filter
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      pt_bad <= 1'b0;
+      ssrc_bad <= 1'b0;
+      header_bad <= 1'b0;
+    end else if (!path_rst_n) begin
       pt_bad <= 1'b0;
       ssrc_bad <= 1'b0;
       header_bad <= 1'b0;
@@ -413,6 +429,8 @@ module oc_rx_filter
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cut <= 1'b0;
+    end else if (!path_rst_n) begin
+      cut <= 1'b0;
     end else if (truncated) begin
       cut <= in_word.cut;
     end else if (pop_word0) begin
@@ -423,6 +441,9 @@ module oc_rx_filter
   // word count, with the slot limit kept as a flag to keep the compare off the pop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      word_count <= '0;
+      slot_full <= 1'b0;
+    end else if (!path_rst_n) begin
       word_count <= '0;
       slot_full <= 1'b0;
     end else begin
@@ -502,6 +523,15 @@ module oc_rx_filter
       restart_armed <= 1'b0;
       writing <= 1'b0;
       write_deferred <= 1'b0;
+    end else if (!path_rst_n) begin
+      class_accept <= 1'b0;
+      class_duplicate <= 1'b0;
+      class_overwrite <= 1'b0;
+      class_out <= 1'b0;
+      class_range <= 1'b0;
+      restart_armed <= 1'b0;
+      writing <= 1'b0;
+      write_deferred <= 1'b0;
     end else if (state == DECIDE) begin
       class_accept <= snap_free && (!snap_synced || in_range || decide_restart);
       class_duplicate <= !snap_free && snap_holds && (!snap_synced || in_range) || snap_synced && behind && snap_history;
@@ -529,6 +559,8 @@ module oc_rx_filter
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       commit <= 1'b0;
+    end else if (!path_rst_n) begin
+      commit <= 1'b0;
     end else begin
       commit <= pop_word3;
     end
@@ -543,6 +575,8 @@ module oc_rx_filter
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      run_count <= 3'd0;
+    end else if (!path_rst_n) begin
       run_count <= 3'd0;
     end else if (commit && header_good) begin
       if (class_out && !restart_now) begin
@@ -562,6 +596,9 @@ module oc_rx_filter
   // the first flush after a restart is the one this packet asked for
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      restart_pending <= 1'b0;
+      flush_drop <= 1'b0;
+    end else if (!path_rst_n) begin
       restart_pending <= 1'b0;
       flush_drop <= 1'b0;
     end else begin
@@ -614,6 +651,16 @@ module oc_rx_filter
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      final_pt <= 1'b0;
+      final_ssrc <= 1'b0;
+      final_header <= 1'b0;
+      final_oversize <= 1'b0;
+      final_overwrite <= 1'b0;
+      final_duplicate <= 1'b0;
+      final_late <= 1'b0;
+      final_accept <= 1'b0;
+      final_range <= 1'b0;
+    end else if (!path_rst_n) begin
       final_pt <= 1'b0;
       final_ssrc <= 1'b0;
       final_header <= 1'b0;
@@ -680,6 +727,17 @@ module oc_rx_filter
       ev_overwrite <= 1'b0;
       ev_duplicate <= 1'b0;
       ev_late <= 1'b0;
+    end else if (!path_rst_n) begin
+      tag_ready <= 1'b0;
+      packet_done <= 1'b0;
+      range_done <= 1'b0;
+      ev_pt_error <= 1'b0;
+      ev_ssrc_error <= 1'b0;
+      ev_header_error <= 1'b0;
+      ev_oversize <= 1'b0;
+      ev_overwrite <= 1'b0;
+      ev_duplicate <= 1'b0;
+      ev_late <= 1'b0;
     end else begin
       tag_ready <= finish && final_accept && !drop_now && keep;
       packet_done <= report;
@@ -707,6 +765,8 @@ module oc_rx_filter
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      active_timer <= '0;
+    end else if (!path_rst_n) begin
       active_timer <= '0;
     end else if (range_done || restart_now) begin
       active_timer <= TIMER_BITS'(ACTIVE_CYCLES);
@@ -820,6 +880,11 @@ module oc_rx_filter
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      state <= IDLE;
+      at_idle <= 1'b1;
+      at_header <= 1'b0;
+      at_body <= 1'b0;
+    end else if (!path_rst_n) begin
       state <= IDLE;
       at_idle <= 1'b1;
       at_header <= 1'b0;

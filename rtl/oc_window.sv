@@ -196,8 +196,10 @@ module oc_window
     tag_t view;
 
     // a free always names an older tag, so a tag written in the same cycle stays
-    always_ff @(posedge clk or negedge path_rst_n) begin
-      if (!path_rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tag_valid[s] <= 1'b0;
+      end else if (!path_rst_n) begin
         tag_valid[s] <= 1'b0;
       end else if (tag_load[s]) begin
         tag_valid[s] <= tag.valid;
@@ -241,8 +243,12 @@ module oc_window
   logic                 age_hit;
   logic [SLOTS-1:0]     age_set;
 
-  always_ff @(posedge clk or negedge path_rst_n) begin
-    if (!path_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_slot <= '0;
+      sample_live <= 1'b0;
+      age_live <= 1'b0;
+    end else if (!path_rst_n) begin
       scan_slot <= '0;
       sample_live <= 1'b0;
       age_live <= 1'b0;
@@ -269,8 +275,10 @@ module oc_window
     end
   end
 
-  always_ff @(posedge clk or negedge path_rst_n) begin
-    if (!path_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aged <= '0;
+    end else if (!path_rst_n) begin
       aged <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
