@@ -465,3 +465,14 @@ macros.
      - not run
      - 621 buffers more in the tree stage's repair
      - `sdc-1 <sdc-1.rst>`_
+   * - bench-2
+     - 087e1f9 against 9d0d27e and b9fc590
+     - bench, coverage, mutants and the merge's proof on the mended RTL,
+       both configurations
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not read
+     - `bench-2 <bench-2.rst>`_

@@ -13,7 +13,16 @@ Release 1.0 is commit b41944f (run release-2, `runs/release-2.rst`); its
 hand-off views come from that run's ECO chip, and neither of its chips is
 signed off.
 
-The latest full run is route-11 (`runs/route-11.rst`): one uninterrupted
+The RTL and constraints changed after route-11's chips were built, and no
+chip has been laid out from them yet (see RTL freeze and What is closed and
+what is open): from commit b9fc590 the RTL carries mends of the merge, the
+receive filter and the register block, the path resets act synchronously in
+the core, and the constraints time the paths through asynchronous clears
+and a mode-0 SPI master's falling-edge `spi_mosi`. Run route-13, a full
+`make signoff` from a clean clone of b9fc590, was started to lay out and
+sign off both chips with them.
+
+The latest finished full run is route-11 (`runs/route-11.rst`): one uninterrupted
 `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record SIGNOFF_JOBS=4
 SIGNOFF_ALONE_JOBS=8` from a clean clone of commit 3ddd261, the first with
 the trim of the routed `core_clk` tree, the receive strip's clock sizing,
@@ -89,14 +98,37 @@ reason from a report, a review or a failing test. Two changes were made
 after the first freeze at 67ce353: SLOTS went from 16 to 8, from sign-off's
 size report (43,412 cells against the specified size of about 31,000), and
 `oc_video_delay` holds the video data back against the forwarded clock,
-from run route-1's video output hold (review rows A1 and A2). The merge's
-fault that its bounded proof found (review row A7) stays in the frozen RTL
-and is fixed in the ECO patch.
+from run route-1's video output hold (review rows A1 and A2). Later
+changes, each with a test that fails on the RTL before it (commit 9d0d27e
+unless named):
+
+- The merge declares `NEXT_SEQ` lost by distance once a packet `SLOTS`
+  ahead is tagged (it was `SLOTS` - 1), so 8 slots tolerate about 59 us of
+  skew as specified: with path B 53 us behind, path A's seven gaps were
+  counted in `LOST` and never played.
+- A restarting packet whose slot holds a waiting tag of the old sequence is
+  held until the restart has freed the windows and then judged again, so
+  only the slot of a packet in play refuses it.
+- The merge's fault that its bounded proof found (review row A7), which the
+  ECO patch alone had fixed: after a path reset during a play a number was
+  declared lost while a window held it. `formal/latency.sby` now passes to
+  depth 24 on the frozen RTL.
+- A copy that is accepted but no longer in range at its tag write is
+  counted in `DUPLICATE` when its number was played, as a packet behind is,
+  and `SKEW` is recorded whenever both copies of a number have arrived,
+  also in a flowing stream.
+- A SPI write begun while `rst_n` was low is ignored whatever the lag
+  between the write request and the chip select at the core.
+- The path resets act as synchronous clears in the core (b9fc590), since
+  with the clear arcs timed their asynchronous clears missed setup by up to
+  6.6 ns at slow (run sdc-1).
 
 ## Targets and results
 
 Figures of both chips come from their sign-off in run route-11 at commit
-3ddd261 (release 1.0's, from run release-2, are in `runs/release-2.rst`).
+3ddd261 (release 1.0's, from run release-2, are in `runs/release-2.rst`),
+whose RTL and constraints predate every change listed under RTL freeze, so
+they describe chips without those mends.
 Timing is sign-off's, one corner at a time, with parasitics extracted from
 the routed chip, 5% OCV and 3% setup uncertainty.
 
@@ -163,9 +195,16 @@ Closed:
 - the specification (`doc/specification.rst`, `doc/interface.rst`,
   `doc/constraints.rst`, `doc/integration.rst`), the review table
   (`doc/design_review.rst`) and the merge's protocol models
-- the RTL at SLOTS = 8, frozen at 2f91518, with the reference model and a
-  testbench of 10 runs that passes on the RTL, the synthesized and the final
-  netlist
+- the RTL at SLOTS = 8 with the mends listed under RTL freeze, the
+  reference model, and a testbench of 11 runs that passes on the RTL at
+  b9fc590 with sign-off's bench, coverage and mutants checks (both
+  configurations); at 3ddd261 it also passed on the synthesized and the
+  final netlists
+- the merge's bounded proof (`formal/latency.sby`) on the frozen RTL, and
+  the proof behind exception F15 (`make reset-sync-proof`)
+- constraints that time the paths through asynchronous clears in every mode
+  and flow session and the falling-edge `spi_mosi` budget, met on run
+  sdc-1's tree-stage database for the SPI paths
 - the flow from RTL to GDS with the project's own hooks for pad ring,
   macros, power grid, scan, the scripted `core_clk` trunk, taps and gate
   balancing, the video clock alignment, routing, seal ring and fill, and a
@@ -189,11 +228,12 @@ Closed:
   and the floorplan check (52.67% after placement with scan, the receive
   strip at 49.2%); the clock report on all but the macro leads at the fast
   corner
-- the stale-packet ECO's patch (with the merge's fix), specification,
+- the stale-packet ECO's patch, specification,
   independent review (rows E3 to E9; rows E1, E2 and E10 come from
   its runs), bench case, proof (`make
-  eco-formal`), the patch's equivalence to the reviewed one (`make
-  eco-equiv`), sign-off configuration with its frozen table, ECO chip to
+  eco-formal`), the patch's equivalence to the reviewed patch rebased onto
+  the mended RTL (`eco/stale_filter_reference.patch`, `make eco-equiv`),
+  sign-off configuration with its frozen table, ECO chip to
   GDS with the `equiv`, `rtl` and `frozen` checks passing, ECO checks
   (`scripts/eco_check.tcl`, `scripts/eco_latency.sh`, the scan shift on its
   netlist), and the hand-off views of the ECO chip (`make handoff`, from
@@ -222,7 +262,23 @@ row and the own-check rows of `signoff/pending` (generated into
   bond pads as signal wiring (a `tool:` row, tried again in run route-11
   with signoff 1.6d and the same result), while `scripts/check_floorplan.tcl`
   finds no signal shape above Metal5
-- the merge's bounded proof fails on the frozen RTL (fixed in the ECO patch)
+- neither chip carries the RTL and constraint changes listed under RTL
+  freeze until run route-13 (or a later run) has built and signed them off;
+  the `merge_proof` row stays until then
+- exception C3 (capture mode: no output strobed in a capture cycle that
+  asserts `rst_n`) has no proof or assertion, since no capture patterns exist
+- the reference model differs from the RTL in two cases that no bench case
+  reaches: it sets no `IRQ_STATUS` bit when a path reset ends a path's
+  activity, and it counts in `LATE` a path B packet out of range of path A's
+  number when both paths' first tags fall in one cycle (the RTL counts it
+  only in `PACKETS`, as Interface, Order of simultaneous requests says)
+- the model reaches about 57 us of skew without loss in 1080i (overwrites
+  from 58 us), against the "about 59 us" of the interface; `SKEW` can follow
+  a trailing copy at the end of a stream, and a path that repeats a number
+  in range records its skew against the repeat
+- the bench case of the path reset during a play reaches the fault of the
+  unmended merge only for `LOSS_TIMEOUT` between 410 and 430, so a latency
+  change in the SPI or filter path could make it stop reaching it
 - weaknesses that sign-off passed: hold at fast keeps 1.6 ps
   (`u_depacketizer/wr_data[51]` to `u_line_buffer/even_hi_din[19]`, in
   every mode), and the skew 11 ps (0.389 ns against 0.4 at slow; 35 ps on
@@ -257,7 +313,8 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the testbench, coverage and mutants through `signoff run --only
 lock,design,bench,mutants,coverage`, the proof that the ECO patch equals
-the reviewed one (`eco/patch_equiv.sh`), a check that the open-row tables of
+the reviewed one rebased onto the mended RTL (`eco/patch_equiv.sh`), the
+proof behind exception F15 (`make reset-sync-proof`), a check that the open-row tables of
 `doc/open_rows.rst` are generated from `signoff/pending` (`make open-rows`),
 the flow through placement and setup repair, the placed timing figures in both modes, `signoff run --early` on
 the placed database, the floorplan check (`scripts/check_floorplan.tcl`)
@@ -271,7 +328,10 @@ The ten bench runs took 24.9 s together at commit 5c700ed, against the
 The cases added after it double the simulated time of `+test=sequence`
 (0.93 to 1.88 ms). On a machine loaded by other jobs (load average 6 to
 15 on 15 cores) the ten runs took 34 to 47 s, so the 40 s target holds only
-when the machine is not heavily shared (`runs/bench-1.rst`).
+when the machine is not heavily shared (`runs/bench-1.rst`). At b9fc590 the
+eleven runs took 35.1 s together in sign-off's bench check on a machine
+running another sign-off check beside it, 20.7 s of it in
+`+test=frame_pulse`.
 
 `make signoff` builds the chip to GDS with seal ring and fill, repairs the
 routed chip with its extraction (`make route-repair`) and gives it its last
@@ -304,7 +364,8 @@ with a trial and CI beside it for its first hours, so it runs outside CI. In run
 | `make route-last` | the last round of the routed chip (`flow/last.mk`), twice (`route_pass`, then `route_last`): func repair at slow, hold at both corners and in each test mode, rerouted, with seal ring and fill (the frozen chip that is signed off) |
 | `make eco` | the ECO chip on the frozen routed chip (flow variant `eco`), its routed repair round (`eco_fix`) and the last round three times (`eco_pass`, `eco_pass2`, then `eco_last`, the ECO chip that is signed off) |
 | `make open-rows` | checks that `doc/open_rows.rst` is `scripts/open_rows.py` run on `signoff/pending` |
-| `make eco-equiv` | the proof that `eco/stale_filter.patch` gives the changed modules the function of the reviewed patch |
+| `make eco-equiv` | the proof that `eco/stale_filter.patch` gives the changed modules the function of the reviewed patch rebased onto the mended RTL |
+| `make reset-sync-proof` | the k-induction proof that a reset synchronizer's output never falls at a clock edge (exception F15) |
 | `make eco-image` | the ECO chip's picture (`doc/images/routed_eco.png`) |
 | `make eco-checks` | frozen cells in place, macros and pads, outline, read-to-write latency on the ECO netlist, names of the extraction matched in the ECO's flow sessions |
 | `make handoff` | from the ECO chip: GDS, netlist, SPEF, LEF and Liberty at slow, typical and fast, and the SDC of each mode, in `build/handoff/` |

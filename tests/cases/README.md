@@ -7,7 +7,8 @@ edited by hand. Regenerate them all from the repository root with
 
 or name single runs, as in `python3 model/oc_model.py workload skew`. The
 model's runs are defined in `model/oc_model_runs.py`, one function a run, and
-the file name is the run's `+test` argument. The model reads `SLOTS` from
+the file name is the run's `+test` argument (`+test=spi_overlap` has no case
+file, since the testbench drives it alone). The model reads `SLOTS` from
 `rtl/oc_pkg.sv`, so the cases must be regenerated when it changes.
 
 A file is a list of 32-bit words that `$readmemh` reads. It holds a header
