@@ -819,7 +819,20 @@ def run_frame_pulse():
     sc.read_all_counters()
     sc.read(NEXT_SEQ)
 
+    # Without a pulse NEXT_SEQ waits SLOTS numbers ahead of the first, so the
+    # last packet in range is the (3 x SLOTS)th. STATUS is read 2 us (about 200
+    # core cycles) either side of each path's 2 ms limit.
     sc.label('both paths quiet for 2 ms')
+    quiet_end = {path: packet_end_time(sc, sc.packets[path][3 * SLOTS - 1]) + RESTART_PS
+                 for path in 'ab'}
+    sample = SPI_LEAD + 7 * SPI_BIT
+    sc.at(quiet_end['a'] - 2 * US - sample)
+    sc.read(STATUS, mask=0x6, limit=(0x6, 0x6))
+    sc.at(quiet_end['a'] + 2 * US - sample)
+    sc.read(STATUS, mask=0x6, limit=(0x4, 0x4))
+    sc.read(IRQ_STATUS, mask=0x60, limit=(0x20, 0x20))
+    sc.at(quiet_end['b'] + 2 * US - sample)
+    sc.read(STATUS, mask=0x6, limit=(0, 0))
     sc.at(sc.pix.edge(anchor + 100 * fmt.samples))
     sc.read(STATUS, mask=0x7)
     sc.read(IRQ_STATUS)

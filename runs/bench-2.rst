@@ -47,10 +47,15 @@ checks pass on the RTL of b9fc590 in both configurations. Of the frozen
 configuration's mutants, 12 (an almost-full threshold) and 94 (a FIFO head
 flag never reset, 91 in bench-1) survive as before, 14 (a synchronizer
 stage never reset) survives with its proof undecided in its time, 5 is set
-aside (one SRAM address bit inverted) and 99 is equivalent. Mutant 110 is
-new in the draw and survives: bit 14 of the activity timer's reload value
-stuck at 0, which makes a path inactive about 0.16 ms before its 2 ms. The
-ECO configuration keeps 12, 14 and 93 (the same head flag) as survivors.
+aside (one SRAM address bit inverted) and 99 is equivalent. Mutant 110 was
+new in the draw and survived: bit 14 of the activity timer's count stuck at
+0, which makes a path inactive after 107,696 core cycles (about 1.05 ms)
+instead of 206,000. ``+test=frame_pulse`` now reads ``STATUS`` 2 us before
+and after each path's limit in a quiet stretch that the run already had, and
+``IRQ_STATUS`` after path A's: the mutant fails there with three errors
+(``STATUS`` 0x2 where 0x6 was expected), and the RTL passes. A change of the
+limit by less than about 2 us still passes. The ECO configuration keeps 12,
+14 and 93 (the same head flag) as survivors.
 The merge's bounded proof (``formal/latency.sby``) passes to depth 24 on
 the frozen merge and fails at step 20 on the unmended one.
 
