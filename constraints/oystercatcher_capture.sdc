@@ -41,4 +41,4 @@ set_output_delay -clock core_clk -min 0.0 [all_outputs]
 # pads, and with the hold delay that the release needs on rst_n this takes
 # longer than the output budget leaves. The release keeps its recovery and
 # removal checks, and the clears their paths to the registers.
-set_false_path -setup -from [get_ports rst_n] -through [all_registers -output_pins] -to [all_outputs]
+set_false_path -setup -from [get_ports rst_n] -through [get_pins u_core/u_reset_*/u_bypass/X] -to [all_outputs]

@@ -31,13 +31,13 @@ foreach pair $test_pairs {
 # test_mode is a constant in every mode and is free here only for the test
 # clock and scan paths. Its switch of each reset synchronizer to the pin reset
 # never clears a register in use, so no path runs from it through a clear.
-set_false_path -from [get_ports test_mode] -through [all_registers -output_pins]
+set_false_path -from [get_ports test_mode] -through [get_pins u_core/u_reset_*/u_bypass/X]
 
 # The path reset bits are gated off while test_mode is 1, so their clears
 # never reach the receive and pixel flops while these run on core_clk. On
 # their own clocks these flops are in reset or bounded by 80 ns and more, so
 # the flow leaves out every path from the bits' clears to them.
-set_false_path -setup -from [get_cells u_core/u_regs/control*] -through [get_pins u_core/u_reset_*/u_bypass/X] -to [all_registers -clock {rxa_clk rxb_clk pix_clk}]
+set_false_path -setup -from [get_clocks core_clk] -through [get_pins {u_core/u_reset_rxa/u_bypass/X u_core/u_reset_rxb/u_bypass/X u_core/u_reset_pixel/u_bypass/X}] -to [get_clocks {rxa_clk rxb_clk pix_clk}]
 
 # spi_miso is launched by core_clk only in test mode, where the shift mode's
 # own output budget applies, so the functional 45 ns budget is not held to it

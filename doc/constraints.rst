@@ -184,7 +184,7 @@ Functional mode
 ---------------
 
 The mode has case analysis, maximum delays, false paths for hold or for
-setup alone, and one full false path (F15) on an edge that never occurs. It
+setup alone, and full false paths (F15) on an edge that never occurs. It
 has no multicycle path and no clock group. Each reason stands as a comment
 directly above or below its command, in ``oystercatcher_func.sdc`` for F1,
 F2, F11 and F13 and in ``oystercatcher_functional.sdc`` for the rest, and the
@@ -284,26 +284,30 @@ Clock-domain crossings.
        bound is those 50 ns plus one core period, as in F6
      - as F11
    * - F14
-     - ``set_false_path -setup`` from ``rst_n`` through every register output
+     - ``set_false_path -setup`` from ``rst_n`` through the output mux of
+       every reset synchronizer
      - ``rst_n`` low clears every domain at once and lasts at least 54 ns, so
        what its clears pass on is not used before the release, and a
        register without reset may load any value meanwhile, as at power-up
      - crossings check, scheme ``reset``, and the ``gatesim`` check, which
        runs the bench on the netlists from random starting states
    * - F15
-     - ``set_false_path`` from the last stage of each reset synchronizer,
-       through the fall of its output
+     - ``set_false_path`` from the clock of the core, receive and pixel
+       synchronizers through the fall at their output mux's ``A0``
      - the last stage falls only through its clear, never at a clock edge,
        because both stages share the clear and the first is set before the
-       second
+       second, and the stage is the only register of that clock before the
+       mux; the path resets' core synchronizers clear nothing
+       asynchronously and are left out
      - ``formal/reset_sync_fall.sby`` (``make reset-sync-proof``, in CI), a
        k-induction proof on ``oc_reset_sync`` that the output never falls at
        a clock edge while ``rst_n`` stays high, and the crossings check,
        scheme ``reset``, which holds the synchronizers' structure
    * - F16
-     - ``set_max_delay 80.0`` from the path reset bits through the outputs
-       of the receive synchronizers, and ``set_max_delay 107.744`` through
-       that of the pixel synchronizer
+     - ``set_max_delay 80.0`` from ``core_clk`` through the output muxes of
+       the receive synchronizers, and ``set_max_delay 107.744`` through that
+       of the pixel synchronizer (the path reset bits are the only
+       ``core_clk`` registers before them)
      - a path reset bit clears its receive or pixel domain through the
        domain's own synchronizer, and the domain stays in reset for at least
        8 of its cycles (Interface, Resets), so what the clear passes on,
@@ -387,8 +391,8 @@ tester's budget like its other paths.
      - nothing at present (see below)
    * - C3
      - ``capture``
-     - ``set_false_path -setup`` from ``rst_n`` through every register
-       output to the outputs
+     - ``set_false_path -setup`` from ``rst_n`` through the reset
+       synchronizers' output muxes to the outputs
      - the tester strobes no output in a capture cycle in which it asserts
        ``rst_n``, because the clears reach the scan outputs through the video
        delay cells and the pads, later than the output budget allows once
@@ -420,7 +424,10 @@ Sign-off does not read this file.
 Every flow session times the clear arcs as well. The stages read the SDC
 that ``write_sdc`` saved after synthesis, which keeps every constraint but
 not the setting, so ``flow/layer_rc.tcl``, which every session loads, sets it
-again.
+again. No exception names a flop. Scan insertion at the floorplan replaces
+every flop, and an exception that named one lost its objects there, so the
+constraints that the floorplan saved could not be read by the next stage.
+The exceptions name ports, clocks and the synchronizers' output muxes.
 
 .. list-table::
    :header-rows: 1
@@ -462,15 +469,17 @@ again.
        ahead of the delay cells and break setup at the slow corner
      - no proof or assertion (see below)
    * - L6
-     - ``set_false_path`` from ``test_mode`` through every register output
+     - ``set_false_path`` from ``test_mode`` through the reset
+       synchronizers' output muxes
      - ``test_mode`` is a constant in use, and its switch of the reset
        synchronizers to the pin reset never clears a register while the chip
        runs
      - F1, S1 and C1, which hold ``test_mode`` constant in every signed-off
        mode
    * - L7
-     - ``set_false_path -setup`` from the path reset bits through the reset
-       synchronizers' outputs to the receive and pixel registers
+     - ``set_false_path -setup`` from ``core_clk`` through the receive and
+       pixel synchronizers' output muxes to ``rxa_clk``, ``rxb_clk`` and
+       ``pix_clk``
      - the bits are gated off while ``test_mode`` is 1, so their clears never
        reach these registers while they run on ``core_clk``, and on their own
        clocks the registers are in reset or under F16
@@ -506,7 +515,8 @@ Exceptions inside one clock
      - the chain link after the SPI framing flag, from ``spi_cs_n``
      - as F11
    * - F15
-     - each reset synchronizer's last stage, falling at its own clock's edge
+     - the last stage of the core, receive and pixel synchronizers, falling
+       at its own clock's edge
      - ``make reset-sync-proof`` (see F15 above)
    * - S1, S2, S3
      - every path in ``shift``

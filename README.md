@@ -18,9 +18,8 @@ chip has been laid out from them yet (see RTL freeze and What is closed and
 what is open): from commit b9fc590 the RTL carries mends of the merge, the
 receive filter and the register block, the path resets act synchronously in
 the core, and the constraints time the paths through asynchronous clears
-and a mode-0 SPI master's falling-edge `spi_mosi`. Run route-13, a full
-`make signoff` from a clean clone of b9fc590, was started to lay out and
-sign off both chips with them.
+and a mode-0 SPI master's falling-edge `spi_mosi`. Both chips must be laid
+out and signed off again with these changes by a full `make signoff`.
 
 The latest finished full run is route-11 (`runs/route-11.rst`): one uninterrupted
 `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record SIGNOFF_JOBS=4
@@ -263,8 +262,8 @@ row and the own-check rows of `signoff/pending` (generated into
   with signoff 1.6d and the same result), while `scripts/check_floorplan.tcl`
   finds no signal shape above Metal5
 - neither chip carries the RTL and constraint changes listed under RTL
-  freeze until run route-13 (or a later run) has built and signed them off;
-  the `merge_proof` row stays until then
+  freeze until a full run has built and signed them off; the `merge_proof`
+  row stays until then
 - exception C3 (capture mode: no output strobed in a capture cycle that
   asserts `rst_n`) has no proof or assertion, since no capture patterns exist
 - the reference model differs from the RTL in two cases that no bench case
