@@ -85,6 +85,9 @@ set_false_path -hold -from [get_ports rst_n]
 # insertion replaces every flop, and the flow's saved constraints would lose
 # an exception that named one.
 set_false_path -setup -from [get_ports rst_n] -through [get_pins u_core/u_reset_*/u_bypass/X]
+# rst_n also clears the SPI framing flag directly, which drops spi_miso, and a
+# transfer that overlaps rst_n reads 0, so no master uses that change.
+set_false_path -setup -from [get_ports rst_n] -to [get_ports spi_miso]
 # The last stage of a reset synchronizer falls only through its clear, never
 # at a clock edge, because both stages share the clear and the first is set
 # before the second. Where the stage's own clock launches a fall at the mux,

@@ -285,10 +285,12 @@ Clock-domain crossings.
      - as F11
    * - F14
      - ``set_false_path -setup`` from ``rst_n`` through the output mux of
-       every reset synchronizer
+       every reset synchronizer, and from ``rst_n`` to ``spi_miso``
      - ``rst_n`` low clears every domain at once and lasts at least 54 ns, so
        what its clears pass on is not used before the release, and a
-       register without reset may load any value meanwhile, as at power-up
+       register without reset may load any value meanwhile, as at power-up;
+       its direct clear of the SPI framing flag drops ``spi_miso`` during a
+       transfer that reads 0
      - crossings check, scheme ``reset``, and the ``gatesim`` check, which
        runs the bench on the netlists from random starting states
    * - F15
