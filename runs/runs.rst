@@ -476,3 +476,14 @@ macros.
      - not run
      - not read
      - `bench-2 <bench-2.rst>`_
+   * - sdc-2
+     - b9fc590 with the constraints of ef5d31f
+     - tree stage, placement parasitics, own sessions one corner at a time
+     - -43.42 (func, slow, ``rst_n`` to ``spi_miso``); the path resets into
+       the core +0.332
+     - -110.11 (the tree stage's repair)
+     - +0.049 (slow), -0.032 (fast), own sessions
+     - not read
+     - not run
+     - not read
+     - `sdc-2 <sdc-2.rst>`_
