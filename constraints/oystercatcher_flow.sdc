@@ -39,6 +39,15 @@ set_false_path -from [get_ports test_mode] -through [get_pins u_core/u_reset_*/u
 # the flow leaves out every path from the bits' clears to them.
 set_false_path -setup -from [get_clocks core_clk] -through [get_pins {u_core/u_reset_rxa/u_bypass/X u_core/u_reset_rxb/u_bypass/X u_core/u_reset_pixel/u_bypass/X}] -to [get_clocks {rxa_clk rxb_clk pix_clk}]
 
+# F15 of the func file in a form that names no flop: the last stage of the
+# synchronizers whose outputs clear asynchronously never falls at its own
+# clock's edge, so a fall at the mux that the stage's clock launches is that
+# edge.
+set_false_path -from [get_clocks core_clk] -fall_through [get_pins u_core/u_reset_core/u_bypass/A0]
+set_false_path -from [get_clocks rxa_clk] -fall_through [get_pins u_core/u_reset_rxa/u_bypass/A0]
+set_false_path -from [get_clocks rxb_clk] -fall_through [get_pins u_core/u_reset_rxb/u_bypass/A0]
+set_false_path -from [get_clocks pix_clk] -fall_through [get_pins u_core/u_reset_pixel/u_bypass/A0]
+
 # spi_miso is launched by core_clk only in test mode, where the shift mode's
 # own output budget applies, so the functional 45 ns budget is not held to it
 set_false_path -from [get_clocks core_clk] -to [get_ports spi_miso]

@@ -16,3 +16,18 @@ set_false_path -hold -to [get_pins */SCD]
 # delay counts from an spi_sclk edge, so that link's bound is those 50 ns plus
 # one core period, as at the select synchronizer.
 set_max_delay 59.708 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_pins */SCD]
+
+# reset synchronizers and path reset bits
+# These name flops, so they stand here and not in the functional file, which
+# the flow reads before scan insertion replaces every flop.
+# The last stage of a reset synchronizer falls only through its clear, never
+# at a clock edge, because both stages share the clear and the first is set
+# before the second.
+set_false_path -from [get_cells u_core/u_reset_*/stage2*] -fall_through [get_pins u_core/u_reset_*/stage2*/Q]
+# A path reset bit clears the receive or pixel domain through that domain's
+# own synchronizer, and the domain then stays in reset for at least 8 of its
+# cycles. What the clear passes on inside the domain, vid_data included, need
+# only settle within those 8 cycles, so the bound is 80 ns for the receive
+# domains and 107.744 ns for the pixel domain.
+set_max_delay 80.0 -ignore_clock_latency -from [get_cells u_core/u_regs/control*] -through [get_pins {u_core/u_reset_rxa/u_bypass/X u_core/u_reset_rxb/u_bypass/X}] -to [get_clocks {rxa_clk rxb_clk}]
+set_max_delay 107.744 -ignore_clock_latency -from [get_cells u_core/u_regs/control*] -through [get_pins u_core/u_reset_pixel/u_bypass/X] -to [get_clocks {pix_clk vid_clk}]

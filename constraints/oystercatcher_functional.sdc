@@ -83,20 +83,11 @@ set_false_path -hold -from [get_ports rst_n]
 # may load any value meanwhile, as at power-up. The exceptions of this file
 # name the synchronizers' output muxes and never a flop, because scan
 # insertion replaces every flop, and the flow's saved constraints would lose
-# an exception that named one.
+# an exception that named one. Those that name flops are in the func file.
 set_false_path -setup -from [get_ports rst_n] -through [get_pins u_core/u_reset_*/u_bypass/X]
 # rst_n also clears the SPI framing flag directly, which drops spi_miso, and a
 # transfer that overlaps rst_n reads 0, so no master uses that change.
 set_false_path -setup -from [get_ports rst_n] -to [get_ports spi_miso]
-# The last stage of a reset synchronizer falls only through its clear, never
-# at a clock edge, because both stages share the clear and the first is set
-# before the second. Where the stage's own clock launches a fall at the mux,
-# it is therefore that edge. The path resets' core synchronizers are left out,
-# as their outputs clear nothing asynchronously.
-set_false_path -from [get_clocks core_clk] -fall_through [get_pins u_core/u_reset_core/u_bypass/A0]
-set_false_path -from [get_clocks rxa_clk] -fall_through [get_pins u_core/u_reset_rxa/u_bypass/A0]
-set_false_path -from [get_clocks rxb_clk] -fall_through [get_pins u_core/u_reset_rxb/u_bypass/A0]
-set_false_path -from [get_clocks pix_clk] -fall_through [get_pins u_core/u_reset_pixel/u_bypass/A0]
 
 # frame_pulse is asynchronous and sampled by a synchronizer at pix_clk. The
 # bound keeps its wire within one pixel period.
@@ -141,15 +132,6 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pix_clk]
 set_max_delay 9.708 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks core_clk]
 # synchronized crossing, no hold requirement between unrelated clocks
 set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks core_clk]
-
-# A path reset bit clears the receive or pixel domain through that domain's
-# own synchronizer, and the domain then stays in reset for at least 8 of its
-# cycles. What the clear passes on inside the domain, vid_data included, need
-# only settle within those 8 cycles, so the bound is 80 ns for the receive
-# domains and 107.744 ns for the pixel domain. The bits are the only core_clk
-# registers that reach these muxes.
-set_max_delay 80.0 -ignore_clock_latency -from [get_clocks core_clk] -through [get_pins {u_core/u_reset_rxa/u_bypass/X u_core/u_reset_rxb/u_bypass/X}] -to [get_clocks {rxa_clk rxb_clk}]
-set_max_delay 107.744 -ignore_clock_latency -from [get_clocks core_clk] -through [get_pins u_core/u_reset_pixel/u_bypass/X] -to [get_clocks {pix_clk vid_clk}]
 
 # SPI to core, the request toggles and the address and write data that they
 # qualify, bounded by one core period.

@@ -187,7 +187,8 @@ The mode has case analysis, maximum delays, false paths for hold or for
 setup alone, and full false paths (F15) on an edge that never occurs. It
 has no multicycle path and no clock group. Each reason stands as a comment
 directly above or below its command, in ``oystercatcher_func.sdc`` for F1,
-F2, F11 and F13 and in ``oystercatcher_functional.sdc`` for the rest, and the
+F2, F11, F13, F15 and F16 and in ``oystercatcher_functional.sdc`` for the
+rest, and the
 table gives it in short. The crossings that F3, F4, F6 to F10 and F16 bound
 are each listed with their scheme under ``[[crossing]]`` in the sign-off
 configuration, whose reasons say the same, and they follow Specification,
@@ -294,22 +295,19 @@ Clock-domain crossings.
      - crossings check, scheme ``reset``, and the ``gatesim`` check, which
        runs the bench on the netlists from random starting states
    * - F15
-     - ``set_false_path`` from the clock of the core, receive and pixel
-       synchronizers through the fall at their output mux's ``A0``
+     - ``set_false_path`` from the last stage of each reset synchronizer,
+       through the fall of its output
      - the last stage falls only through its clear, never at a clock edge,
        because both stages share the clear and the first is set before the
-       second, and the stage is the only register of that clock before the
-       mux; the path resets' core synchronizers clear nothing
-       asynchronously and are left out
+       second
      - ``formal/reset_sync_fall.sby`` (``make reset-sync-proof``, in CI), a
        k-induction proof on ``oc_reset_sync`` that the output never falls at
        a clock edge while ``rst_n`` stays high, and the crossings check,
        scheme ``reset``, which holds the synchronizers' structure
    * - F16
-     - ``set_max_delay 80.0`` from ``core_clk`` through the output muxes of
-       the receive synchronizers, and ``set_max_delay 107.744`` through that
-       of the pixel synchronizer (the path reset bits are the only
-       ``core_clk`` registers before them)
+     - ``set_max_delay 80.0`` from the path reset bits through the outputs
+       of the receive synchronizers, and ``set_max_delay 107.744`` through
+       that of the pixel synchronizer
      - a path reset bit clears its receive or pixel domain through the
        domain's own synchronizer, and the domain stays in reset for at least
        8 of its cycles (Interface, Resets), so what the clear passes on,
@@ -426,10 +424,13 @@ Sign-off does not read this file.
 Every flow session times the clear arcs as well. The stages read the SDC
 that ``write_sdc`` saved after synthesis, which keeps every constraint but
 not the setting, so ``flow/layer_rc.tcl``, which every session loads, sets it
-again. No exception names a flop. Scan insertion at the floorplan replaces
-every flop, and an exception that named one lost its objects there, so the
-constraints that the floorplan saved could not be read by the next stage.
-The exceptions name ports, clocks and the synchronizers' output muxes.
+again. No exception that the flow reads before the last round names a flop.
+Scan insertion at the floorplan replaces every flop, and an exception that
+named one lost its objects there, so the constraints that the floorplan
+saved could not be read by the next stage. F15 and F16 name flops and stand
+in ``oystercatcher_func.sdc``, which the flow reads only in its last round,
+and this file carries F15 in a form without flops (L8), while L7 takes F16's
+paths out of setup.
 
 .. list-table::
    :header-rows: 1
@@ -486,6 +487,12 @@ The exceptions name ports, clocks and the synchronizers' output muxes.
        reach these registers while they run on ``core_clk``, and on their own
        clocks the registers are in reset or under F16
      - F16 in ``func``
+   * - L8
+     - ``set_false_path`` from the clock of the core, receive and pixel
+       synchronizers through the fall at their output mux's ``A0``
+     - F15: the last stage is the only register of its clock before the mux,
+       so a fall there that its clock launches never occurs
+     - F15's proof
 
 L5 lies inside one clock, since ``vid_clk`` is generated from ``pix_clk``.
 It holds no proof or assertion. The hold it removes is checked only by
@@ -533,6 +540,10 @@ Exceptions inside one clock
    * - L5
      - ``pix_clk`` to ``vid_clk`` at the video outputs, flow only
      - none
+   * - L8
+     - each asynchronously clearing synchronizer's last stage, falling at
+       its own clock's edge, flow only
+     - ``make reset-sync-proof`` (see F15)
 
 F3 to F10, F14 and F16 lie between clocks or start or end at a port without
 a clock, and the crossings check holds their structure. F1 and F2 fix the
