@@ -802,8 +802,8 @@ domain, so the logic of each domain leaves reset within 3 cycles of its own
 clock after ``rst_n`` rises. Register-controlled resets act likewise on the
 receive and pixel domains. In the core they act synchronously, so the logic
 that a reset bit clears there is cleared at the first core edge after the bit
-is set, and is released as it would be by ``rst_n``. No port accepts a transfer while
-the logic behind it is in reset:
+is set, and is released as it would be by ``rst_n``. No port accepts a
+transfer while the logic behind it is in reset:
 
 - A packet whose first beat arrives while its path is in reset, or within 3
   receive clock cycles after ``rst_n`` rises or 40 core cycles after the write
