@@ -14,12 +14,16 @@ hand-off views come from that run's ECO chip, and neither of its chips is
 signed off.
 
 The RTL and constraints changed after route-11's chips were built, and no
-chip has been laid out from them yet (see RTL freeze and What is closed and
-what is open): from commit b9fc590 the RTL carries mends of the merge, the
-receive filter and the register block, the path resets act synchronously in
-the core, and the constraints time the paths through asynchronous clears
-and a mode-0 SPI master's falling-edge `spi_mosi`. Both chips must be laid
-out and signed off again with these changes by a full `make signoff`.
+chip has been signed off with them yet (see RTL freeze and What is closed
+and what is open): from commit b9fc590 the RTL carries mends of the merge,
+the receive filter and the register block, the path resets act
+synchronously in the core, and from commit e67b6fb the constraints time the
+paths through asynchronous clears and a mode-0 SPI master's falling-edge
+`spi_mosi`. Run route-13, a full `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record SIGNOFF_JOBS=4 SIGNOFF_ALONE_JOBS=8` from a clean clone
+of e67b6fb, had built the base chip with no router violation and its routed
+repair round when this README was written; its last rounds, the sign-off of
+both chips and the ECO chip were still to come.
 
 The latest finished full run is route-11 (`runs/route-11.rst`): one uninterrupted
 `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record SIGNOFF_JOBS=4
@@ -278,6 +282,12 @@ row and the own-check rows of `signoff/pending` (generated into
 - the bench case of the path reset during a play reaches the fault of the
   unmended merge only for `LOSS_TIMEOUT` between 410 and 430, so a latency
   change in the SPI or filter path could make it stop reaching it
+- with the synchronous path resets, the merge's `video_reset` and the
+  register block's raster-event mask act one core cycle before the
+  depacketizer and line buffer are cleared (the bench passes; no proof
+  covers that cycle), and the three core-side synchronizers that only
+  `rst_n` now clears rely on a path reset lasting more than about three core
+  cycles, which every SPI write does
 - weaknesses that sign-off passed: hold at fast keeps 1.6 ps
   (`u_depacketizer/wr_data[51]` to `u_line_buffer/even_hi_din[19]`, in
   every mode), and the skew 11 ps (0.389 ns against 0.4 at slow; 35 ps on
