@@ -39,6 +39,13 @@ set_false_path -from [get_ports test_mode] -through [get_pins u_core/u_reset_*/u
 # the flow leaves out every path from the bits' clears to them.
 set_false_path -setup -from [get_clocks core_clk] -through [get_pins {u_core/u_reset_rxa/u_bypass/X u_core/u_reset_rxb/u_bypass/X u_core/u_reset_pixel/u_bypass/X}] -to [get_clocks {rxa_clk rxb_clk pix_clk}]
 
+# F14 of the func file in forms that name no flop: rst_n's clears, through
+# the synchronizers and directly into the SPI slave, are used only after the
+# release.
+set_false_path -setup -from [get_ports rst_n] -through [get_pins u_core/u_reset_*/u_bypass/X]
+set_false_path -setup -from [get_ports rst_n] -to [get_clocks spi_sclk]
+set_false_path -setup -from [get_ports rst_n] -through [get_pins u_pad_spi_miso/c2p]
+
 # F15 of the func file in a form that names no flop: the last stage of the
 # synchronizers whose outputs clear asynchronously never falls at its own
 # clock's edge, so a fall at the mux that the stage's clock launches is that

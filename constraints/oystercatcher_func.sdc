@@ -17,9 +17,13 @@ set_false_path -hold -to [get_pins */SCD]
 # one core period, as at the select synchronizer.
 set_max_delay 59.708 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_pins */SCD]
 
-# reset synchronizers and path reset bits
+# resets
 # These name flops, so they stand here and not in the functional file, which
 # the flow reads before scan insertion replaces every flop.
+# rst_n low clears every domain at once and lasts at least 54 ns, so nothing
+# that its clears pass on is used before the release. A register without reset
+# may load any value meanwhile, as at power-up.
+set_false_path -setup -from [get_ports rst_n] -through [all_registers -output_pins]
 # The last stage of a reset synchronizer falls only through its clear, never
 # at a clock edge, because both stages share the clear and the first is set
 # before the second.

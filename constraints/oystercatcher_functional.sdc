@@ -78,16 +78,8 @@ set_false_path -setup -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 set_max_delay 9.708 -ignore_clock_latency -from [get_ports rst_n]
 # the synchronizers take any arrival time, so there is no hold requirement
 set_false_path -hold -from [get_ports rst_n]
-# rst_n low clears every domain at once and lasts at least 54 ns, so nothing
-# that its clears pass on is used before the release. A register without reset
-# may load any value meanwhile, as at power-up. The exceptions of this file
-# name the synchronizers' output muxes and never a flop, because scan
-# insertion replaces every flop, and the flow's saved constraints would lose
-# an exception that named one. Those that name flops are in the func file.
-set_false_path -setup -from [get_ports rst_n] -through [get_pins u_core/u_reset_*/u_bypass/X]
-# rst_n also clears the SPI framing flag directly, which drops spi_miso, and a
-# transfer that overlaps rst_n reads 0, so no master uses that change.
-set_false_path -setup -from [get_ports rst_n] -to [get_ports spi_miso]
+# rst_n's clears take no setup check (F14), in the func file and, in forms
+# that name no flop, in the flow's file
 
 # frame_pulse is asynchronous and sampled by a synchronizer at pix_clk. The
 # bound keeps its wire within one pixel period.

@@ -187,7 +187,7 @@ The mode has case analysis, maximum delays, false paths for hold or for
 setup alone, and full false paths (F15) on an edge that never occurs. It
 has no multicycle path and no clock group. Each reason stands as a comment
 directly above or below its command, in ``oystercatcher_func.sdc`` for F1,
-F2, F11, F13, F15 and F16 and in ``oystercatcher_functional.sdc`` for the
+F2, F11 and F13 to F16 and in ``oystercatcher_functional.sdc`` for the
 rest, and the
 table gives it in short. The crossings that F3, F4, F6 to F10 and F16 bound
 are each listed with their scheme under ``[[crossing]]`` in the sign-off
@@ -285,13 +285,10 @@ Clock-domain crossings.
        bound is those 50 ns plus one core period, as in F6
      - as F11
    * - F14
-     - ``set_false_path -setup`` from ``rst_n`` through the output mux of
-       every reset synchronizer, and from ``rst_n`` to ``spi_miso``
+     - ``set_false_path -setup`` from ``rst_n`` through every register output
      - ``rst_n`` low clears every domain at once and lasts at least 54 ns, so
        what its clears pass on is not used before the release, and a
-       register without reset may load any value meanwhile, as at power-up;
-       its direct clear of the SPI framing flag drops ``spi_miso`` during a
-       transfer that reads 0
+       register without reset may load any value meanwhile, as at power-up
      - crossings check, scheme ``reset``, and the ``gatesim`` check, which
        runs the bench on the netlists from random starting states
    * - F15
@@ -427,10 +424,10 @@ not the setting, so ``flow/layer_rc.tcl``, which every session loads, sets it
 again. No exception that the flow reads before the last round names a flop.
 Scan insertion at the floorplan replaces every flop, and an exception that
 named one lost its objects there, so the constraints that the floorplan
-saved could not be read by the next stage. F15 and F16 name flops and stand
+saved could not be read by the next stage. F14 to F16 name flops and stand
 in ``oystercatcher_func.sdc``, which the flow reads only in its last round,
-and this file carries F15 in a form without flops (L8), while L7 takes F16's
-paths out of setup.
+and this file carries F14 and F15 in forms without flops (L9 and L8), while
+L7 takes F16's paths out of setup.
 
 .. list-table::
    :header-rows: 1
@@ -493,6 +490,14 @@ paths out of setup.
      - F15: the last stage is the only register of its clock before the mux,
        so a fall there that its clock launches never occurs
      - F15's proof
+   * - L9
+     - ``set_false_path -setup`` from ``rst_n`` through the reset
+       synchronizers' output muxes, to ``spi_sclk`` and through the
+       ``spi_miso`` pad's input
+     - F14: ``rst_n`` reaches the registers' clears through the
+       synchronizers, and directly only in the SPI slave, whose flops are
+       clocked by ``spi_sclk`` and drive ``spi_miso``
+     - as F14
 
 L5 lies inside one clock, since ``vid_clk`` is generated from ``pix_clk``.
 It holds no proof or assertion. The hold it removes is checked only by
@@ -547,5 +552,6 @@ Exceptions inside one clock
 
 F3 to F10, F14 and F16 lie between clocks or start or end at a port without
 a clock, and the crossings check holds their structure. F1 and F2 fix the
-mode, L1 to L4 lie between clocks, and L6 and L7 cover paths that the
-signed-off modes time themselves or never see.
+mode, L1 to L4 lie between clocks, L9 starts at a port without a clock, and
+L6 and L7 cover paths that the signed-off modes time themselves or never
+see.
