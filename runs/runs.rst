@@ -487,3 +487,15 @@ macros.
      - not run
      - not read
      - `sdc-2 <sdc-2.rst>`_
+   * - route-13
+     - e67b6fb (RTL of b9fc590)
+     - full run, in its last rounds at this record; no sign-off read
+     - -1.569 (the flow's first last round, func at slow, ``rst_n`` through
+       the SPI slave's clears); +0.01 with the constraints of 5afba48 on the
+       routed repair round's chip
+     - -69.6 (the same round)
+     - not read
+     - 0 after detailed routing
+     - not run
+     - 42,838 synthesized cells; die 2,817 x 4,326 um
+     - `route-13 <route-13.rst>`_

@@ -17,13 +17,14 @@ The RTL and constraints changed after route-11's chips were built, and no
 chip has been signed off with them yet (see RTL freeze and What is closed
 and what is open): from commit b9fc590 the RTL carries mends of the merge,
 the receive filter and the register block, the path resets act
-synchronously in the core, and from commit e67b6fb the constraints time the
+synchronously in the core, and from commit 5afba48 the constraints time the
 paths through asynchronous clears and a mode-0 SPI master's falling-edge
-`spi_mosi`. Run route-13, a full `make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record SIGNOFF_JOBS=4 SIGNOFF_ALONE_JOBS=8` from a clean clone
-of e67b6fb, had built the base chip with no router violation and its routed
-repair round when this README was written; its last rounds, the sign-off of
-both chips and the ECO chip were still to come.
+`spi_mosi`. Run route-13 (`runs/route-13.rst`), a full `make signoff` from a
+clean clone of e67b6fb, routed the base chip with no router violation, and
+its last round showed that the constraints of that commit left `rst_n`'s
+direct clears of the SPI slave under `rst_n`'s 9.708 ns bound (-1.57 ns);
+5afba48 mends them, and with it the routed repair round's chip reads func
+setup at +0.01 ns at slow. No run has yet signed off either chip at 5afba48.
 
 The latest finished full run is route-11 (`runs/route-11.rst`): one uninterrupted
 `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record SIGNOFF_JOBS=4
