@@ -416,9 +416,15 @@ third and commits in the next cycle, from registered inputs only. A loss
 costs four cycles a number. A copy whose tag is written in the last four
 cycles before a commit or loss of its number is counted as a duplicate and
 freed, or cancels the loss, and takes no part in the choice by arrival stamp.
-``SKEW`` is loaded when the lookup saw both copies, and two cycles after a
-filter counts a copy in ``DUPLICATE`` when the other window's tag in that
-slot, which the window keeps after the slot is freed, holds the same number.
+``SKEW`` is loaded on every route by which a second copy is counted in
+``DUPLICATE``: in the commit cycle when the lookup saw both copies; in the
+cycle after the commit when one copy was found and the other was tagged in
+the last cycles before it, from the two tags of the committed slot, which the
+lookup's first stage holds in the commit cycle, since no tag is written then;
+and two cycles after a filter counts a copy in ``DUPLICATE`` when the other
+window's tag in that slot, which the window keeps after the slot is freed,
+holds the same number. When the last two routes fall in the same cycle, the
+filter's is loaded.
 A path reset frees the slot of the packet in play while its reads go on, and
 the filter can then write a new packet into that slot, so ``play_mask_a`` and
 ``play_mask_b`` keep the slot out of the lookup only until ``play_gone`` is

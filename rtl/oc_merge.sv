@@ -787,8 +787,22 @@ module oc_merge
     copy_skew <= copy_stamp_b - copy_stamp_a;
   end
 
-  assign skew_valid = copy_valid || (commit && found_a && found_b);
-  assign skew = copy_valid ? copy_skew : pair_skew;
+  // skew of a number committed with one copy found and the other tagged in the cycles after the
+  // lookup (unseen_a, unseen_b), which the merge counts in DUPLICATE itself. No tag is written
+  // in the commit cycle, so the lookup's first stage then holds both tags of the committed slot,
+  // and their stamps are subtracted in the next cycle
+  logic unseen_pair;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unseen_pair <= 1'b0;
+    end else begin
+      unseen_pair <= commit && (found_a || unseen_a) && (found_b || unseen_b) && !(found_a && found_b);
+    end
+  end
+
+  assign skew_valid = copy_valid || unseen_pair || (commit && found_a && found_b);
+  assign skew = copy_valid ? copy_skew : unseen_pair ? stamp_diff : pair_skew;
 
   // a packet is read without a gap once its first read is issued
   logic read_owed;
