@@ -695,6 +695,18 @@ class Chip:
             self.paths[candidates[1][1]].slots[n % SLOTS] = None
             stamps = {p: e.stamp for _, p, e in candidates}
             self.skew_value = round((stamps['b'] - stamps['a']) / CORE_PS)
+        else:
+            # a copy tagged after the lookup and before the commit is counted in
+            # DUPLICATE by the merge, which records the skew from both tags
+            other_path = 'b' if path == 'a' else 'a'
+            other = self.paths[other_path].slots[n % SLOTS]
+            if other is not None and not other.freed and other.seq == n and other.state == 'held':
+                self.trace(t, f'unseen copy {other_path}:{n:#x} counted in DUPLICATE')
+                self.counters[f'DUPLICATE_{other_path}'] += 1
+                other.freed = True
+                self.paths[other_path].slots[n % SLOTS] = None
+                stamps = {path: entry.stamp, other_path: other.stamp}
+                self.skew_value = round((stamps['b'] - stamps['a']) / CORE_PS)
         entry.read_done = last_read
         entry.state = 'playing'
         self.current_play = (tc, last_read, words)

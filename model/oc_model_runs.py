@@ -535,6 +535,29 @@ def merge_rules(sc):
         n += 40
     sc.read(NEXT_SEQ)
 
+    # a second copy tagged between the lookup of its number and the commit is
+    # counted in DUPLICATE by the merge itself. Before each number a marker
+    # with path b 600 core cycles behind sets SKEW to 600, so that a skew that
+    # is not recorded shows
+    sc.label('skew of copies trailing by 0 to 24 core cycles, each after a marker')
+    chip_reset()
+    sc.write(LOSS_TIMEOUT, 0xFFFFFF)
+    n = 0x00F20000
+    sc.send_at('a', sc.t + 2 * US, tiny_packet(n, 30, gen=65))
+    for d in range(25):
+        for k, trail in ((1, 600), (2, d)):
+            seq = n + 2 * d + k
+            pkt = small_packet(seq, 31 + (2 * d + k) % 400, pgroups=4, gen=65)
+            t = max(sc.t, last_packet_end(sc)) + 2 * US
+            sc.send_at('a', t, pkt)
+            sc.send_at('b', t + trail * CORE_PS, clone(pkt))
+            sc.at(last_packet_end(sc) + 2 * US)
+            sc.read(SKEW)
+    sc.read(counter('a', 'PLAYED'))
+    sc.read(counter('b', 'DUPLICATE'))
+    sc.read(reg('LOST'))
+    sc.read(NEXT_SEQ)
+
 
 # one slot and 52 bytes
 def oversized(seq, gen, length=8 * SLOT_WORDS + 52, **kw):
