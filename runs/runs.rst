@@ -499,3 +499,13 @@ macros.
      - not run
      - 42,838 synthesized cells; die 2,817 x 4,326 um
      - `route-13 <route-13.rst>`_
+   * - bench-3
+     - e63518a (cases of 43b4c49)
+     - bench and proofs of the RTL, before layout
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not read
+     - `bench-3 <bench-3.rst>`_

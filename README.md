@@ -121,6 +121,10 @@ unless named):
   counted in `DUPLICATE` when its number was played, as a packet behind is,
   and `SKEW` is recorded whenever both copies of a number have arrived,
   also in a flowing stream.
+- `SKEW` is also recorded when a number's second copy is tagged between the
+  merge's lookup of the number and its commit, which the merge counts in
+  `DUPLICATE` itself (e63518a, `runs/bench-3.rst`): with path B 1 to 4 core
+  cycles behind, `SKEW` kept an earlier value.
 - A SPI write begun while `rst_n` was low is ignored whatever the lag
   between the write request and the chip select at the core.
 - The path resets act as synchronous clears in the core (b9fc590), since
