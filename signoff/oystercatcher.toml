@@ -58,6 +58,13 @@ reason = "The chip select and the pin reset are sampled together as levels, so t
 
 [[crossing]]
 scheme = "other"
+from = ["spi_cs_n"]
+to = ["u_core.u_spi.framing"]
+modes = ["func"]
+reason = "spi_cs_n clears the SPI slave's framing flag directly, with no synchronizer, because spi_sclk runs only during a transfer. It falls at least 50 ns before the first rising edge and rises 0 ns or more after the last, so the func SDC times its release as recovery and its clear as hold against spi_sclk (input delay 50 ns maximum, 0 ns minimum, clear arcs enabled). It is named as asynchronous because it also enters the core's select synchronizer."
+
+[[crossing]]
+scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi.*"]
 modes = ["func"]
