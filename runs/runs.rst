@@ -509,3 +509,15 @@ macros.
      - not run
      - not read
      - `bench-3 <bench-3.rst>`_
+   * - route-14
+     - e63518a
+     - full run; frozen chip signed off with three checks failed, ECO chip
+       built, its sign-off not reached
+     - -0.123 (sign-off, func, slow: the scan-in link into
+       ``u_spi/count[1]``); capture-mode port skew 1.2096 against 1.2
+     - -0.123
+     - +0.021 (fast, shift and capture)
+     - not read
+     - 0 router violations; DRC not ended at this record
+     - 42,997 synthesized cells; 52.82% after placement, 55.81% routed
+     - `route-14 <route-14.rst>`_

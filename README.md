@@ -13,87 +13,45 @@ Release 1.0 is commit b41944f (run release-2, `runs/release-2.rst`); its
 hand-off views come from that run's ECO chip, and neither of its chips is
 signed off.
 
-The RTL and constraints changed after route-11's chips were built, and no
-chip has been signed off with them yet (see RTL freeze and What is closed
-and what is open): from commit b9fc590 the RTL carries mends of the merge,
-the receive filter and the register block, the path resets act
-synchronously in the core, and from commit 5afba48 the constraints time the
-paths through asynchronous clears and a mode-0 SPI master's falling-edge
-`spi_mosi`. Run route-13 (`runs/route-13.rst`), a full `make signoff` from a
-clean clone of e67b6fb, routed the base chip with no router violation, and
-its last round showed that the constraints of that commit left `rst_n`'s
-direct clears of the SPI slave under `rst_n`'s 9.708 ns bound (-1.57 ns);
-5afba48 mends them, and with it the routed repair round's chip reads func
-setup at +0.01 ns at slow. No run has yet signed off either chip at 5afba48.
+The figures of the frozen chip below come from run route-14
+(`runs/route-14.rst`): `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record
+SIGNOFF_JOBS=4 SIGNOFF_ALONE_JOBS=8` from a clean clone of commit e63518a,
+the first with every mend listed under RTL freeze, the constraints that
+time the paths through asynchronous clears and a mode-0 SPI master's
+falling-edge `spi_mosi`, and the flow changes made after run route-11 (the
+trim's second pass, the merged extraction of a round's later sessions, the
+scan-in link steps, the hold sessions' endpoint cells and the
+extraction-name check). Neither chip is signed off:
 
-The latest finished full run is route-11 (`runs/route-11.rst`): one uninterrupted
-`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record SIGNOFF_JOBS=4
-SIGNOFF_ALONE_JOBS=8` from a clean clone of commit 3ddd261, the first with
-the trim of the routed `core_clk` tree, the receive strip's clock sizing,
-the floorplan check's utilization stage and the ECO's new cells in the
-database's module hierarchy. The figures below come from it. Neither chip
-is signed off:
-
-- The frozen chip ends SIGNOFF OPEN (28 passed) with only the bond pads'
-  `tool:` row open: func setup +0.307 ns at slow, hold met at every corner
-  and mode (+0.0016 ns worst, at fast), the test-mode `vid_clk` output
-  +0.708 ns, test-mode port skew 0.832 ns against 1.2, clock slew 70 ps,
-  no slew, capacitance or fanout pin, DRC, LVS and IR drop met.
-- The ECO chip ends SIGNOFF FAIL (28 passed): func setup misses by
-  0.015 ns at one endpoint, the scan-in link from `rxb_data[3]` to
-  `u_spi/wr_data[2]`'s scan input, whose five hold delay cells the last
-  rounds keep and whose route to the SPI block takes 0.87 ns; the flow's
-  last round saw it at -0.033 ns and could not repair it. Hold, which
-  route-10's ECO chip missed by 0.002 ns, is met at every corner and mode:
-  the flow's sessions now match every name of the ECO chip's extraction.
-  Port skew 1.094 ns in capture against 1.2, clock slew 76 ps, `frozen`,
-  `equiv`, `rtl`, DRC, LVS and IR drop met.
-- The own checks on the frozen chip pass but for the clock report, which
-  fails on the macro leads at the fast corner alone (`core_clk` skew
-  0.389 ns at slow and 0.238 ns at fast, met). `make signoff` therefore
-  ends with an error.
-
-Commits after 3ddd261 change the flow; no full `make signoff` has run
-with them yet:
-
-- The trim counts the registers at the macro pins in its mean and band
-  (raised only, so no macro lead shrinks) and runs a second time in the
-  base chip's first last round, on the repaired chip's own extraction
-  (run cts-8, 97fed8f). A trial from route-10's base chip read the
-  `core_clk` skew at 0.365 ns at slow and 0.195 ns at fast (0.389 and
-  0.238 ns in route-11), with `slack` (setup +0.293 ns, hold +0.0042 ns),
-  `clocks` (port skew 0.816 ns) and `electrical` met and the floorplan
-  check passing.
-- The sessions of a round after its first read the extraction merged with
-  the placement estimate of each net that the round created or whose pins
-  it changed (`flow/read_extraction.tcl`, `flow/spef_merge.py`, tested by
-  `make spef-merge-test`), and after its hold sessions the last round
-  moves a scan-in link that misses its func bound up its shared chain of
-  hold delay cells, or downsizes the cells that only it drives, while
-  every input path keeps 0.1 ns of hold (`flow/last_links.tcl`, runs
-  link-1 and link-2). Redoing route-11's ECO
-  chip's last round so put the failing link at +0.660 ns (shift hold
-  +0.170 ns at fast), and sign-off's `slack` passed on that chip (setup
-  +0.306 ns, hold +0.0016 ns).
-- Each hold session of the last round reads its parasitics again after
-  the hold repair and puts a small cell on an endpoint still below
-  0.03 ns (run hold-1): the repair had ended at +0.050 ns without a change
-  at the endpoint that sign-off read at +0.0016 ns on route-11's frozen
-  chip, since the nets whose buffers it tried and took back kept another
-  reading than their extraction.
-- Run link-2 took route-11's base chip through the routed repair round
-  and both last rounds with these three changes (a4a8d90): sign-off's
-  `slack`, `clocks` and `electrical` pass with setup +0.279 ns, hold
-  +0.0367 ns at fast (+0.0016 ns in route-11) and port skew 0.838 ns;
-  `core_clk` skew 0.341 ns at slow and 0.195 ns at fast; the floorplan
-  check passes; the clock report still fails on the macro leads at fast.
-- `scripts/extraction_names.sh` (b14127a), in `make own-checks` and `make
-  eco-checks`, fails when a flow session that reads its own chip's
-  extraction (the routed repair round, each last round's first session,
-  each final report) leaves a name of it unmatched (STA-1648 to
-  STA-1651), as route-10's ECO chip did. On route-11's logs the final
-  reports pass, and the other sessions, which predate the check's
-  marker line, show no such warning.
+- The frozen chip ends SIGNOFF FAIL. Three checks fail:
+  - `slack`: func setup misses by 0.123 ns at one endpoint, the scan-in
+    link from `rxa_data[0]` to `u_spi/count[1]`'s scan input. That chain
+    starts on an SPI flop far from its scan-in pad, and the four delay
+    cells that shift hold put on the link drive its long wire (up to
+    156 fF), so they take 1.0 to 1.3 ns each at slow; the last rounds' link
+    steps stopped at their floor of 0.1 ns of shift hold at fast. Every
+    register-to-register path meets setup; hold is met at every corner and
+    mode (worst +0.021 ns at fast in shift and capture, +0.046 ns in func).
+  - `clocks`: the capture-mode port skew is 1.2096 ns against 1.2 at
+    `u_raster/format_q[0]`, which `rst_n` now reaches through the timed
+    clear arc of the `CONTROL` register, clocked at 2.774 ns against a mean
+    of 3.984 ns; 1 of 6,020 port registers is over.
+  - `crossings`: `spi_cs_n`'s clear of the SPI slave's framing flag had no
+    entry. Commit 3e39925 adds it, and `signoff run --only crossings` on
+    the same chip then passes 19 of 19.
+  The bond pads' `tool:` row stays open (tried again with signoff 1.6d, the
+  same 72 pad pins). DRC had not ended at this commit. Every other check
+  passes: LVS, IR drop, electrical, bench 18 of 18, gatesim 22 of 22,
+  `equiv`, `rtl`, coverage, mutants and the rest.
+- Own checks on the frozen chip: scan shift, four-state simulation, pad
+  list and extraction names pass; the clock report fails (`core_clk` skew
+  0.609 ns at slow and 0.522 ns at fast against 0.4, and the macro leads),
+  and the floorplan check fails on the receive strip (53.7% placed against
+  below 50%).
+- The ECO chip of route-14 is built by the same run on that frozen chip
+  (its last rounds were running at this commit); its sign-off has not run.
+  The ECO figures further down are still route-11's (commit 3ddd261), whose
+  chips predate every change listed under RTL freeze.
 
 ## RTL freeze
 
@@ -133,38 +91,39 @@ unless named):
 
 ## Targets and results
 
-Figures of both chips come from their sign-off in run route-11 at commit
-3ddd261 (release 1.0's, from run release-2, are in `runs/release-2.rst`),
-whose RTL and constraints predate every change listed under RTL freeze, so
-they describe chips without those mends.
+Figures of the frozen chip come from its sign-off in run route-14 at
+commit e63518a (route-11's are in `runs/route-11.rst`). Those of the ECO
+chip come from run route-11 at commit 3ddd261 (release 1.0's, from run
+release-2, are in `runs/release-2.rst`), whose RTL and constraints predate
+every change listed under RTL freeze.
 Timing is sign-off's, one corner at a time, with parasitics extracted from
 the routed chip, 5% OCV and 3% setup uncertainty.
 
-| Target (specification) | Frozen chip, route-11 | Status |
+| Target (specification) | Frozen chip, route-14 | Status |
 |---|---|---|
-| core clock 103 MHz (9.708 ns) at slow, 1.08 V, 125 C | every path and port budget of `func` met, worst +0.307 ns (a scan-in link's func bound) | met |
-| hold 50 ps, also at fast | `func` +0.058 / +0.044 / +0.0016 ns at slow / typical / fast; `shift` and `capture` +0.058 / +0.044 / +0.0016 ns (fast: `u_depacketizer/wr_data[51]` to `u_line_buffer/even_hi_din[19]`) | met, with 1.6 ps at fast |
+| core clock 103 MHz (9.708 ns) at slow, 1.08 V, 125 C | every register-to-register path and port budget of `func` met but one scan-in link's func bound: -0.123 ns, `rxa_data[0]` to `u_spi/count[1]` SCD | missed by 123 ps at one endpoint |
+| hold 50 ps, also at fast | `func` +0.096 / +0.074 / +0.046 ns at slow / typical / fast; `shift` and `capture` +0.076 / +0.069 / +0.021 ns (fast: `u_fifo_b/store[6][14]` SCD) | met |
 | receive input 4.0 / 1.0 ns, video output 6.0 / -1.5 ns with 8 pF | met at every corner (`oc_video_delay` and the `vid_clk` alignment) | met |
-| SPI inputs 40 ns, output 45 ns | met | met |
-| scan shift at 25 MHz, tester budget 0 to 10 ns | `vid_clk` as a test-mode output +0.708 ns at slow (-0.413 ns in run release-2); port skew of the test-mode port registers 0.832 ns (shift and capture) against 1.2 | met |
-| slew, capacitance and fanout within Liberty | no pin over at any corner or mode | met (731 and 435 pins in run route-1) |
-| clock slew 150 ps at typical | 70 ps at worst | met (569 ps at 305 pins in run route-1) |
-| about 31,000 cells estimated, 38,791 planned at SLOTS = 8 (ceiling 62,000) | 38,791 cells in the synthesized netlist | within the ceiling |
-| die at most 12,324,774 um2 | 2,789 x 4,326 um, 12,065,214 um2 | met |
-| core utilization 52%, after placement with scan | 52.67% after placement with scan; 55.05% after the tree, 55.33% on the frozen chip (reported) | met |
-| receive strip below 50% placed | 49.2% on the routed chip, with the strip's clock buffers sized to their load (50.7% in route-10 without) | met |
-| `core_clk` skew under 0.4 ns, macro leads 0.5 to 1.1 ns (`scripts/clock_report.tcl`) | skew 0.389 ns at slow, 0.238 ns at fast (0.365 and 0.195 ns on run cts-8's trial with the trim's second pass); leads 0.520 to 0.901 ns at slow, 0.151 to 0.428 ns at fast | skew met; leads at fast missed |
-| static IR drop 3% per rail | 0.394% on VDD (4.7 mV), 0.363% on VSS | met |
-| power | 70.72 mW on the workload at typical | reported |
-| eight scan chains on the shared pins, balanced | 8 chains of 1,036 to 1,038 flops, each starting on a receive or SPI flop; all eight shift in simulation | met |
-| window read to line-buffer write at most 7 core cycles | 6 cycles, 7 for the tail bytes of a packet's last window word (RTL assertion, every bench run; `scripts/eco_latency.sh` on a gate netlist) | met |
+| SPI inputs 40 ns (`spi_mosi` also from the falling edge), output 45 ns; paths through asynchronous clears | met | met |
+| scan shift at 25 MHz, tester budget 0 to 10 ns | `vid_clk` as a test-mode output +0.759 ns at slow; port skew of the test-mode port registers within 1.2 ns in shift and 1.2096 ns in capture against 1.2 (`u_raster/format_q[0]`) | capture port skew missed by 9.6 ps |
+| slew, capacitance and fanout within Liberty | no pin over at any corner or mode | met |
+| clock slew 150 ps at typical | no clock pin over 150 ps (sign-off's `clocks`); 0.105 ns worst clock pin slew at slow in `scripts/clock_report.tcl` | met |
+| about 31,000 cells estimated, 38,791 planned at SLOTS = 8 (ceiling 62,000) | 42,997 cells in the synthesized netlist | within the ceiling |
+| die at most 12,324,774 um2 | 2,818 x 4,326 um, 12,190,668 um2 | met |
+| core utilization 52%, after placement with scan | 52.82% after placement with scan; 55.81% on the frozen chip (reported) | met |
+| receive strip below 50% placed | 53.7% placed, 200.2 um wide (49.2% in route-11, before the mends) | missed |
+| `core_clk` skew under 0.4 ns, macro leads 0.5 to 1.1 ns (`scripts/clock_report.tcl`) | skew 0.609 ns at slow and 0.522 ns at fast (0.389 and 0.238 ns in route-11); leads 0.404 to 1.057 ns at slow (`u_window_b/u_sram0` below 0.5), 0.085 to 0.489 ns at fast, none inside | skew and leads missed |
+| static IR drop 3% per rail | 0.44% on VDD (5.3 mV), 0.37% on VSS (4.4 mV) | met |
+| power | sign-off's `power` passes; the figure is in `runs/signoff.csv` once the run ends (70.72 mW on route-11's chip) | reported |
+| eight scan chains on the shared pins, balanced | 8 chains of 1,091 to 1,092 flops; all eight shift in simulation (`scripts/scan_shift.sh` on the final netlist) | met |
+| window read to line-buffer write at most 7 core cycles | 6 cycles, 7 for the tail bytes of a packet's last window word (RTL assertion, every bench run) | met |
 | drain at least 950 words per 1000 core cycles | 994 (bench `+test=workload`) | met |
-| coverage 90% of lines and branches | 99.1% of lines and branches | met |
-| mutants | 29 of 30 over all modules (mutant 14 proved equivalent; survivors 12 and 91 in `runs/bench-1.rst`), 19 of 20 in control logic | met |
-| equivalence, RTL against netlist, gate-level simulation, crossings, grid | passed (crossings 18 of 18, gatesim 20 of 20) | met |
+| coverage 90% of lines and branches | sign-off's `coverage` passes (6 of 6 items; 99.1% of lines and branches in route-11) | met |
+| mutants | sign-off's `mutants` passes; survivors 12, 14 and 94, mutant 5 set aside (`runs/bench-3.rst`) | met |
+| equivalence, RTL against netlist, gate-level simulation, crossings, grid | `equiv` 6 of 6, `rtl` 7 of 7, gatesim 22 of 22, grid 11 of 11; crossings 17 of 18, 19 of 19 with the entry of 3e39925 | met with 3e39925's entry |
 | LVS | clean (26 of 26 items) | met |
-| DRC with seal ring and fill | no marker (863 rules) | met |
-| routing on Metal2 to Metal5 | clean router check; the 72 signal pads' bond-pad pins lie on TopMetal2 (see below) | tool row |
+| DRC with seal ring and fill | not ended at this commit (no marker on route-11's chip, 863 rules) | open |
+| routing on Metal2 to Metal5 | 0 router violations; the 72 signal pads' bond-pad pins lie on TopMetal2 (see below) | tool row |
 
 The ECO chip is the frozen chip with the stale-packet filter (Interface,
 Stale packets), built by `make eco` in run route-11: the patched RTL's netlist
@@ -173,7 +132,8 @@ among the locked frozen cells, repaired and rerouted (flow variant `eco`),
 the frozen chip's routed repair round (`eco_fix`) and the last round in
 three rounds (`eco_pass`, `eco_pass2`, then `eco_last`), which is the chip
 that sign-off reads. The hand-off views of release 1.0 come from run release-2's ECO
-chip.
+chip. The table is route-11's ECO chip, built without the mends listed
+under RTL freeze.
 
 ![ECO chip](doc/images/routed_eco.png)
 
@@ -190,8 +150,8 @@ chip.
 | routing, DRC, LVS | 0 router violations; DRC 0 markers with seal ring and fill, LVS clean (26 of 26 items); the bond pads' pins on TopMetal2 as on the frozen chip | met, apart from the pads (`tool:` row) |
 | gate-level simulation, mutants, IR drop, power | gatesim 22 of 22, mutants (28 of 30; mutant 14's proof undecided in its time, as in route-9), ir (0.400% on VDD) pass; 71.41 mW on the workload, 5.77 m of wire | met, power reported |
 
-The die is 2,789 x 4,326 um and the core 2,112.96 x 3,647.7 um
-(7,707,444 um2) at (337.92, 340.2). The west pad row of 46 pads sets the
+In route-14 the die is 2,818 x 4,326 um and the core 2,141.76 x 3,647.7 um
+(7,812,498 um2). The west pad row of 46 pads sets the
 height, and 52% utilization of standard cells and macros after scan
 insertion at the floorplan sets the width. Flat timing across levels does
 not apply: the chip is one flat block.
@@ -205,14 +165,15 @@ Closed:
   (`doc/design_review.rst`) and the merge's protocol models
 - the RTL at SLOTS = 8 with the mends listed under RTL freeze, the
   reference model, and a testbench of 11 runs that passes on the RTL at
-  b9fc590 with sign-off's bench, coverage and mutants checks (both
-  configurations); at 3ddd261 it also passed on the synthesized and the
-  final netlists
-- the merge's bounded proof (`formal/latency.sby`) on the frozen RTL, and
-  the proof behind exception F15 (`make reset-sync-proof`)
+  e63518a with sign-off's bench, coverage and mutants checks (both
+  configurations, run bench-3), and on route-14's synthesized and final
+  netlists (gatesim 22 of 22)
+- the merge's bounded proof (`formal/latency.sby`) to depth 24 on the
+  frozen RTL and on the patched copy at e63518a, and the proof behind
+  exception F15 (`make reset-sync-proof`)
 - constraints that time the paths through asynchronous clears in every mode
-  and flow session and the falling-edge `spi_mosi` budget, met on run
-  sdc-1's tree-stage database for the SPI paths
+  and flow session and the falling-edge `spi_mosi` budget, met on
+  route-14's frozen chip
 - the flow from RTL to GDS with the project's own hooks for pad ring,
   macros, power grid, scan, the scripted `core_clk` trunk, taps and gate
   balancing, the video clock alignment, routing, seal ring and fill, and a
@@ -222,20 +183,14 @@ Closed:
   with the release runs of both configurations (run release-2), and again
   with the last round and the tree-stage changes (run route-8) and with the
   frozen chip's last round twice (run route-9), with run cts-5's
-  tree stage (run route-10), and with the trim of the routed tree and the
-  strip's clock sizing (run route-11)
-- every sign-off check but the bond pads' layer row on the frozen chip of
-  run route-11: lock, design, size, structure, bench, crossings, antenna,
-  placement, equiv, coverage, parasitics, electrical, corners, constrained,
-  clocks, exceptions, macros, sdc, grid, power, lvs, ir, gatesim, rtl, drc,
-  mutants, goals and `slack` (57 of 57 items); on its ECO chip those and
-  `frozen` but `slack` (setup at one scan-in link, below); both chips of
-  run route-9 passed all but that row
-- the project's own checks on route-11's frozen chip: scan shift through
-  all eight chains, four-state simulation, pad list, grid current density
-  and the floorplan check (52.67% after placement with scan, the receive
-  strip at 49.2%); the clock report on all but the macro leads at the fast
-  corner
+  tree stage (run route-10), with the trim of the routed tree and the
+  strip's clock sizing (run route-11), and with every mend (run route-14,
+  whose ECO chip's sign-off has not run)
+- on route-14's frozen chip every sign-off check but `slack`, `clocks`,
+  `crossings` and the bond pads' layer row: lock, design, size, structure, placement, equiv, antenna, bench, coverage, grid, parasitics, electrical, corners, power, constrained, exceptions, sdc, lvs, ir, macros, gatesim, rtl and mutants;
+  `crossings` passes with the entry of 3e39925. Route-11's frozen chip
+  passed every check but the layer row, and both chips of run route-9 did
+- the project's own checks on route-14's frozen chip: scan shift through all eight chains, four-state simulation, the pad list, the names of the extraction matched in every flow session that reads it, and the floorplan check but for the receive strip (below)
 - the stale-packet ECO's patch, specification,
   independent review (rows E3 to E9; rows E1, E2 and E10 come from
   its runs), bench case, proof (`make
@@ -247,14 +202,37 @@ Closed:
   netlist), and the hand-off views of the ECO chip (`make handoff`, from
   run release-2)
 
-Open on the frozen chip of run route-11 (commit 3ddd261). The sign-off
-row and the own-check rows of `signoff/pending` (generated into
-`doc/open_rows.rst`) cover each item:
+Open on the frozen chip of run route-14 (commit e63518a). The rows of
+`signoff/pending` (generated into `doc/open_rows.rst`) cover each item:
 
-- the clock report's macro leads at the fast corner: 0.520 to 0.901 ns at
-  slow, all inside 0.5 to 1.1 ns, and 0.151 to 0.428 ns at fast, none
-  inside. A lead is the delay of the register tree below the macro's tap,
-  and the kit's buffers keep 0.47 to 0.50 of their slow delay at fast, its
+- func setup at the scan-in link from `rxa_data[0]` to `u_spi/count[1]`'s
+  scan input, -0.123 ns against the link's func bound of 9.708 ns
+  (`runs/route-14.rst`): the chain starts on an SPI flop far from its
+  scan-in pad, and the four delay cells of shift hold drive the long
+  wire. The stitching puts a band's receive flops first and its SPI flops
+  next; a head chosen by its distance from the pad, or a buffer on the
+  long branch of the routed chip, has not been tried. This is the first
+  attempt at this link on the frozen chip (route-11's ECO chip missed the
+  like link into `u_spi/wr_data[2]` by 0.015 ns).
+- the capture-mode port skew, 1.2096 ns against 1.2 at
+  `u_raster/format_q[0]` (2.774 ns against a mean of 3.984 ns): with the
+  clear arcs timed, `rst_n` reaches every register that samples a register
+  it clears, 6,020 port registers in capture, among them this
+  pixel-domain register on a short branch. No trim of the test-mode port
+  registers has been tried.
+- the clock report (`scripts/clock_report.tcl` on the flow's extraction):
+  `core_clk` skew 0.609 ns at slow (3.892 to 4.501 ns) and 0.522 ns at
+  fast, against 0.4 (route-11: 0.389 and 0.238 ns); macro leads 0.404 to
+  1.057 ns at slow (`u_window_b/u_sram0` A_CLK below 0.5) and 0.085 to
+  0.489 ns at fast, none inside 0.5 to 1.1 (route-11: 0.520 to 0.901 ns at
+  slow, 0.151 to 0.428 ns at fast). The trim of the first last round read
+  4.167 to 4.896 ns (mean 4.431 ns) on that round's extraction; why the
+  frozen chip's spread is wider than its band has not been read yet.
+- the receive strip: 53.7% placed against below 50% (49.2% in route-11),
+  the mended filters' and the synchronous path resets' cells in the same
+  200 um strip.
+- the macro leads at the fast corner, as on every chip before. A lead is
+  the delay of the register tree below the macro's tap, and the kit's buffers keep 0.47 to 0.50 of their slow delay at fast, its
   delay cells 0.43 to 0.46 and its inverters 0.55, so a lead of buffers
   lies inside the band at both corners only between 1.06 and 1.1 ns at
   slow. Taps for a lead of 1.05 ns at slow (run cts-9, the third attempt
@@ -267,12 +245,9 @@ row and the own-check rows of `signoff/pending` (generated into
   specification sets the lead at about 0.8 ns at slow,
   against a hold need of about 1.0 ns at slow and 0.4 ns at fast.
 - the 72 signal pads' pins on TopMetal2: sign-off's layer check counts the
-  bond pads as signal wiring (a `tool:` row, tried again in run route-11
+  bond pads as signal wiring (a `tool:` row, tried again in run route-14
   with signoff 1.6d and the same result), while `scripts/check_floorplan.tcl`
   finds no signal shape above Metal5
-- neither chip carries the RTL and constraint changes listed under RTL
-  freeze until a full run has built and signed them off; the `merge_proof`
-  row stays until then
 - exception C3 (capture mode: no output strobed in a capture cycle that
   asserts `rst_n`) has no proof or assertion, since no capture patterns exist
 - the reference model differs from the RTL in two cases that no bench case
@@ -293,12 +268,11 @@ row and the own-check rows of `signoff/pending` (generated into
   covers that cycle), and the three core-side synchronizers that only
   `rst_n` now clears rely on a path reset lasting more than about three core
   cycles, which every SPI write does
-- weaknesses that sign-off passed: hold at fast keeps 1.6 ps
-  (`u_depacketizer/wr_data[51]` to `u_line_buffer/even_hi_din[19]`, in
-  every mode), and the skew 11 ps (0.389 ns against 0.4 at slow; 35 ps on
-  run cts-8's trial)
+- weaknesses that sign-off passed: hold at fast keeps 21 ps in the test modes (`u_fifo_b/store[6][14]` SCD) and 46 ps in func
 
-Open on the ECO chip of run route-11:
+Open on the ECO chip of run route-14: its last rounds, own checks and sign-off, which the run had not reached at this commit
+
+Open on the ECO chip of run route-11, which the figures above describe:
 
 - func setup: -0.015 ns at the scan-in link from `rxb_data[3]` to
   `u_spi/wr_data[2]`'s scan input (`runs/route-11.rst`): the pad, five
@@ -334,8 +308,8 @@ the flow through placement and setup repair, the placed timing figures in both m
 the placed database, the floorplan check (`scripts/check_floorplan.tcl`)
 and its test on three faulty copies, the pad list (`scripts/pad_list.tcl`)
 and the test of `scripts/extraction_names.sh` on made-up logs. CI takes
-about 17 minutes on an idle machine (25 minutes at the lowest priority
-beside a full run).
+about 17 minutes on an idle machine (19 min 51 s at commit ea79f72, at the
+lowest priority beside a full run).
 
 The ten bench runs took 24.9 s together at commit 5c700ed, against the
 40 s that sign-off allows so that gate-level and mutant reruns stay short.
@@ -345,7 +319,9 @@ The cases added after it double the simulated time of `+test=sequence`
 when the machine is not heavily shared (`runs/bench-1.rst`). At b9fc590 the
 eleven runs took 35.1 s together in sign-off's bench check on a machine
 running another sign-off check beside it, 20.7 s of it in
-`+test=frame_pulse`.
+`+test=frame_pulse`. In run route-14 (e63518a, with the SKEW sweep in
+`+test=sequence`) sign-off's bench check noted 50 s for the eleven runs,
+beside the ECO build at eight threads.
 
 `make signoff` builds the chip to GDS with seal ring and fill, repairs the
 routed chip with its extraction (`make route-repair`) and gives it its last
@@ -365,7 +341,12 @@ rounds at eight threads, 73 for the frozen chip's sign-off at
 `SIGNOFF_JOBS=4` beside the ECO build, 125 for the ECO chip at eight
 threads, 8 for the own and ECO checks and 72 for the ECO chip's sign-off at
 `SIGNOFF_ALONE_JOBS=8` (most of it in DRC and LVS), 5 h 21 min in all,
-with a trial and CI beside it for its first hours, so it runs outside CI. In run release-2 each release run took 38 minutes.
+with a trial and CI beside it for its first hours, so it runs outside CI.
+Run route-14 (e63518a) was slower: 1 h 41 min to the base GDS (40 min of
+detailed routing), 39 min for the routed repair, 80 min for the two last
+rounds, about 37 min for each ECO round, and the frozen chip's DRC alone ran
+over 1 h 30 min, so the whole run takes more than the eight hours of one
+session. In run release-2 each release run took 38 minutes.
 
 | Target | What it does |
 |---|---|
