@@ -156,9 +156,21 @@ and 55.81% routed. The clock report FAILS: ``core_clk`` skew 0.609 ns at
 slow (3.892 to 4.501 ns, mean 4.179 ns) and 0.522 ns at fast against 0.4;
 macro leads 0.404 to 1.057 ns at slow (``u_window_b/u_sram0`` A_CLK at
 0.404 ns) and 0.085 to 0.489 ns at fast; clock pin slew 0.105 ns at slow.
-The clock report reads the flow's final extraction, and the trim of the
-first last round read 4.167 to 4.896 ns on that round's extraction; the
-cause of the wider spread is not yet read. The grid current density check
+The clock report reads each chip's final extraction without derates. On
+the chips of the earlier stages it reads ``core_clk`` skew 0.672 ns at slow
+(0.453 ns at fast) on the routed repair round's chip and 0.578 ns (0.514 ns)
+on the first last round's, after the trim, whose own view (derated, on the
+round's extraction, the nets it changed estimated from placement) went from
+4.167 to 4.896 ns to 4.287 to 4.693 ns (0.406 ns) with 23 removals and 3
+insertions. The trim's view and the report's differ by more than the
+derate: the report's earliest registers sit at 3.923 ns against the trim's
+4.287 ns derated (about 4.08 ns without). On the frozen chip both ends
+are window tag registers, which each slot's clock gate drives
+(``u_tag_gate``): the earliest are ``u_window_b/tags[301]`` to
+``tags[310]`` at 3.892 ns and ``tags[459]`` to ``tags[468]`` at 3.92 ns,
+the latest ``u_window_a/tags[395]`` to ``tags[403]`` at 4.50 ns; 110 of
+the 6,959 registers lie below 4.0 ns. Why the trim's view of those gated
+branches parts from the final extraction's is not yet read. The grid current density check
 needs sign-off's report, which did not exist yet.
 
 The routing row is the bond pads' ``tool:`` row, tried again with
