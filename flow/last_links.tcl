@@ -24,9 +24,16 @@
 # loads share, its branch moves up the chain by one cell, so that the other
 # loads keep their delay; on cells that only the link drives, a delay cell
 # becomes a smaller one. A step stands only while every path from an input
-# keeps 0.1 ns of hold at both corners of the session (twice the hold
-# repair's margin), or what it had before the step; capture times these
-# paths as shift does. In a trial on route-11's ECO chip (run link-1) the
+# keeps 0.07 ns of hold at both corners of the session (the hold repair's
+# margin of 0.05 ns and 0.02 ns more), or what it had before the step;
+# capture times these paths as shift does. The floor was 0.1 ns until run
+# route-14, whose frozen chip missed the link into u_spi/count[1] SCD by
+# 0.123 ns at sign-off after the step that made its last delay cell an
+# sg13g2_dlygate4sd2_1 was refused at 0.0786 ns. On that chip with
+# sign-off's extraction, one corner a session (run link-3), the swap reads
+# +0.210 ns of func setup at slow and +0.076 ns of shift hold at fast, where
+# sign-off read the link's hold before the swap 0.027 ns above that
+# session. In a trial on route-11's ECO chip (run link-1) the
 # move above the last shared cell left the link 0.121 ns of shift hold at
 # fast. The gain is the change of the link's setup slack at slow in shift,
 # whose data path is the one that func bounds. Each step is judged on the
@@ -71,7 +78,7 @@ foreach inst [$block getInsts] {
 }
 
 set link_trade_target 0.3
-set link_hold_floor 0.1
+set link_hold_floor 0.07
 proc antenna_cell { inst } {
   return [string match sg13g2_antenna* [[$inst getMaster] getName]]
 }

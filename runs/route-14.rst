@@ -35,8 +35,8 @@ Times
      - 01:29 to 02:49 (80 min)
      - ``route_pass``, then ``route_last``, the frozen chip
    * - frozen chip's sign-off (``-j 4``), beside the ECO build
-     - 02:49 to past 04:37 (DRC still running)
-     - SIGNOFF FAIL (slack, clocks, crossings)
+     - 02:49 to 05:03 (2 h 14 min; DRC alone 2 h 3 min)
+     - SIGNOFF FAIL, 25 passed
    * - ECO: synthesis, plan, placement among locked cells, repair, reroute,
        repair round and three last rounds (8 threads)
      - from 02:49; in its first last round (``eco_pass``) at 04:17
@@ -45,7 +45,8 @@ Times
 The flow
 --------
 
-- Synthesis: 42,997 cells (42,838 in route-13), within the ceiling of
+- Synthesis: 42,965 cells in sign-off's count (42,997 in the flow's
+  statistics), within the ceiling of
   62,000. Die 2,818 x 4,326 um (12,190,668 um2, limit 12,324,774), core
   2,141.76 x 3,647.7 um; 53% utilization after placement with scan. Eight
   scan chains of 1,091 to 1,092 flops (8,729 in all).
@@ -72,7 +73,7 @@ Frozen chip
 
 ::
 
-  SIGNOFF FAIL: slack, clocks and crossings failed; routing open (the bond pads' tool: row); drc and goals not ended when this record was written
+  SIGNOFF FAIL oystercatcher (not signed off): 25 passed; failed: crossings, slack, clocks; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -91,19 +92,19 @@ Frozen chip
      - +0.759 ns (shift and capture)
    * - test-mode port skew at slow
      - 0.832 ns
-     - 1.2096 ns in capture (below); shift within 1.2
+     - 1.044 ns in shift, 1.2096 ns in capture (below)
    * - crossings
      - 18 of 18
      - 17 of 18: ``spi_cs_n`` to ``u_spi/framing`` unlisted (below)
    * - clock slew, electrical
      - 70 ps; no pin over
-     - no clock pin over 150 ps; 0.105 ns at slow in the clock report; no slew, capacitance or fanout pin (28 of 28)
+     - 68 ps; no slew, capacitance or fanout pin (28 of 28)
    * - DRC, LVS, IR drop, power
      - 0 markers, clean, 0.394% / 0.363%, 70.72 mW
-     - not ended at this record, clean (26 of 26), 0.44% on VDD (5.3 mV) and 0.37% on VSS, in ``runs/signoff.csv`` once the run ends
+     - 0 markers (7,357 s), clean (26 of 26), 0.439% on VDD (5.27 mV) and 0.365% on VSS, 73.25 mW
    * - bench, coverage, gatesim, equiv, rtl
      - 17 of 17; 99.1%; 20 of 20; pass; pass
-     - 18 of 18; 6 of 6 items; 22 of 22; 6 of 6; 7 of 7
+     - 18 of 18; 99.18% of lines, 98.82% of branches; 22 of 22; 6 of 6; 7 of 7
    * - mutants
      - survivors 12 and 91
      - pass; survivors 12, 14 and 94, set-aside 5 (as in bench-3)
@@ -170,8 +171,9 @@ are window tag registers, which each slot's clock gate drives
 ``tags[310]`` at 3.892 ns and ``tags[459]`` to ``tags[468]`` at 3.92 ns,
 the latest ``u_window_a/tags[395]`` to ``tags[403]`` at 4.50 ns; 110 of
 the 6,959 registers lie below 4.0 ns. Why the trim's view of those gated
-branches parts from the final extraction's is not yet read. The grid current density check
-needs sign-off's report, which did not exist yet.
+branches parts from the final extraction's is not yet read. The grid
+current density check (``scripts/ir_em.py``), run once sign-off's report
+existed, PASSES.
 
 The routing row is the bond pads' ``tool:`` row, tried again with
 ``signoff`` 1.6d: 72 nets above Metal5, each a signal pad's bond-pad pin on

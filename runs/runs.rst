@@ -511,13 +511,26 @@ macros.
      - `bench-3 <bench-3.rst>`_
    * - route-14
      - e63518a
-     - full run; frozen chip signed off with three checks failed, ECO chip
-       built, its sign-off not reached
+     - full run; the frozen chip's sign-off FAIL (25 passed; slack, clocks,
+       crossings), the ECO chip's sign-off not reached
      - -0.123 (sign-off, func, slow: the scan-in link into
        ``u_spi/count[1]``); capture-mode port skew 1.2096 against 1.2
      - -0.123
      - +0.021 (fast, shift and capture)
      - not read
-     - 0 router violations; DRC not ended at this record
-     - 42,997 synthesized cells; 52.82% after placement, 55.81% routed
+     - 0 router violations; DRC no marker
+     - 42,965 synthesized cells; 1,191,800 um2; 52.82% after placement,
+       55.81% routed
      - `route-14 <route-14.rst>`_
+   * - link-3
+     - e63518a (route-14's frozen chip)
+     - trial of one delay-cell swap on the routed chip, sign-off's
+       extraction, one corner a session (``scripts/link_swap_trial.tcl``)
+     - +0.210 (func, slow, the link into ``u_spi/count[1]`` after the swap;
+       -0.133 before)
+     - not read
+     - +0.076 (shift, fast, the same link; +0.209 before)
+     - not read
+     - not run
+     - not read
+     - `link-3 <link-3.rst>`_

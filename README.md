@@ -23,7 +23,7 @@ trim's second pass, the merged extraction of a round's later sessions, the
 scan-in link steps, the hold sessions' endpoint cells and the
 extraction-name check). Neither chip is signed off:
 
-- The frozen chip ends SIGNOFF FAIL. Three checks fail:
+- The frozen chip ends SIGNOFF FAIL (25 passed). Three checks fail:
   - `slack`: func setup misses by 0.123 ns at one endpoint, the scan-in
     link from `rxa_data[0]` to `u_spi/count[1]`'s scan input. That chain
     starts on an SPI flop far from its scan-in pad, and the four delay
@@ -40,18 +40,26 @@ extraction-name check). Neither chip is signed off:
     entry. Commit 3e39925 adds it, and `signoff run --only crossings` on
     the same chip then passes 19 of 19.
   The bond pads' `tool:` row stays open (tried again with signoff 1.6d, the
-  same 72 pad pins). DRC had not ended at this commit. Every other check
-  passes: LVS, IR drop, electrical, bench 18 of 18, gatesim 22 of 22,
-  `equiv`, `rtl`, coverage, mutants and the rest.
+  same 72 pad pins). Every other check passes: DRC (no marker), LVS, IR
+  drop, electrical, bench 18 of 18, gatesim 22 of 22, `equiv`, `rtl`,
+  coverage, mutants and the rest.
 - Own checks on the frozen chip: scan shift, four-state simulation, pad
-  list and extraction names pass; the clock report fails (`core_clk` skew
+  list, grid current density and extraction names pass; the clock report fails (`core_clk` skew
   0.609 ns at slow and 0.522 ns at fast against 0.4, and the macro leads),
   and the floorplan check fails on the receive strip (53.7% placed against
   below 50%).
 - The ECO chip of route-14 is built by the same run on that frozen chip
-  (its last rounds were running at this commit); its sign-off has not run.
+  (its last rounds were running when this was written); its sign-off has not run.
   The ECO figures further down are still route-11's (commit 3ddd261), whose
   chips predate every change listed under RTL freeze.
+
+Commits after e63518a change the configuration and the flow; no full run
+has used them yet: the crossing entry for `spi_cs_n`'s framing clear
+(3e39925), and the floor of the last rounds' link steps, 0.07 ns of shift
+hold at fast where it was 0.1 ns (run link-3: on route-14's frozen chip the
+step that route-14 refused, a smaller last delay cell on the link into
+`u_spi/count[1]`, reads +0.210 ns of func setup at slow and +0.076 ns of
+shift hold at fast with sign-off's extraction).
 
 ## RTL freeze
 
@@ -105,24 +113,24 @@ the routed chip, 5% OCV and 3% setup uncertainty.
 | hold 50 ps, also at fast | `func` +0.096 / +0.074 / +0.046 ns at slow / typical / fast; `shift` and `capture` +0.076 / +0.069 / +0.021 ns (fast: `u_fifo_b/store[6][14]` SCD) | met |
 | receive input 4.0 / 1.0 ns, video output 6.0 / -1.5 ns with 8 pF | met at every corner (`oc_video_delay` and the `vid_clk` alignment) | met |
 | SPI inputs 40 ns (`spi_mosi` also from the falling edge), output 45 ns; paths through asynchronous clears | met | met |
-| scan shift at 25 MHz, tester budget 0 to 10 ns | `vid_clk` as a test-mode output +0.759 ns at slow; port skew of the test-mode port registers within 1.2 ns in shift and 1.2096 ns in capture against 1.2 (`u_raster/format_q[0]`) | capture port skew missed by 9.6 ps |
+| scan shift at 25 MHz, tester budget 0 to 10 ns | `vid_clk` as a test-mode output +0.759 ns at slow; port skew of the test-mode port registers 1.044 ns in shift and 1.2096 ns in capture against 1.2 (`u_raster/format_q[0]`) | capture port skew missed by 9.6 ps |
 | slew, capacitance and fanout within Liberty | no pin over at any corner or mode | met |
-| clock slew 150 ps at typical | no clock pin over 150 ps (sign-off's `clocks`); 0.105 ns worst clock pin slew at slow in `scripts/clock_report.tcl` | met |
-| about 31,000 cells estimated, 38,791 planned at SLOTS = 8 (ceiling 62,000) | 42,997 cells in the synthesized netlist | within the ceiling |
+| clock slew 150 ps at typical | 68 ps at worst | met |
+| about 31,000 cells estimated, 38,791 planned at SLOTS = 8 (ceiling 62,000) | 42,965 cells in the synthesized netlist | within the ceiling |
 | die at most 12,324,774 um2 | 2,818 x 4,326 um, 12,190,668 um2 | met |
 | core utilization 52%, after placement with scan | 52.82% after placement with scan; 55.81% on the frozen chip (reported) | met |
 | receive strip below 50% placed | 53.7% placed, 200.2 um wide (49.2% in route-11, before the mends) | missed |
 | `core_clk` skew under 0.4 ns, macro leads 0.5 to 1.1 ns (`scripts/clock_report.tcl`) | skew 0.609 ns at slow and 0.522 ns at fast (0.389 and 0.238 ns in route-11); leads 0.404 to 1.057 ns at slow (`u_window_b/u_sram0` below 0.5), 0.085 to 0.489 ns at fast, none inside | skew and leads missed |
 | static IR drop 3% per rail | 0.44% on VDD (5.3 mV), 0.37% on VSS (4.4 mV) | met |
-| power | sign-off's `power` passes; the figure is in `runs/signoff.csv` once the run ends (70.72 mW on route-11's chip) | reported |
+| power | 73.25 mW on the workload at typical (70.72 mW on route-11's chip) | reported |
 | eight scan chains on the shared pins, balanced | 8 chains of 1,091 to 1,092 flops; all eight shift in simulation (`scripts/scan_shift.sh` on the final netlist) | met |
 | window read to line-buffer write at most 7 core cycles | 6 cycles, 7 for the tail bytes of a packet's last window word (RTL assertion, every bench run) | met |
 | drain at least 950 words per 1000 core cycles | 994 (bench `+test=workload`) | met |
-| coverage 90% of lines and branches | sign-off's `coverage` passes (6 of 6 items; 99.1% of lines and branches in route-11) | met |
+| coverage 90% of lines and branches | 99.18% of lines, 98.82% of branches | met |
 | mutants | sign-off's `mutants` passes; survivors 12, 14 and 94, mutant 5 set aside (`runs/bench-3.rst`) | met |
 | equivalence, RTL against netlist, gate-level simulation, crossings, grid | `equiv` 6 of 6, `rtl` 7 of 7, gatesim 22 of 22, grid 11 of 11; crossings 17 of 18, 19 of 19 with the entry of 3e39925 | met with 3e39925's entry |
 | LVS | clean (26 of 26 items) | met |
-| DRC with seal ring and fill | not ended at this commit (no marker on route-11's chip, 863 rules) | open |
+| DRC with seal ring and fill | no marker | met |
 | routing on Metal2 to Metal5 | 0 router violations; the 72 signal pads' bond-pad pins lie on TopMetal2 (see below) | tool row |
 
 The ECO chip is the frozen chip with the stale-packet filter (Interface,
@@ -187,10 +195,13 @@ Closed:
   strip's clock sizing (run route-11), and with every mend (run route-14,
   whose ECO chip's sign-off has not run)
 - on route-14's frozen chip every sign-off check but `slack`, `clocks`,
-  `crossings` and the bond pads' layer row: lock, design, size, structure, placement, equiv, antenna, bench, coverage, grid, parasitics, electrical, corners, power, constrained, exceptions, sdc, lvs, ir, macros, gatesim, rtl and mutants;
+  `crossings` and the bond pads' layer row: lock, design, size, structure, placement, equiv, antenna, bench, coverage, grid, parasitics, electrical, corners, power, constrained, exceptions, sdc, lvs, ir, macros, gatesim, rtl, drc, mutants and goals (25 checks);
   `crossings` passes with the entry of 3e39925. Route-11's frozen chip
   passed every check but the layer row, and both chips of run route-9 did
-- the project's own checks on route-14's frozen chip: scan shift through all eight chains, four-state simulation, the pad list, the names of the extraction matched in every flow session that reads it, and the floorplan check but for the receive strip (below)
+- the project's own checks on route-14's frozen chip: scan shift through
+  all eight chains, four-state simulation, the pad list, grid current
+  density, the names of the extraction matched in every flow session that
+  reads it, and the floorplan check but for the receive strip (below)
 - the stale-packet ECO's patch, specification,
   independent review (rows E3 to E9; rows E1, E2 and E10 come from
   its runs), bench case, proof (`make
@@ -210,8 +221,10 @@ Open on the frozen chip of run route-14 (commit e63518a). The rows of
   (`runs/route-14.rst`): the chain starts on an SPI flop far from its
   scan-in pad, and the four delay cells of shift hold drive the long
   wire. The stitching puts a band's receive flops first and its SPI flops
-  next; a head chosen by its distance from the pad, or a buffer on the
-  long branch of the routed chip, has not been tried. This is the first
+  next. Run link-3 read the step that the last rounds refused at their
+  hold floor of 0.1 ns (a smaller last delay cell) at +0.210 ns of setup
+  and +0.076 ns of shift hold at fast; the floor is now 0.07 ns, not yet
+  run. This is the first
   attempt at this link on the frozen chip (route-11's ECO chip missed the
   like link into `u_spi/wr_data[2]` by 0.015 ns).
 - the capture-mode port skew, 1.2096 ns against 1.2 at
