@@ -102,7 +102,9 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
        hold check at every corner in run route-1; run route-11: leads 0.520
        to 0.901 ns at slow, all inside 0.5 to 1.1 ns, and 0.151 to
        0.428 ns at fast, where the clock report holds the same band (open,
-       own-check row ``clock_report``); hold met at every corner
+       own-check row ``clock_report``); hold met at every corner; run
+       route-14: leads 0.404 to 1.057 ns at slow (one below 0.5) and 0.085
+       to 0.489 ns at fast (open), hold met at every corner
    * - R9
      - No output pad meets 8 pF within its Liberty limits at the slow corner,
        and the video window left out the uncertainty.
@@ -148,7 +150,8 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
        cts-5's tree stage put more ``sg13g2_buf_16`` there; 49.2% on run
        cts-7's trial and on the routed chip of run route-11 (met), with the
        strip's clock buffers sized to their load in the routed repair
-       round
+       round; 53.7% on run route-14's frozen chip with the mended RTL
+       (open, own-check row ``receive_strip``)
    * - S1
      - With one path 300 us late, its out-of-range packets restart the merge,
        the healthy path is then out of range too and restarts it again, and
@@ -263,7 +266,11 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
        +0.306 ns (``slack`` alone, not yet in a full run); run link-2, the
        base chip's rounds with the link steps after the hold sessions:
        setup +0.279 ns, the link +0.730 ns (``slack``, ``clocks`` and
-       ``electrical`` alone)
+       ``electrical`` alone); run route-14, with the mended RTL: frozen chip
+       -0.123 ns at the link into ``u_spi/count[1]``, whose smaller last
+       delay cell the link steps refused at their 0.1 ns floor (open); run
+       link-3: that cell read +0.210 ns of setup and +0.076 ns of shift hold
+       at fast, and the floor is now 0.07 ns
    * - A4
      - The stock tree gave ``core_clk`` 2.63 ns of skew and 569 ps of clock
        slew at the window tag flops, whose slot gates drive leaves up to
@@ -287,7 +294,10 @@ requirements. Row E10 comes from the ECO chip's sign-off in run release-1.
        and a second pass on the repaired chip): 0.365 and 0.195 ns on a
        routed trial; leads at fast open; run cts-9, taps for 1.05 ns at
        slow: at the tree stage 0.314 to 0.577 ns at fast, 12 of 16 below
-       0.5, and two above 1.1 at slow (the third attempt; open)
+       0.5, and two above 1.1 at slow (the third attempt; open); run
+       route-14, with the mended RTL: skew 0.609 ns at slow and 0.522 ns at
+       fast, the window tag registers behind the slot gates at both ends
+       (open)
    * - A5
      - In ``shift`` and ``capture`` the tester's 0 ns minimum input delay met
        3 to 5 ns of core tree at the receive, SPI and reset inputs and at

@@ -173,8 +173,9 @@ the ``vid_clk`` pad input. The derivation assumes that alignment, 80 ps of
 clock slew and short wires from each element to its pad (Specification,
 Video output timing). With the arrivals aligned the margins grow to 0.22 ns
 of hold at the fast corner and 0.25 ns of setup at the slow one. These are
-derived figures. Sign-off of run route-11 times the routed chip with the
-element, and the video outputs meet setup and hold at every corner.
+derived figures. Sign-off of runs route-11 and route-14 times the routed
+chip with the element, and the video outputs meet setup and hold at every
+corner.
 
 The tree stage puts delay cells in front of the ``vid_clk`` pad until its
 input leads the output flops' mean clock arrival by 0.15 ns at the slow
@@ -186,8 +187,8 @@ leads again (0.110 ns in run route-4, ``flow/route_video_clock.tcl``).
 In test mode ``vid_data[7:0]`` carry the scan chains through the same
 delay, and ``vid_clk`` carries ``core_clk``, since the pixel domain's test
 clock mux then selects it. The ``vid_clk`` delay cells lie on that path
-too, and ``vid_clk`` meets the tester's window with 0.708 ns of slack at
-slow in run route-11.
+too, and ``vid_clk`` meets the tester's window with 0.759 ns of slack at
+slow in run route-14 (0.708 ns in run route-11).
 
 SPI
 ---

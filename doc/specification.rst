@@ -1114,8 +1114,9 @@ carries ``core_clk`` alone is made ``sg13g2_buf_4``, or else
 ``sg13g2_buf_8``, where the slew at its output and at the pins it drives
 stays within 0.110 ns in that session (``flow/clock_strip.tcl``), since the
 tree stage drives every leaf, group and repeater with ``sg13g2_buf_16`` and
-the strip keeps its placement under 50% for the ECO (50.7% in run route-10,
-49.2% with the sizing on run cts-7's trial and on run route-11's chip). The
+the strip is to keep its placement under 50% for the ECO (50.7% in run
+route-10, 49.2% with the sizing on run cts-7's trial and on run route-11's
+chip, 53.7% on run route-14's chip with the mended RTL, open). The
 receive clocks' trees keep their cells.
 
 Loads of the tree builder's own load cells (``clkload*``, whose outputs are
