@@ -39,8 +39,8 @@ Times
      - SIGNOFF FAIL, 25 passed
    * - ECO: synthesis, plan, placement among locked cells, repair, reroute,
        repair round and three last rounds (8 threads)
-     - from 02:49; in its first last round (``eco_pass``) at 04:17
-     - not signed off in this session
+     - 02:49 to 05:50, then own and ECO checks
+     - ``eco_last``; its sign-off began about 06:05 and had not ended
 
 The flow
 --------
@@ -184,11 +184,37 @@ ECO chip
 
 The ECO chip was built on this frozen chip: synthesis of the patched RTL,
 its placement among the locked frozen cells and reroute (``eco``, 02:49 to
-03:25), its routed repair round (``eco_fix``, 03:25 to 04:03) and its three
-last rounds (``eco_pass`` from 04:03, then ``eco_pass2`` and
-``eco_last``). Its sign-off, which follows
-the rest of its rounds and the own checks, could not end within the
-session.
+03:25), its routed repair round (``eco_fix``, 03:25 to 03:54) and its three
+last rounds (``eco_pass``, ``eco_pass2``, ``eco_last``, 03:54 to 05:50),
+each about 37 minutes. Each last round listed the link into
+``u_spi/count[1]`` (-0.40, -0.29 and -0.42 ns at slow) and refused its
+steps at the floor of 0.1 ns. The own checks and ECO checks followed, and
+the ECO chip's sign-off (``-j 8``) began at about 06:05; the session ended
+before DRC, LVS, gatesim, ``rtl``, IR drop and mutants had ended. What had
+ended::
+
+  PASS lock, design, size, structure, bench (19 of 19), placement, antenna, equiv,
+       electrical, corners, grid, frozen (6 of 6), constrained, sdc, exceptions,
+       coverage, power, macros
+  FAIL crossings  17 of 18: spi_cs_n to u_core.u_spi.framing unlisted (as on the frozen chip)
+  FAIL slack      -0.42716 ns, rxa_data[0] to u_core/u_spi/count[1]$_DFFE_PN0P_/SCD; 1 of 18673 endpoints
+  FAIL clocks     port_skew/capture/slow: 1.3182 ns (at most 1.2),
+                  u_core/u_regs/g_counter[30].value[24]$_DFF_PN0_/CLK at 5.324, mean 4.006;
+                  34 of 6166 port registers over
+
+Hold at fast, from sign-off's timing reports: +0.050 ns in func, +0.034 ns
+in shift and capture (``u_spi/wr_data[29]`` SCD).
+
+ECO checks: ``scripts/eco_check.tcl`` PASS. ``scripts/eco_latency.sh``
+FAILED in the run: the bench's own SPI slave and register block
+(``+test=spi_overlap``, 9d0d27e) had no RTL beside the flat netlist, so
+Verilator did not build. The script now compiles those modules from the
+bench's copy of the RTL; run by hand on this ECO netlist it PASSES (7 core
+cycles at most, 142 writes after a pause in the reads). The extraction-name
+check FAILS: the ECO's sessions leave 4 to 8 names unmatched, the nets
+``u_filter_a/u_decision_cut/in[3]`` and ``u_filter_b/u_decision_cut/in[3]``
+(STA-1650), from the first final report on; the cause is not yet read.
+Own checks on the frozen chip, as run by the make target: as above.
 
 Open after this run
 -------------------
@@ -203,4 +229,6 @@ Open after this run
 - capture-mode port skew at ``u_raster/format_q[0]`` (1.2096 ns against
   1.2). A clock delay cell or a later leaf for that register on the routed
   chip, or the trim's band applied to the capture-mode port registers.
-- the ECO chip's sign-off, which needs the rest of the run.
+- the ECO chip: the same two timing items (-0.427 ns at the link,
+  capture port skew 1.3182 ns at the ECO's counter flops), the
+  extraction-name check, and the sign-off checks that had not ended.

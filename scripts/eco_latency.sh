@@ -56,12 +56,27 @@ write_verilog -noattr $work/flat.v
 EOF
 yosys -q -l "$work/yosys.log" "$work/flat.ys" > /dev/null 2>&1 || fail "yosys did not flatten the netlist, see $work/yosys.log"
 
+# The bench drives a second SPI slave and register block of its own
+# (+test=spi_overlap), so their RTL, from the bench's copy of the design,
+# joins the netlist, which holds them only flattened.
+# The clock gate's model comes from models.v, and the ECO's copy adds
+# oc_eco_cut, which the frozen design does not have.
+rtl_dir=$(dirname "$bench")/../rtl
+helpers="$work/models.v"
+for module in oc_pkg oc_eco_cut oc_sync oc_clock_gate oc_spi_slave oc_regs; do
+  if [ "$module" = oc_eco_cut ] && [ ! -f "$rtl_dir/$module.sv" ]; then
+    continue
+  fi
+  [ -f "$rtl_dir/$module.sv" ] || fail "no $rtl_dir/$module.sv for the bench's own register block"
+  helpers="$helpers $rtl_dir/$module.sv"
+done
+
 # bench, probe and the SRAMs' functional models
 verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL \
   --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 -CFLAGS -O1 \
   --Mdir "$work/obj" --top-module eco_latency -o simulation \
-  scripts/eco_latency.v "$bench" "$work/flat.v" \
+  $helpers scripts/eco_latency.v "$bench" "$work/flat.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v" \

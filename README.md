@@ -48,10 +48,22 @@ extraction-name check). Neither chip is signed off:
   0.609 ns at slow and 0.522 ns at fast against 0.4, and the macro leads),
   and the floorplan check fails on the receive strip (53.7% placed against
   below 50%).
-- The ECO chip of route-14 is built by the same run on that frozen chip
-  (its last rounds were running when this was written); its sign-off has not run.
-  The ECO figures further down are still route-11's (commit 3ddd261), whose
-  chips predate every change listed under RTL freeze.
+- The ECO chip of route-14, built by the same run on that frozen chip, was
+  in its sign-off when the session ended; the checks that had ended fail
+  on the same two items and pass the rest: func setup -0.427 ns at the same
+  link into `u_spi/count[1]`, capture-mode port skew 1.3182 ns at
+  `g_counter[30].value[24]` (34 of 6,166 port registers over, clocked
+  late), and `crossings` as on the frozen chip; `frozen`, `equiv`, bench
+  19 of 19, electrical, coverage, power, grid and the rest passed; hold met
+  (+0.034 ns worst, at fast in the test modes). DRC, LVS, gatesim, `rtl`,
+  IR drop and mutants had not ended. Of the ECO checks, `eco_check.tcl`
+  passes, the read-to-write latency passes (7 cycles) with the script of
+  this commit, which failed in the run because the bench's own SPI slave
+  and register block had no RTL beside the netlist, and the extraction-name
+  check fails: the ECO's flow sessions leave 4 to 8 names of the
+  `u_decision_cut/in[3]` nets unmatched. The ECO figures further down are
+  still route-11's (commit 3ddd261), whose chips predate every change
+  listed under RTL freeze.
 
 Commits after e63518a change the configuration and the flow; no full run
 has used them yet: the crossing entry for `spi_cs_n`'s framing clear
@@ -283,7 +295,18 @@ Open on the frozen chip of run route-14 (commit e63518a). The rows of
   cycles, which every SPI write does
 - weaknesses that sign-off passed: hold at fast keeps 21 ps in the test modes (`u_fifo_b/store[6][14]` SCD) and 46 ps in func
 
-Open on the ECO chip of run route-14: its last rounds, own checks and sign-off, which the run had not reached at this commit
+Open on the ECO chip of run route-14 (`runs/route-14.rst`):
+
+- func setup -0.427 ns at the scan-in link into `u_spi/count[1]`, as on
+  the frozen chip (the flow's last rounds read -0.29 to -0.42 ns)
+- capture-mode port skew 1.3182 ns against 1.2: 34 port registers over,
+  the latest `g_counter[30].value[24]` at 5.324 ns against a mean of
+  4.006 ns
+- the extraction-name check: the ECO's flow sessions leave the nets
+  `u_filter_a/u_decision_cut/in[3]` and `u_filter_b/u_decision_cut/in[3]`
+  unmatched (STA-1650), from the ECO's first session on
+- DRC, LVS, gatesim, `rtl`, IR drop and mutants, which had not ended at the
+  end of the session
 
 Open on the ECO chip of run route-11, which the figures above describe:
 
@@ -321,8 +344,8 @@ the flow through placement and setup repair, the placed timing figures in both m
 the placed database, the floorplan check (`scripts/check_floorplan.tcl`)
 and its test on three faulty copies, the pad list (`scripts/pad_list.tcl`)
 and the test of `scripts/extraction_names.sh` on made-up logs. CI takes
-about 17 minutes on an idle machine (19 min 51 s at commit ea79f72, at the
-lowest priority beside a full run).
+about 17 minutes on an idle machine (19 min 51 s at commit ea79f72 and 26 min 31 s at bb363e9, at
+the lowest priority beside a full run).
 
 The ten bench runs took 24.9 s together at commit 5c700ed, against the
 40 s that sign-off allows so that gate-level and mutant reruns stay short.
