@@ -39,8 +39,8 @@ Times
      - SIGNOFF FAIL, 25 passed
    * - ECO: synthesis, plan, placement among locked cells, repair, reroute,
        repair round and three last rounds (8 threads)
-     - 02:49 to 05:50, then own and ECO checks
-     - ``eco_last``; its sign-off began about 06:05 and had not ended
+     - 02:49 to 05:54, then own and ECO checks
+     - ``eco_last``; its sign-off began at 06:03 and had not ended
 
 The flow
 --------
@@ -184,12 +184,12 @@ ECO chip
 
 The ECO chip was built on this frozen chip: synthesis of the patched RTL,
 its placement among the locked frozen cells and reroute (``eco``, 02:49 to
-03:25), its routed repair round (``eco_fix``, 03:25 to 03:54) and its three
-last rounds (``eco_pass``, ``eco_pass2``, ``eco_last``, 03:54 to 05:50),
+03:25), its routed repair round (``eco_fix``, 03:25 to 04:02) and its three
+last rounds (``eco_pass``, ``eco_pass2``, ``eco_last``, 04:02 to 05:54),
 each about 37 minutes. Each last round listed the link into
 ``u_spi/count[1]`` (-0.40, -0.29 and -0.42 ns at slow) and refused its
 steps at the floor of 0.1 ns. The own checks and ECO checks followed, and
-the ECO chip's sign-off (``-j 8``) began at about 06:05; the session ended
+the ECO chip's sign-off (``-j 8``) began at 06:03; the session ended
 before DRC, LVS, gatesim, ``rtl``, IR drop and mutants had ended. What had
 ended::
 
