@@ -190,12 +190,13 @@ each about 37 minutes. Each last round listed the link into
 ``u_spi/count[1]`` (-0.40, -0.29 and -0.42 ns at slow) and refused its
 steps at the floor of 0.1 ns. The own checks and ECO checks followed, and
 the ECO chip's sign-off (``-j 8``) began at 06:03; the session ended
-before DRC, LVS, gatesim, ``rtl``, IR drop and mutants had ended. What had
-ended::
+before DRC and LVS had ended. What had ended by 06:37::
 
   PASS lock, design, size, structure, bench (19 of 19), placement, antenna, equiv,
        electrical, corners, grid, frozen (6 of 6), constrained, sdc, exceptions,
-       coverage, power, macros
+       coverage, power, macros, gatesim (24 of 24), ir (0.45% on VDD, 0.37% on VSS),
+       mutants (survivors 12 and 93), rtl (7 of 7)
+  OPEN routing    the bond pads' tool: row
   FAIL crossings  17 of 18: spi_cs_n to u_core.u_spi.framing unlisted (as on the frozen chip)
   FAIL slack      -0.42716 ns, rxa_data[0] to u_core/u_spi/count[1]$_DFFE_PN0P_/SCD; 1 of 18673 endpoints
   FAIL clocks     port_skew/capture/slow: 1.3182 ns (at most 1.2),
@@ -231,4 +232,4 @@ Open after this run
   chip, or the trim's band applied to the capture-mode port registers.
 - the ECO chip: the same two timing items (-0.427 ns at the link,
   capture port skew 1.3182 ns at the ECO's counter flops), the
-  extraction-name check, and the sign-off checks that had not ended.
+  extraction-name check, and DRC and LVS, which had not ended.

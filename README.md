@@ -54,9 +54,10 @@ extraction-name check). Neither chip is signed off:
   link into `u_spi/count[1]`, capture-mode port skew 1.3182 ns at
   `g_counter[30].value[24]` (34 of 6,166 port registers over, clocked
   late), and `crossings` as on the frozen chip; `frozen`, `equiv`, bench
-  19 of 19, electrical, coverage, power, grid and the rest passed; hold met
-  (+0.034 ns worst, at fast in the test modes). DRC, LVS, gatesim, `rtl`,
-  IR drop and mutants had not ended. Of the ECO checks, `eco_check.tcl`
+  19 of 19, electrical, coverage, power, grid, gatesim 24 of 24, `rtl`, IR
+  drop (0.45% on VDD), mutants and the rest passed, the bond pads' `tool:`
+  row stayed open; hold met (+0.034 ns worst, at fast in the test modes).
+  DRC and LVS had not ended. Of the ECO checks, `eco_check.tcl`
   passes, the read-to-write latency passes (7 cycles) with the script of
   this commit, which failed in the run because the bench's own SPI slave
   and register block had no RTL beside the netlist, and the extraction-name
@@ -305,8 +306,7 @@ Open on the ECO chip of run route-14 (`runs/route-14.rst`):
 - the extraction-name check: the ECO's flow sessions leave the nets
   `u_filter_a/u_decision_cut/in[3]` and `u_filter_b/u_decision_cut/in[3]`
   unmatched (STA-1650), from the ECO's first session on
-- DRC, LVS, gatesim, `rtl`, IR drop and mutants, which had not ended at the
-  end of the session
+- DRC and LVS, which had not ended at the end of the session
 
 Open on the ECO chip of run route-11, which the figures above describe:
 
