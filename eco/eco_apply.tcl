@@ -594,6 +594,114 @@ report_worst_slack -max
 report_worst_slack -min
 report_eco_slack
 
+# A new clock gate hangs on a leaf of its peers above, like a register, and
+# its registers then sit a gate and a leaf buffer below the leaf depth: on
+# the ECO chip of run route-14 the STALE_A and STALE_B counters were clocked
+# at 5.15 and 5.31 ns at slow in capture, against a mean of 4.006 ns over
+# the capture port registers and 4.10 to 4.25 ns for the frozen counters,
+# and 34 of them broke the port-register band of 1.2 ns. Each new gate's
+# clock pin therefore moves up the path of cells above that leaf, to the
+# net whose arrival at slow best matches the peers' mean arrival less the
+# gate's own insertion (its registers' mean arrival less that of its clock
+# pin, as read on the leaf), among the nets with room under the fanout
+# limit that a buffer of the tree drives. The frozen gates sit so too,
+# balanced by the tree builder ahead of their delay cells.
+proc eco_arrival { name } {
+  return [get_property [sta::find_pin $name] arrival_max_rise]
+}
+proc eco_mean { values } {
+  set sum 0.0
+  foreach value $values {
+    set sum [expr { $sum + $value }]
+  }
+  return [expr { $sum / [llength $values] }]
+}
+proc gate_sinks { gate } {
+  set found {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while { [llength $queue] } {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [regexp {^sg13g2_buf_} [[$inst getMaster] getName]] } {
+        lappend queue [[$inst findITerm X] getNet]
+      } elseif { [[$iterm getMTerm] getName] eq "CLK" } {
+        lappend found "[$inst getName]/CLK"
+      }
+    }
+  }
+  return $found
+}
+set gate_moves {}
+foreach gate $added {
+  if { [[$gate getMaster] getName] ne "sg13g2_slgcp_1" } {
+    continue
+  }
+  set clk [$gate findITerm CLK]
+  set group ""
+  foreach entry $clocked {
+    if { [lindex $entry 0] eq $gate } {
+      set group [lindex $entry 2]
+    }
+  }
+  if { $group eq "" } {
+    utl::error FLW 832 "new clock gate [$gate getName] has no peer group"
+  }
+  set peer_mean [eco_mean [lmap name [dict get $peers $group] {
+    expr { [$block findInst $name] eq "NULL" ? [continue] : [eco_arrival "$name/CLK"] }
+  }]]
+  set sinks [gate_sinks $gate]
+  if { [llength $sinks] == 0 } {
+    utl::error FLW 833 "new clock gate [$gate getName] clocks no register"
+  }
+  set gate_name "[$gate getName]/CLK"
+  set insertion [expr { [eco_mean [lmap name $sinks { eco_arrival $name }]] - [eco_arrival $gate_name] }]
+  set target [expr { $peer_mean - $insertion }]
+  set here [$gate getLocation]
+  set net [$clk getNet]
+  set best $net
+  set best_error [expr { abs([eco_arrival $gate_name] - $target) }]
+  set best_arrival [eco_arrival $gate_name]
+  while { 1 } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]] } {
+      break
+    }
+    set arrival [eco_arrival "[$driver getName]/X"]
+    if { $net ne [$clk getNet] && [loads $net] < $fanout_limit
+         && [distance $here [$driver getLocation]] < $reach
+         && abs($arrival - $target) < $best_error } {
+      set best $net
+      set best_error [expr { abs($arrival - $target) }]
+      set best_arrival $arrival
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  utl::info FLW 834 [format "new clock gate %s: peers' mean %.3f ns, insertion %.3f ns, clock pin at %.3f ns, target %.3f ns, joins %s at %.3f ns" \
+    [$gate getName] $peer_mean $insertion [eco_arrival $gate_name] $target [$best getName] $best_arrival]
+  if { $best ne [$clk getNet] } {
+    $clk disconnect
+    $clk connect $best
+    lappend gate_moves $gate $sinks
+  }
+}
+if { [llength $gate_moves] > 0 } {
+  read_parasitics
+  foreach {gate sinks} $gate_moves {
+    set values [lmap name $sinks { eco_arrival $name }]
+    utl::info FLW 835 [format "new clock gate %s: its %d registers at %.3f to %.3f ns at slow" \
+      [$gate getName] [llength $sinks] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+}
+
 # The resizer may change only the new logic and the nets whose pins changed,
 # so every other net is held, and every frozen cell on held nets alone. A
 # frozen cell on a changed net stays free, since the resizer stops when it

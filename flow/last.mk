@@ -5,7 +5,7 @@
 # corners and in each test mode (flow/last_hold.tcl), the scan-in links
 # short of their func bound (flow/last_links.tcl), then the changed nets
 # rerouted, antennas and fill (flow/route_reroute.tcl) and the final report.
-LAST_SCRIPTS = flow/last.mk flow/last_repair.tcl flow/clock_trim.tcl flow/last_hold.tcl flow/last_links.tcl \
+LAST_SCRIPTS = flow/last.mk flow/last_repair.tcl flow/clock_trim.tcl flow/last_hold.tcl flow/clock_test_leg.tcl flow/last_links.tcl \
 	flow/read_extraction.tcl flow/spef_merge.py \
 	flow/route_reroute.tcl flow/reset_bypass.tcl \
 	constraints/oystercatcher_func.sdc constraints/oystercatcher_functional.sdc \
@@ -24,8 +24,8 @@ define last_round
 	LAST_FROM=$(4) OC_FUNC_SDC=$(CURDIR)/constraints/oystercatcher_func.sdc \
 		$(ORFS) CORNERS=slow FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/last_repair.tcl \
 		RUN_LOG_NAME_STEM=5_7_last_repair
-	for mode in func shift capture; do \
-		OC_MODE=$$mode OC_MODE_SDC=$(CURDIR)/constraints/oystercatcher_$$mode.sdc \
+	for mode in func capture shift; do \
+		LAST_FROM=$(4) OC_MODE=$$mode OC_MODE_SDC=$(CURDIR)/constraints/oystercatcher_$$mode.sdc \
 		$(ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/last_hold.tcl \
 			RUN_LOG_NAME_STEM=5_8_hold_$$mode || exit 1; \
 	done

@@ -34,7 +34,7 @@ except = [
   # leaf buffers that take the new registers' clock pins
   "clkbuf_eco_*",
 ]
-reason = "The ECO adds registers and no ports, and builds no new clock tree, so the clock tree may differ only by the added registers as sinks. These are the stale-packet filter's frame register, its valid flag and the stale snapshot, class and event in each filter, frame_load and frame_clear in the merge, and in oc_regs the two new counters (g_counter 29 and 30, each with its own clock gate) with their clear, first-event and read-hit bits. The new registers' clock pins join the nearest leaf of their peers that has room under the fanout limit of 8; the rest hang in groups of eight on new leaf buffers (clkbuf_eco_*), each a copy of a peer leaf buffer on that buffer's own parent net, so the new leaves sit at their peers' depth and no frozen sink moves."
+reason = "The ECO adds registers and no ports, and builds no new clock tree, so the clock tree may differ only by the added registers as sinks. These are the stale-packet filter's frame register, its valid flag and the stale snapshot, class and event in each filter, frame_load and frame_clear in the merge, and in oc_regs the two new counters (g_counter 29 and 30, each with its own clock gate) with their clear, first-event and read-hit bits. The new registers' clock pins join the nearest leaf of their peers that has room under the fanout limit of 8; the rest hang in groups of eight on new leaf buffers (clkbuf_eco_*), each a copy of a peer leaf buffer on that buffer's own parent net, so the new leaves sit at their peers' depth and no frozen sink moves. Each new clock gate's clock pin then moves up the cells above its leaf to the net whose arrival best matches its peers' mean less the gate's own insertion, as the frozen gates sit ahead of the registers' depth; no frozen sink moves."
 
 [[mode]]
 name = "func"
