@@ -5,7 +5,7 @@
 # corners and in each test mode (flow/last_hold.tcl), the scan-in links
 # short of their func bound (flow/last_links.tcl), then the changed nets
 # rerouted, antennas and fill (flow/route_reroute.tcl) and the final report.
-LAST_SCRIPTS = flow/last.mk flow/last_repair.tcl flow/clock_trim.tcl flow/last_hold.tcl flow/clock_test_leg.tcl flow/last_links.tcl \
+LAST_SCRIPTS = flow/last.mk flow/last_repair.tcl flow/clock_trim.tcl flow/last_hold.tcl flow/last_test_leg.tcl flow/last_links.tcl \
 	flow/read_extraction.tcl flow/spef_merge.py \
 	flow/route_reroute.tcl flow/reset_bypass.tcl \
 	constraints/oystercatcher_func.sdc constraints/oystercatcher_functional.sdc \

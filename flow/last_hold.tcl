@@ -43,10 +43,10 @@ read_round_extraction
 
 # The base chip's first last round (route_pass, from route_repair) delays
 # the pixel domain's test-mode clock leg in its capture session
-# (flow/clock_test_leg.tcl), ahead of the hold repair of that session and of
+# (flow/last_test_leg.tcl), ahead of the hold repair of that session and of
 # the shift session that follows. The ECO rounds keep the tree.
 if { $::env(OC_MODE) eq "capture" && $::env(LAST_FROM) eq "route_repair" } {
-  source [file join [file dirname [info script]] clock_test_leg.tcl]
+  source [file join [file dirname [info script]] last_test_leg.tcl]
 }
 
 puts "hold before repair in $::env(OC_MODE)"
