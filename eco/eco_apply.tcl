@@ -144,6 +144,32 @@ proc place_in_hierarchy { inst } {
 }
 set hier_levels 0
 
+# A new net takes the patched netlist's wire name where it has one, and such
+# a name can cross a module instance that only the patched RTL has: on the
+# ECO chip of run route-14, u_core/u_filter_a/u_decision_cut/in[3] (and
+# filter B's) crossed u_decision_cut, which no cell of the database names,
+# so the extraction reader found no net of that name (STA-1650) in every
+# ECO session that read the chip's extraction. The levels of such a name
+# below the deepest module instance that exists are joined by '_' into the
+# net's own name there (u_core/u_filter_a/u_decision_cut_in[3]).
+proc hierarchy_net_name { name } {
+  global block
+  set levels [split [string map {"\\/" "\x01"} $name] /]
+  set module [$block getTopModule]
+  set kept {}
+  foreach level [lrange $levels 0 end-1] {
+    set child [$module findModInst [string map {"\x01" "\\/"} $level]]
+    if { $child eq "NULL" } {
+      break
+    }
+    lappend kept $level
+    set module [$child getMaster]
+  }
+  set rest [lrange $levels [llength $kept] end]
+  set joined [join [concat $kept [list [join $rest _]]] /]
+  return [string map {"\x01" "\\/"} $joined]
+}
+
 proc resolve { ref inst_name pin } {
   global block db nets tie_count added
   switch [lindex $ref 0] {
@@ -212,8 +238,8 @@ foreach line $plan {
       lappend added $inst
     }
     net {
-      set name [lindex $line 1]
-      set base_name $name
+      set base_name [lindex $line 1]
+      set name [hierarchy_net_name $base_name]
       set suffix 0
       while { [$block findNet $name] ne "NULL" } {
         set name "${base_name}_eco[incr suffix]"
