@@ -669,7 +669,19 @@ not reach the stale logic, and the chain lengths are unchanged.
 
 The new cells are first placed at the centre of their placed neighbours and
 then spread by the global placer with every frozen cell locked, and new and
-changed nets are buffered to 0.75 ns of slew at the slow corner. Once the
+changed nets are buffered to 0.75 ns of slew at the slow corner. A new
+register's clock pin joins the nearest leaf of its peers with room under the
+fanout limit, and the rest hang in groups of eight on new leaf buffers at
+their peers' depth. A new clock gate's clock pin then moves up the cells
+above its leaf to the net whose arrival at slow best matches its peers'
+mean less the gate's own insertion, since hung on a leaf the gate and its
+leaf buffer put its registers about 1 ns behind the frozen counters
+(run route-14, where sign-off's capture port skew failed on them; run
+leg-1). A new cell goes into the database's module hierarchy at the place
+that its name gives, and a new net whose name crosses a module instance
+that the database lacks takes the levels below the deepest existing one
+into its own name, since the extraction reader resolves a name through the
+module instances that it crosses. Once the
 ECO chip is routed, it gets the frozen chip's routed repair round with its
 own extraction (flow variant ``eco_fix``): func repair, hold in each test
 mode, and a reroute of the changed nets. That round leaves the clock tree
@@ -698,7 +710,7 @@ pin swaps, since a swapped net's extraction no longer matches its pins and
 the repair then reads it without its wire delay (run route-9), and
 repairs func hold at the slow corner. Sessions of their own (``flow/last_hold.tcl``) then repair
 hold in func at both corners, with the video outputs left to the video
-delay, and in each test mode on every path but the scan-in links; a link
+delay, and in capture and then shift on every path but the scan-in links; a link
 below 0.02 ns of test-mode hold gets an ``sg13g2_buf_1`` beside its flop
 instead of a delay cell, since the reroute moves the links' hold by a few
 picoseconds (run route-9). After the hold sessions, two steps of their own
@@ -709,8 +721,8 @@ too, run link-2): where the link leaves
 a chain of delay cells that other loads share, its branch moves up the chain
 by one cell, so that the other loads keep their delay, and on cells that only
 the link drives a delay cell becomes a smaller one; a step stands only while
-every path from an input keeps 0.1 ns of hold at both corners, or what it had
-(run link-1). Every session of a round after its first (the test-mode
+every path from an input keeps 0.07 ns of hold at both corners, or what it had
+(run link-1; the floor was 0.1 ns until run link-3). Every session of a round after its first (the test-mode
 sessions of the routed repair round and the hold sessions of the last round)
 reads the extraction
 of the chip that the round starts from with the placement estimate of each
@@ -1073,8 +1085,9 @@ the split adds. The order is then:
    muxes are delayed ahead of the muxes' test inputs until each domain's
    port registers come with the latest of them, since sign-off holds the
    registers on port paths in the test modes within 1.2 ns of their mean.
-   func does not pass these buffers. The pixel mux's feed is left as it is:
-   the forwarded ``vid_clk`` shares it.
+   func does not pass these buffers. The pixel mux's feed is left as it is
+   here: the forwarded ``vid_clk`` shares it, and the routed chip's first
+   last round gives it its delay (below).
 
 After the balance the split runs again, and where it finds a net to split,
 steps 1, 2 and 4 run once more, since it puts one more buffer ahead of the
@@ -1129,6 +1142,25 @@ the edited nets estimated, while the repaired chip's extraction read
 0.405 ns over them. With both passes and the macro-pin registers in the band,
 run cts-8's trial read 0.365 ns at slow and 0.195 ns at fast. The ECO chip
 keeps the frozen chip's tree, so its rounds make no trim.
+
+The same round's capture session delays the pixel domain's test-mode leg
+(``flow/last_test_leg.tcl``), ahead of its hold repair and of the shift
+session, which follows it. With the clear arcs timed, ``rst_n`` reaches in
+capture every register that samples a register it clears, and on run
+route-14's frozen chip the pixel register ``u_raster/format_q[0]`` was
+clocked 1.21 ns ahead of the mean of the 6,020 capture port registers at
+slow, against sign-off's 1.2 ns. The step puts ``sg13g2_buf_2`` in front of
+the pixel mux's test input, which func does not pass, one at a time on a new
+reading of the parasitics, until the earliest pixel register (macros aside)
+lies within 0.85 ns below the mean of every register's clock arrival at
+slow, and takes a buffer out again if the forwarded ``vid_clk``, which
+shares the leg in the test modes, would keep less than 0.2 ns of its
+test-mode output setup slack (0.759 ns at slow in run route-14; each buffer
+cost it 0.10 to 0.17 ns and moved the pixel registers as much in run
+leg-1). The receive and SPI legs are not delayed: their registers head the
+scan chains at the receive pins, whose shift hold counts from the tester's
+ideal edge, and a later clock there costs the scan-in links hold delay that
+their func bound cannot spare.
 
 The macro clock pins are taken off their nets before the trees are built
 (``flow/cts_pre.tcl``). Each pin then gets a tap buffer beside it

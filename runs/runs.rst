@@ -534,3 +534,14 @@ macros.
      - not run
      - not read
      - `link-3 <link-3.rst>`_
+   * - leg-1
+     - e63518a (route-14's databases), steps of b01f667 and f51f40a
+     - trial of the pixel test clock leg in a capture session on route_pass,
+       and of the ECO's gate hookup up to its placement
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - `leg-1 <leg-1.rst>`_
