@@ -41,14 +41,6 @@ source $::env(LAYER_PARASITICS_FILE)
 source [file join [file dirname [info script]] read_extraction.tcl]
 read_round_extraction
 
-# The base chip's first last round (route_pass, from route_repair) delays
-# the pixel domain's test-mode clock leg in its capture session
-# (flow/last_test_leg.tcl), ahead of the hold repair of that session and of
-# the shift session that follows. The ECO rounds keep the tree.
-if { $::env(OC_MODE) eq "capture" && $::env(LAST_FROM) eq "route_repair" } {
-  source [file join [file dirname [info script]] last_test_leg.tcl]
-}
-
 puts "hold before repair in $::env(OC_MODE)"
 report_worst_slack -min
 report_tns -min
@@ -56,6 +48,17 @@ report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# The base chip's first last round (route_pass, from route_repair) delays
+# the pixel domain's test-mode clock leg in its capture session
+# (flow/last_test_leg.tcl), ahead of the hold repair of that session and of
+# the shift session that follows. The ECO rounds keep the tree. Its buffers
+# come after the snapshot above, so that the legalization below places
+# them: taken before it, they were locked with the routed cells and stood on
+# the mux (DPL-0033, run route-15's first start).
+if { $::env(OC_MODE) eq "capture" && $::env(LAST_FROM) eq "route_repair" } {
+  source [file join [file dirname [info script]] last_test_leg.tcl]
 }
 
 # Scan-in links short of hold: the reroute of a round moves a link's wires
