@@ -545,3 +545,17 @@ macros.
      - not run
      - not read
      - `leg-1 <leg-1.rst>`_
+   * - route-15
+     - d2f3fb6 (RTL of e63518a; stages to the routed repair round kept from
+       route-14 by their checksums)
+     - frozen chip's last rounds and sign-off: SIGNOFF FAIL only on the
+       pending rows of slack and clocks, which then pass (``--only
+       slack,clocks``, 57 of 57 slack items); the ECO chip not built
+       (DRT-0352 in its third last round)
+     - +0.1725 (sign-off, func, slow)
+     - 0
+     - +0.0215 (fast, shift and capture)
+     - not read
+     - DRC pass, LVS clean
+     - 42,965 synthesized cells; 55.81% routed
+     - `route-15 <route-15.rst>`_

@@ -13,66 +13,35 @@ Release 1.0 is commit b41944f (run release-2, `runs/release-2.rst`); its
 hand-off views come from that run's ECO chip, and neither of its chips is
 signed off.
 
-The figures of the frozen chip below come from run route-14
-(`runs/route-14.rst`): `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record
-SIGNOFF_JOBS=4 SIGNOFF_ALONE_JOBS=8` from a clean clone of commit e63518a,
-the first with every mend listed under RTL freeze, the constraints that
-time the paths through asynchronous clears and a mode-0 SPI master's
-falling-edge `spi_mosi`, and the flow changes made after run route-11 (the
-trim's second pass, the merged extraction of a round's later sessions, the
-scan-in link steps, the hold sessions' endpoint cells and the
-extraction-name check). Neither chip is signed off:
+The latest run is route-15 (`runs/route-15.rst`): `make signoff
+NUM_CORES=8 SIGNOFF_ARGS=--record SIGNOFF_JOBS=6 SIGNOFF_ALONE_JOBS=14`
+from a clean clone of commit d2f3fb6 whose build folder kept route-14's
+stages up to the routed repair round (their inputs' checksums are
+unchanged; the RTL and constraints are those of e63518a). It reran the
+frozen chip's last rounds with the link steps' floor of 0.07 ns and the
+pixel domain's test-mode clock leg (`flow/last_test_leg.tcl`), and the ECO
+with its new clock-gate hookup and net names.
 
-- The frozen chip ends SIGNOFF FAIL (25 passed). Three checks fail:
-  - `slack`: func setup misses by 0.123 ns at one endpoint, the scan-in
-    link from `rxa_data[0]` to `u_spi/count[1]`'s scan input. That chain
-    starts on an SPI flop far from its scan-in pad, and the four delay
-    cells that shift hold put on the link drive its long wire (up to
-    156 fF), so they take 1.0 to 1.3 ns each at slow; the last rounds' link
-    steps stopped at their floor of 0.1 ns of shift hold at fast. Every
-    register-to-register path meets setup; hold is met at every corner and
-    mode (worst +0.021 ns at fast in shift and capture, +0.046 ns in func).
-  - `clocks`: the capture-mode port skew is 1.2096 ns against 1.2 at
-    `u_raster/format_q[0]`, which `rst_n` now reaches through the timed
-    clear arc of the `CONTROL` register, clocked at 2.774 ns against a mean
-    of 3.984 ns; 1 of 6,020 port registers is over.
-  - `crossings`: `spi_cs_n`'s clear of the SPI slave's framing flag had no
-    entry. Commit 3e39925 adds it, and `signoff run --only crossings` on
-    the same chip then passes 19 of 19.
-  The bond pads' `tool:` row stays open (tried again with signoff 1.6d, the
-  same 72 pad pins). Every other check passes: DRC (no marker), LVS, IR
-  drop, electrical, bench 18 of 18, gatesim 22 of 22, `equiv`, `rtl`,
-  coverage, mutants and the rest.
-- Own checks on the frozen chip: scan shift, four-state simulation, pad
-  list, grid current density and extraction names pass; the clock report fails (`core_clk` skew
-  0.609 ns at slow and 0.522 ns at fast against 0.4, and the macro leads),
+- The frozen chip passes every sign-off check but the bond pads' `tool:`
+  row (SIGNOFF FAIL in the run only because the pending rows of `slack`
+  and `clocks` had nothing left to cover; with the rows removed, `signoff
+  run --only slack,clocks` on the same chip passes slack 57 of 57). Func
+  setup +0.1725 ns at slow (the scan-in link into `u_spi/count[1]`, which
+  missed by 0.123 ns in route-14), hold +0.0215 ns at fast in the test
+  modes, the capture-mode port skew met, crossings 19 of 19, DRC and LVS
+  clean, 73.26 mW.
+- Own checks on it: scan shift, four-state, pad list, grid current density
+  and extraction names pass; the clock report fails (`core_clk` skew
+  0.596 ns at slow and 0.526 ns at fast against 0.4, and the macro leads),
   and the floorplan check fails on the receive strip (53.7% placed against
   below 50%).
-- The ECO chip of route-14, built by the same run on that frozen chip, was
-  in its sign-off when the session ended; the checks that had ended fail
-  on the same two items and pass the rest: func setup -0.427 ns at the same
-  link into `u_spi/count[1]`, capture-mode port skew 1.3182 ns at
-  `g_counter[30].value[24]` (34 of 6,166 port registers over, clocked
-  late), and `crossings` as on the frozen chip; `frozen`, `equiv`, bench
-  19 of 19, electrical, coverage, power, grid, gatesim 24 of 24, `rtl`, IR
-  drop (0.45% on VDD), mutants and the rest passed, the bond pads' `tool:`
-  row stayed open; hold met (+0.034 ns worst, at fast in the test modes).
-  DRC and LVS had not ended. Of the ECO checks, `eco_check.tcl`
-  passes, the read-to-write latency passes (7 cycles) with the script of
-  this commit, which failed in the run because the bench's own SPI slave
-  and register block had no RTL beside the netlist, and the extraction-name
-  check fails: the ECO's flow sessions leave 4 to 8 names of the
-  `u_decision_cut/in[3]` nets unmatched. The ECO figures further down are
-  still route-11's (commit 3ddd261), whose chips predate every change
-  listed under RTL freeze.
+- The ECO chip was not built: the third of its last rounds stopped in its
+  reroute with DRT-0352 (input route guides are congested), so its
+  sign-off read no chip. The ECO chip's latest figures are still route-14's
+  (partial, below) and route-11's (the table further down).
 
-Commits after e63518a change the configuration and the flow; no full run
-has used them yet: the crossing entry for `spi_cs_n`'s framing clear
-(3e39925), and the floor of the last rounds' link steps, 0.07 ns of shift
-hold at fast where it was 0.1 ns (run link-3: on route-14's frozen chip the
-step that route-14 refused, a smaller last delay cell on the link into
-`u_spi/count[1]`, reads +0.210 ns of func setup at slow and +0.076 ns of
-shift hold at fast with sign-off's extraction).
+The table below still gives route-14's frozen chip at commit e63518a, with
+route-15's changes noted in `runs/route-15.rst`.
 
 ## RTL freeze
 
