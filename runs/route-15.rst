@@ -90,3 +90,8 @@ last rounds ran; the third round's reroute stopped at the start of
 detailed routing with DRT-0352 (input route guides are congested), twice,
 so no ECO chip was written and its sign-off read no chip (SIGNOFF FAIL, 6
 passed). The ECO chip of this run is not built; its rows stay open.
+
+With the two rows removed, ``signoff run signoff/oystercatcher.toml --only
+slack,clocks -j 12 --out build/signoff/frozen-recheck`` on the same chip
+passes slack 57 of 57 and clocks 24 of 24 (setup +0.17253 ns, hold
++0.021473 ns).

@@ -25,7 +25,7 @@ with its new clock-gate hookup and net names.
 - The frozen chip passes every sign-off check but the bond pads' `tool:`
   row (SIGNOFF FAIL in the run only because the pending rows of `slack`
   and `clocks` had nothing left to cover; with the rows removed, `signoff
-  run --only slack,clocks` on the same chip passes slack 57 of 57). Func
+  run --only slack,clocks` on the same chip passes slack 57 of 57 and clocks 24 of 24). Func
   setup +0.1725 ns at slow (the scan-in link into `u_spi/count[1]`, which
   missed by 0.123 ns in route-14), hold +0.0215 ns at fast in the test
   modes, the capture-mode port skew met, crossings 19 of 19, DRC and LVS
@@ -195,26 +195,10 @@ Closed:
   netlist), and the hand-off views of the ECO chip (`make handoff`, from
   run release-2)
 
-Open on the frozen chip of run route-14 (commit e63518a). The rows of
+Open on the frozen chip of run route-15 (commit d2f3fb6), whose func setup
+and capture-mode port skew, open in route-14, now pass. The rows of
 `signoff/pending` (generated into `doc/open_rows.rst`) cover each item:
 
-- func setup at the scan-in link from `rxa_data[0]` to `u_spi/count[1]`'s
-  scan input, -0.123 ns against the link's func bound of 9.708 ns
-  (`runs/route-14.rst`): the chain starts on an SPI flop far from its
-  scan-in pad, and the four delay cells of shift hold drive the long
-  wire. The stitching puts a band's receive flops first and its SPI flops
-  next. Run link-3 read the step that the last rounds refused at their
-  hold floor of 0.1 ns (a smaller last delay cell) at +0.210 ns of setup
-  and +0.076 ns of shift hold at fast; the floor is now 0.07 ns, not yet
-  run. This is the first
-  attempt at this link on the frozen chip (route-11's ECO chip missed the
-  like link into `u_spi/wr_data[2]` by 0.015 ns).
-- the capture-mode port skew, 1.2096 ns against 1.2 at
-  `u_raster/format_q[0]` (2.774 ns against a mean of 3.984 ns): with the
-  clear arcs timed, `rst_n` reaches every register that samples a register
-  it clears, 6,020 port registers in capture, among them this
-  pixel-domain register on a short branch. No trim of the test-mode port
-  registers has been tried.
 - the clock report (`scripts/clock_report.tcl` on the flow's extraction):
   `core_clk` skew 0.609 ns at slow (3.892 to 4.501 ns) and 0.522 ns at
   fast, against 0.4 (route-11: 0.389 and 0.238 ns); macro leads 0.404 to
